@@ -1,0 +1,763 @@
+=====================================
+HDR Deinterleaver Specification
+=====================================
+
+1 Design
+========
+
+The HDR deinterleaver (top module and sign-off level ``hdr_deinterleaver``)
+is the camera front end of an automotive vision processor. It receives the
+staggered-HDR row stream of up to four 1920-wide RAW12 sensors, in which
+long (L), medium (M) and short (S) exposure rows of each camera arrive
+interleaved. Every L and M row is compressed losslessly into a shared SRAM
+pool as it arrives. Each row is rebuilt shortly before the S row of the same
+line arrives, and the block then sends L/M/S triplets, four pixels a beat,
+to the HDR merge of the image signal processor.
+
+The block is one flat level on ASAP7 with the SLVT cells removed, clocked at
+1.1 GHz, with 25 SRAM macros. Data moves from west to east. Ingress beats
+cross from the receiver clock into the core clock through an asynchronous
+FIFO. The tag splitter checks the stagger order and steers the rows. L and M
+rows are written into the raw row store, compressed by the encoder slices into
+the compressed pool, rebuilt by the decoder slices into the decoded row store,
+and merged with the S row by the aligner.
+
+The ports, tags, registers, flags and the outcome of every collision are
+given in the HDR Deinterleaver Interface document. This document gives the
+function, the sizes and their margins, and the internal organisation.
+
+1.1 Main figures
+----------------
+
+The following table lists the main figures of the block.
+
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+Core clock ``clk_core``            1.1 GHz (909 ps)
+Ingress clock ``clk_ingress``      700 MHz (1428 ps), asynchronous
+Scan shift clock                   100 MHz on both clock ports
+Row width                          16 to 1920 pixels, a multiple of 4
+Pixel                              12-bit RAW
+Ingress peak                       4 pixels at 700 MHz (2.8 Gpixel/s)
+Slices (``SLICES``)                8 (4 encoder and 4 decoder slices)
+Codec rate                         1 pixel a cycle in each slice
+Short-beat latency                 at most 10 core cycles
+SRAM macros                        23 x ``fakeram7_256x256``, 2 x ``fakeram7_128x64``
+Corner for timing                  SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+=================================  ==========================================
+
+2 Operation
+===========
+
+2.1 Streams and stagger
+-----------------------
+
+A stream is one exposure of one camera, so there are 12 streams: 8 L/M
+streams and 4 S streams. The stream number of an L/M row is
+``2 * camera + exposure`` with exposure 0 for L and 1 for M.
+
+Each camera sends, for each line, an L row, an M row and an S row. The L row
+of line ``n + 12`` and the M row of line ``n + 4`` arrive around the S row of
+line ``n``, so at the start of a frame the first 8 line times carry L rows
+only and the next 4 carry L and M rows. The block needs no configuration of
+the stagger. It only requires that the L and M rows of a line arrive before
+its S row. Rows of different cameras may interleave in any order, but a row
+is contiguous on the stream.
+
+2.2 Row checks
+--------------
+
+The tag splitter keeps, for each stream, the line of its last row, a 2-bit
+frame number and the width that applies to the current frame. A row is
+accepted when its first beat carries ``first``, its line is the last line
+plus 1 or is 0, and exactly ``width / 4`` beats arrive with ``last`` on the
+final one. Line 0 starts a new frame of that stream, increments its frame
+number and takes the width from the WIDTH register.
+
+The following table lists the row errors and their outcome.
+
+==============================  ============================  ===================================
+Error                           L or M row                    S row
+==============================  ============================  ===================================
+Line out of order               dropped, flagged              sent, counted
+``last`` before ``width / 4``   dropped, flagged              completed with fill beats, flagged
+No ``last`` at ``width / 4``    dropped at the extra beat     extra beats discarded, counted
+``first`` inside a row          row in progress dropped       row in progress completed, flagged
+Ingress reset inside a row      row in progress dropped       row in progress completed, flagged
+Beat without ``first`` outside  discarded, counted            discarded, counted
+a row
+==============================  ============================  ===================================
+
+A dropped L or M row sets the frame error flag of its camera, and the next
+row of that stream is coded without the previous line. A fill beat carries
+zero pixels. While the splitter inserts fill beats it reads nothing from the
+FIFO.
+
+2.3 Compression
+---------------
+
+Every accepted L and M row is compressed losslessly by one encoder slice at
+one pixel a cycle. Encoding of a row starts only after the previous row of
+the same stream has been completed or dropped, so the encoder always knows
+whether the previous line exists. An encoder may start a row as soon as its
+first raw word has been written, and it never overtakes the words written.
+The codec is defined in section 3.
+
+2.4 Pool and rebuild
+--------------------
+
+Each L/M stream owns a chain of 24-word blocks in the compressed pool, and
+its compressed rows are packed into the chain one after another, each row
+starting on a new 256-bit word. A row whose next block cannot be allocated is
+dropped. The stream's chain is then cut back to the row's first word, the
+blocks taken for it are returned, its frame is flagged and the next row of
+that stream is coded without the previous line. The encoder never waits for
+a block.
+
+The rows of each stream are rebuilt in order by the decoder slices into the
+decoded row store, which holds two rows of each stream. A row is rebuilt as
+soon as a slot of its stream is free. A slot is free once the aligner no
+longer needs its row and the next row of the stream has been rebuilt from it
+or was dropped. A block returns to the free list as soon as the decoder has
+read its last word.
+
+2.5 Alignment
+-------------
+
+When the first beat of an S row of camera ``c``, line ``n`` and frame ``f``
+arrives, the aligner looks for the L and M rows of that camera with the same
+line and frame. For each exposure it retires the stream's rows that are older
+than ``(f, n)``, which frees their decoded slots and so lets later rows be
+rebuilt. A lost S row therefore costs its own line only. Then:
+
+- if the partner row is stored, being encoded, being rebuilt or rebuilt, the
+  aligner takes its pixels, waiting where a pixel has not been rebuilt yet
+  (the partner is late);
+- if the partner was dropped, was never received, or has another width, the
+  exposure is flagged missing for the whole S row and its pixels are zero.
+
+The aligner never waits for a missing partner. While it waits for a late one
+it reads nothing more from the splitter, which lowers ``ingress_ready`` once
+the FIFO is full. The aligner holds word 0 of the next L and M row of every
+camera, loaded as soon as that row has been rebuilt that far, so the first
+beat of an S row needs no SRAM read.
+
+Frame numbers are compared modulo 4. A row whose frame number is one behind
+the S row's, or two apart, is older. One ahead is newer. Within a frame the
+line decides.
+
+2.6 Egress
+----------
+
+Triplets leave as 144-bit beats of four ``{S, M, L}`` pixel groups with a
+20-bit tag. Status packets of two beats are sent on request between triplet
+rows, never inside one. The egress stage holds two beats and drives the ports
+through a 2:1 multiplexer, so it sends a beat in every cycle in which
+``egress_ready`` is high.
+
+2.7 Resets
+----------
+
+Each reset port is synchronized in its own domain. The core cannot enter
+reset while the ingress port may still accept a beat, so a core reset first
+asks the ingress side to stop and waits for its acknowledgement, as section
+6.3 describes. A core reset clears the pool, the descriptors, the slices, the
+counters and the registers. An ingress reset alone cuts the row in progress
+and keeps the core state. After either reset the splitter discards beats
+until the next ``first``, and after a core reset each stream is accepted
+again from its next line 0, because the previous lines are gone.
+
+3 Codec
+=======
+
+3.1 Prediction
+--------------
+
+Pixels of a row are ``p[x]`` for ``x`` from 0 to ``W - 1``. The previous row of
+the same stream is ``u[x]``. When the row is coded without the previous line,
+``u[x]`` is 0 for every ``x``. The neighbours of pixel ``x`` are
+``a = p[x - 1]``, ``b = u[x]`` and ``c = u[x - 1]``, with ``a = c = u[0]`` at
+``x = 0``. The prediction is the median edge detector:
+
+============================  ==================
+Condition                     Prediction
+============================  ==================
+``c >= max(a, b)``            ``min(a, b)``
+``c <= min(a, b)``            ``max(a, b)``
+otherwise                     ``a + b - c``
+============================  ==================
+
+The prediction always lies between ``a`` and ``b``, so it needs no clamp.
+
+3.2 Mapping
+-----------
+
+The residual is ``e = (p[x] - pred) mod 4096``, read as a signed value from
+-2048 to 2047. It is mapped to ``m = 2e`` for ``e >= 0`` and ``m = -2e - 1``
+otherwise, a 12-bit value.
+
+3.3 Rice parameter
+------------------
+
+The parameter of pixel ``x`` uses mapped values at least two pixels back:
+
+``k[x] = min(11, max(0, bitlength(m[x - 2] + m[x - 3]) - 2))``
+
+where ``bitlength(0)`` is 0 and ``m`` of a negative index is 0. A decoder
+therefore knows ``k[x]`` before it has finished pixel ``x - 1``.
+
+3.4 Codes
+---------
+
+With ``q = m >> k``, a value with ``q < 12`` is sent as ``q`` zero bits, one
+bit set to 1, and the ``k`` low bits of ``m``, least significant first. A value
+with ``q >= 12`` is escaped: 12 zero bits followed by the 12 bits of ``m``,
+least significant first. A normal code takes ``q + 1 + k`` bits, at most 23,
+and an escape takes 24.
+
+3.5 Packing
+-----------
+
+The codes of a row are concatenated in pixel order into a bit stream, and bit
+``j`` of the stream is bit ``j mod 256`` of word ``j / 256``. A row starts at
+bit 0 of a new word, and the unused bits of its last word are zero. The length
+of a row is ``ceil(bits / 256)`` words, at most 180 for 1920 pixels. A row of
+1920 pixels at 2:1 is 45 words.
+
+3.6 Row start state
+-------------------
+
+A row is coded without the previous line when it is line 0, when the
+previous row of its stream was dropped or not accepted, when the previous
+row's line is not this line minus 1, or when it is the first row of its
+stream after a core reset. The flag is stored in the row's descriptor.
+
+4 Memories
+==========
+
+The memories are ASAP7 fake RAMs with one read/write port, a 218 ps read and
+a typical-only view. A write replaces a whole word, so every store assembles
+full words before writing.
+
+4.1 Organisation
+----------------
+
+The following table lists the stores.
+
+==================  ======  ====================  ==========================  ==============================
+Store               Macros  Macro                 Organisation                Use
+==================  ======  ====================  ==========================  ==============================
+Raw row store       5       ``fakeram7_256x256``  21 pixels a word, 92 words  12 slots, 1104 of 1280 words
+Decoded row store   6       ``fakeram7_256x256``  21 pixels a word, 92 words  16 slots, 1472 of 1536 words
+Compressed pool     12      ``fakeram7_256x256``  128 blocks of 24 words      3072 words
+Descriptors         1       ``fakeram7_128x64``   8 streams x 16 entries      start, length, row flags
+Block links         1       ``fakeram7_128x64``   one entry a block           next block of a chain or free list
+==================  ======  ====================  ==========================  ==============================
+
+Pixel ``i`` of a raw or decoded word occupies bits ``12 i + 11`` to ``12 i``,
+and bits 255 to 252 are zero. Pixel ``x`` of a row lies in word ``x / 21`` at
+position ``x mod 21``.
+
+Word ``w`` of raw slot ``s`` (0 to 11) lies in macro ``(s + w) mod 5`` at
+address ``19 s + w / 5``. Word ``w`` of decoded slot ``s`` (0 to 15) lies in
+macro ``(s + w) mod 6`` at address ``16 s + w / 6``. Decoded slots ``4c`` and
+``4c + 1`` hold the L rows of camera ``c`` and slots ``4c + 2`` and ``4c + 3``
+its M rows, so the L and M words that the aligner reads together always lie
+in different macros.
+
+Word ``w`` (0 to 23) of pool block ``b`` lies in pool macro ``w mod 12`` at
+address ``2b + w / 12``, so consecutive words of a chain rotate through the
+macros.
+
+4.2 Sizes and margins
+---------------------
+
+A row of 1920 pixels takes 480 ingress beats, which is 754 core cycles at the
+ingress peak, and 1920 core cycles to encode or rebuild. With L and M rows
+only, a row arrives every 754 cycles and occupies an encoder for 1920, so
+2.55 of the 4 encoders are busy on average. Every L or M pixel is encoded
+once and rebuilt once, so 8 slices carry 4 L/M pixels a cycle (4.4 Gpixel/s)
+against a peak of 2.55 pixels a cycle, a margin of 57% even if every row were
+L or M.
+
+The raw row store holds the previous row of each of the 8 L/M streams, which
+the next row's encoder reads, and 4 rows in flight. A row that finds no free
+slot waits in the splitter, and ``ingress_ready`` falls when the FIFO fills.
+
+The decoded row store holds two rows of each L/M stream: one that the aligner
+and the next rebuild read, and one being rebuilt.
+
+The pool bound follows from the rebuild rule. A row is rebuilt as soon as its
+decoded slot frees, which is when the S row two lines earlier has left the
+aligner, and a block is freed as soon as its last word has been read. The
+pool then holds at most 11 L rows and 3 M rows of each camera. At 2:1 a row
+is 45 words, so four cameras need ``4 x 14 x 45 = 2520`` words. Only the head
+block and the tail block of each stream are partly used, which wastes at most
+``16 x 24 = 384`` words. The total of 2904 words fits the 3072 words of the
+pool with 168 words (5.5%) to spare. A stream whose rows compress worse than
+2:1 over 14 lines, or whose S rows stop, fills the pool and loses rows.
+
+The descriptor ring of a stream holds 16 rows, against at most 14 live rows
+(11 stored, one being rebuilt, one held as the previous line, one arriving).
+A row that finds its stream's ring full is dropped as a pool overflow.
+
+5 Units
+=======
+
+5.1 Unit list
+-------------
+
+The following table lists the units. Each unit is one module in one file.
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x256``,
+``sram_128x64``, ``clock_gate`` and ``sync_cell``.
+
+========================  ==========  ========  ================================================
+Unit                      Count       Clock     Function
+========================  ==========  ========  ================================================
+``ingress_fifo``          1           both      16 x 65-bit asynchronous FIFO, reset sequence
+``tag_splitter``          1           core      row checks, steering, registers, fill beats
+``status_unit``           1           core      counters, frame flags, status packets
+``raw_row_store``         1           core      word assembly, 12 slots, encode scheduling
+``encoder_slice``         SLICES/2    core      MED prediction, Rice code, 256-bit packing
+``pool_allocator``        1           core      chains, free list, descriptors, row tracking
+``compressed_pool``       1           core      12 macros, one write and one read bus
+``decoder_slice``         SLICES/2    core      one code and one pixel a cycle
+``decoded_row_store``     1           core      16 slots, rebuild scheduling, aligner priority
+``aligner``               1           core      L/M/S triplets, head words, partner lookup
+``egress_stage``          1           core      two-entry output buffer, 2:1 port multiplexer
+========================  ==========  ========  ================================================
+
+5.2 Row tracking
+----------------
+
+The pool allocator keeps, for each L/M stream, a 16-entry ring of row
+records in arrival order. An entry is opened when the raw row store accepts
+the row's first beat, with its line and frame, and passes through these
+states:
+
+==========  ==================================================================
+State       Meaning
+==========  ==================================================================
+RECEIVING   accepted by the splitter, being received or encoded
+STORED      encoded into the pool, descriptor valid
+DROPPED     dropped by a row error, a pool overflow or a full ring
+DECODING    being rebuilt into a decoded slot (the slot number is kept)
+DECODED     rebuilt completely
+==========  ==================================================================
+
+Three pointers walk each ring: the write pointer, the decode pointer and the
+align pointer. An entry is reused once both the decode pointer and the align
+pointer have passed it. The line, frame and state of every entry stand in
+flip-flops, so that the aligner can compare them in one cycle. The start
+block, start word, length in words, width and the no-previous-line flag stand
+in the descriptor macro.
+
+5.3 Encoding path
+-----------------
+
+The raw row store assembles 21-pixel words from the splitter's beats and
+writes each full word, or the last partial word of a row, into the row's
+slot. For each stream it queues accepted rows in order and starts the oldest
+on a free encoder once the stream's previous row has been completed or
+dropped. It then streams the row's words and the previous row's words to that
+encoder. An encoder sends its compressed words to the pool allocator, which
+gives each word its place in the stream's chain and writes it through the
+compressed pool's write bus. At the end of the row the allocator writes the
+descriptor, or on an overflow cuts the chain back and marks the row dropped.
+
+A raw slot is released when its row was dropped, or when the next row of the
+stream has been completed or dropped, or when the next row of the stream
+starts without the previous line.
+
+5.4 Rebuild path
+----------------
+
+The decoded row store starts the row at a stream's decode pointer on a free
+decoder when the row is STORED, one of the stream's two slots is free and the
+stream's previous row is DECODED (or the row has no previous line). The pool
+allocator then streams the row's words from the pool, following the block
+links and freeing each block after its last word. The decoder reads the
+previous row from the other slot and writes each rebuilt 21-pixel word into
+the new slot, and the store counts the words written so that the aligner can
+read a row while it is being rebuilt. A DROPPED row at the decode pointer is
+passed over.
+
+5.5 Decoder loops
+-----------------
+
+The decoder has two loops that close in one cycle. The bit-pointer loop keeps
+a window register aligned to the current code, counts its trailing zero bits
+up to 12, adds ``k`` and shifts by the code length, with the refill bits
+prepared one cycle ahead. The reconstruction loop computes ``min(b, c)``,
+``max(b, c)`` and ``b - c`` one cycle early, so only two comparisons against
+``a`` and a three-way select (``a + b - c + e``, ``a + e`` or ``b + e``)
+remain between the pixel register and itself. The Rice parameter of pixel
+``x`` depends on ``m[x - 2]``, so the parameter update is a two-cycle path.
+
+6 Clocks, resets and test
+=========================
+
+6.1 Clocks
+----------
+
+The following table lists the clocks.
+
+===============  ========  ======================================================
+Clock            Period    Domain
+===============  ========  ======================================================
+``clk_core``     909 ps    all units but the write side of the FIFO
+``clk_ingress``  1428 ps   FIFO write side, ``ingress_ready``, reset synchronizer
+===============  ========  ======================================================
+
+In scan shift both clock ports run at 100 MHz and ``scan_en`` is high.
+
+6.2 Crossings
+-------------
+
+The following table lists the clock domain crossings.
+
+=================================  ============  ======================================
+Crossing                           Scheme        Bound
+=================================  ============  ======================================
+FIFO write pointer, Gray           synchronizer  909 ps maximum delay, no hold check
+FIFO read pointer, Gray            synchronizer  909 ps maximum delay, no hold check
+FIFO storage words                 qualified     909 ps maximum delay, no hold check
+Flush request and acknowledge      synchronizer  909 ps maximum delay, no hold check
+``rst_core_n``, ``rst_ingress_n``  synchronizer  909 ps maximum delay, no hold check
+=================================  ============  ======================================
+
+A FIFO word is written at least two core cycles before the synchronized
+write pointer lets the core read it, so one core period bounds the storage
+crossing safely.
+
+6.3 Reset sequence
+------------------
+
+Reset ports are asynchronous requests, and all flip-flops have synchronous
+resets. The sequence below keeps the FIFO pointers consistent, because no
+pointer is ever cleared while the other side can see it.
+
+1. The ingress side lowers ``ingress_ready`` while its own reset or a
+   synchronized flush request from the core is active, and acknowledges the
+   request once ``ingress_ready`` is low.
+2. The core raises the flush request while its own synchronized reset or the
+   synchronized ``rst_ingress_n`` is active. A core reset request also lowers
+   ``egress_valid`` at once.
+3. The core enters reset when the acknowledgement arrives, or when
+   ``rst_ingress_n`` has been seen low for 8 core cycles, and stays in reset
+   for at least 4 cycles and until its reset port is released.
+4. While the flush request is active, the core reads and discards every FIFO
+   entry. The pointers themselves are never reset, so they may start from any
+   value.
+5. The core drops the flush request once both resets are released, the FIFO
+   is empty and the acknowledgement is present. The ingress side raises
+   ``ingress_ready`` after it sees the request fall.
+
+A reset request of one cycle of either clock is enough. ``clk_ingress`` must
+run during a core reset unless ``rst_ingress_n`` is low too.
+
+6.4 Scan
+--------
+
+The design is full scan with synchronous reset. Flip-flops are replaced by
+scan flip-flops after the floorplan and stitched by location after global
+placement into 16 chains, 15 on ``clk_core`` and chain 15 on ``clk_ingress``.
+No chain mixes clocks and no chain ends on a synchronizer's first stage.
+Clock gates are ICG cells whose test enable is tied to ``scan_en``.
+
+7 Latency and throughput
+========================
+
+The latency of a short beat is counted in core cycles from the rising edge of
+``clk_core`` that follows its ingress handshake to the rising edge of
+``clk_core`` at which it is taken at egress. The plan is 4 cycles through the
+FIFO, 1 in the splitter, 1 on the buffered route east, 1 in the aligner and 1
+into the egress entry, with the handshake in cycle 9, within the bound of 10.
+
+The ingress rate is the number of pixels accepted over a window of whole
+ingress cycles. With all four cameras streaming at the full rate, no drop and
+``egress_ready`` high, ``ingress_ready`` must stay high, which gives
+2.8 Gpixel/s.
+
+8 Unit interfaces
+=================
+
+All units but the FIFO run on ``clk_core`` and take the synchronous,
+active-high ``core_reset`` from the FIFO. Stream handshakes are valid/ready as
+at the ports. Signals of several slices are packed into flat vectors, slice
+``i`` in the ``i``-th field (for example ``enc_cur_word[252 i + 251 : 252 i]``).
+``E`` is ``SLICES / 2``, the number of encoder slices and of decoder slices.
+
+8.1 Wrappers
+------------
+
+The following table lists the wrappers and their ports.
+
+=================  =====================================================================
+Wrapper            Ports
+=================  =====================================================================
+``sram_256x256``   ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[255:0]``,
+                   ``read_data[255:0]`` (valid in the cycle after an enabled read)
+``sram_128x64``    ``clk``, ``enable``, ``write``, ``address[6:0]``, ``write_data[63:0]``,
+                   ``read_data[63:0]``
+``sync_cell``      ``clk``, ``data_in``, ``data_out``, parameter ``STAGES`` (2), stages
+                   named ``stage1`` and ``stage2``
+``clock_gate``     ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+=================  =====================================================================
+
+The macro inside an SRAM wrapper is the instance ``u_macro``. Read data of a
+fake RAM is undefined after a cycle without a read, so a user keeps its own
+copy where it needs the data longer.
+
+8.2 FIFO to splitter
+--------------------
+
+The FIFO drives ``core_reset``, ``egress_hold`` (a core reset has been
+requested, so ``egress_valid`` must fall) and ``ingress_cut`` (a one-cycle
+pulse when the core sees an ingress reset), and the beat stream
+``fifo_valid``, ``fifo_ready``, ``fifo_beat[64:0]`` (``{tag, pixels}``).
+
+8.3 Splitter to raw row store
+-----------------------------
+
+The following table lists the L/M beat stream.
+
+====================  ===  ===================================================
+Signal                Dir  Meaning
+====================  ===  ===================================================
+``raw_valid``         out  beat valid
+``raw_ready``         in   beat taken
+``raw_stream[2:0]``   out  ``2 * camera + exposure``
+``raw_line[10:0]``    out  line of the row
+``raw_frame[1:0]``    out  frame number of the stream
+``raw_first``         out  first beat of an accepted row
+``raw_last``          out  last beat of a complete row
+``raw_abort``         out  the row in progress of ``raw_stream`` is dropped; no pixels
+``raw_no_prev``       out  with ``raw_first``: coded without the previous line as far
+                           as the splitter knows
+``raw_beats[8:0]``    out  with ``raw_first``: beats in the row (width / 4)
+``raw_pixels[47:0]``  out  four pixels
+====================  ===  ===================================================
+
+Beats of one row arrive in order, and a row ends with exactly one beat that
+has ``raw_last`` or ``raw_abort`` set. An abort beat carries no pixels.
+
+8.4 Splitter to aligner
+-----------------------
+
+The S beat stream is ``short_valid``, ``short_ready``, ``short_camera[1:0]``,
+``short_line[10:0]``, ``short_frame[1:0]``, ``short_first``, ``short_last``,
+``short_fill`` (a fill beat), ``short_beats[8:0]`` (beats in the row) and
+``short_pixels[47:0]``. Every S row on this stream has exactly its full number
+of beats.
+
+8.5 Raw row store to encoder slice
+----------------------------------
+
+The following table lists the encoder input, one field a slice.
+
+=============================  ===  ================================================
+Signal                         Dir  Meaning
+=============================  ===  ================================================
+``enc_start[E-1:0]``           out  one-cycle pulse: a row starts on this slice
+``enc_no_prev[E-1:0]``         out  with start: code without the previous line
+``enc_beats[9E-1:0]``          out  with start: beats in the row (width / 4)
+``enc_word_valid[E-1:0]``      out  a raw word and its previous-row word are valid
+``enc_word_ready[E-1:0]``      in   the words are taken
+``enc_cur_word[252E-1:0]``     out  21 pixels of the row
+``enc_up_word[252E-1:0]``      out  the same 21 pixels of the previous row (zero
+                                     when coded without it)
+``enc_abort[E-1:0]``           out  one-cycle pulse: drop the row now
+``enc_done[E-1:0]``            in   one-cycle pulse: the row is finished
+``enc_dropped[E-1:0]``         in   with done: the row was dropped
+=============================  ===  ================================================
+
+Words come in order, ``ceil(width / 21)`` of them, and the pixels past the row
+end in the last word are zero. A slice is busy from its start to its done.
+
+8.6 Encoder slice to pool allocator
+-----------------------------------
+
+The following table lists the compressed-word stream, one field a slice.
+
+=============================  ===  ================================================
+Signal                         Dir  Meaning
+=============================  ===  ================================================
+``code_valid[E-1:0]``          out  a compressed word is valid
+``code_ready[E-1:0]``          in   the word is taken
+``code_word[256E-1:0]``        out  the word
+``code_last[E-1:0]``           out  with valid: the last word of the row
+``code_abort[E-1:0]``          out  one-cycle pulse: the row is dropped by the raw
+                                     store, cut the chain back
+``code_overflow[E-1:0]``       in   one-cycle pulse: no block, the row is dropped
+``code_closed[E-1:0]``         in   one-cycle pulse: the last word is stored and the
+                                     descriptor written
+=============================  ===  ================================================
+
+The raw row store tells the allocator which stream and row a slice serves with
+``enc_start``, ``enc_stream`` (3 bits a slice) and ``enc_no_prev``. After an
+overflow the slice sends no more words, discards its input until the row ends
+and then raises ``enc_done`` with ``enc_dropped``. A row that ends normally is
+done when ``code_closed`` arrives. A row whose bit stream is empty does not
+occur, since every pixel has a code.
+
+8.7 Row events
+--------------
+
+The raw row store and the pool allocator report rows to the row tracker in
+the decoded row store:
+
+=============================  ===  ================================================
+Signal                         Dir  Meaning
+=============================  ===  ================================================
+``row_open``                   in   a row's first beat was accepted
+``row_open_stream[2:0]``       in   its stream
+``row_open_line[10:0]``        in   its line
+``row_open_frame[1:0]``        in   its frame number
+``row_open_beats[8:0]``        in   its width / 4
+``row_close``                  in   the oldest open row of the stream is finished
+``row_close_stream[2:0]``      in   its stream
+``row_close_dropped``          in   it was dropped
+``ring_full[7:0]``             out  the stream's ring has no free entry; a row
+                                     opened now is dropped by the raw row store
+=============================  ===  ================================================
+
+Rows of one stream are closed in the order they were opened. ``row_open`` and
+``row_close`` may come in the same cycle. A row that finds its ring full is
+neither opened nor closed and counts as an overflow drop.
+
+8.8 Rebuild requests
+--------------------
+
+The decoded row store asks the pool allocator to stream a stored row to a
+decoder slice: ``fetch_valid``, ``fetch_ready``, ``fetch_slice`` (decoder
+number), ``fetch_stream[2:0]`` and ``fetch_entry[3:0]`` (ring entry). The
+allocator reads the descriptor, answers with ``fetch_info_valid``,
+``fetch_info_slice``, ``fetch_info_no_prev`` and ``fetch_info_words[7:0]``, and
+then streams the row's words to that slice on ``dec_code_valid[E-1:0]``,
+``dec_code_ready[E-1:0]`` and ``dec_code_word[256E-1:0]``. It frees each block
+after its last word has been read. Descriptor entry ``16 s + i`` holds entry
+``i`` of stream ``s``.
+
+8.9 Decoder slice to decoded row store
+--------------------------------------
+
+The following table lists the decoder interface, one field a slice.
+
+=============================  ===  ================================================
+Signal                         Dir  Meaning
+=============================  ===  ================================================
+``dec_start[E-1:0]``           in   one-cycle pulse: a row starts
+``dec_no_prev[E-1:0]``         in   with start: decode without the previous line
+``dec_beats[9E-1:0]``          in   with start: beats in the row (width / 4)
+``dec_up_valid[E-1:0]``        in   a previous-row word is valid
+``dec_up_ready[E-1:0]``        out  it is taken
+``dec_up_word[252E-1:0]``      in   21 pixels of the previous row, in order
+``dec_out_valid[E-1:0]``       out  a rebuilt word is valid
+``dec_out_ready[E-1:0]``       in   it is taken
+``dec_out_word[252E-1:0]``     out  21 rebuilt pixels, in order
+``dec_done[E-1:0]``            out  one-cycle pulse: the last word was taken
+=============================  ===  ================================================
+
+The decoder reads its code words from ``dec_code_*`` (section 8.8). No
+previous-row words are offered when ``dec_no_prev`` is set. The decoder
+discards the padding of the last code word.
+
+8.10 Aligner to decoded row store
+---------------------------------
+
+The aligner asks for partners and words through the row tracker:
+
+=============================  ===  ================================================
+Signal                         Dir  Meaning
+=============================  ===  ================================================
+``find_valid``                 out  look up the partners of an S row
+``find_ready``                 in   the lookup is taken
+``find_camera[1:0]``           out  camera
+``find_line[10:0]``            out  line
+``find_frame[1:0]``            out  frame number
+``find_beats[8:0]``            out  width / 4 of the S row
+``found_valid``                in   the answer is valid (one cycle)
+``found_long_slot[3:0]``       in   decoded slot of the L partner
+``found_long_missing``         in   no usable L partner
+``found_medium_slot[3:0]``     in   decoded slot of the M partner
+``found_medium_missing``       in   no usable M partner
+``read_valid``                 out  read word ``read_word`` of two slots
+``read_ready``                 in   the read is taken
+``read_long_slot[3:0]``        out  L slot
+``read_medium_slot[3:0]``      out  M slot
+``read_word[6:0]``             out  word index
+``read_long_enable``           out  read the L word
+``read_medium_enable``         out  read the M word
+``read_data_valid``            in   the words of an earlier read are valid
+``read_long_data[251:0]``      in   L word
+``read_medium_data[251:0]``    in   M word
+``row_finished``               out  one-cycle pulse: the S row has left the aligner
+``row_finished_camera[1:0]``   out  its camera
+=============================  ===  ================================================
+
+A read is taken only when each enabled word has been rebuilt, so a late
+partner stalls ``read_ready``. Read data returns in the order of the reads,
+a fixed number of cycles after the read is taken. A lookup retires the
+camera's older rows as section 2.5 describes. For the head words, the row
+tracker also offers, for each camera and exposure, the ring entry at its align
+pointer (``next_valid[7:0]``, ``next_line[87:0]``, ``next_frame[15:0]``,
+``next_slot[31:0]``, ``next_word0_ready[7:0]``), so the aligner can load word
+0 of the next row ahead with ordinary reads.
+
+8.11 Events to the status unit
+------------------------------
+
+Every unit that counts something sends a one-cycle pulse for each event. The
+status unit owns the counters, the frame error flags of each camera and frame
+number (``frame_error[15:0]``, bit ``4 c + f``) and the status packet. The
+following table lists the events.
+
+==================================  ===================  =========================================
+Signal                              Source               Meaning
+==================================  ===================  =========================================
+``event_long_row``                  splitter             L row accepted whole
+``event_medium_row``                splitter             M row accepted whole
+``event_length_error``              splitter             row too short, too long or cut off
+``event_order_error``               splitter             row line out of order
+``event_discarded_beat``            splitter             beat discarded
+``event_config_error``              splitter             bad command or WIDTH value
+``event_config_write``              splitter             register write accepted
+``event_status_request``            splitter             status request
+``event_clear_counters``            splitter             CONTROL bit 0 written with 1
+``event_ingress_reset``             FIFO                 ingress reset seen by the core
+``event_splitter_drop``             splitter             L/M row dropped by a row error, with
+                                                          ``event_splitter_camera[1:0]`` and
+                                                          ``event_splitter_frame[1:0]``
+``event_frame_start``               splitter             L line 0 accepted, with the same camera
+                                                          and frame fields
+``event_raw_overflow``              raw row store        row dropped on a full ring, with
+                                                          ``event_raw_camera[1:0]`` and
+                                                          ``event_raw_frame[1:0]``
+``event_pool_overflow``             pool allocator       row dropped for lack of a block, with
+                                                          ``event_pool_camera[1:0]`` and
+                                                          ``event_pool_frame[1:0]``
+``free_blocks[7:0]``                pool allocator       blocks free now (a level, 0 to 128)
+``event_short_row``                 aligner              S row sent
+``event_filled_row``                aligner              S row sent with fill beats
+``event_long_missing``              aligner              S row sent with ``long_missing``
+``event_medium_missing``            aligner              S row sent with ``medium_missing``
+``event_frame``                     aligner              S row of line 0 sent
+==================================  ===================  =========================================
+
+A drop sets ``frame_error[4 c + f]`` and ``event_frame_start`` clears it. The
+aligner reads ``frame_error[4 c + f]`` when an S row of camera ``c`` and frame
+``f`` starts, and keeps the value for the whole row.
+
+8.12 Egress stage
+-----------------
+
+The aligner offers triplet beats on ``triplet_valid``, ``triplet_ready``,
+``triplet_pixels[143:0]`` and ``triplet_tag[19:0]``, and raises
+``triplet_in_row`` from the first beat of a row until its last beat has been
+taken. The status unit offers its packet on ``status_valid``,
+``status_ready``, ``status_pixels[143:0]`` and ``status_tag[19:0]``. The egress
+stage takes a status packet only while no triplet row is in progress, and
+then takes no triplet beat until the packet's last beat. ``egress_hold``
+clears its entries.
