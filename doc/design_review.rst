@@ -1,0 +1,109 @@
+==================================
+HDR Deinterleaver Design Review
+==================================
+
+1 Findings
+==========
+
+The architecture plan was checked against the requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across the clock boundary and the corners, the clock and power plans,
+and the design's own hazards. Each fault below was shown by a failing case,
+and the plan was changed before the RTL was written. The last column names
+the bench run (``test=NAME`` of the testbench), model run or flow run that
+covers the case.
+
+The following table lists the findings on the first plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An S row of camera 2 follows a row of camera 0. Its first beat needs word 0 of its L and M rows from SRAM, through the input register, the macro and the output register, and leaves 11 to 13 cycles after its ingress handshake.
+     - high
+     - The aligner holds word 0 of the next L and M row of every camera, so the first beat needs no read. The L and M slots of a camera lie in different macros.
+     - bench ``latency`` (assertion on every first beat), bench ``workload`` (figure ``short_latency_cycles``)
+   * - R2
+     - With ``egress_ready`` high, a single output register that loads only from registered state sends one beat every two cycles, 550 M beats/s against 700 M arriving.
+     - high
+     - Two entries drive the ports through a 2:1 multiplexer selected by copies of the read pointer; ``egress_ready`` reaches about 12 flops.
+     - bench ``capacity`` and ``workload`` (ingress rate), bench ``latency`` (ready held high), egress port paths at sign-off
+   * - R3
+     - Rows rebuilt just before their S row keep 18 rows of each camera in the pool: 144 blocks of 128 at exactly 2:1.
+     - high
+     - A row is rebuilt as soon as its decoded slot frees and a block is freed when its last word has been read. The peak is 11 L and 3 M rows a camera.
+     - bench ``workload`` (no drop), model pool occupancy estimate
+   * - R4
+     - Rows of 41 and 49 words rounded to whole 24-word blocks need 38 blocks a camera, 134 of 128.
+     - high
+     - Each stream owns a chain of blocks and packs its rows at word granularity.
+     - bench ``workload`` (rows over 48 words), allocator models
+   * - R5
+     - A core reset alone with write pointer 12 and read pointer 9 accepts beats for 2 to 3 cycles, clears each pointer with a jump of several Gray bits, and lets the core read 23 stale entries.
+     - high
+     - A reset of either domain lowers ``ingress_ready`` first and empties the FIFO by a flush request and acknowledge. Pointers are never reset.
+     - bench ``reset_core`` and ``reset_ingress``
+   * - R6
+     - A core reset at beat 200 of a long row lets the sender's beats 201 on become a row, and every later long row of the frame decodes from stale words without a flag.
+     - high
+     - The tag gains ``first``. The splitter counts beats against the width, drops a wrong L or M row and codes the next one without the previous line.
+     - bench ``row_errors`` and ``reset_ingress``
+   * - R7
+     - The 1024 FIFO storage flops are written on ``clk_ingress`` and read on ``clk_core``: timed together they fail setup by far, timed apart they are unconstrained and unlisted.
+     - medium
+     - The words are a qualified crossing enabled by the synchronized write pointer, bounded by one core period with no hold check.
+     - sign-off crossings and constrained checks, early run in CI
+   * - R8
+     - Registering every SRAM input and output alone gives 12,280 flops, against 12,000 planned for the whole core.
+     - medium
+     - Address and write data are registered once a macro column and read data after the column multiplexer. The outline is sized from the trial synthesis.
+     - trial synthesis record in runs/, utilization check
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each was settled in the
+specification before the RTL was written.
+
+The following table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An S row that never arrives keeps its L and M slots busy, so the next rows are never rebuilt, and old rows match a later frame's line.
+     - high
+     - A short row's arrival retires all older L and M rows of its camera, and rows are matched on a 2-bit frame number as well as the line.
+     - bench ``lost_late``
+   * - S2
+     - The core waits for the ingress side to acknowledge its reset, so with ``clk_ingress`` stopped it never resets and ``egress_valid`` stays random.
+     - high
+     - The core also takes ``rst_ingress_n`` seen low for 8 core cycles as the acknowledgement, and a core reset request lowers ``egress_valid`` at once.
+     - bench ``reset_core``
+   * - S3
+     - Row 1 of a stream is encoded against row 0 while row 0 can still be dropped for lack of a block.
+     - high
+     - A row is encoded only after the previous row of its stream has been completed or dropped.
+     - bench ``lost_late``
+   * - S4
+     - With S rows only at the end of a frame, S beats overtake the rebuild of their partners, which the aligner would send stale or flagged.
+     - high
+     - A partner that is stored or being rebuilt is late, and the aligner waits for it. Only a dropped or absent one is missing.
+     - bench ``lost_late``
+   * - S5
+     - A 16-bit egress tag has room for one flag, but the merge must know which exposure is invalid.
+     - medium
+     - ``egress_tag`` is 20 bits with separate long, medium, fill and frame flags.
+     - bench ``row_errors``, ``lost_late``
