@@ -118,7 +118,9 @@ middle of a frame takes effect at each exposure's next frame.
 
 A status request is answered by one status packet of two beats, kind 1,
 sent after the triplet row in progress (if any) has ended. The line field
-carries a packet number that counts from 0 after reset. Each beat carries
+carries a packet number that counts from 0 after reset. The counters are
+read when the packet's beats are formed, so a packet includes the request
+that it answers. Each beat carries
 nine 16-bit counters, counter ``i`` of the beat in ``egress_pixels[16 i + 15 :
 16 i]``. Counters saturate at 65535 and are cleared by a core reset or by
 CONTROL.

@@ -73,7 +73,8 @@ frame number and the width that applies to the current frame. A row is
 accepted when its first beat carries ``first``, its line is the last line
 plus 1 or is 0, and exactly ``width / 4`` beats arrive with ``last`` on the
 final one. Line 0 starts a new frame of that stream, increments its frame
-number and takes the width from the WIDTH register.
+number and takes the width from the WIDTH register. Frame numbers are 0 after
+a core reset, so the first frame after it is frame 1.
 
 The following table lists the row errors and their outcome.
 
@@ -120,7 +121,9 @@ decoded row store, which holds two rows of each stream. A row is rebuilt as
 soon as a slot of its stream is free. A slot is free once the aligner no
 longer needs its row and the next row of the stream has been rebuilt from it
 or was dropped. A block returns to the free list as soon as the decoder has
-read its last word.
+read its last word. The aligner no longer needs a row once the S row of the
+same line has left the aligner (``row_finished``), or once a later S row's
+lookup has retired it.
 
 2.5 Alignment
 -------------
@@ -213,7 +216,7 @@ therefore knows ``k[x]`` before it has finished pixel ``x - 1``.
 With ``q = m >> k``, a value with ``q < 12`` is sent as ``q`` zero bits, one
 bit set to 1, and the ``k`` low bits of ``m``, least significant first. A value
 with ``q >= 12`` is escaped: 12 zero bits followed by the 12 bits of ``m``,
-least significant first. A normal code takes ``q + 1 + k`` bits, at most 23,
+least significant first. A normal code takes ``q + 1 + k`` bits, at most 23 (20 in practice, since ``q`` can reach 11 only for ``k`` up to 8),
 and an escape takes 24.
 
 3.5 Packing
@@ -268,7 +271,8 @@ in different macros.
 
 Word ``w`` (0 to 23) of pool block ``b`` lies in pool macro ``w mod 12`` at
 address ``2b + w / 12``, so consecutive words of a chain rotate through the
-macros.
+macros. A block is taken from the fresh counter or the free list when the
+first word is written into it.
 
 4.2 Sizes and margins
 ---------------------
