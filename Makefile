@@ -1,0 +1,140 @@
+# ======================================================================
+# Makefile    kit, synthesis, floorplan and placement of the block
+# ======================================================================
+
+DESIGN      ?= hdr_deinterleaver
+RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
+BUILD       ?= build
+KIT_DIR     := $(abspath $(BUILD)/kit)
+FLOW_BUILD  := $(abspath $(BUILD)/flow)
+STAMPS      := $(FLOW_BUILD)/stamps
+PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
+SDC_FUNC    := $(abspath constraints/$(DESIGN)_func.sdc)
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+
+include tools/tools.mk
+
+export DESIGN KIT_DIR FLOW_BUILD SDC_FUNC
+export FLOW_DIR := $(abspath flow)
+
+.PHONY: all kit synth floorplan place check-slvt check-slvt-selftest \
+        check-floorplan check-floorplan-selftest images clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their
+# dates: each stamp is rewritten only when the digest of its inputs
+# differs, and stages depend on stamps and on upstream products.
+define stamp
+$(STAMPS)/$(1).md5: FORCE
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(2); echo '$(3)' | md5sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl Makefile tools/tools.mk
+
+$(eval $(call stamp,kit,flow/setup_kit.tcl,$(PLATFORM)))
+$(eval $(call stamp,synth,$(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FILES) tools/tools.mk,$(RTL_FILES)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON),))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_COMMON),))
+$(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON),))
+$(eval $(call stamp,place_global,flow/place_global.tcl flow/pins.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,place_detail,flow/place_detail.tcl $(SDC_FILES) $(FLOW_COMMON),))
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+KIT_DONE := $(KIT_DIR)/slvt_removed.txt
+
+kit: $(KIT_DONE)
+
+$(KIT_DONE): $(STAMPS)/kit.md5
+	tclsh flow/setup_kit.tcl $(PLATFORM) $(KIT_DIR)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN).synth.v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.md5 $(KIT_DONE)
+	@test -n "$(RTL_FILES)" || { echo "no RTL: set RTL_FILES"; exit 1; }
+	@mkdir -p $(@D)
+	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(@D) TOP=$(DESIGN) SDC_FILE=$(SDC_FUNC) THREADS=8 \
+	RTL_FILES="$(abspath $(RTL_FILES))" $(SYNTH_CMD) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log || true
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own.
+stage_db = $(FLOW_BUILD)/$(1)/$(DESIGN).odb
+
+define layout_stage
+$(call stage_db,$(1)): $(STAMPS)/$(1).md5 $(2)
+	@mkdir -p $$(@D)
+	$$(PNR_CMD) flow/$(1).tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,pdn,$(call stage_db,floorplan)))
+$(eval $(call layout_stage,scan_swap,$(call stage_db,pdn)))
+$(eval $(call layout_stage,place_global,$(call stage_db,scan_swap)))
+$(eval $(call layout_stage,scan_stitch,$(call stage_db,place_global)))
+$(eval $(call layout_stage,place_detail,$(call stage_db,scan_stitch)))
+
+floorplan: $(call stage_db,pdn)
+place: $(call stage_db,place_detail)
+
+PLACED_DEF    := $(FLOW_BUILD)/place_detail/$(DESIGN).def
+FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan/$(DESIGN).def
+CHECKS        := $(FLOW_BUILD)/checks
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+check-slvt: $(call stage_db,place_detail)
+	CHECK_DEF=$(PLACED_DEF) $(PNR_CMD) flow/check_slvt.tcl
+
+# One cell of the placed design is given its SLVT twin from the
+# installed kit; the check must fail on it.
+check-slvt-selftest: $(call stage_db,place_detail)
+	@mkdir -p $(CHECKS)
+	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_SL /' $(PLACED_DEF) > $(CHECKS)/slvt_bad.def
+	! CHECK_DEF=$(CHECKS)/slvt_bad.def \
+	  CHECK_LEFS=$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(PNR_CMD) flow/check_slvt.tcl
+	@echo "check-slvt-selftest: the check failed on the SLVT input, as it must"
+
+check-floorplan: $(call stage_db,place_detail)
+	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan $(PNR_CMD) flow/check_floorplan.tcl
+	CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
+
+# The first pool macro is turned to face its neighbour; the check must
+# fail on it.
+check-floorplan-selftest: $(call stage_db,place_detail)
+	@mkdir -p $(CHECKS)
+	sed 's/\(- u_pool\.u_ram0 fakeram7_256x256 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
+	  $(PLACED_DEF) > $(CHECKS)/floorplan_bad.def
+	! CHECK_DEF=$(CHECKS)/floorplan_bad.def CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
+	@echo "check-floorplan-selftest: the check failed on the turned macro, as it must"
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+images: $(call stage_db,place_detail)
+	for stage in floorplan place_detail; do \
+	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$$stage $(PIN_CPUS) openroad -exit flow/save_image.tcl \
+	    > $(FLOW_BUILD)/$$stage/image.log 2>&1 || exit 1; \
+	done
+
+clean:
+	rm -rf $(FLOW_BUILD) $(KIT_DIR)

@@ -1,0 +1,148 @@
+# ======================================================================
+# hdr_deinterleaver_common.sdc    constraints shared by all modes
+# ======================================================================
+# Sourced by each mode file after its clocks and case analysis. The mode
+# file sets core_period, ingress_period and scan_en_free.
+
+# Once the clock tree is built the flow sets clock_tree_built to 1 and
+# sources the mode file again, so that port delays follow the tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The fakeram macros have a typical view only, so they get twice the
+# derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
+
+# ----------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set_load 4.0 [all_outputs]
+set_load 8.0 [get_ports -filter "direction == output" egress_*]
+
+# ----------------------------------------------------------------------
+# Ingress interface (clk_ingress)
+# ----------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+set ingress_inputs  [get_ports -filter "direction == input"  ingress_*]
+set ingress_outputs [get_ports -filter "direction == output" ingress_*]
+set ingress_budget  [expr {0.45 * $ingress_period}]
+set ingress_clock   [at_mean_arrival clk_ingress]
+
+set_input_delay  {*}$ingress_clock -max $ingress_budget $ingress_inputs
+set_input_delay  {*}$ingress_clock -min 0.0             $ingress_inputs
+set_output_delay {*}$ingress_clock -max $ingress_budget $ingress_outputs
+set_output_delay {*}$ingress_clock -min 0.0             $ingress_outputs
+
+# ----------------------------------------------------------------------
+# Egress interface (clk_core)
+# ----------------------------------------------------------------------
+set egress_inputs  [get_ports -filter "direction == input"  egress_*]
+set egress_outputs [get_ports -filter "direction == output" egress_*]
+set egress_budget  [expr {0.65 * $core_period}]
+set core_clock     [at_mean_arrival clk_core]
+
+set_input_delay  {*}$core_clock -max $egress_budget $egress_inputs
+set_input_delay  {*}$core_clock -min 0.0            $egress_inputs
+set_output_delay {*}$core_clock -max $egress_budget $egress_outputs
+set_output_delay {*}$core_clock -min 0.0            $egress_outputs
+
+# ----------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------
+# Chains 0 to 14 shift on clk_core and chain 15 on clk_ingress. The
+# tester budget is 30% of the chain's clock in both modes.
+set scan_core_inputs     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                                     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+                                     scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_core_outputs    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                                     scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                                     scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set scan_ingress_inputs  [get_ports {scan_in[15]}]
+set scan_ingress_outputs [get_ports {scan_out[15]}]
+set scan_core_budget     [expr {0.30 * $core_period}]
+set scan_ingress_budget  [expr {0.30 * $ingress_period}]
+
+set_input_delay  {*}$core_clock    -max $scan_core_budget    $scan_core_inputs
+set_input_delay  {*}$core_clock    -min 0.0                  $scan_core_inputs
+set_output_delay {*}$core_clock    -max $scan_core_budget    $scan_core_outputs
+set_output_delay {*}$core_clock    -min 0.0                  $scan_core_outputs
+set_input_delay  {*}$ingress_clock -max $scan_ingress_budget $scan_ingress_inputs
+set_input_delay  {*}$ingress_clock -min 0.0                  $scan_ingress_inputs
+set_output_delay {*}$ingress_clock -max $scan_ingress_budget $scan_ingress_outputs
+set_output_delay {*}$ingress_clock -min 0.0                  $scan_ingress_outputs
+
+if {$scan_en_free} {
+    set_input_delay {*}$core_clock    -max $scan_core_budget    [get_ports scan_en]
+    set_input_delay {*}$core_clock    -min 0.0                  [get_ports scan_en]
+    set_input_delay {*}$ingress_clock -max $scan_ingress_budget [get_ports scan_en] -add_delay
+    set_input_delay {*}$ingress_clock -min 0.0                  [get_ports scan_en] -add_delay
+}
+
+# ----------------------------------------------------------------------
+# Clock crossings and asynchronous inputs
+# ----------------------------------------------------------------------
+# Name patterns relied on:
+#   *u_ingress_fifo*               registers of the asynchronous FIFO
+#   *u_ingress_fifo*sync*stage1*   first stages of its synchronizers
+#   *u_reset_*sync*stage1*         first stages of the reset synchronizers
+# Each crossing is bounded by one core period, the longest bound of the
+# specification, counted without clock latency.
+set crossing_bound 909.0
+
+set fifo_sync_first  [get_cells -hierarchical *u_ingress_fifo*sync*stage1*]
+set reset_sync_first [get_cells -hierarchical *u_reset_*sync*stage1*]
+set fifo_word_registers {}
+foreach register [all_registers -cells -clock clk_ingress] {
+    set name [get_full_name $register]
+    if {[string match *u_ingress_fifo* $name] && ![string match *sync* $name]} {
+        lappend fifo_word_registers $register
+    }
+}
+
+# FIFO pointers, ingress to core. Gray code changes one bit a write, so
+# the two-flop synchronizer sees an old or a new pointer, never a mix.
+set_max_delay $crossing_bound -ignore_clock_latency \
+    -from [get_clocks clk_ingress] -to $fifo_sync_first
+set_false_path -hold -from [get_clocks clk_ingress] -to $fifo_sync_first
+
+# FIFO pointers, core to ingress. Same Gray code argument as above.
+set_max_delay $crossing_bound -ignore_clock_latency \
+    -from [get_clocks clk_core] -to $fifo_sync_first
+set_false_path -hold -from [get_clocks clk_core] -to $fifo_sync_first
+
+# FIFO storage words, ingress to core. A word is written at least two
+# core cycles before the synchronized write pointer lets the core read
+# it, so the word is stable whenever it is sampled. The bound keeps the
+# words within one core period of their reader.
+set_max_delay $crossing_bound -ignore_clock_latency \
+    -from $fifo_word_registers -to [get_clocks clk_core]
+set_false_path -hold -from $fifo_word_registers -to [get_clocks clk_core]
+
+# Reset request ports are asynchronous and enter only their own
+# domain's two-flop synchronizer. The zero input delay only lets the
+# timer see their paths; the bound below replaces the clock relation.
+set reset_ports [get_ports {rst_core_n rst_ingress_n}]
+set_input_delay 0.0 {*}$core_clock    [get_ports rst_core_n]
+set_input_delay 0.0 {*}$ingress_clock [get_ports rst_ingress_n]
+set_max_delay $crossing_bound -ignore_clock_latency \
+    -from $reset_ports -to $reset_sync_first
+set_false_path -hold -from $reset_ports -to $reset_sync_first
+
+# Each domain sees the other's synchronized reset through a second
+# two-flop synchronizer, so only the bound on skew between them matters.
+set_max_delay $crossing_bound -ignore_clock_latency \
+    -from [get_clocks {clk_core clk_ingress}] -to $reset_sync_first
+set_false_path -hold -from [get_clocks {clk_core clk_ingress}] -to $reset_sync_first
