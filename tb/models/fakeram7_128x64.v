@@ -1,0 +1,33 @@
+// ======================================================================
+// fakeram7_128x64.v    simulation model of the 128x64 fake RAM
+// ======================================================================
+
+module fakeram7_128x64 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [63:0]    rd_out;
+    input      [6:0]     addr_in;
+    input                we_in;
+    input      [63:0]    wd_in;
+    input                clk;
+    input                ce_in;
+
+    reg [63:0] memory [0:127];
+
+    // The read takes the old word on a write to the same address, and
+    // rd_out keeps its value after a cycle without an enable.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+            if (we_in)
+                memory[addr_in] <= wd_in;
+        end
+    end
+
+endmodule
