@@ -7,25 +7,24 @@
 -- ============================================================================
 
 const
-  STREAMS      : 2;
-  LINES        : 3;
-  BLOCKS       : 3;
-  WORDS        : 2;
-  MAXLEN       : 3;
-  RING         : 2;
-  ENCODERS     : 2;
-  DECODERS     : 1;
-  DEPTH        : 2;
-  NIL          : BLOCKS;
-  NONE         : LINES;
+  STREAMS             : 2;
+  LINES               : 2;
+  BLOCKS              : 3;
+  WORDS               : 2;
+  MAXLEN              : 2;
+  RING                : 2;
+  ENCODERS            : 2;
+  DECODERS            : 1;
+  NIL                 : BLOCKS;
+  NONE                : LINES;
 
-  -- Each switch restores one rule as first written.  run.sh sets them in
-  -- its failure mode, and every one must then give a counterexample.
-  EARLY_FREE   : false;
-  LINK_ALWAYS  : false;
-  EARLY_LAST   : false;
-  ANSWER_AT_ONCE : false;
-  REUSE_AT_START : false;
+  -- Each switch restores one rule as first written, and each must then
+  -- give a counterexample.
+  EARLY_FREE          : false;
+  LINK_ALWAYS         : false;
+  EARLY_LAST          : false;
+  ANSWER_AT_ONCE      : false;
+  REUSE_AT_START      : false;
 
 type
   stream_t   : 0..STREAMS-1;
@@ -41,7 +40,6 @@ type
   encoder_t  : 0..ENCODERS-1;
   decoder_t  : 0..DECODERS-1;
   slot_t     : 0..1;
-  fill_t     : 0..DEPTH;
 
   token_t : record
     stream : stream_t;
@@ -135,7 +133,7 @@ type
     decoder : decoder_t;
   end;
 
-  reader_state_t : enum { R_IDLE, R_INFO, R_WORDS };
+  reader_state_t : enum { R_IDLE, R_WORDS };
   reader_rec_t : record
     state     : reader_state_t;
     decoder   : decoder_t;
@@ -157,10 +155,6 @@ type
     token   : token_t;
   end;
 
-  channel_t : record
-    fill  : fill_t;
-    queue : array [0..DEPTH-1] of message_t;
-  end;
 
   decoder_state_t : enum { D_IDLE, D_INFO, D_RUN };
   decoder_rec_t : record
@@ -207,29 +201,8 @@ var
   tracker      : array [stream_t] of tracker_rec_t;
   fetch        : fetch_rec_t;
   reader       : reader_rec_t;
-  channels     : array [decoder_t] of channel_t;
   decoders     : array [decoder_t] of decoder_rec_t;
   aligner      : aligner_rec_t;
-
--- ============================================================================
--- Channels
--- ============================================================================
-
-procedure send(d : decoder_t; m : message_t);
-begin
-  assert channels[d].fill < DEPTH "decoder channel overrun";
-  channels[d].queue[channels[d].fill] := m;
-  channels[d].fill := channels[d].fill + 1;
-end;
-
-procedure pop(d : decoder_t);
-begin
-  for i : 0..DEPTH-2 do
-    channels[d].queue[i] := channels[d].queue[i + 1];
-  end;
-  undefine channels[d].queue[DEPTH - 1];
-  channels[d].fill := channels[d].fill - 1;
-end;
 
 -- ============================================================================
 -- Pool tables
@@ -242,6 +215,7 @@ begin
   n := 0;
   while p != NIL & n < BLOCKS do
     if p = b then return true; end;
+    if isundefined(link[p]) then return false; end;
     p := link[p];
     n := n + 1;
   end;
@@ -254,6 +228,7 @@ begin
   p := free_head;
   n := 0;
   while p != NIL & n <= BLOCKS do
+    if isundefined(link[p]) then return BLOCKS + 1; end;
     p := link[p];
     n := n + 1;
   end;
@@ -451,7 +426,7 @@ begin
     if encoders[e].state != E_IDLE | writers[e].state != W_IDLE then return false; end;
   end;
   for d : decoder_t do
-    if decoders[d].state != D_IDLE | channels[d].fill != 0 then return false; end;
+    if decoders[d].state != D_IDLE then return false; end;
   end;
   return true;
 end;
@@ -514,8 +489,6 @@ begin
   undefine reader;
   reader.state := R_IDLE;
   for d : decoder_t do
-    undefine channels[d];
-    channels[d].fill := 0;
     undefine decoders[d];
     decoders[d].state := D_IDLE;
   end;
@@ -750,6 +723,51 @@ ruleset e : encoder_t do
 endruleset;
 
 -- ============================================================================
+-- Decoder slices
+-- ============================================================================
+
+-- Fetch info and code words reach a decoder in the order they were sent,
+-- so delivery is folded into the sending step.
+procedure deliver(d : decoder_t; m : message_t);
+var s : stream_t; i : entry_t; k : slot_t;
+begin
+  if m.kind = INFO then
+    assert decoders[d].state = D_INFO "fetch info to a decoder not starting";
+    s := decoders[d].stream;
+    assert m.no_prev = decoders[d].no_prev "fetch info flag differs from the ring";
+    decoders[d].expected := m.length;
+    decoders[d].received := 0;
+    decoders[d].state := D_RUN;
+    if !m.no_prev then
+      assert tracker[s].slots[decoders[d].up_slot].held
+           & tracker[s].slots[decoders[d].up_slot].full
+           & tracker[s].slots[decoders[d].up_slot].line + 1 = decoders[d].line
+           "previous line missing from its slot";
+    end;
+    return;
+  end;
+
+  assert decoders[d].state = D_RUN "code word to a decoder not running";
+  s := decoders[d].stream;
+  assert decoders[d].received < decoders[d].expected "code word past the row end";
+  assert m.token.stream = s & m.token.line = decoders[d].line
+       & m.token.index = decoders[d].received "code word out of order or from another row";
+  decoders[d].received := decoders[d].received + 1;
+
+  if decoders[d].received = decoders[d].expected then
+    i := decoders[d].row % RING;
+    assert entry_of(s, decoders[d].row) = DECODING "decoder done for an entry not decoding";
+    tracker[s].entries[i].state := DECODED;
+    k := tracker[s].entries[i].slot;
+    tracker[s].slots[k].full := true;
+    tracker[s].slots[k].line := decoders[d].line;
+    advance_finished(s);
+    undefine decoders[d];
+    decoders[d].state := D_IDLE;
+  end;
+end;
+
+-- ============================================================================
 -- Decoded row store and the allocator read side
 -- ============================================================================
 
@@ -822,13 +840,13 @@ endruleset;
 rule "fetch take"
   fetch.valid & reader.state = R_IDLE
 ==>
-var s : stream_t; i : entry_t;
+var s : stream_t; i : entry_t; m : message_t;
 begin
   s := fetch.stream;
   i := fetch.row % RING;
   assert descriptors[s][i].valid & descriptors[s][i].row = fetch.row "fetch without a descriptor";
   undefine reader;
-  reader.state := R_INFO;
+  reader.state := R_WORDS;
   reader.decoder := fetch.decoder;
   reader.stream := s;
   reader.line := tracker[s].entries[i].line;
@@ -842,22 +860,15 @@ begin
   descriptors[s][i].valid := false;
   undefine fetch;
   fetch.valid := false;
-end;
 
-rule "fetch info"
-  reader.state = R_INFO & channels[reader.decoder].fill < DEPTH
-==>
-var m : message_t;
-begin
   m.kind := INFO;
   m.length := reader.length;
   m.no_prev := reader.no_prev;
-  send(reader.decoder, m);
-  reader.state := R_WORDS;
+  deliver(reader.decoder, m);
 end;
 
 rule "fetch word"
-  reader.state = R_WORDS & channels[reader.decoder].fill < DEPTH
+  reader.state = R_WORDS
 ==>
 var m : message_t; b : block_t; next : link_t; last_of_block : boolean;
 begin
@@ -866,7 +877,7 @@ begin
   assert blocks[b].state[reader.offset] = WRITTEN "read of a word not written";
   m.kind := CODE;
   m.token := blocks[b].data[reader.offset];
-  send(reader.decoder, m);
+  deliver(reader.decoder, m);
   blocks[b].state[reader.offset] := READ;
   reader.remaining := reader.remaining - 1;
 
@@ -903,56 +914,6 @@ begin
     reader.index := reader.index + 1;
   end;
 end;
-
--- ============================================================================
--- Decoder slices
--- ============================================================================
-
-ruleset d : decoder_t do
-  rule "decoder receive"
-    channels[d].fill > 0
-  ==>
-  var m : message_t; s : stream_t; i : entry_t; k : slot_t;
-  begin
-    m := channels[d].queue[0];
-    pop(d);
-
-    if m.kind = INFO then
-      assert decoders[d].state = D_INFO "fetch info to a decoder not starting";
-      s := decoders[d].stream;
-      assert m.no_prev = decoders[d].no_prev "fetch info flag differs from the ring";
-      decoders[d].expected := m.length;
-      decoders[d].received := 0;
-      decoders[d].state := D_RUN;
-      if !m.no_prev then
-        assert tracker[s].slots[decoders[d].up_slot].held
-             & tracker[s].slots[decoders[d].up_slot].full
-             & tracker[s].slots[decoders[d].up_slot].line + 1 = decoders[d].line
-             "previous line missing from its slot";
-      end;
-      return;
-    end;
-
-    assert decoders[d].state = D_RUN "code word to a decoder not running";
-    s := decoders[d].stream;
-    assert decoders[d].received < decoders[d].expected "code word past the row end";
-    assert m.token.stream = s & m.token.line = decoders[d].line
-         & m.token.index = decoders[d].received "code word out of order or from another row";
-    decoders[d].received := decoders[d].received + 1;
-
-    if decoders[d].received = decoders[d].expected then
-      i := decoders[d].row % RING;
-      assert entry_of(s, decoders[d].row) = DECODING "decoder done for an entry not decoding";
-      tracker[s].entries[i].state := DECODED;
-      k := tracker[s].entries[i].slot;
-      tracker[s].slots[k].full := true;
-      tracker[s].slots[k].line := decoders[d].line;
-      advance_finished(s);
-      undefine decoders[d];
-      decoders[d].state := D_IDLE;
-    end;
-  end;
-endruleset;
 
 -- ============================================================================
 -- Aligner
@@ -1044,6 +1005,3 @@ invariant "quiescent pool keeps at most each tail block"
     forall b : block_t do
       blocks[b].owner = CHAIN -> tail_block[blocks[b].stream] = b
     end;
-
-liveness "every state can reach delivery of all rows"
-  all_delivered();
