@@ -1,0 +1,132 @@
+# ======================================================================
+# hdr_deinterleaver.toml    sign-off configuration of the block
+# ======================================================================
+
+include  = "signoff/hdr_deinterleaver.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/hdr_deinterleaver.synth.v"
+def   = "build/flow/final/hdr_deinterleaver.def"
+gds   = "build/flow/final/hdr_deinterleaver.gds"
+
+# ----------------------------------------------------------------------
+# Trimmed kit
+# ----------------------------------------------------------------------
+# Every view comes from the kit copy that flow/setup_kit.tcl builds with
+# the SLVT cells removed.
+[platform]
+lef = [
+    "build/kit/lef/asap7_tech_1x_201209.lef",
+    "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/kit/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef",
+]
+gds = [
+    "build/kit/gds/asap7sc7p5t_28_R_220121a.gds",
+    "build/kit/gds/asap7sc7p5t_28_L_220121a.gds",
+    "build/kit/gds/asap7sc7p5t_28_SRAM_220121a.gds",
+]
+
+[[corner]]
+name = "SS"
+lib  = [
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
+]
+
+[[corner]]
+name = "TT"
+lib  = [
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
+]
+
+[[corner]]
+name = "FF"
+lib  = [
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz",
+    "build/kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+    "build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz",
+]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+# The kit's 256x256 model ORs a write into the old word and its 128x64
+# model is an empty stub, so both are simulated from models of our own.
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hdr_deinterleaver_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hdr_deinterleaver_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ingress_n"]
+reason = "reset requests are asynchronous and pass two-flop synchronizers in each domain that reads them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_ingress_fifo.write_gray*",
+    "u_ingress_fifo.read_gray_register*",
+    "u_ingress_fifo.flush_request",
+    "u_ingress_fifo.acknowledge",
+    "u_ingress_fifo.ingress_pending",
+]
+reason = "FIFO Gray pointers and the flush handshake pass two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress_fifo.storage*"]
+reason = "FIFO words are read only once the synchronized write pointer covers them, two core cycles after the write"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
