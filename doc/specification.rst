@@ -140,7 +140,10 @@ rebuilt. A lost S row therefore costs its own line only. Then:
 - if the partner was dropped, was never received, or has another width, the
   exposure is flagged missing for the whole S row and its pixels are zero.
 
-The aligner never waits for a missing partner. While it waits for a late one
+A lookup is answered only once each partner is DECODING, DECODED, DROPPED
+or absent, because a row still being received or encoded can yet be dropped
+and the flags of an S row never change inside it. The aligner never waits
+for a missing partner. While it waits for a late one
 it reads nothing more from the splitter, which lowers ``ingress_ready`` once
 the FIFO is full. The aligner holds word 0 of the next L and M row of every
 camera, loaded as soon as that row has been rebuilt that far, so the first
@@ -335,8 +338,8 @@ Unit                      Count       Clock     Function
 5.2 Row tracking
 ----------------
 
-The pool allocator keeps, for each L/M stream, a 16-entry ring of row
-records in arrival order. An entry is opened when the raw row store accepts
+The row tracker in the decoded row store keeps, for each L/M stream, a
+16-entry ring of row records in arrival order. An entry is opened when the raw row store accepts
 the row's first beat, with its line and frame, and passes through these
 states:
 
@@ -351,11 +354,15 @@ DECODED     rebuilt completely
 ==========  ==================================================================
 
 Three pointers walk each ring: the write pointer, the decode pointer and the
-align pointer. An entry is reused once both the decode pointer and the align
-pointer have passed it. The line, frame and state of every entry stand in
+align pointer. An entry is reused only once it has been retired by the
+aligner and is DECODED or DROPPED, since the decode pointer passes an entry
+when its rebuild starts, not when it ends. Rows retired before they are
+rebuilt are still rebuilt, because the next row predicts from them. The line, frame and state of every entry stand in
 flip-flops, so that the aligner can compare them in one cycle. The start
 block, start word, length in words, width and the no-previous-line flag stand
-in the descriptor macro.
+in the descriptor macro of the pool allocator (start block in bits 6:0,
+start word in 11:7, length in 19:12, width in beats in 28:20 and the flag in
+bit 29).
 
 5.3 Encoding path
 -----------------
@@ -379,7 +386,9 @@ starts without the previous line.
 
 The decoded row store starts the row at a stream's decode pointer on a free
 decoder when the row is STORED, one of the stream's two slots is free and the
-stream's previous row is DECODED (or the row has no previous line). The pool
+stream's previous row is DECODED. This holds even for a row coded without the
+previous line, because two rows of a stream can share a block, and a reader
+that reached the block's last word first would free it under the other. The pool
 allocator then streams the row's words from the pool, following the block
 links and freeing each block after its last word. The decoder reads the
 previous row from the other slot and writes each rebuilt 21-pixel word into
@@ -459,7 +468,18 @@ pointer is ever cleared while the other side can see it.
    ``ingress_ready`` after it sees the request fall.
 
 A reset request of one cycle of either clock is enough. ``clk_ingress`` must
-run during a core reset unless ``rst_ingress_n`` is low too.
+run during a core reset unless ``rst_ingress_n`` is low too. Step 3 takes
+``rst_ingress_n`` low for 8 core cycles as the acknowledgement, which is safe
+while 8 core periods exceed 3 ingress periods (ingress periods up to 2.4 ns
+at the core's 909 ps), since the ingress side lowers ``ingress_ready`` within
+3 of its cycles. The ingress side also remembers its own reset until it sees
+the flush request, so a one-cycle ingress reset still empties the FIFO.
+
+Because the pointers and the sequencer are never reset, a simulation that
+starts every flip-flop unknown keeps the FIFO unknown. Silicon starts each
+flip-flop at 0 or 1, from which the sequence recovers, so the four-state
+check of the block starts the FIFO from random known values and every other
+flip-flop unknown.
 
 6.4 Scan
 --------
@@ -765,3 +785,36 @@ taken. The status unit offers its packet on ``status_valid``,
 stage takes a status packet only while no triplet row is in progress, and
 then takes no triplet beat until the packet's last beat. ``egress_hold``
 clears its entries.
+
+8.13 Rules at the unit boundaries
+---------------------------------
+
+The following rules complete the interfaces above. The HDR Deinterleaver
+Pool Protocol gives the allocation rules that its models found necessary,
+with the counterexample behind each.
+
+- The raw row store offers the last raw word of a row to its encoder only
+  after the row's last beat has been accepted, so an abort always reaches an
+  encoder before its last compressed word. An abort that arrives after the
+  last compressed word has been taken is ignored by the slice.
+- ``code_overflow`` pulses in the cycle after the handshake of the word that
+  found no block, and that word is discarded. ``code_valid`` falls in the next
+  cycle. Pulses that reach an idle slice are ignored.
+- A block is taken only when a word needs it, and a link is written only when
+  a row crosses the end of a block. A row that starts where the stream's last
+  block is full starts on a new block without a link, since the descriptor
+  gives its start.
+- A word overflows only when the spare block, the fresh counter and the free
+  list are all empty. The free list is first-in first-out through the link
+  table, which takes one access a cycle in this order: chain link, returned
+  blocks, cut-back chains, spare refill, readers' next-block lookups.
+- A reader returns a block only after its read of word 23 has been taken by
+  the pool. A fetch waits while another row of the same stream is being read.
+- After a ring-full drop the stream's next row is coded without the previous
+  line, and the previous row's raw slot is released when that next row starts.
+- The raw row store passes the ring entry and the frame of each encoding row
+  to the allocator (``enc_entry``, ``enc_frame``), and it alone drives
+  ``row_close``, also for a queued row that was aborted before its encoding.
+- Pool read data returns a fixed 3 cycles after the read is taken.
+- An encoder forces ``b`` and ``c`` to zero itself when ``enc_no_prev`` is set.
+  Decoded words set the pixels past the row end to zero.
