@@ -40,7 +40,7 @@ Scan shift clock                   100 MHz on both clock ports
 Row width                          16 to 1920 pixels, a multiple of 4
 Pixel                              12-bit RAW
 Ingress peak                       4 pixels at 700 MHz (2.8 Gpixel/s)
-Slices (``SLICES``)                8 (4 encoder and 4 decoder slices)
+Slices (``SLICES``)                6 (3 encoder and 3 decoder slices)
 Codec rate                         1 pixel a cycle in each slice
 Short-beat latency                 at most 10 core cycles
 SRAM macros                        23 x ``fakeram7_256x256``, 2 x ``fakeram7_128x64``
@@ -283,13 +283,17 @@ first word is written into it.
 A row of 1920 pixels takes 480 ingress beats, which is 754 core cycles at the
 ingress peak, and 1920 core cycles to encode or rebuild. With L and M rows
 only, a row arrives every 754 cycles and occupies an encoder for 1920, so
-2.55 of the 4 encoders are busy on average. Every L or M pixel is encoded
-once and rebuilt once, so 8 slices carry 4 L/M pixels a cycle (4.4 Gpixel/s)
-against a peak of 2.55 pixels a cycle, a margin of 57% even if every row were
-L or M.
+2.55 of the 3 encoders are busy on average. Every L or M pixel is encoded
+once and rebuilt once, so 6 slices carry 3 L/M pixels a cycle (3.3 Gpixel/s)
+against a peak of 2.55 pixels a cycle, a margin of 18% even if every row were
+L or M, as at the start of a frame. The plan's 8 slices gave 57%, but the
+first synthesis of the complete design came to 108,000 cells at 8 slices
+against 85,000 planned, and 6 is the smallest count that still carries the
+peak.
 
 The raw row store holds the previous row of each of the 8 L/M streams, which
-the next row's encoder reads, and 4 rows in flight. A row that finds no free
+the next row's encoder reads, and 4 rows in flight (one a row arriving and
+one for each encoder). A row that finds no free
 slot waits in the splitter, and ``ingress_ready`` falls when the FIFO fills.
 
 The decoded row store holds two rows of each L/M stream: one that the aligner
@@ -590,8 +594,8 @@ Signal                         Dir  Meaning
 ``enc_word_valid[E-1:0]``      out  a raw word and its previous-row word are valid
 ``enc_word_ready[E-1:0]``      in   the words are taken
 ``enc_cur_word[252E-1:0]``     out  21 pixels of the row
-``enc_up_word[252E-1:0]``      out  the same 21 pixels of the previous row (zero
-                                     when coded without it)
+``enc_up_word[252E-1:0]``      out  the same 21 pixels of the previous row (not
+                                    used when coded without it)
 ``enc_abort[E-1:0]``           out  one-cycle pulse: drop the row now
 ``enc_done[E-1:0]``            in   one-cycle pulse: the row is finished
 ``enc_dropped[E-1:0]``         in   with done: the row was dropped

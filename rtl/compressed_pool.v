@@ -19,9 +19,9 @@ module compressed_pool #(
     input  wire [7:0]          read_address,
     input  wire [TAG_BITS-1:0] read_tag,
 
-    output reg                 read_data_valid,
-    output reg  [TAG_BITS-1:0] read_data_tag,
-    output reg  [255:0]        read_data
+    output wire                read_data_valid,
+    output wire [TAG_BITS-1:0] read_data_tag,
+    output wire [255:0]        read_data
 );
 
     localparam COLUMNS = 4;
@@ -112,7 +112,8 @@ module compressed_pool #(
     // ------------------------------------------------------------------
     // Stage 1 holds the read while the macro samples its inputs, stage 2
     // while the data passes the column multiplexer into the column
-    // register, and the bus register after the column select ends it.
+    // register. In stage 3 the column select drives the bus, and the
+    // reader's own word register ends the path.
     reg                stage1_valid;
     reg [1:0]          stage1_column;
     reg [1:0]          stage1_row;
@@ -131,12 +132,10 @@ module compressed_pool #(
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
-            read_data_valid <= 1'b0;
         end else begin
             stage1_valid <= read_taken;
             stage2_valid <= stage1_valid;
             stage3_valid <= stage2_valid;
-            read_data_valid <= stage3_valid;
         end
     end
 
@@ -149,7 +148,6 @@ module compressed_pool #(
         stage2_tag <= stage1_tag;
         stage3_column <= stage2_column;
         stage3_tag <= stage2_tag;
-        read_data_tag <= stage3_tag;
     end
 
     always @(posedge clk) begin
@@ -164,9 +162,8 @@ module compressed_pool #(
         end
     end
 
-    always @(posedge clk) begin
-        if (stage3_valid)
-            read_data <= column_read_data[stage3_column];
-    end
+    assign read_data_valid = stage3_valid;
+    assign read_data_tag   = stage3_tag;
+    assign read_data       = column_read_data[stage3_column];
 
 endmodule

@@ -26,10 +26,10 @@ module pool_allocator #(
     output reg  [SLICES/2-1:0]     code_closed,
 
     // Compressed pool
-    output reg                     write_valid,
-    output reg  [3:0]              write_macro,
-    output reg  [7:0]              write_address,
-    output reg  [255:0]            write_data,
+    output wire                    write_valid,
+    output wire [3:0]              write_macro,
+    output wire [7:0]              write_address,
+    output wire [255:0]            write_data,
     output reg                     read_valid,
     input  wire                    read_ready,
     output reg  [3:0]              read_macro,
@@ -287,13 +287,18 @@ module pool_allocator #(
     reg [6:0]  descriptor_write_address;
     reg [63:0] descriptor_write_data;
 
+    // The pool registers the write at its column pins, so the word goes
+    // onto the write bus in the cycle it is taken.
+    assign write_valid   = take_store;
+    assign write_macro   = (take_word >= 5'd12) ? take_word[3:0] - 4'd12 : take_word[3:0];
+    assign write_address = {take_block, take_word >= 5'd12};
+    assign write_data    = code_word[256 * take_context +: 256];
+
     always @(posedge clk) begin
         if (reset) begin
-            write_valid <= 1'b0;
             chain_valid <= 1'b0;
             descriptor_write <= 1'b0;
         end else begin
-            write_valid <= take_store;
             descriptor_write <= take_store & take_last;
             if (take_store & take_link)
                 chain_valid <= 1'b1;
@@ -301,11 +306,6 @@ module pool_allocator #(
                 chain_valid <= 1'b0;
         end
 
-        if (take_store) begin
-            write_macro <= (take_word >= 5'd12) ? take_word[3:0] - 4'd12 : take_word[3:0];
-            write_address <= {take_block, take_word >= 5'd12};
-            write_data <= code_word[256 * take_context +: 256];
-        end
         if (take_store & take_link) begin
             chain_from <= context_tail_block[take_context];
             chain_to <= spare_block;
@@ -328,24 +328,49 @@ module pool_allocator #(
     reg [E-1:0] reader_next_valid;
     reg [E-1:0] reader_next_pending;
     reg [E-1:0] free_valid;
+    reg [E-1:0] reader_credit;
+    reg [E-1:0] output_pop;
+    reg [E-1:0] output_push;
     reg [2:0]   reader_stream    [0:E-1];
     reg [6:0]   reader_block     [0:E-1];
     reg [4:0]   reader_word      [0:E-1];
     reg [7:0]   reader_remaining [0:E-1];
     reg [6:0]   reader_next      [0:E-1];
-    reg [1:0]   reader_credit    [0:E-1];
     reg [6:0]   free_block       [0:E-1];
 
     // ------------------------------------------------------------------
     // Link table
     // ------------------------------------------------------------------
-    // One access a cycle: a chain link, then returned blocks, then the
-    // spare refill, then the next-block lookups of the readers.
+    // One access a cycle: a chain link, then returned blocks, cut-back
+    // chains, the spare refill and the readers' next-block lookups.
 
     // A reader returns a block only once its read of word 23 has left
     // the read register for the pool, so a later write to the block can
     // never pass that read.
     wire read_slot_open = ~read_valid | read_ready;
+
+    reg        link_enable;
+    reg        link_write;
+    reg [6:0]  link_address;
+    reg [63:0] link_write_data;
+    wire [63:0] link_read_data;
+
+    // Read returns: the pop or a reader lookup, two cycles after issue
+    reg       link_stage1_valid;
+    reg       link_stage1_pop;
+    reg [INDEX_BITS-1:0] link_stage1_reader;
+    reg       link_stage2_valid;
+    reg       link_stage2_pop;
+    reg [INDEX_BITS-1:0] link_stage2_reader;
+
+    reg [INDEX_BITS-1:0] lookup_reader;
+
+    // The link read of a refill returns the next free-list head. It is
+    // used as the head in the cycle it arrives, so a pop or a push in that
+    // cycle never sees the old head, which has just become the spare.
+    wire       head_return = link_stage2_valid & link_stage2_pop;
+    wire [6:0] head_block  = head_return ? link_read_data[6:0] : list_head;
+    wire       head_known  = ~head_pending | head_return;
 
     reg       free_pick_valid;
     reg [INDEX_BITS-1:0] free_pick;
@@ -391,7 +416,7 @@ module pool_allocator #(
             push_first = cut_first[cut_pick];
             push_last = cut_last[cut_pick];
             push_count = {4'd0, cut_count[cut_pick]};
-        end else if (~spare_valid & ~fresh_left & (list_count != 8'd0) & ~head_pending) begin
+        end else if (~spare_valid & ~fresh_left & (list_count != 8'd0) & head_known) begin
             pop_go = 1'b1;
         end else begin
             for (r = E - 1; r >= 0; r = r - 1)
@@ -399,22 +424,6 @@ module pool_allocator #(
                     lookup_go = {{(E-1){1'b0}}, 1'b1} << r;
         end
     end
-
-    reg        link_enable;
-    reg        link_write;
-    reg [6:0]  link_address;
-    reg [63:0] link_write_data;
-    wire [63:0] link_read_data;
-
-    // Read returns: the pop or a reader lookup, two cycles after issue
-    reg       link_stage1_valid;
-    reg       link_stage1_pop;
-    reg [INDEX_BITS-1:0] link_stage1_reader;
-    reg       link_stage2_valid;
-    reg       link_stage2_pop;
-    reg [INDEX_BITS-1:0] link_stage2_reader;
-
-    reg [INDEX_BITS-1:0] lookup_reader;
 
     always @(*) begin
         lookup_reader = {INDEX_BITS{1'b0}};
@@ -445,7 +454,7 @@ module pool_allocator #(
             link_address <= list_tail;
             link_write_data <= {57'd0, push_first};
         end else if (pop_go) begin
-            link_address <= list_head;
+            link_address <= head_block;
         end else begin
             link_address <= reader_block[lookup_reader];
         end
@@ -481,10 +490,13 @@ module pool_allocator #(
                 fresh_next <= fresh_next + 8'd1;
             end else if (pop_go) begin
                 spare_valid <= 1'b1;
-                spare_block <= list_head;
+                spare_block <= head_block;
             end else if (spare_taken) begin
                 spare_valid <= 1'b0;
             end
+
+            if (head_return)
+                list_head <= link_read_data[6:0];
 
             if (push_any & ~push_chain) begin
                 if (list_count == 8'd0)
@@ -493,13 +505,12 @@ module pool_allocator #(
                 list_count <= list_count + push_count;
             end else if (pop_go) begin
                 list_count <= list_count - 8'd1;
-                head_pending <= list_count >= 8'd2;
             end
 
-            if (link_stage2_valid & link_stage2_pop) begin
-                list_head <= link_read_data[6:0];
+            if (pop_go)
+                head_pending <= list_count >= 8'd2;
+            else if (head_return)
                 head_pending <= 1'b0;
-            end
         end
 
         free_blocks <= {7'd0, spare_valid} + (8'd128 - fresh_next) + list_count;
@@ -611,7 +622,7 @@ module pool_allocator #(
 
     always @(*) begin
         for (r = 0; r < E; r = r + 1)
-            read_eligible[r] = reader_active[r] & (reader_credit[r] != 2'd2) &
+            read_eligible[r] = reader_active[r] & (~reader_credit[r] | output_pop[r]) &
                                ~((reader_word[r] == 5'd23) &
                                  (free_valid[r] | ((reader_remaining[r] != 8'd1) & ~reader_next_valid[r])));
 
@@ -656,20 +667,16 @@ module pool_allocator #(
     // ------------------------------------------------------------------
     // Reader state
     // ------------------------------------------------------------------
-    reg [E-1:0] output_pop;
-    reg [E-1:0] output_push;
-
     always @(posedge clk) begin
         if (reset) begin
             reader_active <= {E{1'b0}};
             reader_next_valid <= {E{1'b0}};
             reader_next_pending <= {E{1'b0}};
             free_valid <= {E{1'b0}};
-            for (r = 0; r < E; r = r + 1)
-                reader_credit[r] <= 2'd0;
+            reader_credit <= {E{1'b0}};
         end else begin
             for (r = 0; r < E; r = r + 1) begin
-                reader_credit[r] <= reader_credit[r] + {1'b0, issue_valid & (issue_reader == r[INDEX_BITS-1:0])} - {1'b0, output_pop[r]};
+                reader_credit[r] <= (reader_credit[r] & ~output_pop[r]) | (issue_valid & (issue_reader == r[INDEX_BITS-1:0]));
 
                 if (push_free[r])
                     free_valid[r] <= 1'b0;
@@ -721,40 +728,38 @@ module pool_allocator #(
     end
 
     // ------------------------------------------------------------------
-    // Output buffers, two words a decoder slice
+    // Output word, one a decoder slice
     // ------------------------------------------------------------------
-    reg [1:0]   output_count [0:E-1];
-    reg [255:0] output_head  [0:E-1];
-    reg [255:0] output_next  [0:E-1];
+    // A reader has one word in flight or waiting here. The decoder takes
+    // a word at least eight cycles after the one before, which covers the
+    // read latency, so its own buffer never runs dry.
+    reg [E-1:0] output_valid;
+    reg [255:0] output_word [0:E-1];
 
     always @(*) begin
         for (r = 0; r < E; r = r + 1) begin
-            output_pop[r] = (output_count[r] != 2'd0) & dec_code_ready[r];
+            output_pop[r] = output_valid[r] & dec_code_ready[r];
             output_push[r] = read_data_valid & (read_data_tag == r[2:0]);
         end
     end
 
     always @(posedge clk) begin
-        for (r = 0; r < E; r = r + 1) begin
-            if (reset)
-                output_count[r] <= 2'd0;
-            else
-                output_count[r] <= output_count[r] + {1'b0, output_push[r]} - {1'b0, output_pop[r]};
+        if (reset)
+            output_valid <= {E{1'b0}};
+        else
+            output_valid <= output_push | (output_valid & ~output_pop);
 
-            if (output_push[r] & ((output_count[r] == 2'd0) | ((output_count[r] == 2'd1) & output_pop[r])))
-                output_head[r] <= read_data;
-            else if (output_pop[r])
-                output_head[r] <= output_next[r];
-            if (output_push[r] & (output_count[r] != 2'd0))
-                output_next[r] <= read_data;
+        for (r = 0; r < E; r = r + 1) begin
+            if (output_push[r])
+                output_word[r] <= read_data;
         end
     end
 
     genvar index;
     generate
         for (index = 0; index < E; index = index + 1) begin : g_output
-            assign dec_code_valid[index] = output_count[index] != 2'd0;
-            assign dec_code_word[256 * index +: 256] = output_head[index];
+            assign dec_code_valid[index] = output_valid[index];
+            assign dec_code_word[256 * index +: 256] = output_word[index];
         end
     endgenerate
 

@@ -57,6 +57,7 @@ module raw_row_store #(
     localparam SLOTS   = 12;
     localparam STREAMS = 8;
     localparam MACROS  = 5;
+    localparam COLUMNS = 2;
     localparam INDEX_BITS = (E > 4) ? 3 : (E > 2) ? 2 : 1;
 
     localparam PHASE_IDLE    = 3'd0;
@@ -71,6 +72,7 @@ module raw_row_store #(
     integer j;
     integer m;
     integer s;
+    integer c;
 
     // Slot placement: word 0 of slot s sits in macro s mod 5 at 19 s
     function [2:0] slot_macro;
@@ -111,6 +113,7 @@ module raw_row_store #(
     reg [SLOTS-1:0] slot_busy;
     reg [SLOTS-1:0] slot_aborted;
     reg [SLOTS-1:0] slot_no_prev;
+    reg [SLOTS-1:0] slot_complete;
     reg [6:0]       slot_written [0:SLOTS-1];
     reg [6:0]       slot_words   [0:SLOTS-1];
     reg [8:0]       slot_beats   [0:SLOTS-1];
@@ -153,13 +156,14 @@ module raw_row_store #(
     reg         in_active;
     reg         in_skip;
     reg         in_flush;
+    reg         in_fresh;
     reg [3:0]   in_slot;
     reg [4:0]   in_position;
     reg [6:0]   in_word;
     reg [2:0]   in_step;
     reg [2:0]   in_macro;
     reg [7:0]   in_address;
-    reg [251:0] assembly;
+    reg [35:0]  carry;
     reg [1:0]   first_gap;
 
     reg  [3:0]         free_slot;
@@ -188,28 +192,10 @@ module raw_row_store #(
     wire take_open  = take_first & ~ring_full[raw_stream];
     wire take_pixel = (take_open | (beat_take & in_active & ~raw_abort));
 
-    // Assembly at the word position of the beat
-    wire [4:0]   position = take_open ? 5'd0 : in_position;
-    wire [251:0] held = take_open ? 252'd0 : assembly;
-    wire         word_full = position >= 5'd17;
-    wire         word_done = take_pixel & (word_full | raw_last);
-    wire         leftover = take_pixel & raw_last & (position >= 5'd18);
-
-    reg [251:0] merged;
-    reg [251:0] carried;
-
-    always @(*) begin
-        merged = held;
-        carried = 252'd0;
-        for (j = 0; j < 21; j = j + 1) begin
-            for (i = 0; i < 4; i = i + 1) begin
-                if ({27'd0, position} + i == j)
-                    merged[12 * j +: 12] = raw_pixels[12 * i +: 12];
-                if ({27'd0, position} + i == j + 21)
-                    carried[12 * j +: 12] = raw_pixels[12 * i +: 12];
-            end
-        end
-    end
+    wire [4:0] position  = take_open ? 5'd0 : in_position;
+    wire       word_full = position >= 5'd17;
+    wire       word_done = take_pixel & (word_full | raw_last);
+    wire       leftover  = take_pixel & raw_last & (position >= 5'd18);
 
     wire [3:0] word_slot    = take_open ? free_slot : in_slot;
     wire [6:0] word_index   = take_open ? 7'd0 : in_word;
@@ -217,23 +203,75 @@ module raw_row_store #(
     wire [2:0] word_macro   = take_open ? slot_macro(free_slot) : in_macro;
     wire [7:0] word_address = take_open ? slot_base(free_slot) : in_address;
 
-    // Write request, always served in the next cycle
-    reg         write_valid;
-    reg [3:0]   write_slot;
-    reg [2:0]   write_macro;
-    reg [7:0]   write_address;
-    reg [251:0] write_data;
+    // ------------------------------------------------------------------
+    // Column write registers
+    // ------------------------------------------------------------------
+    // A word is assembled in place in the write register of its macro
+    // column, so the register holds the whole word in the cycle after its
+    // last pixels arrive, when the macro writes it. Pixels past the word
+    // end wait in the carry register. The first pixels of a word clear the
+    // rest of it, so a partial last word is zero beyond the row end.
+    wire       fill_go      = take_pixel | in_flush;
+    wire       fill_fresh   = take_open | in_fresh;
+    wire [2:0] fill_macro   = in_flush ? in_macro : word_macro;
+    wire [7:0] fill_address = in_flush ? in_address : word_address;
+    wire       fill_column  = fill_macro >= 3'd3;
+    wire       write_now    = word_done | in_flush;
+
+    reg [251:0] fill_data;
+    reg [20:0]  fill_enable;
+    reg [35:0]  carried;
+
+    always @(*) begin
+        fill_data = 252'd0;
+        carried = 36'd0;
+        for (j = 0; j < 21; j = j + 1) begin
+            fill_enable[j] = fill_fresh;
+            if ((j < 3) && ({27'd0, position} > j))
+                fill_data[12 * j +: 12] = carry[12 * (j % 3) +: 12];
+            for (i = 0; i < 4; i = i + 1) begin
+                if (take_pixel & ({27'd0, position} + i == j)) begin
+                    fill_data[12 * j +: 12] = raw_pixels[12 * i +: 12];
+                    fill_enable[j] = 1'b1;
+                end
+            end
+        end
+        for (j = 0; j < 3; j = j + 1) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                if ({27'd0, position} + i == j + 21)
+                    carried[12 * j +: 12] = raw_pixels[12 * i +: 12];
+            end
+        end
+    end
+
+    reg [251:0] column_write_data [0:COLUMNS-1];
+
+    always @(posedge clk) begin
+        for (c = 0; c < COLUMNS; c = c + 1) begin
+            for (j = 0; j < 21; j = j + 1) begin
+                if (fill_go & fill_enable[j] & (fill_column == c[0]))
+                    column_write_data[c][12 * j +: 12] <= fill_data[12 * j +: 12];
+            end
+        end
+    end
+
+    // Written words, counted a cycle after the write request
+    reg       write_valid;
+    reg [3:0] write_slot;
 
     always @(posedge clk) begin
         if (reset) begin
             in_active <= 1'b0;
             in_skip <= 1'b0;
             in_flush <= 1'b0;
+            in_fresh <= 1'b1;
             write_valid <= 1'b0;
             first_gap <= 2'd0;
         end else begin
-            write_valid <= word_done | in_flush;
+            write_valid <= write_now;
             in_flush <= leftover;
+            if (take_pixel)
+                in_fresh <= word_done;
 
             if (take_first)
                 first_gap <= 2'd3;
@@ -261,27 +299,19 @@ module raw_row_store #(
                 in_macro <= (word_macro == 3'd4) ? 3'd0 : word_macro + 3'd1;
                 in_step <= (word_step == 3'd4) ? 3'd0 : word_step + 3'd1;
                 in_address <= word_address + {7'd0, word_step == 3'd4};
-                assembly <= word_full ? carried : 252'd0;
                 in_position <= word_full ? position - 5'd17 : 5'd0;
             end else begin
                 in_word <= word_index;
                 in_macro <= word_macro;
                 in_step <= word_step;
                 in_address <= word_address;
-                assembly <= merged;
                 in_position <= position + 5'd4;
             end
         end
 
         if (word_done) begin
             write_slot <= word_slot;
-            write_macro <= word_macro;
-            write_address <= word_address;
-            write_data <= merged;
-        end else if (in_flush) begin
-            write_macro <= in_macro;
-            write_address <= in_address;
-            write_data <= assembly;
+            carry <= carried;
         end
     end
 
@@ -330,39 +360,46 @@ module raw_row_store #(
     // ==================================================================
     // Macro arbitration
     // ==================================================================
+    // The write goes first. One read is granted a cycle, to the lowest
+    // slice whose macro is not being written, so all reads share one
+    // return path into the word registers.
     wire [E-1:0]       request_valid;
     wire [3*E-1:0]     request_macro;
     wire [8*E-1:0]     request_address;
     reg  [E-1:0]       granted;
+    reg                grant_any;
+    reg  [INDEX_BITS-1:0] grant_slice;
     reg  [MACROS-1:0]  macro_take;
     reg  [MACROS-1:0]  macro_read;
-    reg  [INDEX_BITS-1:0] macro_slice [0:MACROS-1];
 
     genvar index;
     generate
         for (index = 0; index < E; index = index + 1) begin : g_request
             wire upper = slice_phase[index] == PHASE_UPPER;
-            assign request_valid[index] = (slice_phase[index] == PHASE_CURRENT) | upper;
+            assign request_valid[index] = ((slice_phase[index] == PHASE_CURRENT) | upper) &
+                                          ~(write_now & (fill_macro == request_macro[3 * index +: 3]));
             assign request_macro[3 * index +: 3] = upper ? upper_macro[index] : current_macro[index];
             assign request_address[8 * index +: 8] = upper ? upper_address[index] : current_address[index];
         end
     endgenerate
 
-    // The write goes first, then the lowest slice
     always @(*) begin
-        granted = {E{1'b0}};
-        for (m = 0; m < MACROS; m = m + 1) begin
-            macro_take[m] = write_valid & (write_macro == m[2:0]);
-            macro_read[m] = 1'b0;
-            macro_slice[m] = {INDEX_BITS{1'b0}};
-            for (i = E - 1; i >= 0; i = i - 1) begin
-                if (request_valid[i] & (request_macro[3 * i +: 3] == m[2:0])) begin
-                    macro_read[m] = ~macro_take[m];
-                    macro_slice[m] = i[INDEX_BITS-1:0];
-                end
+        grant_any = 1'b0;
+        grant_slice = {INDEX_BITS{1'b0}};
+        for (i = E - 1; i >= 0; i = i - 1) begin
+            if (request_valid[i]) begin
+                grant_any = 1'b1;
+                grant_slice = i[INDEX_BITS-1:0];
             end
-            if (macro_read[m])
-                granted[macro_slice[m]] = 1'b1;
+        end
+
+        granted = {E{1'b0}};
+        if (grant_any)
+            granted[grant_slice] = 1'b1;
+
+        for (m = 0; m < MACROS; m = m + 1) begin
+            macro_take[m] = write_now & (fill_macro == m[2:0]);
+            macro_read[m] = grant_any & (request_macro[3 * grant_slice +: 3] == m[2:0]);
         end
     end
 
@@ -372,7 +409,6 @@ module raw_row_store #(
     reg [MACROS-1:0] memory_enable;
     reg [MACROS-1:0] memory_write;
     reg [7:0]        memory_address    [0:MACROS-1];
-    reg [255:0]      memory_write_data [0:MACROS-1];
     wire [255:0]     memory_read_data  [0:MACROS-1];
 
     always @(posedge clk) begin
@@ -387,12 +423,10 @@ module raw_row_store #(
 
     always @(posedge clk) begin
         for (m = 0; m < MACROS; m = m + 1) begin
-            if (macro_take[m]) begin
-                memory_address[m] <= write_address;
-                memory_write_data[m] <= {4'b0000, write_data};
-            end else if (macro_read[m]) begin
-                memory_address[m] <= request_address[8 * macro_slice[m] +: 8];
-            end
+            if (macro_take[m])
+                memory_address[m] <= fill_address;
+            else if (macro_read[m])
+                memory_address[m] <= request_address[8 * grant_slice +: 8];
         end
     end
 
@@ -403,7 +437,7 @@ module raw_row_store #(
                 .enable     (memory_enable[index]),
                 .write      (memory_write[index]),
                 .address    (memory_address[index]),
-                .write_data (memory_write_data[index]),
+                .write_data ({4'b0000, column_write_data[index / 3]}),
                 .read_data  (memory_read_data[index])
             );
         end
@@ -412,45 +446,55 @@ module raw_row_store #(
     // ==================================================================
     // Read returns
     // ==================================================================
-    reg [E-1:0] return1_valid;
-    reg [E-1:0] return1_upper;
-    reg [E-1:0] return1_final;
-    reg [2:0]   return1_macro [0:E-1];
-    reg [E-1:0] return2_valid;
-    reg [E-1:0] return2_upper;
-    reg [E-1:0] return2_final;
-    reg [2:0]   return2_macro [0:E-1];
+    reg                  return1_valid;
+    reg                  return1_upper;
+    reg                  return1_final;
+    reg [INDEX_BITS-1:0] return1_slice;
+    reg                  return2_valid;
+    reg                  return2_upper;
+    reg                  return2_final;
+    reg [INDEX_BITS-1:0] return2_slice;
+    reg [MACROS-1:0]     return_macro;
 
     always @(posedge clk) begin
         if (reset) begin
-            return1_valid <= {E{1'b0}};
-            return2_valid <= {E{1'b0}};
+            return1_valid <= 1'b0;
+            return2_valid <= 1'b0;
+            return_macro <= {MACROS{1'b0}};
         end else begin
-            return1_valid <= granted;
+            return1_valid <= grant_any;
             return2_valid <= return1_valid;
+            return_macro <= memory_enable & ~memory_write;
         end
     end
 
     always @(posedge clk) begin
-        for (i = 0; i < E; i = i + 1) begin
-            return1_upper[i] <= slice_phase[i] == PHASE_UPPER;
-            return1_final[i] <= (slice_phase[i] == PHASE_UPPER) | ~slice_up_valid[i];
-            return1_macro[i] <= request_macro[3 * i +: 3];
-            return2_upper[i] <= return1_upper[i];
-            return2_final[i] <= return1_final[i];
-            return2_macro[i] <= return1_macro[i];
+        return1_upper <= slice_phase[grant_slice] == PHASE_UPPER;
+        return1_final <= (slice_phase[grant_slice] == PHASE_UPPER) | ~slice_up_valid[grant_slice];
+        return1_slice <= grant_slice;
+        return2_upper <= return1_upper;
+        return2_final <= return1_final;
+        return2_slice <= return1_slice;
+    end
+
+    // Read data of the macro read in the cycle before
+    reg [251:0] read_bus;
+
+    always @(*) begin
+        read_bus = 252'd0;
+        for (m = 0; m < MACROS; m = m + 1) begin
+            if (return_macro[m])
+                read_bus = read_bus | memory_read_data[m][251:0];
         end
     end
 
-    // Output multiplexer into the word registers
+    // Word pair offered to each slice
     always @(posedge clk) begin
         for (i = 0; i < E; i = i + 1) begin
-            if (enc_start[i] & enc_no_prev[i])
-                upper_word[i] <= 252'd0;
-            else if (return2_valid[i] & return2_upper[i])
-                upper_word[i] <= memory_read_data[return2_macro[i]][251:0];
-            if (return2_valid[i] & ~return2_upper[i])
-                current_word[i] <= memory_read_data[return2_macro[i]][251:0];
+            if (return2_valid & (return2_slice == i[INDEX_BITS-1:0]) & return2_upper)
+                upper_word[i] <= read_bus;
+            if (return2_valid & (return2_slice == i[INDEX_BITS-1:0]) & ~return2_upper)
+                current_word[i] <= read_bus;
         end
     end
 
@@ -666,11 +710,16 @@ module raw_row_store #(
     always @(posedge clk) begin
         if (reset) begin
             slot_aborted <= {SLOTS{1'b0}};
+            slot_complete <= {SLOTS{1'b0}};
         end else begin
             if (take_open)
                 slot_aborted[free_slot] <= 1'b0;
             if (take_abort & in_active)
                 slot_aborted[in_slot] <= 1'b1;
+            if (take_open)
+                slot_complete[free_slot] <= 1'b0;
+            if (take_pixel & raw_last)
+                slot_complete[word_slot] <= 1'b1;
         end
 
         if (take_open) begin
@@ -717,8 +766,12 @@ module raw_row_store #(
                         slice_phase[i] <= PHASE_DRAIN;
                     end else begin
                         case (slice_phase[i])
+                            // The last word of a row waits for its last beat, so
+                            // that an abort at the final beat reaches the encoder
+                            // before the row can close.
                             PHASE_CHECK:
-                                if (slot_written[slice_slot[i]] > slice_word[i])
+                                if ((slot_written[slice_slot[i]] > slice_word[i]) &
+                                    (slot_complete[slice_slot[i]] | (slice_word[i] + 7'd1 != slice_words[i])))
                                     slice_phase[i] <= PHASE_CURRENT;
                             PHASE_CURRENT:
                                 if (granted[i])
@@ -727,7 +780,7 @@ module raw_row_store #(
                                 if (granted[i])
                                     slice_phase[i] <= PHASE_WAIT;
                             PHASE_WAIT:
-                                if (return2_valid[i] & return2_final[i])
+                                if (return2_valid & return2_final & (return2_slice == i[INDEX_BITS-1:0]))
                                     slice_phase[i] <= PHASE_OFFER;
                             PHASE_OFFER:
                                 if (enc_word_ready[i])
