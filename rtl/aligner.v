@@ -65,7 +65,6 @@ module aligner (
 );
 
     integer k;
-    integer q;
     integer g;
 
     // ------------------------------------------------------------------
@@ -80,12 +79,14 @@ module aligner (
     reg        row_frame_error;
     reg        row_filled;
     reg [4:0]  position;
+    reg [3:0]  row_long_slot;
+    reg [3:0]  row_medium_slot;
 
     // Words of the row in order: queue 0 holds the word of the current
-    // beat, 1 and 2 the words after it.
+    // beat and queue 1 the word after it.
     reg [1:0]   held;
-    reg [251:0] long_queue   [0:2];
-    reg [251:0] medium_queue [0:2];
+    reg [251:0] long_queue   [0:1];
+    reg [251:0] medium_queue [0:1];
     reg [10:0]  request_pixel;
     reg [6:0]   request_word;
     reg [1:0]   row_in_flight;
@@ -229,6 +230,8 @@ module aligner (
             row_long_missing   <= found_long_missing;
             row_medium_missing <= found_medium_missing;
             row_frame_error    <= frame_error[{short_camera, short_frame}];
+            row_long_slot      <= found_long_slot;
+            row_medium_slot    <= found_medium_slot;
         end
 
         if (row_start) begin
@@ -247,9 +250,11 @@ module aligner (
     // ------------------------------------------------------------------
     // Read requests
     // ------------------------------------------------------------------
-    // Row words go ahead of head loads. On a row whose head words are in
-    // place, word 1 is requested at the row start so that it arrives
-    // before the first beat that straddles it.
+    // Row words go ahead of head loads. A row whose head words are in
+    // place asks for word 1 at its start, and any other row for word 0.
+    // The queue holds two words, and a word asked for one cycle after
+    // the queue frees arrives in time for the earliest beat that
+    // straddles it.
     reg        tag_head      [0:3];
     reg [1:0]  tag_camera    [0:3];
     reg        tag_long      [0:3];
@@ -259,30 +264,14 @@ module aligner (
     reg        request_head;
     reg [1:0]  request_camera;
 
-    wire [2:0] row_long_stream   = {row_camera, 1'b0};
-    wire [2:0] row_medium_stream = {row_camera, 1'b1};
-
-    // The partner slots of the row are followed through a register, so
-    // a row word is requested at the earliest one cycle after its row
-    // entered a slot. The register is void in the cycle after a row
-    // start, when it still follows the previous camera.
-    reg        partner_known;
-    reg [3:0]  long_slot;
-    reg [3:0]  medium_slot;
-
-    always @(posedge clk) begin
-        partner_known <= ~row_start & (row_long_missing | next_valid[row_long_stream]) & (row_medium_missing | next_valid[row_medium_stream]);
-        long_slot     <= next_slot[4*row_long_stream +: 4];
-        medium_slot   <= next_slot[4*row_medium_stream +: 4];
-    end
-
     wire [2:0] queue_total  = {1'b0, held} + {1'b0, row_in_flight};
-    wire       row_wants    = active & words_needed & partner_known & (request_pixel < row_pixels) & (queue_total < 3'd3);
-    wire       start_wants  = row_start & head_ready & (~found_long_missing | ~found_medium_missing) & ({short_beats, 2'b00} > 11'd21);
+    wire       row_wants    = active & words_needed & (request_pixel < row_pixels) & (queue_total < 3'd2);
+    wire       start_wants  = row_start & (~found_long_missing | ~found_medium_missing) & (~head_ready | ({short_beats, 2'b00} > 11'd21));
     wire       request_free = ~read_valid | read_ready;
 
     // Head loads are chosen from registered needs. A load that has just
-    // been issued is excluded by its loading flag.
+    // been issued is excluded by its loading flag, and one that has just
+    // arrived by its valid flag.
     reg [7:0]  head_needed;
     reg [7:0]  head_wants;
     reg        head_any;
@@ -300,7 +289,7 @@ module aligner (
 
     always @* begin
         for (k = 0; k < 8; k = k + 1) begin
-            head_wants[k] = head_needed[k] & next_valid[k] & next_word0_ready[k] & ~head_loading[k] & ~(active & (row_camera == k[2:1]));
+            head_wants[k] = head_needed[k] & next_valid[k] & next_word0_ready[k] & ~head_loading[k] & ~head_valid[k] & ~(active & (row_camera == k[2:1]));
         end
         head_any    = 1'b0;
         head_camera = 2'd0;
@@ -330,13 +319,13 @@ module aligner (
         if (start_request) begin
             read_long_slot     <= found_long_slot;
             read_medium_slot   <= found_medium_slot;
-            read_word          <= 7'd1;
+            read_word          <= head_ready ? 7'd1 : 7'd0;
             read_long_enable   <= ~found_long_missing;
             read_medium_enable <= ~found_medium_missing;
             request_head       <= 1'b0;
         end else if (row_request) begin
-            read_long_slot     <= long_slot;
-            read_medium_slot   <= medium_slot;
+            read_long_slot     <= row_long_slot;
+            read_medium_slot   <= row_medium_slot;
             read_word          <= request_word;
             read_long_enable   <= ~row_long_missing;
             read_medium_enable <= ~row_medium_missing;
@@ -352,10 +341,14 @@ module aligner (
         end
     end
 
+    // The word after the last one asked for at the row start
+    wire [10:0] start_pixel = head_ready ? 11'd21 : 11'd0;
+    wire [6:0]  start_word  = head_ready ? 7'd1 : 7'd0;
+
     always @(posedge clk) begin
         if (row_start) begin
-            request_pixel <= (head_ready & start_request) ? 11'd42 : (head_ready ? 11'd21 : 11'd0);
-            request_word  <= (head_ready & start_request) ? 7'd2 : (head_ready ? 7'd1 : 7'd0);
+            request_pixel <= start_request ? start_pixel + 11'd21 : start_pixel;
+            request_word  <= start_request ? start_word + 7'd1 : start_word;
         end else if (row_request) begin
             request_pixel <= request_pixel + 11'd21;
             request_word  <= request_word + 7'd1;
@@ -402,7 +395,10 @@ module aligner (
     // ------------------------------------------------------------------
     // Word queue
     // ------------------------------------------------------------------
-    wire [1:0] arrival_place = held - {1'b0, word_used};
+    // Read data comes straight from the macro outputs and is valid for
+    // one cycle only.
+    wire arrival_first  = row_arrival & (held == {1'b0, word_used});
+    wire arrival_second = row_arrival & ~arrival_first;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -415,19 +411,20 @@ module aligner (
             held <= held - {1'b0, word_used} + {1'b0, row_arrival};
         end
 
-        for (q = 0; q < 3; q = q + 1) begin
-            if (row_start) begin
-                if (q == 0) begin
-                    long_queue[q]   <= long_head;
-                    medium_queue[q] <= medium_head;
-                end
-            end else if (row_arrival & (arrival_place == q[1:0])) begin
-                long_queue[q]   <= read_long_data;
-                medium_queue[q] <= read_medium_data;
-            end else if (word_used & (q < 2)) begin
-                long_queue[q]   <= long_queue[q+1];
-                medium_queue[q] <= medium_queue[q+1];
-            end
+        if (row_start) begin
+            long_queue[0]   <= long_head;
+            medium_queue[0] <= medium_head;
+        end else if (arrival_first) begin
+            long_queue[0]   <= read_long_data;
+            medium_queue[0] <= read_medium_data;
+        end else if (word_used) begin
+            long_queue[0]   <= long_queue[1];
+            medium_queue[0] <= medium_queue[1];
+        end
+
+        if (arrival_second) begin
+            long_queue[1]   <= read_long_data;
+            medium_queue[1] <= read_medium_data;
         end
     end
 

@@ -30,7 +30,7 @@ module decoded_row_store #(
 
     output reg  [SLICES/2-1:0]     dec_start,
     output reg  [SLICES/2-1:0]     dec_no_prev,
-    output reg  [9*SLICES/2-1:0]   dec_beats,
+    output wire [9*SLICES/2-1:0]   dec_beats,
     output wire [SLICES/2-1:0]     dec_up_valid,
     input  wire [SLICES/2-1:0]     dec_up_ready,
     output wire [252*SLICES/2-1:0] dec_up_word,
@@ -58,9 +58,9 @@ module decoded_row_store #(
     input  wire [6:0]              read_word,
     input  wire                    read_long_enable,
     input  wire                    read_medium_enable,
-    output reg                     read_data_valid,
-    output reg  [251:0]            read_long_data,
-    output reg  [251:0]            read_medium_data,
+    output wire                    read_data_valid,
+    output wire [251:0]            read_long_data,
+    output wire [251:0]            read_medium_data,
 
     input  wire                    row_finished,
     input  wire [1:0]              row_finished_camera,
@@ -104,7 +104,6 @@ module decoded_row_store #(
     reg [10:0] entry_line  [0:127];
     reg [1:0]  entry_frame [0:127];
     reg [1:0]  entry_state [0:127];
-    reg        entry_half  [0:127];
 
     // Every row of a stream and frame number has the same width, so the
     // width is kept once for each of them rather than in every entry.
@@ -147,22 +146,22 @@ module decoded_row_store #(
     // Decoder slices
     // ------------------------------------------------------------------
     reg [E-1:0] slice_busy;
-    reg [E-1:0] slice_done_pending;
     reg [E-1:0] slice_prev_ok;
     reg [3:0]   slice_slot      [0:E-1];
     reg [3:0]   slice_prev_slot [0:E-1];
     reg [8:0]   slice_row_beats [0:E-1];
 
-    reg [E-1:0] out_full;
-    reg [251:0] out_word  [0:E-1];
     reg [2:0]   out_macro [0:E-1];
     reg [2:0]   out_phase [0:E-1];
     reg [3:0]   out_row   [0:E-1];
 
     reg [E-1:0] up_active;
-    reg [E-1:0] up_full;
     reg [E-1:0] up_pending;
-    reg [251:0] up_word  [0:E-1];
+    reg [E-1:0] up_missed;
+    reg [E-1:0] up_ready_seen;
+    reg [E-1:0] up_arrival;
+    reg [E-1:0] up_take;
+    reg [4:0]   up_wait  [0:E-1];
     reg [6:0]   up_index [0:E-1];
     reg [2:0]   up_macro [0:E-1];
     reg [2:0]   up_phase [0:E-1];
@@ -174,7 +173,7 @@ module decoded_row_store #(
     reg [5:0]   macro_enable;
     reg [5:0]   macro_write;
     reg [7:0]   macro_address    [0:5];
-    reg [255:0] macro_write_data [0:5];
+    reg [251:0] column_write_data [0:1];
     wire [255:0] macro_read_data [0:7];
 
     // ------------------------------------------------------------------
@@ -292,10 +291,25 @@ module decoded_row_store #(
         end
     end
 
+    // An entry passed by both pointers stays taken while its row is being
+    // rebuilt, since the rebuild still belongs to it. A stream rebuilds
+    // one row at a time, held in the slot that is busy and not decoded.
+    reg [7:0] rebuilding;
+    reg [3:0] rebuild_entry [0:7];
+    reg [7:0] rebuild_blocks;
+
+    always @* begin
+        for (s = 0; s < 8; s = s + 1) begin
+            rebuilding[s]     = (slot_busy[2*s] & ~slot_decoded[2*s]) | (slot_busy[2*s+1] & ~slot_decoded[2*s+1]);
+            rebuild_entry[s]  = (slot_busy[2*s] & ~slot_decoded[2*s]) ? slot_entry[2*s] : slot_entry[2*s+1];
+            rebuild_blocks[s] = rebuilding[s] & ((write_pointer[s][3:0] == rebuild_entry[s]) | (open_event & (open_stream == s[2:0]) & (write_pointer[s][3:0] + 4'd1 == rebuild_entry[s])));
+        end
+    end
+
     genvar stream_index;
     generate
         for (stream_index = 0; stream_index < 8; stream_index = stream_index + 1) begin : g_full
-            assign ring_full[stream_index] = decode_distance[stream_index][4] | align_distance[stream_index][4] | (open_event & (open_stream == stream_index) & ((decode_distance[stream_index] == 5'd15) | (align_distance[stream_index] == 5'd15)));
+            assign ring_full[stream_index] = decode_distance[stream_index][4] | align_distance[stream_index][4] | rebuild_blocks[stream_index] | (open_event & (open_stream == stream_index) & ((decode_distance[stream_index] == 5'd15) | (align_distance[stream_index] == 5'd15)));
         end
     endgenerate
 
@@ -321,14 +335,15 @@ module decoded_row_store #(
             look_distance[e] = head_frame[look_stream[e]] - find_frame;
             look_match[e]    = head_exists[look_stream[e]] & (look_distance[e] == 2'd0) & (head_line[look_stream[e]] == find_line);
             look_older[e]    = head_exists[look_stream[e]] & (look_distance[e][1] | ((look_distance[e] == 2'd0) & (head_line[look_stream[e]] < find_line)));
-            look_waiting[e]  = look_match[e] & (head_state[look_stream[e]] == RECEIVING);
+            look_waiting[e]  = look_match[e] & ((head_state[look_stream[e]] == RECEIVING) | (head_state[look_stream[e]] == STORED));
             look_missing[e]  = ~look_match[e] | (head_state[look_stream[e]] == DROPPED) | (head_beats[look_stream[e]] != find_beats);
         end
     end
 
     // A lookup waits while a finish of the same camera is applied, while
-    // an older row is retired, and while a partner is still being
-    // received, because such a row can yet be dropped.
+    // an older row is retired, and while a partner is RECEIVING or
+    // STORED. Such a row has no decoded slot yet, and a RECEIVING row
+    // can still be dropped.
     wire find_blocked = row_finished & (row_finished_camera == find_camera);
 
     reg [7:0] head_settled;
@@ -386,58 +401,39 @@ module decoded_row_store #(
         end
     end
 
-    // Both possible entries are read before the step is known, so that
-    // the late lookup only picks one of them.
-    reg [4:0]  align_after   [0:7];
-    reg [6:0]  stay_index    [0:7];
-    reg [6:0]  step_index    [0:7];
+    // The slot of a rebuilt entry is the busy slot of its stream that
+    // holds the entry. Only one can, because a slot is released before
+    // the ring comes round to the same entry again.
+    reg [6:0] head_index [0:7];
+    reg [7:0] head_slot_half;
 
     always @* begin
         for (s = 0; s < 8; s = s + 1) begin
-            align_after[s] = align_pointer[s] + 5'd1;
-            stay_index[s]  = {s[2:0], align_pointer[s][3:0]};
-            step_index[s]  = {s[2:0], align_after[s][3:0]};
+            head_index[s]     = {s[2:0], align_pointer[s][3:0]};
+            head_slot_half[s] = slot_busy[2*s+1] & (slot_entry[2*s+1] == align_pointer[s][3:0]);
         end
     end
 
+    // The copy reads the entry at the registered align pointer only, so
+    // it still shows the passed entry in the cycle after a step. Lookups
+    // and head loads skip that cycle.
     always @(posedge clk) begin
         for (s = 0; s < 8; s = s + 1) begin
             if (reset) begin
-                head_exists[s] <= 1'b0;
-                head_word0[s]  <= 1'b0;
-            end else if (align_step[s]) begin
-                head_exists[s] <= align_after[s] != write_pointer[s];
-                head_word0[s]  <= slot_words[{s[2:0], entry_half[step_index[s]]}] != 7'd0;
-            end else begin
-                head_exists[s] <= align_pointer[s] != write_pointer[s];
-                head_word0[s]  <= slot_words[{s[2:0], entry_half[stay_index[s]]}] != 7'd0;
-            end
-
-            if (align_step[s]) begin
-                head_line[s]  <= entry_line[step_index[s]];
-                head_frame[s] <= entry_frame[step_index[s]];
-                head_state[s] <= entry_state[step_index[s]];
-                head_half[s]  <= entry_half[step_index[s]];
-            end else begin
-                head_line[s]  <= entry_line[stay_index[s]];
-                head_frame[s] <= entry_frame[stay_index[s]];
-                head_state[s] <= entry_state[stay_index[s]];
-                head_half[s]  <= entry_half[stay_index[s]];
-            end
-        end
-    end
-
-    // The width follows the head frame one cycle later, and a lookup
-    // waits for it after every step.
-
-    always @(posedge clk) begin
-        for (s = 0; s < 8; s = s + 1) begin
-            if (reset) begin
+                head_exists[s]  <= 1'b0;
+                head_word0[s]   <= 1'b0;
                 head_settled[s] <= 1'b0;
             end else begin
+                head_exists[s]  <= ~align_step[s] & (align_pointer[s] != write_pointer[s]);
+                head_word0[s]   <= ~align_step[s] & (slot_words[{s[2:0], head_slot_half[s]}] != 7'd0);
                 head_settled[s] <= ~align_step[s];
             end
-            head_beats[s] <= frame_beats[{s[2:0], head_frame[s]}];
+
+            head_line[s]  <= entry_line[head_index[s]];
+            head_frame[s] <= entry_frame[head_index[s]];
+            head_state[s] <= entry_state[head_index[s]];
+            head_half[s]  <= head_slot_half[s];
+            head_beats[s] <= frame_beats[{s[2:0], entry_frame[head_index[s]]}];
         end
     end
 
@@ -477,7 +473,6 @@ module decoded_row_store #(
     // stream issued last is masked for the one cycle it is stale.
     reg [7:0] ready_registered;
     reg [7:0] issued_mask;
-    reg [8:0] stream_beats [0:7];
 
     reg [2:0]    round_robin;
     reg          issue;
@@ -522,13 +517,8 @@ module decoded_row_store #(
         end
     end
 
-    always @(posedge clk) begin
-        for (s = 0; s < 8; s = s + 1) begin
-            stream_beats[s] <= frame_beats[{s[2:0], entry_frame[{s[2:0], decode_pointer[s][3:0]}]}];
-        end
-    end
-
     wire [3:0] issue_entry = decode_pointer[issue_stream][3:0];
+    wire [1:0] issue_frame = entry_frame[{issue_stream, issue_entry}];
     wire [7:0] issue_slice_full = {{(8-SB){1'b0}}, issue_slice};
     wire [2:0] issue_slice_wide = issue_slice_full[2:0];
     wire [3:0] issue_slot  = {issue_stream, stream_half[issue_stream]};
@@ -610,7 +600,6 @@ module decoded_row_store #(
         end
         if (issue) begin
             entry_state[{issue_stream, issue_entry}] <= DECODING;
-            entry_half[{issue_stream, issue_entry}]  <= stream_half[issue_stream];
         end
     end
 
@@ -675,7 +664,7 @@ module decoded_row_store #(
         write_grant = 1'b0;
         write_slice = {SB{1'b0}};
         for (d = E - 1; d >= 0; d = d - 1) begin
-            if (out_full[d] & ~booked_mask[d]) begin
+            if (dec_out_valid[d] & ~booked_mask[d]) begin
                 write_grant = 1'b1;
                 write_slice = d[SB-1:0];
             end
@@ -688,7 +677,7 @@ module decoded_row_store #(
         up_grant = 1'b0;
         up_slice = {SB{1'b0}};
         for (d = E - 1; d >= 0; d = d - 1) begin
-            up_request[d] = up_active[d] & ~up_full[d] & ~up_pending[d] & up_more[d];
+            up_request[d] = up_active[d] & ~up_pending[d] & up_more[d] & (up_wait[d] == 5'd0) & (~up_missed[d] | up_ready_seen[d]);
             if (up_request[d] & ~write_on[up_macro[d]]) begin
                 up_grant = 1'b1;
                 up_slice = d[SB-1:0];
@@ -723,23 +712,10 @@ module decoded_row_store #(
         booked_slot  <= slice_slot[write_slice];
     end
 
-    reg          up_booked;
-    reg [SB-1:0] up_booked_slice;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            up_booked <= 1'b0;
-        end else begin
-            up_booked <= up_done;
-        end
-        up_booked_slice <= up_slice;
-    end
-
-
     // ------------------------------------------------------------------
     // Macro input registers
     // ------------------------------------------------------------------
-    wire [251:0] write_word = out_word[write_slice];
+    wire [251:0] write_word = dec_out_word[252*write_slice +: 252];
     wire [7:0]   write_address = {slice_slot[write_slice], out_row[write_slice]};
     wire [7:0]   up_address    = {slice_prev_slot[up_slice], up_row[up_slice]};
     wire [7:0]   long_address  = {read_long_slot, word_row};
@@ -760,10 +736,20 @@ module decoded_row_store #(
             end else if (decoder_use[m]) begin
                 macro_address[m] <= write_on[m] ? write_address : up_address;
             end
+        end
+    end
 
-            if (write_on[m]) begin
-                macro_write_data[m] <= {4'd0, write_word};
-            end
+    // Write data is held once for each column of three macros, macros 0
+    // to 2 in the west column and 3 to 5 in the east one. Only one word is
+    // written in a cycle.
+    wire [1:0] column_write = {write_grant & (out_macro[write_slice] >= 3'd3), write_grant & (out_macro[write_slice] < 3'd3)};
+
+    always @(posedge clk) begin
+        if (column_write[0]) begin
+            column_write_data[0] <= write_word;
+        end
+        if (column_write[1]) begin
+            column_write_data[1] <= write_word;
         end
     end
 
@@ -778,7 +764,7 @@ module decoded_row_store #(
                 .enable     (macro_enable[macro_index]),
                 .write      (macro_write[macro_index]),
                 .address    (macro_address[macro_index]),
-                .write_data (macro_write_data[macro_index]),
+                .write_data ({4'd0, column_write_data[macro_index / 3]}),
                 .read_data  (macro_read_data[macro_index])
             );
         end
@@ -787,8 +773,9 @@ module decoded_row_store #(
     // ------------------------------------------------------------------
     // Read return
     // ------------------------------------------------------------------
-    // Read data is taken two cycles after the grant, once the macro has
-    // sampled its registered inputs.
+    // Read data is valid two cycles after the grant, once the macro has
+    // sampled its registered inputs, and only in that cycle. Users take
+    // it straight from the macro outputs.
     reg       aligner_issued;
     reg [2:0] long_issued_macro;
     reg [2:0] medium_issued_macro;
@@ -806,13 +793,11 @@ module decoded_row_store #(
         if (reset) begin
             aligner_issued  <= 1'b0;
             aligner_sampled <= 1'b0;
-            read_data_valid <= 1'b0;
             up_issued       <= 1'b0;
             up_sampled      <= 1'b0;
         end else begin
             aligner_issued  <= read_take;
             aligner_sampled <= aligner_issued;
-            read_data_valid <= aligner_sampled;
             up_issued       <= up_done;
             up_sampled      <= up_issued;
         end
@@ -833,46 +818,31 @@ module decoded_row_store #(
     wire [255:0] medium_read_word = macro_read_data[medium_sampled_macro];
     wire [255:0] up_read_word     = macro_read_data[up_sampled_macro];
 
-    // The read data registers load every cycle to keep a wide enable off
-    // the macro output path. They are only read with read_data_valid.
-    always @(posedge clk) begin
-        read_long_data   <= long_read_word[251:0];
-        read_medium_data <= medium_read_word[251:0];
-    end
+    assign read_data_valid  = aligner_sampled;
+    assign read_long_data   = long_read_word[251:0];
+    assign read_medium_data = medium_read_word[251:0];
 
     // ------------------------------------------------------------------
     // Slice control
     // ------------------------------------------------------------------
-    reg [E-1:0] slice_finish;
-    reg [E-1:0] out_take;
-
-    always @* begin
-        for (d = 0; d < E; d = d + 1) begin
-            out_take[d]     = dec_out_valid[d] & ~out_full[d];
-            slice_finish[d] = slice_done_pending[d] & ~out_full[d];
-        end
-    end
+    // A slice pops its last word only after the word has been written,
+    // so its done pulse finishes the row.
+    wire [E-1:0] slice_finish = dec_done & slice_busy;
 
     wire issue_prev_ok = slot_busy[issue_prev] & slot_keep[issue_prev];
 
     always @(posedge clk) begin
         for (d = 0; d < E; d = d + 1) begin
             if (reset) begin
-                slice_busy[d]         <= 1'b0;
-                slice_done_pending[d] <= 1'b0;
-                dec_start[d]          <= 1'b0;
-                up_active[d]          <= 1'b0;
+                slice_busy[d] <= 1'b0;
+                dec_start[d]  <= 1'b0;
+                up_active[d]  <= 1'b0;
             end else begin
                 dec_start[d] <= fetch_info_valid & (fetch_info_slice == d[2:0]);
                 if (issue & (issue_slice == d[SB-1:0])) begin
                     slice_busy[d] <= 1'b1;
                 end else if (slice_finish[d]) begin
                     slice_busy[d] <= 1'b0;
-                end
-                if (slice_finish[d]) begin
-                    slice_done_pending[d] <= 1'b0;
-                end else if (dec_done[d] & slice_busy[d]) begin
-                    slice_done_pending[d] <= 1'b1;
                 end
                 if (fetch_info_valid & (fetch_info_slice == d[2:0])) begin
                     up_active[d] <= ~fetch_info_no_prev & slice_prev_ok[d];
@@ -885,12 +855,11 @@ module decoded_row_store #(
                 slice_slot[d]      <= issue_slot;
                 slice_prev_slot[d] <= issue_prev;
                 slice_prev_ok[d]   <= issue_prev_ok;
-                slice_row_beats[d] <= stream_beats[issue_stream];
+                slice_row_beats[d] <= frame_beats[{issue_stream, issue_frame}];
             end
 
             if (fetch_info_valid & (fetch_info_slice == d[2:0])) begin
-                dec_no_prev[d]           <= fetch_info_no_prev | ~slice_prev_ok[d];
-                dec_beats[9*d +: 9]      <= slice_row_beats[d];
+                dec_no_prev[d] <= fetch_info_no_prev | ~slice_prev_ok[d];
             end
         end
     end
@@ -898,20 +867,10 @@ module decoded_row_store #(
     // ------------------------------------------------------------------
     // Rebuilt words
     // ------------------------------------------------------------------
+    // A rebuilt word stays in the slice's output register until it has
+    // been written. The slice is released one cycle after the write.
     always @(posedge clk) begin
         for (d = 0; d < E; d = d + 1) begin
-            if (reset) begin
-                out_full[d] <= 1'b0;
-            end else if (out_take[d]) begin
-                out_full[d] <= 1'b1;
-            end else if (booked_mask[d]) begin
-                out_full[d] <= 1'b0;
-            end
-
-            if (out_take[d]) begin
-                out_word[d] <= dec_out_word[252*d +: 252];
-            end
-
             if (issue & (issue_slice == d[SB-1:0])) begin
                 out_macro[d] <= slot_macro(issue_slot);
                 out_phase[d] <= 3'd0;
@@ -928,15 +887,31 @@ module decoded_row_store #(
 
     generate
         for (stream_index = 0; stream_index < E; stream_index = stream_index + 1) begin : g_slice
-            assign dec_out_ready[stream_index]                           = ~out_full[stream_index];
-            assign dec_up_valid[stream_index]                            = up_full[stream_index];
-            assign dec_up_word[252*stream_index+251:252*stream_index]    = up_word[stream_index];
+            assign dec_out_ready[stream_index]                           = booked_mask[stream_index];
+            assign dec_beats[9*stream_index+8:9*stream_index]            = slice_row_beats[stream_index];
+            assign dec_up_valid[stream_index]                            = up_arrival[stream_index];
+            assign dec_up_word[252*stream_index+251:252*stream_index]    = up_read_word[251:0];
         end
     endgenerate
 
     // ------------------------------------------------------------------
     // Previous-line words
     // ------------------------------------------------------------------
+    // A previous-line word goes from the macro straight into the slice's
+    // own buffer and is offered for one cycle only. The slice pushes at
+    // most one pixel a cycle, so it can take the next word 21 cycles after
+    // the last one at the earliest, and the read is timed to arrive then.
+    // A word that the slice does not take is read again once the slice
+    // has shown that it is ready.
+    localparam [4:0] UP_WAIT = 5'd18;
+
+    always @* begin
+        for (d = 0; d < E; d = d + 1) begin
+            up_arrival[d] = up_sampled & (up_sampled_slice == d[SB-1:0]) & up_active[d];
+            up_take[d]    = up_arrival[d] & dec_up_ready[d];
+        end
+    end
+
     // Whether words are left is registered. The next request of a slice
     // comes at least three cycles after the index moved, so the flag is
     // always current when it is used.
@@ -949,23 +924,29 @@ module decoded_row_store #(
     always @(posedge clk) begin
         for (d = 0; d < E; d = d + 1) begin
             if (reset) begin
-                up_full[d]    <= 1'b0;
-                up_pending[d] <= 1'b0;
+                up_pending[d]    <= 1'b0;
+                up_missed[d]     <= 1'b0;
+                up_ready_seen[d] <= 1'b0;
+                up_wait[d]       <= 5'd0;
             end else begin
-                if (up_sampled & (up_sampled_slice == d[SB-1:0]) & up_active[d]) begin
-                    up_full[d] <= 1'b1;
-                end else if (dec_up_ready[d] | slice_finish[d]) begin
-                    up_full[d] <= 1'b0;
-                end
                 if (up_done & (up_slice == d[SB-1:0])) begin
                     up_pending[d] <= 1'b1;
                 end else if (up_sampled & (up_sampled_slice == d[SB-1:0])) begin
                     up_pending[d] <= 1'b0;
                 end
-            end
-
-            if (up_sampled & (up_sampled_slice == d[SB-1:0])) begin
-                up_word[d] <= up_read_word[251:0];
+                if (issue & (issue_slice == d[SB-1:0])) begin
+                    up_missed[d] <= 1'b0;
+                end else if (up_arrival[d]) begin
+                    up_missed[d] <= ~dec_up_ready[d];
+                end
+                up_ready_seen[d] <= dec_up_ready[d];
+                if (issue & (issue_slice == d[SB-1:0])) begin
+                    up_wait[d] <= 5'd0;
+                end else if (up_take[d]) begin
+                    up_wait[d] <= UP_WAIT;
+                end else if (up_wait[d] != 5'd0) begin
+                    up_wait[d] <= up_wait[d] - 5'd1;
+                end
             end
 
             if (issue & (issue_slice == d[SB-1:0])) begin
@@ -973,7 +954,7 @@ module decoded_row_store #(
                 up_macro[d] <= slot_macro(issue_prev);
                 up_phase[d] <= 3'd0;
                 up_row[d]   <= 4'd0;
-            end else if (up_booked & (up_booked_slice == d[SB-1:0])) begin
+            end else if (up_take[d]) begin
                 up_index[d] <= up_index[d] + 7'd1;
                 up_macro[d] <= next_mod6(up_macro[d]);
                 up_phase[d] <= next_mod6(up_phase[d]);

@@ -39,8 +39,10 @@ module egress_stage (
     reg                         not_empty;
     reg                         full;
     reg                         write_select;
-    reg [WIDTH-1:0]             entry0;
-    reg [WIDTH-1:0]             entry1;
+    reg [WIDTH-145:0]           entry0_tag;
+    reg [WIDTH-145:0]           entry1_tag;
+    reg [143:0]                 entry0_pixels;
+    reg [143:0]                 entry1_pixels;
     reg                         packet_active;
 
     // ------------------------------------------------------------------
@@ -76,14 +78,33 @@ module egress_stage (
     // ------------------------------------------------------------------
     // Entries
     // ------------------------------------------------------------------
+    // The tags are reset so that egress_tag is known while no beat is
+    // offered; the pixels need no reset.
     always @(posedge clk) begin
-        if (take_input & ~write_select) begin
-            entry0 <= input_beat;
-        end
-        if (take_input & write_select) begin
-            entry1 <= input_beat;
+        if (reset) begin
+            entry0_tag <= {(WIDTH - 144){1'b0}};
+            entry1_tag <= {(WIDTH - 144){1'b0}};
+        end else begin
+            if (take_input & ~write_select) begin
+                entry0_tag <= input_beat[WIDTH-1:144];
+            end
+            if (take_input & write_select) begin
+                entry1_tag <= input_beat[WIDTH-1:144];
+            end
         end
     end
+
+    always @(posedge clk) begin
+        if (take_input & ~write_select) begin
+            entry0_pixels <= input_beat[143:0];
+        end
+        if (take_input & write_select) begin
+            entry1_pixels <= input_beat[143:0];
+        end
+    end
+
+    wire [WIDTH-1:0] entry0 = {entry0_tag, entry0_pixels};
+    wire [WIDTH-1:0] entry1 = {entry1_tag, entry1_pixels};
 
     always @(posedge clk) begin
         if (reset | egress_hold) begin
