@@ -499,9 +499,14 @@ Clock gates are ICG cells whose test enable is tied to ``scan_en``.
 
 The latency of a short beat is counted in core cycles from the rising edge of
 ``clk_core`` that follows its ingress handshake to the rising edge of
-``clk_core`` at which it is taken at egress. The plan is 4 cycles through the
-FIFO, 1 in the splitter, 1 on the buffered route east, 1 in the aligner and 1
-into the egress entry, with the handshake in cycle 9, within the bound of 10.
+``clk_core`` at which it is taken at egress. The bound of 10 cycles holds
+without contention, that is for an S beat that finds no earlier beat waiting
+in the FIFO or the splitter, whose partners are rebuilt or missing, and with
+``egress_ready`` high. An S beat queued behind L or M beats, for example
+while every raw slot and encoder is busy at the start of a frame of narrow
+rows, waits for them. The plan is 4 cycles through the FIFO, 1 in the
+splitter, 1 on the buffered route east, 1 in the aligner and 1 into the
+egress entry, with the handshake in cycle 9.
 
 The ingress rate is the number of pixels accepted over a window of whole
 ingress cycles. With all four cameras streaming at the full rate, no drop and
