@@ -72,8 +72,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Clock gates are instantiated in their wrappers only.
-set_clock_gating -off
+# ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+# Enables of eight bits or more become ICG cells beside those of the
+# clock_gate wrapper. Their SE pins are tied low here and joined to
+# scan_en by the scan swap. No gate goes behind a wrapper gate: nested
+# gates deepened the layout's clock tree by some 50 ps and clocked each
+# inner gate over 300 ps before its registers.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -not_behind_gates
 
 # ----------------------------------------------------------------------
 # Read, constrain, build
@@ -81,9 +88,12 @@ set_clock_gating -off
 read_rtl -top $top {*}$env(RTL_FILES)
 link_design $top
 
+# Port budgets on virtual clocks: on the real clocks gatesyn counts them
+# from the clock source and charges the tree's depth to every output.
+set ::virtual_port_clocks 1
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-synthesize -effort medium
+synthesize -effort medium -stages $synth_dir/stages
 
 report_results                    > $synth_dir/synth_results.txt
 report_cell_usage                 > $synth_dir/synth_cells.txt
@@ -91,3 +101,6 @@ report_estimate -path_count 20    > $synth_dir/synth_estimate.txt
 report_checks -path_count 10      > $synth_dir/synth_paths.txt
 
 write_netlist -flat $synth_dir/$top.synth.v
+
+# Stages and clock gate hints for the equivalence check
+write_hints $synth_dir/hints
