@@ -1,5 +1,5 @@
 # ======================================================================
-# Makefile    kit, synthesis, floorplan and placement of the block
+# Makefile    kit, synthesis and layout of the block to GDS
 # ======================================================================
 
 DESIGN      ?= hdr_deinterleaver
@@ -14,10 +14,16 @@ SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 
 include tools/tools.mk
 
+FINAL_DEF   := $(FLOW_BUILD)/final/$(DESIGN).def
+FINAL_GDS   := $(FLOW_BUILD)/final/$(DESIGN).gds
+KIT_LEFS     = $(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                 asap7sc7p5t_28_L_1x_220121a.lef fakeram7_256x256.lef fakeram7_128x64.lef)
+CELL_GDS     = $(addprefix $(KIT_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+
 export DESIGN KIT_DIR FLOW_BUILD SDC_FUNC
 export FLOW_DIR := $(abspath flow)
 
-.PHONY: all kit synth floorplan place check-slvt check-slvt-selftest \
+.PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest images clean FORCE
 .DELETE_ON_ERROR:
 
@@ -36,7 +42,7 @@ $(STAMPS)/$(1).md5: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl Makefile tools/tools.mk
+FLOW_COMMON := flow/settings.tcl tools/tools.mk
 
 $(eval $(call stamp,kit,flow/setup_kit.tcl,$(PLATFORM)))
 $(eval $(call stamp,synth,$(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FILES) tools/tools.mk,$(RTL_FILES)))
@@ -46,6 +52,12 @@ $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,place_global,flow/place_global.tcl flow/pins.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,place_detail,flow/place_detail.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,cts,flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,route_global,flow/route_global.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,route_detail,flow/route_detail.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,finish,flow/finish.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,eco,flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,gds,flow/stream_gds.py,$(CELL_GDS)))
 
 # ----------------------------------------------------------------------
 # Kit
@@ -91,8 +103,33 @@ $(eval $(call layout_stage,place_global,$(call stage_db,scan_swap)))
 $(eval $(call layout_stage,scan_stitch,$(call stage_db,place_global)))
 $(eval $(call layout_stage,place_detail,$(call stage_db,scan_stitch)))
 
+$(eval $(call layout_stage,cts,$(call stage_db,place_detail)))
+$(eval $(call layout_stage,route_global,$(call stage_db,cts)))
+$(eval $(call layout_stage,route_detail,$(call stage_db,route_global)))
+$(eval $(call layout_stage,finish,$(call stage_db,route_detail)))
+$(eval $(call layout_stage,eco,$(call stage_db,finish)))
+
 floorplan: $(call stage_db,pdn)
 place: $(call stage_db,place_detail)
+cts: $(call stage_db,cts)
+route: $(call stage_db,route_detail)
+final: $(FINAL_GDS)
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+# The ECO stage writes the final DEF last. KLayout streams it with the
+# platform's layer map; the macros have no layout in the kit.
+$(FINAL_GDS): $(STAMPS)/gds.md5 $(call stage_db,eco)
+	$(PIN_CPUS) klayout -zz \
+	  -rd def_file=$(FINAL_DEF) \
+	  -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(KIT_LEFS)" \
+	  -rd cell_gds="$(CELL_GDS)" \
+	  -rd empty_cells='fakeram7_.*' \
+	  -rd gds_file=$@ \
+	  -r flow/stream_gds.py > $(FLOW_BUILD)/final/stream_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/final/stream_gds.log; exit 1; }
 
 PLACED_DEF    := $(FLOW_BUILD)/place_detail/$(DESIGN).def
 FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan/$(DESIGN).def
@@ -130,11 +167,15 @@ check-floorplan-selftest: $(call stage_db,place_detail)
 # ----------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------
-images: $(call stage_db,place_detail)
-	for stage in floorplan place_detail; do \
+IMAGE_STAGES ?= floorplan place_detail
+
+images: $(foreach stage,$(IMAGE_STAGES),$(call stage_db,$(stage)))
+	for stage in $(IMAGE_STAGES); do \
 	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$$stage $(PIN_CPUS) openroad -exit flow/save_image.tcl \
 	    > $(FLOW_BUILD)/$$stage/image.log 2>&1 || exit 1; \
 	done
 
 clean:
 	rm -rf $(FLOW_BUILD) $(KIT_DIR)
+
+include tools/checks.mk

@@ -2,7 +2,8 @@
 # hdr_deinterleaver_common.sdc    constraints shared by all modes
 # ======================================================================
 # Sourced by each mode file after its clocks and case analysis. The mode
-# file sets core_period, ingress_period and scan_en_free.
+# file sets the periods, the setup and hold uncertainties and
+# scan_en_free.
 
 # Once the clock tree is built the flow sets clock_tree_built to 1 and
 # sources the mode file again, so that port delays follow the tree.
@@ -32,14 +33,36 @@ set_load 4.0 [all_outputs]
 set_load 8.0 [get_ports -filter "direction == output" egress_*]
 
 # ----------------------------------------------------------------------
-# Ingress interface (clk_ingress)
+# Port clocks
 # ----------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers. Synthesis
+# counts a delay on a real clock from the clock source instead, so it
+# charges the depth of the tree against every output budget and, on the
+# egress outputs, then relaxes the whole clock. With virtual_port_clocks
+# set, which only the synthesis script does, the budgets go on virtual
+# clocks of the same period and uncertainty, timed from the registers'
+# edge. Every other tool reads the at_mean_arrival form.
 source /opt/signoff/sdc.tcl
 
+if {[info exists ::virtual_port_clocks] && $::virtual_port_clocks} {
+    create_clock -name clk_core_ports    -period $core_period
+    create_clock -name clk_ingress_ports -period $ingress_period
+    set_clock_uncertainty -setup $core_setup_uncertainty    [get_clocks clk_core_ports]
+    set_clock_uncertainty -setup $ingress_setup_uncertainty [get_clocks clk_ingress_ports]
+    set_clock_uncertainty -hold  $hold_uncertainty          [get_clocks {clk_core_ports clk_ingress_ports}]
+    set core_clock    [list -clock clk_core_ports]
+    set ingress_clock [list -clock clk_ingress_ports]
+} else {
+    set core_clock    [at_mean_arrival clk_core]
+    set ingress_clock [at_mean_arrival clk_ingress]
+}
+
+# ----------------------------------------------------------------------
+# Ingress interface (clk_ingress)
+# ----------------------------------------------------------------------
 set ingress_inputs  [get_ports -filter "direction == input"  ingress_*]
 set ingress_outputs [get_ports -filter "direction == output" ingress_*]
 set ingress_budget  [expr {0.45 * $ingress_period}]
-set ingress_clock   [at_mean_arrival clk_ingress]
 
 set_input_delay  {*}$ingress_clock -max $ingress_budget $ingress_inputs
 set_input_delay  {*}$ingress_clock -min 0.0             $ingress_inputs
@@ -52,7 +75,6 @@ set_output_delay {*}$ingress_clock -min 0.0             $ingress_outputs
 set egress_inputs  [get_ports -filter "direction == input"  egress_*]
 set egress_outputs [get_ports -filter "direction == output" egress_*]
 set egress_budget  [expr {0.65 * $core_period}]
-set core_clock     [at_mean_arrival clk_core]
 
 set_input_delay  {*}$core_clock -max $egress_budget $egress_inputs
 set_input_delay  {*}$core_clock -min 0.0            $egress_inputs
@@ -89,6 +111,15 @@ if {$scan_en_free} {
     set_input_delay {*}$core_clock    -min 0.0                  [get_ports scan_en]
     set_input_delay {*}$ingress_clock -max $scan_ingress_budget [get_ports scan_en] -add_delay
     set_input_delay {*}$ingress_clock -min 0.0                  [get_ports scan_en] -add_delay
+
+    # The enable is free only so that the flow repairs hold on the shift
+    # paths. It is static in both modes, and the 100 MHz shift leaves its
+    # setup a wide margin, so its setup paths are not timed here. Its hold
+    # counts in each domain from that domain's own clock, because a launch
+    # on the other clock pairs two unrelated edges.
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -hold -from [get_clocks clk_ingress] -through [get_ports scan_en] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ingress]
 }
 
 # ----------------------------------------------------------------------
@@ -112,16 +143,24 @@ foreach register [all_registers -cells -clock clk_ingress] {
     }
 }
 
+# The exceptions end at the D pins of the first stages. The scan chain
+# also enters these flops by SI, from a flop of their own clock, and that
+# shift path keeps its setup and hold checks.
+set fifo_sync_data  [get_pins -of_objects $fifo_sync_first  -filter "name == D"]
+set reset_sync_data [get_pins -of_objects $reset_sync_first -filter "name == D"]
+
 # FIFO pointers, ingress to core. Gray code changes one bit a write, so
 # the two-flop synchronizer sees an old or a new pointer, never a mix.
 set_max_delay $crossing_bound -ignore_clock_latency \
-    -from [get_clocks clk_ingress] -to $fifo_sync_first
-set_false_path -hold -from [get_clocks clk_ingress] -to $fifo_sync_first
+    -from [get_clocks clk_ingress] -to $fifo_sync_data
+# No hold check on these pointers, by the same Gray code argument
+set_false_path -hold -from [get_clocks clk_ingress] -to $fifo_sync_data
 
 # FIFO pointers, core to ingress. Same Gray code argument as above.
 set_max_delay $crossing_bound -ignore_clock_latency \
-    -from [get_clocks clk_core] -to $fifo_sync_first
-set_false_path -hold -from [get_clocks clk_core] -to $fifo_sync_first
+    -from [get_clocks clk_core] -to $fifo_sync_data
+# No hold check on these pointers, by the same Gray code argument
+set_false_path -hold -from [get_clocks clk_core] -to $fifo_sync_data
 
 # FIFO storage words, ingress to core. A word is written at least two
 # core cycles before the synchronized write pointer lets the core read
@@ -129,6 +168,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $fifo_sync_first
 # words within one core period of their reader.
 set_max_delay $crossing_bound -ignore_clock_latency \
     -from $fifo_word_registers -to [get_clocks clk_core]
+# No hold check on the words, which are stable when they are sampled
 set_false_path -hold -from $fifo_word_registers -to [get_clocks clk_core]
 
 # Reset request ports are asynchronous and enter only their own
@@ -138,11 +178,13 @@ set reset_ports [get_ports {rst_core_n rst_ingress_n}]
 set_input_delay 0.0 {*}$core_clock    [get_ports rst_core_n]
 set_input_delay 0.0 {*}$ingress_clock [get_ports rst_ingress_n]
 set_max_delay $crossing_bound -ignore_clock_latency \
-    -from $reset_ports -to $reset_sync_first
-set_false_path -hold -from $reset_ports -to $reset_sync_first
+    -from $reset_ports -to $reset_sync_data
+# No hold check on the asynchronous reset requests
+set_false_path -hold -from $reset_ports -to $reset_sync_data
 
 # Each domain sees the other's synchronized reset through a second
 # two-flop synchronizer, so only the bound on skew between them matters.
 set_max_delay $crossing_bound -ignore_clock_latency \
-    -from [get_clocks {clk_core clk_ingress}] -to $reset_sync_first
-set_false_path -hold -from [get_clocks {clk_core clk_ingress}] -to $reset_sync_first
+    -from [get_clocks {clk_core clk_ingress}] -to $reset_sync_data
+# No hold check on the synchronized resets between the domains
+set_false_path -hold -from [get_clocks {clk_core clk_ingress}] -to $reset_sync_data

@@ -8,15 +8,18 @@ set sdc_mode func
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
-set core_period    909.0
-set ingress_period 1428.0
+set core_period                909.0
+set ingress_period             1428.0
+set core_setup_uncertainty     27.3
+set ingress_setup_uncertainty  42.9
+set hold_uncertainty           8.0
 
 create_clock -name clk_core    -period $core_period    [get_ports clk_core]
 create_clock -name clk_ingress -period $ingress_period [get_ports clk_ingress]
 
-set_clock_uncertainty -setup 27.3 [get_clocks clk_core]
-set_clock_uncertainty -setup 42.9 [get_clocks clk_ingress]
-set_clock_uncertainty -hold  8.0  [get_clocks {clk_core clk_ingress}]
+set_clock_uncertainty -setup $core_setup_uncertainty    [get_clocks clk_core]
+set_clock_uncertainty -setup $ingress_setup_uncertainty [get_clocks clk_ingress]
+set_clock_uncertainty -hold  $hold_uncertainty          [get_clocks {clk_core clk_ingress}]
 
 # ----------------------------------------------------------------------
 # Test inputs

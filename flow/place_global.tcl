@@ -11,6 +11,11 @@ set_layer_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# scan_en is held by case analysis here, so timed placement would buffer
+# it as an untimed chain some thirty cells deep. It stays whole until the
+# scan stitch builds its tree.
+set_dont_touch [get_nets scan_en]
+
 # First pass without the pins, which then go where their cells are
 global_placement -skip_io -density $place_density
 source [file join $flow_dir pins.tcl]

@@ -184,6 +184,7 @@ proc iterm_point {iterm} {
 }
 
 set scan_en_net [$block findNet scan_en]
+$scan_en_net setDoNotTouch 0
 set points [lmap iterm [$scan_en_net getITerms] { iterm_point $iterm }]
 set level 0
 while {[llength $points] > $scan_en_max_fanout} {

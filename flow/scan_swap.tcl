@@ -52,12 +52,48 @@ if {[llength $refused] > 0} {
     error "scan_swap: no scan twin for [llength $refused] flops, such as [lindex $refused 0]"
 }
 
+# Clock gates on scan_en
+# Synthesis ties the SE pin of the gates that it infers low, which would
+# stop their flops in shift. Every ICG's SE joins scan_en, and a tie cell
+# left without loads goes.
+set gate_count 0
+set released {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    set old_net [$enable getNet]
+    if {$old_net ne "NULL" && $old_net ne $scan_en_net} {
+        $enable disconnect
+        dict set released [$old_net getName] $old_net
+    }
+    $enable connect $scan_en_net
+    incr gate_count
+}
+
+set ties_removed 0
+dict for {name net} $released {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach driver $drivers {
+            odb::dbInst_destroy $driver
+            incr ties_removed
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
 global_connect
 file mkdir $build_dir/scan_swap
-puts "scan_swap: $swapped flops replaced"
+puts "scan_swap: $swapped flops replaced, $gate_count clock gates on scan_en"
 
 set report [open $build_dir/scan_swap/scan_swap.txt w]
 puts $report "swapped_flops     $swapped"
+puts $report "clock_gates_se    $gate_count"
+puts $report "tie_cells_removed $ties_removed"
 close $report
 
 write_stage scan_swap

@@ -32,6 +32,19 @@ foreach vt {LVT RVT} {
 }
 lappend slow_libs $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram7_128x64.lib
 
+# From the clock tree on, hold is repaired at FF as well. The macros have
+# a typical view only, which serves both corners.
+set fast_libs {}
+foreach vt {LVT RVT} {
+    lappend fast_libs \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram7_128x64.lib
+
 set site        asap7sc7p5t
 set row_height  0.270
 set site_width  0.054
@@ -126,10 +139,59 @@ set place_density  0.60
 set place_seed     1
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# The kit estimates clock wires at 51 ohm/um; the trunks run on M5, which
+# has 19.
+set clock_wire_layer  M5
+set cts_root_buffer   BUFx12_ASAP7_75t_L
+set cts_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_max_skew      30.0
+set macro_clock_pin   clk
+
+# Margins in ps beyond the uncertainties of the constraints. Hold inside
+# the block reads some 5 ps better alone than in flat timing of the chip.
+set setup_margin      5.0
+set hold_margin       5.0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+# Capacity cut on each layer for the global router. M2 and M3 carry the
+# pin access under the M5 and M6 straps, so they keep more in hand.
+set route_adjustments {
+    M2 0.50
+    M3 0.30
+    M4 0.20
+    M5 0.20
+    M6 0.20
+    M7 0.20
+}
+set route_threads     8
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+# Plain fillers only: decap cells placed after routing can break the
+# spacing to wires already drawn beside them. Each Vt has its own, so
+# that a gap takes the implant of its neighbours.
+set fill_cells  {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                 FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set final_dir   $build_dir/final
+set cell_gds    [list $kit_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+                      $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds]
+
+# ----------------------------------------------------------------------
 # Common set-up
 # ----------------------------------------------------------------------
 proc load_libraries {} {
     foreach lib $::slow_libs { read_liberty $lib }
+}
+
+proc load_corner_libraries {} {
+    define_corners slow fast
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
 }
 
 proc read_stage {stage} {
@@ -148,6 +210,81 @@ proc set_layer_parasitics {} {
     source $::kit_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance $::m8_resistance
     set_layer_rc -layer M9 -resistance $::m9_resistance
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# Final DEF and netlist; the finish and the ECO stage both write them.
+proc write_final_views {} {
+    file mkdir $::final_dir
+    write_def $::final_dir/$::design.def
+    write_verilog -remove_cells $::fill_cells $::final_dir/$::design.v
+}
+
+# Markers in a report of the global or the detailed router; a missing
+# report means that the router found none.
+proc marker_count {file} {
+    if {![file exists $file]} { return 0 }
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Figures of a stage, in its folder and as a line of the run table
+proc stage_record {stage {overflow -} {drc -}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cell_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cell_count
+        }
+    }
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+    set hold [worst_slack -min]
+
+    set dir $::build_dir/$stage
+    file mkdir $dir
+    set report [open $dir/$stage.txt w]
+    puts $report [format "cells             %d" $cell_count]
+    puts $report [format "cell_area_um2     %.1f" $cell_area]
+    puts $report [format "utilization_pct   %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    puts $report [format "setup_wns_ps      %.1f" $wns]
+    puts $report [format "setup_tns_ps      %.1f" $tns]
+    puts $report [format "hold_wns_ps       %.1f" $hold]
+    puts $report [format "overflow          %s" $overflow]
+    puts $report [format "router_drc        %s" $drc]
+    close $report
+
+    report_checks -path_delay max -group_path_count 5 > $dir/setup_paths.txt
+    report_checks -path_delay min -group_path_count 5 > $dir/hold_paths.txt
+
+    # One line a stage, the latest run's
+    set table $::build_dir/stages.txt
+    set lines [list [format "%-13s %9s %12s %9s %9s %7s %11s" \
+        stage wns_ps tns_ps hold_ps overflow drc area_um2]]
+    if {[file exists $table]} {
+        set channel [open $table]
+        foreach old [lrange [split [string trimright [read $channel] \n] \n] 1 end] {
+            if {[lindex $old 0] ne $stage} { lappend lines $old }
+        }
+        close $channel
+    }
+    lappend lines [format "%-13s %9.1f %12.1f %9.1f %9s %7s %11.1f" \
+        $stage $wns $tns $hold $overflow $drc $cell_area]
+    set channel [open $table w]
+    puts $channel [join $lines \n]
+    close $channel
 }
 
 set_thread_count $thread_count

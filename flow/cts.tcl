@@ -1,0 +1,129 @@
+# ======================================================================
+# cts.tcl    clock trees, macro clocks and timing repair
+# ======================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_corner_libraries
+read_stage place_detail
+set ::flow_scan_en_free 1
+read_sdc $sdc_func
+set_layer_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------
+# The tree builder would give the macros a tree of their own, clocked
+# well ahead of the registers. Their clock pins leave the net here and
+# join a leaf of the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $macro_clock_pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict set macro_clocks [$inst getName] [$net getName]
+    $iterm disconnect
+}
+puts "cts: [dict size $macro_clocks] macro clock pins held off the tree"
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -no_inverters \
+    -max_skew $cts_max_skew
+
+# ----------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# ----------------------------------------------------------------------
+# A leaf is a tree buffer that drives register clock pins and reaches
+# the macro's own clock net through buffers alone, so it carries the
+# same clock. Each macro takes the nearest free leaf.
+proc center_of {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc root_net_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
+    }
+    if {$sinks == 0} continue
+    lappend leaves [list $net [root_net_of [[$inst findITerm A] getNet]] {*}[center_of [$inst getBBox]]]
+}
+
+set used {}
+dict for {name clock_net} $macro_clocks {
+    set iterm [[$block findInst $name] findITerm $macro_clock_pin]
+    lassign [center_of [$iterm getBBox]] pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf net root x y
+        if {$root ne $clock_net || [dict exists $used [$net getName]]} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "cts: no leaf of $clock_net for $name, the pin goes back to the root"
+        $iterm connect [$block findNet $clock_net]
+        continue
+    }
+    $iterm connect $best
+    dict set used [$best getName] 1
+    puts [format "cts: %s on %s, %.1f um away" $name [$best getName] [expr {$best_distance / $dbu}]]
+}
+
+# ----------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_clock_skew -setup
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------
+estimate_parasitics -placement
+stage_record cts
+write_stage cts 1

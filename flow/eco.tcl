@@ -1,0 +1,99 @@
+# ======================================================================
+# eco.tcl    timing repair on the routed block
+# ======================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_corner_libraries
+read_stage finish
+set ::flow_scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_layer_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set stage_dir $build_dir/eco
+file mkdir $stage_dir
+
+# Each instance with its master, to tell whether the repair changed
+# anything
+proc netlist_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        dict set state [$inst getName] [$master getName]
+    }
+    return $state
+}
+
+# ----------------------------------------------------------------------
+# Timing on the extracted wires
+# ----------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+set before [netlist_state]
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+# Hold buffers can load a weak driver past its slew limit. Sign-off's
+# extraction read one such input 4% over a limit that this repair saw
+# met, so the last repair keeps a margin.
+repair_design -slew_margin 10
+detailed_placement
+global_route -end_incremental
+set after [netlist_state]
+
+set changed 0
+dict for {name master} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $master} { incr changed }
+}
+dict for {name master} $before {
+    if {![dict exists $after $name]} { incr changed }
+}
+puts "eco: $changed instances added, resized or removed"
+
+# ----------------------------------------------------------------------
+# Route the changes
+# ----------------------------------------------------------------------
+# Without a change the routes stand, and a new detailed route would only
+# cost time.
+if {$changed > 0} {
+    detailed_route \
+        -output_drc $stage_dir/route_drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer $top_signal \
+        -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Checks and hand-off files
+# ----------------------------------------------------------------------
+drt::check_drc -output_file $stage_dir/drc.rpt
+set drc_count [marker_count $stage_dir/drc.rpt]
+puts "eco: $drc_count rule violations"
+check_wiring
+
+write_stage eco 1
+write_final_views
+
+# ----------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $final_dir/$design.spef
+read_spef $final_dir/$design.spef
+stage_record eco - $drc_count
