@@ -1,0 +1,27 @@
+.. ======================================================================
+.. index.rst    table of the runs
+.. ======================================================================
+
+======
+Runs
+======
+
+The following table lists every run that decided something, with its last
+stage. Times are in ps and area is the standard cell area in um2 without
+macros and fillers. A dot marks a figure that the run did not produce.
+
+=====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
+Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DRC  Area    Record
+=====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
+01 trial synthesis     68c9bf7  synthesis    .       .       .      .         .    17,814  ``01_trial_synthesis``
+02 A, SLICES 8         13:54    route        -30.5   -154    -1.7   251       0    25,660  ``02_layout_runs``
+02 C                   14:36    eco          -47.7   -2,075  8.5    123       0    20,565  ``02_layout_runs``
+02 D                   14:59    eco          -85.4   -8,906  9.0    103       0    18,481  ``02_layout_runs``
+02 F                   b0cdef4  eco, GDS     -38.2   -2,481  4.6    262       0    17,839  ``02_layout_runs``
+=====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
+
+A time in the RTL column marks a working copy between commits: run 02 A ran
+the units at ``SLICES = 8`` before the store reductions, runs 02 C and D ran
+copies taken while the stores were being reduced. Run 02 F was repeated
+from commit b0cdef4 with the flow of commit aec812b and gave the same
+figures.
