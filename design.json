@@ -57,7 +57,7 @@
       "+test=latency",
       "+test=workload",
       "+test=capacity +ingress_ns=0.909",
-      "+test=lost_late +amp_base=600 +amp_step=-190",
+      "+test=lost_late",
       "+test=random +seed=7"
     ]
   },

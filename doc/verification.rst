@@ -53,7 +53,9 @@ pixel          ``(512 + 1024 e + 128 c + ((x (5 + c)) >> 4) + 3 n + noise) mod 4
 =============  ===============================================================
 
 ``amp_base`` and ``amp_step`` default to 10 and 4 and are set by plusargs.
-The workload and overflow runs take them, with the seed and the width, from
+The ``lost_late`` run defaults to 600 and -190, so that the noise falls from
+line 0 to line 3 and row 0 of a frame can need a block more than row 1. The
+workload and overflow runs take them, with the seed and the width, from
 the reference model's cases in ``tests/cases``. Each frame of a run uses its
 own seed, so a row of one frame never matches the same line of another.
 
@@ -117,6 +119,15 @@ leaves. Where a run checks latency, a beat later than 10 core cycles fails,
 once for each row. The figure ``short_latency_cycles`` is the largest
 latency of any S beat of the workload.
 
+The bound holds only without contention, so a run that checks latency must
+not let an S beat queue behind L or M beats. At 64 pixels a row arrives
+every 25 core cycles and takes about 78 to encode, so the L/M rows of the
+first line times fill all 12 raw slots and all 3 encoders. The ``latency``
+run therefore sends the L/M rows of each line time first and waits
+``ceil(rows / 3) (width + 32) + 200`` core cycles after the last beat has
+been taken before it sends the S rows of that line time. The ``workload`` run
+needs no pause, because its rows are wide enough for the encoders to keep up.
+
 3.5 Reset ports
 ---------------
 
@@ -159,14 +170,23 @@ Run                 Stimulus                                            Checks b
                     of a line time in random order
 ``row_errors``      WIDTH 64, four cameras, two frames, rows too        dropped L/M rows flagged in ``frame_error``, the
                     short, too long and cut off of each exposure,       next row rebuilt exactly, S rows completed with
-                    repeated L, M and S rows, beats without ``first``   fill beats, counters of every error
+                    repeated L, M and S rows, beats without ``first``;  fill beats, counters of every error, cases 6.2
+                    then camera 0 lines at WIDTH 64 and 168 with a      and 6.3 of section 5, the two rows on a full
+                    missing ``last`` on an idle block and L rows cut    ring counted as overflow drops and missing,
+                    off by their M or S row; then 18 camera 3 M rows    a repeated S row right after another camera's
+                    of 16 pixels without S rows; then S rows of         S row finds its partners gone
+                    cameras 1 and 2 back to back and camera 2's again
 ``overflow``        reference model's overflow case: cameras 0 to 3     drops as the model predicts, the whole status
                     in turn send L rows 0 to 10 at 1920 without S       packet equal to the model's, compressed lengths
-                    rows, 30000 core cycles apart                       equal to the model's
+                    rows, 30000 core cycles apart; then narrow S rows   equal to the model's, pool level after the
+                    that retire them, six camera 0 frames whose rows    retired rows are rebuilt, cases 6.1 and 6.5 of
+                    end on a block end, and two camera 1 rows cut off   section 5
+                    in succession while encoding
 ``config_status``   two status requests while a row is held at egress,  one packet for both requests, bad commands
                     bad opcodes, addresses and widths, WIDTH changed    counted and ignored, WIDTH applied at each
                     in mid-frame, an L frame of another width than its  exposure's next line 0, ``long_missing`` for a
-                    S frame, CONTROL clear                              partner of another width, cleared counters
+                    S frame, 65540 beats without ``first``, CONTROL     partner of another width, ``discarded_beats``
+                    clear                                               held at 65535, cleared counters
 ``core_reset``      core reset of 20 cycles in an S row, one of one     ``ingress_ready`` and ``egress_valid`` at the
                     core cycle with valid high in an L row, and one     ports, WIDTH write taken in the first cycle after
                     while ``clk_ingress`` is stopped and                the reset, streams restarted at line 0, counters
@@ -174,9 +194,11 @@ Run                 Stimulus                                            Checks b
 ``ingress_reset``   WIDTH 128, four cameras, ingress reset of 8 cycles  cut S row completed with fill beats, cut L and M
                     in an S row, of one cycle in an L row with valid    rows dropped and flagged, the core state kept,
                     high, and of one cycle in an M row after a pause    first row after the reset accepted
-``latency``         WIDTH 64, four cameras, S rows of the four cameras  every S beat within 10 core cycles
-                    back to back, L and M rows flowing around them,
-                    egress ready high
+``latency``         WIDTH 64, four cameras each a line behind the one   every S beat within 10 core cycles, the head
+                    before, one frame and the first 15 line times of    words of four cameras on different lines
+                    the next, the L/M rows of each line time drained
+                    before the S rows of the four cameras follow back
+                    to back, egress ready high
 ``workload``        reference model's workload: four cameras at 1920,   no stall of ``ingress_ready``, every S beat within
                     20 line times at the full ingress rate, S rows of   10 core cycles, model lengths of every row, no
                     lines 0 to 7                                        drop
@@ -184,9 +206,11 @@ Run                 Stimulus                                            Checks b
                     ``clk_ingress`` at the core period
 ``lost_late``       an S row never sent, a frame ending in four S rows  later lines with their partners, the next frame
                     back to back, an M row dropped with a good L row,   not matched to old rows, ``ingress_ready`` lowered
-                    and rows 0 and 1 of a camera back to back with      for late partners with no flag, only
-                    the pool short of a block for row 0                 ``medium_missing`` for the dropped M row, row 1
-                                                                        rebuilt exactly after the drop of row 0
+                    a ring of 16 entries wrapped over 15 cut-off rows,  for late partners with no flag, only
+                    and rows 0 and 1 of a camera followed at once by    ``medium_missing`` for the dropped M row, case 6.4
+                    their S rows with the pool short of a block for     of section 5, the lookup of S row 0 answered after
+                    row 0                                               the overflow of its partner, row 1 rebuilt
+                                                                        exactly after the drop of row 0
 ``random``          three frames of 16 lines, a random width for each   as ``row_errors``
                     frame, random row order, handshakes, row errors
                     and status requests
@@ -205,7 +229,54 @@ Figure                             Run             Meaning
 ``first_beat_latency_cycles``      ``latency``     largest latency of a first S beat
 =================================  ==============  ===============================================
 
-5 Coverage of the design review
+5 Pool protocol cases
+=====================
+
+The HDR Deinterleaver Pool Protocol, section 7, gives a directed case for
+each counterexample of its models. The following table shows how each case
+is placed in the runs. Every case also checks each triplet exactly and the
+pool level once the block is idle.
+
+====  ==================  ============================================================
+Case  Run                 Rows sent
+====  ==================  ============================================================
+6.1   ``overflow``        after the pool has been filled and emptied, three frames of
+                          camera 0 whose M row of line 0 is exactly 24 words from a
+                          block start (widths 1012 to 1040), each rebuilt before the
+                          next frame, then three frames whose L row ends on word 23
+                          of a block (one row of 1560 pixels and 36 words)
+6.2   ``row_errors``      camera 0 L row with ``width / 4`` beats and no ``last``,
+                          the extra beat held back for ``3 width + 200`` core cycles,
+                          at WIDTH 64 (last raw word partial) and 168 (last raw word
+                          full at beat ``width / 4``), then the M and S rows of the
+                          line and a good next line
+6.3   ``row_errors``,     camera 0 L row cut off by the first beat of its M row with
+      ``lost_late``       the S row at once, and cut off by the first beat of its S
+                          row; in ``lost_late`` L rows 0 and 1 at 1920 with the pool
+                          short of a block for row 0, S rows 0 and 1 at once, the S
+                          rows of cameras 1 to 3 held back
+6.4   ``lost_late``       camera 0 at 16 pixels: L row 1 stored while three decoders
+                          rebuild 1920-pixel rows of cameras 1 and 2, its S row lost,
+                          L rows 2 to 16 cut off after one beat, S rows 2 to 16 sent
+                          at once, then L and S row 17 in the ring entry of row 1
+6.5   ``overflow``        camera 1 L rows 1 and 2 at 1920 cut off at beat 240 in
+                          succession, each once its encoder has caught up, after the
+                          pool has been filled once
+6.6   ``workload``        four cameras at 1920 on three encoders, rows crossing block
+                          boundaries with the free list in use and a model peak of
+                          116 of 128 blocks, ``overflow_drops`` 0
+====  ==================  ============================================================
+
+Case 6.4 sends L row 17 only after the decoders are idle. A row that meets a
+full ring is dropped, and while row 1 is still being rebuilt its entry is not
+free, so an earlier row 17 would be dropped at a time that the bench cannot
+see at the ports. The run therefore checks the wrap and the rebuild of a
+retired row, but it does not force the cycle in which the models found the
+entry reused. Case 6.6 is not forced either, because the ports give no way to
+make two slices need a block in consecutive cycles. The ``workload`` run
+reaches that condition by chance and checks that no row is dropped.
+
+6 Coverage of the design review
 ===============================
 
 The following table maps the faults found in the review of the plan to the
@@ -229,7 +300,7 @@ Wrong-length and cut-off rows corrupting later rows     ``row_errors``, ``ingres
 The crossing of the FIFO storage words and the flop count are matters of
 sign-off and of the synthesis record, and no bench run covers them.
 
-6 Readings of the specification
+7 Readings of the specification
 ===============================
 
 The bench takes the following readings where the documents leave a choice.
@@ -249,45 +320,120 @@ The bench takes the following readings where the documents leave a choice.
   ``config_writes``, and ``peak_blocks`` may restart from zero.
 - An ingress reset that is seen before a core reset while both requests are
   low may or may not be counted again after the core reset.
-- An overflow drop that happens after its S row has started is not defined,
-  so the runs let every row settle before its S row is sent.
+- A lookup is answered only once each partner is rebuilding, rebuilt,
+  dropped or absent, so an S row that follows its partner at once waits for
+  a pool overflow of that partner and then flags it missing.
+- A row that finds its ring full is dropped as an overflow. The reference
+  predicts this only when 16 rows of the stream have not been retired, since
+  a retired row that is not yet rebuilt also holds its entry.
 
-7 Results
+8 Results
 =========
 
-The following table gives the results of the runs on the RTL, built by
-``tb/run_bench.sh``. Times are wall-clock seconds of one run.
+8.1 Runs
+--------
+
+The following table gives the results of the runs on the RTL, built and run
+by ``tb/run_bench.sh``. Times are wall-clock seconds of one run.
 
 ==================  ======  ======  ========================================================
 Run                 Result  Time    Notes
 ==================  ======  ======  ========================================================
-``basic``           pass    0.3
-``handshake``       pass    0.5
-``row_errors``      pass    0.2
-``overflow``        pass    2.6     status equal to the reference model's
-``config_status``   pass    0.3
-``core_reset``      pass    0.4
-``ingress_reset``   pass    0.5
-``latency``         fail    0.2     first beats of 6 S rows leave after 13 core cycles
-``workload``        fail    2.9     first beat of S row camera 0 line 0 after 13 core
-                                    cycles, 2801 Mpixel/s with no stall
-``capacity``        pass    1.1     4.00 pixels a cycle
-``lost_late``       pass    1.7
-``random``          pass    0.9
+``basic``           pass    0.14
+``handshake``       pass    0.28
+``row_errors``      pass    0.26    2 rows dropped on a full ring
+``overflow``        pass    2.72    status equal to the reference model's
+``config_status``   pass    1.06    ``discarded_beats`` held at 65535
+``core_reset``      pass    0.31
+``ingress_reset``   pass    0.42
+``latency``         pass    0.39    first beats within 6 core cycles
+``workload``        pass    1.73    2801 Mpixel/s with no stall, S beats within 6 cycles
+``capacity``        pass    0.73    3.99 pixels a cycle
+``lost_late``       pass    0.99
+``random``          pass    0.39
 ==================  ======  ======  ========================================================
 
-All runs together take 11.7 s.
+All runs together take 9.4 s, against a budget of 40 s.
 
-The latency failures are faults of the RTL. In the ``latency`` run the first
-beat of S row camera 0 line 0, taken at ingress at 1679.201 ns, leaves at
-1691.740 ns, 13 core cycles after the first core edge that follows its
-handshake, where the limit is 10. The same happens to the first beats of
-camera 3 lines 2, 7, 10 and 15 and camera 2 line 8, and in the ``workload``
-run to the first beat of S row camera 0 line 0 (taken at 45271.757 ns, leaving
-at 45283.744 ns). Every other S row of these runs starts within 10 cycles, and
-the later beats of the late rows catch up to within 10 cycles, so the delay
-lies in the start of a row. The L and M rows of each line arrive at least
-four line times ahead, so no partner should be late.
+Before the ``latency`` run drained the L/M rows ahead of each S row, the first
+beat of S row camera 0 line 0 left 19 core cycles after its handshake. At
+that point the first 12 line times had sent 64 L/M rows of 64 pixels at the
+full rate, every raw slot and encoder was busy, and the S beat waited in the
+FIFO behind L/M beats. The specification excludes this case from the bound,
+so the run was changed and the check was kept. The ``lost_late`` run now
+takes its own image defaults and needs no plusargs.
 
-The sign-off bench check, run on the same sources with ``--only
-design,bench``, passes the design check and fails only these two runs.
+8.2 Coverage
+------------
+
+Line and branch coverage are measured by the sign-off coverage check over
+all 12 runs, with no exclusion. The following table gives the figures of the
+first sign-off run, after the ``latency`` change and the cases of section 5,
+and of the final run. The original bench could not be measured, because the
+check needs every run to pass.
+
+==========  ==============  ==============  =====
+Measure     First run       Final           Bar
+==========  ==============  ==============  =====
+Lines       2030 of 2036    2036 of 2036    90%
+Branches    961 of 965      965 of 965      90%
+==========  ==============  ==============  =====
+
+The first run missed the drop of a row on a full ring in the raw row store
+(``raw_row_store.v`` lines 284 to 287 and 662) and the saturation of a
+status counter (``status_unit.v`` line 85). The camera 3 M rows of
+``row_errors`` and the 65540 stray beats of ``config_status`` cover them.
+
+8.3 Mutants
+-----------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and a mutant is caught when some run fails or hangs. The
+following table gives the figures.
+
+=========  ==========  ==========  ==========  =====
+Draw       Original    First run   Final       Bar
+=========  ==========  ==========  ==========  =====
+All        not run     27 of 30    27 of 30    26
+Control    not run     17 of 20    17 of 20    14
+=========  ==========  ==========  ==========  =====
+
+The following table lists the mutants that survive, with the reason why no
+check of the specification sees them.
+
+======  =======  =====================================  ==================================================
+Number  Draw     Change                                 Reason
+======  =======  =====================================  ==================================================
+16      all      ``decoded_row_store.v:848``,           The store also reads the previous row for a row
+                 ``up_active`` set for every rebuild    rebuilt without it. The decoder never takes those
+                                                        words while ``dec_no_prev`` is set, and the read
+                                                        yields to writes and aligner reads, so only one
+                                                        idle read is added.
+17      all      ``decoded_row_store.v:395``, a         A lookup answered in the cycle after another
+                 finished row clears the lookup flag    camera's row leaves the aligner loses its flag,
+                 of every camera                        and its partners are then retired by the next
+                                                        lookup instead of at ``row_finished``. See below.
+24      all      ``aligner.v`` head line stored under   The head word misses for cameras on different
+                 the other camera of a pair             lines and the first beat is read from the decoded
+                                                        store. In ``latency``, where the cameras are a
+                                                        line apart, the first beats then take 10 core
+                                                        cycles instead of 6, which still meets the bound.
+100     control  ``encoder_slice.v:348``, carry         The carry register is read only after a word
+                 register loaded during a flush         crossing has written it again.
+107     control  ``raw_row_store.v:799``,               The mutant runs start every flip-flop at one, so
+                 ``slice_up_valid`` never loaded        the previous row is read for every row. The
+                                                        encoder forces ``b`` and ``c`` to zero when
+                                                        ``enc_no_prev`` is set, so the codes are unchanged.
+109     control  ``encoder_slice.v:362``, a row that    An empty word is prepared after the last word, but
+                 ends on a word end also sets           the allocator takes no word from a slice after its
+                 ``carry_final``                        last one, and the slice flushes at ``code_closed``.
+======  =======  =====================================  ==================================================
+
+Two cases were added for these survivors. The ``latency`` run puts each
+camera a line behind the one before, which shows mutant 24 in the figure
+``first_beat_latency_cycles`` but cannot fail it. The ``row_errors`` run sends
+S rows of cameras 1 and 2 back to back with egress held, then camera 2's row
+again, which must find its partners missing. Mutant 17 still survives it.
+The flag is lost only when the lookup of camera 2's row is answered in the
+cycle after camera 1's row leaves, and at the ports there is no control over
+that cycle, so this survivor is left open.

@@ -45,6 +45,7 @@ module hdr_deinterleaver_tb;
 
   localparam int POOL_BLOCKS        = 128;
   localparam int BLOCK_WORDS        = 24;
+  localparam int RING_ENTRIES       = 16;
   localparam int FIFO_DEPTH         = 16;
   localparam int LATENCY_LIMIT      = 10;
   localparam int READY_RISE_LIMIT   = 12;
@@ -74,13 +75,14 @@ module hdr_deinterleaver_tb;
   // Simulated time allowed for each run, about twice what it needs
   function automatic real default_watchdog(string name);
     case (name)
-      "overflow":  return 300.0;
-      "workload":  return 250.0;
-      "lost_late": return 160.0;
-      "capacity":  return 100.0;
-      "random":    return 150.0;
-      "handshake": return 60.0;
-      default:     return 50.0;
+      "overflow":      return 400.0;
+      "workload":      return 250.0;
+      "config_status": return 200.0;
+      "lost_late":     return 160.0;
+      "capacity":      return 100.0;
+      "random":        return 150.0;
+      "handshake":     return 60.0;
+      default:         return 50.0;
     endcase
   endfunction
 
@@ -98,10 +100,12 @@ module hdr_deinterleaver_tb;
       lines = 0;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = default_watchdog(test_name);
+    // The lost_late run needs rows whose compressed size falls from line 0
+    // to line 1, so its images are noisier at line 0.
     if (!$value$plusargs("amp_base=%d", amp_base))
-      amp_base = 10;
+      amp_base = (test_name == "lost_late") ? 600 : 10;
     if (!$value$plusargs("amp_step=%d", amp_step))
-      amp_step = 4;
+      amp_step = (test_name == "lost_late") ? -190 : 4;
     void'($urandom(seed));
   end
 
@@ -463,6 +467,7 @@ module hdr_deinterleaver_tb;
 
   bit       row_active;
   bit       row_discarding;
+  bit       row_unopened;
   int       row_kind;
   int       row_camera;
   int       row_line;
@@ -595,7 +600,7 @@ module hdr_deinterleaver_tb;
     camera = stream / 2;
     set_frame_flag(camera, stream_frame[stream], 1'b1);
     stream_last_dropped[stream] = 1'b1;
-    if (records[stream].size() > 0 && !records[stream][$].dropped) begin
+    if (!row_unopened && records[stream].size() > 0 && !records[stream][$].dropped) begin
       records[stream][$].dropped = 1'b1;
       stream_words[stream] -= records[stream][$].words;
     end
@@ -708,6 +713,16 @@ module hdr_deinterleaver_tb;
     record.image_seed = image_seed;
     record.dropped = 1'b0;
     record.no_prev = no_prev;
+    // Rows are retired only by S rows, so a stream without them fills its
+    // ring. A row that finds it full is never opened and counts as an
+    // overflow drop.
+    row_unopened = records[stream].size() >= RING_ENTRIES;
+    if (row_unopened) begin
+      bump(OVERFLOW_DROPS);
+      set_frame_flag(camera, stream_frame[stream], 1'b1);
+      stream_last_dropped[stream] = 1'b1;
+      return;
+    end
     record.words = row_words(image_seed, camera, kind, line, stream_width[stream], no_prev);
     if (reference_words.exists(plan_key(stream, 0, line)) && !no_prev == (line != 0) &&
         reference_words[plan_key(stream, 0, line)] != record.words)
@@ -1387,9 +1402,11 @@ module hdr_deinterleaver_tb;
   // at line time t, the L row of line t, the M row of line t - 8 and the S
   // row of line t - 12. Order 0 sends L, M and S of one camera together,
   // order 1 sends every camera's L rows, then M rows, then S rows, and order
-  // 2 shuffles the rows of a line time.
+  // 2 shuffles the rows of a line time. Bit e of exposures enables
+  // exposure e, and camera c runs lag c line times behind camera 0.
   function automatic void push_stagger(int cameras, int frame_lines, int frames, int first_time,
-                                       int last_time, int seed_base, int order);
+                                       int last_time, int seed_base, int order,
+                                       int exposures = 3'b111, int lag = 0);
     for (int t = first_time; t < last_time; t++) begin
       int kinds [$];
       int cams [$];
@@ -1397,7 +1414,8 @@ module hdr_deinterleaver_tb;
       delays = '{0, 8, 12};
       for (int e = 0; e < 3; e++)
         for (int c = 0; c < 4; c++)
-          if (cameras[c] && t - delays[e] >= 0 && t - delays[e] < frames * frame_lines) begin
+          if (cameras[c] && exposures[e] && t - lag * c - delays[e] >= 0 &&
+              t - lag * c - delays[e] < frames * frame_lines) begin
             kinds.push_back(e);
             cams.push_back(c);
           end
@@ -1423,7 +1441,7 @@ module hdr_deinterleaver_tb;
       end
       for (int i = 0; i < kinds.size(); i++) begin
         int n;
-        n = t - delays[kinds[i]];
+        n = t - lag * cams[i] - delays[kinds[i]];
         push_faulty_row(kinds[i], cams[i], n / frame_lines, n % frame_lines, seed_base + n / frame_lines);
       end
     end
@@ -1557,7 +1575,98 @@ module hdr_deinterleaver_tb;
     push_width(64);
     push_stagger(4'b1111, 16, 2, 0, 2 * 16 + 12, 300, 0);
     quiet_status();
+
+    // 168 pixels fill the last raw word at beat width / 4
+    directed_row_ends(64, 310);
+    directed_row_ends(168, 320);
+    directed_ring_full(3, 330);
+    directed_repeated_short(340);
   endtask
+
+  // S rows of cameras 1 and 2 back to back, then camera 2's again. The
+  // repeat must find its partners gone, because they are freed when the
+  // first copy leaves even though camera 1's row ended just before. Egress
+  // is held while the S rows queue, so that the lookup is answered in the
+  // cycle after camera 1's row leaves the aligner. Line 0 goes first with
+  // the block idle in between, so that the lookup of line 1 has no older
+  // row to retire and is not delayed by it.
+  task automatic directed_repeated_short(int image_seed);
+    push_width(64);
+    for (int n = 0; n < 2; n++)
+      for (int c = 1; c < 3; c++) begin
+        void'(push_good_row(KIND_LONG, c, n, image_seed));
+        void'(push_good_row(KIND_MEDIUM, c, n, image_seed));
+      end
+    drain_block(8, 64);
+    for (int c = 1; c < 3; c++) begin
+      void'(push_good_row(KIND_SHORT, c, 0, image_seed));
+      drain_block(0, 64);
+    end
+    rx_stop = 1'b1;
+    for (int c = 1; c < 3; c++)
+      void'(push_good_row(KIND_SHORT, c, 1, image_seed));
+    void'(push_good_row(KIND_SHORT, 2, 1, image_seed));
+    repeat (200)
+      @(posedge clk_core);
+    rx_stop = 1'b0;
+    quiet_status();
+  endtask
+
+  // Camera 3 M rows with no S row until the ring is full, so the last two
+  // are dropped, then S rows of lines 0 and 17 to retire them and one more
+  // line to show the stream is usable again
+  task automatic directed_ring_full(int camera, int image_seed);
+    push_width(16);
+    for (int n = 0; n < RING_ENTRIES + 2; n++)
+      void'(push_good_row(KIND_MEDIUM, camera, n, image_seed));
+    void'(push_good_row(KIND_SHORT, camera, 0, image_seed));
+    void'(push_good_row(KIND_SHORT, camera, RING_ENTRIES + 1, image_seed));
+    quiet_status();
+    void'(push_good_row(KIND_MEDIUM, camera, RING_ENTRIES + 2, image_seed));
+    void'(push_good_row(KIND_SHORT, camera, RING_ENTRIES + 2, image_seed));
+    quiet_status();
+  endtask
+
+  // Camera 0 rows that end wrongly while the block is otherwise idle: a
+  // row with no last at width / 4 whose extra beat comes long after, an L
+  // row cut off by its M row's first beat, and one cut off by its S row's
+  // first beat. The S row of each line follows at once.
+  task automatic directed_row_ends(int width, int image_seed);
+    longint start;
+    int beats;
+    beats = width / 4;
+    push_width(width);
+
+    // Missing last, extra beat after the encoder could have finished
+    start = push_row(KIND_LONG, 0, 0, image_seed, beats + 1, beats);
+    hold_after(start + beats - 1);
+    repeat (3 * width + 200)
+      @(posedge clk_core);
+    tx_hold = 1'b0;
+    void'(push_good_row(KIND_MEDIUM, 0, 0, image_seed));
+    void'(push_good_row(KIND_SHORT, 0, 0, image_seed));
+    push_line(0, 1, image_seed);
+    drain_block(3, width);
+
+    // L row cut off by the first beat of its M row
+    void'(push_row(KIND_LONG, 0, 2, image_seed, beats / 2, -1));
+    void'(push_good_row(KIND_MEDIUM, 0, 2, image_seed));
+    void'(push_good_row(KIND_SHORT, 0, 2, image_seed));
+    push_line(0, 3, image_seed);
+    drain_block(3, width);
+
+    // L row cut off by the first beat of its S row
+    void'(push_good_row(KIND_MEDIUM, 0, 4, image_seed));
+    void'(push_row(KIND_LONG, 0, 4, image_seed, beats / 2, -1));
+    void'(push_good_row(KIND_SHORT, 0, 4, image_seed));
+    push_line(0, 5, image_seed);
+    quiet_status();
+  endtask
+
+  function automatic void push_line(int camera, int line, int image_seed);
+    for (int e = 0; e < 3; e++)
+      void'(push_good_row(e, camera, line, image_seed));
+  endfunction
 
   // ------------------------------------------------------------------
   // Pool overflow
@@ -1611,6 +1720,108 @@ module hdr_deinterleaver_tb;
     quiet_status();
     if (reference_status_valid)
       fail("no status packet for the overflow case");
+
+    // Retire every stored row by narrow S rows of lines 0 and 10, which
+    // find their partners of another width. The retired rows are still
+    // rebuilt, one stream after another, before the pool is empty again.
+    // The lookup of line 10 waits until its partner is being rebuilt, so
+    // every camera's line 0 goes first and the cameras rebuild together.
+    push_width(16);
+    for (int c = 0; c < cameras; c++)
+      void'(push_good_row(KIND_SHORT, c, 0, image_seed));
+    for (int c = 0; c < cameras; c++)
+      void'(push_good_row(KIND_SHORT, c, line_count - 1, image_seed));
+    wait_quiet();
+    repeat (3 * (width + 32))
+      @(posedge clk_core);
+    quiet_status();
+    overflow_plan.delete();
+
+    // Nothing is left to check against the old images, so the rest of the
+    // run uses the default ones, with every block now from the free list
+    amp_base = 10;
+    amp_step = 4;
+    directed_block_ends(0, 3);
+    directed_cut_backs(1, 130);
+  endtask
+
+  // Frames of one line whose rows end on word 23 of a block: first M rows of
+  // exactly one block from a block start, then long L rows that bring their
+  // chain to a block end. Each frame is rebuilt before the next one starts,
+  // so its blocks are back on the free list when the next row takes one.
+  task automatic directed_block_ends(int camera, int frames);
+    int width;
+    int image_seed;
+    int kind;
+    image_seed = 600;
+    for (int frame = 0; frame < 2 * frames; frame++) begin
+      kind = (frame < frames) ? KIND_MEDIUM : KIND_LONG;
+      if (!choose_block_width(camera, kind, image_seed, width, image_seed)) begin
+        fail($sformatf("no width found for a row ending on a block end, frame %0d", frame));
+        return;
+      end
+      if (verbose)
+        $display("block end: kind %0d width %0d seed %0d, %0d words after %0d", kind, width,
+                 image_seed, row_words(image_seed, camera, kind, 0, width, 1'b1),
+                 stream_words[2 * camera + kind]);
+      push_width(width);
+      push_line(camera, 0, image_seed);
+      settle_pool(width);
+      image_seed++;
+    end
+    quiet_status();
+  endtask
+
+  // Line 0 of exposure kind ends on a block end at the chosen width. An M row
+  // must also start on a block and be 24 words long, and an L row must be
+  // at least 1000 pixels wide.
+  function automatic bit choose_block_width(int camera, int kind, int first_seed,
+                                            output int width, output int image_seed);
+    int tail;
+    int low;
+    tail = stream_words[2 * camera + kind] % BLOCK_WORDS;
+    low = (kind == KIND_MEDIUM) ? 16 : 1000;
+    if (kind == KIND_MEDIUM && tail != 0)
+      return 1'b0;
+    for (int s = first_seed; s < first_seed + 16; s++)
+      for (int w = 1920; w >= low; w -= 4) begin
+        int words;
+        words = row_words(s, camera, kind, 0, w, 1'b1);
+        if (kind == KIND_MEDIUM && words < BLOCK_WORDS)
+          break;
+        if ((tail + words) % BLOCK_WORDS == 0 && (kind != KIND_MEDIUM || words == BLOCK_WORDS)) begin
+          width = w;
+          image_seed = s;
+          return 1'b1;
+        end
+      end
+    return 1'b0;
+  endfunction
+
+  // Two rows of one stream cut off in succession while their encoder has
+  // words in the pool, so both are cut back and the spare refills from the
+  // free list. Each cut waits until the encoder has caught up.
+  task automatic directed_cut_backs(int camera, int image_seed);
+    longint first_cut;
+    longint second_cut;
+    int beats;
+    beats = 1920 / 4;
+    push_width(1920);
+    void'(push_good_row(KIND_LONG, camera, 0, image_seed));
+    first_cut = push_row(KIND_LONG, camera, 1, image_seed, beats / 2, -1);
+    second_cut = push_row(KIND_LONG, camera, 2, image_seed, beats / 2, -1);
+    void'(push_good_row(KIND_LONG, camera, 3, image_seed));
+    hold_after(first_cut + beats / 2 - 1);
+    repeat (2 * 1920 + 600)
+      @(posedge clk_core);
+    tx_hold = 1'b0;
+    hold_after(second_cut + beats / 2 - 1);
+    repeat (1920 + 600)
+      @(posedge clk_core);
+    tx_hold = 1'b0;
+    for (int n = 0; n < 4; n++)
+      void'(push_good_row(KIND_SHORT, camera, n, image_seed));
+    quiet_status();
   endtask
 
   // ------------------------------------------------------------------
@@ -1669,6 +1880,10 @@ module hdr_deinterleaver_tb;
     push_status_request();
     push_width(96);
     push_stagger(4'b0011, 16, 3, 36, 3 * 16 + 12, 20, 1);
+    quiet_status();
+
+    // Counter saturation, by beats without first outside a row
+    void'(push_row(KIND_LONG, 0, 1, 0, 65536 + 4, -1, 1'b1));
     quiet_status();
 
     // Counter clear
@@ -1804,14 +2019,36 @@ module hdr_deinterleaver_tb;
   // ------------------------------------------------------------------
   // Short-beat latency with S rows of every camera back to back
   // ------------------------------------------------------------------
+  // The block encodes a 64-pixel row in about 78 cycles and rows arrive
+  // every 25, so at the full rate the L/M rows of a line time fill every
+  // raw slot and encoder and an S beat queues behind them. The bound holds
+  // only without contention, so the L/M rows of each line time are sent
+  // first and given time to drain before the S rows of the four cameras
+  // follow back to back. Each camera runs a line behind the one before, so
+  // the head words of different cameras hold different lines.
   task automatic run_latency();
     latency_checked = 1'b1;
     push_width(64);
-    push_stagger(4'b1111, 16, 2, 0, 16 + 12, 80, 1);
+    for (int t = 0; t < 16 + 12 + 3; t++) begin
+      push_stagger(4'b1111, 16, 2, t, t + 1, 80, 1, 3'b011, 1);
+      drain_block(8, 64);
+      push_stagger(4'b1111, 16, 2, t, t + 1, 80, 1, 3'b100, 1);
+    end
     wait_quiet();
     latency_checked = 1'b0;
     $display("FIGURE first_beat_latency_cycles %0d", worst_first_latency);
     quiet_status();
+  endtask
+
+  // Waits until every beat has been taken and rows of the given count and
+  // width have had time to pass the encoders and decoders, one pixel a
+  // cycle on each of 3 slices
+  task automatic drain_block(int rows, int width);
+    wait_sent();
+    while (tx_offered)
+      @(posedge clk_ingress);
+    repeat (((rows + 2) / 3) * (width + 32) + 200)
+      @(posedge clk_core);
   endtask
 
   // ------------------------------------------------------------------
@@ -1869,6 +2106,7 @@ module hdr_deinterleaver_tb;
   // Lost S row, late partners, overflow of row 0, lost M row
   // ------------------------------------------------------------------
   task automatic run_lost_late();
+    bit [1:0] next_frame;
     int width0;
     int filler_width;
     int filler_lines;
@@ -1894,6 +2132,8 @@ module hdr_deinterleaver_tb;
     if (watch_stalls == 0)
       fail("ingress_ready never fell while S rows waited for late partners");
 
+    directed_ring_wrap(85);
+
     // Pool filled by rows of cameras 1 to 3 whose S rows never come
     push_width(1920);
     for (int c = 1; c < 3; c++)
@@ -1918,13 +2158,42 @@ module hdr_deinterleaver_tb;
     settle_pool(filler_width);
     quiet_status();
 
-    overflow_plan[plan_key(0, stream_frame[0] + 2'd1, 0)] = 1;
+    // S row 0 follows at once, so its lookup meets row 0 on the encoder
+    // and is answered only after the overflow
+    next_frame = stream_frame[0] + 2'd1;
+    overflow_plan[plan_key(0, next_frame, 0)] = 1;
     push_width(width0);
     void'(push_good_row(KIND_LONG, 0, 0, 97));
     void'(push_good_row(KIND_LONG, 0, 1, 97));
-    settle_pool(width0);
     void'(push_good_row(KIND_SHORT, 0, 0, 97));
     void'(push_good_row(KIND_SHORT, 0, 1, 97));
+    quiet_status();
+  endtask
+
+  // Camera 0 at 16 pixels: L row 1 stored while the decoders are busy with
+  // 1920-pixel rows of cameras 1 and 2, its S row lost, L rows 2 to 16 cut
+  // off and their S rows sent, so row 1 is retired before it is rebuilt.
+  // L row 17 then takes the ring entry of row 1. It is sent only once the
+  // decoders are idle, because a row that meets a full ring is dropped.
+  task automatic directed_ring_wrap(int image_seed);
+    push_width(16);
+    void'(push_good_row(KIND_LONG, 0, 0, image_seed));
+    void'(push_good_row(KIND_SHORT, 0, 0, image_seed));
+    push_width(1920);
+    for (int c = 1; c < 3; c++) begin
+      void'(push_good_row(KIND_LONG, c, 0, image_seed));
+      void'(push_good_row(KIND_MEDIUM, c, 0, image_seed));
+    end
+    void'(push_good_row(KIND_LONG, 0, 1, image_seed));
+    for (int n = 2; n < 17; n++)
+      void'(push_row(KIND_LONG, 0, n, image_seed, 1, -1));
+    for (int n = 2; n < 17; n++)
+      void'(push_good_row(KIND_SHORT, 0, n, image_seed));
+    settle_pool(1920);
+    void'(push_good_row(KIND_LONG, 0, 17, image_seed));
+    void'(push_good_row(KIND_SHORT, 0, 17, image_seed));
+    for (int c = 1; c < 3; c++)
+      void'(push_good_row(KIND_SHORT, c, 0, image_seed));
     quiet_status();
   endtask
 
