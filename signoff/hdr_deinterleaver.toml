@@ -99,6 +99,19 @@ name = "shift"
 sdc  = ["constraints/hdr_deinterleaver_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Scan port budgets
+# ----------------------------------------------------------------------
+# The specification gives no budget for the scan ports; the tester's
+# share is 30% of the chain's clock in both modes.
+[[timing.port]]
+name       = "scan_in*"
+input_pct  = [0, 30]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0, 30]
+
+# ----------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------
 [[crossing]]
