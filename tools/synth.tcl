@@ -79,8 +79,12 @@ set_design_rules -same_polarity
 # clock_gate wrapper. Their SE pins are tied low here and joined to
 # scan_en by the scan swap. No gate goes behind a wrapper gate: nested
 # gates deepened the layout's clock tree by some 50 ps and clocked each
-# inner gate over 300 ps before its registers.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -not_behind_gates
+# inner gate over 300 ps before its registers. A gate sees its clock
+# some 200 ps before its registers do, so registers that load on a late
+# enable keep their multiplexers: the aligner's beat register, on its
+# own ready, and the raw store's macro addresses, on the beat's write.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -not_behind_gates \
+    -except {u_aligner.in_beat* u_raw_store.memory_address*}
 
 # ----------------------------------------------------------------------
 # Read, constrain, build
