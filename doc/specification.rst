@@ -505,8 +505,8 @@ in the FIFO or the splitter, whose partners are rebuilt or missing, and with
 ``egress_ready`` high. An S beat queued behind L or M beats, for example
 while every raw slot and encoder is busy at the start of a frame of narrow
 rows, waits for them. The plan is 4 cycles through the FIFO, 1 in the
-splitter, 1 on the buffered route east, 1 in the aligner and 1 into the
-egress entry, with the handshake in cycle 9.
+splitter, 1 on the route east into the aligner's input register, 1 in the
+aligner and 1 into the egress entry, with the handshake in cycle 9.
 
 The ingress rate is the number of pixels accepted over a window of whole
 ingress cycles. With all four cameras streaming at the full rate, no drop and
@@ -583,7 +583,9 @@ The S beat stream is ``short_valid``, ``short_ready``, ``short_camera[1:0]``,
 ``short_line[10:0]``, ``short_frame[1:0]``, ``short_first``, ``short_last``,
 ``short_fill`` (a fill beat), ``short_beats[8:0]`` (beats in the row) and
 ``short_pixels[47:0]``. Every S row on this stream has exactly its full number
-of beats.
+of beats. The aligner takes the beats into a two-entry register at its
+input, so ``short_ready`` comes from a flip-flop and the route across the
+block carries no logic.
 
 8.5 Raw row store to encoder slice
 ----------------------------------
@@ -658,7 +660,9 @@ Signal                         Dir  Meaning
 
 Rows of one stream are closed in the order they were opened. ``row_open`` and
 ``row_close`` may come in the same cycle. A row that finds its ring full is
-neither opened nor closed and counts as an overflow drop.
+neither opened nor closed and counts as an overflow drop. ``ring_full`` is
+registered. An open shows in it before the raw row store takes its next first
+beat, and a freed entry shows one cycle late.
 
 8.8 Rebuild requests
 --------------------

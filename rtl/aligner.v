@@ -68,6 +68,51 @@ module aligner (
     integer g;
 
     // ------------------------------------------------------------------
+    // Beat input
+    // ------------------------------------------------------------------
+    // The splitter stands at the west end of the block. Its S beats enter
+    // a two-entry register here whose ready is a flop, so that no path
+    // from the aligner's logic crosses the block.
+    wire [74:0] short_beat = {short_camera, short_line, short_frame, short_first, short_last, short_fill, short_beats, short_pixels};
+    wire        in_ready;
+    reg         in_valid;
+    reg  [74:0] in_beat;
+    reg         spare_valid;
+    reg  [74:0] spare_beat;
+
+    assign short_ready = ~spare_valid;
+
+    wire in_free = ~in_valid | in_ready;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            in_valid    <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (in_free) begin
+            in_valid    <= spare_valid | short_valid;
+            spare_valid <= 1'b0;
+        end else if (short_valid) begin
+            spare_valid <= 1'b1;
+        end
+
+        if (in_free) begin
+            in_beat <= spare_valid ? spare_beat : short_beat;
+        end
+        if (~spare_valid) begin
+            spare_beat <= short_beat;
+        end
+    end
+
+    wire [1:0]  in_camera = in_beat[74:73];
+    wire [10:0] in_line   = in_beat[72:62];
+    wire [1:0]  in_frame  = in_beat[61:60];
+    wire        in_first  = in_beat[59];
+    wire        in_last   = in_beat[58];
+    wire        in_fill   = in_beat[57];
+    wire [8:0]  in_beats  = in_beat[56:48];
+    wire [47:0] in_pixels = in_beat[47:0];
+
+    // ------------------------------------------------------------------
     // Row state
     // ------------------------------------------------------------------
     reg        active;
@@ -114,20 +159,20 @@ module aligner (
     // ------------------------------------------------------------------
     // Row start
     // ------------------------------------------------------------------
-    wire [2:0] short_long_stream   = {short_camera, 1'b0};
-    wire [2:0] short_medium_stream = {short_camera, 1'b1};
+    wire [2:0] short_long_stream   = {in_camera, 1'b0};
+    wire [2:0] short_medium_stream = {in_camera, 1'b1};
 
-    wire long_head_hit   = head_valid[short_long_stream] & (head_line[short_long_stream] == short_line) & (head_frame[short_long_stream] == short_frame);
-    wire medium_head_hit = head_valid[short_medium_stream] & (head_line[short_medium_stream] == short_line) & (head_frame[short_medium_stream] == short_frame);
+    wire long_head_hit   = head_valid[short_long_stream] & (head_line[short_long_stream] == in_line) & (head_frame[short_long_stream] == in_frame);
+    wire medium_head_hit = head_valid[short_medium_stream] & (head_line[short_medium_stream] == in_line) & (head_frame[short_medium_stream] == in_frame);
 
     wire head_ready   = (found_long_missing | long_head_hit) & (found_medium_missing | medium_head_hit);
     wire output_space = ~triplet_valid | triplet_ready;
 
-    assign find_valid  = ~active & short_valid & short_first;
-    assign find_camera = short_camera;
-    assign find_line   = short_line;
-    assign find_frame  = short_frame;
-    assign find_beats  = short_beats;
+    assign find_valid  = ~active & in_valid & in_first;
+    assign find_camera = in_camera;
+    assign find_line   = in_line;
+    assign find_frame  = in_frame;
+    assign find_beats  = in_beats;
 
     wire row_start  = ~active & found_valid;
     wire first_fast = row_start & head_ready & output_space;
@@ -141,13 +186,13 @@ module aligner (
     wire       straddle     = position >= 5'd18;
     wire       words_held   = ~words_needed | ((held != 2'd0) & (~straddle | (held >= 2'd2)));
     wire       beat_ready   = output_space & words_held;
-    wire       stray_beat   = ~active & ~short_first;
+    wire       stray_beat   = ~active & ~in_first;
 
-    assign short_ready = active ? beat_ready : (first_fast | stray_beat);
+    assign in_ready = active ? beat_ready : (first_fast | stray_beat);
 
-    wire beat_take  = short_valid & active & beat_ready;
-    wire load_beat  = beat_take | (short_valid & first_fast);
-    wire row_ending = load_beat & short_last;
+    wire beat_take  = in_valid & active & beat_ready;
+    wire load_beat  = beat_take | (in_valid & first_fast);
+    wire row_ending = load_beat & in_last;
 
     wire [4:0] position_base = active ? position : 5'd0;
     wire [5:0] position_sum  = {1'b0, position_base} + 6'd4;
@@ -170,19 +215,19 @@ module aligner (
     wire [47:0] long_pixels        = long_missing_now ? 48'd0 : (active ? long_from_queue : long_head[47:0]);
     wire [47:0] medium_pixels      = medium_missing_now ? 48'd0 : (active ? medium_from_queue : medium_head[47:0]);
 
-    wire        frame_error_now = active ? row_frame_error : frame_error[{short_camera, short_frame}];
-    wire [1:0]  camera_now      = active ? row_camera : short_camera;
-    wire [10:0] line_now        = active ? row_line : short_line;
+    wire        frame_error_now = active ? row_frame_error : frame_error[{in_camera, in_frame}];
+    wire [1:0]  camera_now      = active ? row_camera : in_camera;
+    wire [10:0] line_now        = active ? row_line : in_line;
 
     reg [143:0] beat_pixels;
 
     always @* begin
         for (g = 0; g < 4; g = g + 1) begin
-            beat_pixels[36*g +: 36] = {short_pixels[12*g +: 12], medium_pixels[12*g +: 12], long_pixels[12*g +: 12]};
+            beat_pixels[36*g +: 36] = {in_pixels[12*g +: 12], medium_pixels[12*g +: 12], long_pixels[12*g +: 12]};
         end
     end
 
-    wire [19:0] beat_tag = {1'b0, camera_now, line_now, short_first, short_last, frame_error_now, long_missing_now, medium_missing_now, short_fill};
+    wire [19:0] beat_tag = {1'b0, camera_now, line_now, in_first, in_last, frame_error_now, long_missing_now, medium_missing_now, in_fill};
 
     // ------------------------------------------------------------------
     // Triplet register
@@ -199,7 +244,7 @@ module aligner (
             end else if (triplet_ready) begin
                 triplet_valid <= 1'b0;
             end
-            if (load_beat & short_first) begin
+            if (load_beat & in_first) begin
                 triplet_in_row <= 1'b1;
             end else if (triplet_take & triplet_tag[4]) begin
                 triplet_in_row <= 1'b0;
@@ -218,25 +263,25 @@ module aligner (
         if (reset) begin
             active <= 1'b0;
         end else if (row_start) begin
-            active <= ~(first_fast & short_valid & short_last);
+            active <= ~(first_fast & in_valid & in_last);
         end else if (row_ending) begin
             active <= 1'b0;
         end
 
         if (row_start) begin
-            row_camera         <= short_camera;
-            row_line           <= short_line;
-            row_pixels         <= {short_beats, 2'b00};
+            row_camera         <= in_camera;
+            row_line           <= in_line;
+            row_pixels         <= {in_beats, 2'b00};
             row_long_missing   <= found_long_missing;
             row_medium_missing <= found_medium_missing;
-            row_frame_error    <= frame_error[{short_camera, short_frame}];
+            row_frame_error    <= frame_error[{in_camera, in_frame}];
             row_long_slot      <= found_long_slot;
             row_medium_slot    <= found_medium_slot;
         end
 
         if (row_start) begin
-            row_filled <= first_fast & short_fill;
-        end else if (beat_take & short_fill) begin
+            row_filled <= first_fast & in_fill;
+        end else if (beat_take & in_fill) begin
             row_filled <= 1'b1;
         end
 
@@ -266,7 +311,7 @@ module aligner (
 
     wire [2:0] queue_total  = {1'b0, held} + {1'b0, row_in_flight};
     wire       row_wants    = active & words_needed & (request_pixel < row_pixels) & (queue_total < 3'd2);
-    wire       start_wants  = row_start & (~found_long_missing | ~found_medium_missing) & (~head_ready | ({short_beats, 2'b00} > 11'd21));
+    wire       start_wants  = row_start & (~found_long_missing | ~found_medium_missing) & (~head_ready | ({in_beats, 2'b00} > 11'd21));
     wire       request_free = ~read_valid | read_ready;
 
     // Head loads are chosen from registered needs. A load that has just
@@ -476,7 +521,7 @@ module aligner (
         end else begin
             row_finished         <= row_ending;
             event_short_row      <= row_ending;
-            event_filled_row     <= row_ending & (row_filled | short_fill);
+            event_filled_row     <= row_ending & (row_filled | in_fill);
             event_long_missing   <= row_ending & long_missing_now;
             event_medium_missing <= row_ending & medium_missing_now;
             event_frame          <= row_ending & (line_now == 11'd0);

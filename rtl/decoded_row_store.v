@@ -16,7 +16,7 @@ module decoded_row_store #(
     input  wire                    row_close,
     input  wire [2:0]              row_close_stream,
     input  wire                    row_close_dropped,
-    output wire [7:0]              ring_full,
+    output reg  [7:0]              ring_full,
 
     output reg                     fetch_valid,
     input  wire                    fetch_ready,
@@ -306,12 +306,26 @@ module decoded_row_store #(
         end
     end
 
-    genvar stream_index;
-    generate
-        for (stream_index = 0; stream_index < 8; stream_index = stream_index + 1) begin : g_full
-            assign ring_full[stream_index] = decode_distance[stream_index][4] | align_distance[stream_index][4] | rebuild_blocks[stream_index] | (open_event & (open_stream == stream_index) & ((decode_distance[stream_index] == 5'd15) | (align_distance[stream_index] == 5'd15)));
+    // The full flags are registered, so that the pointer arithmetic stays
+    // off the route to the raw row store. An open shows here within two
+    // cycles, before the raw store takes its next first beat. A freed
+    // entry shows a cycle late, which can only drop a row that arrives in
+    // that cycle as an overflow.
+    reg [7:0] ring_full_now;
+
+    always @* begin
+        for (s = 0; s < 8; s = s + 1) begin
+            ring_full_now[s] = decode_distance[s][4] | align_distance[s][4] | rebuild_blocks[s] | (open_event & (open_stream == s[2:0]) & ((decode_distance[s] == 5'd15) | (align_distance[s] == 5'd15)));
         end
-    endgenerate
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            ring_full <= 8'd0;
+        end else begin
+            ring_full <= ring_full_now;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Lookup
@@ -437,6 +451,8 @@ module decoded_row_store #(
         end
     end
 
+    genvar stream_index;
+
     generate
         for (stream_index = 0; stream_index < 8; stream_index = stream_index + 1) begin : g_next
             assign next_valid[stream_index]                          = head_exists[stream_index] & (head_state[stream_index] == DECODING);
@@ -518,7 +534,6 @@ module decoded_row_store #(
     end
 
     wire [3:0] issue_entry = decode_pointer[issue_stream][3:0];
-    wire [1:0] issue_frame = entry_frame[{issue_stream, issue_entry}];
     wire [7:0] issue_slice_full = {{(8-SB){1'b0}}, issue_slice};
     wire [2:0] issue_slice_wide = issue_slice_full[2:0];
     wire [3:0] issue_slot  = {issue_stream, stream_half[issue_stream]};
@@ -855,11 +870,34 @@ module decoded_row_store #(
                 slice_slot[d]      <= issue_slot;
                 slice_prev_slot[d] <= issue_prev;
                 slice_prev_ok[d]   <= issue_prev_ok;
-                slice_row_beats[d] <= frame_beats[{issue_stream, issue_frame}];
             end
 
             if (fetch_info_valid & (fetch_info_slice == d[2:0])) begin
                 dec_no_prev[d] <= fetch_info_no_prev | ~slice_prev_ok[d];
+            end
+        end
+    end
+
+    // The width of an issued row is looked up from the fetch request in
+    // the cycle after the issue, which keeps the entry and frame lookups
+    // off the issue path. The decoder starts three cycles later at the
+    // earliest.
+    reg issued_row;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            issued_row <= 1'b0;
+        end else begin
+            issued_row <= issue;
+        end
+    end
+
+    wire [1:0] fetch_frame = entry_frame[{fetch_stream, fetch_entry}];
+
+    always @(posedge clk) begin
+        for (d = 0; d < E; d = d + 1) begin
+            if (issued_row & (fetch_slice == d[2:0])) begin
+                slice_row_beats[d] <= frame_beats[{fetch_stream, fetch_frame}];
             end
         end
     end

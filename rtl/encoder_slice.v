@@ -178,8 +178,13 @@ module encoder_slice (
     reg [11:0] s1_left;
     reg [11:0] s1_up;
     reg [11:0] s1_up_left;
+    reg [11:0] s1_pixel_up_left;
+    reg [11:0] s1_left_up;
     reg [11:0] previous_pixel;
     reg [11:0] previous_up;
+
+    wire [11:0] next_left    = first_pixel ? fetch_up : previous_pixel;
+    wire [11:0] next_up_left = first_pixel ? fetch_up : previous_up;
 
     always @(posedge gated_clk) begin
         if (flush)
@@ -193,8 +198,10 @@ module encoder_slice (
             s1_last <= fetch_left == 11'd1;
             s1_pixel <= fetch_pixel;
             s1_up <= fetch_up;
-            s1_left <= first_pixel ? fetch_up : previous_pixel;
-            s1_up_left <= first_pixel ? fetch_up : previous_up;
+            s1_left <= next_left;
+            s1_up_left <= next_up_left;
+            s1_pixel_up_left <= fetch_pixel + next_up_left;
+            s1_left_up <= next_left + fetch_up;
             previous_pixel <= fetch_pixel;
             previous_up <= fetch_up;
         end
@@ -203,13 +210,20 @@ module encoder_slice (
     // ------------------------------------------------------------------
     // Stage 2: prediction and mapping
     // ------------------------------------------------------------------
-    wire        left_above = s1_left > s1_up;
-    wire [11:0] near_max = left_above ? s1_left : s1_up;
-    wire [11:0] near_min = left_above ? s1_up : s1_left;
-    wire [11:0] gradient = s1_left + s1_up - s1_up_left;
-    wire [11:0] prediction = (s1_up_left >= near_max) ? near_min :
-                             (s1_up_left <= near_min) ? near_max : gradient;
-    wire [11:0] residual = s1_pixel - prediction;
+    // The comparisons and the three candidate residuals are formed side
+    // by side, and the residual is chosen last. The up-left pixel is at
+    // or above both neighbours, at or below both, or between them. The
+    // two sums of the gradient residual come from stage 1.
+    wire left_above = s1_left > s1_up;
+    wire at_top     = (s1_up_left >= s1_left) & (s1_up_left >= s1_up);
+    wire at_bottom  = (s1_up_left <= s1_left) & (s1_up_left <= s1_up);
+    wire use_left   = at_top ? ~left_above : (at_bottom & left_above);
+    wire use_up     = at_top ? left_above : (at_bottom & ~left_above);
+
+    wire [11:0] residual_left     = s1_pixel - s1_left;
+    wire [11:0] residual_up       = s1_pixel - s1_up;
+    wire [11:0] residual_gradient = s1_pixel_up_left - s1_left_up;
+    wire [11:0] residual = use_left ? residual_left : (use_up ? residual_up : residual_gradient);
     wire [11:0] mapped = residual[11] ? {~residual[10:0], 1'b1} : {residual[10:0], 1'b0};
 
     reg        s2_valid;

@@ -192,16 +192,19 @@ module raw_row_store #(
     wire take_open  = take_first & ~ring_full[raw_stream];
     wire take_pixel = (take_open | (beat_take & in_active & ~raw_abort));
 
-    wire [4:0] position  = take_open ? 5'd0 : in_position;
+    // The word fields follow any first beat, so that the ring state only
+    // gates the write. A dropped first beat takes no pixel and writes
+    // nothing, and no beat is taken during a flush.
+    wire [4:0] position  = take_first ? 5'd0 : in_position;
     wire       word_full = position >= 5'd17;
     wire       word_done = take_pixel & (word_full | raw_last);
     wire       leftover  = take_pixel & raw_last & (position >= 5'd18);
 
-    wire [3:0] word_slot    = take_open ? free_slot : in_slot;
-    wire [6:0] word_index   = take_open ? 7'd0 : in_word;
-    wire [2:0] word_step    = take_open ? 3'd0 : in_step;
-    wire [2:0] word_macro   = take_open ? slot_macro(free_slot) : in_macro;
-    wire [7:0] word_address = take_open ? slot_base(free_slot) : in_address;
+    wire [3:0] word_slot    = take_first ? free_slot : in_slot;
+    wire [6:0] word_index   = take_first ? 7'd0 : in_word;
+    wire [2:0] word_step    = take_first ? 3'd0 : in_step;
+    wire [2:0] word_macro   = take_first ? slot_macro(free_slot) : in_macro;
+    wire [7:0] word_address = take_first ? slot_base(free_slot) : in_address;
 
     // ------------------------------------------------------------------
     // Column write registers
