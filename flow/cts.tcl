@@ -115,7 +115,7 @@ report_clock_skew -setup
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

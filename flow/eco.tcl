@@ -46,10 +46,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# Hold buffers can load a weak driver past its slew limit. Sign-off's
-# extraction read one such input 4% over a limit that this repair saw
-# met, so the last repair keeps a margin.
-repair_design -slew_margin 10
+# Hold buffers can load a weak driver past its slew limit. The last
+# repair keeps a margin on slew and cuts long nets as well.
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 detailed_placement
 global_route -end_incremental
 set after [netlist_state]

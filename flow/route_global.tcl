@@ -37,7 +37,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # Hold buffers can load a weak driver past its slew limit.
-repair_design
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 detailed_placement
 global_route -end_incremental
 

@@ -154,6 +154,14 @@ set macro_clock_pin   clk
 set setup_margin      5.0
 set hold_margin       5.0
 
+# Sign-off's extraction read a 190 um net of the pool's write data at
+# 332 ps of slew where this flow read 182, against a limit of 320. Nets
+# over 180 um are cut, and the repairs after hold buffering keep 10% of
+# each slew limit in hand. A limit of 100 um cut 3,800 nets and left the
+# pool's read paths 180 ps short at global route.
+set max_wire_length   180
+set slew_margin       10
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
