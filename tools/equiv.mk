@@ -1,0 +1,165 @@
+# ======================================================================
+# equiv.mk    equivalence of the last netlist with the RTL
+# ======================================================================
+
+# eqcheck refuses a path through a symbolic link, and build is one, so
+# the folders and libraries are named by their real paths.
+EQUIV_ROOT      := $(realpath $(BUILD))
+EQUIV_DIR       := $(EQUIV_ROOT)/equiv
+EQUIV_LIB_DIR   := $(realpath $(KIT_DIR))/lib/NLDM
+EQUIV_NETLIST   ?= $(FLOW_BUILD)/final/$(DESIGN).v
+EQUIV_SYNTH     ?= $(FLOW_BUILD)/synth
+EQUIV_THREADS   ?= 2
+EQUIV_WALL_S    ?= 1800
+
+.PHONY: check-equiv check-equiv-selftest
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+# The same SS views as synthesis, macros last
+EQUIV_LIBS := $(foreach vt,LVT RVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+                INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+                SEQ_$(vt)_SS_nldm_220123.lib)) \
+              $(EQUIV_LIB_DIR)/fakeram7_256x256.lib $(EQUIV_LIB_DIR)/fakeram7_128x64.lib
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQUIV_LIB_LIST := [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
+
+# ----------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------
+# The findings of the reference name x from reads past the end of
+# arrays, so an x of the RTL may take any value (golden_x: dont_care).
+# Both clocks are listed, and control_rule is off, so glitches and
+# crossings between clk_core and clk_ingress are not checked here.
+define EQUIV_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: $(EQUIV_LIB_LIST)
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['clk_core', 'clk_ingress']
+control_rule: off
+constants: {scan_en: 0}
+clock_gates: as_enables
+hints: ['in/hints']
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export EQUIV_JOB
+
+# Figures of a run from its report
+define EQUIV_SUMMARY
+import json, sys
+
+report = json.load(open(sys.argv[1]))
+golden, candidate = report['designs']
+points = golden['compare_points']
+counted = report['counted']
+resources = report['resources']
+print('equiv: verdict %s, exit %s' % (report['verdict'], report['exit_code']))
+print('equiv: %d points compared of %d, %d open, %d broken (outputs %d, box pins %d, register inputs %d)' % (
+    report['comparison']['compare_points_compared'], points['collected'], points['open'],
+    points['broken'], counted['outputs_compared'], counted['box_pins_compared'],
+    points['sequential_inputs']))
+print('equiv: registers %d in the RTL, %d in the netlist' % tuple(counted['stores']))
+print('equiv: %.0f s wall, %.0f s CPU, %d MB peak on %d threads' % (
+    resources['wall_s'], resources['cpu_s'], resources['peak_rss_mb'], resources['hardware_threads']))
+print('equiv: hints: %s' % report['hints'])
+for assumption in report['assumes']:
+    print('equiv: assumes %s' % assumption)
+endef
+export EQUIV_SUMMARY
+
+# ----------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------
+# $(1) working folder, $(2) extra sed expressions for the netlist copy.
+# The scan outputs leave both sides: gatesyn ref drops scan_out from the
+# reference, and the copy turns it into a plain wire. Tap cells have no
+# pins and no library view, so they leave the copy too.
+define equiv_run
+test -n "$(EQUIV_ROOT)" || { echo "equiv: no build folder at $(BUILD)"; exit 1; }; \
+test -s $(EQUIV_NETLIST) || { echo "equiv: no netlist at $(EQUIV_NETLIST)"; exit 1; }; \
+if [ $(call stage_db,eco) -nt $(EQUIV_NETLIST) ]; then \
+  echo "equiv: $(EQUIV_NETLIST) is older than the ECO database"; exit 1; fi; \
+test -s $(EQUIV_SYNTH)/hints/hints.lec || { echo "equiv: no hints in $(EQUIV_SYNTH)/hints"; exit 1; }; \
+if [ $(EQUIV_SYNTH)/$(DESIGN).synth.v -nt $(EQUIV_SYNTH)/hints/hints.lec ]; then \
+  echo "equiv: the hints are older than the synthesis netlist"; exit 1; fi; \
+for lib in $(EQUIV_LIBS); do test -s $$lib || { echo "equiv: no library $$lib"; exit 1; }; done; \
+rm -rf $(1); \
+mkdir -p $(1)/in; \
+echo "equiv: $(EQUIV_NETLIST), written $$(date -r $(EQUIV_NETLIST) '+%F %T')"; \
+gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+  --threads $(EQUIV_THREADS) --findings $(1)/in/ref.findings -o $(1)/in/ref.v \
+  $(abspath $(RTL_FILES)) > $(1)/ref.log 2>&1 \
+  || { tail -20 $(1)/ref.log; echo "equiv: the reference was not written"; exit 1; }; \
+grep -q '^ output \[15:0\] scan_out;$$' $(EQUIV_NETLIST) \
+  || { echo "equiv: no scan_out port in $(EQUIV_NETLIST)"; exit 1; }; \
+sed -e 's/^\( *scan_in\),$$/\1);/' -e '/^ *scan_out);$$/d' \
+    -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' \
+    -e '/^ TAPCELL_ASAP7_75t_R [^ ]* ();$$/d' $(2) \
+    $(EQUIV_NETLIST) > $(1)/in/net.v; \
+if sed -n '1,/);/p' $(1)/in/net.v | grep -q scan_out; then \
+  echo "equiv: scan_out is still a port of the netlist copy"; exit 1; fi; \
+cp -r $(EQUIV_SYNTH)/hints $(1)/in/hints; \
+echo "$$EQUIV_JOB" > $(1)/job.yaml; \
+cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+status=$$?; \
+grep -h 'Verdict:' $(1)/eqcheck.out | sed 's/^.*\] //'; \
+test -s $(1)/report.json && python3 -c "$$EQUIV_SUMMARY" $(1)/report.json; \
+echo "equiv: eqcheck exit $$status  ($(1)/eqcheck.out)"; \
+exit $$status
+endef
+
+check-equiv: $(call stage_db,eco)
+	@( $(call equiv_run,$(EQUIV_DIR)/check,) ); \
+	status=$$?; \
+	case $$status in \
+	  0) echo "check-equiv: PASS, the netlist is equivalent to the RTL";; \
+	  1) echo "check-equiv: FAIL, not equivalent";; \
+	  2) echo "check-equiv: FAIL, no answer within the budget";; \
+	  *) echo "check-equiv: FAIL, the check did not run (exit $$status)";; \
+	esac; \
+	[ $$status -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------
+# The AND gate before the first raw_pixels flop of the splitter becomes
+# an OR gate of the same drive in the copy. eqcheck must then report the
+# netlist not equivalent (exit 1). No answer (exit 2) fails the test as
+# well, since it does not show that the check can see a fault.
+EQUIV_BAD_DIR  := $(EQUIV_DIR)/selftest
+EQUIV_BAD_FLOP := \\u_splitter.raw_pixels[
+EQUIV_BAD_SED   = -e "s/^ AND2\(x[0-9]*_ASAP7_75t_[LR]\) $$gate (/ OR2\1 $$gate (/"
+
+check-equiv-selftest: $(call stage_db,eco)
+	@gate=$$(awk 'FNR == 1 { pass++ } \
+	  /^ [A-Za-z]/ { cell = $$1; inst = $$2 } \
+	  pass == 1 && cell ~ /^SDFH/ && index(inst, "$(EQUIV_BAD_FLOP)") == 1 && match($$0, /\.D\([^)]*\)/) \
+	    { data[substr($$0, RSTART + 3, RLENGTH - 4)] = 1 } \
+	  pass == 2 && cell ~ /^AND2x/ && match($$0, /\.Y\([^)]*\)/) && (substr($$0, RSTART + 3, RLENGTH - 4) in data) \
+	    { print inst; exit }' $(EQUIV_NETLIST) $(EQUIV_NETLIST)); \
+	test -n "$$gate" \
+	  || { echo "check-equiv-selftest: no AND gate drives a raw_pixels flop in $(EQUIV_NETLIST)"; exit 1; }; \
+	echo "check-equiv-selftest: $$gate becomes an OR gate"; \
+	( $(call equiv_run,$(EQUIV_BAD_DIR),$(EQUIV_BAD_SED)) ); \
+	status=$$?; \
+	test "$$(grep -c "^ OR2x[0-9]*_ASAP7_75t_[LR] $$gate (" $(EQUIV_BAD_DIR)/in/net.v)" -eq 1 \
+	  || { echo "check-equiv-selftest: FAIL, $$gate was not changed in the copy"; exit 1; }; \
+	case $$status in \
+	  1) echo "check-equiv-selftest: the check found the changed gate, as it must";; \
+	  0) echo "check-equiv-selftest: FAIL, the check passed the changed netlist"; exit 1;; \
+	  *) echo "check-equiv-selftest: FAIL, eqcheck ended with exit $$status, not 1"; exit 1;; \
+	esac
