@@ -48,12 +48,12 @@ The following table lists the findings on the first plan.
      - A core reset alone with write pointer 12 and read pointer 9 accepts beats for 2 to 3 cycles, clears each pointer with a jump of several Gray bits, and lets the core read 23 stale entries.
      - high
      - A reset of either domain lowers ``ingress_ready`` first and empties the FIFO by a flush request and acknowledge. Pointers are never reset.
-     - bench ``reset_core`` and ``reset_ingress``
+     - bench ``core_reset`` and ``ingress_reset``
    * - R6
      - A core reset at beat 200 of a long row lets the sender's beats 201 on become a row, and every later long row of the frame decodes from stale words without a flag.
      - high
      - The tag gains ``first``. The splitter counts beats against the width, drops a wrong L or M row and codes the next one without the previous line.
-     - bench ``row_errors`` and ``reset_ingress``
+     - bench ``row_errors`` and ``ingress_reset``
    * - R7
      - The 1024 FIFO storage flops are written on ``clk_ingress`` and read on ``clk_core``: timed together they fail setup by far, timed apart they are unconstrained and unlisted.
      - medium
@@ -91,7 +91,7 @@ The following table lists them.
      - The core waits for the ingress side to acknowledge its reset, so with ``clk_ingress`` stopped it never resets and ``egress_valid`` stays random.
      - high
      - The core also takes ``rst_ingress_n`` seen low for 8 core cycles as the acknowledgement, and a core reset request lowers ``egress_valid`` at once.
-     - bench ``reset_core``
+     - bench ``core_reset``
    * - S3
      - Row 1 of a stream is encoded against row 0 while row 0 can still be dropped for lack of a block.
      - high

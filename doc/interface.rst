@@ -201,6 +201,8 @@ next ``first``.
 6.3 Timing of the first access
 ------------------------------
 
-After a reset ends, ``ingress_ready`` rises within 12 ingress cycles and a beat
-offered in its first cycle is accepted. ``egress_valid`` stays low until a
+After a reset ends, ``ingress_ready`` rises within 12 ingress cycles at the
+nominal clocks and a beat offered in its first cycle is accepted. The rise
+waits for the flush handshake in both clocks, so at other clock ratios it
+can take up to about 40 ingress cycles. ``egress_valid`` stays low until a
 triplet or status beat is ready.

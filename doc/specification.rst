@@ -471,7 +471,10 @@ pointer is ever cleared while the other side can see it.
    is empty and the acknowledgement is present. The ingress side raises
    ``ingress_ready`` after it sees the request fall.
 
-A reset request of one cycle of either clock is enough. ``clk_ingress`` must
+A reset request of one cycle of either clock is enough once the block has
+been reset. At power-on the flip-flops of the sequence start at any value,
+and a handshake left half done must first run out, so both resets must then
+be held low for at least 32 cycles of each clock. ``clk_ingress`` must
 run during a core reset unless ``rst_ingress_n`` is low too. Step 3 takes
 ``rst_ingress_n`` low for 8 core cycles as the acknowledgement, which is safe
 while 8 core periods exceed 3 ingress periods (ingress periods up to 2.4 ns

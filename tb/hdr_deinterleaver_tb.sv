@@ -1343,7 +1343,9 @@ module hdr_deinterleaver_tb;
     tx_core_reset_shadow();
     rst_core_n = 1'b0;
     rst_ingress_n = 1'b0;
-    repeat (20)
+    repeat (32)
+      @(posedge clk_ingress);
+    repeat (32)
       @(posedge clk_core);
     #0.05;
     rst_core_n = 1'b1;
