@@ -31,16 +31,19 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 strap core M5 $m5_strap
 strap core M6 $m6_strap
+strap core M7 $m7_strap
 strap core M8 $m8_strap
 strap core M9 $m9_strap
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so the M6 straps join the mesh through
-# stacked vias up to M9. pdngen's default arrays break the via spacing
-# rules above M6, so the cut pitch is given (0.114 um serves V6 to V8).
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# M6 and M8 both run east-west, so narrow M7 straps join them. Stacked
+# vias from M6 to M9 left M7 landing pads as wide as the M8 straps, over
+# the M7 width limit of 0.64 um, and pdngen's default V6 arrays broke the
+# V6 spacing rule, so every connection above M6 has its cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------

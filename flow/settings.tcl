@@ -113,6 +113,7 @@ set pin_ver_layer  M5
 set rail_width      0.018
 set m5_strap        {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
 set m6_strap        {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap        {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
 set m8_strap        {width 1.6   spacing 1.0   pitch 21.6 offset 2.0}
 set m9_strap        {width 1.6   spacing 1.0   pitch 21.6 offset 2.0}
 set macro_m5_strap  {width 0.12  spacing 0.072 pitch 2.16 offset 1.0}
