@@ -24,7 +24,9 @@ export DESIGN KIT_DIR FLOW_BUILD SDC_FUNC
 export FLOW_DIR := $(abspath flow)
 
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
-        check-floorplan check-floorplan-selftest images clean FORCE
+        check-floorplan check-floorplan-selftest check-route check-route-selftest \
+        route-verdict-bad signoff-function signoff-early signoff ci ci-front model cases \
+        images clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -175,7 +177,102 @@ images: $(foreach stage,$(IMAGE_STAGES),$(call stage_db,$(stage)))
 	    > $(FLOW_BUILD)/$$stage/image.log 2>&1 || exit 1; \
 	done
 
+# ----------------------------------------------------------------------
+# Routed database against the pass rules
+# ----------------------------------------------------------------------
+# Every failing rule must stand in signoff/pending as route_RULE.
+define route_verdict
+@test $$(wc -l < $(1)) -eq 6 || { echo "check-route: $(1) is incomplete"; exit 1; }
+@failed=0; \
+while read rule figure verdict; do \
+  if [ "$$verdict" = pass ]; then continue; fi; \
+  if grep -q "^route_$$rule[[:space:]]" signoff/pending; then \
+    echo "check-route: $$rule $$figure fails, listed in signoff/pending"; \
+  else \
+    echo "check-route: $$rule $$figure fails and is not listed"; failed=1; \
+  fi; \
+done < $(1); \
+exit $$failed
+endef
+
+check-route: $(call stage_db,eco)
+	@mkdir -p $(CHECKS)
+	CHECK_STAGE=eco CHECK_OUT=$(CHECKS)/route_checks.txt $(PNR_CMD) flow/check_route.tcl \
+	  > $(CHECKS)/route_checks.log 2>&1 || { tail -20 $(CHECKS)/route_checks.log; exit 1; }
+	$(call route_verdict,$(CHECKS)/route_checks.txt)
+
+# The ECO stage's figures are copied with router markers added; the
+# check must fail on them.
+check-route-selftest: $(call stage_db,eco)
+	@mkdir -p $(CHECKS) $(FLOW_BUILD)/eco_bad
+	ln -sf $(call stage_db,eco) $(FLOW_BUILD)/eco_bad/$(DESIGN).odb
+	sed 's/^router_drc .*/router_drc        7/' $(FLOW_BUILD)/eco/eco.txt > $(FLOW_BUILD)/eco_bad/eco_bad.txt
+	CHECK_STAGE=eco_bad CHECK_OUT=$(CHECKS)/route_checks_bad.txt $(PNR_CMD) flow/check_route.tcl \
+	  > $(CHECKS)/route_checks_bad.log 2>&1 || { tail -20 $(CHECKS)/route_checks_bad.log; exit 1; }
+	! $(MAKE) --no-print-directory route-verdict-bad
+	@echo "check-route-selftest: the check failed on the added router markers, as it must"
+
+route-verdict-bad:
+	$(call route_verdict,$(CHECKS)/route_checks_bad.txt)
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+# Function checks of every landing: the bench, then mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps of the placed design
+signoff-early: $(call stage_db,place_detail)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# The whole sign-off from a clean build to GDS, and the project's own
+# checks that sign-off does not make
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory check-slvt check-floorplan check-route check-scan check-x check-equiv
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+# Each step runs even when one before it failed, and the last line counts
+# them. The layout reaches the routed database and the GDS.
+CI_STEPS := ci-front check-route check-route-selftest check-slvt \
+            check-slvt-selftest check-floorplan check-floorplan-selftest check-x \
+            check-x-selftest check-scan check-scan-selftest check-equiv signoff-early
+
+# The function checks run beside the layout.
+ci-front: signoff-function final
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory -j 2 $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------
+# Models and test cases
+# ----------------------------------------------------------------------
+model:
+	bash model/murphi/run.sh check
+	bash model/murphi/run.sh fail
+
+cases:
+	python3 model/gen_cases.py
+	python3 model/check_model.py
+
 clean:
 	rm -rf $(FLOW_BUILD) $(KIT_DIR)
 
 include tools/checks.mk
+include tools/equiv.mk
