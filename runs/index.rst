@@ -18,10 +18,13 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 02 C                   14:36    eco          -47.7   -2,075  8.5    123       0    20,565  ``02_layout_runs``
 02 D                   14:59    eco          -85.4   -8,906  9.0    103       0    18,481  ``02_layout_runs``
 02 F                   b0cdef4  eco, GDS     -38.2   -2,481  4.6    262       0    17,839  ``02_layout_runs``
+03                     4fa5967  eco, GDS     8.1     0       10.2   177       0    18,408  ``03_timing_closure``
+04                     4fa5967  eco, GDS     4.9     0       10.4   107       0    18,571  ``04_power_grid``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
 the units at ``SLICES = 8`` before the store reductions, runs 02 C and D ran
 copies taken while the stores were being reduced. Run 02 F was repeated
 from commit b0cdef4 with the flow of commit aec812b and gave the same
-figures.
+figures. Run 04 used the flow of commit 06e1869, with the M7 straps of
+the power grid.
