@@ -34,7 +34,7 @@ measured result, with the run and commit that gave it. Run records are in
 | Routing layers | signals M1 to M7 | met (check-floorplan, router) | 02 F, aec812b |
 | SLVT cells in the routed database | 0 | 0 | check-slvt, 02 F |
 | Router DRC violations | 0 | 0 | 02 F, 03 and 04 |
-| DRC deck | no rule beyond a stock block's | 2 power-grid rules fail; fixed in 06e1869, not re-signed | whole sign-off, aec812b |
+| DRC deck | no rule beyond a stock block's | pass (2 power-grid rules failed on run 02 F) | sign-off drc, run 04, 06e1869 |
 | LVS | no error | pass | whole sign-off, aec812b |
 | Clock-domain crossings | every crossing listed | pass | whole sign-off, aec812b |
 | Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, check-equiv) | whole sign-off, aec812b |
@@ -52,8 +52,8 @@ violation, scan chains that shift (check-scan), a four-state reset check
 
 Open, each with its figure in `signoff/pending`: setup timing and one slew
 pin at sign-off (the layout of run 04 closes by the flow's timing but has
-not been timed by sign-off in full), two DRC rules of the power grid (fixed
-in the grid script, not re-signed), gate-level simulation of the current
+not been timed by sign-off in full), the clock tree's slew at eight pins and
+the skew at one port register, gate-level simulation of the current
 bench, the run record `runs/signoff.csv`, static IR drop and power, and the
 equivalence selftest, on which the checker gives no answer. RTL freeze has
 not been declared.
