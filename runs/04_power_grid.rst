@@ -55,5 +55,15 @@ passed the deck in 37 minutes:
           note: the deck ran on 267 of the die's 1334 windows
           note: 140509 markers lie in 14 rules that stock blocks break too
 
-The slack, electrical, clocks and routing checks of the same run had not
-ended when this record was committed.
+The slack and electrical checks of the same run passed as well, in both
+modes at SS, TT and FF:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 2793 s
+    PASS  slack        36 of 36 items passed, 2799 s
+          note: paths that touch fakeram7_128x64, fakeram7_256x256 are
+          estimates: the timing views are typical only
+
+The clocks and routing checks of that run had not ended when this record
+was committed.

@@ -22,10 +22,10 @@ measured result, with the run and commit that gave it. Run records are in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | -38.8 ps (sign-off), 114 endpoints | 02 F, aec812b |
+| Setup and hold in both modes at SS, TT and FF, 5% OCV | slack >= 0 | pass, 36 of 36 items (sign-off slack) | 04, 06e1869 |
 | Core clock, setup by the flow's timing | slack >= 0 | +4.9 ps, no failing endpoint | 04, 06e1869 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.6 ps (sign-off) | 02 F, aec812b |
-| Scan shift at 100 MHz | slack >= 0 | setup +187 ps, hold +2.6 ps (sign-off) | 02 F, aec812b |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items (sign-off electrical) | 04, 06e1869 |
+| Setup on the layout before the timing fixes | slack >= 0 | -38.8 ps, 114 endpoints | 02 F, aec812b |
 | Ingress and egress port budgets | 45% and 65% | sdc check passes (early sign-off) | 02 F, aec812b |
 | Ingress rate, workload | >= 2800 Mpixel/s | 2801 | bench workload, d72561d |
 | Short-beat latency, no contention | <= 10 core cycles | 7 | bench latency and workload, d72561d |
@@ -38,7 +38,8 @@ measured result, with the run and commit that gave it. Run records are in
 | LVS | no error | pass | whole sign-off, aec812b |
 | Clock-domain crossings | every crossing listed | pass | whole sign-off, aec812b |
 | Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, check-equiv) | whole sign-off, aec812b |
-| Static IR drop | 2% per rail | not reached yet by a sign-off run | . |
+| Static IR drop | 2% per rail | pass (sign-off ir; an estimate, the macros' power is the stated 3 and 1 mW) | whole sign-off, aec812b |
+| Power on the workload | measured | pass (sign-off power) | whole sign-off, aec812b |
 
 ## Closed and open
 
@@ -50,13 +51,13 @@ LVS, the clock-domain crossings, the layout to GDS with no router DRC
 violation, scan chains that shift (check-scan), a four-state reset check
 (check-x), and the floorplan, SLVT and routing checks.
 
-Open, each with its figure in `signoff/pending`: setup timing and one slew
-pin at sign-off (the layout of run 04 closes by the flow's timing but has
-not been timed by sign-off in full), the clock tree's slew at eight pins and
-the skew at one port register, gate-level simulation of the current
-bench, the run record `runs/signoff.csv`, static IR drop and power, and the
-equivalence selftest, on which the checker gives no answer. RTL freeze has
-not been declared.
+Open, each with its figure in `signoff/pending`: the clock tree's slew at
+eight pins and the skew at one port register (seen on run 02 F), gate-level
+simulation of the current bench, the run record `runs/signoff.csv`, which
+the first whole run that ends on the current layout writes, and the
+equivalence selftest, on which the checker gives no answer. The current
+layout (run 04) has passed sign-off's drc, slack and electrical checks but
+no whole run yet. RTL freeze has not been declared.
 
 ## Build and test
 
