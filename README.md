@@ -6,7 +6,7 @@ medium and short rows of up to four 1920-wide RAW12 sensors, compresses
 every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, six codec
-slices and about 78,000 synthesized cells (126,000 after layout).
+slices and 77,400 synthesized cells (127,150 after layout in run 04).
 
 ![Final layout of run 02 F](runs/images/run_f_final.png)
 
@@ -72,7 +72,7 @@ routed database (against `signoff/pending`), SLVT cells, floorplan and
 scan targets, the four-state reset check, the scan shift simulation, the
 equivalence proof of the last netlist, and `signoff run --early` on the
 placed design. Each check has a selftest that must see it fail on a bad
-input. It takes about 55 minutes on this machine. `make signoff` builds the
+input. By the times of its steps it takes about 55 minutes on this machine; it has not yet been timed as a whole. `make signoff` builds the
 layout and runs the whole sign-off and the own checks; `make model` runs
 the protocol models, outside CI.
 
