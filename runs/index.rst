@@ -20,6 +20,7 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 02 F                   b0cdef4  eco, GDS     -38.2   -2,481  4.6    262       0    17,839  ``02_layout_runs``
 03                     4fa5967  eco, GDS     8.1     0       10.2   177       0    18,408  ``03_timing_closure``
 04                     4fa5967  eco, GDS     4.9     0       10.4   107       0    18,571  ``04_power_grid``
+05 whole sign-off      aec812b  sign-off     -38.8   -1,636  2.6    .         0    17,476  ``05_whole_signoff``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran

@@ -35,11 +35,11 @@ measured result, with the run and commit that gave it. Run records are in
 | SLVT cells in the routed database | 0 | 0 | check-slvt, 02 F |
 | Router DRC violations | 0 | 0 | 02 F, 03 and 04 |
 | DRC deck | no rule beyond a stock block's | pass (2 power-grid rules failed on run 02 F) | sign-off drc, run 04, 06e1869 |
-| LVS | no error | pass | whole sign-off, aec812b |
-| Clock-domain crossings | every crossing listed | pass | whole sign-off, aec812b |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, check-equiv) | whole sign-off, aec812b |
-| Static IR drop | 2% per rail | pass (sign-off ir; an estimate, the macros' power is the stated 3 and 1 mW) | whole sign-off, aec812b |
-| Power on the workload | measured | pass (sign-off power) | whole sign-off, aec812b |
+| LVS | no error | pass | 05, aec812b |
+| Clock-domain crossings | every crossing listed | pass | 05, aec812b |
+| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, check-equiv) | 05, aec812b |
+| Static IR drop | 2% per rail | 0.86% (sign-off ir; an estimate, the macros' power is the stated 3 and 1 mW) | 05, aec812b |
+| Power on the workload | measured | 169.7 mW, 148.5 mW of it in the macros | 05, aec812b |
 
 ## Closed and open
 
