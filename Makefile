@@ -221,8 +221,9 @@ route-verdict-bad:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-# Function checks of every landing: the bench, then mutants
-signoff-function:
+# Function checks of every landing: the bench, then mutants. The corners
+# of the configuration name the trimmed kit, so it is built first.
+signoff-function: $(KIT_DONE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps of the placed design

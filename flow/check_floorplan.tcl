@@ -240,29 +240,38 @@ proc clock_port {net} {
 proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 proc is_pass_cell {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
 
-# The next stop after a net: a scan flop's SI, a scan_out port, or the
-# net behind a buffer or inverter on the way.
-proc next_stop {net chain} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$chain\]"} { return [list port $bterm] }
-        }
-        set hop "NULL"
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-                return [list flop $inst]
-            }
-            if {[$iterm isInputSignal] && [is_pass_cell $inst]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal]} { set hop [$out getNet] }
+# The next stop after a net: a scan flop's SI or a scan_out port, found
+# through every buffer and inverter that the net drives, since repair
+# buffers may also feed functional logic. More than one stop is a fork.
+proc stops_behind {net chain depth seen_name} {
+    upvar 1 $seen_name seen
+    set found {}
+    if {$depth > 64 || [dict exists $seen [$net getName]]} { return $found }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} { lappend found [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[$iterm isInputSignal] && [is_pass_cell $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    set found [concat $found [stops_behind [$out getNet] $chain [expr {$depth + 1}] seen]]
                 }
             }
         }
-        if {$hop eq "NULL"} { return [list none ""] }
-        set net $hop
     }
-    return [list none ""]
+    return $found
+}
+
+proc next_stop {net chain} {
+    set seen {}
+    set found [stops_behind $net $chain 0 seen]
+    if {[llength $found] == 1} { return [lindex $found 0] }
+    if {[llength $found] == 0} { return [list open ""] }
+    return [list fork ""]
 }
 
 set scan_total 0
@@ -293,7 +302,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set last_name [expr {[llength $flops] ? [[lindex $flops end] getName] : ""}]
     set ok [expr {$end eq "port" && [llength $flops] > 0 && $clock_list eq [list $wanted_clock]
                   && ![string match *sync*stage1* $last_name]}]
-    judge "scan_chain_$chain" $ok "[llength $flops] flops, clocks $clock_list, last $last_name"
+    judge "scan_chain_$chain" $ok "[llength $flops] flops, clocks $clock_list, last $last_name, ends at $end"
     incr chained [llength $flops]
     if {$ok} { incr chain_count }
 }
