@@ -243,7 +243,8 @@ signoff: final
 # them. The layout reaches the routed database and the GDS.
 CI_STEPS := ci-front check-route check-route-selftest check-slvt \
             check-slvt-selftest check-floorplan check-floorplan-selftest check-x \
-            check-x-selftest check-scan check-scan-selftest check-equiv signoff-early
+            check-x-selftest check-scan check-scan-selftest check-equiv check-equiv-selftest \
+            signoff-early
 
 # The function checks run beside the layout.
 ci-front: signoff-function final

@@ -68,6 +68,11 @@ foreach inst [$block getInsts] {
     }
 }
 set measured [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "INFO cells %d, cell area %.1f um2, macros %d, macro area %.1f um2" \
+          [llength $cells] $cell_area [llength $macros] $macro_area]
+puts [format "INFO core %.3f x %.3f um = %.1f um2, die %.3f x %.3f um = %.1f um2" \
+          [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_area \
+          [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}]]
 if {$stage eq "floorplan"} {
     judge utilization [expr {abs($measured - 100.0 * $utilization) <= 0.5}] \
         [format "%.2f%% against %.0f%%" $measured [expr {100.0 * $utilization}]]
