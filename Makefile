@@ -150,7 +150,10 @@ check-slvt-selftest: $(call stage_db,place_detail)
 	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_SL /' $(PLACED_DEF) > $(CHECKS)/slvt_bad.def
 	! CHECK_DEF=$(CHECKS)/slvt_bad.def \
 	  CHECK_LEFS=$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  $(PNR_CMD) flow/check_slvt.tcl
+	  $(PNR_CMD) flow/check_slvt.tcl > $(CHECKS)/slvt_bad.log 2>&1
+	@grep '^slvt' $(CHECKS)/slvt_bad.log
+	@grep -q '^slvt_instances 1$$' $(CHECKS)/slvt_bad.log \
+	  || { echo "check-slvt-selftest: the check did not count the one SLVT cell"; exit 1; }
 	@echo "check-slvt-selftest: the check failed on the SLVT input, as it must"
 
 check-floorplan: $(call stage_db,place_detail)
@@ -161,9 +164,15 @@ check-floorplan: $(call stage_db,place_detail)
 # fail on it.
 check-floorplan-selftest: $(call stage_db,place_detail)
 	@mkdir -p $(CHECKS)
-	sed 's/\(- u_pool\.u_ram0 fakeram7_256x256 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
+	sed 's/\(- u_pool\.g_macro\\\[0\\\]\.u_sram\.u_macro fakeram7_256x256 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
 	  $(PLACED_DEF) > $(CHECKS)/floorplan_bad.def
-	! CHECK_DEF=$(CHECKS)/floorplan_bad.def CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
+	! cmp -s $(PLACED_DEF) $(CHECKS)/floorplan_bad.def \
+	  || { echo "check-floorplan-selftest: the first pool macro was not found in $(PLACED_DEF)"; exit 1; }
+	! CHECK_DEF=$(CHECKS)/floorplan_bad.def CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl \
+	  > $(CHECKS)/floorplan_bad.log 2>&1
+	@grep '^FAIL' $(CHECKS)/floorplan_bad.log
+	@test "$$(grep -c '^FAIL' $(CHECKS)/floorplan_bad.log)" -eq 1 && grep -q '^FAIL macros_face_strips' $(CHECKS)/floorplan_bad.log \
+	  || { echo "check-floorplan-selftest: the check did not fail on the turned macro alone"; exit 1; }
 	@echo "check-floorplan-selftest: the check failed on the turned macro, as it must"
 
 # ----------------------------------------------------------------------
