@@ -47,7 +47,12 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------
 # A leaf is a tree buffer that drives register clock pins and reaches
 # the macro's own clock net through buffers alone, so it carries the
-# same clock. Each macro takes the nearest free leaf.
+# same clock. Each macro takes the nearest free leaf, but not its output:
+# a buffer of its own sits beside the leaf, on the leaf's input net, and
+# drives the macro's clock pin alone. The leaf's registers then keep the
+# slew that the tree builder gave them (hanging a macro 30 to 65 um away
+# on the leaf itself raised their slew to 72.7 ps at TT, over the 60 ps
+# limit), and the macro is clocked one buffer deep, as they are.
 proc center_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
@@ -76,9 +81,10 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
     }
     if {$sinks == 0} continue
-    lappend leaves [list $net [root_net_of [[$inst findITerm A] getNet]] {*}[center_of [$inst getBBox]]]
+    lappend leaves [list $inst [root_net_of [[$inst findITerm A] getNet]] {*}[center_of [$inst getBBox]]]
 }
 
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set used {}
 dict for {name clock_net} $macro_clocks {
     set iterm [[$block findInst $name] findITerm $macro_clock_pin]
@@ -86,11 +92,11 @@ dict for {name clock_net} $macro_clocks {
     set best ""
     set best_distance 1e18
     foreach leaf $leaves {
-        lassign $leaf net root x y
-        if {$root ne $clock_net || [dict exists $used [$net getName]]} continue
+        lassign $leaf leaf_inst root x y
+        if {$root ne $clock_net || [dict exists $used [$leaf_inst getName]]} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $leaf_inst
             set best_distance $distance
         }
     }
@@ -99,9 +105,19 @@ dict for {name clock_net} $macro_clocks {
         $iterm connect [$block findNet $clock_net]
         continue
     }
-    $iterm connect $best
     dict set used [$best getName] 1
-    puts [format "cts: %s on %s, %.1f um away" $name [$best getName] [expr {$best_distance / $dbu}]]
+    set index [dict size $used]
+    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "macro_clock_net_$index"]
+    $net setSigType CLOCK
+    lassign [$best getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "cts: %s on its own buffer beside %s, %.1f um away" $name [$best getName] \
+              [expr {$best_distance / $dbu}]]
 }
 
 # ----------------------------------------------------------------------

@@ -149,6 +149,7 @@ set cts_root_buffer   BUFx12_ASAP7_75t_L
 set cts_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_max_skew      30.0
 set macro_clock_pin   clk
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # Margins in ps beyond the uncertainties of the constraints. Hold inside
 # the block reads some 5 ps better alone than in flat timing of the chip.
