@@ -241,8 +241,11 @@ signoff-early: $(call stage_db,place_detail)
 
 # The whole sign-off from a clean build to GDS, and the project's own
 # checks that sign-off does not make
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-slvt check-floorplan check-route check-scan check-x check-equiv
 
 # ----------------------------------------------------------------------
