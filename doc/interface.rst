@@ -182,7 +182,9 @@ Two status requests before the first is sent       one packet answers both
 --------------
 
 A core reset request lowers ``egress_valid`` within 3 core cycles and keeps it
-low until the reset ends. The core enters reset after the ingress side has
+low until the reset ends. At power-on the flip-flops start at any value, so
+the egress outputs have no meaning until ``rst_core_n`` has been low for 3
+core cycles, and the receiver must ignore them until then. The core enters reset after the ingress side has
 lowered ``ingress_ready``. It clears the pool, the descriptors, the slices,
 the stores' slot tables, the counters, the frame flags and the registers.
 The beats in the FIFO are discarded. After the reset, each stream is accepted

@@ -944,15 +944,20 @@ module hdr_deinterleaver_tb;
   longint status_received = 0;
   longint core_reset_edge = -1;
   bit     egress_quiet_window = 1'b0;
+  bit     power_on_window = 1'b1;
 
+  // Flip-flops start at any value, so the egress outputs mean nothing
+  // until the power-on reset has been seen for EGRESS_FALL_LIMIT cycles.
   always @(posedge clk_core) begin
     core_edges++;
     if (egress_quiet_window && core_edges >= core_reset_edge + EGRESS_FALL_LIMIT + 1 &&
         egress_valid)
       fail("egress_valid high after a core reset request");
+    if (power_on_window && core_edges >= EGRESS_FALL_LIMIT + 1 && egress_valid)
+      fail("egress_valid high during the power-on reset");
     if (core_reset_edge >= 0 && core_edges == core_reset_edge + EGRESS_FALL_LIMIT + 1)
       drop_lost_rows();
-    if (egress_valid && egress_ready) begin
+    if (egress_valid && egress_ready && !power_on_window) begin
       if (egress_tag[19])
         status_beat();
       else
@@ -1351,6 +1356,7 @@ module hdr_deinterleaver_tb;
     rst_core_n = 1'b1;
     rst_ingress_n = 1'b1;
     core_reset_edge = -1;
+    power_on_window = 1'b0;
     expect_ready_rise("power-on reset");
   endtask
 
