@@ -145,6 +145,9 @@ Core reset request                            ``ingress_ready`` falls, and once 
                                               while the request lasts
 End of either reset                           ``ingress_ready`` high within 12 ingress cycles,
                                               a beat offered before it is taken in that cycle
+Power-on reset                                egress beats of the first 3 core edges ignored,
+                                              ``egress_valid`` low from the 4th edge until the
+                                              reset ends
 ============================================  =================================================
 
 The interface gives no bound for the fall of ``ingress_ready`` after a core
