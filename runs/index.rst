@@ -21,6 +21,7 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 03                     4fa5967  eco, GDS     8.1     0       10.2   177       0    18,408  ``03_timing_closure``
 04                     4fa5967  eco, GDS     4.9     0       10.4   107       0    18,571  ``04_power_grid``
 05 whole sign-off      aec812b  sign-off     -38.8   -1,636  2.6    .         0    17,476  ``05_whole_signoff``
+06 macro clocks        4fa5967  eco, GDS     6.5     0       11.9   174       0    18,515  ``06_macro_clocks``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -28,4 +29,5 @@ the units at ``SLICES = 8`` before the store reductions, runs 02 C and D ran
 copies taken while the stores were being reduced. Run 02 F was repeated
 from commit b0cdef4 with the flow of commit aec812b and gave the same
 figures. Run 04 used the flow of commit 06e1869, with the M7 straps of
-the power grid.
+the power grid, and run 06 the flow of commit 8ce26ee, with a clock buffer
+of its own for each macro.
