@@ -25,7 +25,7 @@ export FLOW_DIR := $(abspath flow)
 
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-route check-route-selftest \
-        route-verdict-bad signoff-function signoff-early signoff ci ci-front model cases \
+        route-verdict-bad signoff-function signoff-early signoff ci ci-front model cases views handoff \
         images clean FORCE
 .DELETE_ON_ERROR:
 
@@ -60,6 +60,7 @@ $(eval $(call stamp,route_detail,flow/route_detail.tcl $(SDC_FILES) $(FLOW_COMMO
 $(eval $(call stamp,finish,flow/finish.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,eco,flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,gds,flow/stream_gds.py,$(CELL_GDS)))
+$(eval $(call stamp,views,flow/views.tcl $(SDC_FILES) $(FLOW_COMMON),))
 
 # ----------------------------------------------------------------------
 # Kit
@@ -174,6 +175,27 @@ check-floorplan-selftest: $(call stage_db,place_detail)
 	@test "$$(grep -c '^FAIL' $(CHECKS)/floorplan_bad.log)" -eq 1 && grep -q '^FAIL macros_face_strips' $(CHECKS)/floorplan_bad.log \
 	  || { echo "check-floorplan-selftest: the check did not fail on the turned macro alone"; exit 1; }
 	@echo "check-floorplan-selftest: the check failed on the turned macro, as it must"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# A Liberty timing model for each corner, each written in a session of its
+# own, and the abstract LEF with the TT model. GDS, DEF, netlist and SPEF
+# are the final stage's; the constraints are those in constraints/.
+VIEW_CORNERS := SS TT FF
+VIEWS_DIR    := $(FLOW_BUILD)/views
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMPS)/views.md5 $(call stage_db,eco)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(PNR_CMD) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+views: $(VIEW_LIBS)
+
+handoff: final views
+	@ls -l $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).spef \
+	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(SDC_FILES)
 
 # ----------------------------------------------------------------------
 # Pictures
