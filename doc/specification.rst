@@ -834,3 +834,166 @@ with the counterexample behind each.
 - Pool read data returns a fixed 3 cycles after the read is taken.
 - An encoder forces ``b`` and ``c`` to zero itself when ``enc_no_prev`` is set.
   Decoded words set the pixels past the row end to zero.
+
+9 Physical design
+=================
+
+9.1 Outline and floorplan
+-------------------------
+
+The core is sized for 62% utilization at the floorplan with an aspect ratio
+of 1.6:1, from the synthesized cells and the macros. The following table
+gives the outline of the frozen RTL (commit 4fa5967), as the floorplan check
+reads it.
+
+==============================  ======================================
+Figure                          Value
+==============================  ======================================
+Standard cells at floorplan     78,536 cells, 12,958.1 um\ :sup:`2`
+Macros                          25, 64,961.3 um\ :sup:`2`
+Core                            448.416 x 280.260 um, 125,673.1 um\ :sup:`2`
+Die                             452.736 x 284.580 um, 128,839.6 um\ :sup:`2`
+Core margin                     2.16 um on each side
+Utilization at the floorplan    62.00%
+==============================  ======================================
+
+The macros stand in eight columns of three, placed from west to east in
+the order of the data flow. Each ``fakeram7_256x256`` is 33.25 x 84.0 um
+and has its pins on one long edge, so two columns stand back to back with
+their pins facing the logic strips on either side. The following table
+lists the columns.
+
+=============  ==================  ===========  =====================================
+Column         Macros              Pins face    Logic strip on the pin side
+=============  ==================  ===========  =====================================
+raw_a          raw store 0 to 2    west         ingress FIFO, splitter
+raw_b          raw store 3 and 4,  east         encoder slices
+               both allocator
+               macros
+pool_a         pool 0 to 2         west         encoder slices
+pool_b         pool 3 to 5         east         pool allocator
+pool_c         pool 6 to 8         west         pool allocator
+pool_d         pool 9 to 11        east         decoder slices
+decoded_a      decoded store 0     west         decoder slices
+               to 2
+decoded_b      decoded store 3     east         aligner, egress stage
+               to 5
+=============  ==================  ===========  =====================================
+
+The strips take the core width left by the macros in the ratio 2, 3, 1, 3
+and 3 (ingress, encoder, pool middle, decoder, egress). A halo of 2.16 um
+keeps standard cells off each macro's edges, and the rows over a column are
+removed, since the gaps between stacked macros are too short for a tap.
+
+9.2 Pins
+--------
+
+Ingress ports are on the west edge and egress ports on the east edge, on
+M4. ``clk_ingress`` and ``rst_ingress_n`` are on the north edge above the
+ingress strip, and ``clk_core`` and ``rst_core_n`` in the middle of the
+north edge. ``scan_en`` is in the middle of the south edge. The scan inputs
+are on the south edge and the scan outputs on the north edge, on M5, each
+chain's pair above the part of the core that the chain covers.
+
+9.3 Power grid
+--------------
+
+The grid carries ``VDD`` and ``VSS`` from M1 to M9. The following table
+gives its layers.
+
+=======  ==========  =========  ===================================
+Layer    Width (um)  Pitch      Function
+=======  ==========  =========  ===================================
+M1       0.018       row        cell rails
+M5       0.12        5.4 um     straps over the rows
+M6       0.288       5.4 um     straps over the rows
+M5       0.12        2.16 um    macro grid over each macro's M4 pins
+M7       0.544       21.6 um    connection from M6 to the mesh
+M8, M9   1.6         21.6 um    mesh, ``VDD`` and ``VSS`` pins on M9
+=======  ==========  =========  ===================================
+
+The vias above M6 have a cut pitch of 0.078 um (V6) and 0.114 um (V7, V8),
+because the default arrays break the spacing rules of V6 and the width
+rule of M7.
+
+9.4 Clock trees
+---------------
+
+Each clock has a tree of LVT buffers (BUFx12, BUFx8 and BUFx4) with a skew
+target of 30 ps, routed on M2 to M7 and estimated with the resistance of M5.
+The macros' clock pins are held off the tree while it is built. Each macro
+is then clocked by a BUFx8 of its own, placed beside the nearest register
+leaf and fed from that leaf's input, so the macro is clocked one buffer
+below the same branch as the registers. Layout run 06 gave the following
+figures at SS.
+
+========================================  ==========
+Figure                                    Value
+========================================  ==========
+``clk_core`` mean latency                 460 ps
+``clk_ingress`` mean latency              210 ps
+Clock skew                                56 ps
+Largest clock-pin slew at TT              25.8 ps
+Largest port register offset from mean    26.3 ps
+========================================  ==========
+
+9.5 Routing
+-----------
+
+Signals are routed on M2 to M7. M8 and M9 carry only the power mesh.
+
+10 Integration
+==============
+
+10.1 Views
+----------
+
+``make handoff`` builds and lists the views of the block. The following
+table gives them.
+
+=====================================  ==================================================
+View                                   Contents
+=====================================  ==================================================
+``final/hdr_deinterleaver.gds``        layout, macros as empty cells of their LEF
+``final/hdr_deinterleaver.def``        placed and routed design
+``final/hdr_deinterleaver.v``          netlist without fillers
+``final/hdr_deinterleaver.spef``       extracted parasitics
+``views/hdr_deinterleaver.lef``        abstract, pins on M4, M5 and M9
+``views/hdr_deinterleaver_SS.lib``     timing model at SS, likewise TT and FF
+``constraints/*.sdc``                  constraints of the ``func`` and ``shift`` modes
+=====================================  ==================================================
+
+Each timing model is written in a session of its own from the functional
+constraints without the input driving cell, so the top's own drivers count.
+The models leave out the exceptions that name a ``-through`` or ``-to`` point
+(the bounded crossings and the reset ports), so they time those paths more
+tightly than the block's constraints do.
+
+10.2 Clocks and ports
+---------------------
+
+The port budgets count from the mean clock arrival at the port registers
+(460 ps for ``clk_core`` and 210 ps for ``clk_ingress`` at SS). Ingress
+inputs and outputs take 45% of the ingress period outside the block, and
+egress inputs and outputs 65% of the core period. The top's tree must
+deliver both clocks with that latency in mind. ``rst_core_n`` and
+``rst_ingress_n`` are asynchronous and are synchronized inside, so they need
+no timing from the top, but both must be held low for at least 32 cycles of
+each clock at power-on.
+
+10.3 Scan
+---------
+
+The block is full scan with 16 chains, shifted at 100 MHz with ``scan_en``
+high. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by
+``clk_ingress``, so the tester must pulse both clock ports in shift. The
+following table gives the chains of layout run 06, as the scan shift check
+traced them.
+
+=========  =====  ==========
+Chain      Flops  Inverting
+=========  =====  ==========
+0          1,569  yes
+1 to 14    1,570  no
+15         1,062  no
+=========  =====  ==========
