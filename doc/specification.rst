@@ -863,25 +863,26 @@ and has its pins on one long edge, so two columns stand back to back with
 their pins facing the logic strips on either side. The following table
 lists the columns.
 
-=============  ==================  ===========  =====================================
-Column         Macros              Pins face    Logic strip on the pin side
-=============  ==================  ===========  =====================================
-raw_a          raw store 0 to 2    west         ingress FIFO, splitter
-raw_b          raw store 3 and 4,  east         encoder slices
+=============  ==================  ===========  ==================
+Column         Macros              Pins face    Strip on that side
+=============  ==================  ===========  ==================
+raw_a          raw store 0 to 2    west         ingress
+raw_b          raw store 3 and 4,  east         encoder
                both allocator
                macros
-pool_a         pool 0 to 2         west         encoder slices
-pool_b         pool 3 to 5         east         pool allocator
-pool_c         pool 6 to 8         west         pool allocator
-pool_d         pool 9 to 11        east         decoder slices
-decoded_a      decoded store 0     west         decoder slices
+pool_a         pool 0 to 2         west         encoder
+pool_b         pool 3 to 5         east         pool middle
+pool_c         pool 6 to 8         west         pool middle
+pool_d         pool 9 to 11        east         decoder
+decoded_a      decoded store 0     west         decoder
                to 2
-decoded_b      decoded store 3     east         aligner, egress stage
+decoded_b      decoded store 3     east         egress
                to 5
-=============  ==================  ===========  =====================================
+=============  ==================  ===========  ==================
 
 The strips take the core width left by the macros in the ratio 2, 3, 1, 3
-and 3 (ingress, encoder, pool middle, decoder, egress). A halo of 2.16 um
+and 3 (ingress, encoder, pool middle, decoder, egress). They are named for
+the logic that the data flow puts there, and the placer is not fenced. A halo of 2.16 um
 keeps standard cells off each macro's edges, and the rows over a column are
 removed, since the gaps between stacked macros are too short for a tap.
 
