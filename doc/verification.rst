@@ -394,25 +394,29 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when some run fails or hangs. The
 following table gives the figures.
 
-=========  ==========  ==========  ==========  =====
-Draw       Original    First run   Final       Bar
-=========  ==========  ==========  ==========  =====
-All        not run     27 of 30    27 of 30    26
-Control    not run     17 of 20    17 of 20    14
-=========  ==========  ==========  ==========  =====
+=========  ==========  ==========  ==========  ===========  =====
+Draw       Original    First run   Final       Run 07       Bar
+=========  ==========  ==========  ==========  ===========  =====
+All        not run     27 of 30    27 of 30    28 of 30     26
+Control    not run     17 of 20    17 of 20    17 of 20     14
+=========  ==========  ==========  ==========  ===========  =====
 
-The following table lists the mutants that survive, with the reason why no
+The columns before run 07 are runs of the sign-off mutant check on the
+bench of commit 7ee75b2. Run 07 is the whole sign-off run on the RTL of
+commit 4fa5967 with the bench of commit 4976247, in which mutant 24 was
+caught, so the line numbers below are those of the frozen RTL. The
+following table lists the mutants that survive, with the reason why no
 check of the specification sees them.
 
 ======  =======  =====================================  ==================================================
 Number  Draw     Change                                 Reason
 ======  =======  =====================================  ==================================================
-16      all      ``decoded_row_store.v:848``,           The store also reads the previous row for a row
+16      all      ``decoded_row_store.v:863``,           The store also reads the previous row for a row
                  ``up_active`` set for every rebuild    rebuilt without it. The decoder never takes those
                                                         words while ``dec_no_prev`` is set, and the read
                                                         yields to writes and aligner reads, so only one
                                                         idle read is added.
-17      all      ``decoded_row_store.v:395``, a         A lookup answered in the cycle after another
+17      all      ``decoded_row_store.v:409``, a         A lookup answered in the cycle after another
                  finished row clears the lookup flag    camera's row leaves the aligner loses its flag,
                  of every camera                        and its partners are then retired by the next
                                                         lookup instead of at ``row_finished``. See below.
@@ -421,13 +425,13 @@ Number  Draw     Change                                 Reason
                                                         store. In ``latency``, where the cameras are a
                                                         line apart, the first beats then take 10 core
                                                         cycles instead of 6, which still meets the bound.
-100     control  ``encoder_slice.v:348``, carry         The carry register is read only after a word
+100     control  ``encoder_slice.v:362``, carry         The carry register is read only after a word
                  register loaded during a flush         crossing has written it again.
-107     control  ``raw_row_store.v:799``,               The mutant runs start every flip-flop at one, so
+107     control  ``raw_row_store.v:802``,               The mutant runs start every flip-flop at one, so
                  ``slice_up_valid`` never loaded        the previous row is read for every row. The
                                                         encoder forces ``b`` and ``c`` to zero when
                                                         ``enc_no_prev`` is set, so the codes are unchanged.
-109     control  ``encoder_slice.v:362``, a row that    An empty word is prepared after the last word, but
+109     control  ``encoder_slice.v:376``, a row that    An empty word is prepared after the last word, but
                  ends on a word end also sets           the allocator takes no word from a slice after its
                  ``carry_final``                        last one, and the slice flushes at ``code_closed``.
 ======  =======  =====================================  ==================================================

@@ -6,13 +6,20 @@ medium and short rows of up to four 1920-wide RAW12 sensors, compresses
 every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, six codec
-slices and 77,400 synthesized cells (127,150 after layout in run 04).
+slices and 78,536 synthesized standard cells (114,036 placed in run 06).
 
-![Final layout of run 02 F](runs/images/run_f_final.png)
+![Final layout of run 06](runs/images/run_06_final.png)
 
-**Not signed off.** The design has not yet had a run of the sign-off
-command that ends in SIGNOFF PASS. What is closed and what is open is
-listed below and in `signoff/pending`.
+**Signed off.** The whole sign-off run 07 (`make signoff
+SIGNOFF_FLAGS=--record` at commit 4991d44, on the layout of run 06) ended in
+`SIGNOFF PASS hdr_deinterleaver: 28 passed`, and the project's own checks
+passed in the same call. `signoff/pending` is empty. The figures below come
+from that run unless the table names another.
+
+**RTL freeze.** The RTL is frozen at commit 4fa5967. An RTL change now
+needs a reason from a report, a review or a failing test. The outline that
+62% utilization at 1.6:1 gives for it is in the table below and in
+[run record 07](runs/07_signoff_and_freeze.rst).
 
 ## Targets and results
 
@@ -22,42 +29,53 @@ measured result, with the run and commit that gave it. Run records are in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup and hold in both modes at SS, TT and FF, 5% OCV | slack >= 0 | pass, 36 of 36 items (sign-off slack) | 04, 06e1869 |
-| Core clock, setup by the flow's timing | slack >= 0 | +4.9 ps, no failing endpoint | 04, 06e1869 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items (sign-off electrical) | 04, 06e1869 |
-| Setup on the layout before the timing fixes | slack >= 0 | -38.8 ps, 114 endpoints | 02 F, aec812b |
-| Ingress and egress port budgets | 45% and 65% | sdc check passes (early sign-off) | 02 F, aec812b |
-| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | bench workload, d72561d |
-| Short-beat latency, no contention | <= 10 core cycles | 7 | bench latency and workload, d72561d |
-| Cells, synthesized | 85,000 planned | 77,428 | sign-off size, aec812b |
-| Outline | 1.6:1, 62% at floorplan | 1.600:1, 62.00% | check-floorplan, 02 F |
-| Routing layers | signals M1 to M7 | met (check-floorplan, router) | 02 F, aec812b |
-| SLVT cells in the routed database | 0 | 0 | check-slvt, 02 F |
-| Router DRC violations | 0 | 0 | 02 F, 03 and 04 |
-| DRC deck | no rule beyond a stock block's | pass (2 power-grid rules failed on run 02 F) | sign-off drc, run 04, 06e1869 |
-| LVS | no error | pass | 05, aec812b |
-| Clock-domain crossings | every crossing listed | pass | 05, aec812b |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, check-equiv) | 05, aec812b |
-| Static IR drop | 2% per rail | 0.86% (sign-off ir; an estimate, the macros' power is the stated 3 and 1 mW) | 05, aec812b |
-| Power on the workload | measured | 169.7 mW, 148.5 mW of it in the macros | 05, aec812b |
+| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 0 | +10.5 ps (func, SS), 36 of 36 slack items | 07, 4991d44 |
+| Hold in both modes, also at FF | slack >= 0 | +10.7 ps (func, FF) | 07, 4991d44 |
+| Clock slew at TT, port skew | 60 ps, 45.5 ps | 25.8 ps, 26.3 ps | 07, 4991d44 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 07, 4991d44 |
+| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 07, 4991d44 |
+| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 07, 4991d44 |
+| Short-beat latency, no contention | <= 10 core cycles | 7 | 07, 4991d44 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 07, 4991d44 |
+| Coverage | 90% of lines and branches | 100% and 100% | 07, 4991d44 |
+| Mutants | bars of sign-off | 28 of 30, control 17 of 20 | 07, 4991d44 |
+| Cells, synthesized | 85,000 planned | 78,536 standard cells and 25 macros | 07, 4991d44 |
+| Outline at freeze | 1.6:1, 62% at floorplan | die 452.736 x 284.580 um (128,839.6 um2), core 448.416 x 280.260 um, 62.00% | check-floorplan, 06 |
+| Cell and macro area at freeze | measured | 12,958.1 um2 of cells, 64,961.3 um2 of macros | check-floorplan, 06 |
+| Pins | ingress west, egress east | met | check-floorplan, 07 |
+| Routing layers | signals M1 to M7 | met, 0 nets above M7 | 07, 4991d44 |
+| SLVT cells in the routed database | 0 | 0 | check-slvt, 07 |
+| Router DRC violations | 0 | 0 | 07, 4991d44 |
+| DRC deck | no rule beyond a stock block's | pass | 07, 4991d44 |
+| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 07, 4991d44 |
+| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 07, 4991d44 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, check-equiv) | 07, 4991d44 |
+| Static IR drop | 2% per rail | 1.23% VDD, 1.00% VSS (estimate) | 07, 4991d44 |
+| Power on the workload, TT | measured | 170.4 mW, 148.5 mW of it in the macros (estimate) | 07, 4991d44 |
+| Scan chains shift | every chain | 16 of 16 (check-scan) | 07, 4991d44 |
+| No control output unknown after reset | four-state run | pass, 4 seeds (check-x) | 07, 4991d44 |
+
+The macros have a typical timing view only and the power that the limits
+state, so timing through them, power and IR drop are estimates. The IR
+check feeds each supply over the block's M9 pins.
 
 ## Closed and open
 
-Closed: the specification, the interface, the reference model, the two
-protocol models, the RTL of every unit, the testbench (twelve runs, 100% of
-lines and branches, mutants 27 of 30 and 17 of 20, commit 7ee75b2),
-equivalence of the final netlist with the synthesized one and with the RTL,
-LVS, the clock-domain crossings, the layout to GDS with no router DRC
-violation, scan chains that shift (check-scan), a four-state reset check
-(check-x), and the floorplan, SLVT and routing checks.
+Closed: the specification with its floorplan, clocking and integration
+notes, the interface, the reference model, the two protocol models, the RTL
+of every unit (frozen at commit 4fa5967), the testbench, the layout to GDS,
+and the whole sign-off run with every check passed or not applicable. CI
+routes the full design and proves the last netlist equal to the RTL.
 
-Open, each with its figure in `signoff/pending`: the clock tree's slew at
-eight pins and the skew at one port register (seen on run 02 F), gate-level
-simulation of the current bench, the run record `runs/signoff.csv`, which
-the first whole run that ends on the current layout writes, and the
-equivalence selftest, on which the checker gives no answer. The current
-layout (run 04) has passed sign-off's drc, slack and electrical checks but
-no whole run yet. RTL freeze has not been declared.
+Open: the mutants 16, 17, 100, 107 and 109 survive, as the HDR
+Deinterleaver Verification, section 8.3, explains (mutant 17 is a real
+weakness of the bench, the others change no port behaviour). The sign-off
+checks frozen, rebuilt, levels and faults did not apply: nothing is frozen,
+no hand-off view is committed, no macro is a hardened block and no
+project-special fault is listed. The DRC deck ran on the windows that the
+command draws (267 of 1334). The timing models of the hand-off views leave
+out the exceptions that name a `-through` or `-to` point and are not
+compared with any committed copy.
 
 ## Build and test
 
@@ -72,9 +90,18 @@ routed database (against `signoff/pending`), SLVT cells, floorplan and
 scan targets, the four-state reset check, the scan shift simulation, the
 equivalence proof of the last netlist, and `signoff run --early` on the
 placed design. Each check has a selftest that must see it fail on a bad
-input. By the times of its steps it takes about 55 minutes on this machine; it has not yet been timed as a whole. `make signoff` builds the
-layout and runs the whole sign-off and the own checks; `make model` runs
-the protocol models, outside CI.
+input. A run of `.ci/run` in a clean clone with an empty home folder took
+27.5 minutes on this machine (commit 133664e with the clock tree script
+of commit 8ce26ee, while a sign-off run shared the machine), with the
+floorplan selftest failing; that selftest was corrected in commit d031c14
+and has passed since, but CI has not been run again as a whole.
+
+`make signoff` builds the layout, runs the whole sign-off and then the own
+checks; `make signoff SIGNOFF_FLAGS=--record` also rewrites
+`runs/signoff.csv`, which the sign-off command generates. `make handoff`
+builds the views for integration (GDS, DEF, netlist, SPEF, abstract LEF
+and a timing model at SS, TT and FF) and lists them with the constraints.
+`make model` runs the protocol models, outside CI.
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
@@ -96,7 +123,7 @@ cells under `build/kit` at build time.
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, verification plan, pool protocol, design review |
-| `runs/` | run table and a record of each run that decided something |
+| `runs/` | run table, a record of each run that decided something, and `signoff.csv` from the last recording run |
 
-The figures above come from the commits named in the table; this README was
-last written at the commit that adds it.
+The figures above come from the runs and commits named in the table; this
+README was last written at the commit that adds it.
