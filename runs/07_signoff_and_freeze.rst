@@ -47,6 +47,12 @@ ECO database and passed every rule:
     setup_slack              6.5            pass
     hold_slack               11.9           pass
 
+A CI run in a clean clone of commit 0996c61, with an empty home folder,
+passed its 14 steps in 21.3 minutes and built a final DEF and netlist with
+the same MD5 digests as the layout signed off here (``8e26c96f9c56`` and
+``f10b60ff62bc``, first twelve digits), so the layout is rebuilt from
+committed files.
+
 2 Figures
 =========
 

@@ -65,7 +65,8 @@ Closed: the specification with its floorplan, clocking and integration
 notes, the interface, the reference model, the two protocol models, the RTL
 of every unit (frozen at commit 4fa5967), the testbench, the layout to GDS,
 and the whole sign-off run with every check passed or not applicable. CI
-routes the full design and proves the last netlist equal to the RTL.
+routes the full design and proves the last netlist equal to the RTL, in
+21.3 minutes on commit 0996c61.
 
 Open: the mutants 16, 17, 100, 107 and 109 survive, as the HDR
 Deinterleaver Verification, section 8.3, explains (mutant 17 is a real
@@ -90,11 +91,12 @@ routed database (against `signoff/pending`), SLVT cells, floorplan and
 scan targets, the four-state reset check, the scan shift simulation, the
 equivalence proof of the last netlist, and `signoff run --early` on the
 placed design. Each check has a selftest that must see it fail on a bad
-input. A run of `.ci/run` in a clean clone with an empty home folder took
-27.5 minutes on this machine (commit 133664e with the clock tree script
-of commit 8ce26ee, while a sign-off run shared the machine), with the
-floorplan selftest failing; that selftest was corrected in commit d031c14
-and has passed since, but CI has not been run again as a whole.
+input. A run of `.ci/run` in a clean clone of commit 0996c61 with an empty
+home folder passed all 14 steps in 21.3 minutes on this machine. It built
+the final DEF and netlist byte for byte as run 06 had (same MD5 digests),
+so the signed-off layout is rebuilt from committed files. Outside a
+checkout that has the locked limits beside it, the lock comparison of the
+function checks is reported as not applicable.
 
 `make signoff` builds the layout, runs the whole sign-off and then the own
 checks; `make signoff SIGNOFF_FLAGS=--record` also rewrites
