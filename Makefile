@@ -266,7 +266,7 @@ signoff-early: $(call stage_db,place_detail)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-slvt check-floorplan check-route check-scan check-x check-equiv
 

@@ -959,12 +959,15 @@ View                                   Contents
 ``final/hdr_deinterleaver.def``        placed and routed design
 ``final/hdr_deinterleaver.v``          netlist without fillers
 ``final/hdr_deinterleaver.spef``       extracted parasitics
-``views/hdr_deinterleaver.lef``        abstract, pins on M4, M5 and M9
-``views/hdr_deinterleaver_SS.lib``     timing model at SS, likewise TT and FF
+``views/hdr_deinterleaver.lef``        abstract, pins on M4, M5 and M9, committed
+``views/hdr_deinterleaver_SS.lib``     timing model at SS, likewise TT and FF, committed
 ``constraints/*.sdc``                  constraints of the ``func`` and ``shift`` modes
 =====================================  ==================================================
 
-Each timing model is written in a session of its own from the functional
+The views without a folder are in ``build/flow/final``. The abstract and
+the timing models are built in ``build/flow/views`` and committed in
+``views/``, and sign-off's rebuilt check holds the two copies equal. Each
+timing model is written in a session of its own from the functional
 constraints without the input driving cell, so the top's own drivers count.
 The models leave out the exceptions that name a ``-through`` or ``-to`` point
 (the bounded crossings and the reset ports), so they time those paths more

@@ -117,5 +117,7 @@ goal on ``die_area_um2`` can take.
 
 The mutants 16, 17, 100, 107 and 109 survive, as the HDR Deinterleaver
 Verification, section 8.3, explains. The DRC deck ran on 267 of the die's
-1334 windows, the number that the command draws. No hand-off view is
-compared with a committed copy, since none is committed.
+1334 windows, the number that the command draws. No hand-off view was
+committed at this run. The abstract and the timing models were committed
+afterwards with a ``[[rebuilt]]`` entry, and ``signoff run --only
+rebuilt`` passed 4 of 4 items on them; no whole run has included it.

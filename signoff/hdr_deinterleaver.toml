@@ -143,3 +143,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/hdr_deinterleaver.lef"
+built     = "build/flow/views/hdr_deinterleaver.lef"
+
+[[rebuilt]]
+committed = "views/hdr_deinterleaver_*.lib"
+built     = "build/flow/views/hdr_deinterleaver_*.lib"
