@@ -6,7 +6,8 @@ medium and short rows of up to four 1920-wide RAW12 sensors, compresses
 every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, six codec
-slices and 78,536 synthesized standard cells (114,036 placed in run 06).
+slices and 78,536 synthesized standard cells (114,036 placed, by the
+sign-off count of run 07).
 
 ![Final layout of run 06](runs/images/run_06_final.png)
 
@@ -79,7 +80,10 @@ views are now committed in `views/` and listed under `[[rebuilt]]`, and
 been made with that entry. The DRC deck ran on the windows that the
 command draws (267 of 1334). The timing models of the hand-off views leave
 out the exceptions that name a `-through` or `-to` point, so they time
-those paths more tightly than the block's constraints.
+those paths more tightly than the block's constraints. The specification's
+limits give the scan ports no budget, so the sign-off configuration gives
+`scan_in` and `scan_out` 30% of the shift clock outside the block in both
+modes; no limit was loosened for it.
 
 ## Build and test
 
