@@ -26,12 +26,12 @@ Check        Figure on run 02 F                                Since
 bench        latency run 19 cycles, behind L/M beats           contention-free stimulus, commit 7ee75b2
 coverage     stopped by the latency run                        100% lines and branches, commit 7ee75b2
 mutants      stopped by the latency run                        27 of 30 and 17 of 20, commit 7ee75b2
-gatesim      latency run; capacity run after a 20-cycle        32-cycle power-on reset, commit d72561d,
-             power-on reset from one random start              not re-run at gate level
+gatesim      latency run; capacity run after a 20-cycle        32-cycle power-on reset, commit d72561d;
+             power-on reset from one random start              24 of 24 in run 07
 drc          M7.W.2 (264), V6.S.1-2-3 (2,995)                  M7 straps, run 04 passes the deck
 slack        setup -38.8 ps at SS, 114 endpoints               run 04 passes 36 of 36 items
 electrical   one hold buffer's slew 332 ps (320)               run 04 passes 13 of 13 items
-clocks       8 clock pins at 72.7 ps slew at TT (60); one      open, listed in ``signoff/pending``
+clocks       8 clock pins at 72.7 ps slew at TT (60); one      macro clock buffers, met in run 06
              port register 51.9 ps from the mean (45.5)
 sdc          scan ports without a budget in the configuration  budgets added, commit fc89ea0
 ===========  ================================================  ==========================================
