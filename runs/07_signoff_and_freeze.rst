@@ -119,5 +119,10 @@ The mutants 16, 17, 100, 107 and 109 survive, as the HDR Deinterleaver
 Verification, section 8.3, explains. The DRC deck ran on 267 of the die's
 1334 windows, the number that the command draws. No hand-off view was
 committed at this run. The abstract and the timing models were committed
-afterwards with a ``[[rebuilt]]`` entry, and ``signoff run --only
-rebuilt`` passed 4 of 4 items on them; no whole run has included it.
+afterwards with a ``[[rebuilt]]`` entry. A second whole run,
+``signoff run signoff/hdr_deinterleaver.toml --record`` at commit 791274b
+on the same layout, took 90 minutes and ended in ``SIGNOFF PASS
+hdr_deinterleaver: 29 passed; not applicable: frozen, antenna, levels,
+faults, record``, with rebuilt passed and the same figures in
+``runs/signoff.csv``. The own checks were not repeated for it, since the
+layout was the same.

@@ -14,7 +14,10 @@ sign-off count of run 07).
 **Signed off.** The whole sign-off run 07 (`make signoff
 SIGNOFF_FLAGS=--record` at commit 4991d44, on the layout of run 06) ended in
 `SIGNOFF PASS hdr_deinterleaver: 28 passed`, and the project's own checks
-passed in the same call. `signoff/pending` is empty. The figures below come
+passed in the same call. A second whole run with `--record` at commit
+791274b, with the committed hand-off views under `[[rebuilt]]`, ended in
+`SIGNOFF PASS hdr_deinterleaver: 29 passed` in 90 minutes and wrote the
+same `runs/signoff.csv`. `signoff/pending` is empty. The figures below come
 from that run unless the table names another.
 
 **RTL freeze.** The RTL is frozen at commit 4fa5967. An RTL change now
@@ -75,9 +78,8 @@ weakness of the bench, the others change no port behaviour). The sign-off
 checks frozen, rebuilt, levels and faults did not apply in run 07: nothing
 is frozen, no hand-off view was committed then, no macro is a hardened
 block and no project-special fault is listed. The abstract and timing
-views are now committed in `views/` and listed under `[[rebuilt]]`, and
-`signoff run --only rebuilt` passed 4 of 4 items on them; no whole run has
-been made with that entry. The DRC deck ran on the windows that the
+views are now committed in `views/` and listed under `[[rebuilt]]`, and the
+second whole run at commit 791274b passed rebuilt with the rest. The DRC deck ran on the windows that the
 command draws (267 of 1334). The timing models of the hand-off views leave
 out the exceptions that name a `-through` or `-to` point, so they time
 those paths more tightly than the block's constraints. The specification's
