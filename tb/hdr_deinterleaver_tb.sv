@@ -2113,22 +2113,54 @@ module hdr_deinterleaver_tb;
   // ------------------------------------------------------------------
   // Lost S row, late partners, overflow of row 0, lost M row
   // ------------------------------------------------------------------
+  // Counter deltas read from the block's own status packets between two
+  // quiet_status calls. Each case of the run states its outcome here as
+  // well, so that a reference that shared the block's fault could not
+  // hide it.
+  int case_base [COUNTERS];
+
+  function automatic void case_mark();
+    for (int i = 0; i < COUNTERS; i++)
+      case_base[i] = rx_status_words[i];
+  endfunction
+
+  function automatic void case_expect(string what, int index, string name, int delta);
+    int seen;
+    seen = rx_status_words[index] - case_base[index];
+    if (seen != delta)
+      fail($sformatf("%s: %s rose by %0d, expected %0d", what, name, seen, delta));
+    else
+      $display("LOST_LATE: %s: %s rose by %0d, as expected", what, name, seen);
+  endfunction
+
   task automatic run_lost_late();
     bit [1:0] next_frame;
     int width0;
     int filler_width;
     int filler_lines;
 
-    // Lost S row of camera 0
+    for (int i = 0; i < COUNTERS; i++)
+      case_base[i] = 0;
+
+    // Lost S row of camera 0: only line 5 of frame 0 is lost. Every later
+    // S row, frame 1's line 5 included, finds its own frame's L and M rows.
     set_fault(KIND_SHORT, 0, 0, 5, FAULT_LOST);
     push_width(64);
     push_stagger(4'b0001, 16, 2, 0, 2 * 16 + 12, 70, 0);
     quiet_status();
+    case_expect("lost S row", SHORT_ROWS, "short_rows", 2 * 16 - 1);
+    case_expect("lost S row", LONG_MISSING, "long_missing", 0);
+    case_expect("lost S row", MEDIUM_MISSING, "medium_missing", 0);
+    case_mark();
 
-    // Dropped M row of camera 2 with a good L row
+    // Dropped M row of camera 2 with a good L row: the S row of line 6
+    // flags the M pixels only
     set_fault(KIND_MEDIUM, 2, 0, 6, FAULT_SHORT);
     push_stagger(4'b0100, 16, 1, 0, 16 + 12, 75, 0);
     quiet_status();
+    case_expect("dropped M row", MEDIUM_MISSING, "medium_missing", 1);
+    case_expect("dropped M row", LONG_MISSING, "long_missing", 0);
+    case_mark();
 
     // Camera 1 ends its frame with four S rows back to back
     push_width(256);
@@ -2139,6 +2171,28 @@ module hdr_deinterleaver_tb;
     quiet_status();
     if (watch_stalls == 0)
       fail("ingress_ready never fell while S rows waited for late partners");
+    case_expect("S rows at the end of a 256-pixel frame", LONG_MISSING, "long_missing", 0);
+    case_expect("S rows at the end of a 256-pixel frame", MEDIUM_MISSING, "medium_missing", 0);
+    case_mark();
+
+    // The same at 1920 pixels on camera 3: the S rows of the last four
+    // lines arrive at the full ingress rate, 2.55 pixels a core cycle,
+    // while each partner is rebuilt at one pixel a cycle
+    push_width(1920);
+    push_stagger(4'b1000, 8, 1, 0, 16, 82, 0);
+    watch_stalls = 0;
+    watch_from = tx_pushed;
+    push_stagger(4'b1000, 8, 1, 16, 20, 82, 0);
+    watch_to = tx_pushed;
+    quiet_status();
+    if (watch_stalls == 0)
+      fail("ingress_ready never fell while 1920-pixel S rows waited for late partners");
+    else
+      $display("LOST_LATE: 1920-pixel S rows stalled the ingress for %0d cycles", watch_stalls);
+    case_expect("S rows at the end of a 1920-pixel frame", SHORT_ROWS, "short_rows", 8);
+    case_expect("S rows at the end of a 1920-pixel frame", LONG_MISSING, "long_missing", 0);
+    case_expect("S rows at the end of a 1920-pixel frame", MEDIUM_MISSING, "medium_missing", 0);
+    case_mark();
 
     directed_ring_wrap(85);
 
@@ -2170,12 +2224,18 @@ module hdr_deinterleaver_tb;
     // and is answered only after the overflow
     next_frame = stream_frame[0] + 2'd1;
     overflow_plan[plan_key(0, next_frame, 0)] = 1;
+    case_mark();
     push_width(width0);
     void'(push_good_row(KIND_LONG, 0, 0, 97));
     void'(push_good_row(KIND_LONG, 0, 1, 97));
     void'(push_good_row(KIND_SHORT, 0, 0, 97));
     void'(push_good_row(KIND_SHORT, 0, 1, 97));
     quiet_status();
+    // Row 0 is dropped after row 1 has arrived. Row 1 is then coded
+    // without a previous row, so its S row finds it intact.
+    case_expect("L row 0 dropped behind row 1", OVERFLOW_DROPS, "overflow_drops", 1);
+    case_expect("L row 0 dropped behind row 1", LONG_MISSING, "long_missing", 1);
+    case_expect("L row 0 dropped behind row 1", SHORT_ROWS, "short_rows", 2);
   endtask
 
   // Camera 0 at 16 pixels: L row 1 stored while the decoders are busy with

@@ -26,9 +26,20 @@ module xcheck_tb;
         #0.454 clk_core = 1'b0;
     end
 
+    // With +ingress_stopped, clk_ingress stays low at power-on while
+    // rst_core_n is pulsed, as when the receiver has not yet started its
+    // clock, and starts only afterwards.
+    reg ingress_stopped    = 1'b0;
+    reg ingress_clock_on   = 1'b1;
+
     initial begin
+        if ($test$plusargs("ingress_stopped")) begin
+            ingress_stopped  = 1'b1;
+            ingress_clock_on = 1'b0;
+        end
         #0.3;
         forever begin
+            wait (ingress_clock_on);
             #0.714 clk_ingress = 1'b1;
             #0.714 clk_ingress = 1'b0;
         end
@@ -88,6 +99,63 @@ module xcheck_tb;
             failures = failures + 1;
         end
     end
+
+    // ==================================================================
+    // Checks while clk_ingress is stopped
+    // ==================================================================
+    // The interface allows 3 core cycles of power-on reset before
+    // egress_valid means anything. From then on, with the ingress clock
+    // stopped and rst_ingress_n low, egress_valid must be known and low,
+    // the core must enter its reset, and it must leave it once rst_core_n
+    // is released.
+    localparam EGRESS_FALL_CYCLES = 3;
+    localparam CORE_ONLY_CYCLES   = 40;
+    localparam STOPPED_CYCLES     = 100;
+    localparam INGRESS_RESET      = 32;
+
+    integer power_cycle      = -1;
+    integer stopped_bad      = 0;
+    integer stopped_samples  = 0;
+    reg     core_reset_seen  = 1'b0;
+    reg     core_reset_left  = 1'b0;
+
+    always @(posedge clk_core) begin
+        power_cycle = power_cycle + 1;
+    end
+
+    always @(negedge clk_core) begin
+        if (ingress_stopped && !ingress_clock_on && power_cycle >= EGRESS_FALL_CYCLES) begin
+            stopped_samples = stopped_samples + 1;
+            if (egress_valid !== 1'b0) begin
+                if (stopped_bad == 0)
+                    $display("xcheck: egress_valid is %b at core cycle %0d with clk_ingress stopped", egress_valid, power_cycle);
+                stopped_bad = stopped_bad + 1;
+            end
+            if (u_dut.u_ingress_fifo.core_reset === 1'b1)
+                core_reset_seen = 1'b1;
+            if (core_reset_seen && rst_core_n && u_dut.u_ingress_fifo.core_reset === 1'b0)
+                core_reset_left = 1'b1;
+        end
+    end
+
+    task stopped_summary;
+        begin
+            if (stopped_bad == 0)
+                $display("xcheck: egress_valid low in all %0d samples with clk_ingress stopped", stopped_samples);
+            else
+                $display("xcheck: egress_valid not low in %0d of %0d samples with clk_ingress stopped", stopped_bad, stopped_samples);
+            if (core_reset_seen)
+                $display("xcheck: the core entered reset with clk_ingress stopped");
+            else
+                $display("xcheck: the core never entered reset with clk_ingress stopped");
+            if (core_reset_left)
+                $display("xcheck: the core left reset after rst_core_n rose with clk_ingress stopped");
+            else
+                $display("xcheck: the core did not leave reset before clk_ingress started");
+            if (stopped_samples == 0 || stopped_bad != 0 || !core_reset_seen || !core_reset_left)
+                failures = failures + 1;
+        end
+    endtask
 
     // ==================================================================
     // Checks after the release
@@ -205,11 +273,27 @@ module xcheck_tb;
     integer cycle;
 
     initial begin
-        repeat (RESET_CYCLES) @(posedge clk_core);
-        #0.1;
-        rst_core_n    = 1'b1;
-        rst_ingress_n = 1'b1;
-        released      = 1'b1;
+        if (ingress_stopped) begin
+            // rst_core_n rises while clk_ingress is still stopped, and the
+            // ingress side is reset once its clock runs
+            repeat (CORE_ONLY_CYCLES) @(posedge clk_core);
+            #0.1;
+            rst_core_n = 1'b1;
+            repeat (STOPPED_CYCLES - CORE_ONLY_CYCLES) @(posedge clk_core);
+            #0.1;
+            $display("xcheck: clk_ingress starts at %0.3f ns, rst_core_n released at core cycle %0d", $realtime, CORE_ONLY_CYCLES);
+            ingress_clock_on = 1'b1;
+            repeat (INGRESS_RESET) @(posedge clk_ingress);
+            #0.1;
+            rst_ingress_n = 1'b1;
+            released      = 1'b1;
+        end else begin
+            repeat (RESET_CYCLES) @(posedge clk_core);
+            #0.1;
+            rst_core_n    = 1'b1;
+            rst_ingress_n = 1'b1;
+            released      = 1'b1;
+        end
         $display("xcheck: resets released at %0.3f ns, checks from cycle %0d of each clock", $realtime, CHECK_FROM);
 
         // WIDTH write and a status request
@@ -240,6 +324,7 @@ module xcheck_tb;
             end
             failures = failures + unknown[output_index];
         end
+        if (ingress_stopped) stopped_summary;
         $display("xcheck: %0d egress beats taken", egress_beats);
         if (egress_beats == 0) begin
             $error("xcheck: no egress beat was taken, so the outputs were never exercised");
