@@ -9,7 +9,7 @@ CHECK_THREADS  ?= 2
 CHECK_MODELS   := $(sort $(wildcard tb/models/*.v))
 POPPY_SIM       = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
-.PHONY: check-x check-x-selftest check-scan check-scan-selftest
+.PHONY: check-x check-x-selftest check-x-stopped-selftest check-scan check-scan-selftest
 
 # ----------------------------------------------------------------------
 # Reset X check
@@ -18,27 +18,36 @@ POPPY_SIM       = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_T
 # stay unknown in a four-state run. ingress_fifo alone therefore starts
 # from random two-state values, one draw a seed, and every other flop
 # starts unknown. The testbench confirms both at time zero.
-XCHECK_SEEDS   ?= 1 2 3 4
-XCHECK_DIR     := $(CHECK_DIR)/xcheck
-XCHECK_BAD_DIR := $(CHECK_DIR)/xcheck_bad
+#
+# The second series holds clk_ingress stopped at power-on while
+# rst_core_n is pulsed and rst_ingress_n stays low: egress_valid must be
+# low from the third core cycle and the core must enter and leave its
+# reset before clk_ingress starts. Its start state differs by seed, so it
+# runs more seeds.
+XCHECK_SEEDS         ?= 1 2 3 4
+XCHECK_STOPPED_SEEDS ?= 1 2 3 4 5 6 7 8
+XCHECK_DIR           := $(CHECK_DIR)/xcheck
+XCHECK_BAD_DIR       := $(CHECK_DIR)/xcheck_bad
+XCHECK_STOPPED_DIR   := $(CHECK_DIR)/xcheck_stopped
+XCHECK_STOPPED_BAD   := $(CHECK_DIR)/xcheck_stopped_bad
 
-# $(1) output folder, $(2) RTL files
+# $(1) output folder, $(2) RTL files, $(3) seeds, $(4) plusargs
 define xcheck_run
 mkdir -p $(1); \
-echo "xcheck: ingress_fifo starts from random two-state values, every other flop unknown, checks from cycle 0 after the release"; \
+echo "xcheck: ingress_fifo starts from random two-state values, every other flop unknown, checks from cycle 0 after the release $(4)"; \
 failed=0; \
-for seed in $(XCHECK_SEEDS); do \
+for seed in $(3); do \
   start=$$(date +%s.%N); \
   $(POPPY_SIM) --top xcheck_tb tb/xcheck_tb.v $(2) $(CHECK_MODELS) \
     --two-state=random:$$seed --two-state-module ingress_fifo \
-    --seed $$seed +seed=$$seed > $(1)/seed$$seed.log 2>&1; \
+    --seed $$seed +seed=$$seed $(4) > $(1)/seed$$seed.log 2>&1; \
   status=$$?; \
   seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
   if [ $$status -eq 0 ] && grep -q '^xcheck: PASS' $(1)/seed$$seed.log; then \
     result=PASS; \
   else \
     result=FAIL; failed=1; \
-    grep -h ' unknown in \|^ERROR' $(1)/seed$$seed.log; \
+    grep -h ' unknown in \| not low \|never entered\|did not leave\|^ERROR' $(1)/seed$$seed.log; \
   fi; \
   printf 'xcheck: seed %-3s %6.2f s  %s  (%s)\n' $$seed $$seconds $$result $(1)/seed$$seed.log; \
 done; \
@@ -46,7 +55,8 @@ done; \
 endef
 
 check-x:
-	@$(call xcheck_run,$(XCHECK_DIR),$(RTL_FILES))
+	@$(call xcheck_run,$(XCHECK_DIR),$(RTL_FILES),$(XCHECK_SEEDS),)
+	@$(call xcheck_run,$(XCHECK_STOPPED_DIR),$(RTL_FILES),$(XCHECK_STOPPED_SEEDS),+ingress_stopped)
 
 # status_valid loses its reset in a copy of the RTL, so egress_valid must
 # be seen unknown. A missing rst_core_n pulse is not used as the bad
@@ -62,12 +72,33 @@ check-x-selftest:
 	  $(XCHECK_BAD_DIR)/rtl/status_unit.v
 	@! cmp -s rtl/status_unit.v $(XCHECK_BAD_DIR)/rtl/status_unit.v \
 	  || { echo "check-x-selftest: the reset of status_valid was not found in rtl/status_unit.v"; exit 1; }
-	@if ( $(call xcheck_run,$(XCHECK_BAD_DIR),$(XCHECK_BAD_RTL)) ); then \
+	@if ( $(call xcheck_run,$(XCHECK_BAD_DIR),$(XCHECK_BAD_RTL),$(XCHECK_SEEDS),) ); then \
 	  echo "check-x-selftest: FAIL, the check passed on the RTL without the status_valid reset"; exit 1; \
 	fi
 	@grep -q '^xcheck: egress_valid unknown' $(XCHECK_BAD_DIR)/seed*.log \
 	  || { echo "check-x-selftest: FAIL, the check failed but did not report egress_valid"; exit 1; }
 	@echo "check-x-selftest: the check failed on the RTL without the status_valid reset, as it must"
+	@$(MAKE) --no-print-directory check-x-stopped-selftest
+
+# The core's reset entry loses the rst_ingress_n-low acknowledgement in a
+# copy of the RTL, so with clk_ingress stopped the core waits for a
+# handshake that never comes on any seed whose frozen ingress state does
+# not acknowledge by chance. The stopped series must fail and say so.
+XCHECK_STOPPED_BAD_RTL := $(addprefix $(XCHECK_STOPPED_BAD)/rtl/,$(notdir $(RTL_FILES)))
+
+check-x-stopped-selftest:
+	@rm -rf $(XCHECK_STOPPED_BAD)
+	@mkdir -p $(XCHECK_STOPPED_BAD)/rtl
+	@cp $(RTL_FILES) $(XCHECK_STOPPED_BAD)/rtl/
+	@sed -i 's/ || low_long);/);/' $(XCHECK_STOPPED_BAD)/rtl/ingress_fifo.v
+	@! cmp -s rtl/ingress_fifo.v $(XCHECK_STOPPED_BAD)/rtl/ingress_fifo.v \
+	  || { echo "check-x-selftest: the low_long reset entry was not found in rtl/ingress_fifo.v"; exit 1; }
+	@if ( $(call xcheck_run,$(XCHECK_STOPPED_BAD),$(XCHECK_STOPPED_BAD_RTL),$(XCHECK_STOPPED_SEEDS),+ingress_stopped) ); then \
+	  echo "check-x-selftest: FAIL, the stopped-clock series passed on the RTL without the low_long entry"; exit 1; \
+	fi
+	@grep -q '^xcheck: the core never entered reset with clk_ingress stopped' $(XCHECK_STOPPED_BAD)/seed*.log \
+	  || { echo "check-x-selftest: FAIL, the stopped-clock series failed but not on the core reset entry"; exit 1; }
+	@echo "check-x-selftest: the stopped-clock series failed on the RTL without the low_long entry, as it must"
 
 # ----------------------------------------------------------------------
 # Scan shift check
