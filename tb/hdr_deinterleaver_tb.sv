@@ -1591,30 +1591,35 @@ module hdr_deinterleaver_tb;
     directed_repeated_short(340);
   endtask
 
-  // S rows of cameras 1 and 2 back to back, then camera 2's again. The
+  // S rows of every camera back to back, then each camera's again. A
   // repeat must find its partners gone, because they are freed when the
-  // first copy leaves even though camera 1's row ended just before. Egress
-  // is held while the S rows queue, so that the lookup is answered in the
-  // cycle after camera 1's row leaves the aligner. Line 0 goes first with
-  // the block idle in between, so that the lookup of line 1 has no older
-  // row to retire and is not delayed by it.
+  // first copy leaves even though another camera's row ended just before.
+  // Egress is held while the S rows queue, so that each lookup is answered
+  // in the cycle after the row before it leaves the aligner. Line 0 goes
+  // first with the block idle in between, so that the lookups of line 1
+  // have no older row to retire and are not delayed by it. Camera 3's S row
+  // of line 0 is held back to lead the queue, so that camera 0's row of
+  // line 1 follows another camera's row like the others, and camera 3's
+  // follows camera 2's.
   task automatic directed_repeated_short(int image_seed);
     push_width(64);
     for (int n = 0; n < 2; n++)
-      for (int c = 1; c < 3; c++) begin
+      for (int c = 0; c < 4; c++) begin
         void'(push_good_row(KIND_LONG, c, n, image_seed));
         void'(push_good_row(KIND_MEDIUM, c, n, image_seed));
       end
-    drain_block(8, 64);
-    for (int c = 1; c < 3; c++) begin
+    drain_block(16, 64);
+    for (int c = 0; c < 3; c++) begin
       void'(push_good_row(KIND_SHORT, c, 0, image_seed));
       drain_block(0, 64);
     end
     rx_stop = 1'b1;
-    for (int c = 1; c < 3; c++)
+    void'(push_good_row(KIND_SHORT, 3, 0, image_seed));
+    for (int c = 0; c < 4; c++)
       void'(push_good_row(KIND_SHORT, c, 1, image_seed));
-    void'(push_good_row(KIND_SHORT, 2, 1, image_seed));
-    repeat (200)
+    for (int c = 0; c < 4; c++)
+      void'(push_good_row(KIND_SHORT, c, 1, image_seed));
+    repeat (400)
       @(posedge clk_core);
     rx_stop = 1'b0;
     quiet_status();
