@@ -69,7 +69,9 @@ The following table lists the findings on the first plan.
 ===============
 
 A second reading of the plan found the cases below. Each was settled in the
-specification before the RTL was written.
+specification before the RTL was written. Each was then run again on the
+frozen RTL as a directed check in run 08, and each held: the design
+behaved as the fix states, and no RTL change was needed.
 
 The following table lists them.
 
@@ -86,24 +88,24 @@ The following table lists them.
      - An S row that never arrives keeps its L and M slots busy, so the next rows are never rebuilt, and old rows match a later frame's line.
      - high
      - A short row's arrival retires all older L and M rows of its camera, and rows are matched on a 2-bit frame number as well as the line.
-     - bench ``lost_late``
+     - bench ``lost_late``: S row 5 of camera 0 lost in the first of two frames; 31 S rows sent, no L or M flag, frame 1's line 5 exact (run 08)
    * - S2
      - The core waits for the ingress side to acknowledge its reset, so with ``clk_ingress`` stopped it never resets and ``egress_valid`` stays random.
      - high
      - The core also takes ``rst_ingress_n`` seen low for 8 core cycles as the acknowledgement, and a core reset request lowers ``egress_valid`` at once.
-     - bench ``core_reset``
+     - four-state check, stopped-clock series: ``clk_ingress`` stopped at power-on, ``rst_core_n`` pulsed, ``egress_valid`` low from core cycle 3, the core reset entered and left, 8 seeds; bench ``core_reset`` (run 08)
    * - S3
      - Row 1 of a stream is encoded against row 0 while row 0 can still be dropped for lack of a block.
      - high
      - A row is encoded only after the previous row of its stream has been completed or dropped.
-     - bench ``lost_late``
+     - bench ``lost_late``: L rows 0 and 1 at 1920 with the pool a block short for row 0; one overflow drop, S row 0 flags L, S row 1 exact (run 08)
    * - S4
      - With S rows only at the end of a frame, S beats overtake the rebuild of their partners, which the aligner would send stale or flagged.
      - high
      - A partner that is stored or being rebuilt is late, and the aligner waits for it. Only a dropped or absent one is missing.
-     - bench ``lost_late``
+     - bench ``lost_late``: the last four lines of a frame as S rows only, at 256 and at 1920 pixels; ``ingress_ready`` lowered, no flag, every triplet exact (run 08)
    * - S5
      - A 16-bit egress tag has room for one flag, but the merge must know which exposure is invalid.
      - medium
      - ``egress_tag`` is 20 bits with separate long, medium, fill and frame flags.
-     - bench ``row_errors``, ``lost_late``
+     - bench ``lost_late``: M row dropped with a good L row, ``medium_missing`` alone; ``row_errors`` (run 08)

@@ -184,8 +184,11 @@ Two status requests before the first is sent       one packet answers both
 A core reset request lowers ``egress_valid`` within 3 core cycles and keeps it
 low until the reset ends. At power-on the flip-flops start at any value, so
 the egress outputs have no meaning until ``rst_core_n`` has been low for 3
-core cycles, and the receiver must ignore them until then. The core enters reset after the ingress side has
-lowered ``ingress_ready``. It clears the pool, the descriptors, the slices,
+core cycles, and the receiver must ignore them until then. The core enters
+reset after the ingress side has lowered ``ingress_ready``, or, while
+``rst_ingress_n`` is low, once it has seen that port low for 8 core cycles,
+so that it resets also while ``clk_ingress`` is stopped. ``clk_ingress``
+must run during a core reset unless ``rst_ingress_n`` is low. It clears the pool, the descriptors, the slices,
 the stores' slot tables, the counters, the frame flags and the registers.
 The beats in the FIFO are discarded. After the reset, each stream is accepted
 from its next line 0, and beats before it are counted as discarded.

@@ -473,9 +473,14 @@ pointer is ever cleared while the other side can see it.
 
 A reset request of one cycle of either clock is enough once the block has
 been reset. At power-on the flip-flops of the sequence start at any value,
-and a handshake left half done must first run out, so both resets must then
-be held low for at least 32 cycles of each clock. ``clk_ingress`` must
-run during a core reset unless ``rst_ingress_n`` is low too. Step 3 takes
+and a handshake left half done must first run out, so ``rst_core_n`` must
+then be held low for at least 32 core cycles and ``rst_ingress_n`` for at
+least 32 cycles of ``clk_ingress`` once that clock runs. ``clk_ingress`` may
+start late: while ``rst_ingress_n`` is low the core resets without it, so
+``rst_core_n`` may rise before ``clk_ingress`` starts, and ``egress_valid``
+is low from the third core cycle of the core reset request on.
+``clk_ingress`` must run during a core reset unless ``rst_ingress_n`` is low
+too. Step 3 takes
 ``rst_ingress_n`` low for 8 core cycles as the acknowledgement, which is safe
 while 8 core periods exceed 3 ingress periods (ingress periods up to 2.4 ns
 at the core's 909 ps), since the ingress side lowers ``ingress_ready`` within

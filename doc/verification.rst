@@ -177,8 +177,9 @@ Run                 Stimulus                                            Checks b
                     then camera 0 lines at WIDTH 64 and 168 with a      and 6.3 of section 5, the two rows on a full
                     missing ``last`` on an idle block and L rows cut    ring counted as overflow drops and missing,
                     off by their M or S row; then 18 camera 3 M rows    a repeated S row right after another camera's
-                    of 16 pixels without S rows; then S rows of         S row finds its partners gone
-                    cameras 1 and 2 back to back and camera 2's again
+                    of 16 pixels without S rows; then S rows of all     S row finds its partners gone, also when its
+                    four cameras back to back behind held egress, and   first copy followed another camera's row
+                    each camera's again
 ``overflow``        reference model's overflow case: cameras 0 to 3     drops as the model predicts, the whole status
                     in turn send L rows 0 to 10 at 1920 without S       packet equal to the model's, compressed lengths
                     rows, 30000 core cycles apart; then narrow S rows   equal to the model's, pool level after the
@@ -208,12 +209,14 @@ Run                 Stimulus                                            Checks b
 ``capacity``        as the workload for 14 line times with              no drop, every triplet
                     ``clk_ingress`` at the core period
 ``lost_late``       an S row never sent, a frame ending in four S rows  later lines with their partners, the next frame
-                    back to back, an M row dropped with a good L row,   not matched to old rows, ``ingress_ready`` lowered
-                    a ring of 16 entries wrapped over 15 cut-off rows,  for late partners with no flag, only
-                    and rows 0 and 1 of a camera followed at once by    ``medium_missing`` for the dropped M row, case 6.4
-                    their S rows with the pool short of a block for     of section 5, the lookup of S row 0 answered after
-                    row 0                                               the overflow of its partner, row 1 rebuilt
-                                                                        exactly after the drop of row 0
+                    back to back at 256 and at 1920 pixels, an M row    not matched to old rows, ``ingress_ready`` lowered
+                    dropped with a good L row, a ring of 16 entries     for late partners with no flag, only
+                    wrapped over 15 cut-off rows, and rows 0 and 1 of   ``medium_missing`` for the dropped M row, case 6.4
+                    a camera followed at once by their S rows with the  of section 5, the lookup of S row 0 answered after
+                    pool short of a block for row 0                     the overflow of its partner, row 1 rebuilt
+                                                                        exactly after the drop of row 0; each case's
+                                                                        outcome also from the block's status counters
+                                                                        (section 9)
 ``random``          three frames of 16 lines, a random width for each   as ``row_errors``
                     frame, random row order, handshakes, row errors
                     and status requests
@@ -336,27 +339,28 @@ The bench takes the following readings where the documents leave a choice.
 8.1 Runs
 --------
 
-The following table gives the results of the runs on the RTL, built and run
-by ``tb/run_bench.sh``. Times are wall-clock seconds of one run.
+The following table gives the results of the runs on the RTL in run 08,
+with the bench of commit 61374b2, built by Verilator as
+``tb/run_bench.sh`` builds it. Times are wall-clock seconds of one run.
 
 ==================  ======  ======  ========================================================
 Run                 Result  Time    Notes
 ==================  ======  ======  ========================================================
-``basic``           pass    0.14
-``handshake``       pass    0.28
-``row_errors``      pass    0.26    2 rows dropped on a full ring
-``overflow``        pass    2.72    status equal to the reference model's
-``config_status``   pass    1.06    ``discarded_beats`` held at 65535
-``core_reset``      pass    0.31
-``ingress_reset``   pass    0.42
-``latency``         pass    0.39    first beats within 6 core cycles
-``workload``        pass    1.73    2801 Mpixel/s with no stall, S beats within 6 cycles
-``capacity``        pass    0.73    3.99 pixels a cycle
-``lost_late``       pass    0.99
-``random``          pass    0.39
+``basic``           pass    0.24
+``handshake``       pass    0.46
+``row_errors``      pass    0.42    2 rows dropped on a full ring
+``overflow``        pass    4.38    status equal to the reference model's
+``config_status``   pass    2.09    ``discarded_beats`` held at 65535
+``core_reset``      pass    0.34
+``ingress_reset``   pass    0.48
+``latency``         pass    0.38    first beats within 7 core cycles
+``workload``        pass    2.20    2801 Mpixel/s with no stall, S beats within 7 cycles
+``capacity``        pass    1.20    3.99 pixels a cycle
+``lost_late``       pass    1.36    ingress stalled 2604 cycles for 1920-pixel S rows
+``random``          pass    0.40
 ==================  ======  ======  ========================================================
 
-All runs together take 9.4 s, against a budget of 40 s.
+All runs together take 14.0 s, against a budget of 40 s.
 
 Before the ``latency`` run drained the L/M rows ahead of each S row, the first
 beat of S row camera 0 line 0 left 19 core cycles after its handshake. At
@@ -394,19 +398,21 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when some run fails or hangs. The
 following table gives the figures.
 
-=========  ==========  ==========  ==========  ===========  =====
-Draw       Original    First run   Final       Run 07       Bar
-=========  ==========  ==========  ==========  ===========  =====
-All        not run     27 of 30    27 of 30    28 of 30     26
-Control    not run     17 of 20    17 of 20    17 of 20     14
-=========  ==========  ==========  ==========  ===========  =====
+=========  ==========  ==========  ==========  ===========  ===========  =====
+Draw       Original    First run   Final       Run 07       Run 08       Bar
+=========  ==========  ==========  ==========  ===========  ===========  =====
+All        not run     27 of 30    27 of 30    28 of 30     29 of 30     26
+Control    not run     17 of 20    17 of 20    17 of 20     17 of 20     14
+=========  ==========  ==========  ==========  ===========  ===========  =====
 
 The columns before run 07 are runs of the sign-off mutant check on the
 bench of commit 7ee75b2. Run 07 is the whole sign-off run on the RTL of
 commit 4fa5967 with the bench of commit 4976247, in which mutant 24 was
-caught, so the line numbers below are those of the frozen RTL. The
-following table lists the mutants that survive, with the reason why no
-check of the specification sees them.
+caught, so the line numbers below are those of the frozen RTL. Run 08 is
+the whole sign-off run with the bench of commit 61374b2, in which mutant
+17 was caught as well. The following table lists the mutants that
+survived run 07, with the reason why no check of the specification sees
+them; of these only 17 is caught now.
 
 ======  =======  =====================================  ==================================================
 Number  Draw     Change                                 Reason
@@ -438,9 +444,79 @@ Number  Draw     Change                                 Reason
 
 Two cases were added for these survivors. The ``latency`` run puts each
 camera a line behind the one before, which shows mutant 24 in the figure
-``first_beat_latency_cycles`` but cannot fail it. The ``row_errors`` run sends
-S rows of cameras 1 and 2 back to back with egress held, then camera 2's row
-again, which must find its partners missing. Mutant 17 still survives it.
-The flag is lost only when the lookup of camera 2's row is answered in the
-cycle after camera 1's row leaves, and at the ports there is no control over
-that cycle, so this survivor is left open.
+``first_beat_latency_cycles`` but cannot fail it. The ``row_errors`` run
+first sent S rows of cameras 1 and 2 back to back with egress held, then
+camera 2's row again, which must find its partners missing, and mutant 17
+survived it. The mutant changes the flag of one camera 0 stream only, which
+that case never put second in a pair. The run now queues the S rows of all
+four cameras behind held egress, each answered in the cycle after another
+camera's row leaves, and repeats each; copies of the RTL with the mutation
+on either camera 0 stream fail it at camera 0 line 1, and the sign-off
+mutant check of run 08 caught mutant 17.
+
+Mutants 16, 100, 107 and 109 are left as survivors, for the reasons in the
+table: under the mutant check's start of all ones, none of them changes what
+reaches a port (16 and 107 add reads of a previous row that the codec does
+not use, 100 and 109 load registers that are written again or never taken
+before they are read). These are readings of the RTL; no proof of them was
+run, and no further test was found that the ports could fail on them.
+
+9 Cases of the second review
+============================
+
+The HDR Deinterleaver Design Review, section 2, lists five cases found by
+a second reading of the plan. Each has a directed check, run on the frozen
+RTL in run 08. The following table gives the check of each case and its
+result.
+
+====  ==========================================  ==========================================  ======
+Case  Check                                       What it requires                            Result
+====  ==========================================  ==========================================  ======
+S1    ``lost_late``, first part: camera 0, two    31 S rows sent, ``long_missing`` and        pass
+      frames of 16 lines at 64 pixels, S row 5    ``medium_missing`` unchanged in the
+      of frame 0 never sent                       block's status, every triplet exact,
+                                                  frame 1's line 5 from frame 1's rows
+S2    four-state check, stopped-clock series:     ``egress_valid`` low from core cycle 3,     pass,
+      ``clk_ingress`` stopped from power-on,      the core reset entered and left before      8 seeds
+      ``rst_ingress_n`` low, ``rst_core_n``       ``clk_ingress`` starts, every output known
+      released after 40 core cycles,              after the release
+      ``clk_ingress`` started at core cycle 100
+      and its reset released 32 cycles later;
+      ``core_reset``, third part, a core reset
+      with ``clk_ingress`` stopped after traffic
+S3    ``lost_late``, last part: camera 0 L rows   ``overflow_drops`` up by 1,                 pass
+      0 and 1 at 1920 with the pool one block     ``long_missing`` up by 1 (S row 0), S row
+      short for row 0, S rows 0 and 1 at once     1 exact
+S4    ``lost_late``: the last four lines of a     ``ingress_ready`` lowered (2604 ingress     pass
+      frame of 8 lines as S rows only, back to    cycles at 1920), no L or M flag, every
+      back at the full ingress rate, at 256 and   triplet exact
+      at 1920 pixels
+S5    ``lost_late``, second part: camera 2 M row  ``medium_missing`` up by 1 and              pass
+      6 too short, its L row good                 ``long_missing`` unchanged; the row's
+                                                  beats carry ``medium_missing`` alone
+====  ==========================================  ==========================================  ======
+
+The S1 to S5 outcomes are stated twice: by the scoreboard against the
+bench's reference, and by the counter deltas of the block's own status
+packets, so that a reference that shared the block's fault could not hide
+it. The checks were seen to fail on copies of the RTL with a fault put in
+(run 08). None of these copies is part of CI except the first.
+
+=========================================================  ==============================================
+Copy of the RTL                                            Outcome
+=========================================================  ==============================================
+``ingress_fifo.v``: the reset entry without the            stopped-clock series fails on seed 4 of 8 (the
+``rst_ingress_n``-low acknowledgement                      core never entered reset); on the other seeds
+                                                           the frozen ingress state acknowledged by
+                                                           chance. This copy is ``check-x-selftest``.
+``decoded_row_store.v``: older rows never retired by a     ``lost_late`` fails at camera 0 line 6, L and
+lookup                                                     M flagged missing
+``aligner.v``: a beat never waits for its partners'        ``lost_late`` fails at camera 0 line 6 on the
+words                                                      L and M pixels
+``decoded_row_store.v``: a lookup never waits for a        ``lost_late`` fails in the ring wrap (camera 0
+stored partner                                             line 0) and at the overflow of row 0
+=========================================================  ==============================================
+
+The end-of-frame part of S4 was not reached by the aligner copy, which
+failed earlier in the run, so no copy was seen to fail on that part alone.
+

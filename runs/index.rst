@@ -23,6 +23,7 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 05 whole sign-off      aec812b  sign-off     -38.8   -1,636  2.6    .         0    17,476  ``05_whole_signoff``
 06 macro clocks        4fa5967  eco, GDS     6.5     0       11.9   174       0    18,515  ``06_macro_clocks``
 07 sign-off pass       4fa5967  sign-off     10.5    0       10.7   .         0    18,151  ``07_signoff_and_freeze``
+08 second review       4fa5967  sign-off     10.5    0       10.7   .         0    18,151  ``08_second_review_cases``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -33,4 +34,6 @@ figures. Run 04 used the flow of commit 06e1869, with the M7 straps of
 the power grid, and run 06 the flow of commit 8ce26ee, with a clock buffer
 of its own for each macro. Run 07 is the whole sign-off run on the layout
 of run 06; its slack figures are sign-off's (setup at SS, hold at FF), and
-its area is the sign-off command's cell area.
+its area is the sign-off command's cell area. Run 08 repeated the whole
+sign-off on the same layout with the bench of commit 61374b2, which adds
+the checks of the second review's cases.

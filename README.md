@@ -11,14 +11,14 @@ sign-off count of run 07).
 
 ![Final layout of run 06](runs/images/run_06_final.png)
 
-**Signed off.** The whole sign-off run 07 (`make signoff
-SIGNOFF_FLAGS=--record` at commit 4991d44, on the layout of run 06) ended in
-`SIGNOFF PASS hdr_deinterleaver: 28 passed`, and the project's own checks
-passed in the same call. A second whole run with `--record` at commit
-791274b, with the committed hand-off views under `[[rebuilt]]`, ended in
-`SIGNOFF PASS hdr_deinterleaver: 29 passed` in 90 minutes and wrote the
-same `runs/signoff.csv`. `signoff/pending` is empty. The figures below come
-from that run unless the table names another.
+**Signed off.** The whole sign-off run 08 (`make signoff
+SIGNOFF_FLAGS=--record` at commit 61374b2, on the layout of run 06) ended in
+`SIGNOFF PASS hdr_deinterleaver: 29 passed` in 92 minutes, and the
+project's own checks passed in the same call. It repeated run 07 (commit
+4991d44, 28 passed before the hand-off views were listed under
+`[[rebuilt]]`) with a bench that also checks the cases of the second design
+review, and wrote the same `runs/signoff.csv`. `signoff/pending` is empty.
+The figures below come from run 08 unless the table names another.
 
 **RTL freeze.** The RTL is frozen at commit 4fa5967. An RTL change now
 needs a reason from a report, a review or a failing test. The outline that
@@ -33,31 +33,31 @@ measured result, with the run and commit that gave it. Run records are in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 0 | +10.5 ps (func, SS), 36 of 36 slack items | 07, 4991d44 |
-| Hold in both modes, also at FF | slack >= 0 | +10.7 ps (func, FF) | 07, 4991d44 |
-| Clock slew at TT, port skew | 60 ps, 45.5 ps | 25.8 ps, 26.3 ps | 07, 4991d44 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 07, 4991d44 |
-| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 07, 4991d44 |
-| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 07, 4991d44 |
-| Short-beat latency, no contention | <= 10 core cycles | 7 | 07, 4991d44 |
-| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 07, 4991d44 |
-| Coverage | 90% of lines and branches | 100% and 100% | 07, 4991d44 |
-| Mutants | bars of sign-off | 28 of 30, control 17 of 20 | 07, 4991d44 |
-| Cells, synthesized | 85,000 planned | 78,536 standard cells and 25 macros | 07, 4991d44 |
+| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 0 | +10.5 ps (func, SS), 36 of 36 slack items | 08, 61374b2 |
+| Hold in both modes, also at FF | slack >= 0 | +10.7 ps (func, FF) | 08, 61374b2 |
+| Clock slew at TT, port skew | 60 ps, 45.5 ps | 25.8 ps, 26.3 ps | 08, 61374b2 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 08, 61374b2 |
+| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 08, 61374b2 |
+| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 08, 61374b2 |
+| Short-beat latency, no contention | <= 10 core cycles | 7 | 08, 61374b2 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 08, 61374b2 |
+| Coverage | 90% of lines and branches | 100% and 100% | 08, 61374b2 |
+| Mutants | bars of sign-off | 29 of 30, control 17 of 20 | 08, 61374b2 |
+| Cells, synthesized | 85,000 planned | 78,536 standard cells and 25 macros | 08, 61374b2 |
 | Outline at freeze | 1.6:1, 62% at floorplan | die 452.736 x 284.580 um (128,839.6 um2), core 448.416 x 280.260 um, 62.00% | check-floorplan, 06 |
 | Cell and macro area at freeze | measured | 12,958.1 um2 of cells, 64,961.3 um2 of macros | check-floorplan, 06 |
-| Pins | ingress west, egress east | met | check-floorplan, 07 |
-| Routing layers | signals M1 to M7 | met, 0 nets above M7 | 07, 4991d44 |
-| SLVT cells in the routed database | 0 | 0 | check-slvt, 07 |
-| Router DRC violations | 0 | 0 | 07, 4991d44 |
-| DRC deck | no rule beyond a stock block's | pass | 07, 4991d44 |
-| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 07, 4991d44 |
-| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 07, 4991d44 |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, check-equiv) | 07, 4991d44 |
-| Static IR drop | 2% per rail | 1.23% VDD, 1.00% VSS (estimate) | 07, 4991d44 |
-| Power on the workload, TT | measured | 170.4 mW, 148.5 mW of it in the macros (estimate) | 07, 4991d44 |
-| Scan chains shift | every chain | 16 of 16 (check-scan) | 07, 4991d44 |
-| No control output unknown after reset | four-state run | pass, 4 seeds (check-x) | 07, 4991d44 |
+| Pins | ingress west, egress east | met | check-floorplan, 08 |
+| Routing layers | signals M1 to M7 | met, 0 nets above M7 | 08, 61374b2 |
+| SLVT cells in the routed database | 0 | 0 | check-slvt, 08 |
+| Router DRC violations | 0 | 0 | 08, 61374b2 |
+| DRC deck | no rule beyond a stock block's | pass | 08, 61374b2 |
+| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 08, 61374b2 |
+| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 08, 61374b2 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, check-equiv) | 08, 61374b2 |
+| Static IR drop | 2% per rail | 1.23% VDD, 1.00% VSS (estimate) | 08, 61374b2 |
+| Power on the workload, TT | measured | 170.4 mW, 148.5 mW of it in the macros (estimate) | 08, 61374b2 |
+| Scan chains shift | every chain | 16 of 16 (check-scan) | 08, 61374b2 |
+| No control output unknown after reset | four-state run | pass, 4 seeds, and 8 seeds with `clk_ingress` stopped at power-on (check-x) | 08, 61374b2 |
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -70,22 +70,26 @@ notes, the interface, the reference model, the two protocol models, the RTL
 of every unit (frozen at commit 4fa5967), the testbench, the layout to GDS,
 and the whole sign-off run with every check passed or not applicable. CI
 routes the full design and proves the last netlist equal to the RTL, in
-21.3 minutes on commit 0996c61.
+21.3 minutes on commit 0996c61. The five cases of the second design review
+(HDR Deinterleaver Design Review, section 2) each have a directed check,
+and each held on the frozen RTL in run 08 with no RTL change (HDR
+Deinterleaver Verification, section 9).
 
-Open: the mutants 16, 17, 100, 107 and 109 survive, as the HDR
-Deinterleaver Verification, section 8.3, explains (mutant 17 is a real
-weakness of the bench, the others change no port behaviour). The sign-off
-checks frozen, rebuilt, levels and faults did not apply in run 07: nothing
-is frozen, no hand-off view was committed then, no macro is a hardened
-block and no project-special fault is listed. The abstract and timing
-views are now committed in `views/` and listed under `[[rebuilt]]`, and the
-second whole run at commit 791274b passed rebuilt with the rest. The DRC deck ran on the windows that the
-command draws (267 of 1334). The timing models of the hand-off views leave
-out the exceptions that name a `-through` or `-to` point, so they time
-those paths more tightly than the block's constraints. The specification's
-limits give the scan ports no budget, so the sign-off configuration gives
-`scan_in` and `scan_out` 30% of the shift clock outside the block in both
-modes; no limit was loosened for it.
+Open: the mutants 16, 100, 107 and 109 survive, as the HDR Deinterleaver
+Verification, section 8.3, explains; they change nothing that reaches a
+port under the mutant check's start, by a reading of the RTL that no proof
+backs. Mutant 17, a real weakness of the bench in run 07, is caught since
+run 08. The stopped-clock series of the four-state check catches its bad
+copy of the RTL on one seed of eight only, since the frozen ingress state
+acknowledges by chance on the others. The sign-off checks frozen, levels
+and faults did not apply: nothing is frozen, no macro is a hardened block
+and no project-special fault is listed. The DRC deck ran on the windows
+that the command draws (267 of 1334). The timing models of the hand-off
+views leave out the exceptions that name a `-through` or `-to` point, so
+they time those paths more tightly than the block's constraints. The
+specification's limits give the scan ports no budget, so the sign-off
+configuration gives `scan_in` and `scan_out` 30% of the shift clock outside
+the block in both modes; no limit was loosened for it.
 
 ## Build and test
 
