@@ -98,6 +98,14 @@ module xcheck_tb;
             $error("xcheck: the egress fill flag starts known, so the run is not four-state");
             failures = failures + 1;
         end
+        // With the ingress clock stopped, the ingress side's acknowledge
+        // keeps its power-up value. Low is the case in which a core that
+        // waited for the handshake would never reset, so the stopped
+        // series starts it low; the other flops keep their random start.
+        if (ingress_stopped) begin
+            u_dut.u_ingress_fifo.acknowledge = 1'b0;
+            $display("xcheck: clk_ingress stopped, the ingress side's acknowledge starts low");
+        end
     end
 
     // ==================================================================
@@ -105,24 +113,32 @@ module xcheck_tb;
     // ==================================================================
     // The interface allows 3 core cycles of power-on reset before
     // egress_valid means anything. From then on, with the ingress clock
-    // stopped and rst_ingress_n low, egress_valid must be known and low,
-    // the core must enter its reset, and it must leave it once rst_core_n
-    // is released.
+    // stopped and rst_ingress_n low, egress_valid must be known and low.
+    // The core must enter its reset on the power-on request and leave it
+    // once rst_core_n is released, and do both again on a second request
+    // of 10 cycles. The first entry can come from a lucky start state of
+    // the sequencer; the second starts from the state the first left, in
+    // which the acknowledge can only come from the rst_ingress_n-low rule.
     localparam EGRESS_FALL_CYCLES = 3;
     localparam CORE_ONLY_CYCLES   = 40;
+    localparam SECOND_GAP         = 20;
+    localparam SECOND_CYCLES      = 10;
     localparam STOPPED_CYCLES     = 100;
     localparam INGRESS_RESET      = 32;
 
     integer power_cycle      = -1;
     integer stopped_bad      = 0;
     integer stopped_samples  = 0;
-    reg     core_reset_seen  = 1'b0;
-    reg     core_reset_left  = 1'b0;
+    integer stopped_phase    = 0;
+    reg [3:0] phase_done     = 4'b0000;
 
     always @(posedge clk_core) begin
         power_cycle = power_cycle + 1;
     end
 
+    // Phases: 0 first request, 1 after its release, 2 second request,
+    // 3 after its release. Bit p of phase_done: the core was in reset
+    // (p even) or out of it (p odd) in phase p.
     always @(negedge clk_core) begin
         if (ingress_stopped && !ingress_clock_on && power_cycle >= EGRESS_FALL_CYCLES) begin
             stopped_samples = stopped_samples + 1;
@@ -131,10 +147,10 @@ module xcheck_tb;
                     $display("xcheck: egress_valid is %b at core cycle %0d with clk_ingress stopped", egress_valid, power_cycle);
                 stopped_bad = stopped_bad + 1;
             end
-            if (u_dut.u_ingress_fifo.core_reset === 1'b1)
-                core_reset_seen = 1'b1;
-            if (core_reset_seen && rst_core_n && u_dut.u_ingress_fifo.core_reset === 1'b0)
-                core_reset_left = 1'b1;
+            if (stopped_phase % 2 == 0 && u_dut.u_ingress_fifo.core_reset === 1'b1)
+                phase_done[stopped_phase] = 1'b1;
+            if (stopped_phase % 2 == 1 && phase_done[stopped_phase - 1] && u_dut.u_ingress_fifo.core_reset === 1'b0)
+                phase_done[stopped_phase] = 1'b1;
         end
     end
 
@@ -144,15 +160,15 @@ module xcheck_tb;
                 $display("xcheck: egress_valid low in all %0d samples with clk_ingress stopped", stopped_samples);
             else
                 $display("xcheck: egress_valid not low in %0d of %0d samples with clk_ingress stopped", stopped_bad, stopped_samples);
-            if (core_reset_seen)
-                $display("xcheck: the core entered reset with clk_ingress stopped");
+            if (phase_done[0] && phase_done[1])
+                $display("xcheck: the core entered and left reset on the power-on request with clk_ingress stopped");
             else
-                $display("xcheck: the core never entered reset with clk_ingress stopped");
-            if (core_reset_left)
-                $display("xcheck: the core left reset after rst_core_n rose with clk_ingress stopped");
+                $display("xcheck: the core never entered or never left reset on the power-on request with clk_ingress stopped");
+            if (phase_done[2] && phase_done[3])
+                $display("xcheck: the core entered and left reset on the second request with clk_ingress stopped");
             else
-                $display("xcheck: the core did not leave reset before clk_ingress started");
-            if (stopped_samples == 0 || stopped_bad != 0 || !core_reset_seen || !core_reset_left)
+                $display("xcheck: the core never entered or never left reset on the second request with clk_ingress stopped");
+            if (stopped_samples == 0 || stopped_bad != 0 || phase_done != 4'b1111)
                 failures = failures + 1;
         end
     endtask
@@ -278,8 +294,17 @@ module xcheck_tb;
             // ingress side is reset once its clock runs
             repeat (CORE_ONLY_CYCLES) @(posedge clk_core);
             #0.1;
-            rst_core_n = 1'b1;
-            repeat (STOPPED_CYCLES - CORE_ONLY_CYCLES) @(posedge clk_core);
+            rst_core_n    = 1'b1;
+            stopped_phase = 1;
+            repeat (SECOND_GAP) @(posedge clk_core);
+            #0.1;
+            rst_core_n    = 1'b0;
+            stopped_phase = 2;
+            repeat (SECOND_CYCLES) @(posedge clk_core);
+            #0.1;
+            rst_core_n    = 1'b1;
+            stopped_phase = 3;
+            repeat (STOPPED_CYCLES - CORE_ONLY_CYCLES - SECOND_GAP - SECOND_CYCLES) @(posedge clk_core);
             #0.1;
             $display("xcheck: clk_ingress starts at %0.3f ns, rst_core_n released at core cycle %0d", $realtime, CORE_ONLY_CYCLES);
             ingress_clock_on = 1'b1;
