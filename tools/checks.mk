@@ -19,11 +19,12 @@ POPPY_SIM       = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_T
 # from random two-state values, one draw a seed, and every other flop
 # starts unknown. The testbench confirms both at time zero.
 #
-# The second series holds clk_ingress stopped at power-on while
-# rst_core_n is pulsed and rst_ingress_n stays low: egress_valid must be
-# low from the third core cycle and the core must enter and leave its
-# reset before clk_ingress starts. Its start state differs by seed, so it
-# runs more seeds.
+# The second series holds clk_ingress stopped at power-on, with the
+# ingress side's acknowledge low, while rst_ingress_n stays low and
+# rst_core_n is released and then requested again for 10 cycles:
+# egress_valid must be low from the third core cycle and the core must
+# enter and leave its reset on both requests before clk_ingress starts.
+# Its start state differs by seed, so it runs more seeds.
 XCHECK_SEEDS         ?= 1 2 3 4
 XCHECK_STOPPED_SEEDS ?= 1 2 3 4 5 6 7 8
 XCHECK_DIR           := $(CHECK_DIR)/xcheck
@@ -47,7 +48,7 @@ for seed in $(3); do \
     result=PASS; \
   else \
     result=FAIL; failed=1; \
-    grep -h ' unknown in \| not low \|never entered\|did not leave\|^ERROR' $(1)/seed$$seed.log; \
+    grep -h ' unknown in \| not low \|never entered\|^ERROR' $(1)/seed$$seed.log; \
   fi; \
   printf 'xcheck: seed %-3s %6.2f s  %s  (%s)\n' $$seed $$seconds $$result $(1)/seed$$seed.log; \
 done; \
@@ -81,9 +82,10 @@ check-x-selftest:
 	@$(MAKE) --no-print-directory check-x-stopped-selftest
 
 # The core's reset entry loses the rst_ingress_n-low acknowledgement in a
-# copy of the RTL, so with clk_ingress stopped the core waits for a
-# handshake that never comes on any seed whose frozen ingress state does
-# not acknowledge by chance. The stopped series must fail and say so.
+# copy of the RTL. With clk_ingress stopped and the ingress side's
+# acknowledge low, the second core reset request of the series can then
+# never be acknowledged, whatever the random start, so every seed must
+# fail on it and say so.
 XCHECK_STOPPED_BAD_RTL := $(addprefix $(XCHECK_STOPPED_BAD)/rtl/,$(notdir $(RTL_FILES)))
 
 check-x-stopped-selftest:
@@ -96,8 +98,8 @@ check-x-stopped-selftest:
 	@if ( $(call xcheck_run,$(XCHECK_STOPPED_BAD),$(XCHECK_STOPPED_BAD_RTL),$(XCHECK_STOPPED_SEEDS),+ingress_stopped) ); then \
 	  echo "check-x-selftest: FAIL, the stopped-clock series passed on the RTL without the low_long entry"; exit 1; \
 	fi
-	@grep -q '^xcheck: the core never entered reset with clk_ingress stopped' $(XCHECK_STOPPED_BAD)/seed*.log \
-	  || { echo "check-x-selftest: FAIL, the stopped-clock series failed but not on the core reset entry"; exit 1; }
+	@passed=$$(grep -L '^xcheck: the core never entered or never left reset on the second request' $(XCHECK_STOPPED_BAD)/seed*.log); \
+	  [ -z "$$passed" ] || { echo "check-x-selftest: FAIL, the stopped-clock series did not fail on the second core reset in $$passed"; exit 1; }
 	@echo "check-x-selftest: the stopped-clock series failed on the RTL without the low_long entry, as it must"
 
 # ----------------------------------------------------------------------
