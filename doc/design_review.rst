@@ -93,7 +93,7 @@ The following table lists them.
      - The core waits for the ingress side to acknowledge its reset, so with ``clk_ingress`` stopped it never resets and ``egress_valid`` stays random.
      - high
      - The core also takes ``rst_ingress_n`` seen low for 8 core cycles as the acknowledgement, and a core reset request lowers ``egress_valid`` at once.
-     - four-state check, stopped-clock series: ``clk_ingress`` stopped at power-on, ``rst_core_n`` pulsed, ``egress_valid`` low from core cycle 3, the core reset entered and left, 8 seeds; bench ``core_reset`` (run 08)
+     - four-state check, stopped-clock series: ``clk_ingress`` stopped at power-on, ``rst_core_n`` released and requested again, ``egress_valid`` low from core cycle 3, the core reset entered and left on both requests, 8 seeds; bench ``core_reset`` (run 08)
    * - S3
      - Row 1 of a stream is encoded against row 0 while row 0 can still be dropped for lack of a block.
      - high

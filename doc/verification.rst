@@ -477,13 +477,16 @@ S1    ``lost_late``, first part: camera 0, two    31 S rows sent, ``long_missing
       of frame 0 never sent                       block's status, every triplet exact,
                                                   frame 1's line 5 from frame 1's rows
 S2    four-state check, stopped-clock series:     ``egress_valid`` low from core cycle 3,     pass,
-      ``clk_ingress`` stopped from power-on,      the core reset entered and left before      8 seeds
-      ``rst_ingress_n`` low, ``rst_core_n``       ``clk_ingress`` starts, every output known
-      released after 40 core cycles,              after the release
-      ``clk_ingress`` started at core cycle 100
-      and its reset released 32 cycles later;
-      ``core_reset``, third part, a core reset
-      with ``clk_ingress`` stopped after traffic
+      ``clk_ingress`` stopped from power-on       the core reset entered and left on both     8 seeds
+      with the ingress side's acknowledge low,    requests before ``clk_ingress`` starts,
+      ``rst_ingress_n`` low, ``rst_core_n``       every output known after the release
+      released after 40 core cycles and
+      requested again for 10 cycles 20 cycles
+      later, ``clk_ingress`` started at core
+      cycle 100 and its reset released 32
+      cycles later; ``core_reset``, third
+      part, a core reset with ``clk_ingress``
+      stopped after traffic
 S3    ``lost_late``, last part: camera 0 L rows   ``overflow_drops`` up by 1,                 pass
       0 and 1 at 1920 with the pool one block     ``long_missing`` up by 1 (S row 0), S row
       short for row 0, S rows 0 and 1 at once     1 exact
@@ -505,10 +508,11 @@ it. The checks were seen to fail on copies of the RTL with a fault put in
 =========================================================  ==============================================
 Copy of the RTL                                            Outcome
 =========================================================  ==============================================
-``ingress_fifo.v``: the reset entry without the            stopped-clock series fails on seed 4 of 8 (the
-``rst_ingress_n``-low acknowledgement                      core never entered reset); on the other seeds
-                                                           the frozen ingress state acknowledged by
-                                                           chance. This copy is ``check-x-selftest``.
+``ingress_fifo.v``: the reset entry without the            stopped-clock series fails on all 8 seeds at
+``rst_ingress_n``-low acknowledgement                      the second core reset request, which is never
+                                                           entered. This copy is ``check-x-selftest``.
+                                                           Before the second request was added, the
+                                                           series failed on seed 4 only.
 ``decoded_row_store.v``: older rows never retired by a     ``lost_late`` fails at camera 0 line 6, L and
 lookup                                                     M flagged missing
 ``aligner.v``: a beat never waits for its partners'        ``lost_late`` fails at camera 0 line 6 on the

@@ -22,12 +22,13 @@ Mutant 17 of run 07 also survived the bench.
 ==============
 
 - The four-state check gained a series in which ``clk_ingress`` stays
-  stopped from power-on while ``rst_ingress_n`` is low and ``rst_core_n``
-  is released after 40 core cycles. ``egress_valid`` must be low from core
-  cycle 3, and the core must enter and leave its reset before
-  ``clk_ingress`` starts at core cycle 100. It runs on 8 seeds of the
-  random FIFO start, after the 4 seeds of the first series
-  (``make check-x``).
+  stopped from power-on, with the ingress side's acknowledge low, while
+  ``rst_ingress_n`` is low; ``rst_core_n`` is released after 40 core
+  cycles and requested again for 10 cycles 20 cycles later.
+  ``egress_valid`` must be low from core cycle 3, and the core must enter
+  and leave its reset on both requests before ``clk_ingress`` starts at
+  core cycle 100. It runs on 8 seeds of the random FIFO start, after the 4
+  seeds of the first series (``make check-x``).
 - The ``lost_late`` run states the outcome of S1, S3, S4 and S5 from the
   counters of the block's own status packets as well as from the
   scoreboard, and repeats the end-of-frame case of S4 at 1920 pixels.
@@ -57,8 +58,8 @@ Verification, section 9, requires:
     LOST_LATE: L row 0 dropped behind row 1: long_missing rose by 1, as expected
 
     xcheck: egress_valid low in all 96 samples with clk_ingress stopped
-    xcheck: the core entered reset with clk_ingress stopped
-    xcheck: the core left reset after rst_core_n rose with clk_ingress stopped
+    xcheck: the core entered and left reset on the power-on request with clk_ingress stopped
+    xcheck: the core entered and left reset on the second request with clk_ingress stopped
     xcheck: seed 1 to 8 PASS (stopped-clock series)
 
 Copies of the RTL with a fault put in were run to see the checks fail:
@@ -66,8 +67,8 @@ Copies of the RTL with a fault put in were run to see the checks fail:
 =========================================================  ==============================================
 Copy                                                       Outcome
 =========================================================  ==============================================
-reset entry without the ``rst_ingress_n``-low              stopped-clock series fails on seed 4 of 8
-acknowledgement (``check-x-selftest``)
+reset entry without the ``rst_ingress_n``-low              stopped-clock series fails on all 8 seeds at
+acknowledgement (``check-x-selftest``)                     the second request
 older rows never retired by a lookup                       ``lost_late`` fails at camera 0 line 6
 a beat never waits for its partners' words                 ``lost_late`` fails at camera 0 line 6
 a lookup never waits for a stored partner                  ``lost_late`` fails in the ring wrap and at the
@@ -76,9 +77,13 @@ mutant 17 on camera 0's L stream, and on its M stream      ``row_errors`` fails 
                                                            the starts of zeros, of ones and at random
 =========================================================  ==============================================
 
-The stopped-clock copy passes on 7 of the 8 seeds, because the ingress
-side's state, frozen while its clock is stopped, acknowledges the core's
-request by chance. The end-of-frame part of S4 was not reached by the copy
+The first form of the stopped-clock series, with one core reset request
+and every ingress-side flop at its random start, failed on the copy on
+seed 4 only: on the other seeds the frozen ingress state and the
+acknowledge synchronizer let the request through by chance. The series
+was therefore given the acknowledge low at the start and the second
+request (commit ce0a097), and the whole sign-off's own checks of
+section 4 ran its first form. The end-of-frame part of S4 was not reached by the copy
 whose beats never wait, which failed earlier in the run.
 
 4 Whole sign-off
@@ -106,7 +111,7 @@ The own checks that followed in the same call all passed:
     illegal_macros 0, unconnected_supplies 0, unrouted_nets 0, router_drc 0,
     setup_slack 6.5 ps, hold_slack 11.9 ps    (check-route, ECO database)
     scan: trace PASS, shift PASS, 5.7 s
-    xcheck: seed 1 to 4 PASS, stopped-clock series seed 1 to 8 PASS
+    xcheck: seed 1 to 4 PASS, stopped-clock series (first form) seed 1 to 8 PASS
     check-equiv: PASS, the netlist is equivalent to the RTL
 
 The following table gives the main figures, from the run's report.

@@ -79,9 +79,7 @@ Open: the mutants 16, 100, 107 and 109 survive, as the HDR Deinterleaver
 Verification, section 8.3, explains; they change nothing that reaches a
 port under the mutant check's start, by a reading of the RTL that no proof
 backs. Mutant 17, a real weakness of the bench in run 07, is caught since
-run 08. The stopped-clock series of the four-state check catches its bad
-copy of the RTL on one seed of eight only, since the frozen ingress state
-acknowledges by chance on the others. The sign-off checks frozen, levels
+run 08. The sign-off checks frozen, levels
 and faults did not apply: nothing is frozen, no macro is a hardened block
 and no project-special fault is listed. The DRC deck ran on the windows
 that the command draws (267 of 1334). The timing models of the hand-off
