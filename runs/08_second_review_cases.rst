@@ -139,7 +139,9 @@ The macros have a typical timing view only and their power is what the
 limits state, so timing through them, power and IR drop are estimates.
 
 A CI run in a clean clone of commit 81ae23c, with an empty home folder,
-passed its 14 steps in 22.2 minutes, the stopped-clock series and its
-selftest included, and built a final DEF and netlist with the same MD5
+passed its 14 steps in 22.2 minutes, the first form of the stopped-clock
+series and its selftest included. A second one, in a clean clone of
+commit ab0e693 with the series in its present form, passed its 14 steps
+in 22.7 minutes. Both built a final DEF and netlist with the same MD5
 digests as the layout signed off here (``8e26c96f9c56`` and
 ``f10b60ff62bc``, first twelve digits).

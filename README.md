@@ -70,7 +70,7 @@ notes, the interface, the reference model, the two protocol models, the RTL
 of every unit (frozen at commit 4fa5967), the testbench, the layout to GDS,
 and the whole sign-off run with every check passed or not applicable. CI
 routes the full design and proves the last netlist equal to the RTL, in
-22.2 minutes on commit 81ae23c. The five cases of the second design review
+22.7 minutes on commit ab0e693. The five cases of the second design review
 (HDR Deinterleaver Design Review, section 2) each have a directed check,
 and each held on the frozen RTL in run 08 with no RTL change (HDR
 Deinterleaver Verification, section 9).
@@ -102,8 +102,8 @@ routed database (against `signoff/pending`), SLVT cells, floorplan and
 scan targets, the four-state reset check, the scan shift simulation, the
 equivalence proof of the last netlist, and `signoff run --early` on the
 placed design. Each check has a selftest that must see it fail on a bad
-input. A run of `.ci/run` in a clean clone of commit 81ae23c with an empty
-home folder passed all 14 steps in 22.2 minutes on this machine. It built
+input. A run of `.ci/run` in a clean clone of commit ab0e693 with an empty
+home folder passed all 14 steps in 22.7 minutes on this machine. It built
 the final DEF and netlist byte for byte as run 06 had (same MD5 digests),
 so the signed-off layout is rebuilt from committed files. Outside a
 checkout that has the locked limits beside it, the lock comparison of the
