@@ -3,7 +3,7 @@
 // ======================================================================
 
 module hdr_deinterleaver #(
-    parameter SLICES = 6
+    parameter SLICES = 8
 ) (
     input  wire         clk_core,
     input  wire         clk_ingress,
