@@ -200,13 +200,31 @@ handoff: final views
 # ----------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------
-IMAGE_STAGES ?= floorplan place_detail
+# The placement view is drawn 900 px wide for the README. IMAGE_RUN=NN
+# also copies both views to runs/images as run_NN_placement.png and
+# run_NN_routed.png.
+IMAGE_DIR    := $(FLOW_BUILD)/images
+IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+IMAGE_RUN    ?=
+IMAGES       := $(IMAGE_DIR)/placement.png $(IMAGE_DIR)/routed.png
 
-images: $(foreach stage,$(IMAGE_STAGES),$(call stage_db,$(stage)))
-	for stage in $(IMAGE_STAGES); do \
-	  QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$$stage $(PIN_CPUS) openroad -exit flow/save_image.tcl \
-	    > $(FLOW_BUILD)/$$stage/image.log 2>&1 || exit 1; \
-	done
+images: $(IMAGES)
+ifneq ($(IMAGE_RUN),)
+	cp $(IMAGE_DIR)/placement.png runs/images/run_$(IMAGE_RUN)_placement.png
+	cp $(IMAGE_DIR)/routed.png runs/images/run_$(IMAGE_RUN)_routed.png
+endif
+
+$(IMAGE_DIR)/placement.png: flow/images.py flow/settings.tcl $(call stage_db,place_detail)
+	@mkdir -p $(@D)
+	$(PIN_CPUS) $(IMAGE_PYTHON) flow/images.py placement --def $(PLACED_DEF) --lef $(KIT_LEFS) \
+	  --settings flow/settings.tcl --width 900 --out $@ > $(@D)/placement.log 2>&1 \
+	  || { tail -20 $(@D)/placement.log; exit 1; }
+
+$(IMAGE_DIR)/routed.png: flow/images.py $(call stage_db,eco)
+	@mkdir -p $(@D)
+	$(PIN_CPUS) $(IMAGE_PYTHON) flow/images.py routed --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+	  --width 1800 --out $@ > $(@D)/routed.log 2>&1 \
+	  || { tail -20 $(@D)/routed.log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Routed database against the pass rules

@@ -1,0 +1,587 @@
+# ======================================================================
+# images.py    placement and routing pictures of the block
+# ======================================================================
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+# ----------------------------------------------------------------------
+# Colours
+# ----------------------------------------------------------------------
+BACKGROUND   = "#ffffff"
+INK          = "#202020"
+DIE_LINE     = "#404040"
+MACRO_FILL   = "#f4f4f4"
+MACRO_LINE   = "#303030"
+FLOW_ADDED   = "#a8a8a8"
+
+# One hue a unit, taken in the order that data passes the units. Slices
+# of one unit share a hue and differ in lightness.
+UNIT_HUES = ["#2f6db5", "#e8772e", "#d43d51", "#3a9e8f", "#6aa84f",
+             "#d9b300", "#8e5cb5", "#e57fb0", "#8a5a3c", "#35b3d6",
+             "#9aa32a", "#5b5b9e"]
+
+LAYER_COLOURS = {
+    "M1": "#7f7f7f",
+    "M2": "#2f6db5",
+    "M3": "#3a9e8f",
+    "M4": "#6aa84f",
+    "M5": "#d9b300",
+    "M6": "#e8772e",
+    "M7": "#d43d51",
+    "M8": "#8e5cb5",
+    "M9": "#8a5a3c",
+}
+
+# Synthesis names the gates and clock gates that it creates _N_ and
+# clockgate$_N. They belong to a unit but carry no prefix, so each takes
+# the unit of the nearest named cells on its nets.
+SYNTH_NAME = re.compile(r"^(_\d+_|clockgate\$_\d+)$")
+
+# The scan chain and the clock, reset and scan-enable nets join cells of
+# different units, so scan pins and nets of more than WIDE_NET pins are
+# left out of that search.
+SCAN_PINS  = {"SI", "SE"}
+WIDE_NET   = 100
+
+
+# ----------------------------------------------------------------------
+# LEF and DEF reading
+# ----------------------------------------------------------------------
+def read_masters(lef_files):
+    masters = {}
+    for path in lef_files:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": None, "class": None, "outputs": set()}
+                    pin = None
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                    masters[name]["outputs"].add(pin)
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "CLASS":
+                    masters[name]["class"] = words[1]
+                elif name and words[0] == "END" and words[1:2] == [name]:
+                    name = None
+    return masters
+
+
+def def_sections(path, wanted):
+    """Statements of the wanted DEF sections, split at semicolons."""
+    sections = {key: [] for key in wanted}
+    header = {}
+    current = None
+    statement = []
+    with open(path) as deffile:
+        for line in deffile:
+            words = line.split()
+            if not words:
+                continue
+            if current is None:
+                if words[0] in wanted:
+                    current = words[0]
+                elif words[0] == "UNITS":
+                    header["dbu"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(w) for w in words if w.lstrip("-").isdigit()]
+                    header["die"] = numbers
+                continue
+            if words[:2] == ["END", current]:
+                current = None
+                continue
+            statement.extend(words)
+            if words[-1] == ";":
+                sections[current].append(statement)
+                statement = []
+    return header, sections
+
+
+def read_components(statements, masters, dbu):
+    components = []
+    for words in statements:
+        name, master = words[1], words[2]
+        status = [word for word in ("PLACED", "FIXED", "COVER") if word in words]
+        if not status:
+            sys.exit(f"images: component {name} is not placed")
+        at = words.index(status[0])
+        x, y = int(words[at + 2]), int(words[at + 3])
+        orient = words[at + 5]
+        width, height = masters[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
+        components.append((name.replace("\\", ""), master, box))
+    return components
+
+
+def read_nets(statements):
+    nets = []
+    for words in statements:
+        if "+" in words:
+            words = words[:words.index("+")]
+        pins = []
+        for at, word in enumerate(words):
+            if word == "(":
+                cell = "" if words[at + 1] == "PIN" else words[at + 1].replace("\\", "")
+                pins.append((cell, words[at + 2]))
+        nets.append(pins)
+    return nets
+
+
+def read_ports(statements):
+    ports = {}
+    for words in statements:
+        if "DIRECTION" in words:
+            ports[words[1]] = words[words.index("DIRECTION") + 1]
+    return ports
+
+
+def read_macro_columns(settings):
+    text = open(settings).read()
+    body = re.search(r"set macro_columns \{(.*?)\n\}", text, re.S)
+    if not body:
+        sys.exit(f"images: no macro_columns in {settings}")
+    columns = []
+    for line in body.group(1).splitlines():
+        line = line.strip()
+        if line.startswith("{"):
+            columns.append(line.strip("{}").split())
+    small = re.search(r"set small_wrapper\s+(\S+)", text)
+    return columns, small.group(1) if small else None
+
+
+# ----------------------------------------------------------------------
+# Drawing helpers
+# ----------------------------------------------------------------------
+TEXT_GENERATOR = db.TextGenerator.default_generator()
+
+
+def text_region(string, x, y, height, dbu, anchor="left"):
+    """Text as polygons, its cap height given in microns."""
+    glyphs = TEXT_GENERATOR.text(string, dbu, height / 0.7)
+    box = glyphs.bbox()
+    dx = {"left": 0, "centre": -box.width() // 2, "right": -box.width()}[anchor]
+    return glyphs.moved(round(x / dbu) + dx, round(y / dbu) - round(height / dbu / 2))
+
+
+# Drawing layers are numbered from here, clear of the layers of a DEF.
+FIRST_LAYER = 1000
+
+
+def add_layer(view, number, name, fill, frame, dither, width):
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0@1"
+    node.name = name
+    node.fill_color = int(fill[1:], 16)
+    node.frame_color = int((frame or fill)[1:], 16)
+    node.dither_pattern = dither
+    node.width = width
+    view.insert_layer(view.end_layers(), node)
+
+
+def render(layout, layers, path, width, box):
+    view = lay.LayoutView()
+    view.set_config("background-color", BACKGROUND)
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for number, (name, fill, frame, dither, line_width) in enumerate(layers, FIRST_LAYER):
+        add_layer(view, number, name, fill, frame, dither, line_width)
+    view.max_hier()
+    height = round(width * box.height() / box.width())
+    view.save_image_with_options(path, width, height, 0, 3, 0, box.to_dtype(layout.dbu), False)
+    return width, height
+
+
+def shade(colour, step, steps):
+    """Lighter tints of a hue, for the slices of one unit."""
+    if steps <= 1:
+        return colour
+    mix = 0.5 * step / (steps - 1)
+    channels = [int(colour[i:i + 2], 16) for i in (1, 3, 5)]
+    return "#" + "".join(f"{round(c + (255 - c) * mix):02x}" for c in channels)
+
+
+# ----------------------------------------------------------------------
+# Macros and their columns
+# ----------------------------------------------------------------------
+def macro_columns_found(components, masters, columns, small_wrapper):
+    """Macros grouped by the x extent that they share, west to east."""
+    macros = [c for c in components if masters[c[1]]["class"] == "BLOCK"]
+    macros.sort(key=lambda c: c[2].left)
+    groups = []
+    for macro in macros:
+        if groups and macro[2].left < max(m[2].right for m in groups[-1]):
+            groups[-1].append(macro)
+        else:
+            groups.append([macro])
+    if len(groups) != len(columns):
+        sys.exit(f"images: {len(groups)} macro columns in the layout, "
+                 f"{len(columns)} in macro_columns")
+    for group, (label, wrapper, _) in zip(groups, columns):
+        for name, _, _ in group:
+            owner = name.split(".")[0]
+            if owner not in (wrapper, small_wrapper):
+                sys.exit(f"images: macro {name} stands in column {label} of {wrapper}")
+    return [(column[0], group) for column, group in zip(columns, groups)]
+
+
+# ----------------------------------------------------------------------
+# Units of the standard cells
+# ----------------------------------------------------------------------
+def unit_of_cells(components, nets, masters):
+    unit = {}
+    unnamed = set()
+    for name, master, _ in components:
+        if "." in name:
+            unit[name] = name.split(".")[0]
+        elif masters[master]["class"] != "BLOCK":
+            unnamed.add(name)
+
+    neighbours = defaultdict(set)
+    for pins in nets:
+        cells = [cell for cell, pin in pins if cell and pin not in SCAN_PINS]
+        if len(cells) > WIDE_NET:
+            continue
+        for cell in cells:
+            neighbours[cell].update(cells)
+
+    # Breadth-first from the named cells. Buffers that the flow added are
+    # passed through but keep their neutral colour.
+    reached = dict(unit)
+    frontier = list(unit)
+    while frontier:
+        votes = defaultdict(Counter)
+        for cell in frontier:
+            for other in neighbours[cell]:
+                if other in unnamed and other not in reached:
+                    votes[other][reached[cell]] += 1
+        frontier = []
+        for cell, counter in votes.items():
+            best = max(counter.values())
+            reached[cell] = min(u for u, n in counter.items() if n == best)
+            frontier.append(cell)
+
+    for cell in unnamed:
+        if SYNTH_NAME.match(cell) and cell in reached:
+            unit[cell] = reached[cell]
+    unreached = sorted(c for c in unnamed if SYNTH_NAME.match(c) and c not in reached)
+    return unit, unreached
+
+
+def flow_order(components, nets, masters, ports, unit):
+    """Units by their place between the widest input and output buses."""
+    master_of = {name: master for name, master, _ in components}
+
+    def widest(direction):
+        buses = Counter(re.sub(r"\[\d+\]$", "", port)
+                        for port, way in ports.items() if way == direction)
+        return max(sorted(buses), key=buses.get)
+
+    def depths(start, edges):
+        depth = dict.fromkeys(start, 0)
+        frontier = list(depth)
+        while frontier:
+            following = []
+            for cell in frontier:
+                for other in edges[cell]:
+                    if other not in depth:
+                        depth[other] = depth[cell] + 1
+                        following.append(other)
+            frontier = following
+        return depth
+
+    source, sink = widest("INPUT"), widest("OUTPUT")
+    forward, backward = defaultdict(list), defaultdict(list)
+    first, last = [], []
+    for pins in nets:
+        drivers = [c for c, p in pins if c and p in masters[master_of[c]]["outputs"]]
+        loads = [c for c, p in pins if c and p not in masters[master_of[c]]["outputs"]]
+        for driver in drivers:
+            forward[driver].extend(loads)
+            for load in loads:
+                backward[load].append(driver)
+        buses = {re.sub(r"\[\d+\]$", "", p) for c, p in pins if not c}
+        if source in buses:
+            first += loads
+        if sink in buses:
+            last += drivers
+    from_source = depths(first, forward)
+    to_sink = depths(last, backward)
+
+    # Cells that one of the two searches does not reach are left out.
+    place = defaultdict(list)
+    for cell, name in unit.items():
+        if cell in from_source and cell in to_sink:
+            place[name].append(from_source[cell] / (from_source[cell] + to_sink[cell] + 1))
+    position = {name: sorted(values)[len(values) // 2] for name, values in place.items()}
+    for name in set(unit.values()) - set(position):
+        position[name] = 1.0
+    print(f"images: units from {source} to {sink}: "
+          + ", ".join(f"{name} {position[name]:.2f}" for name in sorted(position, key=position.get)))
+    return position
+
+
+def unit_colours(position):
+    """Colours of the units; slices of one unit share a hue."""
+    families = defaultdict(list)
+    for name in position:
+        families[re.sub(r"\[\d+\]$", "", name)].append(name)
+    if len(families) > len(UNIT_HUES):
+        sys.exit(f"images: {len(families)} units, {len(UNIT_HUES)} colours")
+    middle = {family: sum(position[m] for m in members) / len(members)
+              for family, members in families.items()}
+    order, colours = [], {}
+    for family, hue in zip(sorted(families, key=lambda f: (middle[f], f)), UNIT_HUES):
+        members = sorted(families[family])
+        for step, member in enumerate(members):
+            colours[member] = shade(hue, step, len(members))
+        order += members
+    return order, colours
+
+
+# ----------------------------------------------------------------------
+# Placement view
+# ----------------------------------------------------------------------
+def placement_view(args):
+    masters = read_masters(args.lef)
+    header, sections = def_sections(args.def_file, ("COMPONENTS", "PINS", "NETS"))
+    dbu = header["dbu"]
+    components = read_components(sections["COMPONENTS"], masters, dbu)
+    nets = read_nets(sections["NETS"])
+    ports = read_ports(sections["PINS"])
+    columns, small_wrapper = read_macro_columns(args.settings)
+    macro_groups = macro_columns_found(components, masters, columns, small_wrapper)
+    unit, unreached = unit_of_cells(components, nets, masters)
+    legend_units, colours = unit_colours(flow_order(components, nets, masters, ports, unit))
+
+    named = sum(1 for n, _, _ in components if "." in n)
+    inferred = sum(1 for n in unit if "." not in n)
+    print(f"images: {len(components)} components, {named} named by unit, "
+          f"{inferred} synthesized cells given the unit of their neighbours, "
+          f"{len(unreached)} not reached")
+    if unreached:
+        sys.exit(f"images: synthesized cells with no path to a named cell: {unreached[:5]}")
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / dbu
+    top = layout.create_cell("placement")
+    layers = []
+
+    def layer(name, fill, frame=None, dither=0, width=1):
+        layers.append((name, fill, frame, dither, width))
+        return layout.layer(db.LayerInfo(FIRST_LAYER + len(layers) - 1, 0))
+
+    # Standard cells by unit
+    flow_layer = layer("flow_added", FLOW_ADDED)
+    unit_layers = {u: layer(u, colours[u]) for u in legend_units}
+    for name, master, box in components:
+        if masters[master]["class"] == "BLOCK":
+            continue
+        target = unit_layers[unit[name]] if name in unit else flow_layer
+        top.shapes(target).insert(box)
+
+    # Die, macros and labels
+    x0, y0, x1, y1 = header["die"]
+    die = db.Box(x0, y0, x1, y1)
+    die_layer = layer("die", BACKGROUND, DIE_LINE, 1, 2)
+    top.shapes(die_layer).insert(die)
+    macro_layer = layer("macros", MACRO_FILL, MACRO_LINE, 0, 1)
+    texts = db.Region()
+    for label, group in macro_groups:
+        for _, _, box in group:
+            top.shapes(macro_layer).insert(box)
+            width_um = box.width() / dbu
+            height = min(5.5, 0.8 * width_um / (0.6 / 0.7 * len(label)))
+            centre = box.center()
+            texts += text_region(label, centre.x / dbu, centre.y / dbu, height, layout.dbu, "centre")
+
+    # Legend below the die, four entries a row
+    entries = [(u, colours[u]) for u in legend_units] + [("added by the flow", FLOW_ADDED)]
+    text_height = 6.0
+    row_pitch = 11.0
+    column_pitch = (x1 - x0) / dbu / 4
+    top_y = y0 / dbu - 14.0
+    for at, (name, colour) in enumerate(entries):
+        row, column = divmod(at, 4)
+        x = x0 / dbu + column * column_pitch
+        y = top_y - row * row_pitch
+        swatch = layer(f"swatch_{at}", colour, INK, 0, 1)
+        top.shapes(swatch).insert(db.DBox(x, y - 3.5, x + 7.0, y + 3.5).to_itype(layout.dbu))
+        texts += text_region(name, x + 10.0, y, text_height, layout.dbu)
+    rows = (len(entries) + 3) // 4
+    note_y = top_y - rows * row_pitch - 2.0
+    note = (f"Die {(x1 - x0) / dbu:.1f} x {(y1 - y0) / dbu:.1f} um. Gates that synthesis "
+            "left unnamed take the unit of their nearest named cells.")
+    texts += text_region(note, x0 / dbu, note_y, 5.0, layout.dbu)
+    top.shapes(layer("text", INK)).insert(texts)
+    margin = round(8.0 * dbu)
+    frame = db.Box(x0 - margin, round((note_y - 6.0) * dbu), x1 + margin, y1 + margin)
+    size = render(layout, layers, args.out, args.width, frame)
+    print(f"images: wrote {args.out}, {size[0]} x {size[1]} px")
+
+
+# ----------------------------------------------------------------------
+# Routed view
+# ----------------------------------------------------------------------
+def layer_directions(lef_files):
+    directions = {}
+    for path in lef_files:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["LAYER"] and len(words) == 2:
+                    name = words[1]
+                elif name and words[:1] == ["DIRECTION"] and name not in directions:
+                    directions[name] = words[1].lower()
+                elif words[:1] == ["MACRO"]:
+                    break
+    return directions
+
+
+def corner_sum(shapes, shift):
+    """Sum of the lower-left corners of the shapes, each moved back by shift."""
+    x = y = 0
+    for shape in shapes.each():
+        box = shape.bbox()
+        x += box.left - shift.x
+        y += box.bottom - shift.y
+    return x, y
+
+
+def wire_length(shapes):
+    """Centre-line length of the wires on one layer, in database units."""
+    total = 0
+    for shape in shapes.each(db.Shapes.SPaths):
+        path = shape.path
+        total += path.length() - path.bgn_ext - path.end_ext
+    return total
+
+
+def routed_view(args):
+    options = db.LoadLayoutOptions()
+    options.warn_level = 0
+    config = options.lefdef_config
+    config.lef_files = args.lef
+    config.read_lef_with_def = False
+    config.produce_special_routing = False
+    config.produce_via_geometry = False
+    config.produce_lef_pins = False
+    config.produce_obstructions = False
+    config.produce_pins = False
+    config.produce_labels = False
+    config.produce_lef_labels = False
+    config.produce_cell_outlines = False
+    config.produce_fills = False
+    config.produce_blockages = False
+    config.produce_regions = False
+    config.produce_placement_blockages = False
+    config.create_other_layers = True
+    routed = db.Layout()
+    routed.read(args.def_file, options)
+    source = routed.top_cell()
+    source.clear_insts()
+
+    masters = read_masters(args.lef)
+    header, sections = def_sections(args.def_file, ("COMPONENTS",))
+    dbu = header["dbu"]
+    components = read_components(sections["COMPONENTS"], masters, dbu)
+    macros = [box for _, master, box in components if masters[master]["class"] == "BLOCK"]
+    directions = layer_directions(args.lef)
+
+    metals = []
+    for index in routed.layer_indexes():
+        name = routed.get_info(index).name
+        if name in LAYER_COLOURS and not source.shapes(index).is_empty():
+            metals.append((int(name[1:]), name, index))
+    metals.sort()
+    if not metals:
+        sys.exit(f"images: no signal wires in {args.def_file}")
+
+    # The panels are drawn into the layout read from the DEF, and each copy
+    # of a layer is checked against its source. Wires copied by way of a
+    # Region into a second layout came out partly duplicated here with
+    # KLayout 0.30.12, and the panels then drew a fraction of the wires.
+    layout = routed
+    top = source
+    layers = []
+
+    def layer(name, fill, frame=None, dither=0, width=1):
+        layers.append((name, fill, frame, dither, width))
+        return layout.layer(db.LayerInfo(FIRST_LAYER + len(layers) - 1, 0))
+
+    # One panel a layer, three panels a row
+    x0, y0, x1, y1 = header["die"]
+    die = db.Box(x0, y0, x1, y1)
+    gap = round(12.0 * dbu)
+    title_space = round(16.0 * dbu)
+    step_x = die.width() + gap
+    step_y = die.height() + gap + title_space
+    outline_layer = layer("die", BACKGROUND, DIE_LINE, 1, 1)
+    wire_layers = {name: layer(name, LAYER_COLOURS[name]) for _, name, _ in metals}
+    macro_layer = layer("macros", BACKGROUND, INK, 1, 1)
+    texts = db.Region()
+    for at, (_, name, index) in enumerate(metals):
+        row, column = divmod(at, 3)
+        shift = db.Vector(column * step_x, -row * step_y)
+        wires = source.shapes(index)
+        copy = top.shapes(wire_layers[name])
+        copy.insert(wires, db.Trans(shift))
+        length = wire_length(wires)
+        if (copy.size() != wires.size() or wire_length(copy) != length
+                or corner_sum(copy, shift) != corner_sum(wires, db.Vector())):
+            sys.exit(f"images: the {name} panel differs from the {name} wires")
+        length = length / dbu / 1000.0
+        print(f"images: {name} {wires.size()} wire shapes, {length:.1f} mm")
+        top.shapes(outline_layer).insert(die.moved(shift))
+        for box in macros:
+            top.shapes(macro_layer).insert(box.moved(shift))
+        title = f"{name} {directions.get(name, '')}, {length:.0f} mm"
+        texts += text_region(title, (x0 + shift.x) / dbu, (y1 + shift.y) / dbu + 8.0, 9.0, layout.dbu)
+
+    rows = (len(metals) + 2) // 3
+    bottom = y0 / dbu - (rows - 1) * step_y / dbu
+    note = ("Signal wires of the final DEF by layer. The power grid and the vias are "
+            "not drawn, macros are outlined.")
+    texts += text_region(note, x0 / dbu, bottom - 11.0, 8.0, layout.dbu)
+    top.shapes(layer("text", INK)).insert(texts)
+
+    margin = round(8.0 * dbu)
+    frame = db.Box(x0 - margin, round((bottom - 20.0) * dbu),
+                   x0 + min(3, len(metals)) * step_x - gap + margin, y1 + title_space + margin)
+    size = render(layout, layers, args.out, args.width, frame)
+    print(f"images: wrote {args.out}, {size[0]} x {size[1]} px")
+
+
+# ----------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------
+parser = argparse.ArgumentParser()
+parser.add_argument("view", choices=("placement", "routed"))
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--settings", default="flow/settings.tcl")
+parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+if arguments.view == "placement":
+    placement_view(arguments)
+else:
+    routed_view(arguments)
