@@ -193,9 +193,63 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMPS)/views.md5 $(call stage_db,eco)
 
 views: $(VIEW_LIBS)
 
-handoff: final views
+# Standalone constraints of each mode for the top, with the port delays
+# as numbers against the clock ports. Each is read back against the final
+# netlist and its figures are compared with those of the mode's own
+# constraints, as the flow reads them after the tree.
+HANDOFF_MODES   := func shift
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_FIGURES := $(foreach mode,$(HANDOFF_MODES),$(CHECKS)/handoff_sdc_$(mode)_flow.txt)
+
+.PHONY: check-handoff-sdc check-handoff-sdc-selftest
+
+$(eval $(call stamp,handoff_sdc,flow/handoff_sdc.tcl $(SDC_FILES) $(FLOW_COMMON),))
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/handoff_sdc.md5 $(call stage_db,eco)
+	@mkdir -p $(@D)
+	HANDOFF_MODE=$* $(PNR_CMD) flow/handoff_sdc.tcl > $(@D)/handoff_sdc_$*.log 2>&1 \
+	  || { tail -20 $(@D)/handoff_sdc_$*.log; exit 1; }
+
+$(CHECKS)/handoff_sdc_%_flow.txt: flow/check_handoff_sdc.tcl $(SDC_FILES) $(call stage_db,eco)
+	@mkdir -p $(@D)
+	CHECK_MODE=$* CHECK_FIGURES=$@ $(PNR_CMD) flow/check_handoff_sdc.tcl > $(@D)/handoff_sdc_$*_flow.log 2>&1 \
+	  || { tail -20 $(@D)/handoff_sdc_$*_flow.log; exit 1; }
+
+check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_FIGURES)
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  CHECK_MODE=$$mode CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc CHECK_FIGURES=$(CHECKS)/handoff_sdc_$${mode}_flow.txt \
+	    $(PNR_CMD) flow/check_handoff_sdc.tcl > $(CHECKS)/handoff_sdc_$$mode.log 2>&1 || failed=1; \
+	  grep -h '^PASS\|^FAIL\|^note\|^message\|^unmatched\|^credit\|^plain\|^check_handoff_sdc' $(CHECKS)/handoff_sdc_$$mode.log \
+	    || { tail -20 $(CHECKS)/handoff_sdc_$$mode.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Two bad copies of the functional file: one pin name misspelt, which
+# the check must find unmatched, and the first -max input delay on
+# clk_core set to 900 ps, which it must find in the figures alone.
+HANDOFF_BAD := $(CHECKS)/handoff_sdc_bad
+
+check-handoff-sdc-selftest: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(CHECKS)/handoff_sdc_func_flow.txt
+	sed '0,/u_reset_core_sync\.stage1/s//u_reset_core_synk.stage1/' $< > $(HANDOFF_BAD)_name.sdc
+	sed '0,/^\(set_input_delay -clock clk_core -max\) [0-9.]*/s//\1 900.0/' $< > $(HANDOFF_BAD)_delay.sdc
+	! cmp -s $< $(HANDOFF_BAD)_name.sdc && ! cmp -s $< $(HANDOFF_BAD)_delay.sdc \
+	  || { echo "check-handoff-sdc-selftest: a line to change was not found in $<"; exit 1; }
+	for bad in name delay; do \
+	  ! CHECK_MODE=func CHECK_SDC=$(HANDOFF_BAD)_$$bad.sdc CHECK_FIGURES=$(CHECKS)/handoff_sdc_func_flow.txt \
+	    $(PNR_CMD) flow/check_handoff_sdc.tcl > $(HANDOFF_BAD)_$$bad.log 2>&1 || exit 1; \
+	done
+	@grep -H '^FAIL\|^unmatched' $(HANDOFF_BAD)_name.log $(HANDOFF_BAD)_delay.log
+	@grep -q '^FAIL unmatched .* 1 unmatched objects$$' $(HANDOFF_BAD)_name.log \
+	  || { echo "check-handoff-sdc-selftest: the check did not find the one misspelt name"; exit 1; }
+	@grep -q '^PASS warnings' $(HANDOFF_BAD)_delay.log && grep -q '^PASS unmatched' $(HANDOFF_BAD)_delay.log \
+	  && grep -q '^FAIL plain_slack' $(HANDOFF_BAD)_delay.log \
+	  || { echo "check-handoff-sdc-selftest: the check did not fail on the changed delay by its figures"; exit 1; }
+	@echo "check-handoff-sdc-selftest: the check failed on both bad copies, as it must"
+
+handoff: final views check-handoff-sdc
 	@ls -l $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).spef \
-	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(SDC_FILES)
+	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(HANDOFF_SDCS) $(SDC_FILES)
 
 # ----------------------------------------------------------------------
 # Pictures

@@ -966,6 +966,8 @@ View                                   Contents
 ``final/hdr_deinterleaver.spef``       extracted parasitics
 ``views/hdr_deinterleaver.lef``        abstract, pins on M4, M5 and M9, committed
 ``views/hdr_deinterleaver_SS.lib``     timing model at SS, likewise TT and FF, committed
+``views/hdr_deinterleaver_func.sdc``   standalone constraints of the ``func`` mode
+``views/hdr_deinterleaver_shift.sdc``  standalone constraints of the ``shift`` mode
 ``constraints/*.sdc``                  constraints of the ``func`` and ``shift`` modes
 =====================================  ==================================================
 
@@ -977,6 +979,45 @@ constraints without the input driving cell, so the top's own drivers count.
 The models leave out the exceptions that name a ``-through`` or ``-to`` point
 (the bounded crossings and the reset ports), so they time those paths more
 tightly than the block's constraints do.
+
+The block's own constraints source a file of the sign-off command and read
+flow variables, so a top cannot read them as they stand. The two standalone
+files are written instead, from the ECO database with each mode's
+constraints loaded as the flow loads them after the clock tree. They are
+built in ``build/flow/views`` and are not committed. Each holds the clocks,
+uncertainties, derates, drivers and loads, case analysis, port delays and
+exceptions as plain SDC, with every exception under the reason that the
+block's constraints give for it, and sources no other file.
+``make check-handoff-sdc`` reads each file back against the final netlist
+and parasitics. It fails on any warning that reading and timing the file
+gives and on any object that is not found, and it compares the worst setup
+and hold slack at SS of the design and of every port with those of the
+block's own constraints.
+
+The port delays count from the clock edge at the block's clock ports. Each
+one holds the SS arrival of its clock at the register nearest the mean
+clock arrival, which the file names with its arrivals at SS and FF above
+the port delays. The late arrival is added to a maximum input delay and the
+early one to a minimum input delay. On outputs the early arrival is taken
+off the maximum and the late one off the minimum. The top must balance its
+clock trees so that the registers that face the block are clocked later
+than the block's clock ports by the mean arrival, which is the insertion
+delay of each clock pin. To time the ports at FF, the top must replace the
+SS arrivals in the delays by the FF ones.
+
+Paths to the outputs lose the clock reconvergence credit that the block's
+own constraints take between the launching register and the register
+nearest the mean arrival. In the check's run on the ECO database of layout run 06, the
+``func`` file gave a worst setup slack of -5.6 ps at SS at ``egress_tag[9]``,
+where the block's constraints give +10.9 ps. The loss reached 34.9 ps, and
+every other figure agreed within 0.001 ps.
+
+A top that times the block's netlist flat must keep every exception of the
+files, with the block's instance path in front of each pin and cell name.
+A top that uses the timing models must still treat ``rst_core_n`` and
+``rst_ingress_n`` as asynchronous. Their paths get no hold check and must
+reach the first synchronizer stage within 909 ps of the clock edge, counted
+without clock latency.
 
 10.2 Clocks and ports
 ---------------------
