@@ -161,3 +161,142 @@ check-equiv-selftest: $(call stage_db,eco)
 	  0) echo "check-equiv-selftest: FAIL, the check passed the changed netlist"; exit 1;; \
 	  *) echo "check-equiv-selftest: FAIL, eqcheck ended with exit $$status, not 1"; exit 1;; \
 	esac
+
+# ----------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------
+# Each surviving mutant of the sign-off mutant check is written into a
+# copy of the RTL and compared with the unchanged RTL at every port of
+# the top, sequentially from the core and ingress resets. Both sides
+# pass through the same Yosys mapping to simple gates, so that x and
+# undriven bits become the same zeros on both sides. The encoder copies
+# change every encoder slice, where the mutant check changes one.
+MUTANT_DIR      := $(EQUIV_ROOT)/mutants
+MUTANT_WALL_S   ?= 900
+MUTANT_RSS_GB   ?= 6
+MUTANT_THREADS  ?= 2
+MUTANT_NAMES    := up_active_always carry_in_flush carry_final_at_word_end
+MUTANT_BAD      := scan_out_one
+MUTANT_LIBS     := $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                   $(EQUIV_LIB_DIR)/fakeram7_256x256.lib $(EQUIV_LIB_DIR)/fakeram7_128x64.lib
+MUTANT_LIB_LIST := [$(subst $(space),$(comma)$(space),$(foreach lib,$(MUTANT_LIBS),'$(lib)'))]
+
+.PHONY: mutant-proofs mutant-proofs-selftest mutant-rerun
+
+# Name, file, line, the line as it stands and the line that replaces it
+define MUTANT_EDIT
+import os, sys
+
+edits = {
+    'up_active_always': ('decoded_row_store.v', 863,
+        'up_active[d] <= ~fetch_info_no_prev & slice_prev_ok[d];',
+        'up_active[d] <= (d == 1) | (~fetch_info_no_prev & slice_prev_ok[d]);'),
+    'carry_in_flush': ('encoder_slice.v', 362,
+        'if (flush) begin',
+        'if (flush) begin if (place & crossing) carry <= placed[278:256];'),
+    'carry_final_at_word_end': ('encoder_slice.v', 376,
+        "carry_final <= s4_last & (next_fill[7:0] != 8'd0);",
+        'carry_final <= s4_last;'),
+    'scan_out_one': ('hdr_deinterleaver.v', 628,
+        "assign scan_out = 16'd0;",
+        "assign scan_out = 16'd1;"),
+}
+name, folder = sys.argv[1:3]
+if name not in edits:
+    sys.exit('mutant: no edit named %s' % name)
+source, number, old, new = edits[name]
+path = os.path.join(folder, source)
+lines = open(path).read().split('\n')
+if number > len(lines) or lines[number - 1].strip() != old:
+    sys.exit('mutant: %s line %d is not "%s"' % (source, number, old))
+indent = lines[number - 1][:len(lines[number - 1]) - len(lines[number - 1].lstrip())]
+lines[number - 1] = indent + new
+open(path, 'w').write('\n'.join(lines))
+print('mutant %s: %s:%d now reads "%s"' % (name, source, number, new))
+endef
+export MUTANT_EDIT
+
+define MUTANT_JOB
+input_paths:
+  - ['in/golden.v', 'in/empty.boxes']
+  - ['in/candidate.v', 'in/empty.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: $(MUTANT_LIB_LIST)
+mode: reset
+registers: free
+reset: {rst_core_n: 0, rst_ingress_n: 0}
+reset_cycles: 32
+settle_on: each_clock
+unset_registers: coupled
+golden_x: free
+fine_cells: both
+clock: ['clk_core', 'clk_ingress']
+control_rule: off
+constants: {scan_en: 0}
+threads: $(MUTANT_THREADS)
+budget_wall_s: $(MUTANT_WALL_S)
+budget_rss_gb: $(MUTANT_RSS_GB)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export MUTANT_JOB
+
+# $(1) folder of the RTL, $(2) netlist of simple gates
+mutant_gates = yosys -q -l $(2).log -p "read_liberty -lib $(MUTANT_LIBS); \
+  read_verilog $(addprefix $(1)/,$(notdir $(RTL_FILES))); hierarchy -top $(DESIGN); \
+  proc; flatten; memory; opt_clean; techmap; setundef -undriven -zero; setundef -zero; \
+  opt_clean; write_verilog -noattr -noexpr $(2)"
+
+$(MUTANT_DIR)/golden.v: $(RTL_FILES)
+	@mkdir -p $(MUTANT_DIR)
+	@for lib in $(MUTANT_LIBS); do test -s $$lib || { echo "mutant: no library $$lib"; exit 1; }; done
+	$(PIN_CPUS) $(call mutant_gates,$(abspath rtl),$@)
+
+# One proof: copy, edit, map, compare. The verdict goes to result.txt
+# and the recipe passes whatever eqcheck said, so that the summary can
+# list every mutant. Exit 0 is proved, 1 not equivalent, 2 undecided.
+# Every call runs the proofs again.
+mutant-rerun:
+
+$(MUTANT_DIR)/%/result.txt: $(MUTANT_DIR)/golden.v mutant-rerun
+	@rm -rf $(@D); mkdir -p $(@D)/rtl $(@D)/in
+	@cp $(abspath $(RTL_FILES)) $(@D)/rtl/
+	@python3 -c "$$MUTANT_EDIT" $* $(@D)/rtl
+	@$(PIN_CPUS) $(call mutant_gates,$(@D)/rtl,$(@D)/in/candidate.v)
+	@cp $(MUTANT_DIR)/golden.v $(@D)/in/golden.v
+	@echo '/* no boxes */' > $(@D)/in/empty.boxes
+	@echo "$$MUTANT_JOB" > $(@D)/job.yaml
+	@cd $(@D) && $(PIN_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; \
+	case $$status in \
+	  0) verdict=proved;; \
+	  1) verdict="not equivalent";; \
+	  2) verdict=undecided;; \
+	  *) verdict="did not run";; \
+	esac; \
+	test -s $(@D)/report.json && python3 -c "$$EQUIV_SUMMARY" $(@D)/report.json > $(@D)/figures.txt; \
+	echo "$* $$status $$verdict" > $@; \
+	echo "mutant $*: $$verdict (eqcheck exit $$status, $(@D)/eqcheck.out)"; \
+	cat $(@D)/figures.txt 2>/dev/null | sed -n '1,4p'
+
+mutant-proofs: $(foreach name,$(MUTANT_NAMES),$(MUTANT_DIR)/$(name)/result.txt)
+	@failed=0; \
+	for name in $(MUTANT_NAMES); do \
+	  read -r mutant status verdict < $(MUTANT_DIR)/$$name/result.txt; \
+	  printf 'mutant-proofs: %-26s %s\n' $$name "$$verdict"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "mutant-proofs: FAIL, not every mutant was proved"; exit 1; }
+
+# scan_out is tied low in the RTL, so the copy differs at a port in every
+# cycle, and eqcheck must report it (exit 1). An inverted egress_tag was
+# tried first and gave no answer (exit 2) in 471 s: about half the flops
+# stay unknown after the reset rounds, and a tag flop that powers up
+# inverted hides the change.
+mutant-proofs-selftest: $(MUTANT_DIR)/$(MUTANT_BAD)/result.txt
+	@read -r mutant status verdict < $<; \
+	case $$status in \
+	  1) echo "mutant-proofs-selftest: the changed scan_out was found, as it must";; \
+	  *) echo "mutant-proofs-selftest: FAIL, eqcheck ended with exit $$status, not 1"; exit 1;; \
+	esac

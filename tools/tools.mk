@@ -13,3 +13,6 @@ SYNTH_CMD      = $(PIN_CPUS) gatesyn $(SYNTH_SCRIPT)
 # Floorplan, power grid, scan, placement and checks on a layout
 PNR_CMD        = $(PIN_CPUS) laypnr -exit
 
+# Hooks: tool options beyond OpenROAD's, sourced by the stage scripts
+export FLOW_HOOKS := $(abspath tools/hooks)
+FLOW_HOOK_FILES   := $(sort $(wildcard tools/hooks/*.tcl))
