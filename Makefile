@@ -26,7 +26,7 @@ export FLOW_DIR := $(abspath flow)
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-route check-route-selftest \
         route-verdict-bad signoff-function signoff-early signoff ci ci-front model cases views handoff \
-        images clean FORCE
+        images cell-account strip-density clock-report clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -54,7 +54,7 @@ $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,place_global,flow/place_global.tcl flow/pins.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,place_detail,flow/place_detail.tcl $(SDC_FILES) $(FLOW_COMMON),))
-$(eval $(call stamp,cts,flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,cts,flow/cts.tcl flow/scan_chains.tcl $(FLOW_HOOK_FILES) $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,route_global,flow/route_global.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,route_detail,flow/route_detail.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,finish,flow/finish.tcl $(SDC_FILES) $(FLOW_COMMON),))
@@ -135,20 +135,24 @@ $(FINAL_GDS): $(STAMPS)/gds.md5 $(call stage_db,eco)
 	  || { tail -20 $(FLOW_BUILD)/final/stream_gds.log; exit 1; }
 
 PLACED_DEF    := $(FLOW_BUILD)/place_detail/$(DESIGN).def
+CTS_DEF       := $(FLOW_BUILD)/cts/$(DESIGN).def
 FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan/$(DESIGN).def
 CHECKS        := $(FLOW_BUILD)/checks
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
-check-slvt: $(call stage_db,place_detail)
-	CHECK_DEF=$(PLACED_DEF) $(PNR_CMD) flow/check_slvt.tcl
+# The routed database as the final DEF, fillers and all
+check-slvt: $(call stage_db,eco)
+	CHECK_DEF=$(FINAL_DEF) $(PNR_CMD) flow/check_slvt.tcl
 
-# One cell of the placed design is given its SLVT twin from the
+# One cell of the routed design is given its SLVT twin from the
 # installed kit; the check must fail on it.
-check-slvt-selftest: $(call stage_db,place_detail)
+check-slvt-selftest: $(call stage_db,eco)
 	@mkdir -p $(CHECKS)
-	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_SL /' $(PLACED_DEF) > $(CHECKS)/slvt_bad.def
+	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_SL /' $(FINAL_DEF) > $(CHECKS)/slvt_bad.def
+	! cmp -s $(FINAL_DEF) $(CHECKS)/slvt_bad.def \
+	  || { echo "check-slvt-selftest: no INVx1_ASAP7_75t_R in $(FINAL_DEF)"; exit 1; }
 	! CHECK_DEF=$(CHECKS)/slvt_bad.def \
 	  CHECK_LEFS=$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(PNR_CMD) flow/check_slvt.tcl > $(CHECKS)/slvt_bad.log 2>&1
@@ -157,18 +161,20 @@ check-slvt-selftest: $(call stage_db,place_detail)
 	  || { echo "check-slvt-selftest: the check did not count the one SLVT cell"; exit 1; }
 	@echo "check-slvt-selftest: the check failed on the SLVT input, as it must"
 
-check-floorplan: $(call stage_db,place_detail)
+# The placed targets are judged once the scan chains are stitched, after
+# the clock tree.
+check-floorplan: $(call stage_db,cts)
 	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan $(PNR_CMD) flow/check_floorplan.tcl
-	CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
+	CHECK_DEF=$(CTS_DEF) CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
 
 # The first pool macro is turned to face its neighbour; the check must
 # fail on it.
-check-floorplan-selftest: $(call stage_db,place_detail)
+check-floorplan-selftest: $(call stage_db,cts)
 	@mkdir -p $(CHECKS)
 	sed 's/\(- u_pool\.g_macro\\\[0\\\]\.u_sram\.u_macro fakeram7_256x256 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
-	  $(PLACED_DEF) > $(CHECKS)/floorplan_bad.def
-	! cmp -s $(PLACED_DEF) $(CHECKS)/floorplan_bad.def \
-	  || { echo "check-floorplan-selftest: the first pool macro was not found in $(PLACED_DEF)"; exit 1; }
+	  $(CTS_DEF) > $(CHECKS)/floorplan_bad.def
+	! cmp -s $(CTS_DEF) $(CHECKS)/floorplan_bad.def \
+	  || { echo "check-floorplan-selftest: the first pool macro was not found in $(CTS_DEF)"; exit 1; }
 	! CHECK_DEF=$(CHECKS)/floorplan_bad.def CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl \
 	  > $(CHECKS)/floorplan_bad.log 2>&1
 	@grep '^FAIL' $(CHECKS)/floorplan_bad.log
@@ -317,6 +323,34 @@ check-route-selftest: $(call stage_db,eco)
 
 route-verdict-bad:
 	$(call route_verdict,$(CHECKS)/route_checks_bad.txt)
+
+# ----------------------------------------------------------------------
+# Layout reports
+# ----------------------------------------------------------------------
+# Cells added after synthesis by stage and kind, the clk_core latency by
+# part of the tree, and the placed cell area of each logic strip.
+CELL_STAGES := floorplan place_global scan_stitch place_detail cts route_global eco
+CELLS_DIR   := $(FLOW_BUILD)/cells
+
+cell-account: $(call stage_db,eco)
+	@mkdir -p $(CELLS_DIR)
+	for stage in $(CELL_STAGES); do \
+	  CELL_STAGE=$$stage CELL_OUT=$(CELLS_DIR)/$$stage.txt $(PNR_CMD) flow/cell_list.tcl \
+	    > $(CELLS_DIR)/$$stage.log 2>&1 || { tail -5 $(CELLS_DIR)/$$stage.log; exit 1; }; \
+	done
+	tclsh flow/cell_table.tcl $(foreach stage,$(CELL_STAGES),$(CELLS_DIR)/$(stage).txt) | tee $(CELLS_DIR)/cell_table.txt
+
+clock-report: $(call stage_db,eco)
+	CLOCK_STAGE=eco CLOCK_SPEF=$(FLOW_BUILD)/final/$(DESIGN).spef $(PNR_CMD) flow/clock_report.tcl \
+	  > $(FLOW_BUILD)/eco/clock_report.log 2>&1 || { tail -5 $(FLOW_BUILD)/eco/clock_report.log; exit 1; }
+	grep -v '^\[\|^read \|^wrote \|generated-by' $(FLOW_BUILD)/eco/clock_report.log
+
+strip-density: $(call stage_db,place_detail) $(call stage_db,route_global)
+	for stage in place_detail route_global; do \
+	  STRIP_STAGE=$$stage $(PNR_CMD) flow/strip_density.tcl > $(FLOW_BUILD)/$$stage/strip_density.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/$$stage/strip_density.log; exit 1; }; \
+	  echo "$$stage"; sed -n '/^strip /,/^$$/p' $(FLOW_BUILD)/$$stage/strip_density.log; \
+	done
 
 # ----------------------------------------------------------------------
 # Sign-off

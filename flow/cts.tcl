@@ -33,14 +33,43 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $macro_clocks] macro clock pins held off the tree"
 
 # ----------------------------------------------------------------------
+# Trunk of clk_core
+# ----------------------------------------------------------------------
+# The clock pins sit on the north edge. One buffer at the centre of the
+# core takes every sink of clk_core, so the tree spreads from the middle
+# of the registers rather than from the edge.
+set core_box   [$block getCoreArea]
+set trunk      [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] clock_trunk_buffer]
+set trunk_net  [odb::dbNet_create $block clock_trunk_net]
+set pin_net    [[$block findBTerm clk_core] getNet]
+$trunk_net setSigType CLOCK
+foreach iterm [$pin_net getITerms] {
+    $iterm disconnect
+    $iterm connect $trunk_net
+}
+[$trunk findITerm A] connect $pin_net
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation [expr {([$core_box xMin] + [$core_box xMax]) / 2}] \
+                   [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+$trunk setPlacementStatus PLACED
+detailed_placement
+
+# ----------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------
+# Options of the tool beyond OpenROAD's come from the hooks in FLOW_HOOKS.
+set cts_options {}
+foreach hook [lsort [glob -nocomplain -directory $::env(FLOW_HOOKS) cts_*.tcl]] {
+    source $hook
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -no_inverters \
-    -max_skew $cts_max_skew
+    -max_skew $cts_max_skew \
+    {*}$cts_options
 
 # ----------------------------------------------------------------------
 # Macro clock pins onto the register tree
@@ -48,11 +77,11 @@ clock_tree_synthesis \
 # A leaf is a tree buffer that drives register clock pins and reaches
 # the macro's own clock net through buffers alone, so it carries the
 # same clock. Each macro takes the nearest free leaf, but not its output:
-# a buffer of its own sits beside the leaf, on the leaf's input net, and
-# drives the macro's clock pin alone. The leaf's registers then keep the
+# a buffer of its own sits beside the leaf and drives the macro's clock
+# pin alone. The leaf's registers then keep the
 # slew that the tree builder gave them (hanging a macro 30 to 65 um away
 # on the leaf itself raised their slew to 72.7 ps at TT, over the 60 ps
-# limit), and the macro is clocked one buffer deep, as they are.
+# limit).
 proc center_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
@@ -69,6 +98,22 @@ proc root_net_of {net} {
         set net [[$driver findITerm A] getNet]
     }
     return ""
+}
+
+# The macros need 50 ps of hold on every input at every corner. Their
+# buffer hangs one tree stage above the leaf, so they are clocked some
+# 40 ps (SS) ahead of the registers that write them: hold then needs
+# fewer delay cells on the write data and addresses, and setup on the
+# macro inputs, which had 100 ps to spare, pays for it.
+proc earlier_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            return [[$driver findITerm A] getNet]
+        }
+    }
+    return $net
 }
 
 set leaves {}
@@ -113,12 +158,17 @@ dict for {name clock_net} $macro_clocks {
     lassign [$best getLocation] leaf_x leaf_y
     $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect [earlier_net [[$best findITerm A] getNet]]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     puts [format "cts: %s on its own buffer beside %s, %.1f um away" $name [$best getName] \
               [expr {$best_distance / $dbu}]]
 }
+
+# ----------------------------------------------------------------------
+# Scan chains along the leaves
+# ----------------------------------------------------------------------
+source [file join $flow_dir scan_chains.tcl]
 
 # ----------------------------------------------------------------------
 # Port budgets after the tree

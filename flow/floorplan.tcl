@@ -85,9 +85,10 @@ foreach {strip weight} $strip_weights {
     if {$weight == 0} { incr back_to_back }
 }
 set strip_space [expr {$core_width - $column_count * $macro_width - $back_to_back * $back_to_back_gap}]
-set strip_unit  [expr {$strip_space / $weight_sum}]
-if {$strip_unit < 2 * $macro_halo_x} {
-    error "floorplan: strips of $strip_unit um leave no room beside the macros"
+set strip_unit  [expr {double($strip_space) / $weight_sum}]
+set narrowest   [tcl::mathfunc::min {*}[lmap {strip weight} $strip_weights {expr {$weight > 0 ? $weight : 1e9}}]]
+if {$narrowest * $strip_unit < 2 * $macro_halo_x} {
+    error "floorplan: a strip of [expr {$narrowest * $strip_unit}] um leaves no room beside the macros"
 }
 
 # Three slots a column, spaced evenly from the bottom to the top edge.

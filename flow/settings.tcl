@@ -51,7 +51,9 @@ set site_width  0.054
 set tap_cell    TAPCELL_ASAP7_75t_R
 set tie_high    {TIEHIx1_ASAP7_75t_R H}
 set tie_low     {TIELOx1_ASAP7_75t_R L}
-set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+# Scan flops may be resized by the repairs, never added; only the
+# rising-edge SDFH is in use.
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Signals stay on M2 to M7; M8 and M9 carry the power mesh only.
 set signal_layers  M2-M7
@@ -83,20 +85,27 @@ set small_macro    fakeram7_128x64
 set small_wrapper  u_pool_allocator
 
 # Logic strips between the columns, by relative width. A strip of weight
-# 0 puts two columns back to back.
+# 0 puts two columns back to back. The weights are the shares of placed
+# cell area in each strip at 8 slices (run 09), so the strips fill
+# alike. The pool strip keeps more than its share, because the pins of
+# two columns face it.
 set strip_weights {
-    ingress   2
-    raw       0
-    encoder   3
-    pool_ab   0
-    pool_mid  1
-    pool_cd   0
-    decoder   3
-    decoded   0
-    egress    3
+    ingress   14
+    raw        0
+    encoder   27
+    pool_ab    0
+    pool_mid   8
+    pool_cd    0
+    decoder   28
+    decoded    0
+    egress    23
 }
 set back_to_back_gap  1.08
-set macro_halo_x      2.16
+# Every column's outer side is its pin side. With a halo of 2.16 um,
+# global routing overflowed by one track in a few gcells along the pin
+# edges of raw_a, pool_a and pool_b, where the pins' escapes shared
+# their gcells with cell pins (run 09).
+set macro_halo_x      4.32
 # Rows between stacked macros are shorter than the 14 um that a tap
 # needs, so the row cut reaches over them: the column then has no rows.
 set tap_distance      25
@@ -137,6 +146,8 @@ set scan_swap {
 # Placement
 # ----------------------------------------------------------------------
 set place_density  0.60
+# Width of the region along the east edge that holds the egress stage
+set egress_region_width 12.0
 set place_seed     1
 
 # ----------------------------------------------------------------------
@@ -145,9 +156,11 @@ set place_seed     1
 # The kit estimates clock wires at 51 ohm/um; the trunks run on M5, which
 # has 19.
 set clock_wire_layer  M5
-set cts_root_buffer   BUFx12_ASAP7_75t_L
-set cts_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer   BUFx24_ASAP7_75t_L
+set cts_buffers       {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                       BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_max_skew      30.0
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set macro_clock_pin   clk
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
@@ -168,14 +181,18 @@ set slew_margin       10
 # Routing
 # ----------------------------------------------------------------------
 # Capacity cut on each layer for the global router. M2 and M3 carry the
-# pin access under the M5 and M6 straps, so they keep more in hand.
+# pin access under the M5 and M6 straps, so they keep the most in hand.
+# With 0.50 on M2 and 0.20 from M4 up, 240 to 350 gcell edges overflowed
+# at the macros' pin edges and at the mouths of the channels between
+# them, all with free tracks. Every cut adds overflow there, and the
+# detailed router never needed more than these (run 09).
 set route_adjustments {
-    M2 0.50
-    M3 0.30
-    M4 0.20
-    M5 0.20
-    M6 0.20
-    M7 0.20
+    M2 0.15
+    M3 0.10
+    M4 0.05
+    M5 0.00
+    M6 0.00
+    M7 0.00
 }
 set route_threads     8
 
