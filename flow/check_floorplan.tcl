@@ -243,7 +243,7 @@ proc clock_port {net} {
 }
 
 proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
-proc is_pass_cell {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+proc is_pass_cell {inst} { regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName] }
 
 # The next stop after a net: a scan flop's SI or a scan_out port, found
 # through every buffer and inverter that the net drives, since repair

@@ -196,25 +196,36 @@ dict for {chain flops} $chains {
         set previous_leaf $leaf
     }
 
-    # The RTL ties scan_out low: the port leaves its tie net for the
-    # chain's last output, and a tie cell left without loads goes.
+    # The RTL ties scan_out low, and placement gave the port a buffer
+    # that the tie cell drives. That buffer now takes the chain's last
+    # output, so the port keeps its buffer and its net's name, and a tie
+    # cell left without loads goes.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$bterm getNet]
-    if {$tie_net ne "NULL"} {
-        $bterm disconnect
-        if {[llength [$tie_net getBTerms]] == 0} {
-            set loads 0
-            set drivers {}
-            foreach iterm [$tie_net getITerms] {
-                if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
-            }
-            if {$loads == 0} {
-                foreach driver $drivers { odb::dbInst_destroy $driver }
-                odb::dbNet_destroy $tie_net
+    set port_net [$bterm getNet]
+    set port_buffer "NULL"
+    if {$port_net ne "NULL"} {
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set port_buffer [$iterm getInst]
             }
         }
     }
-    $bterm connect $previous
+    if {$port_buffer eq "NULL"} { error "scan_chains: no port buffer drives scan_out\[$chain\]" }
+    set buffer_input [$port_buffer findITerm A]
+    set tie_net [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+        set loads 0
+        set drivers {}
+        foreach iterm [$tie_net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+        }
+        if {$loads == 0} {
+            foreach driver $drivers { odb::dbInst_destroy $driver }
+            odb::dbNet_destroy $tie_net
+        }
+    }
 
     set head [[lindex $flops 0 0] getName]
     set tail [[lindex $flops end 0] getName]
