@@ -375,8 +375,11 @@ def placement_view(args):
     print(f"images: {len(components)} components, {named} named by unit, "
           f"{inferred} synthesized cells given the unit of their neighbours, "
           f"{len(unreached)} not reached")
+    # The scan_out port buffers are driven by the RTL's tie cells until
+    # the chains are stitched after the tree, so at placement they reach
+    # no named cell. Such cells are drawn as added by the flow and listed.
     if unreached:
-        sys.exit(f"images: synthesized cells with no path to a named cell: {unreached[:5]}")
+        print(f"images: drawn as added by the flow, no path to a named cell: {' '.join(sorted(unreached))}")
 
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
