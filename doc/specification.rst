@@ -40,7 +40,7 @@ Scan shift clock                   100 MHz on both clock ports
 Row width                          16 to 1920 pixels, a multiple of 4
 Pixel                              12-bit RAW
 Ingress peak                       4 pixels at 700 MHz (2.8 Gpixel/s)
-Slices (``SLICES``)                6 (3 encoder and 3 decoder slices)
+Slices (``SLICES``)                8 (4 encoder and 4 decoder slices)
 Codec rate                         1 pixel a cycle in each slice
 Short-beat latency                 at most 10 core cycles
 SRAM macros                        23 x ``fakeram7_256x256``, 2 x ``fakeram7_128x64``
@@ -283,17 +283,26 @@ first word is written into it.
 A row of 1920 pixels takes 480 ingress beats, which is 754 core cycles at the
 ingress peak, and 1920 core cycles to encode or rebuild. With L and M rows
 only, a row arrives every 754 cycles and occupies an encoder for 1920, so
-2.55 of the 3 encoders are busy on average. Every L or M pixel is encoded
-once and rebuilt once, so 6 slices carry 3 L/M pixels a cycle (3.3 Gpixel/s)
-against a peak of 2.55 pixels a cycle, a margin of 18% even if every row were
-L or M, as at the start of a frame. The plan's 8 slices gave 57%, but the
-first synthesis of the complete design came to 108,000 cells at 8 slices
-against 85,000 planned, and 6 is the smallest count that still carries the
-peak.
+2.55 of the 4 encoders are busy on average. Every L or M pixel is encoded
+once and rebuilt once, so 8 slices carry 4 L/M pixels a cycle (4.4 Gpixel/s)
+against a peak of 2.55 pixels a cycle, a margin of 57% even if every row were
+L or M, as at the start of a frame.
+
+The slice count sets the size of the block. The following table gives the
+synthesized standard cells at each count, from the synthesis runs of run 09, against the
+85,000 planned. 8 is the even count nearest the plan, so 10 was not
+synthesized. 6 slices would still carry the peak, with a margin of 18%.
+
+=======  ====================  ==============  ===========
+Slices   L/M pixels a cycle    Against 2.55    Cells
+=======  ====================  ==============  ===========
+6        3                     18%             78,536
+8        4                     57%             89,547
+=======  ====================  ==============  ===========
 
 The raw row store holds the previous row of each of the 8 L/M streams, which
-the next row's encoder reads, and 4 rows in flight (one a row arriving and
-one for each encoder). A row that finds no free
+the next row's encoder reads, and 4 rows in flight, each from its arrival
+until its encoder has read it. A row that finds no free
 slot waits in the splitter, and ``ingress_ready`` falls when the FIFO fills.
 
 The decoded row store holds two rows of each L/M stream: one that the aligner
@@ -497,9 +506,11 @@ flip-flop unknown.
 --------
 
 The design is full scan with synchronous reset. Flip-flops are replaced by
-scan flip-flops after the floorplan and stitched by location after global
-placement into 16 chains, 15 on ``clk_core`` and chain 15 on ``clk_ingress``.
-No chain mixes clocks and no chain ends on a synchronizer's first stage.
+scan flip-flops after the floorplan and stitched into 16 chains once the
+clock tree is built, 15 on ``clk_core`` and chain 15 on ``clk_ingress``. Each
+chain takes the flops of one clock leaf after another, so that a shift link
+crosses between leaves only where a leaf ends. No chain mixes clocks and no
+chain ends on a synchronizer's first stage.
 Clock gates are ICG cells whose test enable is tied to ``scan_en``.
 
 7 Latency and throughput
@@ -848,16 +859,16 @@ with the counterexample behind each.
 
 The core is sized for 62% utilization at the floorplan with an aspect ratio
 of 1.6:1, from the synthesized cells and the macros. The following table
-gives the outline of the frozen RTL (commit 4fa5967), as the floorplan check
-reads it.
+gives the outline of the RTL at 8 slices (commit 54b7d4e), as the floorplan
+check read it in layout run 09.
 
 ==============================  ======================================
 Figure                          Value
 ==============================  ======================================
-Standard cells at floorplan     78,536 cells, 12,958.1 um\ :sup:`2`
+Standard cells at floorplan     89,547 cells, 14,837.2 um\ :sup:`2`
 Macros                          25, 64,961.3 um\ :sup:`2`
-Core                            448.416 x 280.260 um, 125,673.1 um\ :sup:`2`
-Die                             452.736 x 284.580 um, 128,839.6 um\ :sup:`2`
+Core                            453.978 x 283.500 um, 128,702.8 um\ :sup:`2`
+Die                             458.298 x 287.820 um, 131,907.3 um\ :sup:`2`
 Core margin                     2.16 um on each side
 Utilization at the floorplan    62.00%
 ==============================  ======================================
@@ -885,9 +896,14 @@ decoded_b      decoded store 3     east         egress
                to 5
 =============  ==================  ===========  ==================
 
-The strips take the core width left by the macros in the ratio 2, 3, 1, 3
-and 3 (ingress, encoder, pool middle, decoder, egress). They are named for
-the logic that the data flow puts there, and the placer is not fenced. A halo of 2.16 um
+The strips take the core width left by the macros in the ratio 14, 27, 8,
+28 and 23 (ingress, encoder, pool middle, decoder, egress), the shares of
+placed cell area in each strip at 8 slices, with the pool middle strip given
+more for the pins of two columns. They are named for the logic that the data
+flow puts there. The placer is fenced only for the egress stage, whose
+registers and port gates are held in the egress strip during global
+placement. The rest of that strip carries the wiring of the ``decoded_b``
+pins, which face it but serve the aligner and the decoders to the west. A halo of 2.16 um
 keeps standard cells off each macro's edges, and the rows over a column are
 removed, since the gaps between stacked macros are too short for a tap.
 
@@ -925,23 +941,36 @@ rule of M7.
 9.4 Clock trees
 ---------------
 
-Each clock has a tree of LVT buffers (BUFx12, BUFx8 and BUFx4) with a skew
-target of 30 ps, routed on M2 to M7 and estimated with the resistance of M5.
-The macros' clock pins are held off the tree while it is built. Each macro
-is then clocked by a BUFx8 of its own, placed beside the nearest register
-leaf and fed from that leaf's input, so the macro is clocked one buffer
-below the same branch as the registers. Layout run 06 gave the following
-figures at SS.
+``clk_core`` enters on the north edge and drives a BUFx24 at the centre of
+the core, from which the tree builder spreads a tree of LVT buffers
+(BUFx24, BUFx16f, BUFx12, BUFx8 and BUFx4) with a skew target of 30 ps,
+routed on M2 to M7. The tree builder copies a clock gate whose registers lie
+far apart, so that each copy drives a local group and the gates' own branches
+stay shallow. ``clk_ingress`` has a tree of its own from its pin. The macros'
+clock pins are held off the tree while it is built. Each macro is then
+clocked by a BUFx8 of its own, placed beside the nearest register leaf and
+fed from the net one tree stage above that leaf. The macros are so clocked
+some 40 ps ahead of the registers that write them, which meets their 50 ps
+input hold with few delay cells. The following table gives the figures of
+layout run 09 at SS, from the extracted ECO database.
 
 ========================================  ==========
 Figure                                    Value
 ========================================  ==========
-``clk_core`` mean latency                 460 ps
-``clk_ingress`` mean latency              210 ps
-Clock skew                                56 ps
-Largest clock-pin slew at TT              25.8 ps
-Largest port register offset from mean    26.3 ps
+``clk_core`` mean register latency        517.0 ps
+of it, root to the clock gates            457.7 ps
+of it, the clock gates                    26.3 ps
+of it, the gates to their registers       33.0 ps
+``clk_core`` skew between registers       42.5 ps
+Clock gates, of them copies               3,280, 1,247
+``clk_core`` macro clock pins, mean       471.0 ps
+of it, the macro buffers                  50.5 ps
+``clk_ingress`` mean latency              107.6 ps
 ========================================  ==========
+
+The parts are averaged over the registers behind gates. The root-to-gate
+part is the depth of the tree builder's own tree, 11 to 14 buffer stages
+across the die, which no option of the tree builder shortened.
 
 9.5 Routing
 -----------
@@ -1007,10 +1036,11 @@ SS arrivals in the delays by the FF ones.
 
 Paths to the outputs lose the clock reconvergence credit that the block's
 own constraints take between the launching register and the register
-nearest the mean arrival. In the check's run on the ECO database of layout run 06, the
-``func`` file gave a worst setup slack of -5.6 ps at SS at ``egress_tag[9]``,
-where the block's constraints give +10.9 ps. The loss reached 34.9 ps, and
-every other figure agreed within 0.001 ps.
+nearest the mean arrival. In the check's run on the ECO database of layout run 09, the
+``func`` file gave a worst setup slack of -3.6 ps at SS at ``egress_pixels[69]``,
+where the block's constraints give +13.7 ps. The loss reached 44.7 ps, at
+``scan_out[1]``, and every figure taken without the credit agreed within
+0.001 ps.
 
 A top that times the block's netlist flat must keep every exception of the
 files, with the block's instance path in front of each pin and cell name.
@@ -1023,7 +1053,8 @@ without clock latency.
 ---------------------
 
 The port budgets count from the mean clock arrival at the port registers
-(460 ps for ``clk_core`` and 210 ps for ``clk_ingress`` at SS). Ingress
+(516.9 ps for ``clk_core`` and 107.6 ps for ``clk_ingress`` at SS, and
+322.3 ps and 65.3 ps at FF, in layout run 09). Ingress
 inputs and outputs take 45% of the ingress period outside the block, and
 egress inputs and outputs 65% of the core period. The top's tree must
 deliver both clocks with that latency in mind. ``rst_core_n`` and
@@ -1037,13 +1068,26 @@ each clock at power-on.
 The block is full scan with 16 chains, shifted at 100 MHz with ``scan_en``
 high. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by
 ``clk_ingress``, so the tester must pulse both clock ports in shift. The
-following table gives the chains of layout run 06, as the scan shift check
-traced them.
+following table gives the chains of layout run 09, as the scan shift check
+traced them. Whole clock leaves go to a chain, so the lengths differ.
 
 =========  =====  ==========
 Chain      Flops  Inverting
 =========  =====  ==========
-0          1,569  yes
-1 to 14    1,570  no
+0          1,826  no
+1          1,813  yes
+2          1,813  yes
+3          1,811  yes
+4          1,817  yes
+5          1,819  yes
+6          1,817  yes
+7          1,816  no
+8          1,809  yes
+9          1,822  no
+10         1,819  yes
+11         1,816  no
+12         1,819  yes
+13         1,818  no
+14         1,812  no
 15         1,062  no
 =========  =====  ==========

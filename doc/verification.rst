@@ -122,10 +122,12 @@ latency of any S beat of the workload.
 The bound holds only without contention, so a run that checks latency must
 not let an S beat queue behind L or M beats. At 64 pixels a row arrives
 every 25 core cycles and takes about 78 to encode, so the L/M rows of the
-first line times fill all 12 raw slots and all 3 encoders. The ``latency``
+first line times fill all 12 raw slots and all 4 encoders. The ``latency``
 run therefore sends the L/M rows of each line time first and waits
 ``ceil(rows / 3) (width + 32) + 200`` core cycles after the last beat has
-been taken before it sends the S rows of that line time. The ``workload`` run
+been taken before it sends the S rows of that line time. The wait was set
+for the 3 encoders of 6 slices; with 4 it is longer than needed, which
+only lengthens the run. The ``workload`` run
 needs no pause, because its rows are wide enough for the encoders to keep up.
 
 3.5 Reset ports
@@ -268,7 +270,7 @@ Case  Run                 Rows sent
 6.5   ``overflow``        camera 1 L rows 1 and 2 at 1920 cut off at beat 240 in
                           succession, each once its encoder has caught up, after the
                           pool has been filled once
-6.6   ``workload``        four cameras at 1920 on three encoders, rows crossing block
+6.6   ``workload``        four cameras at 1920 on four encoders, rows crossing block
                           boundaries with the free list in use and a model peak of
                           116 of 128 blocks, ``overflow_drops`` 0
 ====  ==================  ============================================================
@@ -398,12 +400,12 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when some run fails or hangs. The
 following table gives the figures.
 
-=========  ==========  ==========  ==========  ===========  ===========  =====
-Draw       Original    First run   Final       Run 07       Run 08       Bar
-=========  ==========  ==========  ==========  ===========  ===========  =====
-All        not run     27 of 30    27 of 30    28 of 30     29 of 30     26
-Control    not run     17 of 20    17 of 20    17 of 20     17 of 20     14
-=========  ==========  ==========  ==========  ===========  ===========  =====
+=========  ==========  ==========  ==========  ===========  ===========  ==========  =====
+Draw       Original    First run   Final       Run 07       Run 08       Slices 8    Bar
+=========  ==========  ==========  ==========  ===========  ===========  ==========  =====
+All        not run     27 of 30    27 of 30    28 of 30     29 of 30     29 of 30    26
+Control    not run     17 of 20    17 of 20    17 of 20     17 of 20     18 of 20    14
+=========  ==========  ==========  ==========  ===========  ===========  ==========  =====
 
 The columns before run 07 are runs of the sign-off mutant check on the
 bench of commit 7ee75b2. Run 07 is the whole sign-off run on the RTL of
@@ -454,12 +456,102 @@ camera's row leaves, and repeats each; copies of the RTL with the mutation
 on either camera 0 stream fail it at camera 0 line 1, and the sign-off
 mutant check of run 08 caught mutant 17.
 
-Mutants 16, 100, 107 and 109 are left as survivors, for the reasons in the
-table: under the mutant check's start of all ones, none of them changes what
-reaches a port (16 and 107 add reads of a previous row that the codec does
-not use, 100 and 109 load registers that are written again or never taken
-before they are read). These are readings of the RTL; no proof of them was
-run, and no further test was found that the ports could fail on them.
+The Slices 8 column is the mutant check alone (``--only mutants``) on the
+RTL of commit ab69225 with ``SLICES = 8`` in ``hdr_deinterleaver.v``, and
+on the bench of commit 61374b2. It was run twice with the same draw and
+the same figures. The eight slices add instances, so the draw differs from
+that of run 08. The following table gives the other four survivors of run
+07 under their number in both draws, with their outcome in the eight-slice
+check and in a proof.
+
+=======  ==========  ===========================================  =========  ==========
+Run 07   Slices 8    Change                                       Check      Proof
+=======  ==========  ===========================================  =========  ==========
+16       16, all     ``decoded_row_store.v:863``, ``up_active``   survived   undecided
+                     set for every rebuild of decoder slice 1
+100      99,         ``encoder_slice.v:362``, carry register of   survived   undecided
+         control     encoder slice 1 loaded during a flush
+107      not drawn   ``raw_row_store.v:802``, ``slice_up_valid``  not drawn  not run
+                     never loaded
+109      106,        ``encoder_slice.v:376``, a row of encoder    survived   undecided
+         control     slice 0 that ends on a word end also sets
+                     ``carry_final``
+=======  ==========  ===========================================  =========  ==========
+
+No run fails on mutants 16, 99 and 106, and no new run was found that
+could. Each of the 12 runs was repeated on the mutant check's own netlist,
+from its start of all ones, once without a mutant and once with each of
+the three, and ``ingress_ready``, ``egress_valid``, ``egress_pixels`` and
+``egress_tag`` were recorded at every rising edge of ``clk_core``. With
+each mutant every run gives the same record as without it, valid or not,
+so a stronger check inside these runs cannot fail them either. Copies of
+the RTL that report the changed logic show how often the runs reach each
+change, as the following table gives.
+
+=======  ==============================  ====================================================
+Mutant   Reached in the 12 runs          What follows
+=======  ==============================  ====================================================
+16       2 to 10 times in every run      One previous-line read that decoder slice 1 does not
+                                         take. It never falls in a cycle in which slice 2 or
+                                         3 asks for a previous-line read, which is the only
+                                         way in which it can delay another rebuild.
+99       never                           The load needs a row of encoder slice 1 dropped or
+                                         aborted while a code that crosses a word end is in
+                                         the last stage. The loaded value is read before the
+                                         next crossing only after a row that ends without a
+                                         crossing, and is then copied into a packer that is
+                                         cleared before it is sent.
+106      once in ``lost_late``, once     An empty last word is offered after the allocator
+         in ``random``                   has closed the row. The allocator takes words from
+                                         an open context only, and the slice finishes in the
+                                         same cycle as without the mutant.
+=======  ==============================  ====================================================
+
+A run that fails on mutant 16 would need a rebuild without a previous row
+to start on decoder slice 1 in the cycle of a read request of slice 2 or
+3, with the aligner waiting for that slice's row, and would have to time
+the egress port to the cycle. Such a check follows the slice schedule
+rather than the specification, and none was added.
+
+The proofs were run by ``make mutant-proofs``, which the Tools document
+describes in section 3, on the RTL of the Slices 8 column. Each copy of
+the RTL is compared with the unchanged RTL at every output bit and at the
+pins of the 25 macros, sequentially from 32 rounds of both resets, with
+``scan_en`` held low. The copies of 99 and 106 change every encoder slice,
+where the mutant check changes one. The following table gives the results,
+each with a budget of 900 s, 4 threads and 7 GB.
+
+=================================  ==============  =====  ======  =======
+Copy                               Verdict         Wall   CPU     Memory
+=================================  ==============  =====  ======  =======
+``up_active_always`` (16)          undecided       900 s  2111 s  2709 MB
+``carry_in_flush`` (99)            undecided       900 s  2335 s  2803 MB
+``carry_final_at_word_end`` (106)  undecided       900 s  2604 s  2744 MB
+``scan_out_one`` (selftest)        not equivalent  43 s   97 s    1066 MB
+=================================  ==============  =====  ======  =======
+
+No compare point was decided in an undecided run (0 of 63,811: 182 output
+bits, 6,289 macro pins and 57,340 register inputs). The selftest copy
+ties ``scan_out`` high. A copy with ``egress_tag`` inverted was tried as
+the selftest first and gave no answer in 471 s, because about half of the
+28,614 flops are still unknown after the reset rounds and a tag flop that
+powers up inverted hides the change.
+
+An undecided proof counts as no proof, so mutants 16, 99 and 106 remain
+survivors, and the figures still meet both bars. The equivalence checker also compared
+``encoder_slice`` alone with its copy of 99, from two cycles of ``reset``,
+and answered NOT-EQUIVALENT in 30 s. A random simulation of the two
+modules found a difference on 2 of 8 seeds of 200,000 cycles, each time
+after the encoder had been offered a word beyond the length of its row,
+which the raw row store never does. Mutant 99 can therefore be proved only
+in the block, not in the slice.
+
+Mutant 107 is not in the eight-slice draw. The same line's condition stuck
+at 1 in the logic of ``enc_entry`` (mutant 101) was proved by the mutant
+check itself and replaced. No proof of 107 was run, because the mutant
+leaves ``slice_up_valid`` at its power-up value and the equivalence checker lets an
+unreset flop power up at either value. By a reading of the RTL, a start of
+zero then skips every previous-line read and changes the codes.
 
 9 Cases of the second review
 ============================

@@ -24,6 +24,7 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 06 macro clocks        4fa5967  eco, GDS     6.5     0       11.9   174       0    18,515  ``06_macro_clocks``
 07 sign-off pass       4fa5967  sign-off     10.5    0       10.7   .         0    18,151  ``07_signoff_and_freeze``
 08 second review       4fa5967  sign-off     10.5    0       10.7   .         0    18,151  ``08_second_review_cases``
+09 eight slices        54b7d4e  eco, GDS     8.6     0       5.7    0         0    20,257  ``09_eight_slices``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -36,4 +37,6 @@ of its own for each macro. Run 07 is the whole sign-off run on the layout
 of run 06; its slack figures are sign-off's (setup at SS, hold at FF), and
 its area is the sign-off command's cell area. Run 08 repeated the whole
 sign-off on the same layout with the bench of commit 61374b2, which adds
-the checks of the second review's cases.
+the checks of the second review's cases. Run 09 is the layout at
+``SLICES = 8`` with the flow of commit 0ff2e8e. The layout rows' areas
+include the tap cells, and the sign-off rows' areas do not.
