@@ -38,8 +38,8 @@ EQUIV_LIB_LIST := [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS)
 # crossings between clk_core and clk_ingress are not checked here.
 define EQUIV_JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/$(EQUIV_GOLDEN)', 'in/ref.v.boxes']
+  - ['in/$(EQUIV_CANDIDATE)', 'in/ref.v.boxes']
 verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
 liberty_files: $(EQUIV_LIB_LIST)
@@ -72,7 +72,7 @@ print('equiv: %d points compared of %d, %d open, %d broken (outputs %d, box pins
     report['comparison']['compare_points_compared'], points['collected'], points['open'],
     points['broken'], counted['outputs_compared'], counted['box_pins_compared'],
     points['sequential_inputs']))
-print('equiv: registers %d in the RTL, %d in the netlist' % tuple(counted['stores']))
+print('equiv: registers %d in the golden, %d in the candidate' % tuple(counted['stores']))
 print('equiv: %.0f s wall, %.0f s CPU, %d MB peak on %d threads' % (
     resources['wall_s'], resources['cpu_s'], resources['peak_rss_mb'], resources['hardware_threads']))
 print('equiv: hints: %s' % report['hints'])
@@ -84,43 +84,75 @@ export EQUIV_SUMMARY
 # ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
-# $(1) working folder, $(2) extra sed expressions for the netlist copy.
-# The scan outputs leave both sides: gatesyn ref drops scan_out from the
-# reference, and the copy turns it into a plain wire. Tap cells have no
-# pins and no library view, so they leave the copy too.
+# The proof runs in two steps, each from its own folder: the synthesis
+# netlist against the reference of the RTL (rtl_synth), then the last
+# netlist against the synthesis netlist (synth_final). The layout's copies
+# of clock gates and the scan flops' inverted outputs left 6,900 of the
+# last netlist's registers without a partner in the reference, and one
+# step gave no answer in 1,800 s; each step alone answers in minutes.
+#
+# The scan outputs leave every side: gatesyn ref drops scan_out from the
+# reference, and the netlist copies turn it into a plain wire. Tap cells
+# have no pins and no library view, so they leave the copies too.
+# $(1) working folder, $(2) extra sed expressions for the last netlist.
+EQUIV_SCAN_OUT_SED := -e 's/^\( .*\), scan_out);$$/\1);/' -e 's/^\( *scan_in\),$$/\1);/' \
+                      -e '/^ *scan_out);$$/d' \
+                      -e 's/^\( *\)output \[15:0\] scan_out;$$/\1wire [15:0] scan_out;/' \
+                      -e '/^ TAPCELL_ASAP7_75t_R [^ ]* ();$$/d'
+
+# $(1) folder, $(2) golden file, $(3) candidate file: one eqcheck run on
+# the inputs in $(1)/in, with its status in $(1)/status.
+define equiv_step
+cp -r $(EQUIV_SYNTH)/hints $(1)/in/hints; \
+test -e $(1)/in/ref.v.boxes || cp $(dir $(1))rtl_synth/in/ref.v.boxes $(1)/in/ref.v.boxes; \
+EQUIV_GOLDEN=$(2) EQUIV_CANDIDATE=$(3) $(MAKE) --no-print-directory -s equiv-job > $(1)/job.yaml; \
+( cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status ); \
+echo "equiv: step $(notdir $(1)), $(2) against $(3)"; \
+grep -h 'Verdict:' $(1)/eqcheck.out | sed 's/^.*\] //'; \
+test -s $(1)/report.json && python3 -c "$$EQUIV_SUMMARY" $(1)/report.json; \
+echo "equiv: eqcheck exit $$(cat $(1)/status)  ($(1)/eqcheck.out)"
+endef
+
 define equiv_run
 test -n "$(EQUIV_ROOT)" || { echo "equiv: no build folder at $(BUILD)"; exit 1; }; \
 test -s $(EQUIV_NETLIST) || { echo "equiv: no netlist at $(EQUIV_NETLIST)"; exit 1; }; \
 if [ $(call stage_db,eco) -nt $(EQUIV_NETLIST) ]; then \
   echo "equiv: $(EQUIV_NETLIST) is older than the ECO database"; exit 1; fi; \
+test -s $(EQUIV_SYNTH)/$(DESIGN).synth.v || { echo "equiv: no synthesis netlist in $(EQUIV_SYNTH)"; exit 1; }; \
 test -s $(EQUIV_SYNTH)/hints/hints.lec || { echo "equiv: no hints in $(EQUIV_SYNTH)/hints"; exit 1; }; \
 if [ $(EQUIV_SYNTH)/$(DESIGN).synth.v -nt $(EQUIV_SYNTH)/hints/hints.lec ]; then \
   echo "equiv: the hints are older than the synthesis netlist"; exit 1; fi; \
 for lib in $(EQUIV_LIBS); do test -s $$lib || { echo "equiv: no library $$lib"; exit 1; }; done; \
 rm -rf $(1); \
-mkdir -p $(1)/in; \
+mkdir -p $(1)/rtl_synth/in $(1)/synth_final/in; \
 echo "equiv: $(EQUIV_NETLIST), written $$(date -r $(EQUIV_NETLIST) '+%F %T')"; \
 gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-  --threads $(EQUIV_THREADS) --findings $(1)/in/ref.findings -o $(1)/in/ref.v \
+  --threads $(EQUIV_THREADS) --findings $(1)/rtl_synth/in/ref.findings -o $(1)/rtl_synth/in/ref.v \
   $(abspath $(RTL_FILES)) > $(1)/ref.log 2>&1 \
   || { tail -20 $(1)/ref.log; echo "equiv: the reference was not written"; exit 1; }; \
-grep -q '^ output \[15:0\] scan_out;$$' $(EQUIV_NETLIST) \
-  || { echo "equiv: no scan_out port in $(EQUIV_NETLIST)"; exit 1; }; \
-sed -e 's/^\( *scan_in\),$$/\1);/' -e '/^ *scan_out);$$/d' \
-    -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' \
-    -e '/^ TAPCELL_ASAP7_75t_R [^ ]* ();$$/d' $(2) \
-    $(EQUIV_NETLIST) > $(1)/in/net.v; \
-if sed -n '1,/);/p' $(1)/in/net.v | grep -q scan_out; then \
-  echo "equiv: scan_out is still a port of the netlist copy"; exit 1; fi; \
-cp -r $(EQUIV_SYNTH)/hints $(1)/in/hints; \
-echo "$$EQUIV_JOB" > $(1)/job.yaml; \
-cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
-status=$$?; \
-grep -h 'Verdict:' $(1)/eqcheck.out | sed 's/^.*\] //'; \
-test -s $(1)/report.json && python3 -c "$$EQUIV_SUMMARY" $(1)/report.json; \
-echo "equiv: eqcheck exit $$status  ($(1)/eqcheck.out)"; \
-exit $$status
+for netlist in $(EQUIV_SYNTH)/$(DESIGN).synth.v $(EQUIV_NETLIST); do \
+  grep -q '^ *output \[15:0\] scan_out;$$' $$netlist \
+    || { echo "equiv: no scan_out port in $$netlist"; exit 1; }; \
+done; \
+sed $(EQUIV_SCAN_OUT_SED) $(EQUIV_SYNTH)/$(DESIGN).synth.v > $(1)/rtl_synth/in/synth.v; \
+cp $(1)/rtl_synth/in/synth.v $(1)/synth_final/in/synth.v; \
+sed $(EQUIV_SCAN_OUT_SED) $(2) $(EQUIV_NETLIST) > $(1)/synth_final/in/net.v; \
+for copy in $(1)/rtl_synth/in/synth.v $(1)/synth_final/in/net.v; do \
+  if sed -n '1,/);/p' $$copy | grep -q scan_out; then \
+    echo "equiv: scan_out is still a port of $$copy"; exit 1; fi; \
+done; \
+$(call equiv_step,$(1)/rtl_synth,ref.v,synth.v); \
+$(call equiv_step,$(1)/synth_final,synth.v,net.v); \
+first=$$(cat $(1)/rtl_synth/status); second=$$(cat $(1)/synth_final/status); \
+if [ $$first -eq 0 ] && [ $$second -eq 0 ]; then exit 0; fi; \
+if [ $$first -eq 1 ] || [ $$second -eq 1 ]; then exit 1; fi; \
+if [ $$first -eq 2 ] || [ $$second -eq 2 ]; then exit 2; fi; \
+exit 5
 endef
+
+.PHONY: equiv-job
+equiv-job:
+	@echo "$$EQUIV_JOB"
 
 check-equiv: $(call stage_db,eco)
 	@( $(call equiv_run,$(EQUIV_DIR)/check,) ); \
@@ -154,7 +186,7 @@ check-equiv-selftest: $(call stage_db,eco)
 	echo "check-equiv-selftest: $$gate, the buffer of $(EQUIV_BAD_PORT), becomes an inverter"; \
 	( $(call equiv_run,$(EQUIV_BAD_DIR),$(EQUIV_BAD_SED)) ); \
 	status=$$?; \
-	test "$$(grep -c "^ INVx[0-9]*_ASAP7_75t_[LR] $$gate (" $(EQUIV_BAD_DIR)/in/net.v)" -eq 1 \
+	test "$$(grep -c "^ INVx[0-9]*_ASAP7_75t_[LR] $$gate (" $(EQUIV_BAD_DIR)/synth_final/in/net.v)" -eq 1 \
 	  || { echo "check-equiv-selftest: FAIL, $$gate was not changed in the copy"; exit 1; }; \
 	case $$status in \
 	  1) echo "check-equiv-selftest: the check found the changed gate, as it must";; \
