@@ -25,6 +25,7 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 07 sign-off pass       4fa5967  sign-off     10.5    0       10.7   .         0    18,151  ``07_signoff_and_freeze``
 08 second review       4fa5967  sign-off     10.5    0       10.7   .         0    18,151  ``08_second_review_cases``
 09 eight slices        54b7d4e  eco, GDS     8.6     0       5.7    0         0    20,257  ``09_eight_slices``
+10 sign-off, 8 slices  54b7d4e  sign-off     18.4    0       4.9    .         0    19,905  ``10_signoff_eight_slices``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran

@@ -5,25 +5,31 @@ flat on ASAP7 without SLVT cells at 1.1 GHz. It takes the interleaved long,
 medium and short rows of up to four 1920-wide RAW12 sensors, compresses
 every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
-four pixels a beat, to the HDR merge. It has 25 SRAM macros, six codec
-slices and 78,536 synthesized standard cells (114,036 placed, by the
-sign-off count of run 07).
+four pixels a beat, to the HDR merge. It has 25 SRAM macros, eight codec
+slices (four encoders and four decoders) and 89,547 synthesized standard
+cells (113,368 placed without taps, in layout run 09).
 
-![Final layout of run 06](runs/images/run_06_final.png)
+![Placement of run 09, cells by unit, macros by column](runs/images/run_09_placement.png)
 
-**Signed off.** The whole sign-off run 08 (`make signoff
-SIGNOFF_FLAGS=--record` at commit 61374b2, on the layout of run 06) ended in
-`SIGNOFF PASS hdr_deinterleaver: 29 passed` in 92 minutes, and the
-project's own checks passed in the same call. It repeated run 07 (commit
-4991d44, 28 passed before the hand-off views were listed under
-`[[rebuilt]]`) with a bench that also checks the cases of the second design
-review, and wrote the same `runs/signoff.csv`. `signoff/pending` is empty.
-The figures below come from run 08 unless the table names another.
+**Signed off at eight slices.** The whole sign-off run 10 (`make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit e9d8a54, on the layout
+of run 09) ended in `SIGNOFF PASS hdr_deinterleaver: 29 passed` in 53
+minutes and rewrote `runs/signoff.csv`. Of the project's own checks that
+followed in the same call, the SLVT, floorplan, routed-database, scan and
+four-state checks passed, and the one-step equivalence check gave no
+answer in its budget. The equivalence check now proves in two steps
+(synthesis netlist against the RTL, then the last netlist against the
+synthesis netlist); at commit 9626f6f it passed on the same build, as
+[run record 10](runs/10_signoff_eight_slices.rst) gives. `signoff/pending`
+is empty. The figures below come from run 10 unless the table names
+another.
 
-**RTL freeze.** The RTL is frozen at commit 4fa5967. An RTL change now
-needs a reason from a report, a review or a failing test. The outline that
-62% utilization at 1.6:1 gives for it is in the table below and in
-[run record 07](runs/07_signoff_and_freeze.rst).
+**Re-freeze.** The RTL changed from six to eight slices at commit 54b7d4e,
+for size alone (HDR Deinterleaver Specification, section 4.2), and is
+frozen again there. An RTL change now needs a reason from a report, a
+review or a failing test. The outline that 62% utilization at 1.6:1 gives
+for it is in the table below and in
+[run record 09](runs/09_eight_slices.rst).
 
 ## Targets and results
 
@@ -33,31 +39,33 @@ measured result, with the run and commit that gave it. Run records are in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 0 | +10.5 ps (func, SS), 36 of 36 slack items | 08, 61374b2 |
-| Hold in both modes, also at FF | slack >= 0 | +10.7 ps (func, FF) | 08, 61374b2 |
-| Clock slew at TT, port skew | 60 ps, 45.5 ps | 25.8 ps, 26.3 ps | 08, 61374b2 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 08, 61374b2 |
-| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 08, 61374b2 |
-| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 08, 61374b2 |
-| Short-beat latency, no contention | <= 10 core cycles | 7 | 08, 61374b2 |
-| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 08, 61374b2 |
-| Coverage | 90% of lines and branches | 100% and 100% | 08, 61374b2 |
-| Mutants | bars of sign-off | 29 of 30, control 17 of 20 | 08, 61374b2 |
-| Cells, synthesized | 85,000 planned | 78,536 standard cells and 25 macros | 08, 61374b2 |
-| Outline at freeze | 1.6:1, 62% at floorplan | die 452.736 x 284.580 um (128,839.6 um2), core 448.416 x 280.260 um, 62.00% | check-floorplan, 06 |
-| Cell and macro area at freeze | measured | 12,958.1 um2 of cells, 64,961.3 um2 of macros | check-floorplan, 06 |
-| Pins | ingress west, egress east | met | check-floorplan, 08 |
-| Routing layers | signals M1 to M7 | met, 0 nets above M7 | 08, 61374b2 |
-| SLVT cells in the routed database | 0 | 0 | check-slvt, 08 |
-| Router DRC violations | 0 | 0 | 08, 61374b2 |
-| DRC deck | no rule beyond a stock block's | pass | 08, 61374b2 |
-| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 08, 61374b2 |
-| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 08, 61374b2 |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, check-equiv) | 08, 61374b2 |
-| Static IR drop | 2% per rail | 1.23% VDD, 1.00% VSS (estimate) | 08, 61374b2 |
-| Power on the workload, TT | measured | 170.4 mW, 148.5 mW of it in the macros (estimate) | 08, 61374b2 |
-| Scan chains shift | every chain | 16 of 16 (check-scan) | 08, 61374b2 |
-| No control output unknown after reset | four-state run | pass, 4 seeds, and 8 seeds with `clk_ingress` stopped at power-on (check-x) | 08, 61374b2 |
+| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 0 | +18.4 ps (func, SS), 36 of 36 slack items | 10, e9d8a54 |
+| Hold in both modes, also at FF | slack >= 0 | +4.9 ps (func, FF, macro write data) | 10, e9d8a54 |
+| Clock slew at TT, port skew | 60 ps, 45.5 ps | 28.4 ps, 26.7 ps | 10, e9d8a54 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 10, e9d8a54 |
+| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 10, e9d8a54 |
+| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 10, e9d8a54 |
+| Short-beat latency, no contention | <= 10 core cycles | 7 | 10, e9d8a54 |
+| L/M capacity | 2.55 pixels a cycle at the ingress peak | 4 pixels a cycle (57% margin) | 10, e9d8a54 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 10, e9d8a54 |
+| Coverage | 90% of lines and branches | 100% and 100% | 10, e9d8a54 |
+| Mutants | bars of sign-off | 29 of 30, control 18 of 20 | 10, e9d8a54 |
+| Cells, synthesized | 85,000 planned | 89,547 standard cells and 25 macros | 09, 54b7d4e |
+| Outline at freeze | 1.6:1, 62% at floorplan | die 458.298 x 287.820 um (131,907.3 um2), core 453.978 x 283.500 um, 62.00% | check-floorplan, 09 |
+| Cell and macro area at freeze | measured | 14,837.2 um2 of cells, 64,961.3 um2 of macros | check-floorplan, 09 |
+| Cell area, routed | measured | 19,905 um2 without taps | 10, e9d8a54 |
+| Pins | ingress west, egress east | met | check-floorplan, 10 |
+| Routing layers | signals M1 to M7 | met, 0 nets above M7 | 10, e9d8a54 |
+| Global routing, router | no overflow, no DRC violation | 0 and 0 | 09, 0ff2e8e |
+| SLVT cells in the routed database | 0 | 0 | check-slvt, 10 |
+| DRC deck | no rule beyond a stock block's | pass | 10, e9d8a54 |
+| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 10, e9d8a54 |
+| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 10, e9d8a54 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl; check-equiv in two steps) | 10, e9d8a54 and 9626f6f |
+| Static IR drop | 2% per rail | 1.24% VDD, 1.09% VSS (estimate) | 10, e9d8a54 |
+| Power on the workload, TT | measured | 179.1 mW (estimate) | 10, e9d8a54 |
+| Scan chains shift | every chain | 16 of 16 (check-scan) | 10, e9d8a54 |
+| No control output unknown after reset | four-state run | pass, 4 seeds, and 8 seeds with `clk_ingress` stopped at power-on (check-x) | 10, e9d8a54 |
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -67,27 +75,47 @@ check feeds each supply over the block's M9 pins.
 
 Closed: the specification with its floorplan, clocking and integration
 notes, the interface, the reference model, the two protocol models, the RTL
-of every unit (frozen at commit 4fa5967), the testbench, the layout to GDS,
-and the whole sign-off run with every check passed or not applicable. CI
-routes the full design and proves the last netlist equal to the RTL, in
-22.7 minutes on commit ab0e693. The five cases of the second design review
-(HDR Deinterleaver Design Review, section 2) each have a directed check,
-and each held on the frozen RTL in run 08 with no RTL change (HDR
-Deinterleaver Verification, section 9).
+of every unit at eight slices (frozen at commit 54b7d4e), the testbench,
+the layout to GDS with no global-route overflow and no router DRC
+violation, and the whole sign-off run with every check passed or not
+applicable. The cells that the flow adds after synthesis are accounted by
+stage and kind, and the hold cells on shift paths fell from 11,979 to
+1,286 with the chains stitched along the clock tree's leaves (run 09,
+section 3). `make images` draws a placement view by unit and a routed
+view by layer. The five cases of the second design review (HDR
+Deinterleaver Design Review, section 2) each have a directed check, and
+each passed again at eight slices in run 10.
 
-Open: the mutants 16, 100, 107 and 109 survive, as the HDR Deinterleaver
-Verification, section 8.3, explains; they change nothing that reaches a
-port under the mutant check's start, by a reading of the RTL that no proof
-backs. Mutant 17, a real weakness of the bench in run 07, is caught since
-run 08. The sign-off checks frozen, levels
-and faults did not apply: nothing is frozen, no macro is a hardened block
-and no project-special fault is listed. The DRC deck ran on the windows
-that the command draws (267 of 1334). The timing models of the hand-off
-views leave out the exceptions that name a `-through` or `-to` point, so
-they time those paths more tightly than the block's constraints. The
-specification's limits give the scan ports no budget, so the sign-off
-configuration gives `scan_in` and `scan_out` 30% of the shift clock outside
-the block in both modes; no limit was loosened for it.
+Open:
+
+- The `clk_core` latency rose from 452.2 ps (run 06, six slices) to
+  517.0 ps at SS, 457.7 ps of it in the tree builder's own tree from the
+  root to the clock gates; skew fell from 58.3 to 42.5 ps, above the
+  tree builder's 30 ps target. A minimum register count per gate in
+  synthesis was not tried (run 09, section 4).
+- The mutants 16, 99 and 106 survive; their proofs gave no answer in
+  900 s, as the HDR Deinterleaver Verification, section 8.3, explains.
+- The own check-equiv of the `make signoff` call at e9d8a54 gave no answer
+  in 1,800 s in one step; the two-step check that replaced it passed on
+  the same build at commit 9626f6f, but no whole `make signoff` ran at
+  that commit.
+- The standalone hand-off constraints lose the clock reconvergence credit
+  on outputs: -3.6 ps of setup at `egress_pixels[69]`, where the block's
+  own constraints give +13.7 ps (HDR Deinterleaver Specification,
+  section 10.1).
+- The sign-off checks frozen, levels and faults did not apply: nothing is
+  frozen, no macro is a hardened block and no project-special fault is
+  listed. The DRC deck ran on the windows that the command draws (267 of
+  1334). The timing models of the hand-off views leave out the exceptions
+  that name a `-through` or `-to` point, so they time those paths more
+  tightly than the block's constraints. The specification's limits give
+  the scan ports no budget, so the sign-off configuration gives `scan_in`
+  and `scan_out` 30% of the shift clock outside the block in both modes;
+  no limit was loosened for it.
+- CI was not run in a clean clone at the head commit in this round; a
+  clean-clone run of commit 109e7cb failed 4 of 14 steps on the scan
+  port buffers, the chain check and the one-step equivalence, each
+  mended since (run 09, section 8; run 10).
 
 ## Build and test
 
