@@ -94,7 +94,9 @@ export EQUIV_SUMMARY
 # The scan outputs leave every side: gatesyn ref drops scan_out from the
 # reference, and the netlist copies turn it into a plain wire. Tap cells
 # have no pins and no library view, so they leave the copies too.
-# $(1) working folder, $(2) extra sed expressions for the last netlist.
+# $(1) working folder, $(2) extra sed expressions for the last netlist,
+# $(3) for the synthesis netlist. The second step runs only when the first
+# has passed, since the whole check can pass only then.
 EQUIV_SCAN_OUT_SED := -e 's/^\( .*\), scan_out);$$/\1);/' -e 's/^\( *scan_in\),$$/\1);/' \
                       -e '/^ *scan_out);$$/d' \
                       -e 's/^\( *\)output \[15:0\] scan_out;$$/\1wire [15:0] scan_out;/' \
@@ -134,7 +136,7 @@ for netlist in $(EQUIV_SYNTH)/$(DESIGN).synth.v $(EQUIV_NETLIST); do \
   grep -q '^ *output \[15:0\] scan_out;$$' $$netlist \
     || { echo "equiv: no scan_out port in $$netlist"; exit 1; }; \
 done; \
-sed $(EQUIV_SCAN_OUT_SED) $(EQUIV_SYNTH)/$(DESIGN).synth.v > $(1)/rtl_synth/in/synth.v; \
+sed $(EQUIV_SCAN_OUT_SED) $(3) $(EQUIV_SYNTH)/$(DESIGN).synth.v > $(1)/rtl_synth/in/synth.v; \
 cp $(1)/rtl_synth/in/synth.v $(1)/synth_final/in/synth.v; \
 sed $(EQUIV_SCAN_OUT_SED) $(2) $(EQUIV_NETLIST) > $(1)/synth_final/in/net.v; \
 for copy in $(1)/rtl_synth/in/synth.v $(1)/synth_final/in/net.v; do \
@@ -142,12 +144,12 @@ for copy in $(1)/rtl_synth/in/synth.v $(1)/synth_final/in/net.v; do \
     echo "equiv: scan_out is still a port of $$copy"; exit 1; fi; \
 done; \
 $(call equiv_step,$(1)/rtl_synth,ref.v,synth.v); \
+first=$$(cat $(1)/rtl_synth/status); \
+if [ $$first -ne 0 ]; then \
+  echo "equiv: step synth_final not run, since step rtl_synth ended with exit $$first"; \
+  exit $$first; fi; \
 $(call equiv_step,$(1)/synth_final,synth.v,net.v); \
-first=$$(cat $(1)/rtl_synth/status); second=$$(cat $(1)/synth_final/status); \
-if [ $$first -eq 0 ] && [ $$second -eq 0 ]; then exit 0; fi; \
-if [ $$first -eq 1 ] || [ $$second -eq 1 ]; then exit 1; fi; \
-if [ $$first -eq 2 ] || [ $$second -eq 2 ]; then exit 2; fi; \
-exit 5
+exit $$(cat $(1)/synth_final/status)
 endef
 
 .PHONY: equiv-job
@@ -179,6 +181,7 @@ EQUIV_BAD_PORT := egress_valid
 EQUIV_BAD_SED   = -e "s/^ BUF\(x[0-9]*\)f*\(_ASAP7_75t_[LR]\) $$gate (/ INV\1\2 $$gate (/"
 
 check-equiv-selftest: $(call stage_db,eco)
+	@$(MAKE) --no-print-directory check-equiv-synth-selftest
 	@gate=$$(awk '/^ [A-Za-z]/ { cell = $$1; inst = $$2 } \
 	  index($$0, ".Y($(EQUIV_BAD_PORT)))") && cell ~ /^BUFx/ { print inst; exit }' $(EQUIV_NETLIST)); \
 	test -n "$$gate" \
@@ -192,6 +195,29 @@ check-equiv-selftest: $(call stage_db,eco)
 	  1) echo "check-equiv-selftest: the check found the changed gate, as it must";; \
 	  0) echo "check-equiv-selftest: FAIL, the check passed the changed netlist"; exit 1;; \
 	  *) echo "check-equiv-selftest: FAIL, eqcheck ended with exit $$status, not 1"; exit 1;; \
+	esac
+
+# The first step is seen to fail too: the inverter that drives
+# egress_valid in the synthesis netlist becomes a buffer in the copy, and
+# the first step must answer NOT-EQUIVALENT (exit 1).
+EQUIV_SYNTH_BAD_DIR := $(EQUIV_DIR)/selftest_synth
+EQUIV_SYNTH_BAD_SED  = -e "s/^  INVx[0-9]*_ASAP7_75t_\([LR]\) $$gate (/  BUFx2_ASAP7_75t_\1 $$gate (/"
+
+.PHONY: check-equiv-synth-selftest
+check-equiv-synth-selftest: $(call stage_db,eco)
+	@gate=$$(awk '/^  [A-Za-z]/ { cell = $$1; inst = $$2 } \
+	  /^    \.Y\($(EQUIV_BAD_PORT)\),?$$/ && cell ~ /^INVx/ { print inst; exit }' $(EQUIV_SYNTH)/$(DESIGN).synth.v); \
+	test -n "$$gate" \
+	  || { echo "check-equiv-selftest: no inverter drives $(EQUIV_BAD_PORT) in the synthesis netlist"; exit 1; }; \
+	echo "check-equiv-selftest: $$gate, the inverter of $(EQUIV_BAD_PORT) in the synthesis netlist, becomes a buffer"; \
+	( $(call equiv_run,$(EQUIV_SYNTH_BAD_DIR),,$(EQUIV_SYNTH_BAD_SED)) ); \
+	status=$$?; \
+	test "$$(grep -c "^  BUFx2_ASAP7_75t_[LR] $$gate (" $(EQUIV_SYNTH_BAD_DIR)/rtl_synth/in/synth.v)" -eq 1 \
+	  || { echo "check-equiv-selftest: FAIL, $$gate was not changed in the synthesis copy"; exit 1; }; \
+	first=$$(cat $(EQUIV_SYNTH_BAD_DIR)/rtl_synth/status); \
+	case $$status$$first in \
+	  11) echo "check-equiv-selftest: the first step found the changed synthesis gate, as it must";; \
+	  *) echo "check-equiv-selftest: FAIL, the check ended with exit $$status and its first step with $$first, not 1"; exit 1;; \
 	esac
 
 # ----------------------------------------------------------------------
