@@ -459,8 +459,9 @@ mutant check of run 08 caught mutant 17.
 The Slices 8 column is the mutant check alone (``--only mutants``) on the
 RTL of commit ab69225 with ``SLICES = 8`` in ``hdr_deinterleaver.v``, and
 on the bench of commit 61374b2. It was run twice with the same draw and
-the same figures. The eight slices add instances, so the draw differs from
-that of run 08. The following table gives the other four survivors of run
+the same figures, and the whole sign-off run 10 (commit e9d8a54) gave
+them again, with the same survivors. The eight slices add instances, so
+the draw differs from that of run 08. The following table gives the other four survivors of run
 07 under their number in both draws, with their outcome in the eight-slice
 check and in a proof.
 

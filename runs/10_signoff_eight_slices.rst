@@ -41,16 +41,18 @@ a partner). The tree's copies of clock gates and the inverted outputs of
 the scan flops are the layout's differences from the synthesis netlist.
 The check now proves in two steps (``tools/equiv.mk``): the synthesis
 netlist against the reference of the RTL, then the ECO netlist against
-the synthesis netlist. On the same netlist, at commit 9626f6f, it passed:
+the synthesis netlist. The clean clone was then brought to commit
+9626f6f, which changes only ``tools/equiv.mk`` and its notes, and
+``make check-equiv`` ran there on the same build. It passed:
 
 ::
 
     equiv: step rtl_synth, ref.v against synth.v
     equiv: 6791 points compared of 6791, 0 open, 0 broken
-    equiv: 21 s wall, 48 s CPU, 2875 MB peak on 4 threads
+    equiv: 32 s wall, 46 s CPU, 2603 MB peak on 2 threads
     equiv: step synth_final, synth.v against net.v
     equiv: 69172 points compared of 69172, 0 open, 0 broken
-    equiv: 208 s wall, 417 s CPU, 3340 MB peak on 4 threads
+    equiv: 256 s wall, 387 s CPU, 3328 MB peak on 2 threads
     check-equiv: PASS, the netlist is equivalent to the RTL
 
 Its selftest, with the buffer that drives ``egress_valid`` turned into an
@@ -118,11 +120,30 @@ second found the change:
     equiv: 202 s wall, 410 s CPU, 3631 MB peak on 4 threads
     check-equiv-selftest: the check found the changed gate, as it must
 
-The selftest changes only the ECO netlist, so it shows that the second
-step sees a fault; the first step is not shown to fail on a bad
-synthesis netlist by this selftest.
+That change reaches only the second step. Commit 59cc735 adds a second
+change to the selftest: the inverter that drives ``egress_valid`` in the
+synthesis netlist's copy becomes a buffer. On the same build the first
+step found it:
 
-4 Run table row
+::
+
+    equiv: step rtl_synth, ref.v against synth.v
+    Verdict: NOT-EQUIVALENT (exit 1)
+    equiv: 138 s wall, 249 s CPU, 3452 MB peak on 4 threads
+    equiv: step synth_final not run, since step rtl_synth ended with exit 1
+    check-equiv-selftest: the first step found the changed synthesis gate, as it must
+
+4 Continuous integration
+========================
+
+``.ci/run`` in a clean clone of commit 9626f6f, with an empty home folder,
+passed 14 of 14 steps in 1,174 s (19.6 minutes): the function checks of
+sign-off beside the layout to GDS, the routed-database, SLVT, floorplan,
+four-state, scan and equivalence checks with their selftests, and the
+early sign-off of the placed design. It built the final DEF and netlist
+with the same digests as this run (``6a4d18c29efe`` and ``0a52faf3ecb6``).
+
+5 Run table row
 ===============
 
 The run table (``runs/index.rst``) has this row:

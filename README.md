@@ -82,7 +82,8 @@ applicable. The cells that the flow adds after synthesis are accounted by
 stage and kind, and the hold cells on shift paths fell from 11,979 to
 1,286 with the chains stitched along the clock tree's leaves (run 09,
 section 3). `make images` draws a placement view by unit and a routed
-view by layer. The five cases of the second design review (HDR
+view by layer. CI routes the full design and proves the last netlist
+equal to the RTL, in 19.6 minutes on commit 9626f6f. The five cases of the second design review (HDR
 Deinterleaver Design Review, section 2) each have a directed check, and
 each passed again at eight slices in run 10.
 
@@ -112,10 +113,11 @@ Open:
   the scan ports no budget, so the sign-off configuration gives `scan_in`
   and `scan_out` 30% of the shift clock outside the block in both modes;
   no limit was loosened for it.
-- CI was not run in a clean clone at the head commit in this round; a
-  clean-clone run of commit 109e7cb failed 4 of 14 steps on the scan
-  port buffers, the chain check and the one-step equivalence, each
-  mended since (run 09, section 8; run 10).
+- A clean-clone run of commit 109e7cb failed 4 of 14 CI steps, on the
+  scan port buffers, the chain check and the one-step equivalence. Each
+  was mended, and CI on commit 9626f6f passed 14 of 14; the synthesis
+  case of the equivalence selftest (commit 59cc735) ran in the working
+  build only (run 10, section 3).
 
 ## Build and test
 
@@ -130,10 +132,13 @@ routed database (against `signoff/pending`), SLVT cells, floorplan and
 scan targets, the four-state reset check, the scan shift simulation, the
 equivalence proof of the last netlist, and `signoff run --early` on the
 placed design. Each check has a selftest that must see it fail on a bad
-input. A run of `.ci/run` in a clean clone of commit ab0e693 with an empty
-home folder passed all 14 steps in 22.7 minutes on this machine. It built
-the final DEF and netlist byte for byte as run 06 had (same MD5 digests),
-so the signed-off layout is rebuilt from committed files. Outside a
+input. A run of `.ci/run` in a clean clone of commit 9626f6f with an empty
+home folder passed all 14 steps in 19.6 minutes on this machine. It built
+the final DEF and netlist byte for byte as runs 09 and 10 had (MD5
+`6a4d18c29efe` and `0a52faf3ecb6`, first twelve digits), so the
+signed-off layout is rebuilt from committed files. Commit 59cc735 added a
+second case to the equivalence selftest, which no clean-clone CI run has
+run yet. Outside a
 checkout that has the locked limits beside it, the lock comparison of the
 function checks is reported as not applicable.
 
