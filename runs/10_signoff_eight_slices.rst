@@ -55,6 +55,13 @@ the synthesis netlist. The clean clone was then brought to commit
     equiv: 256 s wall, 387 s CPU, 3328 MB peak on 2 threads
     check-equiv: PASS, the netlist is equivalent to the RTL
 
+The clean clone was last brought to commit 4c0196c, and the own checks of
+``make signoff`` ran again there on the same build (``make check-slvt
+check-floorplan check-route check-scan check-x check-equiv``). All passed:
+SLVT, floorplan (both stages), routed database, scan (trace and shift),
+the four-state series (4 seeds, and 8 with the stopped clock), and the
+two-step equivalence (33 s and 318 s on 2 threads).
+
 Its selftest, with the buffer that drives ``egress_valid`` turned into an
 inverter in the ECO netlist's copy, is given in section 3. No whole
 ``make signoff`` ran at commit 9626f6f: the layout, the views and the

@@ -19,7 +19,8 @@ followed in the same call, the SLVT, floorplan, routed-database, scan and
 four-state checks passed, and the one-step equivalence check gave no
 answer in its budget. The equivalence check now proves in two steps
 (synthesis netlist against the RTL, then the last netlist against the
-synthesis netlist); at commit 9626f6f it passed on the same build, as
+synthesis netlist); at commit 9626f6f it passed on the same build, and at
+commit 4c0196c all the own checks passed again there, as
 [run record 10](runs/10_signoff_eight_slices.rst) gives. `signoff/pending`
 is empty. The figures below come from run 10 unless the table names
 another.
@@ -97,9 +98,9 @@ Open:
 - The mutants 16, 99 and 106 survive; their proofs gave no answer in
   900 s, as the HDR Deinterleaver Verification, section 8.3, explains.
 - The own check-equiv of the `make signoff` call at e9d8a54 gave no answer
-  in 1,800 s in one step; the two-step check that replaced it passed on
-  the same build at commit 9626f6f, but no whole `make signoff` ran at
-  that commit.
+  in 1,800 s in one step; the two-step check that replaced it, and every
+  other own check, passed on the same build at commit 4c0196c, but no
+  whole `make signoff` ran after e9d8a54.
 - The standalone hand-off constraints lose the clock reconvergence credit
   on outputs: -3.6 ps of setup at `egress_pixels[69]`, where the block's
   own constraints give +13.7 ps (HDR Deinterleaver Specification,
