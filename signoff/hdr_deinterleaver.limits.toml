@@ -77,3 +77,8 @@ min    = 2800
 [[goal]]
 figure = "bench_short_latency_cycles"
 max    = 10
+
+# Outline at RTL freeze: 62% at 1.6:1, die 458.298 x 287.820 um
+[[goal]]
+figure = "die_area_um2"
+max    = 131908
