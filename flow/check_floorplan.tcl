@@ -2,7 +2,8 @@
 # check_floorplan.tcl    floorplan and scan targets of a layout
 # ======================================================================
 # CHECK_DEF names the layout and CHECK_STAGE says which targets apply:
-# floorplan (utilization and outline) or placed (halos and chains).
+# floorplan (outline, with the utilization reported) or placed (halos
+# and chains).
 # Pin sides, macro orientation and layers are held at both. Exits 1 on
 # any failed target.
 
@@ -73,9 +74,13 @@ puts [format "INFO cells %d, cell area %.1f um2, macros %d, macro area %.1f um2"
 puts [format "INFO core %.3f x %.3f um = %.1f um2, die %.3f x %.3f um = %.1f um2" \
           [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_area \
           [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}]]
+judge frozen_outline [expr {abs(($core_x1 - $core_x0) - $frozen_core_width) < 0.001
+                             && abs(($core_y1 - $core_y0) - $frozen_core_height) < 0.001}] \
+    [format "core %.3f x %.3f um against the frozen %.3f x %.3f um" \
+         [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $frozen_core_width $frozen_core_height]
 if {$stage eq "floorplan"} {
-    judge utilization [expr {abs($measured - 100.0 * $utilization) <= 0.5}] \
-        [format "%.2f%% against %.0f%%" $measured [expr {100.0 * $utilization}]]
+    puts [format "INFO utilization in the frozen outline %.2f%% against the %.0f%% target (%+.2f points)" \
+              $measured [expr {100.0 * $utilization}] [expr {$measured - 100.0 * $utilization}]]
 } else {
     puts [format "INFO utilization after placement %.2f%%" $measured]
 }

@@ -20,8 +20,9 @@ proc snap {value pitch} { expr {round($value / $pitch) * $pitch} }
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
-# The core holds the synthesized cells and the macros at the target
-# utilization, with a width 1.6 times its height.
+# The core is the frozen outline of the re-freeze (settings.tcl). The
+# utilization that the synthesized cells and the macros give in it is
+# printed against the 62% target.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,14 +34,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
+if {abs([snap $core_width $site_width] - $core_width) > 1e-6
+    || abs([snap $core_height $row_height] - $core_height) > 1e-6} {
+    error "floorplan: the frozen core $core_width x $core_height um is off the site grid"
+}
 set die_width   [expr {$core_width  + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-          $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%% against %.0f%%" \
+          $cell_area $macro_area $core_width $core_height \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \

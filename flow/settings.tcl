@@ -67,6 +67,13 @@ set utilization    0.62
 set aspect_ratio   1.6
 set core_margin    2.16
 
+# The outline is frozen at the re-freeze of the RTL (eight slices): the
+# core that 62% utilization at 1.6:1 gave then. A change of synthesis
+# settings moves the utilization, never the outline; check-floorplan
+# reports the utilization that results against the 62% target.
+set frozen_core_width  453.978
+set frozen_core_height 283.500
+
 # Macro columns from west to east. Each entry is a column of three slots
 # and the edge its pins face. The sixth slot of the raw store holds the
 # two small allocator macros.
