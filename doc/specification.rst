@@ -980,114 +980,7 @@ Signals are routed on M2 to M7. M8 and M9 carry only the power mesh.
 10 Integration
 ==============
 
-10.1 Views
-----------
-
-``make handoff`` builds and lists the views of the block. The following
-table gives them.
-
-=====================================  ==================================================
-View                                   Contents
-=====================================  ==================================================
-``final/hdr_deinterleaver.gds``        layout, macros as empty cells of their LEF
-``final/hdr_deinterleaver.def``        placed and routed design
-``final/hdr_deinterleaver.v``          netlist without fillers
-``final/hdr_deinterleaver.spef``       extracted parasitics
-``views/hdr_deinterleaver.lef``        abstract, pins on M4, M5 and M9, committed
-``views/hdr_deinterleaver_SS.lib``     timing model at SS, likewise TT and FF, committed
-``views/hdr_deinterleaver_func.sdc``   standalone constraints of the ``func`` mode
-``views/hdr_deinterleaver_shift.sdc``  standalone constraints of the ``shift`` mode
-``constraints/*.sdc``                  constraints of the ``func`` and ``shift`` modes
-=====================================  ==================================================
-
-The views without a folder are in ``build/flow/final``. The abstract and
-the timing models are built in ``build/flow/views`` and committed in
-``views/``, and sign-off's rebuilt check holds the two copies equal. Each
-timing model is written in a session of its own from the functional
-constraints without the input driving cell, so the top's own drivers count.
-The models leave out the exceptions that name a ``-through`` or ``-to`` point
-(the bounded crossings and the reset ports), so they time those paths more
-tightly than the block's constraints do.
-
-The block's own constraints source a file of the sign-off command and read
-flow variables, so a top cannot read them as they stand. The two standalone
-files are written instead, from the ECO database with each mode's
-constraints loaded as the flow loads them after the clock tree. They are
-built in ``build/flow/views`` and are not committed. Each holds the clocks,
-uncertainties, derates, drivers and loads, case analysis, port delays and
-exceptions as plain SDC, with every exception under the reason that the
-block's constraints give for it, and sources no other file.
-``make check-handoff-sdc`` reads each file back against the final netlist
-and parasitics. It fails on any warning that reading and timing the file
-gives and on any object that is not found, and it compares the worst setup
-and hold slack at SS of the design and of every port with those of the
-block's own constraints.
-
-The port delays count from the clock edge at the block's clock ports. Each
-one holds the SS arrival of its clock at the register nearest the mean
-clock arrival, which the file names with its arrivals at SS and FF above
-the port delays. The late arrival is added to a maximum input delay and the
-early one to a minimum input delay. On outputs the early arrival is taken
-off the maximum and the late one off the minimum. The top must balance its
-clock trees so that the registers that face the block are clocked later
-than the block's clock ports by the mean arrival, which is the insertion
-delay of each clock pin. To time the ports at FF, the top must replace the
-SS arrivals in the delays by the FF ones.
-
-Paths to the outputs lose the clock reconvergence credit that the block's
-own constraints take between the launching register and the register
-nearest the mean arrival. In the check's run on the ECO database of layout run 09, the
-``func`` file gave a worst setup slack of -3.6 ps at SS at ``egress_pixels[69]``,
-where the block's constraints give +13.7 ps. The loss reached 44.7 ps, at
-``scan_out[1]``, and every figure taken without the credit agreed within
-0.001 ps.
-
-A top that times the block's netlist flat must keep every exception of the
-files, with the block's instance path in front of each pin and cell name.
-A top that uses the timing models must still treat ``rst_core_n`` and
-``rst_ingress_n`` as asynchronous. Their paths get no hold check and must
-reach the first synchronizer stage within 909 ps of the clock edge, counted
-without clock latency.
-
-10.2 Clocks and ports
----------------------
-
-The port budgets count from the mean clock arrival at the port registers
-(516.9 ps for ``clk_core`` and 107.6 ps for ``clk_ingress`` at SS, and
-322.3 ps and 65.3 ps at FF, in layout run 09). Ingress
-inputs and outputs take 45% of the ingress period outside the block, and
-egress inputs and outputs 65% of the core period. The top's tree must
-deliver both clocks with that latency in mind. ``rst_core_n`` and
-``rst_ingress_n`` are asynchronous and are synchronized inside, so they need
-no timing from the top, but both must be held low for at least 32 cycles of
-each clock at power-on.
-
-10.3 Scan
----------
-
-The block is full scan with 16 chains, shifted at 100 MHz with ``scan_en``
-high. Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by
-``clk_ingress``, so the tester must pulse both clock ports in shift. The
-following table gives the chains of layout run 09, as the scan shift check
-traced them. Whole clock leaves go to a chain, so the lengths differ.
-
-=========  =====  ==========
-Chain      Flops  Inverting
-=========  =====  ==========
-0          1,826  no
-1          1,813  yes
-2          1,813  yes
-3          1,811  yes
-4          1,817  yes
-5          1,819  yes
-6          1,817  yes
-7          1,816  no
-8          1,809  yes
-9          1,822  no
-10         1,819  yes
-11         1,816  no
-12         1,819  yes
-13         1,818  no
-14         1,812  no
-15         1,062  no
-=========  =====  ==========
+The HDR Deinterleaver Integration Notes give the views of the block and
+what the top needs from them: the clock insertion delays, the port budgets
+and standalone constraints, the resets, the scan chains, the power pins and
+the keep-outs.

@@ -1,0 +1,427 @@
+=====================================
+HDR Deinterleaver Integration Notes
+=====================================
+
+1 Design
+========
+
+The HDR deinterleaver (``hdr_deinterleaver``) is handed to the chip as one
+flat hard block on ASAP7 without SLVT cells. It measures 458.298 x
+287.820 um, contains 25 SRAM macros, and runs ``clk_core`` at 1.1 GHz and
+``clk_ingress`` at 700 MHz, asynchronous to each other. Ingress ports are
+on the west edge and egress ports on the east edge. The HDR Deinterleaver
+Interface gives the ports and their protocol, and the HDR Deinterleaver
+Specification gives the function, the floorplan and the power grid.
+
+The layout is that of layout run 09, built from the RTL frozen at commit
+54b7d4e, and sign-off run 10 signed it off at commit e9d8a54. ``build/flow``
+holds a rebuild of the same layout whose final DEF has the MD5 digest of
+run 09 (``6a4d18c29efe``, first twelve digits), so figures read from that
+rebuild are given as those of run 09. Every figure below names the run that
+made it.
+
+2 Views
+=======
+
+2.1 Files
+---------
+
+The following table lists the views of the block. Paths without a folder
+are in ``build/flow/final``.
+
+================================================  ==================================================
+View                                              Contents
+================================================  ==================================================
+``hdr_deinterleaver.gds``                         layout, macros as empty cells of their LEF
+``hdr_deinterleaver.def``                         placed and routed design
+``hdr_deinterleaver.v``                           netlist without fillers
+``hdr_deinterleaver.spef``                        extracted parasitics
+``views/hdr_deinterleaver.lef``                   abstract, committed
+``views/hdr_deinterleaver_SS.lib``                timing model at SS, likewise TT and FF, committed
+``build/flow/views/hdr_deinterleaver_func.sdc``   standalone constraints of the ``func`` mode
+``build/flow/views/hdr_deinterleaver_shift.sdc``  standalone constraints of the ``shift`` mode
+``constraints/*.sdc``                             the block's own constraints of both modes
+================================================  ==================================================
+
+The netlist of run 09 instantiates LVT and RVT standard cells, 23
+``fakeram7_256x256`` macros and 2 ``fakeram7_128x64`` macros. The abstract
+and the timing models are built in ``build/flow/views`` and committed in
+``views/``. The committed copies are those of run 09, and the rebuilt check
+of sign-off run 10 found them equal to the ones it built. The standalone
+constraints are not committed.
+
+Each timing model is written from the ECO database and the final
+parasitics in a session of its own, with only its corner's libraries
+loaded, because a model of the fast corner written with several corners
+loaded takes the slow corner's delays. The functional constraints are read
+without their input driving cell, so the top's own drivers count. There is
+no model of the ``shift`` mode.
+
+The block's own constraints source a file of the sign-off command and read
+flow variables, so a top cannot read them as they stand. The two standalone
+files are written instead, from the ECO database with each mode's
+constraints loaded as the flow loads them after the clock tree. Each holds
+the clocks, uncertainties, derates, drivers and loads, case analysis, port
+delays and exceptions as plain SDC, with every exception under the reason
+that the block's constraints give for it, and sources no other file.
+
+2.2 Rebuilding the views
+------------------------
+
+``make handoff`` builds every view and then lists them with the
+constraints. The following table gives the targets it runs.
+
+=====================  ================================  ======================================
+Target                 Script                            Products
+=====================  ================================  ======================================
+``final``              layout stages and GDS merge       GDS, DEF, netlist and SPEF
+``views``              ``flow/views.tcl``, one session   timing models at SS, TT and FF, and
+                       a corner                          the abstract with the TT model
+``check-handoff-sdc``  ``flow/handoff_sdc.tcl``,         standalone constraints of both modes,
+                       ``flow/check_handoff_sdc.tcl``    read back and compared
+=====================  ================================  ======================================
+
+A product is redone when the content of its inputs changes (its script,
+the constraints, the flow settings or the database it reads). Note that
+``final`` depends on the layout, so ``make handoff`` also reruns every
+layout stage whose inputs have changed. Make writes the abstract and the
+models to ``build/flow/views`` only. The copies in ``views/`` must be
+updated from there, and sign-off fails while the two differ.
+
+``make check-handoff-sdc`` reads each standalone file back against the
+final netlist and parasitics. It fails on any warning that reading and
+timing the file gives and on any object that is not found. It also compares
+the worst setup and hold slack at SS of the design and of every port (534
+figures a mode) with those of the block's own constraints, once with the
+clock reconvergence credit and once without it, to a tolerance of 0.1 ps.
+``make check-handoff-sdc-selftest`` gives the check two bad copies of the
+functional file, one with a misspelt pin name and one with a changed input
+delay, and requires it to fail on both.
+
+3 Technology set-up
+===================
+
+The block is built on the ASAP7 platform of OpenROAD-flow-scripts
+(``$FLOW_HOME/platforms/asap7``) with every SLVT cell removed.
+``flow/setup_kit.tcl`` makes that kit in ``build/kit`` (``make kit``, run
+by tclsh). It copies the platform file by file. A file that holds SLVT
+cells only is left out, a file that mixes threshold flavours loses its SLVT
+cells, and every other file is copied byte for byte. SLVT cells are those
+whose names end in ``_ASAP7_75t_SL``. SLVT files are known by ``_SLVT_`` or
+``_SL_`` in their names, or by a name that ends in ``_SL.v``.
+
+The script then searches every LEF, Liberty, Verilog and GDS file of the
+kit for an SLVT cell name and fails if one is left. It writes what it
+removed to ``build/kit/slvt_removed.txt``. The kit is made again when the
+script or the platform path changes.
+
+The following table gives what the script removed in the kit that the
+rebuild of run 09 used.
+
+=====================  =====  =====================================================
+Removed                Count  Items
+=====================  =====  =====================================================
+Files of SLVT only     29     SLVT cell GDS and LEF, 24 Liberty files (AO, OA,
+                              SIMPLE, INVBUF, SEQ and four flip-flop sets, each at
+                              SS, TT and FF) and 3 Verilog models (adders, clock
+                              gate, latch)
+Cells from mixed LEFs  13     ``DFFHQNH2V2X``, ``DFFHQNV2X`` and ``DFFHQNV4X`` in
+                              sizes x1 to x3, and ``DFHV2X`` in sizes x1 to x4,
+                              from 4 LEF files
+=====================  =====  =====================================================
+
+The layout reads the LVT and RVT libraries of the kit (INVBUF, SIMPLE, AO,
+OA and SEQ) and the views of the two macros. A top that reads the block's
+netlist needs the same libraries. The SLVT check of sign-off run 10 found
+no SLVT cell in the routed database.
+
+4 Clocks
+========
+
+Each clock pin is on M5 on the north edge. The following table gives the
+insertion delay of each pin at SS, TT and FF, which is the mean arrival of
+its clock at the block's registers, counted from the edge at the clock pin.
+Macros and clock gates are left out of the mean. Early and late give the
+arrival at the register nearest the mean, which the port delays of
+section 5.2 use (``u_raw_store.upper_address[2][0]$_DFFE_PP_`` on
+``clk_core`` and ``u_ingress_fifo.storage[5][1]$_DFFE_PP_`` on
+``clk_ingress``).
+
+===============  ======  ==============  ==========  =========  ================================
+Clock pin        Corner  Insertion (ps)  Early (ps)  Late (ps)  Source, run 09
+===============  ======  ==============  ==========  =========  ================================
+``clk_core``     SS      516.9           478.0       555.6      standalone ``func`` file
+``clk_core``     TT      392.9           364.2       421.7      TT timing run on the netlist
+``clk_core``     FF      322.3           298.9       345.7      standalone ``func`` file
+``clk_ingress``  SS      107.6           98.4        116.7      standalone ``func`` file
+``clk_ingress``  TT      80.1            73.4        86.9       TT timing run on the netlist
+``clk_ingress``  FF      65.3            59.9        70.6       standalone ``func`` file
+===============  ======  ==============  ==========  =========  ================================
+
+The SS and FF figures are the arrival table of the standalone ``func``
+file, written from the ECO database of run 09. The TT timing model gives no
+mean arrival. It has only the earliest and the latest clock path of each
+pin against the input slew (``min_clock_tree_path`` and
+``max_clock_tree_path``). The TT figures therefore come from a timing run on
+the final netlist and parasitics of run 09 with the TT libraries alone
+loaded and the functional constraints read as after the clock tree, which
+measures the mean as the block's constraints do. The same run with the SS
+or the FF libraries gave the figures of the standalone file to 0.1 ps. All
+figures assume the ``BUFx4_ASAP7_75t_R`` driver that the constraints set on
+each clock pin.
+
+The top's clock tree must clock the registers that face the block's ports
+later than the block's clock pin by the insertion delay, so that they are
+balanced with the block's registers. A top tree builder is given each
+clock pin as a sink with that delay at the corner where it balances. Sign-off
+run 10 measured the skew between the registers at the block's ports as
+26.7 ps on ``clk_core`` and 1.9 ps on ``clk_ingress`` at SS, against limits
+of 45.5 ps and 71.4 ps. The HDR Deinterleaver Specification, section 9.4,
+describes the block's own trees.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+Each port budget is the share of the clock period taken outside the block,
+counted from the mean clock arrival at the registers that face the port.
+The following table gives the budgets that
+``constraints/hdr_deinterleaver_common.sdc`` sets. The minimum delay outside
+the block is zero on every timed port, so the block meets hold against a
+top register clocked at the mean arrival with no logic in between.
+
+==============  ===============  ======  ==========  ==========  ==================================
+Interface       Clock            Budget  ``func``    ``shift``   Ports
+==============  ===============  ======  ==========  ==========  ==================================
+Ingress         ``clk_ingress``  45%     642.6 ps    4,500 ps    ``ingress_valid``,
+                                                                 ``ingress_pixels``,
+                                                                 ``ingress_tag``, ``ingress_ready``
+Egress          ``clk_core``     65%     590.9 ps    6,500 ps    ``egress_valid``,
+                                                                 ``egress_ready``,
+                                                                 ``egress_pixels``, ``egress_tag``
+Scan, core      ``clk_core``     30%     272.7 ps    3,000 ps    ``scan_in[14:0]``,
+                                                                 ``scan_out[14:0]``
+Scan, ingress   ``clk_ingress``  30%     428.4 ps    3,000 ps    ``scan_in[15]``, ``scan_out[15]``
+Resets          none             none    none        none        ``rst_core_n``, ``rst_ingress_n``
+                                                                 (section 5.3)
+Scan enable     none             none    none        none        ``scan_en``, held low in ``func``
+                                                                 and high in ``shift``
+==============  ===============  ======  ==========  ==========  ==================================
+
+5.2 Standalone constraints
+--------------------------
+
+The port delays of the standalone files count from the clock edge at the
+block's clock pins. Each holds the SS arrival of its clock at the register
+nearest the mean (section 4), which each file names with its arrivals at SS
+and FF above the port delays. The following table gives how each delay is
+formed from the budget ``B`` of section 5.1.
+
+=========  =================  ==================
+Direction  Maximum delay      Minimum delay
+=========  =================  ==================
+Input      ``B`` + late       early
+Output     ``B`` - early      \- late
+=========  =================  ==================
+
+To time the ports at FF, the top replaces the SS arrivals in the delays by
+the FF ones, and at TT by the TT ones of section 4.
+
+Paths to the outputs lose the clock reconvergence credit that the block's
+own constraints take between the launching register and the register
+nearest the mean, because a port delay given as a number shares no clock
+path with the launching register. The following table gives the figures of
+``make check-handoff-sdc`` on layout run 09 at SS, as the rebuild in
+``build/flow`` reports them. The run record of run 09 gives the same worst
+setup figures and the same loss.
+
+=================================================  ===================  ==================
+Figure                                             Block's constraints  Standalone file
+=================================================  ===================  ==================
+Worst setup, ``func``, at ``egress_pixels[69]``    +13.7 ps             -3.6 ps
+Worst setup, ``shift``, from ``rst_core_n``        +253.3 ps            +253.3 ps
+Worst hold, both modes                             +28.4 ps             +28.4 ps
+Largest loss of the credit, at ``scan_out[1]``     none                 44.7 ps
+Worst setup and hold without the credit, ``func``  -11.9 ps, -42.6 ps   -11.9 ps, -42.6 ps
+Largest difference without the credit              reference            under 0.001 ps
+=================================================  ===================  ==================
+
+Without the credit the block itself shows negative setup and hold slack,
+so every timing of the block, standalone or at the top, must remove the
+clock reconvergence pessimism.
+
+5.3 Use at the top
+------------------
+
+A top that times the block's netlist flat must keep every exception of the
+mode's standalone file, with the block's instance path in front of each pin
+and cell name, and the macros' derate of section 10. The port delays stand
+for the top's side of each path. A flat top times its own paths in their
+place, and the port delays serve to time the block alone against its
+budgets.
+
+A top that uses the timing models times the block at its pins. The models
+leave out the exceptions that name a ``-through`` or ``-to`` point (the
+bounded crossings and the reset ports), so they time those paths more
+tightly than the block's constraints do. Such a top must still treat
+``rst_core_n`` and ``rst_ingress_n`` as asynchronous. Their paths get no
+hold check and must reach the first synchronizer stage within 909 ps of the
+clock edge, counted without clock latency. The ``shift`` mode has no model
+and is timed on the netlist with its standalone file.
+
+6 Resets
+========
+
+Each reset port is an asynchronous, active-low request that is synchronized
+inside the block in its own domain, so the top's reset controller needs no
+clock relation with the block beyond the bound of section 5.3. The
+following table gives the shortest request at power-on and after it.
+
+=================  ===============  ===================================  ================
+Port               Domain           Held low at power-on                 Later request
+=================  ===============  ===================================  ================
+``rst_core_n``     ``clk_core``     32 core cycles (29.1 ns)             1 core cycle
+``rst_ingress_n``  ``clk_ingress``  32 ingress cycles (45.7 ns) once     1 ingress cycle
+                                    ``clk_ingress`` runs
+=================  ===============  ===================================  ================
+
+At power-on the flip-flops of the reset sequence start at any value, and
+the longer request lets a handshake left half done run out. ``clk_ingress``
+may start after ``clk_core``. While ``rst_ingress_n`` is low the core
+resets without it, so ``rst_core_n`` may rise before ``clk_ingress``
+starts. The egress outputs have no meaning until ``rst_core_n`` has been
+low for 3 core cycles, and the receiver must ignore them until then.
+
+Each domain can also be reset alone. A core reset first stops the ingress
+side and then clears the core, and ``clk_ingress`` must run during it
+unless ``rst_ingress_n`` is low too. An ingress reset cuts the row in
+progress and keeps the core's state. Either reset empties the FIFO. The
+HDR Deinterleaver Specification, section 6.3, gives the sequence, and the
+HDR Deinterleaver Interface, section 6, gives what each reset does at the
+ports.
+
+7 Scan
+======
+
+The block is full scan with 16 chains. Chains 0 to 14 are clocked by
+``clk_core`` and chain 15 by ``clk_ingress``, and no chain mixes clocks.
+To shift, ``scan_en`` is held high and both clock ports are pulsed at
+100 MHz, because each chain shifts on its own clock. The clock gates pass
+the clock while ``scan_en`` is high. The ``shift`` constraints time the
+shift at 10 ns on both clocks with the tester budgets of section 5.1. The
+scan inputs are on the south edge and the scan outputs on the north edge,
+on M5, as the HDR Deinterleaver Specification, section 9.2, gives.
+
+The following table gives the chains of layout run 09 as the scan shift
+check traced them, 28,309 scan flops in all. Whole clock leaves go to a
+chain, so the lengths differ. The longest chain takes 1,826 shift cycles
+(18.3 us at 100 MHz) to load. An inverting chain delivers at ``scan_out``
+the complement of the bits that entered at ``scan_in``. The scan check of
+sign-off run 10 shifted all 16 chains.
+
+=========  =====  ==========
+Chain      Flops  Inverting
+=========  =====  ==========
+0          1,826  no
+1          1,813  yes
+2          1,813  yes
+3          1,811  yes
+4          1,817  yes
+5          1,819  yes
+6          1,817  yes
+7          1,816  no
+8          1,809  yes
+9          1,822  no
+10         1,819  yes
+11         1,816  no
+12         1,819  yes
+13         1,818  no
+14         1,812  no
+15         1,062  no
+=========  =====  ==========
+
+8 Power
+=======
+
+The block has one supply, ``VDD`` and ``VSS``, with its pins on M9. Its
+grid runs from M1 to M9 as the HDR Deinterleaver Specification, section
+9.3, gives. The sign-off limit of static IR drop is 2% on each rail.
+Sign-off run 10 fed each supply over the block's M9 pins, so its figures
+cover the block's grid alone. The drop of the top's grid up to those pins
+adds to the block's, so the two together must stay within 2%, and the top
+must keep its own drop at the pins within the rest. The following table
+gives the figures.
+
+=============================  ===============================================  ===========
+Figure                         Value                                            Source
+=============================  ===============================================  ===========
+Supply pins                    21 ``VDD`` and 21 ``VSS`` straps on M9, 1.6 um   abstract,
+                               wide at 21.6 um pitch, across the core height    run 09
+Static IR drop limit           2% on each rail, block and top together          sign-off
+                                                                                limits
+IR drop in the block           1.24% on ``VDD``, 1.09% on ``VSS`` (estimate)    run 10
+Left to the top                0.76% on ``VDD``, 0.91% on ``VSS``               run 10
+Power on the workload, TT      179.1 mW (estimate)                              run 10
+=============================  ===============================================  ===========
+
+9 Routing and keep-outs
+=======================
+
+Signals and clock trees are routed on M2 to M7 (HDR Deinterleaver
+Specification, section 9.5), and sign-off run 10 found no net above M7.
+The following table gives the use of each layer and the pins on it, as the
+abstract of run 09 shows them.
+
+=====  =============================================  ==================================================
+Layer  Use in the block                               Pins
+=====  =============================================  ==================================================
+M1     cell rails and cell pins                       none
+M2     signals and clock trees                        none
+M3     signals and clock trees                        none
+M4     signals and clock trees                        233, ingress on the west edge and egress on the
+                                                      east edge
+M5     signals, clock trees and power straps          37, clocks, resets, ``scan_en``, ``scan_in`` and
+                                                      ``scan_out`` on the north and south edges
+M6     signals, clock trees and power straps          none
+M7     signals, clock trees and power connection      none
+M8     power mesh                                     none
+M9     power mesh                                     ``VDD`` and ``VSS``
+=====  =============================================  ==================================================
+
+The top must not route signals over the block on M2 to M7, where the
+block's own wiring lies. The abstract obstructs more than that. Its
+obstructions cover the whole outline on every metal from M1 to M9 and on
+the threshold-voltage layers (LVTN, LVTP, RVTN and RVTP), so a router that
+reads it takes no wire across the block on any layer and reaches the block
+at its pins only. A top signal between the west and the east of the chip
+must therefore pass around the block, and the top's power grid connects to
+the block at its M9 pins.
+
+10 Estimates
+============
+
+The SRAM macros (``fakeram7_256x256`` and ``fakeram7_128x64``) have a
+timing view at the typical corner only, which the flow uses at SS and FF as
+well. The constraints therefore derate the macros' cell delays by 10%
+(0.90 early, 1.10 late), where the standard cells get 5%. The power of
+the macros is not measured either. The sign-off limits set it to 3.0 mW for
+each ``fakeram7_256x256`` and 1.0 mW for each ``fakeram7_128x64``. The
+following table gives the figures that rest on the macro views and are
+estimates.
+
+===========================  ==============================================  ===
+Figure                       Value                                           Run
+===========================  ==============================================  ===
+Timing at the macros         worst hold +4.9 ps at FF, from                  10
+                             ``u_pool.column_write_data[1][45]`` to a pool
+                             macro's ``wd_in[45]``
+Power on the workload, TT    179.1 mW                                        10
+Static IR drop               1.24% on ``VDD``, 1.09% on ``VSS``              10
+===========================  ==============================================  ===
+
+No path from an input port or to an output port starts or ends at a macro,
+as a timing run on the netlist of run 09 found, and the insertion delays
+leave the macros out. The port timing and the insertion delays therefore
+do not rest on the macro views.
