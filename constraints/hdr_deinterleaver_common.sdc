@@ -57,6 +57,27 @@ if {[info exists ::virtual_port_clocks] && $::virtual_port_clocks} {
     set ingress_clock [at_mean_arrival clk_ingress]
 }
 
+# Outputs as the top sees them
+# A register of the top that captures an output shares with the block's
+# registers only the clock path above the block's clock port, so it
+# earns no reconvergence credit against the launching register. With
+# flow_output_arrivals set, which only the layout's repair stages do,
+# output delays count from the clock port instead: the reference
+# register's early SS arrival comes off -max and its late FF arrival off
+# -min, which are the binding corners of each check.
+set core_output_clock    $core_clock
+set ingress_output_clock $ingress_clock
+set core_output_early    0.0
+set core_output_late     0.0
+set ingress_output_early 0.0
+set ingress_output_late  0.0
+if {[info exists ::flow_output_arrivals] && [dict size $::flow_output_arrivals] > 0} {
+    set core_output_clock    [list -clock clk_core]
+    set ingress_output_clock [list -clock clk_ingress]
+    lassign [dict get $::flow_output_arrivals clk_core]    core_output_early    core_output_late
+    lassign [dict get $::flow_output_arrivals clk_ingress] ingress_output_early ingress_output_late
+}
+
 # ----------------------------------------------------------------------
 # Ingress interface (clk_ingress)
 # ----------------------------------------------------------------------
@@ -66,8 +87,8 @@ set ingress_budget  [expr {0.45 * $ingress_period}]
 
 set_input_delay  {*}$ingress_clock -max $ingress_budget $ingress_inputs
 set_input_delay  {*}$ingress_clock -min 0.0             $ingress_inputs
-set_output_delay {*}$ingress_clock -max $ingress_budget $ingress_outputs
-set_output_delay {*}$ingress_clock -min 0.0             $ingress_outputs
+set_output_delay {*}$ingress_output_clock -max [expr {$ingress_budget - $ingress_output_early}] $ingress_outputs
+set_output_delay {*}$ingress_output_clock -min [expr {0.0 - $ingress_output_late}]            $ingress_outputs
 
 # ----------------------------------------------------------------------
 # Egress interface (clk_core)
@@ -78,8 +99,8 @@ set egress_budget  [expr {0.65 * $core_period}]
 
 set_input_delay  {*}$core_clock -max $egress_budget $egress_inputs
 set_input_delay  {*}$core_clock -min 0.0            $egress_inputs
-set_output_delay {*}$core_clock -max $egress_budget $egress_outputs
-set_output_delay {*}$core_clock -min 0.0            $egress_outputs
+set_output_delay {*}$core_output_clock -max [expr {$egress_budget - $core_output_early}] $egress_outputs
+set_output_delay {*}$core_output_clock -min [expr {0.0 - $core_output_late}]           $egress_outputs
 
 # ----------------------------------------------------------------------
 # Scan ports
@@ -99,12 +120,12 @@ set scan_ingress_budget  [expr {0.30 * $ingress_period}]
 
 set_input_delay  {*}$core_clock    -max $scan_core_budget    $scan_core_inputs
 set_input_delay  {*}$core_clock    -min 0.0                  $scan_core_inputs
-set_output_delay {*}$core_clock    -max $scan_core_budget    $scan_core_outputs
-set_output_delay {*}$core_clock    -min 0.0                  $scan_core_outputs
+set_output_delay {*}$core_output_clock -max [expr {$scan_core_budget - $core_output_early}] $scan_core_outputs
+set_output_delay {*}$core_output_clock -min [expr {0.0 - $core_output_late}]              $scan_core_outputs
 set_input_delay  {*}$ingress_clock -max $scan_ingress_budget $scan_ingress_inputs
 set_input_delay  {*}$ingress_clock -min 0.0                  $scan_ingress_inputs
-set_output_delay {*}$ingress_clock -max $scan_ingress_budget $scan_ingress_outputs
-set_output_delay {*}$ingress_clock -min 0.0                  $scan_ingress_outputs
+set_output_delay {*}$ingress_output_clock -max [expr {$scan_ingress_budget - $ingress_output_early}] $scan_ingress_outputs
+set_output_delay {*}$ingress_output_clock -min [expr {0.0 - $ingress_output_late}]                 $scan_ingress_outputs
 
 if {$scan_en_free} {
     set_input_delay {*}$core_clock    -max $scan_core_budget    [get_ports scan_en]

@@ -37,6 +37,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Outputs as the top sees them, without the reconvergence credit (see the
+# constraints' port clocks)
+set ::flow_output_arrivals [output_arrivals]
+read_sdc $sdc_func
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------

@@ -228,6 +228,27 @@ proc load_corner_libraries {} {
     foreach lib $::fast_libs { read_liberty -corner fast $lib }
 }
 
+# Early SS and late FF arrival, in ps, of each clock at the register that
+# its port delays refer to; the SDC reads them as flow_output_arrivals.
+proc output_arrivals {} {
+    set arrivals {}
+    foreach clock {clk_core clk_ingress} {
+        set pin [lindex [at_mean_arrival $clock] 3]
+        set times {}
+        foreach {corner side} {slow early fast late} {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+) " $text -> early late]} {
+                error "output_arrivals: no arrival of $clock at [get_full_name $pin] at $corner"
+            }
+            lappend times [set $side]
+        }
+        dict set arrivals $clock $times
+        puts [format "output_arrivals: %s at %s, early SS %.1f ps, late FF %.1f ps" \
+                  $clock [get_full_name $pin] {*}$times]
+    }
+    return $arrivals
+}
+
 proc read_stage {stage} {
     read_db $::build_dir/$stage/$::design.odb
 }
