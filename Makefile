@@ -224,34 +224,45 @@ $(CHECKS)/handoff_sdc_%_flow.txt: flow/check_handoff_sdc.tcl $(SDC_FILES) $(call
 check-handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_FIGURES)
 	@failed=0; \
 	for mode in $(HANDOFF_MODES); do \
-	  CHECK_MODE=$$mode CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc CHECK_FIGURES=$(CHECKS)/handoff_sdc_$${mode}_flow.txt \
-	    $(PNR_CMD) flow/check_handoff_sdc.tcl > $(CHECKS)/handoff_sdc_$$mode.log 2>&1 || failed=1; \
-	  grep -h '^PASS\|^FAIL\|^note\|^message\|^unmatched\|^credit\|^plain\|^check_handoff_sdc' $(CHECKS)/handoff_sdc_$$mode.log \
-	    || { tail -20 $(CHECKS)/handoff_sdc_$$mode.log; failed=1; }; \
+	  for corner in slow fast; do \
+	    log=$(CHECKS)/handoff_sdc_$${mode}_$$corner.log; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc \
+	      CHECK_FIGURES=$(CHECKS)/handoff_sdc_$${mode}_flow.txt \
+	      $(PNR_CMD) flow/check_handoff_sdc.tcl > $$log 2>&1 || failed=1; \
+	    grep -h '^PASS\|^FAIL\|^note\|^message\|^unmatched\|^credit\|^plain\|^check_handoff_sdc' $$log \
+	      || { tail -20 $$log; failed=1; }; \
+	  done; \
 	done; \
 	exit $$failed
 
-# Two bad copies of the functional file: one pin name misspelt, which
-# the check must find unmatched, and the first -max input delay on
-# clk_core set to 900 ps, which it must find in the figures alone.
+# Three bad copies of the functional file: one pin name misspelt, which
+# the check must find unmatched; the first -max input delay on clk_core
+# set to 1300 ps, which it must find in the figures and in the port setup
+# at SS; and the late FF arrival of clk_core in the table raised by
+# 100 ps, which must break hold at the outputs at FF.
 HANDOFF_BAD := $(CHECKS)/handoff_sdc_bad
 
 check-handoff-sdc-selftest: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(CHECKS)/handoff_sdc_func_flow.txt
 	sed '0,/u_reset_core_sync\.stage1/s//u_reset_core_synk.stage1/' $< > $(HANDOFF_BAD)_name.sdc
-	sed '0,/^\(set_input_delay -clock clk_core -max\) [0-9.]*/s//\1 900.0/' $< > $(HANDOFF_BAD)_delay.sdc
-	! cmp -s $< $(HANDOFF_BAD)_name.sdc && ! cmp -s $< $(HANDOFF_BAD)_delay.sdc \
+	sed '0,/^\(set_input_delay -clock clk_core -max\) [0-9.]*/s//\1 1300.0/' $< > $(HANDOFF_BAD)_delay.sdc
+	awk '!done && /^# clk_core / { $$8 = sprintf("%.1f", $$8 + 100); done = 1 } { print }' $< > $(HANDOFF_BAD)_arrival.sdc
+	! cmp -s $< $(HANDOFF_BAD)_name.sdc && ! cmp -s $< $(HANDOFF_BAD)_delay.sdc && ! cmp -s $< $(HANDOFF_BAD)_arrival.sdc \
 	  || { echo "check-handoff-sdc-selftest: a line to change was not found in $<"; exit 1; }
-	for bad in name delay; do \
-	  ! CHECK_MODE=func CHECK_SDC=$(HANDOFF_BAD)_$$bad.sdc CHECK_FIGURES=$(CHECKS)/handoff_sdc_func_flow.txt \
-	    $(PNR_CMD) flow/check_handoff_sdc.tcl > $(HANDOFF_BAD)_$$bad.log 2>&1 || exit 1; \
+	for bad in name:slow delay:slow arrival:fast; do \
+	  ! CHECK_MODE=func CHECK_CORNER=$${bad#*:} CHECK_SDC=$(HANDOFF_BAD)_$${bad%:*}.sdc \
+	    CHECK_FIGURES=$(CHECKS)/handoff_sdc_func_flow.txt \
+	    $(PNR_CMD) flow/check_handoff_sdc.tcl > $(HANDOFF_BAD)_$${bad%:*}.log 2>&1 || exit 1; \
 	done
-	@grep -H '^FAIL\|^unmatched' $(HANDOFF_BAD)_name.log $(HANDOFF_BAD)_delay.log
+	@grep -H '^FAIL\|^unmatched' $(HANDOFF_BAD)_name.log $(HANDOFF_BAD)_delay.log $(HANDOFF_BAD)_arrival.log
 	@grep -q '^FAIL unmatched .* 1 unmatched objects$$' $(HANDOFF_BAD)_name.log \
 	  || { echo "check-handoff-sdc-selftest: the check did not find the one misspelt name"; exit 1; }
 	@grep -q '^PASS warnings' $(HANDOFF_BAD)_delay.log && grep -q '^PASS unmatched' $(HANDOFF_BAD)_delay.log \
-	  && grep -q '^FAIL plain_slack' $(HANDOFF_BAD)_delay.log \
-	  || { echo "check-handoff-sdc-selftest: the check did not fail on the changed delay by its figures"; exit 1; }
-	@echo "check-handoff-sdc-selftest: the check failed on both bad copies, as it must"
+	  && grep -q '^FAIL plain_slack' $(HANDOFF_BAD)_delay.log && grep -q '^FAIL port_setup' $(HANDOFF_BAD)_delay.log \
+	  || { echo "check-handoff-sdc-selftest: the check did not fail on the changed delay by its figures and port setup"; exit 1; }
+	@grep -q '^PASS unmatched' $(HANDOFF_BAD)_arrival.log && grep -q '^FAIL port_hold' $(HANDOFF_BAD)_arrival.log \
+	  && test "$$(grep -c '^FAIL' $(HANDOFF_BAD)_arrival.log)" -eq 1 \
+	  || { echo "check-handoff-sdc-selftest: the check did not fail on the changed FF arrival by port hold alone"; exit 1; }
+	@echo "check-handoff-sdc-selftest: the check failed on all three bad copies, as it must"
 
 handoff: final views check-handoff-sdc
 	@ls -l $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).spef \
@@ -374,7 +385,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-slvt check-floorplan check-route check-scan check-x check-equiv
+	$(MAKE) --no-print-directory check-slvt check-floorplan check-route check-scan check-x check-equiv check-handoff-sdc
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -3,8 +3,11 @@
 # ======================================================================
 # Without CHECK_SDC the mode's constraints are read as the flow reads them
 # after the tree, and their figures go to CHECK_FIGURES. With CHECK_SDC
-# that file is read instead and its figures are compared with those of
-# CHECK_FIGURES. Exits 1 on any failure.
+# that file is read instead, its figures are compared with those of
+# CHECK_FIGURES, and every port must meet setup and hold at SS. With
+# CHECK_CORNER=fast the file is read in an FF session of its own, with
+# the FF arrivals of its table in the port delays, and every port must
+# meet hold and setup at FF. Exits 1 on any failure.
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 3
@@ -13,16 +16,26 @@ set mode          $::env(CHECK_MODE)
 set figures_file  $::env(CHECK_FIGURES)
 set handoff_sdc   [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : ""}]
 set netlist       [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$final_dir/$design.v"}]
-set corner        slow
+set corner        [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set tolerance     0.1
 set failures      0
+if {$corner ni {slow fast} || ($corner eq "fast" && $handoff_sdc eq "")} {
+    error "check_handoff_sdc: CHECK_CORNER=fast needs CHECK_SDC, and the corner must be slow or fast"
+}
 
 proc judge {name ok detail} {
     puts [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
     if {!$ok} { incr ::failures }
 }
 
-load_corner_libraries
+# The FF figures come from a session with the FF libraries alone, as a
+# top reads a model or a netlist at one corner.
+if {$corner eq "slow"} {
+    load_corner_libraries
+} else {
+    define_corners fast
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_verilog $netlist
@@ -93,6 +106,39 @@ if {$handoff_sdc ne ""} {
     judge exception_reasons [expr {$exceptions > 0 && $without_reason == 0}] \
         "$exceptions exceptions, $without_reason without a comment above"
 
+    # At FF the port delays take the FF arrivals of the file's table in
+    # place of the SS ones, as the file tells the top to do.
+    if {$corner eq "fast"} {
+        set arrivals {}
+        foreach line [split $text \n] {
+            if {[regexp {^#\s+(clk_\w+)\s+\S+\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+$} \
+                     $line -> clock ss_early ss_late ff_early ff_late]} {
+                dict set arrivals $clock [list $ss_early $ss_late $ff_early $ff_late]
+            }
+        }
+        judge arrival_table [expr {[dict size $arrivals] == 2}] "[dict size $arrivals] clocks with SS and FF arrivals"
+        set shifted 0
+        set lines {}
+        foreach line [split $text \n] {
+            if {[regexp {^(set_input_delay|set_output_delay) -clock (\S+) (-max|-min) ([-0-9.]+)(.*)$} $line -> command clock side value rest]} {
+                if {![dict exists $arrivals $clock]} { error "check_handoff_sdc: no arrivals of $clock in $handoff_sdc" }
+                lassign [dict get $arrivals $clock] ss_early ss_late ff_early ff_late
+                set late [expr {$side eq "-max"}]
+                if {$command eq "set_output_delay"} { set late [expr {!$late}] }
+                set change [expr {$late ? $ff_late - $ss_late : $ff_early - $ss_early}]
+                if {$command eq "set_output_delay"} { set change [expr {-$change}] }
+                set line [format "%s -clock %s %s %.3f%s" $command $clock $side [expr {$value + $change}] $rest]
+                incr shifted
+            }
+            lappend lines $line
+        }
+        judge port_delays_at_ff [expr {$shifted > 0}] "$shifted port delays given the FF arrivals"
+        set handoff_sdc [file rootname $figures_file]_FF.sdc
+        set channel [open $handoff_sdc w]
+        puts -nonewline $channel [join $lines \n]
+        close $channel
+    }
+
     foreach query $object_queries {
         rename ::$query ::original::$query
         proc ::$query {args} "checked_query $query \$args"
@@ -114,7 +160,7 @@ if {$handoff_sdc ne ""} {
 }
 
 # ----------------------------------------------------------------------
-# Figures at SS
+# Figures at the corner
 # ----------------------------------------------------------------------
 # Worst setup and hold slack of the design and of every data port, once
 # with clock reconvergence pessimism removed, as the flow times, and once
@@ -185,6 +231,26 @@ judge read_sdc [expr {!$read_error}] [expr {$read_error ? $message : "read witho
 judge warnings [expr {[llength $messages] == 0}] "[llength $messages] warnings or errors"
 foreach name [lrange $unmatched 0 9] { puts "unmatched: $name" }
 judge unmatched [expr {[llength $unmatched] == 0}] "[llength $unmatched] unmatched objects"
+
+# Every port must meet setup and hold as the file times it
+set corner_name [dict get {slow SS fast FF} $corner]
+foreach side {setup hold} {
+    set ports [dict filter $with_credit script {name value} { regexp "^${side}_(from|to)_" $name }]
+    set below [dict filter $ports script {name value} { expr {$value < 0} }]
+    set ranked [lsort -real -stride 2 -index 1 $ports]
+    judge port_$side [expr {[dict size $ports] > 0 && [dict size $below] == 0}] \
+        [format "%d port figures at %s, %d negative, worst %.3f ps at %s" [dict size $ports] $corner_name \
+             [dict size $below] [lindex $ranked 1] [lindex $ranked 0]]
+}
+
+if {$corner eq "fast"} {
+    if {$failures} {
+        puts "check_handoff_sdc: $mode at FF FAIL ($failures)"
+        exit 1
+    }
+    puts "check_handoff_sdc: $mode at FF PASS"
+    exit 0
+}
 
 set reference {}
 set channel [open $figures_file]

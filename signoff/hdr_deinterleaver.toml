@@ -142,7 +142,7 @@ reason = "FIFO words are read only once the synchronized write pointer covers th
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the clock tree, one clock leaf after another"
 
 # ----------------------------------------------------------------------
 # Hand-off views
