@@ -133,7 +133,7 @@ if {$handoff_sdc ne ""} {
             lappend lines $line
         }
         judge port_delays_at_ff [expr {$shifted > 0}] "$shifted port delays given the FF arrivals"
-        set handoff_sdc [file rootname $figures_file]_FF.sdc
+        set handoff_sdc [file join [file dirname $figures_file] [file rootname [file tail $handoff_sdc]]_FF.sdc]
         set channel [open $handoff_sdc w]
         puts -nonewline $channel [join $lines \n]
         close $channel
