@@ -48,12 +48,18 @@ report_tns
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
+# Options of the tool beyond OpenROAD's come from the hooks in FLOW_HOOKS.
+set hold_options {}
+foreach hook [lsort [glob -nocomplain -directory $::env(FLOW_HOOKS) eco_*.tcl]] {
+    source $hook
+}
+
 set before [netlist_state]
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 # Hold buffers can load a weak driver past its slew limit. The last
 # repair keeps a margin on slew and cuts long nets as well.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
