@@ -857,10 +857,13 @@ with the counterexample behind each.
 9.1 Outline and floorplan
 -------------------------
 
-The core is sized for 62% utilization at the floorplan with an aspect ratio
-of 1.6:1, from the synthesized cells and the macros. The following table
-gives the outline of the RTL at 8 slices (commit 54b7d4e), as the floorplan
-check read it in layout run 09.
+The core was sized for 62% utilization at the floorplan with an aspect
+ratio of 1.6:1, from the synthesized cells and the macros of the RTL at 8
+slices (commit 54b7d4e). That outline is now frozen in the flow settings,
+so that a change of synthesis settings moves the utilization and never
+the die, and the floorplan check reports the utilization against the 62%
+target. The following table gives the outline as the floorplan check read
+it in layout run 11.
 
 ==============================  ======================================
 Figure                          Value
@@ -882,7 +885,7 @@ lists the columns.
 =============  ==================  ===========  ==================
 Column         Macros              Pins face    Strip on that side
 =============  ==================  ===========  ==================
-raw_a          raw store 0 to 2    west         ingress
+raw_a          raw store 0 to 2    west         west
 raw_b          raw store 3 and 4,  east         encoder
                both allocator
                macros
@@ -897,15 +900,42 @@ decoded_b      decoded store 3     east         egress
 =============  ==================  ===========  ==================
 
 The strips take the core width left by the macros in the ratio 14, 27, 8,
-28 and 23 (ingress, encoder, pool middle, decoder, egress), the shares of
-placed cell area in each strip at 8 slices, with the pool middle strip given
-more for the pins of two columns. They are named for the logic that the data
-flow puts there. The placer is fenced only for the egress stage, whose
-registers and port gates are held in the egress strip during global
-placement. The rest of that strip carries the wiring of the ``decoded_b``
-pins, which face it but serve the aligner and the decoders to the west. A halo of 2.16 um
-keeps standard cells off each macro's edges, and the rows over a column are
-removed, since the gaps between stacked macros are too short for a tap.
+28 and 23, the shares of placed cell area in each strip at 8 slices, with
+the pool middle strip given more for the pins of two columns. The placer is
+free except for the egress stage, whose registers and port gates are held
+in a 12 um band along the east edge during global placement. Each strip
+fills with the logic of the macro pins that face it, so the names follow
+the data flow only roughly. The following table gives the registers in
+each strip in layout run 11, by unit, where a unit has 50 or more there.
+
+=============  ======  =====================================================
+Strip          Weight  Registers
+=============  ======  =====================================================
+West           14      raw store 2,244, encoder slices 2,144, at the
+                       ``raw_a`` pins
+Encoder        27      encoder slices 2,976, raw store 1,402, pool
+                       allocator 1,236, ingress FIFO 1,092, pool 1,011,
+                       splitter 563, decoder slices 326, aligner 78
+Pool middle    8       pool 824, decoder slices 217, pool allocator 200
+Decoder        28      aligner 3,455, decoded store 2,934, decoder slices
+                       1,291, pool allocator 521, status unit 406, pool 323
+Egress         23      decoder slices 3,694, decoded store 783, egress
+                       stage 341
+=============  ======  =====================================================
+
+The west strip does not hold the ingress logic. The ``raw_a`` pins carry
+1,187 nets, against 67 ingress port nets, and the placer puts the raw
+store's and the encoders' registers of those pins next to them and the
+ingress FIFO and the splitter beside the rest of the raw store, at the
+north end of the encoder strip. Holding the ingress clock domain in the
+west strip during global placement shortened the ingress port nets from
+4,950 to 903 um (half-perimeter at global routing), but lengthened the nets
+to the ``raw_a`` pins from 104,872 to 143,791 um, and the layout then
+missed setup by 39.3 ps at global routing with one overflow, so the region
+was not kept (run record 11, section 4). A halo
+of 4.32 um keeps standard cells off each macro's pin edge, and the rows
+over a column are removed, since the gaps between stacked macros are too
+short for a tap.
 
 9.2 Pins
 --------

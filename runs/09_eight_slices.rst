@@ -260,8 +260,8 @@ from this run's ECO database and read them back. Both passed:
 
 With the clock reconvergence credit, the block's constraints give +13.7 ps
 of setup at ``egress_pixels[69]`` and the standalone file -3.6 ps, since
-paths to outputs lose the credit there (HDR Deinterleaver Specification,
-section 10.1). Without the credit both agree within 0.001 ps. The file
+paths to outputs lose the credit there (HDR Deinterleaver Integration
+Notes, section 5.2). Without the credit both agree within 0.001 ps. The file
 names the register nearest the mean arrival of each clock: 516.9 ps for
 ``clk_core`` and 107.6 ps for ``clk_ingress`` at SS.
 

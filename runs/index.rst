@@ -26,6 +26,7 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 08 second review       4fa5967  sign-off     10.5    0       10.7   .         0    18,151  ``08_second_review_cases``
 09 eight slices        54b7d4e  eco, GDS     8.6     0       5.7    0         0    20,257  ``09_eight_slices``
 10 sign-off, 8 slices  54b7d4e  sign-off     18.4    0       4.9    .         0    19,905  ``10_signoff_eight_slices``
+11 ports as the top    54b7d4e  eco, GDS     5.5     0       6.1    0         0    20,250  ``11_handoff_closure``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -39,5 +40,7 @@ of run 06; its slack figures are sign-off's (setup at SS, hold at FF), and
 its area is the sign-off command's cell area. Run 08 repeated the whole
 sign-off on the same layout with the bench of commit 61374b2, which adds
 the checks of the second review's cases. Run 09 is the layout at
-``SLICES = 8`` with the flow of commit 0ff2e8e. The layout rows' areas
+``SLICES = 8`` with the flow of commit 0ff2e8e. Run 11 is the same
+layout with the frozen outline and an ECO that repairs the outputs as the
+top times them, with the flow of commit 6800fa2. The layout rows' areas
 include the tap cells, and the sign-off rows' areas do not.
