@@ -13,12 +13,10 @@ on the west edge and egress ports on the east edge. The HDR Deinterleaver
 Interface gives the ports and their protocol, and the HDR Deinterleaver
 Specification gives the function, the floorplan and the power grid.
 
-The layout is that of layout run 09, built from the RTL frozen at commit
-54b7d4e, and sign-off run 10 signed it off at commit e9d8a54. ``build/flow``
-holds a rebuild of the same layout whose final DEF has the MD5 digest of
-run 09 (``6a4d18c29efe``, first twelve digits), so figures read from that
-rebuild are given as those of run 09. Every figure below names the run that
-made it.
+The layout is that of layout run 11, built from the RTL frozen at commit
+54b7d4e, with the final DEF ``21768724898b`` and netlist ``c0c3f80b8236``
+(first twelve digits of their MD5 digests). Every figure below names the
+run that made it.
 
 2 Views
 =======
@@ -43,11 +41,11 @@ View                                              Contents
 ``constraints/*.sdc``                             the block's own constraints of both modes
 ================================================  ==================================================
 
-The netlist of run 09 instantiates LVT and RVT standard cells, 23
+The netlist of run 11 instantiates LVT and RVT standard cells, 23
 ``fakeram7_256x256`` macros and 2 ``fakeram7_128x64`` macros. The abstract
 and the timing models are built in ``build/flow/views`` and committed in
-``views/``. The committed copies are those of run 09, and the rebuilt check
-of sign-off run 10 found them equal to the ones it built. The standalone
+``views/``. The committed copies are those of run 11, and sign-off's
+rebuilt check holds them equal to the ones it builds. The standalone
 constraints are not committed.
 
 Each timing model is written from the ECO database and the final
@@ -90,13 +88,16 @@ updated from there, and sign-off fails while the two differ.
 
 ``make check-handoff-sdc`` reads each standalone file back against the
 final netlist and parasitics. It fails on any warning that reading and
-timing the file gives and on any object that is not found. It also compares
+timing the file gives and on any object that is not found. It compares
 the worst setup and hold slack at SS of the design and of every port (534
 figures a mode) with those of the block's own constraints, once with the
 clock reconvergence credit and once without it, to a tolerance of 0.1 ps.
-``make check-handoff-sdc-selftest`` gives the check two bad copies of the
-functional file, one with a misspelt pin name and one with a changed input
-delay, and requires it to fail on both.
+It then requires every port to meet setup and hold at SS, and reads the
+file again in a session with the FF libraries alone and the FF arrivals of
+its table in the port delays, where every port must meet setup and hold
+as well. ``make check-handoff-sdc-selftest`` gives the check three bad
+copies of the functional file, with a misspelt pin name, a changed input
+delay and a raised FF arrival, and requires it to fail on each.
 
 3 Technology set-up
 ===================
@@ -143,27 +144,27 @@ insertion delay of each pin at SS, TT and FF, which is the mean arrival of
 its clock at the block's registers, counted from the edge at the clock pin.
 Macros and clock gates are left out of the mean. Early and late give the
 arrival at the register nearest the mean, which the port delays of
-section 5.2 use (``u_raw_store.upper_address[2][0]$_DFFE_PP_`` on
+section 5.2 use (``u_raw_store.upper_word[3][239]$_DFFE_PP_`` on
 ``clk_core`` and ``u_ingress_fifo.storage[5][1]$_DFFE_PP_`` on
 ``clk_ingress``).
 
 ===============  ======  ==============  ==========  =========  ================================
-Clock pin        Corner  Insertion (ps)  Early (ps)  Late (ps)  Source, run 09
+Clock pin        Corner  Insertion (ps)  Early (ps)  Late (ps)  Source, run 11
 ===============  ======  ==============  ==========  =========  ================================
-``clk_core``     SS      516.9           478.0       555.6      standalone ``func`` file
-``clk_core``     TT      392.9           364.2       421.7      TT timing run on the netlist
-``clk_core``     FF      322.3           298.9       345.7      standalone ``func`` file
+``clk_core``     SS      516.9           478.8       555.3      standalone ``func`` file
+``clk_core``     TT      392.9           364.5       421.5      TT timing run on the netlist
+``clk_core``     FF      322.3           299.0       345.3      standalone ``func`` file
 ``clk_ingress``  SS      107.6           98.4        116.7      standalone ``func`` file
 ``clk_ingress``  TT      80.1            73.4        86.9       TT timing run on the netlist
 ``clk_ingress``  FF      65.3            59.9        70.6       standalone ``func`` file
 ===============  ======  ==============  ==========  =========  ================================
 
 The SS and FF figures are the arrival table of the standalone ``func``
-file, written from the ECO database of run 09. The TT timing model gives no
+file, written from the ECO database of run 11. The TT timing model gives no
 mean arrival. It has only the earliest and the latest clock path of each
 pin against the input slew (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The TT figures therefore come from a timing run on
-the final netlist and parasitics of run 09 with the TT libraries alone
+the final netlist and parasitics of run 11 with the TT libraries alone
 loaded and the functional constraints read as after the clock tree, which
 measures the mean as the block's constraints do. The same run with the SS
 or the FF libraries gave the figures of the standalone file to 0.1 ps. All
@@ -232,19 +233,27 @@ the FF ones, and at TT by the TT ones of section 4.
 Paths to the outputs lose the clock reconvergence credit that the block's
 own constraints take between the launching register and the register
 nearest the mean, because a port delay given as a number shares no clock
-path with the launching register. The following table gives the figures of
-``make check-handoff-sdc`` on layout run 09 at SS, as the rebuild in
-``build/flow`` reports them. The run record of run 09 gives the same worst
-setup figures and the same loss.
+path with the launching register. So does a top register that captures an
+output, since it shares with the block's registers only the clock path
+above the block's clock pin. The layout's ECO stage therefore repairs the
+outputs with their delays counted from the clock pin, as in these files,
+and every port meets setup and hold at SS and at FF. The following table
+gives the figures of ``make check-handoff-sdc`` on layout run 11 (run
+record 11, section 3).
 
 =================================================  ===================  ==================
 Figure                                             Block's constraints  Standalone file
 =================================================  ===================  ==================
-Worst setup, ``func``, at ``egress_pixels[69]``    +13.7 ps             -3.6 ps
-Worst setup, ``shift``, from ``rst_core_n``        +253.3 ps            +253.3 ps
-Worst hold, both modes                             +28.4 ps             +28.4 ps
-Largest loss of the credit, at ``scan_out[1]``     none                 44.7 ps
-Worst setup and hold without the credit, ``func``  -11.9 ps, -42.6 ps   -11.9 ps, -42.6 ps
+Worst port setup at SS, ``func``                   +23.5 ps             +6.2 ps
+(``egress_pixels[23]``)
+Worst port hold at SS, both modes                  +45.7 ps             +28.4 ps
+(``egress_pixels[128]``)
+Worst port setup at FF, ``func``                   not judged           +127.5 ps
+Worst port hold at FF, both modes                  not judged           +6.5 ps
+(``egress_pixels[128]``)
+Worst setup, ``shift``, from ``rst_core_n``        +253.5 ps            +253.5 ps
+Largest loss of the credit, at ``scan_out[2]``     none                 35.0 ps
+Worst setup and hold without the credit, ``func``  -11.9 ps, -43.4 ps   -11.9 ps, -43.4 ps
 Largest difference without the credit              reference            under 0.001 ps
 =================================================  ===================  ==================
 
@@ -314,7 +323,7 @@ shift at 10 ns on both clocks with the tester budgets of section 5.1. The
 scan inputs are on the south edge and the scan outputs on the north edge,
 on M5, as the HDR Deinterleaver Specification, section 9.2, gives.
 
-The following table gives the chains of layout run 09 as the scan shift
+The following table gives the chains of layout run 11 as the scan shift
 check traced them, 28,309 scan flops in all. Whole clock leaves go to a
 chain, so the lengths differ. The longest chain takes 1,826 shift cycles
 (18.3 us at 100 MHz) to load. An inverting chain delivers at ``scan_out``
