@@ -395,7 +395,7 @@ signoff: final views
 CI_STEPS := ci-front check-route check-route-selftest check-slvt \
             check-slvt-selftest check-floorplan check-floorplan-selftest check-x \
             check-x-selftest check-scan check-scan-selftest check-equiv check-equiv-selftest \
-            signoff-early
+            check-handoff-sdc check-handoff-sdc-selftest signoff-early
 
 # The function checks run beside the layout.
 ci-front: signoff-function final
