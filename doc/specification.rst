@@ -348,6 +348,9 @@ Unit                      Count       Clock     Function
 ``egress_stage``          1           core      two-entry output buffer, 2:1 port multiplexer
 ========================  ==========  ========  ================================================
 
+The raw row store, the compressed pool and the decoded row store read a word
+of their macros only after they have written it, since every read costs power.
+
 5.2 Row tracking
 ----------------
 
@@ -406,7 +409,8 @@ allocator then streams the row's words from the pool, following the block
 links and freeing each block after its last word. The decoder reads the
 previous row from the other slot and writes each rebuilt 21-pixel word into
 the new slot, and the store counts the words written so that the aligner can
-read a row while it is being rebuilt. A DROPPED row at the decode pointer is
+read a row while it is being rebuilt. A row coded without the previous line
+reads nothing from the other slot. A DROPPED row at the decode pointer is
 passed over.
 
 5.5 Decoder loops
@@ -653,8 +657,9 @@ The raw row store tells the allocator which stream and row a slice serves with
 ``enc_start``, ``enc_stream`` (3 bits a slice) and ``enc_no_prev``. After an
 overflow the slice sends no more words, discards its input until the row ends
 and then raises ``enc_done`` with ``enc_dropped``. A row that ends normally is
-done when ``code_closed`` arrives. A row whose bit stream is empty does not
-occur, since every pixel has a code.
+done when ``code_closed`` arrives. Once the word with ``code_last`` has been
+taken, the slice offers no word until its next row starts. A row whose bit
+stream is empty does not occur, since every pixel has a code.
 
 8.7 Row events
 --------------

@@ -400,12 +400,12 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when some run fails or hangs. The
 following table gives the figures.
 
-=========  ==========  ==========  ==========  ===========  ===========  ==========  =====
-Draw       Original    First run   Final       Run 07       Run 08       Slices 8    Bar
-=========  ==========  ==========  ==========  ===========  ===========  ==========  =====
-All        not run     27 of 30    27 of 30    28 of 30     29 of 30     29 of 30    26
-Control    not run     17 of 20    17 of 20    17 of 20     17 of 20     18 of 20    14
-=========  ==========  ==========  ==========  ===========  ===========  ==========  =====
+=========  ==========  ==========  ==========  ===========  ===========  ==========  ===========  =====
+Draw       Original    First run   Final       Run 07       Run 08       Slices 8    Read record  Bar
+=========  ==========  ==========  ==========  ===========  ===========  ==========  ===========  =====
+All        not run     27 of 30    27 of 30    28 of 30     29 of 30     29 of 30    30 of 30     26
+Control    not run     17 of 20    17 of 20    17 of 20     17 of 20     18 of 20    18 of 20     14
+=========  ==========  ==========  ==========  ===========  ===========  ==========  ===========  =====
 
 The columns before run 07 are runs of the sign-off mutant check on the
 bench of commit 7ee75b2. Run 07 is the whole sign-off run on the RTL of
@@ -538,14 +538,15 @@ the selftest first and gave no answer in 471 s, because about half of the
 28,614 flops are still unknown after the reset rounds and a tag flop that
 powers up inverted hides the change.
 
-An undecided proof counts as no proof, so mutants 16, 99 and 106 remain
-survivors, and the figures still meet both bars. The equivalence checker also compared
+An undecided proof counts as no proof, so mutants 16, 99 and 106 remained
+survivors of these runs, and the figures still met both bars. The equivalence checker also compared
 ``encoder_slice`` alone with its copy of 99, from two cycles of ``reset``,
 and answered NOT-EQUIVALENT in 30 s. A random simulation of the two
 modules found a difference on 2 of 8 seeds of 200,000 cycles, each time
 after the encoder had been offered a word beyond the length of its row,
-which the raw row store never does. Mutant 99 can therefore be proved only
-in the block, not in the slice.
+which the raw row store never does. Mutant 99 can therefore not be proved
+in the slice alone, but only with the raw row store's rules on its inputs,
+as below.
 
 Mutant 107 is not in the eight-slice draw. The same line's condition stuck
 at 1 in the logic of ``enc_entry`` (mutant 101) was proved by the mutant
@@ -553,6 +554,105 @@ check itself and replaced. No proof of 107 was run, because the mutant
 leaves ``slice_up_valid`` at its power-up value and the equivalence checker lets an
 unreset flop power up at either value. By a reading of the RTL, a start of
 zero then skips every previous-line read and changes the codes.
+
+Each of mutants 16 and 106 breaks a rule that the HDR Deinterleaver
+Specification states for its unit, and two kinds of check now test these
+rules. The sign-off bench may not reach inside the design, and the mutant
+check and the gate-level runs simulate flat netlists, so only the macro
+models see inside the block in every sign-off run.
+
+- Macro read record. The model of ``fakeram7_256x256`` counts each read of
+  a word that has not been written since power-on, from the end of the
+  bench's power-on reset, and the bench fails a run that counted one. By
+  section 5.1 of the specification the raw row store, the compressed pool
+  and the decoded row store read only words that they have written. A
+  random start can enable any macro before the core reset has
+  acted, so the record starts only after it.
+- Unit interface checks. ``tb/hdr_deinterleaver_checks.sv`` is bound into
+  every encoder slice and into the decoded row store. The slice check fails
+  when a word is offered after the word with ``code_last`` has been taken and
+  before the slice's next ``enc_start`` (section 8.6). The store check fails
+  when a decoder slice whose row started with ``dec_no_prev`` set is offered
+  a previous-row word before its ``dec_done`` (section 8.9). Only
+  ``tb/run_bench.sh`` builds these checks, since they bind into the units.
+
+On the frozen RTL all 12 runs of ``tb/run_bench.sh`` pass with both kinds
+of check (12 passed, 0 failed). The sign-off function checks
+(``--only function``) pass with the read record: design 14 of 14 items,
+bench 16 of 16, gatesim 24 of 24 from three random starts and all ones on
+both netlists, and coverage with 2068 of 2068 lines and 981 of 981
+branches. Each check was seen to fail on a copy of the RTL that carries its
+mutant, made by the edits of ``make mutant-proofs``, as the following table
+gives.
+
+=============================  =====================================================
+Copy of the RTL                Outcome
+=============================  =====================================================
+``up_active_always`` (16)      the store check fails in 10 of the 12 runs, at decoder
+                               slice 1 (``workload`` and ``capacity`` pass); in the
+                               sign-off mutant check the read record fails ``basic``
+                               with 2 reads of never-written words, the first at
+                               address 80 of decoded macro 5
+``carry_final_at_word_end``    the slice check fails in ``lost_late`` and ``random``,
+(106, every slice)             at encoder slice 0 both times
+=============================  =====================================================
+
+The sign-off mutant check alone (``--only mutants``, on the frozen RTL and
+the bench with the read record) then caught 30 of 30 mutants over all
+modules and 18 of 20 in control logic, with one more proved equivalent by
+the check itself. This is the Read record column of the first table. Mutant
+16 was caught in ``basic``, and 99 and 106 survived. The mutant check of the
+function run gave the same figures and survivors.
+
+The following table gives the outcome of each survivor of the Slices 8 column.
+
+======  ===========  ==================================================================
+Mutant  Outcome      Evidence
+======  ===========  ==================================================================
+16      caught       the sign-off mutant check alone, 30 of 30 and 18 of 20, caught in
+                     ``basic`` by the read record; the store check as well, in RTL runs
+99      undecided    the slice under the rules of section 8.5, below: no answer from the
+                     equivalence checker in 515 s, nor from ABC in 1800 s
+106     caught in    the slice check, in ``lost_late`` and ``random``; a survivor of the
+        RTL runs     sign-off mutant check, which cannot bind the check into its netlist
+======  ===========  ==================================================================
+
+Mutant 99 is not reached in the 12 runs, and no rule of the specification
+tells it apart, since a carry register loaded during a flush is read only
+into a packer that is cleared before it is sent. It was therefore compared
+in the encoder slice with the raw row store's rules of section 8.5 of the
+specification on its inputs (``tb/encoder_slice_env.v``): a row starts only
+on an idle slice and brings ``ceil(width / 21)`` words. Without these rules
+the slice takes a word past the row end, as the random simulation above
+showed. The following table gives the results, all with ``scan_en`` low.
+The equivalence checker starts from two cycles of ``reset`` with the
+unreset flops equal on both sides, and ABC from a start of zeros.
+
+====================================  ==============  =======  =========================
+Search                                Verdict         Wall     Threads
+====================================  ==============  =======  =========================
+equivalence checker, mode reset       undecided       515 s    2
+ABC property-directed reachability    undecided       1800 s   1
+bounded search, ``code_abort``        not equal,      1 s      1
+without its overflow term             frame 2
+bounded search, mutant 106            no answer,      300 s    1
+                                      12 frames
+====================================  ==============  =======  =========================
+
+The equivalence checker pairs the carry registers by name, and they do
+differ. ABC's signal correspondence left 865 of the miter's 2528 flops,
+and the reachability search had reached frame 17 when its budget ended.
+For ABC the harness turns each flop behind a clock gate into a flop
+with the gate's enable, which is what the ICG does when its enable settles
+while the clock is low. ``make mutant-slice-proofs`` runs the search, and
+``make mutant-slice-proofs-selftest`` requires the bounded search to find
+the changed ``code_abort``, which shows at a port two cycles after a row
+starts. Mutant 106 needs a row of at least 11 pixels and about 20 cycles,
+which the bounded search did not reach. The first miters of this harness
+masked the bits at which the golden side was 0, so that no difference
+could be found in them. The selftest showed it, and those results were
+discarded. Mutant 99 therefore stays undecided, and a survivor of the
+sign-off mutant check.
 
 9 Cases of the second review
 ============================

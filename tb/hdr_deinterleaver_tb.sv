@@ -2387,9 +2387,13 @@ module hdr_deinterleaver_tb;
     model_core_reset();
     #2;
     power_on_reset();
+    fakeram7_256x256_reads::checked = 1'b1;
     run_test();
     wait_quiet();
     expect_no_status_pending();
+    if (fakeram7_256x256_reads::unwritten != 0)
+      fail($sformatf("%0d reads of macro words never written, the first %s",
+                     fakeram7_256x256_reads::unwritten, fakeram7_256x256_reads::first_unwritten));
     if (expected.size() != 0)
       fail($sformatf("%0d triplet rows never left", expected.size()));
     $display("RUN %s: %0d rows, %0d status packets, %0d short beats, worst latency %0d core cycles, %0.1f us",

@@ -15,6 +15,11 @@ read_design() {
 }
 top=$(read_design "[d['bench']['top']]")
 sources=$(read_design "d['files'] + d['bench']['files']")
+
+# The unit checks are bound into the RTL, so they stay out of design.json:
+# the sign-off bench must not reach inside the design, and its netlists
+# have no units to bind to.
+sources="$sources tb/hdr_deinterleaver_checks.sv"
 period=$(read_design "[str(d['clocks'][0]['period_ns'])]")
 mapfile -t runs < <(read_design "d['bench']['plusargs']")
 
