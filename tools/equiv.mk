@@ -255,6 +255,9 @@ edits = {
     'carry_final_at_word_end': ('encoder_slice.v', 376,
         "carry_final <= s4_last & (next_fill[7:0] != 8'd0);",
         'carry_final <= s4_last;'),
+    'code_abort_on_overflow': ('encoder_slice.v', 113,
+        'code_abort <= abort_taken & ~dropping & ~code_overflow;',
+        'code_abort <= abort_taken & ~dropping;'),
     'scan_out_one': ('hdr_deinterleaver.v', 628,
         "assign scan_out = 16'd0;",
         "assign scan_out = 16'd1;"),
@@ -357,4 +360,118 @@ mutant-proofs-selftest: $(MUTANT_DIR)/$(MUTANT_BAD)/result.txt
 	case $$status in \
 	  1) echo "mutant-proofs-selftest: the changed scan_out was found, as it must";; \
 	  *) echo "mutant-proofs-selftest: FAIL, eqcheck ended with exit $$status, not 1"; exit 1;; \
+	esac
+
+# ----------------------------------------------------------------------
+# Mutant proofs in the encoder slice
+# ----------------------------------------------------------------------
+# The carry mutant is compared in the slice alone, under the raw row
+# store's rules of section 8.5 of the specification: a row starts only
+# on an idle slice and brings ceil(width / 21) words. tb/encoder_slice_env.v
+# holds these rules. Without them the slice takes a word past the row
+# end, and the mutant then differs.
+#
+# eqcheck gave no answer on this harness (exit 2 after 515 s of 600 on
+# 2 threads), because it pairs the carry registers by name and they do
+# differ. Yosys and ABC stand in. Each flop behind a clock_gate becomes a
+# flop with that gate's enable on the ungated clock, which is what the
+# ICG does when the enable settles while the clock is low, and scan_en
+# is low. The miter starts from zeros, and ABC's property-directed
+# reachability searches for an invariant. The selftest drops the
+# overflow term of code_abort in the same harness, where a bounded search
+# must find the difference in two cycles. The carry_final mutant was
+# tried first and gave no answer, because the bounded search reached 12
+# of the 20 or more cycles that it needs in 300 s.
+SLICE_PROOF_DIR ?= $(MUTANT_DIR)/slice
+SLICE_PROOF_S   ?= 1800
+SLICE_NAMES     := carry_in_flush
+SLICE_BAD       := code_abort_on_overflow
+SLICE_ENV       := tb/encoder_slice_env.v
+
+.PHONY: mutant-slice-proofs mutant-slice-proofs-selftest
+
+# Flops behind a clock gate become enabled flops on the gate's clock
+define SLICE_ENABLES
+import json, sys
+
+path = sys.argv[1]
+design = json.load(open(path))
+for module in design['modules'].values():
+    cells = module['cells']
+    gates = [name for name, cell in cells.items() if cell['type'] == 'clock_gate']
+    gated = {cells[name]['connections']['gated_clk'][0]: cells[name] for name in gates}
+    moved = 0
+    for cell in cells.values():
+        gate = gated.get(cell['connections'].get('CLK', [None])[0])
+        if gate is None:
+            continue
+        if cell['type'] != '$$dff' or int(str(cell['parameters']['CLK_POLARITY']), 2) != 1:
+            sys.exit('slice: %s behind a clock gate is not a rising-edge $$dff' % cell['type'])
+        cell['type'] = '$$dffe'
+        cell['parameters']['EN_POLARITY'] = '1'
+        cell['connections']['EN'] = gate['connections']['enable']
+        cell['port_directions']['EN'] = 'input'
+        cell['connections']['CLK'] = gate['connections']['clk']
+        moved += 1
+    for name in gates:
+        del cells[name]
+    if gates:
+        print('slice: %d clock gates, %d flops moved to enables' % (len(gates), moved))
+json.dump(design, open(path, 'w'))
+endef
+export SLICE_ENABLES
+
+# $(1) folder that holds encoder_slice.v, $(2) JSON written
+slice_read = yosys -q -l $(2).log -p "read_verilog $(1)/clock_gate_box.v $(1)/encoder_slice.v \
+  $(abspath $(SLICE_ENV)); hierarchy -top encoder_slice_env; proc; flatten; opt_clean; write_json $(2)"
+
+# $(1) ABC search, $* the mutant
+define slice_run
+@rm -rf $(@D); mkdir -p $(@D)/golden $(@D)/mutant
+@for side in golden mutant; do \
+  cp $(abspath rtl/encoder_slice.v) $(@D)/$$side/; \
+  printf '(* blackbox *)\nmodule clock_gate (input clk, input enable, input test_enable, output gated_clk);\nendmodule\n' \
+    > $(@D)/$$side/clock_gate_box.v; \
+done
+@python3 -c "$$MUTANT_EDIT" $* $(@D)/mutant
+@cd $(@D) && for side in golden mutant; do \
+  $(PIN_CPUS) $(call slice_read,$$side,$$side.json) || exit 1; \
+  python3 -c "$$SLICE_ENABLES" $$side.json || exit 1; \
+done
+@cd $(@D) && $(PIN_CPUS) yosys -q -l miter.log -p "read_json golden.json; rename encoder_slice_env gold; \
+  design -stash gold; read_json mutant.json; rename encoder_slice_env gate; design -stash gate; \
+  design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; \
+  miter -equiv -flatten gold gate miter; hierarchy -top miter; opt -fast; \
+  setundef -undriven -zero; setundef -zero -init; techmap; opt -fast; dffunmap; abc -g AND; \
+  opt_clean; write_aiger -zinit miter.aig" > /dev/null 2>&1 || { echo "slice: no miter, see $(@D)/miter.log"; exit 1; }
+@cd $(@D) && $(PIN_CPUS) yosys-abc -c "read_aiger miter.aig; strash; print_stats; scorr; print_stats; $(1)" \
+  > abc.log 2>&1; \
+if grep -q '^Property proved' abc.log; then status=0; verdict=proved; \
+elif grep -q 'was asserted in frame' abc.log; then status=1; verdict="not equivalent"; \
+else status=2; verdict=undecided; fi; \
+echo "$* $$status $$verdict" > $@; \
+echo "mutant $* in the slice: $$verdict ($(@D)/abc.log)"; \
+grep -h 'i/o =\|asserted in frame\|^Property\|No output asserted' abc.log | sed 's/\x1b\[[0-9;]*m//g'
+endef
+
+$(SLICE_PROOF_DIR)/proof/%/result.txt: mutant-rerun
+	$(call slice_run,pdr -T $(SLICE_PROOF_S))
+
+$(SLICE_PROOF_DIR)/selftest/%/result.txt: mutant-rerun
+	$(call slice_run,bmc3 -T 300)
+
+mutant-slice-proofs: $(foreach name,$(SLICE_NAMES),$(SLICE_PROOF_DIR)/proof/$(name)/result.txt)
+	@failed=0; \
+	for name in $(SLICE_NAMES); do \
+	  read -r mutant status verdict < $(SLICE_PROOF_DIR)/proof/$$name/result.txt; \
+	  printf 'mutant-slice-proofs: %-26s %s\n' $$name "$$verdict"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "mutant-slice-proofs: FAIL, not every mutant was proved"; exit 1; }
+
+mutant-slice-proofs-selftest: $(SLICE_PROOF_DIR)/selftest/$(SLICE_BAD)/result.txt
+	@read -r mutant status verdict < $<; \
+	case $$status in \
+	  1) echo "mutant-slice-proofs-selftest: the changed code_abort was found, as it must";; \
+	  *) echo "mutant-slice-proofs-selftest: FAIL, the search ended $$verdict, not with a counterexample"; exit 1;; \
 	esac
