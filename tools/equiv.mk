@@ -170,15 +170,16 @@ check-equiv: $(call stage_db,eco)
 # ----------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------
-# The buffer that drives egress_valid becomes an inverter of the same
-# drive in the copy. eqcheck must then report the netlist not equivalent
+# The buffer that drives egress_valid becomes an INVx8 inverter in the
+# copy, since the ECO may size that buffer to a drive that has no
+# inverter (BUFx12 in run 11). eqcheck must then report the netlist not equivalent
 # (exit 1). No answer (exit 2) fails the test as well, since it does not
 # show that the check can see a fault. An AND gate changed to an OR gate
 # in the data cone of u_splitter.raw_pixels gave no answer (exit 2) in
 # 30 minutes, so the fault sits at a port, where eqcheck decides it.
 EQUIV_BAD_DIR  := $(EQUIV_DIR)/selftest
 EQUIV_BAD_PORT := egress_valid
-EQUIV_BAD_SED   = -e "s/^ BUF\(x[0-9]*\)f*\(_ASAP7_75t_[LR]\) $$gate (/ INV\1\2 $$gate (/"
+EQUIV_BAD_SED   = -e "s/^ BUFx[0-9]*f*\(_ASAP7_75t_[LR]\) $$gate (/ INVx8\1 $$gate (/"
 
 check-equiv-selftest: $(call stage_db,eco)
 	@$(MAKE) --no-print-directory check-equiv-synth-selftest
