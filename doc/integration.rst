@@ -117,7 +117,7 @@ removed to ``build/kit/slvt_removed.txt``. The kit is made again when the
 script or the platform path changes.
 
 The following table gives what the script removed in the kit that the
-rebuild of run 09 used.
+release run 12 used.
 
 =====================  =====  =====================================================
 Removed                Count  Items
@@ -133,7 +133,7 @@ Cells from mixed LEFs  13     ``DFFHQNH2V2X``, ``DFFHQNV2X`` and ``DFFHQNV4X`` i
 
 The layout reads the LVT and RVT libraries of the kit (INVBUF, SIMPLE, AO,
 OA and SEQ) and the views of the two macros. A top that reads the block's
-netlist needs the same libraries. The SLVT check of sign-off run 10 found
+netlist needs the same libraries. The SLVT check of release run 12 found
 no SLVT cell in the routed database.
 
 4 Clocks
@@ -174,8 +174,8 @@ each clock pin.
 The top's clock tree must clock the registers that face the block's ports
 later than the block's clock pin by the insertion delay, so that they are
 balanced with the block's registers. A top tree builder is given each
-clock pin as a sink with that delay at the corner where it balances. Sign-off
-run 10 measured the skew between the registers at the block's ports as
+clock pin as a sink with that delay at the corner where it balances. Release
+run 12 measured the skew between the registers at the block's ports as
 26.7 ps on ``clk_core`` and 1.9 ps on ``clk_ingress`` at SS, against limits
 of 45.5 ps and 71.4 ps. The HDR Deinterleaver Specification, section 9.4,
 describes the block's own trees.
@@ -328,7 +328,7 @@ check traced them, 28,309 scan flops in all. Whole clock leaves go to a
 chain, so the lengths differ. The longest chain takes 1,826 shift cycles
 (18.3 us at 100 MHz) to load. An inverting chain delivers at ``scan_out``
 the complement of the bits that entered at ``scan_in``. The scan check of
-sign-off run 10 shifted all 16 chains.
+release run 12 shifted all 16 chains.
 
 =========  =====  ==========
 Chain      Flops  Inverting
@@ -357,7 +357,7 @@ Chain      Flops  Inverting
 The block has one supply, ``VDD`` and ``VSS``, with its pins on M9. Its
 grid runs from M1 to M9 as the HDR Deinterleaver Specification, section
 9.3, gives. The sign-off limit of static IR drop is 2% on each rail.
-Sign-off run 10 fed each supply over the block's M9 pins, so its figures
+Release run 12 fed each supply over the block's M9 pins, so its figures
 cover the block's grid alone. The drop of the top's grid up to those pins
 adds to the block's, so the two together must stay within 2%, and the top
 must keep its own drop at the pins within the rest. The following table
@@ -367,21 +367,21 @@ gives the figures.
 Figure                         Value                                            Source
 =============================  ===============================================  ===========
 Supply pins                    21 ``VDD`` and 21 ``VSS`` straps on M9, 1.6 um   abstract,
-                               wide at 21.6 um pitch, across the core height    run 09
+                               wide at 21.6 um pitch, across the core height    run 11
 Static IR drop limit           2% on each rail, block and top together          sign-off
                                                                                 limits
-IR drop in the block           1.24% on ``VDD``, 1.09% on ``VSS`` (estimate)    run 10
-Left to the top                0.76% on ``VDD``, 0.91% on ``VSS``               run 10
-Power on the workload, TT      179.1 mW (estimate)                              run 10
+IR drop in the block           1.24% on ``VDD``, 1.09% on ``VSS`` (estimate)    run 12
+Left to the top                0.76% on ``VDD``, 0.91% on ``VSS``               run 12
+Power on the workload, TT      179.1 mW (estimate)                              run 12
 =============================  ===============================================  ===========
 
 9 Routing and keep-outs
 =======================
 
 Signals and clock trees are routed on M2 to M7 (HDR Deinterleaver
-Specification, section 9.5), and sign-off run 10 found no net above M7.
+Specification, section 9.5), and release run 12 found no net above M7.
 The following table gives the use of each layer and the pins on it, as the
-abstract of run 09 shows them.
+abstract of run 11 shows them.
 
 =====  =============================================  ==================================================
 Layer  Use in the block                               Pins
@@ -423,14 +423,14 @@ estimates.
 ===========================  ==============================================  ===
 Figure                       Value                                           Run
 ===========================  ==============================================  ===
-Timing at the macros         worst hold +4.9 ps at FF, from                  10
-                             ``u_pool.column_write_data[1][45]`` to a pool
-                             macro's ``wd_in[45]``
-Power on the workload, TT    179.1 mW                                        10
-Static IR drop               1.24% on ``VDD``, 1.09% on ``VSS``              10
+Timing at the macros         worst hold +3.7 ps at FF, from                  12
+                             ``u_pool.column_write_data[1][90]`` to a pool
+                             macro's ``wd_in[90]``
+Power on the workload, TT    179.1 mW                                        12
+Static IR drop               1.24% on ``VDD``, 1.09% on ``VSS``              12
 ===========================  ==============================================  ===
 
 No path from an input port or to an output port starts or ends at a macro,
-as a timing run on the netlist of run 09 found, and the insertion delays
+as a timing run on the final netlist of run 11 found, and the insertion delays
 leave the macros out. The port timing and the insertion delays therefore
 do not rest on the macro views.
