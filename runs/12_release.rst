@@ -117,7 +117,20 @@ The DRC deck ran on 267 of 1334 windows, and the 152,241 markers in the 14
 rules that stock blocks also break were not judged, as the command
 reports.
 
-3 Not done
+3 CI
+====
+
+``.ci/run`` in a clean clone of commit 14ba7a3 (the release candidate with
+this run's record) with an empty home folder passed 15 of 16 steps. The
+equivalence selftest failed: the ECO had sized the buffer that drives
+``egress_valid`` to BUFx12, the selftest's bad copy named INVx12, which no
+library holds, and the checker rejected the copy (exit 3) instead of
+finding it unequal. Commit 2f504c1 makes the copy an INVx8. On the working
+build its selftest then found both bad copies NOT-EQUIVALENT, and
+``.ci/run`` in a clean clone of 2f504c1 passed all 16 steps in 21.2
+minutes, with the final DEF and netlist digests of this run.
+
+4 Not done
 ==========
 
 Only the windows of the DRC deck that the command draws were checked. The

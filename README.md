@@ -7,30 +7,27 @@ every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, eight codec
 slices (four encoders and four decoders) and 89,547 synthesized standard
-cells (113,368 placed without taps, in layout run 09).
+cells (112,983 placed without taps, in layout run 11).
 
-![Placement of run 09, cells by unit, macros by column](runs/images/run_09_placement.png)
+![Placement of run 11, cells by unit, macros by column](runs/images/run_11_placement.png)
 
-**Signed off at eight slices.** The whole sign-off run 10 (`make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of commit e9d8a54, on the layout
-of run 09) ended in `SIGNOFF PASS hdr_deinterleaver: 29 passed` in 53
-minutes and rewrote `runs/signoff.csv`. Of the project's own checks that
-followed in the same call, the SLVT, floorplan, routed-database, scan and
-four-state checks passed, and the one-step equivalence check gave no
-answer in its budget. The equivalence check now proves in two steps
-(synthesis netlist against the RTL, then the last netlist against the
-synthesis netlist); at commit 9626f6f it passed on the same build, and at
-commit 4c0196c all the own checks passed again there, as
-[run record 10](runs/10_signoff_eight_slices.rst) gives. `signoff/pending`
-is empty. The figures below come from run 10 unless the table names
-another.
+**Release 1.0.** Commit 0430d63, tagged `v1.0`, is signed off. In one
+clean clone with an empty home folder and an empty build folder, `make
+signoff SIGNOFF_FLAGS=--record` built the layout of run 11 and ended in
+`SIGNOFF PASS hdr_deinterleaver: 29 passed` in 51.5 minutes, and every own
+check that followed passed. `make handoff` then listed every view, and the
+committed views equal the built ones. `signoff run
+signoff/hdr_deinterleaver.toml --release` ended in `SIGNOFF PASS
+hdr_deinterleaver: 30 passed` in 43 minutes, its record check included,
+with nothing in `signoff/pending` or `tb/pending` ([run record
+12](runs/12_release.rst)). The figures below come from run 12 unless the
+table names another. The commits after 0430d63 change only the sign-off
+record that run 12 wrote, the equivalence selftest (for CI) and documents.
 
-**Re-freeze.** The RTL changed from six to eight slices at commit 54b7d4e,
-for size alone (HDR Deinterleaver Specification, section 4.2), and is
-frozen again there. An RTL change now needs a reason from a report, a
-review or a failing test. The outline that 62% utilization at 1.6:1 gives
-for it is in the table below and in
-[run record 09](runs/09_eight_slices.rst).
+**Freeze.** The RTL is frozen at commit 54b7d4e (eight slices), and the
+outline of that freeze is frozen in the flow settings: a change of
+synthesis settings moves the utilization, never the die. An RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -40,33 +37,34 @@ measured result, with the run and commit that gave it. Run records are in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 0 | +18.4 ps (func, SS), 36 of 36 slack items | 10, e9d8a54 |
-| Hold in both modes, also at FF | slack >= 0 | +4.9 ps (func, FF, macro write data) | 10, e9d8a54 |
-| Clock slew at TT, port skew | 60 ps, 45.5 ps | 28.4 ps, 26.7 ps | 10, e9d8a54 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 10, e9d8a54 |
-| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 10, e9d8a54 |
-| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 10, e9d8a54 |
-| Short-beat latency, no contention | <= 10 core cycles | 7 | 10, e9d8a54 |
-| L/M capacity | 2.55 pixels a cycle at the ingress peak | 4 pixels a cycle (57% margin) | 10, e9d8a54 |
-| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 10, e9d8a54 |
-| Coverage | 90% of lines and branches | 100% and 100% | 10, e9d8a54 |
-| Mutants | bars of sign-off | 29 of 30, control 18 of 20 | 10, e9d8a54 |
-| Cells, synthesized | 85,000 planned | 89,547 standard cells and 25 macros | 09, 54b7d4e |
-| Outline at freeze | 1.6:1, 62% at floorplan | die 458.298 x 287.820 um (131,907.3 um2), core 453.978 x 283.500 um, 62.00% | check-floorplan, 09 |
-| Cell and macro area at freeze | measured | 14,837.2 um2 of cells, 64,961.3 um2 of macros | check-floorplan, 09 |
-| Cell area, routed | measured | 19,905 um2 without taps | 10, e9d8a54 |
-| Pins | ingress west, egress east | met | check-floorplan, 10 |
-| Routing layers | signals M1 to M7 | met, 0 nets above M7 | 10, e9d8a54 |
-| Global routing, router | no overflow, no DRC violation | 0 and 0 | 09, 0ff2e8e |
-| SLVT cells in the routed database | 0 | 0 | check-slvt, 10 |
-| DRC deck | no rule beyond a stock block's | pass | 10, e9d8a54 |
-| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 10, e9d8a54 |
-| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 10, e9d8a54 |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl; check-equiv in two steps) | 10, e9d8a54 and 9626f6f |
-| Static IR drop | 2% per rail | 1.24% VDD, 1.09% VSS (estimate) | 10, e9d8a54 |
-| Power on the workload, TT | measured | 179.1 mW (estimate) | 10, e9d8a54 |
-| Scan chains shift | every chain | 16 of 16 (check-scan) | 10, e9d8a54 |
-| No control output unknown after reset | four-state run | pass, 4 seeds, and 8 seeds with `clk_ingress` stopped at power-on (check-x) | 10, e9d8a54 |
+| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 0 | +20.5 ps (func, SS), 36 of 36 slack items | 12, 0430d63 |
+| Hold in both modes, also at FF | slack >= 0 | +3.7 ps (func, FF, macro write data) | 12, 0430d63 |
+| Ports as the top times them, standalone constraints | slack >= 0 at every port | +6.2 ps setup at SS, +6.5 ps hold at FF (check-handoff-sdc, both modes) | 12, 0430d63 |
+| Clock slew at TT, port skew | 60 ps, 45.5 ps | 29.0 ps, 26.7 ps | 12, 0430d63 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 12, 0430d63 |
+| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 12, 0430d63 |
+| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 12, 0430d63 |
+| Short-beat latency, no contention | <= 10 core cycles | 7 | 12, 0430d63 |
+| L/M capacity | 2.55 pixels a cycle at the ingress peak | 4 pixels a cycle (57% margin) | 12, 0430d63 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 12, 0430d63 |
+| Coverage | 90% of lines and branches | 100% and 100% | 12, 0430d63 |
+| Mutants | bars of sign-off | 30 of 30, control 18 of 20 | 12, 0430d63 |
+| Cells, synthesized | 85,000 planned | 89,547 standard cells and 25 macros | 12, 0430d63 |
+| Outline | 1.6:1, 62% at floorplan, die at most 131,908 um2 | die 458.298 x 287.820 um (131,907.3 um2), core 453.978 x 283.500 um, 62.00% | check-floorplan, 12 |
+| Cell and macro area at the floorplan | measured | 14,837.2 um2 of cells, 64,961.3 um2 of macros | check-floorplan, 11 |
+| Cell area, routed | measured | 19,897.5 um2 without taps | 12, 0430d63 |
+| Pins | ingress west, egress east | met | check-floorplan, 12 |
+| Routing layers | signals at most M7 | met, 0 nets above M7 | 12, 0430d63 |
+| Global routing, router | no overflow, no DRC violation | 0 and 0 | 11, 6800fa2 |
+| SLVT cells in the routed database | 0 | 0 | check-slvt, 12 |
+| DRC deck | no rule beyond a stock block's | pass | 12, 0430d63 |
+| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 12, 0430d63 |
+| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 12, 0430d63 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl; check-equiv in two steps) | 12, 0430d63 |
+| Static IR drop | 2% per rail | 1.24% VDD, 1.09% VSS (estimate) | 12, 0430d63 |
+| Power on the workload, TT | measured | 179.1 mW (estimate) | 12, 0430d63 |
+| Scan chains shift | every chain | 16 of 16 (check-scan) | 12, 0430d63 |
+| No control output unknown after reset | four-state run | pass, 4 seeds, and 8 seeds with `clk_ingress` stopped at power-on (check-x) | 12, 0430d63 |
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -78,47 +76,45 @@ Closed: the specification with its floorplan and clocking, the integration
 notes, the interface, the reference model, the two protocol models, the RTL
 of every unit at eight slices (frozen at commit 54b7d4e), the testbench,
 the layout to GDS with no global-route overflow and no router DRC
-violation, and the whole sign-off run with every check passed or not
-applicable. The cells that the flow adds after synthesis are accounted by
-stage and kind, and the hold cells on shift paths fell from 11,979 to
-1,286 with the chains stitched along the clock tree's leaves (run 09,
-section 3). `make images` draws a placement view by unit and a routed
-view by layer. CI routes the full design and proves the last netlist
-equal to the RTL, in 19.6 minutes on commit 9626f6f. The five cases of the second design review (HDR
-Deinterleaver Design Review, section 2) each have a directed check, and
-each passed again at eight slices in run 10.
+violation, the whole sign-off run and the release run with every check
+passed or not applicable, and the hand-off views. The standalone
+constraints of both modes close at every port as the top times them:
++6.2 ps of setup at SS and +6.5 ps of hold at FF at the worst ports, where
+the first read-back gave -3.6 ps (run 11, section 3). The outline is
+frozen at the die of the freeze (131,907.3 um2, goal at most 131,908).
+Mutant 16 is now caught by a read record in the macro model (all 30 of
+30). The five cases of the second design review (HDR Deinterleaver Design
+Review, section 2) each have a directed check, and each passed again in
+run 12.
 
 Open:
 
-- The `clk_core` latency rose from 452.2 ps (run 06, six slices) to
-  517.0 ps at SS, 457.7 ps of it in the tree builder's own tree from the
-  root to the clock gates; skew fell from 58.3 to 42.5 ps, above the
-  tree builder's 30 ps target. A minimum register count per gate in
-  synthesis was not tried (run 09, section 4).
-- The mutants 16, 99 and 106 survive; their proofs gave no answer in
-  900 s, as the HDR Deinterleaver Verification, section 8.3, explains.
-- The own check-equiv of the `make signoff` call at e9d8a54 gave no answer
-  in 1,800 s in one step; the two-step check that replaced it, and every
-  other own check, passed on the same build at commit 4c0196c, but no
-  whole `make signoff` ran after e9d8a54.
-- The standalone hand-off constraints lose the clock reconvergence credit
-  on outputs: -3.6 ps of setup at `egress_pixels[69]`, where the block's
-  own constraints give +13.7 ps (HDR Deinterleaver Integration Notes,
-  section 5.2).
+- The `clk_core` latency is 517.0 ps at SS, 457.7 ps of it in the tree
+  builder's own tree from the root to the clock gates, and its skew
+  42.5 ps, above the tree builder's 30 ps target. A minimum of 16 bits an
+  enable in synthesis took 28 ps off the latency but missed setup by
+  69 ps at global routing, and larger gates made the tree deeper, so the
+  synthesis settings are unchanged (run 11, section 5).
+- Holding the ingress logic in the strip west of the raw store did not
+  close at global routing and was not kept (run 11, section 4).
+- Mutant 106 is caught by bound unit checks in the RTL runs of
+  `tb/run_bench.sh`, which the sign-off bench cannot carry, so it survives
+  the sign-off mutant check. Mutant 99 survives, and its proof in the
+  encoder slice under the raw store's rules is undecided (HDR
+  Deinterleaver Verification, section 8.3). The mutant figures meet both
+  bars.
 - The sign-off checks frozen, levels and faults did not apply: nothing is
   frozen, no macro is a hardened block and no project-special fault is
-  listed. The DRC deck ran on the windows that the command draws (267 of
-  1334). The timing models of the hand-off views leave out the exceptions
-  that name a `-through` or `-to` point, so they time those paths more
-  tightly than the block's constraints. The specification's limits give
-  the scan ports no budget, so the sign-off configuration gives `scan_in`
-  and `scan_out` 30% of the shift clock outside the block in both modes;
-  no limit was loosened for it.
-- A clean-clone run of commit 109e7cb failed 4 of 14 CI steps, on the
-  scan port buffers, the chain check and the one-step equivalence. Each
-  was mended, and CI on commit 9626f6f passed 14 of 14; the synthesis
-  case of the equivalence selftest (commit 59cc735) ran in the working
-  build only (run 10, section 3).
+  listed. The DRC deck ran on the windows that the command draws
+  (267 of 1334). The timing models of the hand-off views leave out the
+  exceptions that name a `-through` or `-to` point, so they time those
+  paths more tightly than the block's constraints. The specification's
+  limits give the scan ports no budget, so the sign-off configuration
+  gives `scan_in` and `scan_out` 30% of the shift clock outside the block
+  in both modes; no limit was loosened for it.
+- The macros have a typical timing view only, so timing through them,
+  power and IR drop are estimates (HDR Deinterleaver Integration Notes,
+  section 10).
 
 ## Build and test
 
@@ -131,23 +127,27 @@ signoff/hdr_deinterleaver.toml --only lock,design,bench,coverage,mutants`)
 beside the layout at full size to GDS, then the project's own checks of the
 routed database (against `signoff/pending`), SLVT cells, floorplan and
 scan targets, the four-state reset check, the scan shift simulation, the
-equivalence proof of the last netlist, and `signoff run --early` on the
-placed design. Each check has a selftest that must see it fail on a bad
-input. A run of `.ci/run` in a clean clone of commit 9626f6f with an empty
-home folder passed all 14 steps in 19.6 minutes on this machine. It built
-the final DEF and netlist byte for byte as runs 09 and 10 had (MD5
-`6a4d18c29efe` and `0a52faf3ecb6`, first twelve digits), so the
-signed-off layout is rebuilt from committed files. Commit 59cc735 added a
-second case to the equivalence selftest, which no clean-clone CI run has
-run yet. Outside a
-checkout that has the locked limits beside it, the lock comparison of the
-function checks is reported as not applicable.
+equivalence proof of the last netlist, the standalone hand-off
+constraints, and `signoff run --early` on the placed design. Each check
+has a selftest that must see it fail on a bad input. A run of `.ci/run` in a clean clone of commit 2f504c1 with an empty
+home folder passed all 16 steps in 21.2 minutes on this machine, and built
+the final DEF and netlist byte for byte as runs 11 and 12 had (MD5
+`21768724898b` and `c0c3f80b8236`, first twelve digits). The run before it,
+on commit 14ba7a3, failed the equivalence selftest alone, whose bad copy
+named an inverter that no library holds once the ECO had sized the port
+buffer; commit 2f504c1 mends the copy (run 12, section 3).
+Outside a checkout that has the locked limits beside it, the lock
+comparison of the function checks is reported as not applicable.
 
 `make signoff` builds the layout, runs the whole sign-off and then the own
-checks; `make signoff SIGNOFF_FLAGS=--record` also rewrites
-`runs/signoff.csv`, which the sign-off command generates. `make handoff`
-builds the views for integration (GDS, DEF, netlist, SPEF, abstract LEF
-and a timing model at SS, TT and FF) and lists them with the constraints.
+checks, the hand-off constraint check included; `make signoff
+SIGNOFF_FLAGS=--record` also rewrites `runs/signoff.csv`, which the
+sign-off command generates, and `signoff run
+signoff/hdr_deinterleaver.toml --release` then applies the release bars.
+`make handoff` builds the views for integration (GDS, DEF, netlist, SPEF,
+abstract LEF, a timing model at SS, TT and FF, and the standalone
+constraints of each mode) and lists them; the HDR Deinterleaver
+Integration Notes describe them.
 `make model` runs the protocol models, outside CI.
 
 The project needs the installed `signoff` command (the sign-off), the
