@@ -26,7 +26,7 @@ export FLOW_DIR := $(abspath flow)
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-route check-route-selftest \
         route-verdict-bad signoff-function signoff-early signoff ci ci-front model cases views handoff \
-        images cell-account strip-density clock-report clean FORCE
+        images cell-account strip-density clock-report clock-insertion clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -54,11 +54,12 @@ $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,place_global,flow/place_global.tcl flow/pins.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,place_detail,flow/place_detail.tcl $(SDC_FILES) $(FLOW_COMMON),))
-$(eval $(call stamp,cts,flow/cts.tcl flow/scan_chains.tcl $(FLOW_HOOK_FILES) $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,clock_tree,flow/clock_tree.tcl $(FLOW_HOOK_FILES) $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,cts,flow/cts.tcl flow/clock_procs.tcl flow/scan_chains.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,route_global,flow/route_global.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,route_detail,flow/route_detail.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,finish,flow/finish.tcl $(SDC_FILES) $(FLOW_COMMON),))
-$(eval $(call stamp,eco,flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,eco,flow/eco.tcl flow/clock_procs.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,gds,flow/stream_gds.py,$(CELL_GDS)))
 $(eval $(call stamp,views,flow/views.tcl $(SDC_FILES) $(FLOW_COMMON),))
 
@@ -106,7 +107,8 @@ $(eval $(call layout_stage,place_global,$(call stage_db,scan_swap)))
 $(eval $(call layout_stage,scan_stitch,$(call stage_db,place_global)))
 $(eval $(call layout_stage,place_detail,$(call stage_db,scan_stitch)))
 
-$(eval $(call layout_stage,cts,$(call stage_db,place_detail)))
+$(eval $(call layout_stage,clock_tree,$(call stage_db,place_detail)))
+$(eval $(call layout_stage,cts,$(call stage_db,clock_tree)))
 $(eval $(call layout_stage,route_global,$(call stage_db,cts)))
 $(eval $(call layout_stage,route_detail,$(call stage_db,route_global)))
 $(eval $(call layout_stage,finish,$(call stage_db,route_detail)))
@@ -167,8 +169,9 @@ check-floorplan: $(call stage_db,cts)
 	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan $(PNR_CMD) flow/check_floorplan.tcl
 	CHECK_DEF=$(CTS_DEF) CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
 
-# The first pool macro is turned to face its neighbour; the check must
-# fail on it.
+# The first pool macro is turned to face its neighbour, and in a second
+# copy the trunk's rule keeps single spacing on M6; the check must fail
+# on each.
 check-floorplan-selftest: $(call stage_db,cts)
 	@mkdir -p $(CHECKS)
 	sed 's/\(- u_pool\.g_macro\\\[0\\\]\.u_sram\.u_macro fakeram7_256x256 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
@@ -181,6 +184,16 @@ check-floorplan-selftest: $(call stage_db,cts)
 	@test "$$(grep -c '^FAIL' $(CHECKS)/floorplan_bad.log)" -eq 1 && grep -q '^FAIL macros_face_strips' $(CHECKS)/floorplan_bad.log \
 	  || { echo "check-floorplan-selftest: the check did not fail on the turned macro alone"; exit 1; }
 	@echo "check-floorplan-selftest: the check failed on the turned macro, as it must"
+	sed '/^    - clock_trunk_rule/,/^    ;/s/LAYER M6 WIDTH \([0-9]*\) SPACING [0-9]*/LAYER M6 WIDTH \1 SPACING \1/' \
+	  $(CTS_DEF) > $(CHECKS)/floorplan_bad_rule.def
+	! cmp -s $(CTS_DEF) $(CHECKS)/floorplan_bad_rule.def \
+	  || { echo "check-floorplan-selftest: the trunk rule was not found in $(CTS_DEF)"; exit 1; }
+	! CHECK_DEF=$(CHECKS)/floorplan_bad_rule.def CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl \
+	  > $(CHECKS)/floorplan_bad_rule.log 2>&1
+	@grep '^FAIL' $(CHECKS)/floorplan_bad_rule.log
+	@test "$$(grep -c '^FAIL' $(CHECKS)/floorplan_bad_rule.log)" -eq 1 && grep -q '^FAIL signal_layers' $(CHECKS)/floorplan_bad_rule.log \
+	  || { echo "check-floorplan-selftest: the check did not fail on the narrowed rule alone"; exit 1; }
+	@echo "check-floorplan-selftest: the check failed on the trunk rule at single spacing on M6, as it must"
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -272,17 +285,18 @@ handoff: final views check-handoff-sdc
 # Pictures
 # ----------------------------------------------------------------------
 # The placement view is drawn 900 px wide for the README. IMAGE_RUN=NN
-# also copies both views to runs/images as run_NN_placement.png and
-# run_NN_routed.png.
+# also copies the views to runs/images as run_NN_placement.png,
+# run_NN_routed.png and run_NN_clock_tree.png.
 IMAGE_DIR    := $(FLOW_BUILD)/images
 IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 IMAGE_RUN    ?=
-IMAGES       := $(IMAGE_DIR)/placement.png $(IMAGE_DIR)/routed.png
+IMAGES       := $(IMAGE_DIR)/placement.png $(IMAGE_DIR)/routed.png $(IMAGE_DIR)/clock_tree.png
 
 images: $(IMAGES)
 ifneq ($(IMAGE_RUN),)
 	cp $(IMAGE_DIR)/placement.png runs/images/run_$(IMAGE_RUN)_placement.png
 	cp $(IMAGE_DIR)/routed.png runs/images/run_$(IMAGE_RUN)_routed.png
+	cp $(IMAGE_DIR)/clock_tree.png runs/images/run_$(IMAGE_RUN)_clock_tree.png
 endif
 
 $(IMAGE_DIR)/placement.png: flow/images.py flow/settings.tcl $(call stage_db,place_detail)
@@ -296,6 +310,12 @@ $(IMAGE_DIR)/routed.png: flow/images.py $(call stage_db,eco)
 	$(PIN_CPUS) $(IMAGE_PYTHON) flow/images.py routed --def $(FINAL_DEF) --lef $(KIT_LEFS) \
 	  --width 1800 --out $@ > $(@D)/routed.log 2>&1 \
 	  || { tail -20 $(@D)/routed.log; exit 1; }
+
+$(IMAGE_DIR)/clock_tree.png: flow/images.py $(call stage_db,eco)
+	@mkdir -p $(@D)
+	$(PIN_CPUS) $(IMAGE_PYTHON) flow/images.py clock --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+	  --width 1200 --out $@ > $(@D)/clock_tree.log 2>&1 \
+	  || { tail -20 $(@D)/clock_tree.log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Routed database against the pass rules
@@ -340,7 +360,7 @@ route-verdict-bad:
 # ----------------------------------------------------------------------
 # Cells added after synthesis by stage and kind, the clk_core latency by
 # part of the tree, and the placed cell area of each logic strip.
-CELL_STAGES := floorplan place_global scan_stitch place_detail cts route_global eco
+CELL_STAGES := floorplan place_global scan_stitch place_detail clock_tree cts route_global eco
 CELLS_DIR   := $(FLOW_BUILD)/cells
 
 cell-account: $(call stage_db,eco)
@@ -355,6 +375,21 @@ clock-report: $(call stage_db,eco)
 	CLOCK_STAGE=eco CLOCK_SPEF=$(FLOW_BUILD)/final/$(DESIGN).spef $(PNR_CMD) flow/clock_report.tcl \
 	  > $(FLOW_BUILD)/eco/clock_report.log 2>&1 || { tail -5 $(FLOW_BUILD)/eco/clock_report.log; exit 1; }
 	grep -v '^\[\|^read \|^wrote \|generated-by' $(FLOW_BUILD)/eco/clock_report.log
+
+# Insertion delay of each clock pin at SS, TT and FF, one session a
+# corner; TT and FF take the reference registers of SS.
+clock-insertion: $(call stage_db,eco)
+	CLOCK_CORNER=SS $(PNR_CMD) flow/clock_insertion.tcl > $(FLOW_BUILD)/eco/clock_insertion_SS.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/eco/clock_insertion_SS.log; exit 1; }
+	references="$$(awk '/^insertion/ {print $$2, $$10}' $(FLOW_BUILD)/eco/clock_insertion_SS.log)"; \
+	test -n "$$references" || { echo "clock-insertion: no reference registers at SS"; exit 1; }; \
+	for corner in TT FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_REFERENCES="$$references" $(PNR_CMD) flow/clock_insertion.tcl \
+	    > $(FLOW_BUILD)/eco/clock_insertion_$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/eco/clock_insertion_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^insertion' $(FLOW_BUILD)/eco/clock_insertion_SS.log $(FLOW_BUILD)/eco/clock_insertion_TT.log \
+	  $(FLOW_BUILD)/eco/clock_insertion_FF.log
 
 strip-density: $(call stage_db,place_detail) $(call stage_db,route_global)
 	for stage in place_detail route_global; do \

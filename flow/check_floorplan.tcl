@@ -38,8 +38,33 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set layer_numbers {M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7 M8 8 M9 9}
 set top_layer [lindex [split $signal_layers -] end]
 set top_clock [lindex [split $clock_layers -] end]
-judge signal_layers [expr {[dict get $layer_numbers $top_layer] <= 7 && [dict get $layer_numbers $top_clock] <= 7}] \
-    "signal $signal_layers, clock $clock_layers"
+
+# The trunk's rule, from the clock tree on: its width and spacing
+# against each layer's own
+set rule [$block findNonDefaultRule clock_trunk_rule]
+set rule_text "no trunk rule"
+set rule_ok [expr {$stage ne "placed"}]
+if {$rule ne "NULL"} {
+    set ruled_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq $rule} { incr ruled_nets }
+    }
+    set rule_ok [expr {$ruled_nets > 0}]
+    set layers {}
+    foreach layer_rule [$rule getLayerRules] {
+        set layer [$layer_rule getLayer]
+        if {[$layer_rule getSpacing] == 0 && [$layer_rule getWidth] == [$layer getWidth]} continue
+        set width_ratio   [expr {double([$layer_rule getWidth]) / [$layer getWidth]}]
+        set spacing_ratio [expr {double([$layer_rule getSpacing]) / [$layer getSpacing]}]
+        lappend layers [format "%s %.1fW %.1fS" [$layer getName] $width_ratio $spacing_ratio]
+        if {$spacing_ratio < 2.0} { set rule_ok 0 }
+    }
+    if {[llength $layers] == 0} { set rule_ok 0 }
+    set rule_text "rule clock_trunk_rule [join $layers {, }] on $ruled_nets nets"
+}
+judge signal_layers [expr {[dict get $layer_numbers $top_layer] <= 7 && [dict get $layer_numbers $top_clock] <= 7
+                           && $rule_ok}] \
+    "signal $signal_layers, clock $clock_layers above the leaves, $rule_text"
 
 # ----------------------------------------------------------------------
 # Outline

@@ -1,169 +1,201 @@
 # ======================================================================
-# cts.tcl    clock trees, macro clocks and timing repair
+# cts.tcl    tap balance, scan chains and timing repair
 # ======================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
 load_corner_libraries
-read_stage place_detail
+read_stage clock_tree
 set ::flow_scan_en_free 1
+set ::clock_tree_built 1
 read_sdc $sdc_func
 set_layer_parasitics
 set_dont_use $dont_use
+unset_dont_use $clock_gate_sizes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
-# Macro clock pins off the tree
+# Registers behind each tap
 # ----------------------------------------------------------------------
-# The tree builder would give the macros a tree of their own, clocked
-# well ahead of the registers. Their clock pins leave the net here and
-# join a leaf of the register tree once it is built.
-set macro_clocks {}
+source [file join $flow_dir clock_procs.tcl]
+
+set tap_samples {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm $macro_clock_pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    dict set macro_clocks [$inst getName] [$net getName]
-    $iterm disconnect
-}
-puts "cts: [dict size $macro_clocks] macro clock pins held off the tree"
-
-# ----------------------------------------------------------------------
-# Trunk of clk_core
-# ----------------------------------------------------------------------
-# The clock pins sit on the north edge. One buffer at the centre of the
-# core takes every sink of clk_core, so the tree spreads from the middle
-# of the registers rather than from the edge.
-set core_box   [$block getCoreArea]
-set trunk      [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] clock_trunk_buffer]
-set trunk_net  [odb::dbNet_create $block clock_trunk_net]
-set pin_net    [[$block findBTerm clk_core] getNet]
-$trunk_net setSigType CLOCK
-foreach iterm [$pin_net getITerms] {
-    $iterm disconnect
-    $iterm connect $trunk_net
-}
-[$trunk findITerm A] connect $pin_net
-[$trunk findITerm Y] connect $trunk_net
-$trunk setLocation [expr {([$core_box xMin] + [$core_box xMax]) / 2}] \
-                   [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
-$trunk setPlacementStatus PLACED
-detailed_placement
-
-# ----------------------------------------------------------------------
-# Trees
-# ----------------------------------------------------------------------
-# Options of the tool beyond OpenROAD's come from the hooks in FLOW_HOOKS.
-set cts_options {}
-foreach hook [lsort [glob -nocomplain -directory $::env(FLOW_HOOKS) cts_*.tcl]] {
-    source $hook
+    if {![string match clock_tap_* [$inst getName]]} continue
+    dict set tap_samples [$inst getName] [sample_of [registers_behind [[$inst findITerm Y] getNet]] $clock_balance_samples]
 }
 
-estimate_parasitics -placement
-clock_tree_synthesis \
-    -root_buf $cts_root_buffer \
-    -buf_list $cts_buffers \
-    -no_inverters \
-    -max_skew $cts_max_skew \
-    {*}$cts_options
-
 # ----------------------------------------------------------------------
-# Macro clock pins onto the register tree
+# Gates with trees of their own raised
 # ----------------------------------------------------------------------
-# A leaf is a tree buffer that drives register clock pins and reaches
-# the macro's own clock net through buffers alone, so it carries the
-# same clock. Each macro takes the nearest free leaf, but not its output:
-# a buffer of its own sits beside the leaf and drives the macro's clock
-# pin alone. The leaf's registers then keep the
-# slew that the tree builder gave them (hanging a macro 30 to 65 um away
-# on the leaf itself raised their slew to 72.7 ps at TT, over the 60 ps
-# limit).
-proc center_of {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+# The tree builder hangs such a gate at a leaf, as if its own tree took
+# no time. Each moves up its tap's tree, net by net, to where its
+# registers come closest to the tap's other registers.
+proc add_ahead {inst pin chain} {
+    set input_iterm [$inst findITerm $pin]
+    lassign [$inst getLocation] x y
+    set added {}
+    foreach master $chain {
+        incr ::balance_count
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "clock_balance_$::balance_count"]
+        set net [odb::dbNet_create $::block "clock_balance_net_$::balance_count"]
+        $net setSigType CLOCK
+        set upstream [$input_iterm getNet]
+        $input_iterm disconnect
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm Y] connect $net
+        $input_iterm connect $net
+        set x [expr {$x - [[$buffer getMaster] getWidth]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+    }
+    return $added
 }
 
-proc root_net_of {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return [$net getName]
-        }
-        set net [[$driver findITerm A] getNet]
+proc remove_ahead {inst pin added} {
+    set input_iterm [$inst findITerm $pin]
+    foreach buffer [lreverse $added] {
+        set upstream [[$buffer findITerm A] getNet]
+        set net [[$buffer findITerm Y] getNet]
+        $input_iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $input_iterm connect $upstream
+    }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return ""
 }
 
-# The macros need 50 ps of hold on every input at every corner. Their
-# buffer hangs one tree stage above the leaf, so they are clocked some
-# 40 ps (SS) ahead of the registers that write them: hold then needs
-# fewer delay cells on the write data and addresses, and setup on the
-# macro inputs, which had 100 ps to spare, pays for it.
-proc earlier_net {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[string match BUF* [[$driver getMaster] getName]]} {
-            return [[$driver findITerm A] getNet]
-        }
-    }
-    return $net
-}
-
-set leaves {}
+set balance_count 0
+estimate_parasitics -placement
+set tap_references {}
+set raised 0
 foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
-    }
-    if {$sinks == 0} continue
-    lappend leaves [list $inst [root_net_of [[$inst findITerm A] getNet]] {*}[center_of [$inst getBBox]]]
-}
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![gate_has_tree $inst]} continue
+    set gated [[$inst findITerm GCLK] getNet]
 
-set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set used {}
-dict for {name clock_net} $macro_clocks {
-    set iterm [[$block findInst $name] findITerm $macro_clock_pin]
-    lassign [center_of [$iterm getBBox]] pin_x pin_y
-    set best ""
-    set best_distance 1e18
-    foreach leaf $leaves {
-        lassign $leaf leaf_inst root x y
-        if {$root ne $clock_net || [dict exists $used [$leaf_inst getName]]} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf_inst
-            set best_distance $distance
+    set clock_iterm [$inst findITerm CLK]
+    set nets {}
+    set net [$clock_iterm getNet]
+    while {1} {
+        lappend nets $net
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+            || [string match clock_tap_* [$driver getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    set tap_net [lindex $nets end]
+    if {![dict exists $tap_references [$tap_net getName]]} {
+        set others [sample_of [registers_behind $tap_net 0] $clock_balance_samples]
+        dict set tap_references [$tap_net getName] [mean_arrival $others]
+    }
+    set reference [dict get $tap_references [$tap_net getName]]
+
+    set own [registers_behind $gated]
+    set sample [sample_of $own 10]
+    # Each net of the way up, at each gate size, then with a buffer ahead
+    # of the gate where none comes within clock_balance_step
+    set best {}
+    set best_error 1e9
+    foreach ahead [concat [list {}] $clock_gate_delays] {
+        foreach net $nets {
+            $clock_iterm disconnect
+            $clock_iterm connect $net
+            set added [add_ahead $inst CLK $ahead]
+            foreach size $clock_gate_sizes {
+                $inst swapMaster [[ord::get_db] findMaster $size]
+                set error [expr {abs([mean_arrival $sample] - $reference)}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best [list $net $size $ahead]
+                }
+            }
+            remove_ahead $inst CLK $added
+        }
+        if {$best_error <= $clock_balance_step} break
+    }
+
+    lassign $best net size ahead
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    add_ahead $inst CLK $ahead
+    if {$net ne [lindex $nets 0]} { incr raised }
+    puts [format "clock_balance: %s with %d registers on %s as %s%s, %.1f ps off its tap" [$inst getName] \
+              [llength $own] [$net getName] $size [expr {$ahead eq "" ? "" : " behind $ahead"}] $best_error]
+}
+puts "clock_balance: $raised gates raised"
+
+# ----------------------------------------------------------------------
+# Latest tap
+# ----------------------------------------------------------------------
+estimate_parasitics -placement
+set tap_means {}
+dict for {tap sample} $tap_samples {
+    dict set tap_means $tap [mean_arrival $sample]
+}
+set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+puts [format "clock_balance: taps from %.1f to %.1f ps, aim %.1f ps" \
+          [tcl::mathfunc::min {*}[dict values $tap_means]] $latest $latest]
+
+# ----------------------------------------------------------------------
+# Each early tap slowed
+# ----------------------------------------------------------------------
+# Two buffers in a row are tried only where one falls short, and a
+# third ahead of the best two where those fall short.
+dict for {tap mean} $tap_means {
+    if {$latest - $mean <= $clock_balance_step} continue
+    set inst [$block findInst $tap]
+    set sample [dict get $tap_samples $tap]
+
+    set chains [list {}]
+    foreach master $clock_balance_buffers { lappend chains [list $master] }
+    set best {}
+    set best_error 1e9
+    for {set round 0} {$round < 3} {incr round} {
+        foreach chain $chains {
+            set added [add_ahead $inst A $chain]
+            foreach size $clock_tap_sizes {
+                $inst swapMaster [[ord::get_db] findMaster $size]
+                set error [expr {abs([mean_arrival $sample] - $latest)}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best [list $chain $size]
+                }
+            }
+            remove_ahead $inst A $added
+        }
+        if {$best_error <= $clock_balance_step} break
+        set chains {}
+        if {$round == 0} {
+            foreach first $clock_balance_buffers {
+                foreach second $clock_balance_buffers { lappend chains [list $first $second] }
+            }
+        } else {
+            foreach master $clock_balance_buffers { lappend chains [concat $master [lindex $best 0]] }
         }
     }
-    if {$best eq ""} {
-        puts "cts: no leaf of $clock_net for $name, the pin goes back to the root"
-        $iterm connect [$block findNet $clock_net]
-        continue
+
+    lassign $best chain size
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    foreach buffer [add_ahead $inst A $chain] {
+        assign_ndr -ndr clock_trunk_rule -net [[[$buffer findITerm Y] getNet] getName]
     }
-    dict set used [$best getName] 1
-    set index [dict size $used]
-    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "macro_clock_net_$index"]
-    $net setSigType CLOCK
-    lassign [$best getLocation] leaf_x leaf_y
-    $buffer setLocation $leaf_x $leaf_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [earlier_net [[$best findITerm A] getNet]]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    puts [format "cts: %s on its own buffer beside %s, %.1f um away" $name [$best getName] \
-              [expr {$best_distance / $dbu}]]
+    puts [format "clock_balance: %s %.1f ps early, now %s ahead of %s, %.1f ps off" $tap [expr {$latest - $mean}] \
+              [expr {$chain eq "" ? "nothing" : [join $chain " and "]}] $size $best_error]
 }
+estimate_parasitics -placement
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Scan chains along the leaves
@@ -173,7 +205,6 @@ source [file join $flow_dir scan_chains.tcl]
 # ----------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------
-set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 report_clock_skew -setup

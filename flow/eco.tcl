@@ -57,6 +57,94 @@ foreach hook [lsort [glob -nocomplain -directory $::env(FLOW_HOOKS) eco_*.tcl]] 
 set before [netlist_state]
 remove_fillers
 global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Clock balance on the extracted wires
+# ----------------------------------------------------------------------
+# The taps and the gates with trees of their own were balanced on the
+# placement estimate. Each is resized here to bring the mean of its
+# registers closest to the median of the taps' means.
+source [file join $flow_dir clock_procs.tcl]
+set tap_samples {}
+set tap_means {}
+foreach inst [$block getInsts] {
+    if {![string match clock_tap_* [$inst getName]]} continue
+    set sample [sample_of [registers_behind [[$inst findITerm Y] getNet]] $clock_balance_samples]
+    dict set tap_samples [$inst getName] $sample
+    dict set tap_means [$inst getName] [mean_arrival $sample]
+}
+set sorted [lsort -real [dict values $tap_means]]
+set aim [lindex $sorted [expr {[llength $sorted] / 2}]]
+puts [format "eco: taps from %.1f to %.1f ps, aim %.1f ps" [lindex $sorted 0] [lindex $sorted end] $aim]
+
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![gate_has_tree $inst]} continue
+    set own [sample_of [registers_behind [[$inst findITerm GCLK] getNet]] 10]
+    set best_error 1e9
+    foreach size $clock_gate_sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        set error [expr {abs([mean_arrival $own] - $aim)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $size
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+}
+
+dict for {tap sample} $tap_samples {
+    set inst [$block findInst $tap]
+    set best_error 1e9
+    foreach size $clock_trim_sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        set error [expr {abs([mean_arrival $sample] - $aim)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $size
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    puts [format "eco: %s %.1f ps, now %s, %.1f ps off" $tap [dict get $tap_means $tap] $best $best_error]
+}
+
+# Leaves and gates whose registers stray from the aim are resized too
+set groups {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    set net [[[$block findInst [get_full_name $cell]] findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    if {$driver ne ""} { dict lappend groups $driver [get_full_name $pin] }
+}
+set trimmed 0
+dict for {driver pins} $groups {
+    set inst [$block findInst $driver]
+    set master [[$inst getMaster] getName]
+    set sizes [expr {[string match ICG* $master] ? $clock_gate_sizes : $clock_trim_sizes}]
+    if {[lsearch -exact $sizes $master] < 0} continue
+    set sample [sample_of $pins 8]
+    set best_error [expr {abs([mean_arrival $sample] - $aim)}]
+    if {$best_error <= $clock_trim_window} continue
+    set best $master
+    foreach size $sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        set error [expr {abs([mean_arrival $sample] - $aim)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $size
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $master} { incr trimmed }
+}
+puts "eco: $trimmed leaves and gates resized toward the aim"
+
+set ::flow_output_arrivals [output_arrivals]
+read_sdc $sdc_func
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options

@@ -1,5 +1,5 @@
 # ======================================================================
-# images.py    placement and routing pictures of the block
+# images.py    placement, routing and clock tree pictures of the block
 # ======================================================================
 
 import argparse
@@ -80,12 +80,14 @@ def read_masters(lef_files):
     return masters
 
 
-def def_sections(path, wanted):
-    """Statements of the wanted DEF sections, split at semicolons."""
+def def_sections(path, wanted, wires=True):
+    """Statements of the wanted DEF sections, split at semicolons. Without
+    wires, the routing of each net is left out."""
     sections = {key: [] for key in wanted}
     header = {}
     current = None
     statement = []
+    wiring = False
     with open(path) as deffile:
         for line in deffile:
             words = line.split()
@@ -103,6 +105,11 @@ def def_sections(path, wanted):
             if words[:2] == ["END", current]:
                 current = None
                 continue
+            if not wires and current == "NETS" and (wiring or words[:2] == ["+", "ROUTED"]):
+                wiring = words[-1] != ";"
+                if wiring:
+                    continue
+                words = [";"]
             statement.extend(words)
             if words[-1] == ";":
                 sections[current].append(statement)
@@ -573,10 +580,269 @@ def routed_view(args):
 
 
 # ----------------------------------------------------------------------
+# Clock view
+# ----------------------------------------------------------------------
+TRUNK_CELL    = re.compile(r"^clock_(root|centre|branch_\d+|tap_\d+|balance_\d+)$")
+MACRO_CLOCK   = re.compile(r"^macro_clock_buffer_\d+$")
+TRUNK_LINE    = INK
+INGRESS_LINE  = "#b0b0b0"
+MACRO_LINE    = "#505050"
+STRAY_LINE    = "#e00000"
+
+# Cells that pass a clock on, by master prefix: input and output pin
+CLOCK_STAGES = {"BUF": ("A", "Y"), "ICG": ("CLK", "GCLK")}
+
+# Line widths and marker sizes in microns
+TRUNK_WIDTH   = 1.6
+LOCAL_WIDTH   = 0.35
+MACRO_WIDTH   = 0.9
+MARKER_SIZES  = {"root": 9.0, "centre": 7.5, "branch": 6.0, "tap": 5.0, "balance": 2.4}
+
+DEF_ORIENTS = {"N": db.Trans.R0, "W": db.Trans.R90, "S": db.Trans.R180, "E": db.Trans.R270,
+               "FN": db.Trans.M90, "FW": db.Trans.M135, "FS": db.Trans.M0, "FE": db.Trans.M45}
+
+
+def pin_centres(lef_files, pin_name):
+    """Centre of the first port rectangle of one pin of each master, in microns."""
+    centres = {}
+    for path in lef_files:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif pin == pin_name and words[0] == "RECT" and macro not in centres:
+                    x0, y0, x1, y1 = (float(w) for w in words[-5:-1])
+                    centres[macro] = ((x0 + x1) / 2, (y0 + y1) / 2)
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
+    return centres
+
+
+def placed_pin_points(statements, masters, centres, dbu):
+    """Pin centres of the placed instances of masters that have the pin."""
+    points = {}
+    for words in statements:
+        name, master = words[1].replace("\\", ""), words[2]
+        if master not in centres:
+            continue
+        status = [word for word in ("PLACED", "FIXED") if word in words]
+        at = words.index(status[0])
+        corner = db.Point(int(words[at + 2]), int(words[at + 3]))
+        orient = DEF_ORIENTS[words[at + 5]]
+        width, height = masters[master]["size"]
+        outline = orient * db.Box(0, 0, round(width * dbu), round(height * dbu))
+        x, y = centres[master]
+        pin = orient * db.Point(round(x * dbu), round(y * dbu))
+        points[name] = corner + (pin - outline.p1)
+    return points
+
+
+def port_points(statements):
+    points = {}
+    for words in statements:
+        status = [word for word in ("PLACED", "FIXED") if word in words]
+        if status:
+            at = words.index(status[0])
+            points[words[1]] = db.Point(int(words[at + 2]), int(words[at + 3]))
+    return points
+
+
+def clock_walk(start, loads_of, output_net, master_of, trunk=frozenset()):
+    """Nets below a clock net through buffers and clock gates, the start
+    net first. Trunk cells and macro clock buffers end the walk."""
+    reached = [start]
+    seen = {start}
+    at = 0
+    while at < len(reached):
+        for cell, pin in loads_of[reached[at]]:
+            if cell in trunk or MACRO_CLOCK.match(cell):
+                continue
+            stage = CLOCK_STAGES.get(master_of[cell][:3])
+            if not stage or pin != stage[0]:
+                continue
+            net = output_net.get((cell, stage[1]))
+            if net is not None and net not in seen:
+                seen.add(net)
+                reached.append(net)
+        at += 1
+    return reached
+
+
+def clock_view(args):
+    masters = read_masters(args.lef)
+    header, sections = def_sections(args.def_file, ("COMPONENTS", "PINS", "NETS"), wires=False)
+    dbu = header["dbu"]
+    components = read_components(sections["COMPONENTS"], masters, dbu)
+    master_of = {name: master for name, master, _ in components}
+    centre_of = {name: box.center() for name, _, box in components}
+    ports = port_points(sections["PINS"])
+    centre_of.update({"PIN " + name: point for name, point in ports.items()})
+    macro_pins = placed_pin_points(sections["COMPONENTS"], masters,
+                                   pin_centres(args.lef, "clk"), dbu)
+
+    # Nets by driver
+    names = [words[1] for words in sections["NETS"]]
+    clock_use = {at for at, words in enumerate(sections["NETS"])
+                 if "USE" in words and words[words.index("USE") + 1] == "CLOCK"}
+    driver_of, loads_of, output_net, port_net = {}, {}, {}, {}
+    for at, pins in enumerate(read_nets(sections["NETS"])):
+        loads_of[at] = []
+        for cell, pin in pins:
+            if not cell:
+                driver_of[at] = "PIN " + pin
+                port_net[pin] = at
+            elif pin in masters[master_of[cell]]["outputs"]:
+                driver_of[at] = cell
+                output_net[(cell, pin)] = at
+            else:
+                loads_of[at].append((cell, pin))
+    del sections
+
+    def number(name):
+        return int(name.rsplit("_", 1)[1])
+
+    taps = sorted((name for name in master_of if re.match(r"^clock_tap_\d+$", name)), key=number)
+    branches = sorted(name for name in master_of if re.match(r"^clock_branch_\d+$", name))
+    # A balance buffer is part of the trunk when it delays a tap; one that
+    # delays a gate belongs to its local tree.
+    balances = []
+    ahead = set(taps)
+    while True:
+        more = [name for name in master_of if re.match(r"^clock_balance_\d+$", name)
+                and name not in ahead
+                and any(cell in ahead for cell, _ in loads_of[output_net[(name, "Y")]])]
+        if not more:
+            break
+        balances += more
+        ahead.update(more)
+    trunk_cells = ["clock_root", "clock_centre"] + branches + taps + balances
+    trunk = frozenset(trunk_cells)
+    trunk_nets = [port_net["clk_core"]] + [output_net[(cell, "Y")] for cell in trunk_cells]
+
+    # Local trees by tap
+    rounds = (len(taps) - 1) // len(UNIT_HUES) + 1
+    tap_colours = [shade(UNIT_HUES[at % len(UNIT_HUES)], at // len(UNIT_HUES), rounds + 1)
+                   for at in range(len(taps))]
+    local_nets = []
+    for at, tap in enumerate(taps):
+        local_nets.append(clock_walk(output_net[(tap, "Y")], loads_of, output_net, master_of, trunk)[1:])
+    ingress_nets = clock_walk(port_net["clk_ingress"], loads_of, output_net, master_of, trunk)
+    macro_nets = {output_net[(cell, "Y")] for cell in master_of if MACRO_CLOCK.match(cell)}
+
+    # Clock buffers and gates that no walk reached are drawn in red
+    walked = set(trunk_nets) | set(ingress_nets) | set(macro_nets)
+    for nets in local_nets:
+        walked.update(nets)
+    stray_nets = []
+    for (cell, pin), net in output_net.items():
+        master = master_of[cell]
+        clock_buffer = (cell.startswith(("clkbuf_", "clock_balance_"))
+                        and (net in clock_use or master.startswith("BUF")))
+        if (clock_buffer or master.startswith("ICG")) and net not in walked:
+            stray_nets.append(net)
+    gates = {driver_of[net] for nets in local_nets for net in nets
+             if master_of[driver_of[net]].startswith("ICG")}
+    ingress_gates = {driver_of[net] for net in ingress_nets
+                     if not driver_of[net].startswith("PIN ")
+                     and master_of[driver_of[net]].startswith("ICG")}
+    local_count = sum(len(nets) for nets in local_nets)
+    print(f"images: {len(taps)} taps, {len(trunk_nets)} trunk nets, "
+          f"{local_count} local clock nets drawn, {len(gates)} gates")
+    print(f"images: clk_ingress {len(ingress_nets)} nets and {len(ingress_gates)} gates, "
+          f"{len(macro_nets)} macro clock nets, {len(stray_nets)} clock nets under neither port")
+    if stray_nets:
+        print(f"images: drawn in red: {' '.join(sorted(names[net] for net in stray_nets))}")
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / dbu
+    top = layout.create_cell("clock")
+    layers = []
+
+    def layer(name, fill, frame=None, dither=0, width=1):
+        layers.append((name, fill, frame, dither, width))
+        return layout.layer(db.LayerInfo(FIRST_LAYER + len(layers) - 1, 0))
+
+    def draw(target, net, width, bend=False):
+        start = centre_of[driver_of[net]]
+        for cell, pin in loads_of[net]:
+            end = macro_pins.get(cell, centre_of[cell]) if net in macro_nets else centre_of[cell]
+            if end == start:
+                continue
+            points = [start, db.Point(end.x, start.y), end] if bend else [start, end]
+            top.shapes(target).insert(db.Path(points, round(width * dbu)))
+
+    def marker(target, cell, size):
+        centre = centre_of[cell]
+        half = round(size * dbu / 2)
+        top.shapes(target).insert(db.Box(centre.x - half, centre.y - half,
+                                         centre.x + half, centre.y + half))
+
+    # Die and macros
+    x0, y0, x1, y1 = header["die"]
+    die_layer = layer("die", BACKGROUND, DIE_LINE, 1, 2)
+    top.shapes(die_layer).insert(db.Box(x0, y0, x1, y1))
+    macro_layer = layer("macros", MACRO_FILL, MACRO_LINE, 0, 1)
+    for _, master, box in components:
+        if masters[master]["class"] == "BLOCK":
+            top.shapes(macro_layer).insert(box)
+
+    # Local trees, then the trunk over them
+    ingress_layer = layer("clk_ingress", INGRESS_LINE)
+    for net in ingress_nets:
+        draw(ingress_layer, net, LOCAL_WIDTH)
+    for at, nets in enumerate(local_nets):
+        tap_layer = layer(taps[at], tap_colours[at])
+        for net in nets:
+            draw(tap_layer, net, LOCAL_WIDTH)
+    stray_layer = layer("unreached", STRAY_LINE)
+    for net in stray_nets:
+        draw(stray_layer, net, LOCAL_WIDTH)
+    macro_clock_layer = layer("macro_clock", MACRO_LINE)
+    for net in macro_nets:
+        draw(macro_clock_layer, net, MACRO_WIDTH)
+    trunk_layer = layer("trunk", TRUNK_LINE)
+    for net in trunk_nets:
+        draw(trunk_layer, net, TRUNK_WIDTH, bend=True)
+
+    # Markers and tap numbers
+    ink_layer = layer("trunk_buffers", INK)
+    marker(ink_layer, "clock_root", MARKER_SIZES["root"])
+    marker(ink_layer, "clock_centre", MARKER_SIZES["centre"])
+    for cell in branches:
+        marker(ink_layer, cell, MARKER_SIZES["branch"])
+    for cell in balances:
+        marker(ink_layer, cell, MARKER_SIZES["balance"])
+    labels = db.Region()
+    for at, tap in enumerate(taps):
+        marker(layer(f"{tap}_marker", tap_colours[at], INK, 0, 2), tap, MARKER_SIZES["tap"])
+        centre = centre_of[tap]
+        labels += text_region(str(number(tap)), centre.x / dbu + 4.5, centre.y / dbu + 4.5,
+                              5.0, layout.dbu)
+
+    # The tap numbers sit on the local trees, so each gets a white halo
+    top.shapes(layer("halo", BACKGROUND)).insert(labels.sized(round(0.8 * dbu)))
+    note = (f"clk_core: {len(taps)} taps, trunk in black, local trees coloured by tap, "
+            "clk_ingress in grey")
+    note_y = y0 / dbu - 9.0
+    labels += text_region(note, x0 / dbu, note_y, 5.0, layout.dbu)
+    top.shapes(layer("text", INK)).insert(labels)
+    margin = round(8.0 * dbu)
+    frame = db.Box(x0 - margin, round((note_y - 7.0) * dbu), x1 + margin, y1 + margin)
+    size = render(layout, layers, args.out, args.width, frame)
+    print(f"images: wrote {args.out}, {size[0]} x {size[1]} px")
+
+
+# ----------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------
 parser = argparse.ArgumentParser()
-parser.add_argument("view", choices=("placement", "routed"))
+parser.add_argument("view", choices=("placement", "routed", "clock"))
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--settings", default="flow/settings.tcl")
@@ -586,5 +852,7 @@ arguments = parser.parse_args()
 
 if arguments.view == "placement":
     placement_view(arguments)
+elif arguments.view == "clock":
+    clock_view(arguments)
 else:
     routed_view(arguments)

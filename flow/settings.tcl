@@ -55,9 +55,10 @@ set tie_low     {TIELOx1_ASAP7_75t_R L}
 # rising-edge SDFH is in use.
 set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
-# Signals stay on M2 to M7; M8 and M9 carry the power mesh only.
+# Signals stay on M2 to M7; M8 and M9 carry the power mesh only. Clock
+# nets above the leaves stay on M5 to M7.
 set signal_layers  M2-M7
-set clock_layers   M2-M7
+set clock_layers   M5-M7
 set top_signal     M7
 
 # ----------------------------------------------------------------------
@@ -163,13 +164,63 @@ set place_seed     1
 # The kit estimates clock wires at 51 ohm/um; the trunks run on M5, which
 # has 19.
 set clock_wire_layer  M5
+set macro_clock_pin   clk
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# Trunk of clk_core: a root below the pin, a centre buffer and four
+# branch buffers reach every tap in three stages, on M5 to M7 at twice
+# the spacing. Each strip between macro columns is cut into bands of
+# about clock_tap_registers registers, and no band is taller than
+# clock_tap_height um; a tap sits at each band's centre. The router
+# wrote a rule of twice the width as taper on 98% of the trunk (run 13),
+# so the rule keeps the width.
+set clock_trunk_buffer  BUFx24_ASAP7_75t_L
+set clock_tap_buffer    BUFx24_ASAP7_75t_L
+set clock_trunk_fanout  4
+set clock_trunk_width   {M5:M7 *1}
+set clock_trunk_spacing {M5:M7 *2}
+set clock_tap_registers 1300
+set clock_tap_height    150
+
+# Gates: one is copied where its registers lie in another tap's band
+# more than clock_copy_distance um from the rest. A group of over
+# clock_gate_tree registers keeps one gate with a tree of its own, which
+# stays quiet while the gate is off; smaller groups are halved down to
+# clock_gate_registers. Gates and copies sit at the centre of their
+# registers. The tree builder sizes every gate it reaches up to the
+# largest of clock_gate_sizes.
+set clock_copy_distance  40
+set clock_gate_tree      32
+set clock_gate_registers 16
+set clock_gate_sizes     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
+
+# Trees below the taps
 set cts_root_buffer   BUFx24_ASAP7_75t_L
 set cts_buffers       {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
                        BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_max_skew      30.0
-set clock_trunk_buffer BUFx24_ASAP7_75t_L
-set macro_clock_pin   clk
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set cts_max_slew      45.0
+
+# Balance at SS on the placement estimate: each gate with a tree moves up
+# its tap's tree, at a size of clock_gate_sizes and with one of
+# clock_gate_delays ahead if need be, to its tap's mean; then each tap
+# is slowed to the latest tap's mean. Means are sampled at
+# clock_balance_samples registers.
+set clock_balance_samples 40
+set clock_balance_step    3.0
+set clock_gate_delays     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_balance_buffers {BUFx24_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_tap_sizes       {BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# Balance on the extracted wires in the ECO: taps, and then any leaf or
+# gate whose registers lie over clock_trim_window ps from the taps'
+# median, are resized toward it.
+set clock_trim_window 8.0
+set clock_trim_sizes  {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                       BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# Macro clock buffers hang this many stages above a leaf's driver
+set macro_clock_lead  2
 
 # Margins in ps beyond the uncertainties of the constraints. Hold inside
 # the block reads some 5 ps better alone than in flat timing of the chip.
