@@ -26,7 +26,7 @@ export FLOW_DIR := $(abspath flow)
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-route check-route-selftest \
         route-verdict-bad signoff-function signoff-early signoff ci ci-front model cases views handoff \
-        images cell-account strip-density clock-report clock-insertion clean FORCE
+        images cell-account strip-density clock-report clock-insertion clock-trace clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -375,6 +375,13 @@ clock-report: $(call stage_db,eco)
 	CLOCK_STAGE=eco CLOCK_SPEF=$(FLOW_BUILD)/final/$(DESIGN).spef $(PNR_CMD) flow/clock_report.tcl \
 	  > $(FLOW_BUILD)/eco/clock_report.log 2>&1 || { tail -5 $(FLOW_BUILD)/eco/clock_report.log; exit 1; }
 	grep -v '^\[\|^read \|^wrote \|generated-by' $(FLOW_BUILD)/eco/clock_report.log
+
+# clk_core paths, levels, power by level at TT and gate copies, from the
+# ECO database; reports in build/flow/eco/clock_trace
+clock-trace: $(call stage_db,eco)
+	CLOCK_STAGE=eco CLOCK_SPEF=$(FLOW_BUILD)/final/$(DESIGN).spef $(PNR_CMD) flow/clock_trace.tcl \
+	  > $(FLOW_BUILD)/eco/clock_trace.log 2>&1 || { tail -5 $(FLOW_BUILD)/eco/clock_trace.log; exit 1; }
+	grep '^clock_trace:' $(FLOW_BUILD)/eco/clock_trace.log
 
 # Insertion delay of each clock pin at SS, TT and FF, one session a
 # corner; TT and FF take the reference registers of SS.
