@@ -56,3 +56,9 @@ proc mean_arrival {pins} {
     }
     return [expr {$sum / [llength $pins]}]
 }
+
+# Largest SS slew at a clock cell's output, in ps
+proc output_slew {inst} {
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    get_property [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/$pin"] slew_max
+}

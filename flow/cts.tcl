@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
     set sample [sample_of $own 10]
     # Each net of the way up, at each gate size, then with a buffer ahead
     # of the gate where none comes within clock_balance_step
-    set best {}
+    set best [list [lindex $nets 0] [[$inst getMaster] getName] {}]
     set best_error 1e9
     foreach ahead [concat [list {}] $clock_gate_delays] {
         foreach net $nets {
@@ -114,6 +114,7 @@ foreach inst [$block getInsts] {
             set added [add_ahead $inst CLK $ahead]
             foreach size $clock_gate_sizes {
                 $inst swapMaster [[ord::get_db] findMaster $size]
+                if {[output_slew $inst] > $clock_trim_slew} continue
                 set error [expr {abs([mean_arrival $sample] - $reference)}]
                 if {$error < $best_error} {
                     set best_error $error
@@ -160,13 +161,14 @@ dict for {tap mean} $tap_means {
 
     set chains [list {}]
     foreach master $clock_balance_buffers { lappend chains [list $master] }
-    set best {}
+    set best [list {} [[$inst getMaster] getName]]
     set best_error 1e9
     for {set round 0} {$round < 3} {incr round} {
         foreach chain $chains {
             set added [add_ahead $inst A $chain]
             foreach size $clock_tap_sizes {
                 $inst swapMaster [[ord::get_db] findMaster $size]
+                if {[output_slew $inst] > $clock_trim_slew} continue
                 set error [expr {abs([mean_arrival $sample] - $latest)}]
                 if {$error < $best_error} {
                     set best_error $error

@@ -63,7 +63,9 @@ global_route -start_incremental
 # ----------------------------------------------------------------------
 # The taps and the gates with trees of their own were balanced on the
 # placement estimate. Each is resized here to bring the mean of its
-# registers closest to the median of the taps' means.
+# registers closest to the median of the taps' means, at no size whose
+# output slew passes clock_trim_slew; an early gate may also get a buffer
+# ahead of it.
 source [file join $flow_dir clock_procs.tcl]
 set tap_samples {}
 set tap_means {}
@@ -81,8 +83,10 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || ![gate_has_tree $inst]} continue
     set own [sample_of [registers_behind [[$inst findITerm GCLK] getNet]] 10]
     set best_error 1e9
+    set best [[$inst getMaster] getName]
     foreach size $clock_gate_sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[output_slew $inst] > $clock_trim_slew} continue
         set error [expr {abs([mean_arrival $own] - $aim)}]
         if {$error < $best_error} {
             set best_error $error
@@ -94,9 +98,11 @@ foreach inst [$block getInsts] {
 
 dict for {tap sample} $tap_samples {
     set inst [$block findInst $tap]
+    set best [[$inst getMaster] getName]
     set best_error 1e9
     foreach size $clock_trim_sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[output_slew $inst] > $clock_trim_slew} continue
         set error [expr {abs([mean_arrival $sample] - $aim)}]
         if {$error < $best_error} {
             set best_error $error
@@ -120,6 +126,7 @@ foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
     if {$driver ne ""} { dict lappend groups $driver [get_full_name $pin] }
 }
 set trimmed 0
+set delayed 0
 dict for {driver pins} $groups {
     set inst [$block findInst $driver]
     set master [[$inst getMaster] getName]
@@ -131,6 +138,7 @@ dict for {driver pins} $groups {
     set best $master
     foreach size $sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[output_slew $inst] > $clock_trim_slew} continue
         set error [expr {abs([mean_arrival $sample] - $aim)}]
         if {$error < $best_error} {
             set best_error $error
@@ -139,8 +147,58 @@ dict for {driver pins} $groups {
     }
     $inst swapMaster [[ord::get_db] findMaster $best]
     if {$best ne $master} { incr trimmed }
+
+    # An early gate that no size slows enough gets the buffer ahead of it
+    # that brings it closest, if any does
+    if {![string match ICG* $master] || $best_error <= $clock_trim_window
+        || [mean_arrival $sample] > $aim} continue
+    set clock_iterm [$inst findITerm CLK]
+    set upstream [$clock_iterm getNet]
+    set choice {}
+    foreach ahead $clock_gate_delays {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ahead] "clock_trim_trial"]
+        set net [odb::dbNet_create $block "clock_trim_trial_net"]
+        $net setSigType CLOCK
+        $clock_iterm disconnect
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm Y] connect $net
+        $clock_iterm connect $net
+        lassign [$inst getLocation] x y
+        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        foreach size $sizes {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            if {[output_slew $inst] > $clock_trim_slew} continue
+            set error [expr {abs([mean_arrival $sample] - $aim)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set choice [list $ahead $size]
+            }
+        }
+        $clock_iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $clock_iterm connect $upstream
+    }
+    if {$choice eq ""} {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        continue
+    }
+    lassign $choice ahead size
+    incr delayed
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ahead] "clock_trim_$delayed"]
+    set net [odb::dbNet_create $block "clock_trim_net_$delayed"]
+    $net setSigType CLOCK
+    $clock_iterm disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $clock_iterm connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    $inst swapMaster [[ord::get_db] findMaster $size]
 }
-puts "eco: $trimmed leaves and gates resized toward the aim"
+puts "eco: $trimmed leaves and gates resized toward the aim, $delayed gates delayed"
 
 set ::flow_output_arrivals [output_arrivals]
 read_sdc $sdc_func

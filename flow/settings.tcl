@@ -214,8 +214,11 @@ set clock_tap_sizes       {BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75
 
 # Balance on the extracted wires in the ECO: taps, and then any leaf or
 # gate whose registers lie over clock_trim_window ps from the taps'
-# median, are resized toward it.
+# median, are resized toward it. No balance step takes a size whose
+# output slew at SS passes clock_trim_slew ps: an ICGx1 trimmed onto 16
+# registers gave 98 ps at TT (run 13), against the 60 ps limit.
 set clock_trim_window 8.0
+set clock_trim_slew   60.0
 set clock_trim_sizes  {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
                        BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
