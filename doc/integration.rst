@@ -13,8 +13,8 @@ on the west edge and egress ports on the east edge. The HDR Deinterleaver
 Interface gives the ports and their protocol, and the HDR Deinterleaver
 Specification gives the function, the floorplan and the power grid.
 
-The layout is that of layout run 11, built from the RTL frozen at commit
-54b7d4e, with the final DEF ``21768724898b`` and netlist ``c0c3f80b8236``
+The layout is that of layout run 13, built from the RTL frozen at commit
+54b7d4e, with the final DEF ``f0109b4c68db`` and netlist ``3cd4da32422e``
 (first twelve digits of their MD5 digests). Every figure below names the
 run that made it.
 
@@ -41,10 +41,10 @@ View                                              Contents
 ``constraints/*.sdc``                             the block's own constraints of both modes
 ================================================  ==================================================
 
-The netlist of run 11 instantiates LVT and RVT standard cells, 23
+The netlist of run 13 instantiates LVT and RVT standard cells, 23
 ``fakeram7_256x256`` macros and 2 ``fakeram7_128x64`` macros. The abstract
 and the timing models are built in ``build/flow/views`` and committed in
-``views/``. The committed copies are those of run 11, and sign-off's
+``views/``. The committed copies are those of run 13, and sign-off's
 rebuilt check holds them equal to the ones it builds. The standalone
 constraints are not committed.
 
@@ -143,42 +143,39 @@ Each clock pin is on M5 on the north edge. The following table gives the
 insertion delay of each pin at SS, TT and FF, which is the mean arrival of
 its clock at the block's registers, counted from the edge at the clock pin.
 Macros and clock gates are left out of the mean. Early and late give the
-arrival at the register nearest the mean, which the port delays of
-section 5.2 use (``u_raw_store.upper_word[3][239]$_DFFE_PP_`` on
-``clk_core`` and ``u_ingress_fifo.storage[5][1]$_DFFE_PP_`` on
+arrival at the register nearest the mean at SS, which the port delays of
+section 5.2 use (``g_encoder[0].u_encoder.output_bits[31]$_DFF_P_`` on
+``clk_core`` and ``u_ingress_fifo.storage[14][38]$_DFFE_PP_`` on
 ``clk_ingress``).
 
-===============  ======  ==============  ==========  =========  ================================
-Clock pin        Corner  Insertion (ps)  Early (ps)  Late (ps)  Source, run 11
-===============  ======  ==============  ==========  =========  ================================
-``clk_core``     SS      516.9           478.8       555.3      standalone ``func`` file
-``clk_core``     TT      392.9           364.5       421.5      TT timing run on the netlist
-``clk_core``     FF      322.3           299.0       345.3      standalone ``func`` file
-``clk_ingress``  SS      107.6           98.4        116.7      standalone ``func`` file
-``clk_ingress``  TT      80.1            73.4        86.9       TT timing run on the netlist
-``clk_ingress``  FF      65.3            59.9        70.6       standalone ``func`` file
-===============  ======  ==============  ==========  =========  ================================
+===============  ======  ==============  ==========  =========
+Clock pin        Corner  Insertion (ps)  Early (ps)  Late (ps)
+===============  ======  ==============  ==========  =========
+``clk_core``     SS      386.6           358.3       414.8
+``clk_core``     TT      301.6           272.9       314.8
+``clk_core``     FF      252.9           224.6       258.4
+``clk_ingress``  SS      105.2           95.8        114.5
+``clk_ingress``  TT      77.1            70.4        83.8
+``clk_ingress``  FF      62.1            56.9        67.2
+===============  ======  ==============  ==========  =========
 
-The SS and FF figures are the arrival table of the standalone ``func``
-file, written from the ECO database of run 11. The TT timing model gives no
-mean arrival. It has only the earliest and the latest clock path of each
+The figures come from ``make clock-insertion`` on the ECO database and
+parasitics of run 13, one timing session a corner with that corner's
+libraries alone and the functional constraints read as after the clock
+tree. The standalone ``func`` file, written from the same database, gives
+the same SS and FF arrivals at the reference registers. The TT timing model
+gives no mean arrival, only the earliest and the latest clock path of each
 pin against the input slew (``min_clock_tree_path`` and
-``max_clock_tree_path``). The TT figures therefore come from a timing run on
-the final netlist and parasitics of run 11 with the TT libraries alone
-loaded and the functional constraints read as after the clock tree, which
-measures the mean as the block's constraints do. The same run with the SS
-or the FF libraries gave the figures of the standalone file to 0.1 ps. All
-figures assume the ``BUFx4_ASAP7_75t_R`` driver that the constraints set on
-each clock pin.
+``max_clock_tree_path``). All figures assume the ``BUFx4_ASAP7_75t_R``
+driver that the constraints set on each clock pin. Release 1.0 (run 11)
+had 516.9, 392.9 and 322.3 ps on ``clk_core``.
 
 The top's clock tree must clock the registers that face the block's ports
 later than the block's clock pin by the insertion delay, so that they are
 balanced with the block's registers. A top tree builder is given each
-clock pin as a sink with that delay at the corner where it balances. Release
-run 12 measured the skew between the registers at the block's ports as
-26.7 ps on ``clk_core`` and 1.9 ps on ``clk_ingress`` at SS, against limits
-of 45.5 ps and 71.4 ps. The HDR Deinterleaver Specification, section 9.4,
-describes the block's own trees.
+clock pin as a sink with that delay at the corner where it balances. The
+block's own trees are described in the HDR Deinterleaver Specification,
+section 9.4.
 
 5 Port timing
 =============
@@ -238,22 +235,22 @@ output, since it shares with the block's registers only the clock path
 above the block's clock pin. The layout's ECO stage therefore repairs the
 outputs with their delays counted from the clock pin, as in these files,
 and every port meets setup and hold at SS and at FF. The following table
-gives the figures of ``make check-handoff-sdc`` on layout run 11 (run
-record 11, section 3).
+gives the figures of ``make check-handoff-sdc`` on layout run 13.
 
 =================================================  ===================  ==================
 Figure                                             Block's constraints  Standalone file
 =================================================  ===================  ==================
-Worst port setup at SS, ``func``                   +23.5 ps             +6.2 ps
-(``egress_pixels[23]``)
-Worst port hold at SS, both modes                  +45.7 ps             +28.4 ps
-(``egress_pixels[128]``)
-Worst port setup at FF, ``func``                   not judged           +127.5 ps
-Worst port hold at FF, both modes                  not judged           +6.5 ps
-(``egress_pixels[128]``)
-Worst setup, ``shift``, from ``rst_core_n``        +253.5 ps            +253.5 ps
-Largest loss of the credit, at ``scan_out[2]``     none                 35.0 ps
-Worst setup and hold without the credit, ``func``  -11.9 ps, -43.4 ps   -11.9 ps, -43.4 ps
+Worst port setup at SS, ``func``                   +21.4 ps             +8.7 ps
+(``egress_pixels[17]``)
+Worst port hold at SS, both modes                  +54.4 ps             +41.7 ps
+(``egress_pixels[57]``)
+Worst port setup at FF, ``func``                   not judged           +127.4 ps
+(``egress_pixels[70]``)
+Worst port hold at FF, both modes                  not judged           +8.8 ps
+(``egress_ready``)
+Worst setup, ``shift``, from ``rst_core_n``        +418.4 ps            +418.4 ps
+Largest loss of the credit, at ``scan_out[4]``     none                 21.9 ps
+Worst setup and hold without the credit, ``func``  -9.5 ps, -25.6 ps    -9.5 ps, -25.6 ps
 Largest difference without the credit              reference            under 0.001 ps
 =================================================  ===================  ==================
 
@@ -323,31 +320,31 @@ shift at 10 ns on both clocks with the tester budgets of section 5.1. The
 scan inputs are on the south edge and the scan outputs on the north edge,
 on M5, as the HDR Deinterleaver Specification, section 9.2, gives.
 
-The following table gives the chains of layout run 11 as the scan shift
+The following table gives the chains of layout run 13 as the scan shift
 check traced them, 28,309 scan flops in all. Whole clock leaves go to a
-chain, so the lengths differ. The longest chain takes 1,826 shift cycles
-(18.3 us at 100 MHz) to load. An inverting chain delivers at ``scan_out``
+chain, so the lengths differ. The longest chain takes 1,835 shift cycles
+(18.4 us at 100 MHz) to load. An inverting chain delivers at ``scan_out``
 the complement of the bits that entered at ``scan_in``. The scan check of
-release run 12 shifted all 16 chains.
+run 13 shifted all 16 chains.
 
 =========  =====  ==========
 Chain      Flops  Inverting
 =========  =====  ==========
-0          1,826  no
-1          1,813  yes
-2          1,813  yes
-3          1,811  yes
-4          1,817  yes
-5          1,819  yes
-6          1,817  yes
-7          1,816  no
-8          1,809  yes
-9          1,822  no
-10         1,819  yes
-11         1,816  no
-12         1,819  yes
-13         1,818  no
-14         1,812  no
+0          1,813  yes
+1          1,816  no
+2          1,812  no
+3          1,835  yes
+4          1,807  yes
+5          1,811  yes
+6          1,820  no
+7          1,818  no
+8          1,822  no
+9          1,812  no
+10         1,813  yes
+11         1,824  no
+12         1,813  yes
+13         1,812  no
+14         1,819  yes
 15         1,062  no
 =========  =====  ==========
 
@@ -381,7 +378,7 @@ Power on the workload, TT      179.1 mW (estimate)                              
 Signals and clock trees are routed on M2 to M7 (HDR Deinterleaver
 Specification, section 9.5), and release run 12 found no net above M7.
 The following table gives the use of each layer and the pins on it, as the
-abstract of run 11 shows them.
+abstract of run 13 shows them.
 
 =====  =============================================  ==================================================
 Layer  Use in the block                               Pins

@@ -976,36 +976,53 @@ rule of M7.
 9.4 Clock trees
 ---------------
 
-``clk_core`` enters on the north edge and drives a BUFx24 at the centre of
-the core, from which the tree builder spreads a tree of LVT buffers
-(BUFx24, BUFx16f, BUFx12, BUFx8 and BUFx4) with a skew target of 30 ps,
-routed on M2 to M7. The tree builder copies a clock gate whose registers lie
-far apart, so that each copy drives a local group and the gates' own branches
-stay shallow. ``clk_ingress`` has a tree of its own from its pin. The macros'
-clock pins are held off the tree while it is built. Each macro is then
-clocked by a BUFx8 of its own, placed beside the nearest register leaf and
-fed from the net one tree stage above that leaf. The macros are so clocked
-some 40 ps ahead of the registers that write them, which meets their 50 ps
-input hold with few delay cells. The following table gives the figures of
-layout run 09 at SS, from the extracted ECO database.
+``clk_core`` enters on the north edge and drives a root buffer below the
+pin, a centre buffer and four branch buffers, which reach 23 taps in three
+stages. The taps sit at the centres of bands of 573 to 1,342 registers, no
+band higher than 150 um, cut across the five logic strips between the macro
+columns. All trunk and tap cells are BUFx24 LVT. The trunk nets carry a
+rule of twice the spacing at the default width on M5 to M7, and every clock
+net above the leaves is routed on M5 to M7. The tree builder builds only
+below the taps, with LVT buffers (BUFx24 to BUFx4), at most 30 ps of skew
+and 45 ps of slew at the registers.
+
+Each clock gate sits at the centre of its registers. A gate whose
+registers lie in more than one band is copied into each band whose
+registers lie over 40 um from the rest. A group of more than 32 registers
+keeps one gate with a tree of its own, placed high in its tap's tree, so
+that the tree stays quiet while the gate is off. Smaller groups are halved
+down to 16 registers a gate. Gates are ICGx1 to ICGx3.
+
+The taps are balanced at SS. Each tap is slowed to the latest one by a
+smaller tap cell and buffers ahead of it, and the ECO resizes the taps and
+any leaf or gate whose registers lie more than 8 ps from the taps' median,
+on the extracted wires. ``clk_ingress`` has a tree of its own from its pin.
+Each macro is clocked by a BUFx8 of its own, fed two stages above the
+nearest register leaf's driver but never above a tap, so the macros are
+clocked about 57 ps ahead of the registers, which meets their 50 ps input
+hold with few delay cells. The following table gives the figures of
+layout run 13 at SS, from the extracted ECO database.
 
 ========================================  ==========
 Figure                                    Value
 ========================================  ==========
-``clk_core`` mean register latency        517.0 ps
-of it, root to the clock gates            457.7 ps
-of it, the clock gates                    26.3 ps
-of it, the gates to their registers       33.0 ps
-``clk_core`` skew between registers       42.5 ps
-Clock gates, of them copies               3,280, 1,247
-``clk_core`` macro clock pins, mean       471.0 ps
-of it, the macro buffers                  50.5 ps
-``clk_ingress`` mean latency              107.6 ps
+``clk_core`` mean register latency        386.6 ps
+``clk_core`` earliest and latest          371.4 ps, 399.8 ps
+``clk_core`` skew between registers       28.4 ps
+of the mean, root to the clock gates      335.8 ps
+of the mean, the clock gates              26.4 ps
+Stages from the pin to a register         8 to 10
+Buffers on clock nets and gates           1,683 and 2,254
+Clock gates with trees of their own       74
+Routed clock wire                         58,751 um
+``clk_core`` macro clock pins, mean       329.7 ps
+``clk_ingress`` mean latency              105.2 ps
 ========================================  ==========
 
-The parts are averaged over the registers behind gates. The root-to-gate
-part is the depth of the tree builder's own tree, 11 to 14 buffer stages
-across the die, which no option of the tree builder shortened.
+The stage counts are those of the earliest, the mean and the latest
+register. The release 1.0 tree had 14 to 16 stages and 517.0 ps of mean
+latency. Its depth came from the tree builder's own trunk across the
+core, with 5.6 stages of the average path driving a single load.
 
 9.5 Routing
 -----------

@@ -9,7 +9,7 @@ Run 12: Release 1.0 from one clean build
 1 Result
 ========
 
-Commit 0430d63 is release 1.0, tagged ``v1.0``. It was cloned into a
+Commit 0430d63 is release 1.0. It was cloned into a
 folder beside the locked limits, with an empty build folder and an empty
 home folder, and the following ran one after the other on that one build:
 
