@@ -384,13 +384,12 @@ clock-trace: $(call stage_db,eco)
 	grep '^clock_trace:' $(FLOW_BUILD)/eco/clock_trace.log
 
 # Insertion delay of each clock pin at SS, TT and FF, one session a
-# corner; TT and FF take the reference registers of SS.
-clock-insertion: $(call stage_db,eco)
-	CLOCK_CORNER=SS $(PNR_CMD) flow/clock_insertion.tcl > $(FLOW_BUILD)/eco/clock_insertion_SS.log 2>&1 \
-	  || { tail -5 $(FLOW_BUILD)/eco/clock_insertion_SS.log; exit 1; }
-	references="$$(awk '/^insertion/ {print $$2, $$10}' $(FLOW_BUILD)/eco/clock_insertion_SS.log)"; \
-	test -n "$$references" || { echo "clock-insertion: no reference registers at SS"; exit 1; }; \
-	for corner in TT FF; do \
+# corner, with the early and late arrival at the reference register of
+# the standalone func file, which its port delays hold.
+clock-insertion: $(call stage_db,eco) $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	references="$$(awk '/^# clk_(core|ingress) / {print $$2, $$3}' $(VIEWS_DIR)/$(DESIGN)_func.sdc)"; \
+	test -n "$$references" || { echo "clock-insertion: no reference registers in the func file"; exit 1; }; \
+	for corner in SS TT FF; do \
 	  CLOCK_CORNER=$$corner CLOCK_REFERENCES="$$references" $(PNR_CMD) flow/clock_insertion.tcl \
 	    > $(FLOW_BUILD)/eco/clock_insertion_$$corner.log 2>&1 \
 	    || { tail -5 $(FLOW_BUILD)/eco/clock_insertion_$$corner.log; exit 1; }; \

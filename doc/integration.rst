@@ -143,17 +143,17 @@ Each clock pin is on M5 on the north edge. The following table gives the
 insertion delay of each pin at SS, TT and FF, which is the mean arrival of
 its clock at the block's registers, counted from the edge at the clock pin.
 Macros and clock gates are left out of the mean. Early and late give the
-arrival at the register nearest the mean at SS, which the port delays of
-section 5.2 use (``g_encoder[0].u_encoder.output_bits[31]$_DFF_P_`` on
-``clk_core`` and ``u_ingress_fifo.storage[14][38]$_DFFE_PP_`` on
-``clk_ingress``).
+arrival at the reference register of the standalone ``func`` file, the one
+nearest the mean at SS, whose arrivals its port delays hold
+(``u_raw_store.carry[27]$_DFFE_PP_`` on ``clk_core`` and
+``u_ingress_fifo.storage[14][27]$_DFFE_PP_`` on ``clk_ingress``).
 
 ===============  ======  ==============  ==========  =========
 Clock pin        Corner  Insertion (ps)  Early (ps)  Late (ps)
 ===============  ======  ==============  ==========  =========
-``clk_core``     SS      386.6           358.3       414.8
-``clk_core``     TT      301.6           272.9       314.8
-``clk_core``     FF      252.9           224.6       258.4
+``clk_core``     SS      386.6           359.0       414.2
+``clk_core``     TT      301.6           280.6       322.5
+``clk_core``     FF      252.9           235.3       270.2
 ``clk_ingress``  SS      105.2           95.8        114.5
 ``clk_ingress``  TT      77.1            70.4        83.8
 ``clk_ingress``  FF      62.1            56.9        67.2
@@ -163,7 +163,7 @@ The figures come from ``make clock-insertion`` on the ECO database and
 parasitics of run 13, one timing session a corner with that corner's
 libraries alone and the functional constraints read as after the clock
 tree. The standalone ``func`` file, written from the same database, gives
-the same SS and FF arrivals at the reference registers. The TT timing model
+the same SS and FF arrivals at its reference registers. The TT timing model
 gives no mean arrival, only the earliest and the latest clock path of each
 pin against the input slew (``min_clock_tree_path`` and
 ``max_clock_tree_path``). All figures assume the ``BUFx4_ASAP7_75t_R``
@@ -225,7 +225,21 @@ Output     ``B`` - early      \- late
 =========  =================  ==================
 
 To time the ports at FF, the top replaces the SS arrivals in the delays by
-the FF ones, and at TT by the TT ones of section 4.
+the FF ones, and at TT by the TT ones of section 4. The following table
+gives the delays that follow for the ``func`` mode, in ps, from the
+budgets of section 5.1 (590.85 ps on egress, 642.6 ps on ingress) and the
+arrivals of run 13. The SS column equals the standalone file.
+
+=================  ======  ===========  ===========  ===========  ===========
+Interface          Corner  Input, max   Input, min   Output, max  Output, min
+=================  ======  ===========  ===========  ===========  ===========
+Egress             SS      1,005.1      359.0        231.9        -414.2
+Egress             TT      913.4        280.6        310.3        -322.5
+Egress             FF      861.1        235.3        355.6        -270.2
+Ingress            SS      757.1        95.8         546.8        -114.5
+Ingress            TT      726.4        70.4         572.2        -83.8
+Ingress            FF      709.8        56.9         585.7        -67.2
+=================  ======  ===========  ===========  ===========  ===========
 
 Paths to the outputs lose the clock reconvergence credit that the block's
 own constraints take between the launching register and the register

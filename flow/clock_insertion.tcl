@@ -4,7 +4,7 @@
 # CLOCK_CORNER is SS, TT or FF. One corner is loaded, as in the views,
 # with the ECO database and the final parasitics. The reference register
 # of each clock is the one nearest its mean unless CLOCK_REFERENCES names
-# it (clock and pin pairs), so that every corner can use that of SS.
+# it (clock and pin pairs), so that every corner can use one register.
 
 source [file join [file dirname [info script]] settings.tcl]
 
