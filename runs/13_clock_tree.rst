@@ -316,17 +316,20 @@ slows every other tap to it. That tap was not traced further.
 
 The following table gives the targets of the clock tree against run 13.
 The latency, skew, setup and hold figures are measured on the layout of
-run 13. The power is the sign-off command's on the layout of run 13
-before the slew limit of section 6 was added to the balance (``signoff
-run --only power``), which changed the trims of the final ECO only.
+run 13, and the sign-off figures come from the whole sign-off of the same
+layout in run 14, which failed the clock slew limit (run record 14,
+section 2).
 
 ======================================  ============  ============  ===========
 Target                                  Release 1.0   Run 13        Met
 ======================================  ============  ============  ===========
 Mean register insertion at SS           517.0 ps      386.6 ps      yes
 Skew between registers at SS            42.5 ps       28.4 ps       yes
-``clock_power_mw``, workload, TT        18.60 mW      16.04 mW      no (15.8)
-``power_mw``, workload, TT              179.07 mW     176.39 mW     yes
+Sign-off ``clock_latency_ns``           0.522         0.398         .
+Sign-off ``clock_skew_ns``              0.0473        0.0359        .
+``clock_power_mw``, workload, TT        18.60 mW      16.11 mW      no (15.8)
+``power_mw``, workload, TT              179.07 mW     176.47 mW     yes
+Clock slew at TT (sign-off)             29.0 ps       87.7 ps       no (60)
 Setup at SS (ECO stage)                 5.5 ps        8.3 ps        .
 Hold at FF (ECO stage)                  6.1 ps        8.5 ps        .
 Worst port, standalone, setup and hold   +6.2, +6.5    +8.7, +8.8    yes
@@ -345,9 +348,15 @@ trim had turned that gate into an ICGx1 on 16 registers to slow it. Every
 balance step now skips a size whose output slew at SS passes 60 ps, and
 an early gate that no size slows enough gets a BUFx4 or BUFx8 ahead of it.
 
-The clock power is 0.24 mW over the target of 15.8 mW. The leaf buffers
+The whole sign-off of run 13's layout (run 14) failed the clock slew
+limit at TT again, at 87.7 ps on the 7 registers of ``clockgate$_83``, an
+ICGx3 that no balance step resized: its registers lie far apart in a band
+of the pool strip and the gate has no tree. Release 1.1 is therefore not
+made.
+
+The clock power is 0.31 mW over the target of 15.8 mW. The leaf buffers
 that drive the 2,254 gates' clock pins toggle at the full rate and take
-10.6 mW of the 16.04. Pooling the gates of each enable took the power to
+about 10.6 mW of the 16.11. Pooling the gates of each enable took the power to
 15.52 mW (c10) but the latency to 409 ps, so it was not kept.
 
 The trials ran in their own build folders with the flow of this run

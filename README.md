@@ -7,22 +7,36 @@ every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, eight codec
 slices (four encoders and four decoders) and 89,547 synthesized standard
-cells (112,983 placed without taps, in layout run 11).
+cells (108,809 placed without taps, in run 14).
 
-![Placement of run 11, cells by unit, macros by column](runs/images/run_11_placement.png)
+![clk_core tree of run 13 over the floorplan: trunk in black, each tap's tree in its own colour](runs/images/run_13_clock_tree.png)
 
-**Release 1.0.** Commit 0430d63, tagged `v1.0`, is signed off. In one
-clean clone with an empty home folder and an empty build folder, `make
-signoff SIGNOFF_FLAGS=--record` built the layout of run 11 and ended in
-`SIGNOFF PASS hdr_deinterleaver: 29 passed` in 51.5 minutes, and every own
-check that followed passed. `make handoff` then listed every view, and the
-committed views equal the built ones. `signoff run
-signoff/hdr_deinterleaver.toml --release` ended in `SIGNOFF PASS
-hdr_deinterleaver: 30 passed` in 43 minutes, its record check included,
-with nothing in `signoff/pending` or `tb/pending` ([run record
-12](runs/12_release.rst)). The figures below come from run 12 unless the
-table names another. The commits after 0430d63 change only the sign-off
-record that run 12 wrote, the equivalence selftest (for CI) and documents.
+## Releases
+
+Each release is named by its commit. A release commit builds its layout
+from scratch with `make signoff`, and the commits after it change only
+the sign-off record and documents.
+
+| Release | Commit | Run record | What changed |
+|---|---|---|---|
+| 1.0 | 0430d63 | [12](runs/12_release.rst) | first release: RTL frozen at 54b7d4e, layout of run 11, sign-off and release bars passed |
+| 1.1 candidate, not released | efd5ab4 | [14](runs/14_release.rst) | planned `clk_core` tree (run 13); the whole sign-off failed the clock slew limit at TT (87.7 ps at 34 pins, limit 60) |
+
+**Release 1.0 stays the release.** Commit 0430d63 is signed off (run
+record 12), and it stays buildable from its commit: a clean clone of
+0430d63 runs `make signoff` and rebuilds its own layout, as run 12 did.
+
+**Release 1.1 candidate.** Commit efd5ab4 carries the planned `clk_core`
+tree of run 13 (insertion 517.0 to 386.6 ps, skew 42.5 to 28.4 ps, clock
+power 18.60 to 16.11 mW). In one clean clone beside the locked limits,
+with an empty home and build folder, `make signoff SIGNOFF_FLAGS=--record`
+ended in `SIGNOFF FAIL hdr_deinterleaver (not signed off): 28 passed;
+failed: clocks`: the 7 registers of one clock gate, spread over a band of
+the pool strip with no tree behind the gate, see 87.7 ps of clock slew at
+TT. The own checks, the hand-off and the release bars were therefore not
+run on that build, and `runs/signoff.csv` still holds release 1.0's
+record. The figures below come from run 14 (the failed recording run on
+commit efd5ab4) and run 13 unless the table names another run.
 
 **Freeze.** The RTL is frozen at commit 54b7d4e (eight slices), and the
 outline of that freeze is frozen in the flow settings: a change of
@@ -31,40 +45,42 @@ needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The following table gives each target of the specification against the
-measured result, with the run and commit that gave it. Run records are in
-[runs/](runs/index.rst).
+The following table gives each target of the specification and of the
+clock-tree work against the measured result, with the run that gave it.
+Run records are in [runs/](runs/index.rst).
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 0 | +20.5 ps (func, SS), 36 of 36 slack items | 12, 0430d63 |
-| Hold in both modes, also at FF | slack >= 0 | +3.7 ps (func, FF, macro write data) | 12, 0430d63 |
-| Ports as the top times them, standalone constraints | slack >= 0 at every port | +6.2 ps setup at SS, +6.5 ps hold at FF (check-handoff-sdc, both modes) | 12, 0430d63 |
-| Clock slew at TT, port skew | 60 ps, 45.5 ps | 29.0 ps, 26.7 ps | 12, 0430d63 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 12, 0430d63 |
-| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 12, 0430d63 |
-| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 12, 0430d63 |
-| Short-beat latency, no contention | <= 10 core cycles | 7 | 12, 0430d63 |
-| L/M capacity | 2.55 pixels a cycle at the ingress peak | 4 pixels a cycle (57% margin) | 12, 0430d63 |
-| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 12, 0430d63 |
-| Coverage | 90% of lines and branches | 100% and 100% | 12, 0430d63 |
-| Mutants | bars of sign-off | 30 of 30, control 18 of 20 | 12, 0430d63 |
-| Cells, synthesized | 85,000 planned | 89,547 standard cells and 25 macros | 12, 0430d63 |
-| Outline | 1.6:1, 62% at floorplan, die at most 131,908 um2 | die 458.298 x 287.820 um (131,907.3 um2), core 453.978 x 283.500 um, 62.00% | check-floorplan, 12 |
-| Cell and macro area at the floorplan | measured | 14,837.2 um2 of cells, 64,961.3 um2 of macros | check-floorplan, 11 |
-| Cell area, routed | measured | 19,897.5 um2 without taps | 12, 0430d63 |
-| Pins | ingress west, egress east | met | check-floorplan, 12 |
-| Routing layers | signals at most M7 | met, 0 nets above M7 | 12, 0430d63 |
-| Global routing, router | no overflow, no DRC violation | 0 and 0 | 11, 6800fa2 |
-| SLVT cells in the routed database | 0 | 0 | check-slvt, 12 |
-| DRC deck | no rule beyond a stock block's | pass | 12, 0430d63 |
-| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 12, 0430d63 |
-| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 12, 0430d63 |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl; check-equiv in two steps) | 12, 0430d63 |
-| Static IR drop | 2% per rail | 1.24% VDD, 1.09% VSS (estimate) | 12, 0430d63 |
-| Power on the workload, TT | measured | 179.1 mW (estimate) | 12, 0430d63 |
-| Scan chains shift | every chain | 16 of 16 (check-scan) | 12, 0430d63 |
-| No control output unknown after reset | four-state run | pass, 4 seeds, and 8 seeds with `clk_ingress` stopped at power-on (check-x) | 12, 0430d63 |
+| `clk_core` mean register insertion at SS | at most 400 ps | 386.6 ps (517.0 in 1.0); sign-off's `clock_latency_ns` 0.398 ns | 13; 14 |
+| `clk_core` skew between registers at SS | at most 30 ps | 28.4 ps (42.5 in 1.0); sign-off's `clock_skew_ns` 0.0359 ns (35.9 ps) | 13; 14 |
+| Clock power on the workload, TT (`clock_power_mw`) | at most 15.8 mW | 16.11 mW (18.60 in 1.0), **missed** | 14 |
+| Power on the workload, TT (`power_mw`) | at most 179.07 mW | 176.47 mW (estimate) | 14 |
+| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 20 ps at SS | +21.7 ps (func, SS), 36 of 36 slack items | 14 |
+| Hold in both modes, also at FF | slack >= 3.7 ps at FF | +6.7 ps (func, FF) | 14 |
+| Ports as the top times them, standalone constraints | slack >= 0 at every port | +8.7 ps setup at SS, +8.8 ps hold at FF (check-handoff-sdc, both modes) | 13 |
+| Clock slew at TT, port skew | 60 ps, 45.5 ps | **87.7 ps, failed** (34 pins over), 13.4 ps | 14 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 14 |
+| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 14 |
+| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 14 |
+| Short-beat latency, no contention | <= 10 core cycles | 7 | 14 |
+| L/M capacity | 2.55 pixels a cycle at the ingress peak | 4 pixels a cycle (57% margin) | 12 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 14 |
+| Coverage | 90% of lines and branches | 100% and 100% | 14 |
+| Mutants | bars of sign-off | 30 of 30 (100%), control 90% | 14 |
+| Cells, synthesized | 85,000 planned | 89,547 standard cells and 25 macros | 14 |
+| Outline | 1.6:1, 62% at floorplan, die at most 131,908 um2 | die 458.298 x 287.820 um (131,907.3 um2), core 453.978 x 283.500 um, 62.00% | check-floorplan, 14 |
+| Cell area, routed | measured | 19,106.3 um2 without taps | 14 |
+| Pins | ingress west, egress east | met | check-floorplan, 14 |
+| Routing layers | signals at most M7; clock above the leaves on M5 to M7 with the trunk rule | met, 0 nets above M7; trunk rule at twice the spacing on 32 nets | 14; check-floorplan |
+| Global routing, router | no overflow, no DRC violation | 2 overflows at global routing (0 in 1.0), cleared by the detailed router with 0 violations | 13 |
+| SLVT cells in the routed database | 0 | 0 | check-slvt, 14 |
+| DRC deck | no rule beyond a stock block's | pass, 0 violations | 14 |
+| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 14 |
+| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 14 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl; check-equiv in two steps in CI) | 14 |
+| Static IR drop | 2% per rail | 1.56% on the worst rail (estimate) | 14 |
+| Scan chains shift | every chain | 16 of 16 (check-scan, CI) | CI on 7461e98 |
+| No control output unknown after reset | four-state run | pass, 4 seeds, and 8 seeds with `clk_ingress` stopped at power-on (check-x, CI) | 14 |
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -75,28 +91,38 @@ check feeds each supply over the block's M9 pins.
 Closed: the specification with its floorplan and clocking, the integration
 notes, the interface, the reference model, the two protocol models, the RTL
 of every unit at eight slices (frozen at commit 54b7d4e), the testbench,
-the layout to GDS with no global-route overflow and no router DRC
-violation, the whole sign-off run and the release run with every check
-passed or not applicable, and the hand-off views. The standalone
-constraints of both modes close at every port as the top times them:
-+6.2 ps of setup at SS and +6.5 ps of hold at FF at the worst ports, where
-the first read-back gave -3.6 ps (run 11, section 3). The outline is
-frozen at the die of the freeze (131,907.3 um2, goal at most 131,908).
-Mutant 16 is now caught by a read record in the macro model (all 30 of
-30). The five cases of the second design review (HDR Deinterleaver Design
-Review, section 2) each have a directed check, and each passed again in
-run 12.
+the layout to GDS with no router DRC violation, and release 1.0 with its
+sign-off and release runs. For the `clk_core` tree of release 1.1: the
+diagnosis of the 1.0 tree, the planned trunk of three BUFx24 stages on M5
+to M7 at twice the spacing to 23 taps in the logic strips, trees built
+only below the taps, gated trees for large gate groups, and tap balance on
+the placement estimate and again on the extracted wires (run 13). The mean
+insertion (386.6 ps) and the skew (28.4 ps, clock report) meet their
+targets, setup (+21.7 ps at SS) and hold (+6.7 ps at FF) keep release
+1.0's margins, total power falls to 176.47 mW, and the standalone
+constraints close at every port. CI passed 16 of 16 on commit 7461e98.
 
 Open:
 
-- The `clk_core` latency is 517.0 ps at SS, 457.7 ps of it in the tree
-  builder's own tree from the root to the clock gates, and its skew
-  42.5 ps, above the tree builder's 30 ps target. A minimum of 16 bits an
-  enable in synthesis took 28 ps off the latency but missed setup by
-  69 ps at global routing, and larger gates made the tree deeper, so the
-  synthesis settings are unchanged (run 11, section 5).
-- Holding the ingress logic in the strip west of the raw store did not
-  close at global routing and was not kept (run 11, section 4).
+- Release 1.1 is not made: the whole sign-off of commit efd5ab4 failed the
+  clock slew limit at TT (87.7 ps against 60 at the 7 registers of
+  `clockgate$_83`, 34 pins in all), a small gate whose registers lie far
+  apart in a band of the pool strip with no tree behind it (run 14,
+  section 2). The own checks, `make handoff` and the release bars were
+  not run on that build. The sign-off command's own `clock_skew_ns` is
+  35.9 ps and `clock_latency_ns` 398.0 ps, against 28.4 ps and 386.6 ps in
+  the clock report; the difference was not traced.
+- The clock power is 16.11 mW on the workload, over the target of
+  15.8 mW (15% under release 1.0's 18.60 mW). The leaf buffers that drive
+  the 2,254 gates' clock pins (2.27 fF each at every gate size) toggle at
+  the full rate and take about two thirds of it. Pooling the gates of each
+  enable reached 15.52 mW but 409 ps of insertion, so it was not kept
+  (run 13, section 4.3).
+- Global routing leaves 2 overflows (0 in release 1.0), which the detailed
+  router clears with no violation.
+- The router does not keep a rule of twice the width on the trunk (it
+  writes nearly all of it as taper), so the trunk's rule doubles the
+  spacing at the default width (tools/README.rst).
 - Mutant 106 is caught by bound unit checks in the RTL runs of
   `tb/run_bench.sh`, which the sign-off bench cannot carry, so it survives
   the sign-off mutant check. Mutant 99 survives, and its proof in the
@@ -105,13 +131,13 @@ Open:
   bars.
 - The sign-off checks frozen, levels and faults did not apply: nothing is
   frozen, no macro is a hardened block and no project-special fault is
-  listed. The DRC deck ran on the windows that the command draws
-  (267 of 1334). The timing models of the hand-off views leave out the
-  exceptions that name a `-through` or `-to` point, so they time those
-  paths more tightly than the block's constraints. The specification's
-  limits give the scan ports no budget, so the sign-off configuration
-  gives `scan_in` and `scan_out` 30% of the shift clock outside the block
-  in both modes; no limit was loosened for it.
+  listed. The DRC deck ran on the windows that the command draws. The
+  timing models of the hand-off views leave out the exceptions that name
+  a `-through` or `-to` point, so they time those paths more tightly than
+  the block's constraints. The specification's limits give the scan ports
+  no budget, so the sign-off configuration gives `scan_in` and `scan_out`
+  30% of the shift clock outside the block in both modes; no limit was
+  loosened for it.
 - The macros have a typical timing view only, so timing through them,
   power and IR drop are estimates (HDR Deinterleaver Integration Notes,
   section 10).
@@ -129,13 +155,13 @@ routed database (against `signoff/pending`), SLVT cells, floorplan and
 scan targets, the four-state reset check, the scan shift simulation, the
 equivalence proof of the last netlist, the standalone hand-off
 constraints, and `signoff run --early` on the placed design. Each check
-has a selftest that must see it fail on a bad input. A run of `.ci/run` in a clean clone of commit 2f504c1 with an empty
-home folder passed all 16 steps in 21.2 minutes on this machine, and built
-the final DEF and netlist byte for byte as runs 11 and 12 had (MD5
-`21768724898b` and `c0c3f80b8236`, first twelve digits). The run before it,
-on commit 14ba7a3, failed the equivalence selftest alone, whose bad copy
-named an inverter that no library holds once the ECO had sized the port
-buffer; commit 2f504c1 mends the copy (run 12, section 3).
+has a selftest that must see it fail on a bad input. A run of `.ci/run`
+in a clean clone of commit 7461e98 with an empty home folder passed all 16
+steps in 39.3 minutes on this machine, and built the final DEF and netlist
+of run 13 byte for byte (MD5 `f0109b4c68db` and `3cd4da32422e`, first
+twelve digits). Its first attempt on the same commit ran out of disk space
+and failed the equivalence selftest and the hand-off checks (run 14,
+section 4).
 Outside a checkout that has the locked limits beside it, the lock
 comparison of the function checks is reported as not applicable.
 
