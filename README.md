@@ -68,12 +68,12 @@ Run records are in [runs/](runs/index.rst).
 | Coverage | 90% of lines and branches | 100% and 100% | 14 |
 | Mutants | bars of sign-off | 30 of 30 (100%), control 90% | 14 |
 | Cells, synthesized | 85,000 planned | 89,547 standard cells and 25 macros | 14 |
-| Outline | 1.6:1, 62% at floorplan, die at most 131,908 um2 | die 458.298 x 287.820 um (131,907.3 um2), core 453.978 x 283.500 um, 62.00% | check-floorplan, 14 |
+| Outline | 1.6:1, 62% at floorplan, die at most 131,908 um2 | die 458.298 x 287.820 um (131,907.3 um2), core 453.978 x 283.500 um, 62.00% | check-floorplan, CI on 7461e98 |
 | Cell area, routed | measured | 19,106.3 um2 without taps | 14 |
-| Pins | ingress west, egress east | met | check-floorplan, 14 |
-| Routing layers | signals at most M7; clock above the leaves on M5 to M7 with the trunk rule | met, 0 nets above M7; trunk rule at twice the spacing on 32 nets | 14; check-floorplan |
+| Pins | ingress west, egress east | met | check-floorplan, CI on 7461e98 |
+| Routing layers | signals at most M7; clock above the leaves on M5 to M7 with the trunk rule | met, 0 nets above M7; trunk rule at twice the spacing on 32 nets | 14; check-floorplan, CI |
 | Global routing, router | no overflow, no DRC violation | 2 overflows at global routing (0 in 1.0), cleared by the detailed router with 0 violations | 13 |
-| SLVT cells in the routed database | 0 | 0 | check-slvt, 14 |
+| SLVT cells in the routed database | 0 | 0 | check-slvt, CI on 7461e98 |
 | DRC deck | no rule beyond a stock block's | pass, 0 violations | 14 |
 | LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 14 |
 | Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 14 |
