@@ -31,18 +31,18 @@ with the tap cells. The clock figures of the following table come from
 the project's clock report (``make clock-report``) on the ECO database
 with its extracted parasitics, at SS. Release 1.0 is run 11's layout.
 
-==================================  ===========  ==========  ========
-Figure                              Release 1.0  Run 13      Target
-==================================  ===========  ==========  ========
-``clk_core`` mean insertion         517.0 ps     386.6 ps    400 ps
-``clk_core`` earliest register      500.0 ps     371.4 ps    .
-``clk_core`` latest register        542.5 ps     399.8 ps    .
-``clk_core`` skew between registers 42.5 ps      28.4 ps     30 ps
-Buffers on clock nets               1,748        1,683       .
-Clock gates, of them copies         3,280, 1,247 2,254, 221  .
-Clock wire, routed                  68,492 um    58,751 um   .
-Stages, pin to a traced register    14 to 16     8 to 10     .
-==================================  ===========  ==========  ========
+===================================  ============  ==========  ======
+Figure                               Release 1.0   Run 13      Target
+===================================  ============  ==========  ======
+``clk_core`` mean insertion          517.0 ps      386.6 ps    400 ps
+``clk_core`` earliest register       500.0 ps      371.4 ps    .
+``clk_core`` latest register         542.5 ps      399.8 ps    .
+``clk_core`` skew between registers  42.5 ps       28.4 ps     30 ps
+Buffers on clock nets                1,748         1,683       .
+Clock gates, of them copies          3,280, 1,247  2,254, 221  .
+Clock wire, routed                   68,492 um     58,751 um   .
+Stages, pin to a traced register     14 to 16      8 to 10     .
+===================================  ============  ==========  ======
 
 .. image:: images/run_13_clock_tree.png
    :width: 700
