@@ -368,7 +368,7 @@ Chain      Flops  Inverting
 The block has one supply, ``VDD`` and ``VSS``, with its pins on M9. Its
 grid runs from M1 to M9 as the HDR Deinterleaver Specification, section
 9.3, gives. The sign-off limit of static IR drop is 2% on each rail.
-Release run 12 fed each supply over the block's M9 pins, so its figures
+The sign-off of run 14 fed each supply over the block's M9 pins, so its figures
 cover the block's grid alone. The drop of the top's grid up to those pins
 adds to the block's, so the two together must stay within 2%, and the top
 must keep its own drop at the pins within the rest. The following table
@@ -381,9 +381,9 @@ Supply pins                    21 ``VDD`` and 21 ``VSS`` straps on M9, 1.6 um   
                                wide at 21.6 um pitch, across the core height    run 11
 Static IR drop limit           2% on each rail, block and top together          sign-off
                                                                                 limits
-IR drop in the block           1.24% on ``VDD``, 1.09% on ``VSS`` (estimate)    run 12
-Left to the top                0.76% on ``VDD``, 0.91% on ``VSS``               run 12
-Power on the workload, TT      179.1 mW (estimate)                              run 12
+IR drop in the block           1.56% on ``VDD``, 1.32% on ``VSS`` (estimate)    run 14
+Left to the top                0.44% on ``VDD``, 0.68% on ``VSS``               run 14
+Power on the workload, TT      176.5 mW (estimate)                              run 14
 =============================  ===============================================  ===========
 
 9 Routing and keep-outs
@@ -436,9 +436,10 @@ Figure                       Value                                           Run
 ===========================  ==============================================  ===
 Timing at the macros         worst hold +3.7 ps at FF, from                  12
                              ``u_pool.column_write_data[1][90]`` to a pool
-                             macro's ``wd_in[90]``
-Power on the workload, TT    179.1 mW                                        12
-Static IR drop               1.24% on ``VDD``, 1.09% on ``VSS``              12
+                             macro's ``wd_in[90]``; in run 14 the worst
+                             hold (+6.7 ps) is no longer at a macro
+Power on the workload, TT    176.5 mW                                        14
+Static IR drop               1.56% on ``VDD``, 1.32% on ``VSS``              14
 ===========================  ==============================================  ===
 
 No path from an input port or to an output port starts or ends at a macro,
