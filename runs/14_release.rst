@@ -58,9 +58,17 @@ can lie far apart with no tree behind the gate. The slew limit of the
 balance steps (60 ps at SS at a resized cell's output) does not look at
 gates that no step resized. In the first sign-off check of run 13, the 71
 pins over the limit hid this gate behind ``clockgate$_39``, which the ECO
-had made an ICGx1. Splitting a gate whose registers spread over more than
-a limit, or giving such gates a tree, and a slew check over every gate
-output after the ECO, are the fixes to try. None was run.
+had made an ICGx1.
+
+An own check of the slew at every register clock pin (TT libraries, the
+flow's SPEF) read 79.0 ps worst and 36 pins over 60 ps on this layout,
+against the sign-off's 87.7 ps and 34. One trial after this run, not
+committed, also halved every gate group whose registers spread over more
+than 40 um (265 copies instead of 221) and ran from the clock tree to the
+ECO. The same own check then read 40.7 ps worst and no pin over 50 ps,
+but the clock report gave 403.5 ps of mean insertion and 36.9 ps of skew,
+with +5.4 ps of setup and +5.1 ps of hold at the ECO, so the balance has
+to be redone with that split before a new release run.
 
 3 Figures
 =========
