@@ -25,6 +25,7 @@ export FLOW_DIR := $(abspath flow)
 
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-route check-route-selftest \
+        check-clock-slew check-clock-slew-selftest \
         route-verdict-bad signoff-function signoff-early signoff ci ci-front model cases views handoff \
         images cell-account strip-density clock-report clock-insertion clock-trace clean FORCE
 .DELETE_ON_ERROR:
@@ -194,6 +195,24 @@ check-floorplan-selftest: $(call stage_db,cts)
 	@test "$$(grep -c '^FAIL' $(CHECKS)/floorplan_bad_rule.log)" -eq 1 && grep -q '^FAIL signal_layers' $(CHECKS)/floorplan_bad_rule.log \
 	  || { echo "check-floorplan-selftest: the check did not fail on the narrowed rule alone"; exit 1; }
 	@echo "check-floorplan-selftest: the check failed on the trunk rule at single spacing on M6, as it must"
+
+# Clock slew at TT at every register, macro and gate clock pin, on the
+# flow's extracted parasitics. The selftest swaps the leaf buffer with the
+# most register clock pins to BUFx2; the check must fail on it.
+CLOCK_SLEW_CMD = CHECK_STAGE=eco CHECK_SPEF=$(FLOW_BUILD)/final/$(DESIGN).spef $(PNR_CMD) flow/check_clock_slew.tcl
+
+check-clock-slew: $(call stage_db,eco)
+	@mkdir -p $(CHECKS)
+	$(CLOCK_SLEW_CMD) > $(CHECKS)/clock_slew.log 2>&1 || { tail -5 $(CHECKS)/clock_slew.log; exit 1; }
+	@grep '^PASS clock_slew' $(CHECKS)/clock_slew.log
+
+check-clock-slew-selftest: $(call stage_db,eco)
+	@mkdir -p $(CHECKS)
+	! CHECK_BAD=1 $(CLOCK_SLEW_CMD) > $(CHECKS)/clock_slew_bad.log 2>&1
+	@grep '^check_clock_slew: bad input\|^FAIL clock_slew' $(CHECKS)/clock_slew_bad.log
+	@grep -q '^FAIL clock_slew' $(CHECKS)/clock_slew_bad.log \
+	  || { echo "check-clock-slew-selftest: the check did not report a failure on the swapped buffer"; exit 1; }
+	@echo "check-clock-slew-selftest: the check failed on the swapped leaf buffer, as it must"
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -426,7 +445,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-slvt check-floorplan check-route check-scan check-x check-equiv check-handoff-sdc
+	$(MAKE) --no-print-directory check-slvt check-floorplan check-route check-clock-slew check-scan check-x check-equiv check-handoff-sdc
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -434,7 +453,8 @@ signoff: final views
 # Each step runs even when one before it failed, and the last line counts
 # them. The layout reaches the routed database and the GDS.
 CI_STEPS := ci-front check-route check-route-selftest check-slvt \
-            check-slvt-selftest check-floorplan check-floorplan-selftest check-x \
+            check-slvt-selftest check-floorplan check-floorplan-selftest check-clock-slew \
+            check-clock-slew-selftest check-x \
             check-x-selftest check-scan check-scan-selftest check-equiv check-equiv-selftest \
             check-handoff-sdc check-handoff-sdc-selftest signoff-early
 

@@ -19,13 +19,17 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 set block [ord::get_db_block]
 
-# Late rising arrival of clk_core at a pin, midway between early and late
+# Rising arrival of clk_core at a pin, midway between early and late.
+# With one corner loaded, the pin's arrival properties are the early and
+# late arrivals that report_arrival prints, read without a report each.
 proc arrival {pin} {
-    with_output_to_variable text { report_arrival -digits 3 $pin }
-    if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
-        return [expr {($early + $late) / 2.0}]
+    set object [get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} $pin]]]
+    set early [get_property $object arrival_min_rise]
+    set late  [get_property $object arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "clock_report: no clk_core arrival at $pin"
     }
-    error "clock_report: no clk_core arrival at $pin"
+    return [expr {($early + $late) / 2.0}]
 }
 
 proc mean {values} {

@@ -159,8 +159,15 @@ proc centroid {iterms} {
     list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
 }
 
+proc span_of {members} {
+    set xs [lsort -integer [lmap member $members { lindex [center_point $member] 0 }]]
+    set ys [lsort -integer [lmap member $members { lindex [center_point $member] 1 }]]
+    expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}
+}
+
 proc split_registers {members} {
-    if {[llength $members] <= $::clock_gate_registers} {
+    if {[llength $members] <= $::clock_gate_registers
+        && ([llength $members] < 2 || [span_of $members] <= $::clock_gate_span)} {
         return [list $members]
     }
     set points [lmap member $members { list $member {*}[center_point $member] }]

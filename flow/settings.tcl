@@ -171,7 +171,9 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 # branch buffers reach every tap in three stages, on M5 to M7 at twice
 # the spacing. Each strip between macro columns is cut into bands of
 # about clock_tap_registers registers, and no band is taller than
-# clock_tap_height um; a tap sits at each band's centre. The router
+# clock_tap_height um; a tap sits at each band's centre. At 150 um the
+# narrow pool strip had two taps, whose deep trees came latest and set
+# the aim of the tap balance; at 100 it has three. The router
 # wrote a rule of twice the width as taper on 98% of the trunk (run 13),
 # so the rule keeps the width.
 set clock_trunk_buffer  BUFx24_ASAP7_75t_L
@@ -180,18 +182,22 @@ set clock_trunk_fanout  4
 set clock_trunk_width   {M5:M7 *1}
 set clock_trunk_spacing {M5:M7 *2}
 set clock_tap_registers 1300
-set clock_tap_height    150
+set clock_tap_height    100
 
 # Gates: one is copied where its registers lie in another tap's band
 # more than clock_copy_distance um from the rest. A group of over
 # clock_gate_tree registers keeps one gate with a tree of its own, which
 # stays quiet while the gate is off; smaller groups are halved down to
-# clock_gate_registers. Gates and copies sit at the centre of their
+# clock_gate_registers, and on while their registers span more than
+# clock_gate_span um (width plus height): an ICGx3 on 7 registers spread
+# over a band of the pool strip gave 87.7 ps of clock slew at TT (run 14).
+# Gates and copies sit at the centre of their
 # registers. The tree builder sizes every gate it reaches up to the
 # largest of clock_gate_sizes.
 set clock_copy_distance  40
 set clock_gate_tree      32
 set clock_gate_registers 16
+set clock_gate_span      40
 set clock_gate_sizes     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 
 # Trees below the taps
@@ -222,6 +228,11 @@ set clock_trim_slew   60.0
 set clock_trim_sizes  {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
                        BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
+# The own clock slew check at TT (check_clock_slew.tcl) keeps about 15% in
+# hand below sign-off's 60 ps: the flow's extraction read 79.0 ps where
+# sign-off read 87.7 ps at the same pin (run 14).
+set clock_slew_limit  50.0
+
 # Macro clock buffers hang this many stages above a leaf's driver
 set macro_clock_lead  2
 
@@ -229,6 +240,11 @@ set macro_clock_lead  2
 # the block reads some 5 ps better alone than in flat timing of the chip.
 set setup_margin      5.0
 set hold_margin       5.0
+# The ECO repairs setup to a wider margin, which its hold repair keeps:
+# the release target is +20 ps of setup at sign-off, and with a margin of
+# 5 the egress_ready paths read +7.2 ps here and +15.2 ps in sign-off
+# (run 15).
+set eco_setup_margin  15.0
 
 # Sign-off's extraction read a 190 um net of the pool's write data at
 # 332 ps of slew where this flow read 182, against a limit of 320. Nets
