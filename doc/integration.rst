@@ -13,8 +13,9 @@ on the west edge and egress ports on the east edge. The HDR Deinterleaver
 Interface gives the ports and their protocol, and the HDR Deinterleaver
 Specification gives the function, the floorplan and the power grid.
 
-The layout is that of layout run 13, built from the RTL frozen at commit
-54b7d4e, with the final DEF ``f0109b4c68db`` and netlist ``3cd4da32422e``
+The layout is that of release 1.1 (layout run 15, release run 16), built
+from the RTL frozen at commit 54b7d4e, with the final DEF ``64942a57f184``
+and netlist ``44e4e7e832b7``
 (first twelve digits of their MD5 digests). Every figure below names the
 run that made it.
 
@@ -41,10 +42,10 @@ View                                              Contents
 ``constraints/*.sdc``                             the block's own constraints of both modes
 ================================================  ==================================================
 
-The netlist of run 13 instantiates LVT and RVT standard cells, 23
+The netlist of run 16 instantiates LVT and RVT standard cells, 23
 ``fakeram7_256x256`` macros and 2 ``fakeram7_128x64`` macros. The abstract
 and the timing models are built in ``build/flow/views`` and committed in
-``views/``. The committed copies are those of run 13, and sign-off's
+``views/``. The committed copies are those of run 15, and sign-off's
 rebuilt check holds them equal to the ones it builds. The standalone
 constraints are not committed.
 
@@ -145,22 +146,22 @@ its clock at the block's registers, counted from the edge at the clock pin.
 Macros and clock gates are left out of the mean. Early and late give the
 arrival at the reference register of the standalone ``func`` file, the one
 nearest the mean at SS, whose arrivals its port delays hold
-(``u_raw_store.carry[27]$_DFFE_PP_`` on ``clk_core`` and
-``u_ingress_fifo.storage[14][27]$_DFFE_PP_`` on ``clk_ingress``).
+(``u_decoded_store.slot_busy[1]$_DFFE_PP_`` on ``clk_core`` and
+``u_ingress_fifo.storage[11][54]$_DFFE_PP_`` on ``clk_ingress``).
 
 ===============  ======  ==============  ==========  =========
 Clock pin        Corner  Insertion (ps)  Early (ps)  Late (ps)
 ===============  ======  ==============  ==========  =========
-``clk_core``     SS      386.6           359.0       414.2
-``clk_core``     TT      301.6           280.6       322.5
-``clk_core``     FF      252.9           235.3       270.2
-``clk_ingress``  SS      105.2           95.8        114.5
-``clk_ingress``  TT      77.1            70.4        83.8
-``clk_ingress``  FF      62.1            56.9        67.2
+``clk_core``     SS      390.5           363.1       417.8
+``clk_core``     TT      304.8           283.7       325.9
+``clk_core``     FF      255.6           238.1       273.0
+``clk_ingress``  SS      104.9           95.4        114.2
+``clk_ingress``  TT      76.8            70.1        83.5
+``clk_ingress``  FF      61.9            56.7        67.1
 ===============  ======  ==============  ==========  =========
 
 The figures come from ``make clock-insertion`` on the ECO database and
-parasitics of run 13, one timing session a corner with that corner's
+parasitics of run 15, one timing session a corner with that corner's
 libraries alone and the functional constraints read as after the clock
 tree. The standalone ``func`` file, written from the same database, gives
 the same SS and FF arrivals at its reference registers. The TT timing model
@@ -168,7 +169,8 @@ gives no mean arrival, only the earliest and the latest clock path of each
 pin against the input slew (``min_clock_tree_path`` and
 ``max_clock_tree_path``). All figures assume the ``BUFx4_ASAP7_75t_R``
 driver that the constraints set on each clock pin. Release 1.0 (run 11)
-had 516.9, 392.9 and 322.3 ps on ``clk_core``.
+had 516.9, 392.9 and 322.3 ps on ``clk_core``, and run 13 (the tree
+before the fixes of run 15) 386.6, 301.6 and 252.9 ps.
 
 The top's clock tree must clock the registers that face the block's ports
 later than the block's clock pin by the insertion delay, so that they are
@@ -228,17 +230,17 @@ To time the ports at FF, the top replaces the SS arrivals in the delays by
 the FF ones, and at TT by the TT ones of section 4. The following table
 gives the delays that follow for the ``func`` mode, in ps, from the
 budgets of section 5.1 (590.85 ps on egress, 642.6 ps on ingress) and the
-arrivals of run 13. The SS column equals the standalone file.
+arrivals of run 15. The SS column equals the standalone file.
 
 =================  ======  ===========  ===========  ===========  ===========
 Interface          Corner  Input, max   Input, min   Output, max  Output, min
 =================  ======  ===========  ===========  ===========  ===========
-Egress             SS      1,005.1      359.0        231.9        -414.2
-Egress             TT      913.4        280.6        310.3        -322.5
-Egress             FF      861.1        235.3        355.6        -270.2
-Ingress            SS      757.1        95.8         546.8        -114.5
-Ingress            TT      726.4        70.4         572.2        -83.8
-Ingress            FF      709.8        56.9         585.7        -67.2
+Egress             SS      1,008.6      363.1        227.7        -417.8
+Egress             TT      916.8        283.7        307.2        -325.9
+Egress             FF      863.9        238.1        352.8        -273.0
+Ingress            SS      756.8        95.4         547.2        -114.2
+Ingress            TT      726.1        70.1         572.5        -83.5
+Ingress            FF      709.7        56.7         585.9        -67.1
 =================  ======  ===========  ===========  ===========  ===========
 
 Paths to the outputs lose the clock reconvergence credit that the block's
@@ -249,22 +251,23 @@ output, since it shares with the block's registers only the clock path
 above the block's clock pin. The layout's ECO stage therefore repairs the
 outputs with their delays counted from the clock pin, as in these files,
 and every port meets setup and hold at SS and at FF. The following table
-gives the figures of ``make check-handoff-sdc`` on layout run 13.
+gives the figures of ``make check-handoff-sdc`` on layout run 15.
 
 =================================================  ===================  ==================
 Figure                                             Block's constraints  Standalone file
 =================================================  ===================  ==================
-Worst port setup at SS, ``func``                   +21.4 ps             +8.7 ps
-(``egress_pixels[17]``)
-Worst port hold at SS, both modes                  +54.4 ps             +41.7 ps
-(``egress_pixels[57]``)
-Worst port setup at FF, ``func``                   not judged           +127.4 ps
-(``egress_pixels[70]``)
-Worst port hold at FF, both modes                  not judged           +8.8 ps
-(``egress_ready``)
-Worst setup, ``shift``, from ``rst_core_n``        +418.4 ps            +418.4 ps
-Largest loss of the credit, at ``scan_out[4]``     none                 21.9 ps
-Worst setup and hold without the credit, ``func``  -9.5 ps, -25.6 ps    -9.5 ps, -25.6 ps
+Worst port setup at SS, ``func``                   +40.9 ps             +16.3 ps
+(``egress_pixels[16]``)
+Worst port hold at SS, both modes                  +44.1 ps             +19.5 ps
+(``egress_pixels[65]``)
+Worst port setup at FF, ``func``                   not judged           +126.3 ps
+(``egress_pixels[97]``)
+Worst port hold at FF, both modes                  not judged           +5.2 ps
+(``egress_pixels[65]``)
+Worst setup, ``shift``, from ``rst_core_n``        +414.8 ps            +414.8 ps
+Largest loss of the credit, at                     none                 24.6 ps
+``egress_pixels[101]``
+Worst setup and hold without the credit, ``func``  -13.2 ps, -24.0 ps   -13.2 ps, -24.0 ps
 Largest difference without the credit              reference            under 0.001 ps
 =================================================  ===================  ==================
 
@@ -334,31 +337,31 @@ shift at 10 ns on both clocks with the tester budgets of section 5.1. The
 scan inputs are on the south edge and the scan outputs on the north edge,
 on M5, as the HDR Deinterleaver Specification, section 9.2, gives.
 
-The following table gives the chains of layout run 13 as the scan shift
+The following table gives the chains of release run 16 as the scan shift
 check traced them, 28,309 scan flops in all. Whole clock leaves go to a
-chain, so the lengths differ. The longest chain takes 1,835 shift cycles
-(18.4 us at 100 MHz) to load. An inverting chain delivers at ``scan_out``
+chain, so the lengths differ. The longest chain takes 1,828 shift cycles
+(18.3 us at 100 MHz) to load. An inverting chain delivers at ``scan_out``
 the complement of the bits that entered at ``scan_in``. The scan check of
-run 13 shifted all 16 chains.
+run 16 shifted all 16 chains.
 
 =========  =====  ==========
 Chain      Flops  Inverting
 =========  =====  ==========
-0          1,813  yes
-1          1,816  no
-2          1,812  no
-3          1,835  yes
-4          1,807  yes
-5          1,811  yes
-6          1,820  no
+0          1,817  yes
+1          1,812  no
+2          1,818  no
+3          1,819  yes
+4          1,813  yes
+5          1,822  no
+6          1,814  no
 7          1,818  no
-8          1,822  no
+8          1,818  no
 9          1,812  no
-10         1,813  yes
-11         1,824  no
-12         1,813  yes
-13         1,812  no
-14         1,819  yes
+10         1,823  yes
+11         1,811  yes
+12         1,812  no
+13         1,828  no
+14         1,810  no
 15         1,062  no
 =========  =====  ==========
 
@@ -368,7 +371,7 @@ Chain      Flops  Inverting
 The block has one supply, ``VDD`` and ``VSS``, with its pins on M9. Its
 grid runs from M1 to M9 as the HDR Deinterleaver Specification, section
 9.3, gives. The sign-off limit of static IR drop is 2% on each rail.
-The sign-off of run 14 fed each supply over the block's M9 pins, so its figures
+The sign-off of run 16 fed each supply over the block's M9 pins, so its figures
 cover the block's grid alone. The drop of the top's grid up to those pins
 adds to the block's, so the two together must stay within 2%, and the top
 must keep its own drop at the pins within the rest. The following table
@@ -381,9 +384,9 @@ Supply pins                    21 ``VDD`` and 21 ``VSS`` straps on M9, 1.6 um   
                                wide at 21.6 um pitch, across the core height    run 11
 Static IR drop limit           2% on each rail, block and top together          sign-off
                                                                                 limits
-IR drop in the block           1.56% on ``VDD``, 1.32% on ``VSS`` (estimate)    run 14
-Left to the top                0.44% on ``VDD``, 0.68% on ``VSS``               run 14
-Power on the workload, TT      176.5 mW (estimate)                              run 14
+IR drop in the block           1.26% on ``VDD``, 1.40% on ``VSS`` (estimate)    run 16
+Left to the top                0.74% on ``VDD``, 0.60% on ``VSS``               run 16
+Power on the workload, TT      177.2 mW (estimate)                              run 16
 =============================  ===============================================  ===========
 
 9 Routing and keep-outs
@@ -436,10 +439,10 @@ Figure                       Value                                           Run
 ===========================  ==============================================  ===
 Timing at the macros         worst hold +3.7 ps at FF, from                  12
                              ``u_pool.column_write_data[1][90]`` to a pool
-                             macro's ``wd_in[90]``; in run 14 the worst
-                             hold (+6.7 ps) is no longer at a macro
-Power on the workload, TT    176.5 mW                                        14
-Static IR drop               1.56% on ``VDD``, 1.32% on ``VSS``              14
+                             macro's ``wd_in[90]``; in run 16 the worst
+                             hold (+8.7 ps) is no longer at a macro
+Power on the workload, TT    177.2 mW                                        16
+Static IR drop               1.26% on ``VDD``, 1.40% on ``VSS``              16
 ===========================  ==============================================  ===
 
 No path from an input port or to an output port starts or ends at a macro,

@@ -977,46 +977,52 @@ rule of M7.
 ---------------
 
 ``clk_core`` enters on the north edge and drives a root buffer below the
-pin, a centre buffer and four branch buffers, which reach 23 taps in three
-stages. The taps sit at the centres of bands of 573 to 1,342 registers, no
-band higher than 150 um, cut across the five logic strips between the macro
-columns. All trunk and tap cells are BUFx24 LVT. The trunk nets carry a
-rule of twice the spacing at the default width on M5 to M7, and every clock
-net above the leaves is routed on M5 to M7. The tree builder builds only
-below the taps, with LVT buffers (BUFx24 to BUFx4), at most 30 ps of skew
-and 45 ps of slew at the registers.
+pin, a centre buffer and four branch buffers, which reach 24 taps in three
+stages. The taps sit at the centres of bands of 382 to 1,342 registers, no
+band higher than 100 um, cut across the five logic strips between the macro
+columns; the narrow pool strip has three. All trunk and tap cells are
+BUFx24 LVT when placed. The trunk nets carry a rule of twice the spacing at
+the default width on M5 to M7, and every clock net above the leaves is
+routed on M5 to M7. The tree builder builds only below the taps, with LVT
+buffers (BUFx24 to BUFx4), at most 30 ps of skew and 45 ps of slew at the
+registers.
 
 Each clock gate sits at the centre of its registers. A gate whose
 registers lie in more than one band is copied into each band whose
 registers lie over 40 um from the rest. A group of more than 32 registers
 keeps one gate with a tree of its own, placed high in its tap's tree, so
 that the tree stays quiet while the gate is off. Smaller groups are halved
-down to 16 registers a gate. Gates are ICGx1 to ICGx3.
+down to 16 registers a gate, and further while their registers span more
+than 40 um (width plus height), since a gate has no tree to drive
+registers spread further. Gates are ICGx1 to ICGx3.
 
 The taps are balanced at SS. Each tap is slowed to the latest one by a
 smaller tap cell and buffers ahead of it, and the ECO resizes the taps and
 any leaf or gate whose registers lie more than 8 ps from the taps' median,
-on the extracted wires. ``clk_ingress`` has a tree of its own from its pin.
-Each macro is clocked by a BUFx8 of its own, fed two stages above the
-nearest register leaf's driver but never above a tap, so the macros are
-clocked about 57 ps ahead of the registers, which meets their 50 ps input
-hold with few delay cells. The following table gives the figures of
-layout run 13 at SS, from the extracted ECO database.
+on the extracted wires. No balance step takes a size whose output slew
+passes 60 ps at SS, and the layout's own check holds every clock pin to
+50 ps at TT, below the 60 ps limit of the sign-off. ``clk_ingress`` has a
+tree of its own from its pin. Each macro is clocked by a BUFx8 of its own,
+fed two stages above the nearest register leaf's driver but never above a
+tap, so the macros are clocked about 49 ps ahead of the registers, which
+meets their 50 ps input hold with few delay cells. The following table
+gives the figures of layout run 15 at SS, from the extracted ECO database.
 
 ========================================  ==========
 Figure                                    Value
 ========================================  ==========
-``clk_core`` mean register latency        386.6 ps
-``clk_core`` earliest and latest          371.4 ps, 399.8 ps
-``clk_core`` skew between registers       28.4 ps
-of the mean, root to the clock gates      335.8 ps
-of the mean, the clock gates              26.4 ps
-Stages from the pin to a register         8 to 10
-Buffers on clock nets and gates           1,683 and 2,254
+``clk_core`` mean register latency        390.5 ps
+``clk_core`` earliest and latest          379.0 ps, 405.4 ps
+``clk_core`` skew between registers       26.5 ps
+of the mean, root to the clock gates      339.8 ps
+of the mean, the clock gates              25.9 ps
+Stages from the pin to a register         9 to 11
+Cells on ``clk_core``, gates among them   4,024 and 2,298
 Clock gates with trees of their own       74
-Routed clock wire                         58,751 um
-``clk_core`` macro clock pins, mean       329.7 ps
-``clk_ingress`` mean latency              105.2 ps
+Routed clock wire                         55,265 um
+Clock slew at TT, worst clock pin         42.1 ps
+``clk_core`` macro clock pins, mean       341.8 ps
+``clk_ingress`` mean latency              104.9 ps
 ========================================  ==========
 
 The stage counts are those of the earliest, the mean and the latest
