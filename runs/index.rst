@@ -30,6 +30,8 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 12 release 1.0         54b7d4e  sign-off     20.5    0       3.7    .         0    19,898  ``12_release``
 13 planned clock tree  54b7d4e  eco, GDS     8.3     0       8.5    2         0    19,459  ``13_clock_tree``
 14 release 1.1 try     54b7d4e  sign-off     21.7    0       6.7    .         0    19,106  ``14_release``
+15 clock slew          54b7d4e  eco, GDS     16.3    0       5.2    0         0    19,349  ``15_clock_slew``
+16 release 1.1         54b7d4e  sign-off     22.7    0       8.7    .         0    18,997  ``16_release``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -49,5 +51,8 @@ top times them, with the flow of commit 6800fa2. Run 12 is the release
 run of commit 0430d63 on the layout of run 11, from one clean build. Run 13
 is the layout with the planned ``clk_core`` tree (its overflow is that of
 global routing, which the detailed router cleared). Run 14 is the failed
-recording sign-off of release candidate efd5ab4 (clock slew at TT). The layout rows' areas
+recording sign-off of release candidate efd5ab4 (clock slew at TT). Run
+15 is the layout of commit 91320c8, whose clock gates no longer drive
+spread registers without a tree, and run 16 its release run from one
+clean build. The layout rows' areas
 include the tap cells, and the sign-off rows' areas do not.

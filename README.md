@@ -7,9 +7,9 @@ every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, eight codec
 slices (four encoders and four decoders) and 89,547 synthesized standard
-cells (108,809 placed without taps, in run 14).
+cells (107,521 placed without taps, in run 16).
 
-![clk_core tree of run 13 over the floorplan: trunk in black, each tap's tree in its own colour](runs/images/run_13_clock_tree.png)
+![clk_core tree of release 1.1 (run 15) over the floorplan: trunk in black, each tap's tree in its own colour](runs/images/run_15_clock_tree.png)
 
 ## Releases
 
@@ -21,22 +21,29 @@ the sign-off record and documents.
 |---|---|---|---|
 | 1.0 | 0430d63 | [12](runs/12_release.rst) | first release: RTL frozen at 54b7d4e, layout of run 11, sign-off and release bars passed |
 | 1.1 candidate, not released | efd5ab4 | [14](runs/14_release.rst) | planned `clk_core` tree (run 13); the whole sign-off failed the clock slew limit at TT (87.7 ps at 34 pins, limit 60) |
+| 1.1 | 91320c8 | [16](runs/16_release.rst) | planned `clk_core` tree (run 13) with spread gate groups split, three taps in the pool strip and a 15 ps setup margin in the ECO (run 15); sign-off and release bars passed |
 
-**Release 1.0 stays the release.** Commit 0430d63 is signed off (run
-record 12), and it stays buildable from its commit: a clean clone of
-0430d63 runs `make signoff` and rebuilds its own layout, as run 12 did.
+**Release 1.1 is the release.** In one clean clone of commit 91320c8
+beside the locked limits, with an empty home and build folder, `make
+signoff SIGNOFF_FLAGS=--record` ended in `SIGNOFF PASS hdr_deinterleaver:
+29 passed` and every own check after it passed; `make handoff` rebuilt
+views equal to the committed ones; and `signoff run
+signoff/hdr_deinterleaver.toml --release` passed the release bars
+(run 16). The final DEF and netlist digests are `64942a57f184` and
+`44e4e7e832b7` (MD5, first twelve digits). Against release 1.0 the mean
+`clk_core` insertion falls from 517.0 to 390.5 ps, the skew from 42.5 to
+26.5 ps and the clock power from 18.60 to 16.85 mW, with setup at +22.7 ps
+and hold at +8.7 ps.
 
-**Release 1.1 candidate.** Commit efd5ab4 carries the planned `clk_core`
-tree of run 13 (insertion 517.0 to 386.6 ps, skew 42.5 to 28.4 ps, clock
-power 18.60 to 16.11 mW). In one clean clone beside the locked limits,
-with an empty home and build folder, `make signoff SIGNOFF_FLAGS=--record`
-ended in `SIGNOFF FAIL hdr_deinterleaver (not signed off): 28 passed;
-failed: clocks`: the 7 registers of one clock gate, spread over a band of
-the pool strip with no tree behind the gate, see 87.7 ps of clock slew at
-TT. The own checks, the hand-off and the release bars were therefore not
-run on that build, and `runs/signoff.csv` still holds release 1.0's
-record. The figures below come from run 14 (the failed recording run on
-commit efd5ab4) and run 13 unless the table names another run.
+**Release 1.0 stays buildable from its commit.** Commit 0430d63 is
+signed off (run record 12), and a clean clone of it runs `make signoff`
+and rebuilds its own layout, as run 12 did. That build was not repeated
+for release 1.1.
+
+The figures below come from run 16 (the recording run on commit 91320c8)
+unless the table names another run. This README was written at the commit
+that adds it, after 91320c8; the commits after 91320c8 change only the
+sign-off record, the run records and documents.
 
 **Freeze.** The RTL is frozen at commit 54b7d4e (eight slices), and the
 outline of that freeze is frozen in the flow settings: a change of
@@ -51,36 +58,39 @@ Run records are in [runs/](runs/index.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| `clk_core` mean register insertion at SS | at most 400 ps | 386.6 ps (517.0 in 1.0); sign-off's `clock_latency_ns` 0.398 ns | 13; 14 |
-| `clk_core` skew between registers at SS | at most 30 ps | 28.4 ps (42.5 in 1.0); sign-off's `clock_skew_ns` 0.0359 ns (35.9 ps) | 13; 14 |
-| Clock power on the workload, TT (`clock_power_mw`) | at most 15.8 mW | 16.11 mW (18.60 in 1.0), **missed** | 14 |
-| Power on the workload, TT (`power_mw`) | at most 179.07 mW | 176.47 mW (estimate) | 14 |
-| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 20 ps at SS | +21.7 ps (func, SS), 36 of 36 slack items | 14 |
-| Hold in both modes, also at FF | slack >= 3.7 ps at FF | +6.7 ps (func, FF) | 14 |
-| Ports as the top times them, standalone constraints | slack >= 0 at every port | +8.7 ps setup at SS, +8.8 ps hold at FF (check-handoff-sdc, both modes) | 13 |
-| Clock slew at TT, port skew | 60 ps, 45.5 ps | **87.7 ps, failed** (34 pins over), 13.4 ps | 14 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 14 |
-| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 14 |
-| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 14 |
-| Short-beat latency, no contention | <= 10 core cycles | 7 | 14 |
-| L/M capacity | 2.55 pixels a cycle at the ingress peak | 4 pixels a cycle (57% margin) | 12 |
-| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 14 |
-| Coverage | 90% of lines and branches | 100% and 100% | 14 |
-| Mutants | bars of sign-off | 30 of 30 (100%), control 90% | 14 |
-| Cells, synthesized | 85,000 planned | 89,547 standard cells and 25 macros | 14 |
-| Outline | 1.6:1, 62% at floorplan, die at most 131,908 um2 | die 458.298 x 287.820 um (131,907.3 um2), core 453.978 x 283.500 um, 62.00% | check-floorplan, CI on 7461e98 |
-| Cell area, routed | measured | 19,106.3 um2 without taps | 14 |
-| Pins | ingress west, egress east | met | check-floorplan, CI on 7461e98 |
-| Routing layers | signals at most M7; clock above the leaves on M5 to M7 with the trunk rule | met, 0 nets above M7; trunk rule at twice the spacing on 32 nets | 14; check-floorplan, CI |
-| Global routing, router | no overflow, no DRC violation | 2 overflows at global routing (0 in 1.0), cleared by the detailed router with 0 violations | 13 |
-| SLVT cells in the routed database | 0 | 0 | check-slvt, CI on 7461e98 |
-| DRC deck | no rule beyond a stock block's | pass, 0 violations | 14 |
-| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 14 |
-| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 14 |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl; check-equiv in two steps in CI) | 14 |
-| Static IR drop | 2% per rail | 1.56% on the worst rail (estimate) | 14 |
-| Scan chains shift | every chain | 16 of 16 (check-scan, CI) | CI on 7461e98 |
-| No control output unknown after reset | four-state run | pass, 4 seeds, and 8 seeds with `clk_ingress` stopped at power-on (check-x, CI) | 14 |
+| `clk_core` mean register insertion at SS | at most 400 ps | 390.5 ps (517.0 in 1.0; clock report); sign-off's `clock_latency_ns` 0.401 ns | 16 |
+| `clk_core` skew between registers at SS | at most 30 ps | 26.5 ps (42.5 in 1.0; clock report); sign-off's `clock_skew_ns` 0.0306 ns (30.6 ps) | 16 |
+| Clock power on the workload, TT (`clock_power_mw`) | at most 15.8 mW | 16.85 mW (18.60 in 1.0), **missed** | 16 |
+| Power on the workload, TT (`power_mw`) | at most 179.07 mW | 177.18 mW (estimate) | 16 |
+| Setup in both modes at SS, TT and FF, 5% OCV | slack >= 20 ps at SS | +22.7 ps (func, SS), 36 of 36 slack items | 16 |
+| Hold in both modes, also at FF | slack >= 3.7 ps at FF | +8.7 ps (func, FF) | 16 |
+| Ports as the top times them, standalone constraints | slack >= 0 at every port | +16.3 ps setup at SS, +5.2 ps hold at FF (check-handoff-sdc, both modes) | 16 |
+| Clock slew at TT, port skew | 60 ps, 45.5 ps | 39.9 ps, 13.1 ps; own check 42.1 ps against 50 (check-clock-slew) | 16 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 16 |
+| Ingress and egress port budgets | 45% and 65% | pass (sdc, constrained) | 16 |
+| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 16 |
+| Short-beat latency, no contention | <= 10 core cycles | 7 | 16 |
+| L/M capacity | 2.55 pixels a cycle at the ingress peak | 4 pixels a cycle (57% margin) | 16 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 16 |
+| Coverage | 90% of lines and branches | 100% and 100% | 16 |
+| Mutants | bars of sign-off | 30 of 30 (100%), control 18 of 20 (90%) | 16 |
+| Cells, synthesized | 85,000 planned | 89,547 standard cells and 25 macros | 16 |
+| Outline | 1.6:1, 62% at floorplan, die at most 131,908 um2 | die 458.298 x 287.820 um (131,907.3 um2), core 453.978 x 283.500 um, aspect 1.601 | 16 (check-floorplan) |
+| Cell area, routed | measured | 18,996.6 um2 without taps | 16 |
+| Pins | ingress west, egress east | met | 16 (check-floorplan) |
+| Routing layers | signals at most M7; clock above the leaves on M5 to M7 with the trunk rule | met; trunk rule at twice the spacing on M5 to M7 | 16 (check-floorplan) |
+| Global routing, router | no overflow, no DRC violation | 0 overflows, 0 violations | 15, 16 (check-route) |
+| SLVT cells in the routed database | 0 | 0 | 16 (check-slvt) |
+| DRC deck | no rule beyond a stock block's | pass on the drawn windows | 16 |
+| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 16 |
+| Clock-domain crossings | every crossing listed | pass, 1,056 crossings | 16 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl; check-equiv in two steps) | 16 |
+| Static IR drop | 2% per rail | 1.26% on VDD, 1.40% on VSS (estimate) | 16 |
+| Scan chains shift | every chain | 16 of 16 (check-scan) | 16 |
+| No control output unknown after reset | four-state run | pass, 4 seeds, and 8 seeds with `clk_ingress` stopped at power-on (check-x) | 16 |
+
+Run 16 ran `make clock-report` in its clone after the sign-off; run 15
+is the working build of the same layout.
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -91,35 +101,37 @@ check feeds each supply over the block's M9 pins.
 Closed: the specification with its floorplan and clocking, the integration
 notes, the interface, the reference model, the two protocol models, the RTL
 of every unit at eight slices (frozen at commit 54b7d4e), the testbench,
-the layout to GDS with no router DRC violation, and release 1.0 with its
-sign-off and release runs. For the `clk_core` tree of release 1.1: the
-diagnosis of the 1.0 tree, the planned trunk of three BUFx24 stages on M5
-to M7 at twice the spacing to 23 taps in the logic strips, trees built
-only below the taps, gated trees for large gate groups, and tap balance on
-the placement estimate and again on the extracted wires (run 13). The mean
-insertion (386.6 ps) and the skew (28.4 ps, clock report) meet their
-targets, setup (+21.7 ps at SS) and hold (+6.7 ps at FF) keep release
-1.0's margins, total power falls to 176.47 mW, and the standalone
-constraints close at every port. CI passed 16 of 16 on commit 7461e98.
+the layout to GDS with no router DRC violation, release 1.0 with its
+sign-off and release runs, and release 1.1 (run 16). For the `clk_core`
+tree of release 1.1: the diagnosis of the 1.0 tree, the planned trunk of
+three BUFx24 stages on M5 to M7 at twice the spacing to 24 taps in the
+logic strips, trees built only below the taps, gated trees for large gate
+groups, small gate groups split while their registers span more than
+40 um, and tap balance on the placement estimate and again on the
+extracted wires (runs 13 and 15). The mean insertion (390.5 ps) and the
+skew (26.5 ps, clock report) meet their targets, the clock slew at TT is
+39.9 ps against 60, setup (+22.7 ps at SS) and hold (+8.7 ps at FF) keep
+release 1.0's margins, total power falls to 177.18 mW, and the standalone
+constraints close at every port. An own check now holds every clock pin
+to 50 ps of slew at TT (`make check-clock-slew`).
 
 Open:
 
-- Release 1.1 is not made: the whole sign-off of commit efd5ab4 failed the
-  clock slew limit at TT (87.7 ps against 60 at the 7 registers of
-  `clockgate$_83`, 34 pins in all), a small gate whose registers lie far
-  apart in a band of the pool strip with no tree behind it (run 14,
-  section 2). The own checks, `make handoff` and the release bars were
-  not run on that build. The sign-off command's own `clock_skew_ns` is
-  35.9 ps and `clock_latency_ns` 398.0 ps, against 28.4 ps and 386.6 ps in
-  the clock report; the difference was not traced.
-- The clock power is 16.11 mW on the workload, over the target of
-  15.8 mW (15% under release 1.0's 18.60 mW). The leaf buffers that drive
-  the 2,254 gates' clock pins (2.27 fF each at every gate size) toggle at
-  the full rate and take about two thirds of it. Pooling the gates of each
-  enable reached 15.52 mW but 409 ps of insertion, so it was not kept
-  (run 13, section 4.3).
-- Global routing leaves 2 overflows (0 in release 1.0), which the detailed
-  router clears with no violation.
+- The clock power is 16.85 mW on the workload, over the target of
+  15.8 mW (15% under release 1.0's 18.60 mW). Run 14's layout had
+  16.11 mW; the 44 further gate copies of the span split and the later
+  tap aim of run 15 added about 0.7 mW. The leaf buffers that drive the
+  2,298 gates' clock pins (2.27 fF each at every gate size) toggle at the
+  full rate and take most of it. Pooling the gates of each enable reached
+  15.52 mW but 409 ps of insertion, so it was not kept (run 13,
+  section 4.3).
+- The sign-off command's own `clock_latency_ns` is 401.4 ps and its
+  `clock_skew_ns` 30.6 ps, just over the 400 ps and 30 ps that the clock
+  report meets (390.5 ps and 26.5 ps). The two extract the layout
+  separately; the difference was not traced.
+- Attempt C of run 15 (1,000 registers a band, 30 taps) stopped in the
+  tap balance with a Tcl domain error, which was not traced; the balance
+  has not been run with more than 25 taps.
 - The router does not keep a rule of twice the width on the trunk (it
   writes nearly all of it as taper), so the trunk's rule doubles the
   spacing at the default width (tools/README.rst).
@@ -131,13 +143,13 @@ Open:
   bars.
 - The sign-off checks frozen, levels and faults did not apply: nothing is
   frozen, no macro is a hardened block and no project-special fault is
-  listed. The DRC deck ran on the windows that the command draws. The
-  timing models of the hand-off views leave out the exceptions that name
-  a `-through` or `-to` point, so they time those paths more tightly than
-  the block's constraints. The specification's limits give the scan ports
-  no budget, so the sign-off configuration gives `scan_in` and `scan_out`
-  30% of the shift clock outside the block in both modes; no limit was
-  loosened for it.
+  listed. The DRC deck ran on 267 of the die's 1,334 windows, which the
+  command draws. The timing models of the hand-off views leave out the
+  exceptions that name a `-through` or `-to` point, so they time those
+  paths more tightly than the block's constraints. The specification's
+  limits give the scan ports no budget, so the sign-off configuration
+  gives `scan_in` and `scan_out` 30% of the shift clock outside the block
+  in both modes; no limit was loosened for it.
 - The macros have a typical timing view only, so timing through them,
   power and IR drop are estimates (HDR Deinterleaver Integration Notes,
   section 10).
@@ -152,16 +164,14 @@ It runs the sign-off command's function checks (`signoff run
 signoff/hdr_deinterleaver.toml --only lock,design,bench,coverage,mutants`)
 beside the layout at full size to GDS, then the project's own checks of the
 routed database (against `signoff/pending`), SLVT cells, floorplan and
-scan targets, the four-state reset check, the scan shift simulation, the
-equivalence proof of the last netlist, the standalone hand-off
-constraints, and `signoff run --early` on the placed design. Each check
-has a selftest that must see it fail on a bad input. A run of `.ci/run`
-in a clean clone of commit 7461e98 with an empty home folder passed all 16
-steps in 39.3 minutes on this machine, and built the final DEF and netlist
-of run 13 byte for byte (MD5 `f0109b4c68db` and `3cd4da32422e`, first
-twelve digits). Its first attempt on the same commit ran out of disk space
-and failed the equivalence selftest and the hand-off checks (run 14,
-section 4).
+scan targets, the clock slew at TT, the four-state reset check, the scan
+shift simulation, the equivalence proof of the last netlist, the
+standalone hand-off constraints, and `signoff run --early` on the placed
+design. Each check has a selftest that must see it fail on a bad input.
+A run of `.ci/run` in a clean clone of commit 7461e98 (release 1.1
+candidate's layout, 16 steps then) with an empty home folder passed all 16
+steps in 39.3 minutes on this machine. Commit 91320c8 adds the clock slew
+check and its selftest, 18 steps in all; CI has not yet run on it.
 Outside a checkout that has the locked limits beside it, the lock
 comparison of the function checks is reported as not applicable.
 
