@@ -168,10 +168,10 @@ scan targets, the clock slew at TT, the four-state reset check, the scan
 shift simulation, the equivalence proof of the last netlist, the
 standalone hand-off constraints, and `signoff run --early` on the placed
 design. Each check has a selftest that must see it fail on a bad input.
-A run of `.ci/run` in a clean clone of commit 7461e98 (release 1.1
-candidate's layout, 16 steps then) with an empty home folder passed all 16
-steps in 39.3 minutes on this machine. Commit 91320c8 adds the clock slew
-check and its selftest, 18 steps in all; CI has not yet run on it.
+A run of `.ci/run` in a clean clone of commit 3e1fe08 (the layout of
+release 1.1) with an empty home folder passed all 18 steps in 25.1 minutes
+on this machine, and built the final DEF and netlist of run 16 byte for
+byte (MD5 `64942a57f184` and `44e4e7e832b7`, first twelve digits).
 Outside a checkout that has the locked limits beside it, the lock
 comparison of the function checks is reported as not applicable.
 
