@@ -97,6 +97,12 @@ foreach inst [$block getInsts] {
     set tap_net [lindex $nets end]
     if {![dict exists $tap_references [$tap_net getName]]} {
         set others [sample_of [registers_behind $tap_net 0] $clock_balance_samples]
+        # A band can hold gates with trees and nothing else (egress strip
+        # at five bands or more). Their gates then aim at the mean of all
+        # the tap's registers, because an empty sample has no mean.
+        if {[llength $others] == 0} {
+            set others [sample_of [registers_behind $tap_net] $clock_balance_samples]
+        }
         dict set tap_references [$tap_net getName] [mean_arrival $others]
     }
     set reference [dict get $tap_references [$tap_net getName]]
