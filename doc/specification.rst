@@ -169,8 +169,8 @@ Each reset port is synchronized in its own domain. The core cannot enter
 reset while the ingress port may still accept a beat, so a core reset first
 asks the ingress side to stop and waits for its acknowledgement, as section
 6.3 describes. A core reset clears the pool, the descriptors, the slices, the
-counters and the registers. An ingress reset alone cuts the row in progress
-and keeps the core state. After either reset the splitter discards beats
+counters and the registers, COUNTER_MODE among them. An ingress reset alone
+cuts the row in progress and keeps the core state. After either reset the splitter discards beats
 until the next ``first``, and after a core reset each stream is accepted
 again from its next line 0, because the previous lines are gone.
 
@@ -424,6 +424,91 @@ prepared one cycle ahead. The reconstruction loop computes ``min(b, c)``,
 ``a`` and a three-way select (``a + b - c + e``, ``a + e`` or ``b + e``)
 remain between the pixel register and itself. The Rice parameter of pixel
 ``x`` depends on ``m[x - 2]``, so the parameter update is a two-cycle path.
+
+5.6 Register decode
+-------------------
+
+The splitter decodes each beat of a configuration packet as one command in
+the cycle in which it takes the beat, so commands take effect one a cycle in
+stream order. The following table gives the decode of a register write.
+
+=======  ============  ===================================  ==============================================
+Address  Register      Accepted when                        Result
+=======  ============  ===================================  ==============================================
+0x00     WIDTH         data 16 to 1920, a multiple of 4     ``width_register`` in the splitter, in beats
+0x01     CONTROL       always                               ``event_clear_counters`` when data bit 0 is 1
+0x02     COUNTER_MODE  data bits 31 to 1 are 0              ``event_mode_write``, with data bit 0 on
+                                                            ``event_mode_value``
+=======  ============  ===================================  ==============================================
+
+An accepted write also raises ``event_config_write``. A write that is not
+accepted, a write to another address and an opcode other than 0 to 2 raise
+``event_config_error`` and change nothing. The splitter holds only WIDTH.
+COUNTER_MODE is held in the status unit (``counter_mode``), next to the
+packet control that uses it.
+
+The mode write leaves the splitter through the same event register stage
+as the status request, so the status unit sees mode writes and requests in
+stream order and never both in one cycle. A request therefore carries the
+mode written by the last COUNTER_MODE write before it in the stream.
+
+5.7 Status unit
+---------------
+
+The status unit holds the event counters, ``peak_blocks``, the frame flags
+and the packet control. Each counter adds the step of its event (0 to 2 for
+``overflow_drops``, 0 or 1 for the others) and saturates at 65535. A core
+reset or ``event_clear_counters`` sets every counter and ``peak_blocks`` to
+0 and wins over every other update of the cycle. ``peak_blocks`` otherwise
+holds the largest ``128 - free_blocks`` seen since it was last cleared or
+restarted.
+
+The packet control has the following registers.
+
+===================  ====  ==============================================================
+Register             Bits  Function
+===================  ====  ==============================================================
+``counter_mode``     1     COUNTER_MODE, written by ``event_mode_write``
+``request_pending``  1     a request is queued for the next packet
+``pending_mode``     1     mode of the queued requests, that of the last of them
+``status_valid``     1     a beat is offered to the egress stage
+``second_beat``      1     the beat offered is beat 1
+``packet_mode``      1     mode of the packet offered, for both beats
+``packet_number``    11    packets sent since the core reset
+===================  ====  ==============================================================
+
+Beat 0 is loaded (``load_first``) when a request is queued and no beat is
+offered. It registers the counters of that cycle and takes ``pending_mode``
+into ``packet_mode``. Beat 1 is loaded in the cycle in which the egress stage
+takes beat 0 (``first_taken``), so it can follow beat 0 by many cycles while
+the egress stage is full or a triplet row is in progress. Beat 0 waits
+(``first_waits``) while it is offered and not taken.
+
+A request joins the packet being loaded, or the packet whose beat 0 waits
+while no request is queued, when ``counter_mode`` equals that packet's mode.
+The packet's mode is ``pending_mode`` in the load cycle and ``packet_mode``
+while beat 0 waits. Any other request sets ``request_pending`` and writes
+``counter_mode`` into ``pending_mode``. Queuing has priority over the
+clearing of ``request_pending`` by ``load_first``, so a request that is
+queued in a load cycle waits for the next packet. With ``counter_mode`` never
+written, both modes stay 0 and a request joins exactly when it would have in
+release 1.1.
+
+A packet of mode 1 clears its counters as it reads them. In the load cycle of
+beat 0 (``load_first`` with ``pending_mode`` set), each beat 0 counter takes
+the step of its event instead of the sum. In the load cycle of beat 1
+(``first_taken`` with ``packet_mode`` set), each event counter of beat 1 does
+the same, and ``peak_blocks`` takes ``128 - free_blocks`` of that cycle. The
+beat registers the values from before its load cycle, and an event of the
+load cycle is kept for the next packet. ``free_blocks``, ``frame_error`` and
+``packet_number`` are never cleared by a read, and a read never changes
+``counter_mode``.
+
+The egress stage takes and drops every beat while ``egress_hold`` is high, so
+a pending packet either runs out into the held stage ahead of a core reset
+or is cleared by the reset, which also clears the packet control, the
+counters and ``counter_mode``. An ingress reset reaches the status unit only
+as ``event_ingress_reset``.
 
 6 Clocks, resets and test
 =========================
@@ -783,10 +868,12 @@ Signal                              Source               Meaning
 ``event_length_error``              splitter             row too short, too long or cut off
 ``event_order_error``               splitter             row line out of order
 ``event_discarded_beat``            splitter             beat discarded
-``event_config_error``              splitter             bad command or WIDTH value
+``event_config_error``              splitter             bad command, WIDTH or COUNTER_MODE value
 ``event_config_write``              splitter             register write accepted
 ``event_status_request``            splitter             status request
 ``event_clear_counters``            splitter             CONTROL bit 0 written with 1
+``event_mode_write``                splitter             COUNTER_MODE write accepted
+``event_mode_value``                splitter             with ``event_mode_write``: data bit 0
 ``event_ingress_reset``             FIFO                 ingress reset seen by the core
 ``event_splitter_drop``             splitter             L/M row dropped by a row error, with
                                                           ``event_splitter_camera[1:0]`` and
@@ -806,6 +893,10 @@ Signal                              Source               Meaning
 ``event_medium_missing``            aligner              S row sent with ``medium_missing``
 ``event_frame``                     aligner              S row of line 0 sent
 ==================================  ===================  =========================================
+
+The splitter's events leave one register stage, so requests, CONTROL writes
+and COUNTER_MODE writes reach the status unit in stream order, at most one
+command a cycle (section 5.6).
 
 A drop sets ``frame_error[4 c + f]`` and ``event_frame_start`` clears it. The
 aligner reads ``frame_error[4 c + f]`` when an S row of camera ``c`` and frame
@@ -1042,3 +1133,40 @@ The HDR Deinterleaver Integration Notes give the views of the block and
 what the top needs from them: the clock insertion delays, the port budgets
 and standalone constraints, the resets, the scan chains, the power pins and
 the keep-outs.
+
+11 Release 1.2
+==============
+
+11.1 Change
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, which adds the COUNTER_MODE register
+at address 0x02 and status packets that clear the event counters they report.
+The HDR Deinterleaver Interface gives the register in section 3 and the
+packets in section 4, and sections 5.6 and 5.7 above give the logic. The
+change touches three modules:
+
+- ``tag_splitter`` decodes address 0x02 and sends ``event_mode_write`` and
+  ``event_mode_value``.
+- ``status_unit`` holds ``counter_mode``, ``pending_mode`` and
+  ``packet_mode``, applies the joining rule and clears each beat's counters
+  in its load cycle.
+- ``hdr_deinterleaver`` connects the two new events.
+
+With COUNTER_MODE at 0, the block behaves as release 1.1 except that a write
+to address 0x02 is accepted instead of being counted as a configuration
+error. The ports, the memories and the clocks do not change.
+
+11.2 Build
+----------
+
+The RTL stays frozen at commit 54b7d4e. ECO 1 is carried as patches in
+``eco/``, which ``make`` applies to a copy of the RTL under ``build/``, so the
+frozen RTL remains the source of releases 1.0 and 1.1 and the patched copy
+is the source of release 1.2.
+
+Release 1.2 is built as a functional ECO on the routed database of release
+1.1. The floorplan, pins and power grid of chapter 9 stay those of release
+1.1, and the changed logic, with its few new registers, is placed, clocked
+and routed into that database. The figures of chapter 9 are those of
+release 1.1.

@@ -11,8 +11,10 @@ import subprocess
 import sys
 
 import codec
+import gen_cases
 import images
 import pool
+import status
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRATCH = ROOT / "build" / "model" / "cases"
@@ -202,13 +204,47 @@ def check_vector_files():
 
 
 # ----------------------------------------------------------------------
+# Clear-on-read packets
+# ----------------------------------------------------------------------
+
+def check_clear_on_read(inject_fault):
+    # The committed packets must sum to the totals on their last line and
+    # to the totals of a fresh run of the model.
+    try:
+        values = read_hex(ROOT / "tests" / "cases" / "clear_on_read_packets.hex")
+    except (OSError, ValueError) as error:
+        print(f"  {error}")
+        return 1
+    size = 1 + len(status.EVENTS)
+    count = values[0] if values else 0
+    records = [values[1 + size * number: 1 + size * (number + 1)] for number in range(count + 1)]
+    if count == 0 or len(values) != 1 + size * (count + 1):
+        print(f"  clear_on_read_packets.hex holds {len(values)} values for {count} packets")
+        return 1
+    if inject_fault:
+        records[2][1 + status.EVENTS.index("medium_rows")] += 1
+    packets, totals = records[:-1], records[-1][1:]
+    _, _, model_totals = gen_cases.clear_on_read_case()
+
+    failures = 0
+    for index, name in enumerate(status.EVENTS):
+        summed = sum(packet[1 + index] for packet in packets)
+        if summed != totals[index] or summed != model_totals[name]:
+            failures += 1
+            print(f"  {name}: packets sum to {summed}, totals line {totals[index]}, "
+                  f"model {model_totals[name]}")
+    return failures
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="check the reference model")
     parser.add_argument("--inject-fault", action="store_true",
-                        help="corrupt one known answer, so the check must fail")
+                        help="corrupt one known answer and one clear-on-read packet, "
+                             "so the checks must fail")
     arguments = parser.parse_args()
 
     checks = [
@@ -217,8 +253,10 @@ def main():
         ("image round trips", check_image_round_trips),
         ("corrupted words detected", check_corruption_detected),
         ("pool accounting", check_pool),
+        ("status counters", status.self_test),
         ("committed cases current", check_cases),
         ("codec vector files", check_vector_files),
+        ("clear-on-read packets", lambda: check_clear_on_read(arguments.inject_fault)),
     ]
     failed = 0
     for name, check in checks:
