@@ -5,7 +5,7 @@
 DESIGN      ?= hdr_deinterleaver
 RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
 BUILD       ?= build
-KIT_DIR     := $(abspath $(BUILD)/kit)
+KIT_DIR     ?= $(abspath $(BUILD)/kit)
 FLOW_BUILD  := $(abspath $(BUILD)/flow)
 STAMPS      := $(FLOW_BUILD)/stamps
 PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
@@ -23,6 +23,7 @@ CELL_GDS     = $(addprefix $(KIT_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7
 export DESIGN KIT_DIR FLOW_BUILD SDC_FUNC
 export FLOW_DIR := $(abspath flow)
 
+.PHONY: signoff-release
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-route check-route-selftest \
         check-clock-slew check-clock-slew-selftest \
@@ -61,6 +62,7 @@ $(eval $(call stamp,route_global,flow/route_global.tcl $(SDC_FILES) $(FLOW_COMMO
 $(eval $(call stamp,route_detail,flow/route_detail.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,finish,flow/finish.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,eco,flow/eco.tcl flow/clock_procs.tcl $(SDC_FILES) $(FLOW_COMMON),))
+$(eval $(call stamp,eco1,flow/eco1.tcl flow/eco_cones.py $(SDC_FILES) $(FLOW_HOOK_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,gds,flow/stream_gds.py,$(CELL_GDS)))
 $(eval $(call stamp,views,flow/views.tcl $(SDC_FILES) $(FLOW_COMMON),))
 
@@ -71,8 +73,11 @@ KIT_DONE := $(KIT_DIR)/slvt_removed.txt
 
 kit: $(KIT_DONE)
 
+# The ECO reads the release's kit, which it never rebuilds.
+ifeq ($(ECO),)
 $(KIT_DONE): $(STAMPS)/kit.md5
 	tclsh flow/setup_kit.tcl $(PLATFORM) $(KIT_DIR)
+endif
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -101,6 +106,7 @@ $(call stage_db,$(1)): $(STAMPS)/$(1).md5 $(2)
 	$$(PNR_CMD) flow/$(1).tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
 endef
 
+ifeq ($(ECO),)
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,pdn,$(call stage_db,floorplan)))
 $(eval $(call layout_stage,scan_swap,$(call stage_db,pdn)))
@@ -114,6 +120,9 @@ $(eval $(call layout_stage,route_global,$(call stage_db,cts)))
 $(eval $(call layout_stage,route_detail,$(call stage_db,route_global)))
 $(eval $(call layout_stage,finish,$(call stage_db,route_detail)))
 $(eval $(call layout_stage,eco,$(call stage_db,finish)))
+else
+include flow/eco1.mk
+endif
 
 floorplan: $(call stage_db,pdn)
 place: $(call stage_db,place_detail)
@@ -166,9 +175,14 @@ check-slvt-selftest: $(call stage_db,eco)
 
 # The placed targets are judged once the scan chains are stitched, after
 # the clock tree.
+ifeq ($(ECO),)
 check-floorplan: $(call stage_db,cts)
 	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan $(PNR_CMD) flow/check_floorplan.tcl
 	CHECK_DEF=$(CTS_DEF) CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
+else
+check-floorplan: $(call stage_db,eco)
+	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
+endif
 
 # The first pool macro is turned to face its neighbour, and in a second
 # copy the trunk's rule keeps single spacing on M6; the check must fail
@@ -426,7 +440,7 @@ strip-density: $(call stage_db,place_detail) $(call stage_db,route_global)
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
 # Function checks of every landing: the bench, then mutants. The corners
@@ -443,9 +457,23 @@ signoff-early: $(call stage_db,place_detail)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+SIGNOFF_CHECKS += check-slvt check-floorplan check-route check-clock-slew check-scan check-x check-equiv \
+                  check-handoff-sdc
+
+# From release 1.2 the block is release 1.1 with ECO 1: make signoff
+# builds both and signs off the ECO, and make signoff-release signs off
+# release 1.1 alone.
+ifeq ($(ECO),)
+signoff-release: final views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
+
+signoff: eco1-signoff
+else
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-slvt check-floorplan check-route check-clock-slew check-scan check-x check-equiv check-handoff-sdc
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
+endif
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -456,7 +484,8 @@ CI_STEPS := ci-front check-route check-route-selftest check-slvt \
             check-slvt-selftest check-floorplan check-floorplan-selftest check-clock-slew \
             check-clock-slew-selftest check-x \
             check-x-selftest check-scan check-scan-selftest check-equiv check-equiv-selftest \
-            check-handoff-sdc check-handoff-sdc-selftest signoff-early
+            check-handoff-sdc check-handoff-sdc-selftest signoff-early \
+            eco1-signoff-function eco1-check-route eco1-check-equiv
 
 # The function checks run beside the layout.
 ci-front: signoff-function final
@@ -487,6 +516,46 @@ cases:
 
 clean:
 	rm -rf $(FLOW_BUILD) $(KIT_DIR)
+
+# ----------------------------------------------------------------------
+# ECO 1
+# ----------------------------------------------------------------------
+# The RTL and testbench stay as released. Their ECO copies are made under
+# build/eco1 from the patches in eco/, and every eco1-TARGET makes TARGET
+# there, on top of the release's ECO stage database.
+ECO1_DIR     := $(BUILD)/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL     := $(addprefix $(ECO1_DIR)/rtl/,$(notdir $(RTL_FILES)))
+ECO1_DONE    := $(ECO1_DIR)/sources.txt
+ECO1_ARGS     = ECO=1 BUILD=$(ECO1_DIR) ECO_BASE=$(abspath $(BUILD)) KIT_DIR=$(KIT_DIR) \
+                RTL_FILES="$(ECO1_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml
+
+.PHONY: eco1-sources eco1-signoff-function
+
+$(ECO1_DIR)/sources.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(RTL_FILES) $(sort $(shell find tb -type f)) $(ECO1_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO1_DONE): $(ECO1_DIR)/sources.md5
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
+	mkdir -p $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
+	cp $(RTL_FILES) $(ECO1_DIR)/rtl/
+	cp -r tb/. $(ECO1_DIR)/tb/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	cp $< $@
+
+eco1-sources: $(ECO1_DONE)
+
+eco1-signoff-function: $(ECO1_DONE) $(KIT_DONE)
+	$(MAKE) --no-print-directory $(ECO1_ARGS) signoff-function
+
+ifeq ($(ECO),)
+eco1-%: $(ECO1_DONE) $(call stage_db,eco)
+	$(MAKE) --no-print-directory $(ECO1_ARGS) $*
+endif
 
 include tools/checks.mk
 include tools/equiv.mk

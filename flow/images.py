@@ -839,20 +839,84 @@ def clock_view(args):
 
 
 # ----------------------------------------------------------------------
+# ECO view
+# ----------------------------------------------------------------------
+# Every cell grey and the cells that an ECO added in colour, over the
+# whole die or zoomed to the added cells.
+def eco_view(args):
+    masters = read_masters(args.lef)
+    header, sections = def_sections(args.def_file, ("COMPONENTS",))
+    dbu = header["dbu"]
+    components = read_components(sections["COMPONENTS"], masters, dbu)
+    added = {line.split()[0] for line in open(args.added) if line.strip()}
+    flops = {line.strip() for line in open(args.flops) if line.strip()} if args.flops else set()
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / dbu
+    top = layout.create_cell("eco")
+    layers = []
+
+    def layer(name, fill, frame=None, dither=0, width=1):
+        layers.append((name, fill, frame, dither, width))
+        return layout.layer(db.LayerInfo(FIRST_LAYER + len(layers) - 1, 0))
+
+    x0, y0, x1, y1 = header["die"]
+    top.shapes(layer("die", BACKGROUND, DIE_LINE, 1, 2)).insert(db.Box(x0, y0, x1, y1))
+    cell_layer = layer("cells", 0xc8c8c8)
+    macro_layer = layer("macros", MACRO_FILL, MACRO_LINE, 0, 1)
+    added_layer = layer("added", 0xd62728, 0x7f0000, 0, 1)
+    flop_layer = layer("flops", 0x2ca02c, 0x0b4d0b, 0, 2)
+    marked = db.Region()
+    found = 0
+    for name, master, box in components:
+        kind = masters[master]["class"]
+        if kind == "BLOCK":
+            top.shapes(macro_layer).insert(box)
+        elif name in flops:
+            top.shapes(flop_layer).insert(box)
+            marked.insert(box)
+            found += 1
+        elif name in added:
+            top.shapes(added_layer).insert(box)
+            marked.insert(box)
+            found += 1
+        elif not master.startswith("FILLER"):
+            top.shapes(cell_layer).insert(box)
+    if found != len(added | flops):
+        raise SystemExit(f"images: {len(added | flops) - found} added cells are not in {args.def_file}")
+
+    if args.zoom:
+        margin = round(15.0 * dbu)
+        bbox = marked.bbox()
+        frame = db.Box(bbox.left - margin, bbox.bottom - margin, bbox.right + margin, bbox.top + margin)
+    else:
+        margin = round(8.0 * dbu)
+        frame = db.Box(x0 - margin, y0 - margin, x1 + margin, y1 + margin)
+    size = render(layout, layers, args.out, args.width, frame)
+    print(f"images: {found} added cells marked, {len(flops)} of them flops; wrote {args.out}, "
+          f"{size[0]} x {size[1]} px")
+
+
+# ----------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------
 parser = argparse.ArgumentParser()
-parser.add_argument("view", choices=("placement", "routed", "clock"))
+parser.add_argument("view", choices=("placement", "routed", "clock", "eco"))
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--settings", default="flow/settings.tcl")
 parser.add_argument("--width", type=int, default=900)
 parser.add_argument("--out", required=True)
+parser.add_argument("--added", help="eco: cells added, one a line, name first")
+parser.add_argument("--flops", help="eco: new flops, one a line")
+parser.add_argument("--zoom", action="store_true", help="eco: frame the added cells")
 arguments = parser.parse_args()
 
 if arguments.view == "placement":
     placement_view(arguments)
 elif arguments.view == "clock":
     clock_view(arguments)
+elif arguments.view == "eco":
+    eco_view(arguments)
 else:
     routed_view(arguments)
