@@ -23,7 +23,7 @@ CELL_GDS     = $(addprefix $(KIT_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7
 export DESIGN KIT_DIR FLOW_BUILD SDC_FUNC
 export FLOW_DIR := $(abspath flow)
 
-.PHONY: signoff-release
+.PHONY: signoff-release handoff-release
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-route check-route-selftest \
         check-clock-slew check-clock-slew-selftest \
@@ -310,9 +310,18 @@ check-handoff-sdc-selftest: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(CHECKS)/handoff_sd
 	  || { echo "check-handoff-sdc-selftest: the check did not fail on the changed FF arrival by port hold alone"; exit 1; }
 	@echo "check-handoff-sdc-selftest: the check failed on all three bad copies, as it must"
 
+# make handoff lists the views of release 1.2, the ECO; make
+# handoff-release those of release 1.1.
+ifeq ($(ECO),)
+handoff: eco1-handoff
+handoff-release: final views check-handoff-sdc
+	@ls -l $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).spef \
+	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(HANDOFF_SDCS) $(SDC_FILES)
+else
 handoff: final views check-handoff-sdc
 	@ls -l $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).spef \
 	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(HANDOFF_SDCS) $(SDC_FILES)
+endif
 
 # ----------------------------------------------------------------------
 # Pictures

@@ -34,8 +34,8 @@ $(call stage_db,eco): $(STAMPS)/eco1.md5 $(SYNTH_NETLIST) $(ECO_START) $(ECO_STA
 # ----------------------------------------------------------------------
 # Frozen-layout exceptions
 # ----------------------------------------------------------------------
-# The sign-off configuration carries the ECO's lists of removed gates,
-# displaced fillers and new flops; check-frozen-list compares them, and
+# The sign-off configuration carries the ECO's lists of removed gates and
+# new flops; check-frozen-list compares them, and
 # frozen-list writes them. The selftest drops one name from a copy.
 .PHONY: check-frozen-list check-frozen-list-selftest frozen-list
 

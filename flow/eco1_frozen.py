@@ -2,7 +2,8 @@
 # eco1_frozen.py    frozen-layout exceptions of ECO 1
 # ======================================================================
 """Compare the exception list of the ECO's sign-off configuration with the
-lists that the ECO stage writes, or write it with --write."""
+lists that the ECO stage writes, or write it with --write. Fillers are
+left out, since the frozen check does not count them."""
 
 import argparse
 import pathlib
@@ -12,7 +13,6 @@ BEGIN = "    # BEGIN ECO LISTS"
 END = "    # END ECO LISTS"
 LISTS = [
     ("removed_cells.txt", "gates left without a load, removed"),
-    ("displaced_fillers.txt", "fillers whose sites new cells took"),
     ("added_flops.txt", "new flops on clock leaves"),
 ]
 

@@ -862,10 +862,10 @@ def eco_view(args):
 
     x0, y0, x1, y1 = header["die"]
     top.shapes(layer("die", BACKGROUND, DIE_LINE, 1, 2)).insert(db.Box(x0, y0, x1, y1))
-    cell_layer = layer("cells", 0xc8c8c8)
+    cell_layer = layer("cells", "#c8c8c8")
     macro_layer = layer("macros", MACRO_FILL, MACRO_LINE, 0, 1)
-    added_layer = layer("added", 0xd62728, 0x7f0000, 0, 1)
-    flop_layer = layer("flops", 0x2ca02c, 0x0b4d0b, 0, 2)
+    added_layer = layer("added", "#d62728", "#7f0000", 0, 1)
+    flop_layer = layer("flops", "#2ca02c", "#0b4d0b", 0, 2)
     marked = db.Region()
     found = 0
     for name, master, box in components:
