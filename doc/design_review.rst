@@ -109,3 +109,74 @@ The following table lists them.
      - medium
      - ``egress_tag`` is 20 bits with separate long, medium, fill and frame flags.
      - bench ``lost_late``: M row dropped with a good L row, ``medium_missing`` alone; ``row_errors`` (run 08)
+
+3 Review of ECO 1
+=================
+
+The plan of ECO 1 (COUNTER_MODE and clear-on-read counters, release 1.2)
+was read against the routed release 1.1 block and the sign-off limits.
+Each case below was settled before the ECO was built, and each row names
+the bench run or flow run that now covers it. The bench runs are those of
+the ECO's patched testbench, chained after ``config_status``.
+
+The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A configuration packet carries a status request and then a COUNTER_MODE write of 1. Beat 0 is loaded before the write arrives and beat 1 after it, or beat 0 waits on a low ``egress_ready`` while the write lands. Beat 1's counters are cleared and beat 0's are not, and with a write of 0 the beat-1 events are reported twice.
+     - high
+     - The mode travels as a write event in the same register stage as the request, is taken with the request when it is queued and holds for both beats. A request joins a waiting packet only in that packet's mode, and requests merged while queued take the mode of the last of them.
+     - bench ``mode_in_packet`` (write before and after the request), ``mode_waiting`` (write while beat 0 waits, merged requests with a write between them), the bound unit check ``status_unit_checks`` (packet formed in two modes)
+   * - E2
+     - The new cone of ``long_rows[0]`` leaves the old clear-and-saturate gate without a load. The ECO removes it, and the frozen placement check fails on every such gate.
+     - high
+     - The ECO stage writes the names of the removed gates and of the new flops. The sign-off configuration lists them under the frozen exceptions, and ``make eco1-check-frozen-list`` compares the two.
+     - sign-off frozen check on the ECO database (run 17), ``check-frozen-list`` and its selftest
+   * - E3
+     - Rerunning the release flow's ECO stage resizes the 24 taps and the gated trees, may insert trim buffers and legalizes with every cell free, so the clock tree and start cells change. Repairing after routing leaves new buffers unrouted.
+     - high
+     - The ECO stage starts from the final database, holds every start cell and untouched net against the repair, never balances the clock, locks the start cells through each legalization and routes after the repair.
+     - sign-off frozen check (placement, clock tree) and ``check-route`` on the ECO database (run 17)
+   * - E4
+     - +3.7 ps of hold at FF is release 1.0's figure. Release 1.1 has +8.7 ps, and a top that times the block flat reads hold 4 to 6 ps worse, so an ECO at +4 ps would pass here and fail at the top.
+     - medium
+     - Hold is at least +8 ps at every corner in both modes.
+     - sign-off slack of the ECO and ``check-handoff-sdc`` (run 17)
+   * - E5
+     - The mode event runs about 200 um, over the flow's 180 um wire limit, so repair adds a repeater, and a new scan link may need hold buffers. A ``cells_added`` goal equal to the synthesis difference fails by construction.
+     - medium
+     - The goal is the cells copied from the patched netlist plus a stated allowance for repeaters and hold buffers.
+     - sign-off goals of the ECO (run 17)
+   * - E6
+     - ``peak_blocks`` sits behind a clock gate, and its restart changes only the gate's enable.
+     - low
+     - The ECO copies clock-gate enable cones as well as D cones, and checks that every register behind a changed gate takes the same new enable.
+     - bench ``peak_restart``, two-step equivalence of the ECO database with the patched RTL
+   * - E7
+     - A write to 0x02 was a configuration error in release 1.1 and is a register write in release 1.2.
+     - low
+     - The interface states it in its register map.
+     - bench ``mode_reserved``
+   * - E8
+     - The sign-off ``rtl`` check compares with the design file's RTL, which is the frozen release RTL.
+     - low
+     - The ECO has its own design file naming the patched RTL and bench under ``build/eco1``.
+     - sign-off ``rtl`` and ``equiv`` of the ECO configuration (run 17)
+   * - E9
+     - A new flop placed on any chain breaks the scan rule that a chain takes the flops of a leaf one after another.
+     - low
+     - A new flop joins the end of its own clock leaf's run of its chain.
+     - ``check-scan`` on the ECO database (run 17)
+   * - E10
+     - Hold judged at FF alone misses a slow-corner hold path of a new scan link.
+     - low
+     - Hold is judged at every corner.
+     - sign-off slack of the ECO (run 17)

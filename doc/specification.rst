@@ -1170,3 +1170,55 @@ Release 1.2 is built as a functional ECO on the routed database of release
 1.1, and the changed logic, with its few new registers, is placed, clocked
 and routed into that database. The figures of chapter 9 are those of
 release 1.1.
+
+11.3 ECO stage
+--------------
+
+The ECO stage starts from release 1.1's ECO stage database, whose final
+DEF has the digest ``64942a57f184``. The patched copy is synthesized with
+the frozen synthesis script and settings. A register whose next state
+(its D function where its clock gate's enable is high, its own state
+elsewhere) differs between the routed netlist and the patched netlist is a
+changed register. Random simulation of both netlists finds the
+differences, and every register of ``u_status`` and ``u_splitter`` is
+settled by a proof. These two modules drive the rest of the block through
+registers alone, apart from ``fifo_ready``, whose logic the patch leaves
+as it is. The D and enable cones of the changed registers are copied from
+the patched netlist. A routed net proven to carry the function of a cone
+net is reused rather than copied.
+
+The stage then does the following in one session on the routed database:
+
+1. It connects the copied cells and moves each changed register's D pin,
+   and the enable of each changed clock gate, to the new cone.
+2. It removes every gate left without a load, and writes the names out.
+3. It places each new cell at the mean of its loads. A new flop is a scan
+   flop on the nearest free clock leaf, at the end of that leaf's run of
+   its chain. A gated new flop holds its state through a multiplexer on D.
+4. It repairs design rules, setup to a 15 ps margin and hold to a 10 ps
+   margin, with every start cell and every untouched net held. The clock
+   tree is not balanced again.
+5. It legalizes with every start cell locked, puts back any start cell
+   that the legalizer shifted, and restores the old fillers where they fit.
+6. It routes the nets whose pins changed, adds fill and writes the final
+   DEF, netlist and parasitics.
+
+The following table gives the ECO's cells in run 17.
+
+==============================================  =======
+Item                                            Cells
+==============================================  =======
+Gates copied from the patched netlist           481
+New flops                                       5
+Buffers added by the repair                     119
+Cells added in all                              605
+Gates removed (no load left)                    388
+Fillers whose sites new cells took              2,184
+Start cells moved or resized                    0
+==============================================  =======
+
+The ``cells_added`` goal of the sign-off is 636. It is the 486 cells copied
+from the patched netlist with an allowance of 150 for the buffer trees of
+the read nets (each drives up to 144 counter bits), the repeaters of the
+mode event, which runs about 200 um from the splitter to the status unit,
+and hold buffers.
