@@ -13,11 +13,15 @@ on the west edge and egress ports on the east edge. The HDR Deinterleaver
 Interface gives the ports and their protocol, and the HDR Deinterleaver
 Specification gives the function, the floorplan and the power grid.
 
-The layout is that of release 1.1 (layout run 15, release run 16), built
-from the RTL frozen at commit 54b7d4e, with the final DEF ``64942a57f184``
-and netlist ``44e4e7e832b7``
-(first twelve digits of their MD5 digests). Every figure below names the
-run that made it.
+Release 1.2 is release 1.1 with ECO 1, which adds the COUNTER_MODE
+register and clear-on-read status packets. Its layout is release 1.1's
+with the ECO's cells added (ECO run 17, release run 18), and its final DEF
+and netlist are ``c240ab84ac2b`` and ``34d1057050a3``. Release 1.1's
+layout (layout run 15, release run 16) was built from the RTL frozen at
+commit 54b7d4e, with the final DEF ``64942a57f184`` and netlist
+``44e4e7e832b7`` (first twelve digits of their MD5 digests). Sections 2 to
+10 give release 1.1's figures, and section 11 gives what release 1.2
+changes. Every figure below names the run that made it.
 
 2 Views
 =======
@@ -171,6 +175,17 @@ pin against the input slew (``min_clock_tree_path`` and
 driver that the constraints set on each clock pin. Release 1.0 (run 11)
 had 516.9, 392.9 and 322.3 ps on ``clk_core``, and run 13 (the tree
 before the fixes of run 15) 386.6, 301.6 and 252.9 ps.
+
+The sign-off command reads the same registers in the same way but
+extracts the layout itself, and gives 401.4 ps of mean insertion at SS
+(387.6 to 418.2 ps), 314.9 ps at TT, 265.1 ps at FF and 30.6 ps of skew
+for release 1.1. Its extraction puts 3.8% more capacitance on the 40 trunk
+nets and spreads resistance and capacitance differently along them, which
+accounts for the whole difference of 10.9 ps (run 17, section 5.1). The
+top should budget ``clk_core`` with the sign-off figures, since the port
+budgets are measured against them and a top extracted with the same tool
+will see them. The flow's figures above, which place the standalone
+files' reference registers, are about 11 ps early on the trunk.
 
 The top's clock tree must clock the registers that face the block's ports
 later than the block's clock pin by the insertion delay, so that they are
@@ -449,3 +464,57 @@ No path from an input port or to an output port starts or ends at a macro,
 as a timing run on the final netlist of run 11 found, and the insertion delays
 leave the macros out. The port timing and the insertion delays therefore
 do not rest on the macro views.
+
+11 Release 1.2
+==============
+
+11.1 COUNTER_MODE
+-----------------
+
+Release 1.2 adds register 0x02, COUNTER_MODE. Its bit 0 (``clear_on_read``,
+reset 0) makes each status packet clear the event counters that it reports,
+in the cycle in which each beat is loaded, so firmware reads counts since
+the last packet without a CONTROL clear and loses no event in between. The
+mode is taken with each request and holds for both beats of a packet. A
+write with a data bit above bit 0 set is a configuration error. A core
+reset returns the mode to 0, and an ingress reset alone keeps it. With the
+mode at 0 the block behaves as release 1.1, except that a write to 0x02 is
+a register write. The HDR Deinterleaver Interface, sections 3 to 6, gives
+every rule.
+
+11.2 Layout
+-----------
+
+The ECO added 605 cells and removed 388 gates in release 1.1's routed
+block (run 17). Ports, pins and their order, the outline, the power grid,
+the placement of every other cell, the clock tree and the wires on M8 and
+M9 are unchanged, as sign-off's frozen check confirms. The ECO's views are
+in ``views/eco1/``, written by ``make eco1-views``, and ``make handoff``
+builds them with the standalone constraints.
+
+The following table gives the figures of release 1.2 that differ from
+release 1.1's, from release run 18 on the layout of run 17.
+
+==================================================  ==================  ==================
+Figure                                              Release 1.1         Release 1.2
+==================================================  ==================  ==================
+``clk_core`` insertion SS, TT, FF (flow)            390.5, 304.8,       391.3, 305.4,
+                                                    255.6 ps            256.1 ps
+``clk_core`` early and late at the reference, SS    363.1, 417.8 ps     363.8, 418.5 ps
+``clk_ingress`` insertion SS, FF                    104.9, 61.9 ps      105.0, 61.9 ps
+Sign-off ``clock_latency_ns``, ``clock_skew_ns``    0.401, 0.0306       0.403, 0.0305
+Worst port setup at SS, standalone file             +16.3 ps            +16.4 ps
+Worst port hold at FF, standalone file              +5.2 ps             +4.9 ps
+Sign-off setup at SS, hold at FF                    +22.7, +8.7 ps      +20.8, +8.9 ps
+Power on the workload, TT (estimate)                177.18 mW           177.24 mW
+IR drop, worst rail (estimate)                      1.40%               1.40%
+==================================================  ==================  ==================
+
+The reference registers of the standalone ``func`` file of release 1.2 are
+``u_decoded_store.up_index[1][3]$_DFFE_PP_`` on ``clk_core`` and
+``u_ingress_fifo.ready_register$_DFF_P_`` on ``clk_ingress``, the ones
+nearest the mean at SS on the ECO's layout.
+
+Registers of the scan chains: chain 10 holds the five new flops, so it
+has 1,828 flops in release 1.2. Every other chain keeps its length.
+

@@ -717,3 +717,98 @@ stored partner                                             line 0) and at the ov
 The end-of-frame part of S4 was not reached by the aligner copy, which
 failed earlier in the run, so no copy was seen to fail on that part alone.
 
+
+10 ECO 1: clear-on-read counters
+================================
+
+Release 1.2 is verified on the patched RTL with the patched testbench
+(``eco/rtl.patch`` and ``eco/tb.patch``), which make applies to copies
+under ``build/eco1``. The status scoreboard takes the packet mode with each
+request and keeps it for both beats. A packet in mode 1 moves the bench's
+counts down by what it reported, so every event must be reported by
+exactly one packet. ``peak_blocks`` after a mode-1 packet must be at least
+the blocks in use at that packet's beat 1 load. A packet that a CONTROL
+clear meets while it waits may be formed on either side of the clear, and
+this is the only new use of the bench's slack. A unit check,
+``status_unit_checks``, is bound into ``status_unit`` in the RTL runs of
+``tb/run_bench.sh``. It models the counters, the mode, the request queue
+and both beat loads cycle by cycle, compares every beat, and reports a
+packet formed in two modes.
+
+The sign-off bench allows twelve runs, so the nine ECO scenarios run in
+sequence after ``config_status`` (``+test=config_status
++then=counter_mode``), each from a power-on reset and with its own
+watchdog and end-of-run checks. Each also runs alone as ``+test=NAME``.
+The following table lists them.
+
+======================  ====================================================================
+Scenario                Stimulus and checks
+======================  ====================================================================
+``clear_on_read``       the reference model's case: every event counter over 5 packets in
+                        mode 1, each packet equal to the model and the packets summing to
+                        its totals
+``load_cycle_events``   order errors and discarded beats in most cycles with 60 requests and
+                        random ``egress_ready``, so events fall in the load cycle of each beat
+``mode_in_packet``      mode writes before and after a request in one configuration packet
+``mode_waiting``        mode writes while beat 0 waits on a low ``egress_ready``, and merged
+                        and queued requests with mode writes between them
+``control_read``        CONTROL one or two commands behind a request, so the clear falls in
+                        the load cycle of each beat
+``saturation_mode1``    65,540 stray beats between two reads in mode 1, reported as 65,535,
+                        then 3 more, reported as 3
+``peak_restart``        rows retired while requests follow each other, each ``peak_blocks``
+                        equal to the blocks in use at the previous beat 1 load
+``mode_reserved``       writes to 0x02 with data 2, 0x80000001, 3 and 0x100 in both modes are
+                        configuration errors and keep the mode
+``mode_resets``         core reset and ingress reset alone with a packet pending, then a
+                        status request and a mode write as the first beats after each reset
+======================  ====================================================================
+
+Each scenario reaches the case that it is written for, or the run fails.
+The checks were seen to fail on ten faulty copies of the patched RTL, one
+fault at a time. The chained run fails under each of them with the unit
+check bound, and under nine of them with the scoreboard alone.
+
+=====================================================  ==============================
+Fault in the patched RTL                               First failing scenario
+=====================================================  ==============================
+Beat 1 cleared by the mode at its load                 ``mode_in_packet``
+Read clears without keeping the load-cycle event       ``load_cycle_events``
+``peak_blocks`` restarts from 0                        ``peak_restart``
+A request joins a waiting packet in any mode           ``mode_waiting``
+Core reset keeps the mode                              ``mode_in_packet``
+Reserved bits of 0x02 ignored                          ``config_status``
+A read wins over a CONTROL clear of the same cycle     ``control_read`` (unit check
+                                                       only)
+Beat 1 counters cleared at beat 0's load               ``clear_on_read``
+Saturated counter not cleared by a read                ``saturation_mode1``
+``peak_blocks`` never restarts                         ``peak_restart``
+=====================================================  ==============================
+
+The sign-off of release 1.2 (run 18, whole sign-off) passed the bench,
+its coverage, the gate-level runs of the patched netlist and the ECO's
+netlist, and the mutant bars, with the same two survivors as release 1.1
+(99 and 106, section 8.3). The earlier sign-off of run 17 ran a bench copy
+made before the scenarios were chained, so its coverage missed the mode
+lines of ``status_unit``; its function figures are not used.
+
+The following weaknesses remain:
+
+- A read that wins over a CONTROL clear in the same cycle is found only by
+  the bound unit check, which the sign-off bench and the gate-level runs
+  do not carry.
+- The chain stops at its first failure and shows only the first scenario
+  that catches a fault. A failure of the unit check ends the run with an
+  error line and no ``BENCH FAIL`` line, which ``tb/run_bench.sh`` counts
+  as a failure.
+- The macro model keeps its record of written words across the chain's
+  restarts, so a read of a word written only in an earlier scenario is
+  not reported.
+- Saturation in mode 1 is driven on ``discarded_beats`` alone.
+- An ingress reset while traffic is held back in the core flushes up to
+  16 beats from the FIFO. The bench takes the FIFO to be empty 20 ingress
+  cycles after the last beat, so such a reset left it waiting for a row
+  that never entered the core. On the release RTL the block stays idle
+  and answers at once when traffic goes on, so this is a limit of the
+  bench, not a design fault. ``mode_resets`` resets only once the block
+  is quiet.
