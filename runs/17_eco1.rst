@@ -21,8 +21,12 @@ on that build passed 29 checks and failed two: ``frozen`` on the first
 exception list, which also named the 2,184 displaced fillers that the
 check does not count (the list was then cut to the 388 removed gates and
 5 new flops, and ``make eco1-check-frozen-list`` passes), and ``record``,
-since no ``--record`` run had been made. Release run 18 repeats it from one
-clean build.
+since no ``--record`` run had been made. The bench copy of that build had
+been made before the nine scenarios were chained after ``config_status``,
+so the sign-off ran ``config_status`` alone and its coverage missed the
+mode lines of ``status_unit``. Release run 18 repeats the sign-off from
+one clean build with the chained bench, and the function figures are
+run 18's.
 
 The following table gives the targets of the ECO and the figures of this
 build. Sign-off figures come from the whole sign-off run, clock figures
