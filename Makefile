@@ -496,14 +496,15 @@ CI_STEPS := ci-front check-route check-route-selftest check-slvt \
             check-handoff-sdc check-handoff-sdc-selftest signoff-early \
             eco1-signoff-function eco1-check-route eco1-check-equiv
 
-# The function checks run beside the layout.
-ci-front: signoff-function final
+# The function checks of both configurations and the ECO's synthesis run
+# beside the layout.
+ci-front: signoff-function eco1-signoff-function eco1-synth final
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory -j 2 $$step; then \
+	  if $(MAKE) --no-print-directory -j 4 $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
@@ -539,7 +540,7 @@ ECO1_DONE    := $(ECO1_DIR)/sources.txt
 ECO1_ARGS     = ECO=1 BUILD=$(ECO1_DIR) ECO_BASE=$(abspath $(BUILD)) KIT_DIR=$(KIT_DIR) \
                 RTL_FILES="$(ECO1_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml
 
-.PHONY: eco1-sources eco1-signoff-function
+.PHONY: eco1-sources eco1-signoff-function eco1-synth
 
 $(ECO1_DIR)/sources.md5: FORCE
 	@mkdir -p $(@D)
@@ -560,6 +561,10 @@ eco1-sources: $(ECO1_DONE)
 
 eco1-signoff-function: $(ECO1_DONE) $(KIT_DONE)
 	$(MAKE) --no-print-directory $(ECO1_ARGS) signoff-function
+
+# The ECO's synthesis needs only the kit and the patched copies.
+eco1-synth: $(ECO1_DONE) $(KIT_DONE)
+	$(MAKE) --no-print-directory $(ECO1_ARGS) synth
 
 ifeq ($(ECO),)
 eco1-%: $(ECO1_DONE) $(call stage_db,eco)
