@@ -32,6 +32,8 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 14 release 1.1 try     54b7d4e  sign-off     21.7    0       6.7    .         0    19,106  ``14_release``
 15 clock slew          54b7d4e  eco, GDS     16.3    0       5.2    0         0    19,349  ``15_clock_slew``
 16 release 1.1         54b7d4e  sign-off     22.7    0       8.7    .         0    18,997  ``16_release``
+17 ECO 1 on 1.1        patch    ECO, GDS     16.4    0       4.9    0         0    19,368  ``17_eco1``
+18 release 1.2         patch    sign-off     20.8    0       8.9    .         0    19,015  ``18_release``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -54,5 +56,8 @@ global routing, which the detailed router cleared). Run 14 is the failed
 recording sign-off of release candidate efd5ab4 (clock slew at TT). Run
 15 is the layout of commit 91320c8, whose clock gates no longer drive
 spread registers without a tree, and run 16 its release run from one
+clean build. Run 17 is ECO 1 on release 1.1's routed block, with the RTL
+frozen at 54b7d4e and the change in ``eco/rtl.patch`` (RTL column
+"patch"), and run 18 the release run of 1.2 (commit db9577b) from one
 clean build. The layout rows' areas
 include the tap cells, and the sign-off rows' areas do not.

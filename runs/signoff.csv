@@ -16,3 +16,20 @@ hdr_deinterleaver,setup_slack_ns,0.022697
 hdr_deinterleaver,synth_cells,89547
 hdr_deinterleaver,timed_endpoints,130378
 hdr_deinterleaver,wire_length_um,2.11136e+06
+hdr_deinterleaver_eco1,bench_capacity_pixels_per_cycle,4
+hdr_deinterleaver_eco1,bench_first_beat_latency_cycles,7
+hdr_deinterleaver_eco1,bench_ingress_mpixels_per_s,2801
+hdr_deinterleaver_eco1,bench_short_latency_cycles,7
+hdr_deinterleaver_eco1,cell_area_um2,19015.3
+hdr_deinterleaver_eco1,core_area_um2,128703
+hdr_deinterleaver_eco1,die_area_um2,131907
+hdr_deinterleaver_eco1,excepted_endpoints,376
+hdr_deinterleaver_eco1,exceptions,12
+hdr_deinterleaver_eco1,hold_slack_ns,0.008934
+hdr_deinterleaver_eco1,max_delays_ns,0.909
+hdr_deinterleaver_eco1,period_ns,0.909
+hdr_deinterleaver_eco1,power_mw,177.238
+hdr_deinterleaver_eco1,setup_slack_ns,0.020784
+hdr_deinterleaver_eco1,synth_cells,89742
+hdr_deinterleaver_eco1,timed_endpoints,130398
+hdr_deinterleaver_eco1,wire_length_um,2.12324e+06

@@ -22,28 +22,41 @@ the sign-off record and documents.
 | 1.0 | 0430d63 | [12](runs/12_release.rst) | first release: RTL frozen at 54b7d4e, layout of run 11, sign-off and release bars passed |
 | 1.1 candidate, not released | efd5ab4 | [14](runs/14_release.rst) | planned `clk_core` tree (run 13); the whole sign-off failed the clock slew limit at TT (87.7 ps at 34 pins, limit 60) |
 | 1.1 | 91320c8 | [16](runs/16_release.rst) | planned `clk_core` tree (run 13) with spread gate groups split, three taps in the pool strip and a 15 ps setup margin in the ECO (run 15); sign-off and release bars passed |
+| 1.2 | db9577b | [18](runs/18_release.rst) | ECO 1: COUNTER_MODE and clear-on-read status counters, as a functional ECO on release 1.1's routed block (run 17); RTL and testbench changes carried as patches in `eco/`; sign-off of the ECO configuration and release bars passed |
 
-**Release 1.1 is the release.** In one clean clone of commit 91320c8
-beside the locked limits, with an empty home and build folder, `make
-signoff SIGNOFF_FLAGS=--record` ended in `SIGNOFF PASS hdr_deinterleaver:
-29 passed` and every own check after it passed; `make handoff` rebuilt
-views equal to the committed ones; and `signoff run
-signoff/hdr_deinterleaver.toml --release` passed the release bars
-(run 16). The final DEF and netlist digests are `64942a57f184` and
-`44e4e7e832b7` (MD5, first twelve digits). Against release 1.0 the mean
-`clk_core` insertion falls from 517.0 to 390.5 ps, the skew from 42.5 to
-26.5 ps and the clock power from 18.60 to 16.85 mW, with setup at +22.7 ps
-and hold at +8.7 ps.
+**Release 1.2 is the release.** It is release 1.1 with ECO 1, which
+adds register 0x02 (COUNTER_MODE) and status packets that clear the
+event counters that they report (HDR Deinterleaver Interface, sections 3
+to 5). The RTL stays frozen at 54b7d4e: the change is `eco/rtl.patch`, its
+testbench change `eco/tb.patch`, and make applies both to copies under
+`build/eco1`. The layout is release 1.1's routed block, rebuilt byte for
+byte, with the changed cones copied in, placed with every other cell
+locked, repaired and routed (specification, section 11). In one clean
+clone of commit db9577b beside the locked limits, with an empty home and
+build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1
+(final DEF `64942a57f184`), built the ECO (final DEF `c240ab84ac2b`,
+netlist `34d1057050a3`) and ended in `SIGNOFF PASS hdr_deinterleaver_eco1:
+30 passed`, and every own
+check on the ECO database after it passed; `make handoff` rebuilt the
+ECO's views equal to the committed ones in `views/eco1/`; and `signoff
+run signoff/hdr_deinterleaver_eco1.toml --release` passed the release bars
+(run 18).
+
+**Release 1.1 stays buildable and signed off.** `make signoff-release` and
+`make handoff-release` rebuild release 1.1 and run its own sign-off
+(`signoff/hdr_deinterleaver.toml`); its final DEF is unchanged by every
+commit since 91320c8 (run 17, section 5.2).
 
 **Release 1.0 stays buildable from its commit.** Commit 0430d63 is
 signed off (run record 12), and a clean clone of it runs `make signoff`
 and rebuilds its own layout, as run 12 did. That build was not repeated
 for release 1.1.
 
-The figures below come from run 16 (the recording run on commit 91320c8)
-unless the table names another run. This README was written at the commit
-that adds it, after 91320c8; the commits after 91320c8 change only the
-sign-off record, the run records and documents.
+The figures below come from run 18 (the recording run of release 1.2 on
+commit db9577b) where the table names it, and otherwise from run 16
+(release 1.1), whose layout release 1.2 keeps outside the ECO's cells.
+This README was written after db9577b; the commits after it change only
+the sign-off record, the run records and documents.
 
 **Freeze.** The RTL is frozen at commit 54b7d4e (eight slices), and the
 outline of that freeze is frozen in the flow settings: a change of
@@ -52,12 +65,23 @@ needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The following table gives each target of the specification and of the
-clock-tree work against the measured result, with the run that gave it.
+The following table gives each target of the specification, of ECO 1
+and of the clock-tree work against the measured result, with the run that
+gave it.
 Run records are in [runs/](runs/index.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
+| ECO 1: setup at SS, both modes | at least +20 ps | +20.8 ps (func; 1.1: +22.7) | 18 |
+| ECO 1: hold at every corner, both modes | at least +8 ps | +8.9 ps at FF, +15.0 at TT, +25.9 at SS (1.1: +8.7 at FF) | 18 |
+| ECO 1: cells added | at most 636 (486 copied, 150 allowed for buffers) | 605 added, 388 removed, 0 resized | 18 |
+| ECO 1: cells moved | none | 0 (sign-off `frozen`: placement, clock tree, ports, pins, outline, M8 and M9 kept) | 18 |
+| ECO 1: `clk_core` insertion and skew, clock report | within 5 ps of 390.5 and 26.5 ps | 391.3 ps and 26.4 ps | 17 |
+| ECO 1: clock slew at TT, own check | at most 50 ps | 42.1 ps | 17 |
+| ECO 1: power on the workload, TT | at most 178.18 mW | 177.24 mW (estimate) | 18 |
+| ECO 1: standalone constraints | close at every port, both modes | +16.4 ps setup at SS, +4.9 ps hold at FF | 17 |
+| ECO 1: scan | every chain shifts, new flops included | 16 of 16; the 5 new flops in chain 10 | 17 |
+| ECO 1: function | bench, coverage and mutant bars on the patched RTL | 12 of 12 runs, 100% lines and branches, mutants 30 of 30 and 18 of 20 | 18 |
 | `clk_core` mean register insertion at SS | at most 400 ps | 390.5 ps (517.0 in 1.0; clock report); sign-off's `clock_latency_ns` 0.401 ns | 16 |
 | `clk_core` skew between registers at SS | at most 30 ps | 26.5 ps (42.5 in 1.0; clock report); sign-off's `clock_skew_ns` 0.0306 ns (30.6 ps) | 16 |
 | Clock power on the workload, TT (`clock_power_mw`) | at most 15.8 mW | 16.85 mW (18.60 in 1.0), **missed** | 16 |
@@ -101,37 +125,54 @@ check feeds each supply over the block's M9 pins.
 Closed: the specification with its floorplan and clocking, the integration
 notes, the interface, the reference model, the two protocol models, the RTL
 of every unit at eight slices (frozen at commit 54b7d4e), the testbench,
-the layout to GDS with no router DRC violation, release 1.0 with its
-sign-off and release runs, and release 1.1 (run 16). For the `clk_core`
-tree of release 1.1: the diagnosis of the 1.0 tree, the planned trunk of
-three BUFx24 stages on M5 to M7 at twice the spacing to 24 taps in the
-logic strips, trees built only below the taps, gated trees for large gate
-groups, small gate groups split while their registers span more than
-40 um, and tap balance on the placement estimate and again on the
-extracted wires (runs 13 and 15). The mean insertion (390.5 ps) and the
-skew (26.5 ps, clock report) meet their targets, the clock slew at TT is
-39.9 ps against 60, setup (+22.7 ps at SS) and hold (+8.7 ps at FF) keep
-release 1.0's margins, total power falls to 177.18 mW, and the standalone
-constraints close at every port. An own check now holds every clock pin
+the layout to GDS with no router DRC violation, release 1.0 (run 12),
+release 1.1 (run 16) and release 1.2 with ECO 1 (runs 17 and 18). ECO 1
+adds COUNTER_MODE and clear-on-read counters to the specification, the
+interface (register map, status packets and every ordering case), the
+reference model and a generated mode-1 case, the RTL and testbench as
+patches in `eco/`, and an ECO stage that copies the proven changed cones
+into release 1.1's routed block with every start cell held. Its sign-off
+meets every ECO target: setup +20.8 ps, hold +8.9 ps at the worst corner,
+605 cells added against 636, none moved, the `clk_core` insertion and
+skew within 1 ps of release 1.1's, power 177.24 mW. The two findings of
+release 1.1's review are traced (run 17, section 5): the sign-off's
+latency and skew differ from the clock report only by the extraction of
+the trunk, and the integration notes now budget with the sign-off's
+figures; the tap balance's domain error above 25 taps came from an empty
+sample and is fixed with release 1.1's layout unchanged.
+
+For the `clk_core` tree of release 1.1: the diagnosis of the 1.0 tree, the
+planned trunk of three BUFx24 stages on M5 to M7 at twice the spacing to
+24 taps in the logic strips, trees built only below the taps, gated trees
+for large gate groups, small gate groups split while their registers span
+more than 40 um, and tap balance on the placement estimate and again on
+the extracted wires (runs 13 and 15). An own check holds every clock pin
 to 50 ps of slew at TT (`make check-clock-slew`).
 
 Open:
 
-- The clock power is 16.85 mW on the workload, over the target of
-  15.8 mW (15% under release 1.0's 18.60 mW). Run 14's layout had
+- The clock power is 16.86 mW on the workload in release 1.2 (16.85 mW in
+  1.1), over the target of 15.8 mW (15% under release 1.0's 18.60 mW). Run 14's layout had
   16.11 mW; the 44 further gate copies of the span split and the later
   tap aim of run 15 added about 0.7 mW. The leaf buffers that drive the
   2,298 gates' clock pins (2.27 fF each at every gate size) toggle at the
   full rate and take most of it. Pooling the gates of each enable reached
   15.52 mW but 409 ps of insertion, so it was not kept (run 13,
   section 4.3).
-- The sign-off command's own `clock_latency_ns` is 401.4 ps and its
-  `clock_skew_ns` 30.6 ps, just over the 400 ps and 30 ps that the clock
-  report meets (390.5 ps and 26.5 ps). The two extract the layout
-  separately; the difference was not traced.
-- Attempt C of run 15 (1,000 registers a band, 30 taps) stopped in the
-  tap balance with a Tcl domain error, which was not traced; the balance
-  has not been run with more than 25 taps.
+- The sign-off command's own `clock_latency_ns` (0.403 ns in release 1.2,
+  0.401 in 1.1) and `clock_skew_ns` (30.5 ps, 30.6 in 1.1) sit just over
+  the clock-tree targets of 400 ps and 30 ps, which the clock report meets
+  (391.3 ps and 26.4 ps). The difference is the extraction of the 40
+  trunk nets (run 17, section 5.1); the trunk was not rebalanced on the
+  sign-off's parasitics.
+- ECO 1: a read that wins over a CONTROL clear of the same cycle is
+  found only by the bound unit check, which the sign-off bench does not
+  carry. Only the registers of the two changed modules are proven by the
+  ECO's cone search; the rest are compared by simulation and then proven
+  by the equivalence checks of the finished layout. In the testbench, an
+  ingress reset while traffic is held back in the core flushes beats that
+  the bench still waits for, so the reset scenarios reset only a quiet
+  block (HDR Deinterleaver Verification, section 10).
 - The router does not keep a rule of twice the width on the trunk (it
   writes nearly all of it as taper), so the trunk's rule doubles the
   spacing at the default width (tools/README.rst).
@@ -141,9 +182,8 @@ Open:
   encoder slice under the raw store's rules is undecided (HDR
   Deinterleaver Verification, section 8.3). The mutant figures meet both
   bars.
-- The sign-off checks frozen, levels and faults did not apply: nothing is
-  frozen, no macro is a hardened block and no project-special fault is
-  listed. The DRC deck ran on 267 of the die's 1,334 windows, which the
+- The sign-off checks levels and faults did not apply: no macro is a
+  hardened block and no project-special fault is listed. The DRC deck ran on 267 of the die's 1,334 windows, which the
   command draws. The timing models of the hand-off views leave out the
   exceptions that name a `-through` or `-to` point, so they time those
   paths more tightly than the block's constraints. The specification's
@@ -160,30 +200,39 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's function checks (`signoff run
-signoff/hdr_deinterleaver.toml --only lock,design,bench,coverage,mutants`)
-beside the layout at full size to GDS, then the project's own checks of the
-routed database (against `signoff/pending`), SLVT cells, floorplan and
-scan targets, the clock slew at TT, the four-state reset check, the scan
-shift simulation, the equivalence proof of the last netlist, the
-standalone hand-off constraints, and `signoff run --early` on the placed
-design. Each check has a selftest that must see it fail on a bad input.
-A run of `.ci/run` in a clean clone of commit 3e1fe08 (the layout of
-release 1.1) with an empty home folder passed all 18 steps in 25.1 minutes
-on this machine, and built the final DEF and netlist of run 16 byte for
-byte (MD5 `64942a57f184` and `44e4e7e832b7`, first twelve digits).
-Outside a checkout that has the locked limits beside it, the lock
-comparison of the function checks is reported as not applicable.
+It runs the sign-off command's function checks of release 1.1 and of the
+ECO (`signoff run signoff/hdr_deinterleaver.toml` and
+`signoff/hdr_deinterleaver_eco1.toml --only
+lock,design,bench,coverage,mutants`) beside the layout of release 1.1 at
+full size to GDS, then the project's own checks of that routed database
+(against `signoff/pending`), SLVT cells, floorplan and scan targets, the
+clock slew at TT, the four-state reset check, the scan shift simulation,
+the equivalence proof of the last netlist, the standalone hand-off
+constraints, and `signoff run --early` on the placed design. It then
+builds the ECO through detailed route, with its route check and its
+two-step equivalence proof against the patched RTL (`make eco1-check-route
+eco1-check-equiv`). Each own check has a selftest that must see it fail
+on a bad input. A run of `.ci/run` in a clean clone of commit 72bf6bd (the
+layout of release 1.2) with an empty home folder passed all 21 steps in
+49.0 minutes, on seven cores beside the release run's sign-off, and built
+the final DEF and netlist of release 1.1 and of the ECO byte for byte
+(run 18). Outside a checkout that has the locked
+limits beside it, the lock comparison of the function checks is reported
+as not applicable.
 
-`make signoff` builds the layout, runs the whole sign-off and then the own
-checks, the hand-off constraint check included; `make signoff
-SIGNOFF_FLAGS=--record` also rewrites `runs/signoff.csv`, which the
-sign-off command generates, and `signoff run
-signoff/hdr_deinterleaver.toml --release` then applies the release bars.
-`make handoff` builds the views for integration (GDS, DEF, netlist, SPEF,
-abstract LEF, a timing model at SS, TT and FF, and the standalone
-constraints of each mode) and lists them; the HDR Deinterleaver
-Integration Notes describe them.
+CI does not run the whole sign-off. `make signoff` rebuilds release 1.1,
+builds the ECO and runs the whole sign-off of the ECO configuration, then
+every own check on the ECO database (SLVT, floorplan, route, clock slew,
+scan, four-state reset, two-step equivalence, hand-off constraints and
+the frozen exception list); `make signoff SIGNOFF_FLAGS=--record` also
+rewrites `runs/signoff.csv`, which the sign-off command generates, and
+`signoff run signoff/hdr_deinterleaver_eco1.toml --release` then applies
+the release bars. `make handoff` builds the ECO's views for integration
+(GDS, DEF, netlist, SPEF, abstract LEF, a timing model at SS, TT and FF,
+and the standalone constraints of each mode) and lists them; the HDR
+Deinterleaver Integration Notes describe them. Any target `T` of release
+1.1's build also exists for the ECO as `make eco1-T`, and `make
+signoff-release` and `make handoff-release` serve release 1.1.
 `make model` runs the protocol models, outside CI.
 
 The project needs the installed `signoff` command (the sign-off), the
@@ -197,7 +246,9 @@ cells under `build/kit` at build time.
 
 | Path | Contents |
 |---|---|
-| `rtl/` | RTL, one module a file |
+| `rtl/` | RTL, one module a file (release 1.1, frozen at 54b7d4e) |
+| `eco/` | ECO 1: patches to the RTL and the testbench |
+| `design_eco1.json` | design file of the ECO, naming the patched copies under `build/eco1` |
 | `tb/` | testbench, four-state and scan shift benches, macro and cell models |
 | `model/` | bit-exact reference model, test case generator, protocol models |
 | `tests/cases/` | test inputs generated by `model/gen_cases.py` |
@@ -206,7 +257,7 @@ cells under `build/kit` at build time.
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, verification plan, pool protocol, design review |
-| `views/` | abstract LEF and timing models at SS, TT and FF, generated by `flow/views.tcl` |
+| `views/` | abstract LEF and timing models at SS, TT and FF, generated by `flow/views.tcl`; release 1.2's in `views/eco1/` |
 | `runs/` | run table, a record of each run that decided something, and `signoff.csv` from the last recording run |
 
 The figures above come from the runs and commits named in the table; this
