@@ -93,6 +93,8 @@ setup at SS and +4.9 ps of port hold at FF.
 - CI (``.ci/run``, empty home) on a clean clone of commit 72bf6bd, which
   differs from db9577b only in documents, passed 21 of 21 steps in 49.0
   minutes with the same four digests. It ran on seven cores beside this
-  release run's sign-off, so the time is not the time of CI alone.
+  release run's sign-off, so the time is not the time of CI alone. CI
+  alone on a clean clone of commit c434ca1 passed 21 of 21 in 38.1
+  minutes with the same digests, over the 30 minutes aimed at.
 - The sign-off's ``record`` check was not applicable in step 1, since the
   run made the record. Step 3 judged it.

@@ -212,11 +212,13 @@ constraints, and `signoff run --early` on the placed design. It then
 builds the ECO through detailed route, with its route check and its
 two-step equivalence proof against the patched RTL (`make eco1-check-route
 eco1-check-equiv`). Each own check has a selftest that must see it fail
-on a bad input. A run of `.ci/run` in a clean clone of commit 72bf6bd (the
-layout of release 1.2) with an empty home folder passed all 21 steps in
-49.0 minutes, on seven cores beside the release run's sign-off, and built
-the final DEF and netlist of release 1.1 and of the ECO byte for byte
-(run 18). Outside a checkout that has the locked
+on a bad input. A run of `.ci/run` in a clean clone of commit c434ca1 (the
+layout of release 1.2) with an empty home folder, alone on the machine,
+passed all 21 steps in 38.1 minutes and built the final DEF and netlist of
+release 1.1 and of the ECO byte for byte. That is over the 30 minutes
+aimed at: the ECO's function checks run twice (in the first step and as
+a step of their own), and the ECO stage and its equivalence proof can
+start only once release 1.1's layout has ended. Outside a checkout that has the locked
 limits beside it, the lock comparison of the function checks is reported
 as not applicable.
 
