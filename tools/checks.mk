@@ -126,14 +126,19 @@ chains = int(ports.group(1)) + 1
 
 loads = {}
 flop_count = 0
+flops = {}
+drivers = {}
 for statement in text.split(';'):
     head = re.match(r'\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)', statement, re.S)
     if not head:
         continue
     cell = head.group(1)
     pins = dict((name, plain(net)) for name, net in pin.findall(head.group(3)))
+    if cell.startswith('TIELO'):
+        drivers[pins.get('L', '')] = plain(head.group(2))
     if cell.startswith('SDF'):
         flop_count += 1
+        flops[plain(head.group(2))] = pins
         loads.setdefault(pins.get('SI', ''), []).append(('flop', pins.get('QN', '')))
     elif re.match(r'(BUF|HB|INV|CKINV)', cell):
         kind = 'inv' if 'INV' in cell else 'buf'
@@ -178,8 +183,28 @@ with open(table_path, 'w') as table:
         print('scan trace: chain %2d  flops %5d  %-9s  ends at %s%s' % (chain, flops,
               'inverting' if inversions % 2 else 'true', end, '' if good else '  FAULT'))
 
-print('scan trace: %d of %d scan flops on the %d chains' % (len(on_chains), flop_count, chains))
-if len(on_chains) != flop_count:
+# Spare flops stand off the chains only with CLK, D, SE and SI on their
+# own group's tie net, driven by the group's tie cell
+groups = {}
+inventory_flops = 0
+if len(sys.argv) > 3 and sys.argv[3]:
+    lines = open(sys.argv[3]).read().splitlines()
+    for line in lines[1:]:
+        fields = line.split(',')
+        for name in fields[6].split():
+            groups[name] = (fields[4], fields[5])
+            if name in flops:
+                inventory_flops += 1
+tied = 0
+for name, pins in flops.items():
+    if pins.get('QN', '') in on_chains or name not in groups:
+        continue
+    tie_cell, tie_net = groups[name]
+    if all(pins.get(p, '') == tie_net for p in ('CLK', 'D', 'SE', 'SI')) and drivers.get(tie_net) == tie_cell:
+        tied += 1
+print('scan trace: %d of %d scan flops on the %d chains, %d spare flops tied off them, %d in the inventory' % (
+    len(on_chains), flop_count, chains, tied, inventory_flops))
+if len(on_chains) + tied != flop_count or tied != inventory_flops:
     status = 1
 sys.exit(status)
 endef
@@ -212,7 +237,7 @@ test -s $(2) || { echo "scan: no netlist at $(2)"; exit 1; }; \
 cp $(2) $(1)/netlist.v; \
 echo "scan: $(2), written $$(date -r $(2) '+%F %T'), md5 $$(md5sum < $(1)/netlist.v | cut -c1-12)"; \
 start=$$(date +%s.%N); \
-python3 -c "$$SCAN_TRACE" $(1)/netlist.v $(1)/chains.txt > $(1)/trace.log 2>&1; \
+python3 -c "$$SCAN_TRACE" $(1)/netlist.v $(1)/chains.txt $(SPARE_INVENTORY) > $(1)/trace.log 2>&1; \
 trace_status=$$?; \
 cat $(1)/trace.log; \
 $(POPPY_SIM) -nospecify --top scan_shift_tb tb/scan_shift_tb.v $(1)/netlist.v $(SCAN_CELLS) \
