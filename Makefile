@@ -23,7 +23,7 @@ CELL_GDS     = $(addprefix $(KIT_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7
 export DESIGN KIT_DIR FLOW_BUILD SDC_FUNC
 export FLOW_DIR := $(abspath flow)
 
-.PHONY: signoff-release handoff-release
+.PHONY: signoff-release handoff-release signoff-eco1 handoff-eco1 eco-stage
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-route check-route-selftest \
         check-clock-slew check-clock-slew-selftest \
@@ -38,12 +38,14 @@ all: place
 # ----------------------------------------------------------------------
 # A stage is redone when the content of its inputs changes, not their
 # dates: each stamp is rewritten only when the digest of its inputs
-# differs, and stages depend on stamps and on upstream products.
+# differs, and stages depend on stamps and on upstream products. The
+# digest goes to a file of the shell's own, since calls that run side by
+# side refresh the same stamp.
 define stamp
 $(STAMPS)/$(1).md5: FORCE
 	@mkdir -p $(STAMPS)
-	@{ md5sum $(2); echo '$(3)' | md5sum; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { md5sum $(2); echo '$(3)' | md5sum; } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; fi
 endef
 
 FLOW_COMMON := flow/settings.tcl tools/tools.mk
@@ -120,10 +122,13 @@ $(eval $(call layout_stage,route_global,$(call stage_db,cts)))
 $(eval $(call layout_stage,route_detail,$(call stage_db,route_global)))
 $(eval $(call layout_stage,finish,$(call stage_db,route_detail)))
 $(eval $(call layout_stage,eco,$(call stage_db,finish)))
+else ifneq ($(SPARES),)
+include flow/spares.mk
 else
 include flow/eco1.mk
 endif
 
+eco-stage: $(call stage_db,eco)
 floorplan: $(call stage_db,pdn)
 place: $(call stage_db,place_detail)
 cts: $(call stage_db,cts)
@@ -181,7 +186,7 @@ check-floorplan: $(call stage_db,cts)
 	CHECK_DEF=$(CTS_DEF) CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
 else
 check-floorplan: $(call stage_db,eco)
-	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
+	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=placed CHECK_INVENTORY=$(SPARE_INVENTORY) $(PNR_CMD) flow/check_floorplan.tcl
 endif
 
 # The first pool macro is turned to face its neighbour, and in a second
@@ -313,7 +318,8 @@ check-handoff-sdc-selftest: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(CHECKS)/handoff_sd
 # make handoff lists the views of release 1.2, the ECO; make
 # handoff-release those of release 1.1.
 ifeq ($(ECO),)
-handoff: eco1-handoff
+handoff: spares-handoff
+handoff-eco1: eco1-handoff
 handoff-release: final views check-handoff-sdc
 	@ls -l $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).spef \
 	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(HANDOFF_SDCS) $(SDC_FILES)
@@ -477,7 +483,8 @@ signoff-release: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 
-signoff: eco1-signoff
+signoff: spares-signoff
+signoff-eco1: eco1-signoff
 else
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -544,8 +551,8 @@ ECO1_ARGS     = ECO=1 BUILD=$(ECO1_DIR) ECO_BASE=$(abspath $(BUILD)) KIT_DIR=$(K
 
 $(ECO1_DIR)/sources.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(RTL_FILES) $(sort $(shell find tb -type f)) $(ECO1_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; md5sum $(RTL_FILES) $(sort $(shell find tb -type f)) $(ECO1_PATCHES) > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 
 $(ECO1_DONE): $(ECO1_DIR)/sources.md5
 	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
@@ -569,6 +576,31 @@ eco1-synth: $(ECO1_DONE) $(KIT_DONE)
 ifeq ($(ECO),)
 eco1-%: $(ECO1_DONE) $(call stage_db,eco)
 	$(MAKE) --no-print-directory $(ECO1_ARGS) $*
+endif
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+# Release 1.3 is release 1.2 with spare cell groups in its base layers.
+# Every spares-TARGET makes TARGET in build/spares, on top of the ECO's
+# routed database, with the ECO's RTL and synthesis netlist.
+SPARES_DIR  := $(BUILD)/spares
+SPARES_ARGS  = ECO=1 SPARES=1 BUILD=$(SPARES_DIR) ECO_BASE=$(abspath $(ECO1_DIR)) KIT_DIR=$(KIT_DIR) \
+               RTL_FILES="$(ECO1_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_spares.toml \
+               EQUIV_SYNTH=$(abspath $(ECO1_DIR))/flow/synth
+
+# The ECO stage is brought up to date once, ahead of every spares target
+# of the same call.
+.PHONY: eco1-stage spares-stage
+ifeq ($(ECO),)
+eco1-stage: $(ECO1_DONE) $(call stage_db,eco)
+	$(MAKE) --no-print-directory $(ECO1_ARGS) eco-stage
+
+spares-stage: eco1-stage
+	$(MAKE) --no-print-directory $(SPARES_ARGS) eco-stage
+
+spares-%: spares-stage
+	$(MAKE) --no-print-directory $(SPARES_ARGS) $*
 endif
 
 include tools/checks.mk

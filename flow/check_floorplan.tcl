@@ -316,6 +316,7 @@ foreach inst [$block getInsts] {
 
 set chained 0
 set chain_count 0
+set chained_names {}
 for {set chain 0} {$chain < 16} {incr chain} {
     set wanted_clock [expr {$chain == $scan_chain_ingress ? "clk_ingress" : "clk_core"}]
     set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -330,6 +331,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
             break
         }
         lappend flops $object
+        dict set chained_names [$object getName] 1
         dict set clocks [clock_port [[$object findITerm CLK] getNet]] 1
         set net [[$object findITerm QN] getNet]
     }
@@ -342,7 +344,55 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$ok} { incr chain_count }
 }
 judge scan_chain_count [expr {$chain_count == 16}] "$chain_count of 16 chains"
-judge scan_coverage    [expr {$chained == $scan_total}] "$chained of $scan_total scan flops"
+
+# Spare flops may stand off the chains, but only when CLK, D, SE and SI
+# all sit on their own group's tie net, since a spare that a later change
+# uses keeps its name and must then be on a chain. CHECK_INVENTORY names
+# the spare stage's list of groups.
+set group_of {}
+set tie_of {}
+set inventory_flops 0
+set inventory_missing 0
+if {[info exists ::env(CHECK_INVENTORY)] && $::env(CHECK_INVENTORY) ne ""} {
+    set channel [open $::env(CHECK_INVENTORY)]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        set fields [split $line ,]
+        set group [lindex $fields 0]
+        dict set tie_of $group [list [lindex $fields 4] [lindex $fields 5]]
+        foreach name [lindex $fields 6] {
+            dict set group_of $name $group
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                incr inventory_missing
+            } elseif {[is_scan_flop $inst]} {
+                incr inventory_flops
+            }
+        }
+    }
+    close $channel
+}
+set spare_tied 0
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst] || [dict exists $chained_names [$inst getName]]} continue
+    if {![dict exists $group_of [$inst getName]]} continue
+    lassign [dict get $tie_of [dict get $group_of [$inst getName]]] tie_cell tie_net
+    set tied 1
+    foreach pin {CLK D SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne $tie_net} { set tied 0 }
+    }
+    set tie [$block findInst $tie_cell]
+    if {$tie eq "NULL" || ![string match TIELO* [[$tie getMaster] getName]]
+        || [[$tie findITerm L] getNet] eq "NULL" || [[[$tie findITerm L] getNet] getName] ne $tie_net} {
+        set tied 0
+    }
+    if {$tied} { incr spare_tied }
+}
+judge scan_coverage [expr {$chained + $spare_tied == $scan_total}] \
+    "$chained of $scan_total scan flops on the chains, $spare_tied spare flops tied off them"
+judge spare_flops [expr {$spare_tied == $inventory_flops && $inventory_missing == 0}] \
+    "$spare_tied tied spare flops against $inventory_flops in the inventory, $inventory_missing inventory cells missing"
 
 # scan_en reaches its loads through a buffer tree
 set scan_en_loads 0
