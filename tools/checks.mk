@@ -126,7 +126,7 @@ chains = int(ports.group(1)) + 1
 
 loads = {}
 flop_count = 0
-flops = {}
+flop_pins = {}
 drivers = {}
 for statement in text.split(';'):
     head = re.match(r'\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)', statement, re.S)
@@ -138,7 +138,7 @@ for statement in text.split(';'):
         drivers[pins.get('L', '')] = plain(head.group(2))
     if cell.startswith('SDF'):
         flop_count += 1
-        flops[plain(head.group(2))] = pins
+        flop_pins[plain(head.group(2))] = pins
         loads.setdefault(pins.get('SI', ''), []).append(('flop', pins.get('QN', '')))
     elif re.match(r'(BUF|HB|INV|CKINV)', cell):
         kind = 'inv' if 'INV' in cell else 'buf'
@@ -193,10 +193,10 @@ if len(sys.argv) > 3 and sys.argv[3]:
         fields = line.split(',')
         for name in fields[6].split():
             groups[name] = (fields[4], fields[5])
-            if name in flops:
+            if name in flop_pins:
                 inventory_flops += 1
 tied = 0
-for name, pins in flops.items():
+for name, pins in flop_pins.items():
     if pins.get('QN', '') in on_chains or name not in groups:
         continue
     tie_cell, tie_net = groups[name]
