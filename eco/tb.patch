@@ -1,6 +1,6 @@
 diff -ruN a/tb/hdr_deinterleaver_checks.sv b/tb/hdr_deinterleaver_checks.sv
---- a/tb/hdr_deinterleaver_checks.sv	2026-12-23 18:16:24.567127593 +0000
-+++ b/tb/hdr_deinterleaver_checks.sv	2026-12-23 18:21:28.783374734 +0000
+--- a/tb/hdr_deinterleaver_checks.sv	2026-12-23 23:09:47.385981267 +0000
++++ b/tb/hdr_deinterleaver_checks.sv	2026-12-23 23:09:47.394581562 +0000
 @@ -61,5 +61,333 @@
  
  endmodule
@@ -336,8 +336,8 @@ diff -ruN a/tb/hdr_deinterleaver_checks.sv b/tb/hdr_deinterleaver_checks.sv
  bind decoded_row_store decoded_row_store_checks #(.E(SLICES / 2)) u_checks (.*);
 +bind status_unit status_unit_checks u_checks (.*);
 diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
---- a/tb/hdr_deinterleaver_tb.sv	2026-12-23 18:16:24.567142211 +0000
-+++ b/tb/hdr_deinterleaver_tb.sv	2026-12-23 18:21:28.783058576 +0000
+--- a/tb/hdr_deinterleaver_tb.sv	2026-12-23 23:09:47.386176643 +0000
++++ b/tb/hdr_deinterleaver_tb.sv	2026-12-23 23:10:38.275614196 +0000
 @@ -4,6 +4,11 @@
  
  `timescale 1ns/1ps
@@ -465,7 +465,7 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
    // Splitter view
    bit       stream_open [12];
    int       stream_line [12];
-@@ -496,6 +539,13 @@
+@@ -496,10 +539,20 @@
    int       next_row_id = 1;
    bit       merge_status = 1'b0;
  
@@ -479,7 +479,14 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
    // Pending reset effects
    bit       core_reset_pending = 1'b0;
    bit       ingress_cut_pending = 1'b0;
-@@ -523,6 +573,9 @@
+ 
++  // Accepted beat that last carried first, counted from 0
++  longint   last_first_index = -1;
++
+   // Figures
+   int       worst_latency = 0;
+   int       worst_first_latency = 0;
+@@ -523,6 +576,9 @@
      end
      width_register = 1920;
      peak_cleared = 1'b0;
@@ -489,7 +496,7 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
      row_active = 1'b0;
      row_discarding = 1'b0;
      frame_error_flags = '0;
-@@ -748,8 +801,14 @@
+@@ -748,8 +804,14 @@
      if (opcode == OP_STATUS) begin
        bump(STATUS_REQUESTS);
        if (merge_status && expected_status.size() > 0 && !expected_status[$].may_lose)
@@ -506,7 +513,7 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
        return;
      end
      if (opcode == OP_WRITE && address == REG_WIDTH && width_legal(data)) begin
-@@ -759,6 +818,7 @@
+@@ -759,6 +821,7 @@
      end
      if (opcode == OP_WRITE && address == REG_CONTROL) begin
        if (data[0]) begin
@@ -514,7 +521,7 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
          for (int i = 0; i < COUNTERS; i++)
            if (i != FREE_BLOCKS && i != PEAK_BLOCKS && i != FRAME_ERRORS) begin
              count[i] = 0;
-@@ -770,6 +830,7 @@
+@@ -770,6 +833,7 @@
          // and peak_blocks may restart from zero with blocks in use.
          slack_low[CONFIG_WRITES] = 1;
          peak_cleared = 1'b1;
@@ -522,7 +529,7 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
        end
        bump(CONFIG_WRITES);
        return;
-@@ -777,10 +838,43 @@
+@@ -777,10 +841,43 @@
      bump(CONFIG_ERRORS);
    endfunction
  
@@ -567,7 +574,15 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
      foreach (status.low[i])
        if (i == SHORT_ROWS || i == FILLED_ROWS || i == LONG_MISSING || i == MEDIUM_MISSING ||
            i == FRAMES)
-@@ -1177,8 +1271,10 @@
+@@ -811,6 +908,7 @@
+       return;
+ 
+     if (first) begin
++      last_first_index = tx_accepted;
+       if (verbose)
+         $display("%0.3f ns: row kind %0d camera %0d line %0d%s", $realtime, kind, camera, line,
+                  row_active ? ", cutting the row in progress" : "");
+@@ -1177,8 +1275,10 @@
        end
        low = saturate(status.low[i] - slack_low[i]);
        high = saturate(count[i] + slack_high[i]);
@@ -579,7 +594,7 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
        if (seen < low || seen > high)
          fail($sformatf("status %s %0d, expected %0d to %0d", names[i], seen, low, high));
      end
-@@ -1191,6 +1287,12 @@
+@@ -1191,6 +1291,12 @@
                           reference_status[i]));
      end
  
@@ -592,7 +607,7 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
      // Pool levels
      used = blocks_in_use();
      if (rx_status_words[FREE_BLOCKS] > POOL_BLOCKS || rx_status_words[PEAK_BLOCKS] > POOL_BLOCKS)
-@@ -1205,6 +1307,82 @@
+@@ -1205,6 +1311,82 @@
                       POOL_BLOCKS - used));
    endfunction
  
@@ -675,7 +690,30 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
    // The pool level is exact only when nothing has been sent for a while
    bit status_settled = 1'b0;
    bit pool_mismatch = 1'b0;
-@@ -1522,19 +1700,28 @@
+@@ -1266,9 +1448,21 @@
+     end
+   end
+ 
++  // While the egress is held, the core may keep beats for any time: the
++  // FIFO full and one more waiting in the splitter (Specification, section
++  // 7). Any of them may be discarded, so only the row in progress may own
++  // them. A row or packet that starts among them is not predicted.
+   function automatic void apply_ingress_cut();
+     int flushed_max;
+-    flushed_max = (ingress_edges - last_accept_edge > FIFO_DEPTH + 4) ? 0 : FIFO_DEPTH;
++    bit held;
++    held = rx_stop || rx_ready_percent < 100;
++    flushed_max = (ingress_edges - last_accept_edge > FIFO_DEPTH + 4 && !held) ? 0 : FIFO_DEPTH;
++    if (held) begin
++      flushed_max = FIFO_DEPTH + 1;
++      if (last_first_index >= tx_accepted - flushed_max)
++        fail($sformatf("ingress reset: a row or packet starts at beat %0d, among the last %0d beats taken, which the core may still hold",
++                       last_first_index, flushed_max));
++    end
+     if (row_active)
+       cut_row(flushed_max);
+     row_active = 1'b0;
+@@ -1522,19 +1716,28 @@
    // ====================================================================
    task automatic run_test();
      case (test_name)
@@ -717,7 +755,7 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
      endcase
    endtask
  
-@@ -2372,23 +2559,458 @@
+@@ -2372,23 +2575,491 @@
    endtask
  
    // ====================================================================
@@ -1046,19 +1084,44 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
 +  endtask
 +
 +  // ------------------------------------------------------------------
-+  // Resets with a packet pending
++  // Resets with a packet pending and the FIFO full
 +  // ------------------------------------------------------------------
-+  // The egress is held from the request on, so the packet waits behind
-+  // the triplet row in progress. The sender then stops in mid-row and the
-+  // reset follows. A request and a mode write are the first beats taken
-+  // after the reset.
-+  task automatic pending_before_reset(longint request, int offset);
-+    wait_accepted(request);
-+    rx_stop = 1'b1;
-+    hold_after(request + offset);
-+    repeat (30)
-+      @(posedge clk_core);
++  // A packet is formed into the held egress, so the S rows behind it back
++  // up through the aligner and the splitter until the FIFO is full. Each
++  // reset then meets the packet, a row in progress and a full FIFO. The
++  // beat on offer stays through the reset, and a request and a mode write
++  // are the first commands taken after it.
++  task automatic wait_fifo_full();
++    int stalled;
++    stalled = 0;
++    for (int i = 0; i < 4000 && stalled < 32; i++) begin
++      @(posedge clk_ingress);
++      stalled = (ingress_valid && !ingress_ready) ? stalled + 1 : 0;
++    end
++    if (stalled < 32)
++      fail("the FIFO did not fill behind the held egress");
 +  endtask
++
++  task automatic stop_sender();
++    tx_hold = 1'b1;
++    drop_queued(tx_accepted + tx_skipped + (tx_offered ? 1 : 0), tx_pushed);
++  endtask
++
++  // Beats held in the core and the packet at the reset
++  function automatic void show_held(string what, longint hold_from);
++    int pending;
++    pending = 0;
++    foreach (expected_status[i])
++      if (!expected_status[i].may_lose)
++        pending++;
++    $display("MODE_RESETS: %s at %0.3f ns: %0d beats taken since the egress was held, FIFO full (%0d beats) with a beat on offer, %0d S beats taken and not yet sent, row in progress kind %0d camera %0d line %0d at beat %0d of %0d, %0d status packets pending with %0d beats sent",
++             what, $realtime, tx_accepted - hold_from, FIFO_DEPTH, stamps.size(), row_kind, row_camera,
++             row_line, row_count, row_beats, pending, rx_status_open);
++    if (pending == 0)
++      fail($sformatf("%s: no status packet pending", what));
++    if (!row_active)
++      fail($sformatf("%s: no row in progress", what));
++  endfunction
 +
 +  task automatic insert_first_commands(int opcode0, int address0, int data0,
 +                                       int opcode1, int address1, int data1);
@@ -1067,24 +1130,31 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
 +  endtask
 +
 +  task automatic run_mode_resets();
-+    longint request;
++    longint hold_from;
 +    push_width(64);
 +    push_mode(1);
++    for (int c = 0; c < 4; c++) begin
++      void'(push_good_row(KIND_LONG, c, 0, 110));
++      void'(push_good_row(KIND_MEDIUM, c, 0, 110));
++    end
++    settle_pool(64);
 +    quiet_status();
 +
-+    // Core reset: the pending packet is lost and the mode returns to 0
-+    push_stagger(4'b1111, 16, 1, 0, 14, 110, 0);
-+    request = tx_pushed;
-+    push_status_request();
-+    push_stagger(4'b1111, 16, 1, 14, 20, 110, 0);
-+    pending_before_reset(request, 7);
-+    core_reset_pulse(1);
-+    wait_ready_low();
-+    drop_queued(tx_accepted + tx_skipped, tx_pushed);
++    // Core reset: the pending packet and the held beats are lost, and the
++    // mode returns to 0
++    hold_egress_packet();
++    hold_from = tx_accepted;
++    for (int c = 0; c < 4; c++)
++      void'(push_good_row(KIND_SHORT, c, 0, 110));
++    wait_fifo_full();
++    stop_sender();
++    show_held("core reset", hold_from);
++    core_reset_pulse(30);
++    merge_status = 1'b0;
 +    tx_width_register = 1920;
 +    insert_first_commands(OP_STATUS, 0, 0, OP_WRITE, REG_MODE, 1);
 +    tx_hold = 1'b0;
-+    expect_ready_rise("a core reset with a packet pending");
++    expect_ready_rise("a core reset with the FIFO full");
 +    rx_stop = 1'b0;
 +    wait_quiet();
 +    push_width(64);
@@ -1092,25 +1162,26 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
 +    quiet_status();
 +    quiet_status();
 +
-+    // Ingress reset: the pending packet and the mode are kept
-+    push_stagger(4'b1111, 16, 1, 0, 14, 130, 0);
-+    request = tx_pushed;
-+    push_status_request();
-+    push_stagger(4'b1111, 16, 1, 14, 16 + 12, 130, 0);
-+    // The first request after the reset keeps mode 1, so it joins the
-+    // packet that waits
-+    pending_before_reset(request, 6);
-+    merge_status = 1'b1;
-+    ingress_reset_pulse(1);
++    // Ingress reset: a 64-beat S row stands in the FIFO. The row is cut
++    // and completed with fill beats, and the packet is sent in mode 1.
++    push_width(256);
++    push_line(0, 0, 130);
++    void'(push_good_row(KIND_LONG, 0, 1, 130));
++    void'(push_good_row(KIND_MEDIUM, 0, 1, 130));
++    settle_pool(256);
++    quiet_status();
++    hold_egress_packet();
++    hold_from = tx_accepted;
++    void'(push_good_row(KIND_SHORT, 0, 1, 130));
++    wait_fifo_full();
++    stop_sender();
++    show_held("ingress reset", hold_from);
++    ingress_reset_pulse(16);
 +    wait_ready_low();
 +    insert_first_commands(OP_STATUS, 0, 0, OP_WRITE, REG_MODE, 0);
 +    tx_hold = 1'b0;
-+    expect_ready_rise("an ingress reset with a packet pending");
-+    repeat (200)
-+      @(posedge clk_core);
-+    merge_status = 1'b0;
-+    rx_stop = 1'b0;
-+    wait_quiet();
++    expect_ready_rise("an ingress reset with the FIFO full");
++    release_egress();
 +    quiet_status();
 +    push_mode(1);
 +    quiet_status();
@@ -1185,7 +1256,7 @@ diff -ruN a/tb/hdr_deinterleaver_tb.sv b/tb/hdr_deinterleaver_tb.sv
      wait_quiet();
      expect_no_status_pending();
      if (fakeram7_256x256_reads::unwritten != 0)
-@@ -2398,6 +3020,26 @@
+@@ -2398,6 +3069,26 @@
        fail($sformatf("%0d triplet rows never left", expected.size()));
      $display("RUN %s: %0d rows, %0d status packets, %0d short beats, worst latency %0d core cycles, %0.1f us",
               test_name, rows_received, status_received, short_beats_taken, worst_latency, $realtime / 1000.0);
