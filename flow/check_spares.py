@@ -96,6 +96,7 @@ def check_groups(args):
 
     # Groups present, complete and tied
     missing, wrong, untied, loose = [], [], [], []
+    broken = set()
     centres = {}
     for group in plan['groups']:
         name = group['name']
@@ -105,9 +106,11 @@ def check_groups(args):
             inst = name + '_' + kind
             if inst not in comps:
                 missing.append(inst)
+                broken.add(name)
                 continue
             if comps[inst][0] != master:
                 wrong.append(inst)
+                broken.add(name)
             x, y = comps[inst][1], comps[inst][2]
             boxes.append((x, y, x + round(sizes[master][0] * units), y + row_height))
             for (cell, pin), direction in directions.items():
@@ -129,7 +132,7 @@ def check_groups(args):
     cell_count = len(plan['groups']) * len(plan['cells'])
     judge('groups_present', not missing and not wrong,
           '%d of %d planned groups whole, %d cells missing, %d of the wrong master %s' % (
-              len(plan['groups']) - len(set(m.rsplit('_', 2)[0] for m in missing)), len(plan['groups']),
+              len(plan['groups']) - len(broken), len(plan['groups']),
               len(missing), len(wrong), ' '.join((missing + wrong)[:3])))
     judge('groups_tied', not untied and not loose,
           '%d cells, %d inputs off their tie net, %d outputs connected %s' % (

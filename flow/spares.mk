@@ -96,7 +96,7 @@ check-spare-plan: $(SPARE_START_DEF)
 SPARE_CHECK_LEFS = $(SPARE_TECH_LEF) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                    $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_256x256.lef \
                    $(KIT_DIR)/lef/fakeram7_128x64.lef
-SPARE_BAD_DIR    := $(CHECKS)/spares_bad
+SPARE_BAD_DIR     = $(CHECKS)/spares_bad
 SPARE_BAD_GROUP  := spare_west_c0_r00
 SPARE_GONE_GROUP := spare_west_c0_r01
 
