@@ -8,7 +8,10 @@ and routes the named nets alone.
 take: writes the routes of the named nets in a routed copy as a Tcl
 script that draws them into the spare stage's database.
 beside: lists the groups whose tie wires run beside or across a net of a
-path that lost slack, as boxes that the next round keeps clear."""
+path that lost slack, as boxes that the next round keeps clear.
+boxes: writes a box around the wires of each named net.
+access: writes a box around each spare cell whose pin the router could
+not reach."""
 
 import argparse
 import json
@@ -199,18 +202,12 @@ def take(args):
     print('spare_hold: routes of %d nets written' % count)
 
 
-def beside(args):
-    """Groups whose tie wires run within 0.1 um of a wire of a net on a
-    path that lost slack on the same layer, or cross it on the layer
-    above or below; each is printed as a box to keep the next round's
-    groups out of."""
+def layer_shapes(text, tech_lef, names, layers=('M1', 'M2', 'M3', 'M4')):
+    """Shapes of the named nets of a DEF on the lower layers, as (layer,
+    rectangle, net)."""
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     import spare_place
-    lost = set(line.strip() for line in open(args.lost) if line.strip())
-    tie = re.compile(r'^spare_.*_tie$')
-    layers = ('M1', 'M2', 'M3', 'M4')
-    _, _, tech_vias, _ = spare_place.read_lef([args.tech_lef])
-    text = open(args.input).read()
+    _, _, tech_vias, _ = spare_place.read_lef([tech_lef])
     vias = dict((layer, {name: [tuple(round(v * 1000) for v in rect) for rect in rects.get(layer, [])]
                          for name, rects in tech_vias.items()}) for layer in layers)
     section = re.search(r'^VIAS \d+ ;\n(.*?)^END VIAS', text, re.S | re.M)
@@ -220,15 +217,27 @@ def beside(args):
                 for layer in layers:
                     vias[layer][statement.split()[1]] = spare_place.generated_via(statement, layer)
     nets_match = re.search(r'^NETS \d+ ;\n(.*?)^END NETS\n', text, re.S | re.M)
-    nets = dict((statement.split()[1], statement) for statement in split_statements(nets_match.group(1)))
-    tie_shapes, lost_shapes = [], []
-    for name, statement in nets.items():
-        target = tie_shapes if tie.match(name) else lost_shapes if name in lost else None
-        if target is None:
+    shapes = []
+    for statement in split_statements(nets_match.group(1)):
+        name = statement.split()[1]
+        if not names(name):
             continue
         for layer in layers:
             for rect in spare_place.route_shapes(statement, vias[layer], layer, False):
-                target.append((layer, rect, name))
+                shapes.append((layer, rect, name))
+    return shapes
+
+
+def beside(args):
+    """Groups whose tie wires run within 0.1 um of a wire of a net on a
+    path that lost slack on the same layer, or cross it on the layer
+    above or below; each is written as a box to keep the next round's
+    groups out of."""
+    lost = set(line.strip() for line in open(args.lost) if line.strip())
+    tie = re.compile(r'^spare_.*_tie$')
+    text = open(args.input).read()
+    tie_shapes = layer_shapes(text, args.tech_lef, lambda name: tie.match(name))
+    lost_shapes = layer_shapes(text, args.tech_lef, lambda name: name in lost)
     coupled = {}
     for layer, (x1, y1, x2, y2), name in tie_shapes:
         for other_layer, (u1, v1, u2, v2), other in lost_shapes:
@@ -250,9 +259,37 @@ def beside(args):
     print('spare_hold: %d nets on paths that lost slack, %d groups beside them' % (len(lost), boxes))
 
 
+def boxes(args):
+    """A box around each wire of the named nets on M1 to M4, 0.5 um
+    beyond it, to keep the groups away from the most critical paths."""
+    names = set(line.strip() for line in open(args.lost) if line.strip())
+    text = open(args.input).read()
+    count = 0
+    with open(args.output, 'w') as out:
+        for layer, (x1, y1, x2, y2), name in layer_shapes(text, args.tech_lef, lambda name: name in names):
+            out.write('%d %d %d %d\n' % (x1 - 500, y1 - 500, x2 + 500, y2 + 500))
+            count += 1
+    print('spare_hold: %d boxes around the wires of %d critical nets' % (count, len(names)))
+
+
+def access(args):
+    """Boxes around the cells whose pins the router found no way into, as
+    its log names them, for the next round to keep clear."""
+    names = set(re.findall(r'No access point for (\S+)/\S+', open(args.input).read()))
+    places = json.load(open(args.places))
+    count = 0
+    with open(args.output, 'w') as out:
+        for group in places['groups']:
+            for name, master, x, y, orient in group['cells']:
+                if name in names:
+                    out.write('%d %d %d %d\n' % (x - 500, y - 100, x + 1850, y + 370))
+                    count += 1
+    print('spare_hold: %d cells with a pin out of the router\'s reach' % count)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('action', choices=['hold', 'take', 'beside'])
+    parser.add_argument('action', choices=['hold', 'take', 'beside', 'boxes', 'access'])
     parser.add_argument('input')
     parser.add_argument('output')
     parser.add_argument('--keep', help='file of the nets that the router may route, one a line')
@@ -264,8 +301,12 @@ def main():
         hold(args)
     elif args.action == 'take':
         take(args)
-    else:
+    elif args.action == 'beside':
         beside(args)
+    elif args.action == 'access':
+        access(args)
+    else:
+        boxes(args)
 
 
 if __name__ == '__main__':

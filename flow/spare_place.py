@@ -322,6 +322,13 @@ def main():
     # coupling slows their own nets, so a track with free neighbours wins.
     track_step = 36
 
+    # Keep-out boxes by the rows they cover
+    keep_by_row = {}
+    for box in keep_out:
+        for level in row_at:
+            if box[1] < level + row_height and level < box[3]:
+                keep_by_row.setdefault(level, []).append(box)
+
     def free_windows(level):
         windows = []
         for start, end, orient in row_at[level]:
@@ -358,16 +365,16 @@ def main():
             windows = []
             for level in run:
                 for start, end, orient in free_windows(level):
-                    start, end = max(start, gx - reach), min(end, gx + reach)
-                    for k in keep_out:
-                        if k[1] < level + row_height and level < k[3] and k[0] < end and start < k[2]:
-                            if k[0] - start >= end - k[2]:
-                                end = min(end, k[0])
-                            else:
-                                start = max(start, k[2])
-                    start = ((start - row_start[level] + site - 1) // site) * site + row_start[level]
-                    if end - start >= min(widths):
-                        windows.append([abs((start + end) // 2 - gx), start, end, orient, level])
+                    pieces = [(max(start, gx - reach), min(end, gx + reach))]
+                    for k in keep_by_row.get(level, []):
+                        pieces = [part for low, high in pieces
+                                  for part in ((low, min(high, k[0])), (max(low, k[2]), high))
+                                  if part[1] > part[0]] if any(k[0] < high and low < k[2] for low, high in pieces) \
+                            else pieces
+                    for low, high in pieces:
+                        low = ((low - row_start[level] + site - 1) // site) * site + row_start[level]
+                        if high - low >= min(widths):
+                            windows.append([abs((low + high) // 2 - gx), low, high, orient, level])
             windows.sort()
             # Each cell takes the nearest position, site by site, where it
             # touches no wire of another net
@@ -563,7 +570,7 @@ def main():
             if result['track'] is None:
                 out.write('%s_tie\n' % result['group'])
     shift = max((r['distance_um'] for r in results), default=0)
-    print('spare_place: %d fillers left out, %d M2 shapes read, %d keep-out boxes, %d of them from router markers' % (
+    print('spare_place: %d fillers left out, %d M2 shapes read, %d keep-out boxes, %d of them from the timing and earlier rounds' % (
         fillers, len(shapes), len(keep_out), avoided))
     print('spare_place: %d of %d groups placed, farthest %.2f um from its grid point' % (
         len(results), len(plan['groups']), shift))

@@ -22,19 +22,26 @@ SPARE_LIBERTY_TT = $(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,AO_LVT_TT_nldm_2
 $(eval $(call stamp,spares,flow/spares.tcl flow/spare_place.py flow/spare_hold.py \
   $(SPARE_PLAN) $(SDC_FILES) $(FLOW_COMMON),))
 
-# Groups are placed in the sites that the fillers leave. A tie net gets a
+# The start is timed first, and no group stands within 1 um of the wires
+# of the paths within 3 ps of the worst. Groups are placed in the sites
+# that the fillers leave. A tie net gets a
 # straight M2 wire where one track is free over its group; the others are
 # routed in a copy where every other net is held as special wiring, and
 # their routes are drawn into the database before it is filled and timed.
 # The database is then timed at SS and FF against the start. A group
 # whose tie route breaks a rule, or whose tie wire runs beside or across
 # a net of a path that lost slack, is placed again away from it, in up to
-# four rounds. The stage fails if any net but a tie net differs from the
+# six rounds. The stage fails if any net but a tie net differs from the
 # start.
 $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	@mkdir -p $(SPARE_DIR)
-	@rm -f $(SPARE_DIR)/avoid.txt $(SPARE_DIR)/moved.txt; touch $(SPARE_DIR)/avoid.txt $(SPARE_DIR)/moved.txt
-	@for round in 1 2 3 4; do \
+	@rm -f $(SPARE_DIR)/avoid.txt $(SPARE_DIR)/moved.txt; touch $(SPARE_DIR)/moved.txt
+	SPARE_PHASE=start SPARE_START=$(SPARE_START) $(PNR_CMD) flow/spares.tcl > $(SPARE_DIR)/start.log 2>&1 \
+	  || { tail -20 $(SPARE_DIR)/start.log; exit 1; }
+	@grep '^spares:' $(SPARE_DIR)/start.log
+	$(PIN_CPUS) python3 flow/spare_hold.py boxes $(SPARE_START_DEF) $(SPARE_DIR)/avoid.txt \
+	  --lost $(SPARE_DIR)/critical_nets.txt --tech-lef $(SPARE_TECH_LEF)
+	@for round in 1 2 3 4 5 6; do \
 	  echo "spares: round $$round"; \
 	  $(PIN_CPUS) python3 flow/spare_place.py --def $(SPARE_START_DEF) --lef $(SPARE_LEFS) \
 	    --plan $(SPARE_PLAN) --avoid $(SPARE_DIR)/avoid.txt --out $(SPARE_DIR)/places.json \
@@ -47,6 +54,13 @@ $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	  SPARE_PHASE=route $(PNR_CMD) flow/spares.tcl > $(SPARE_DIR)/route.log 2>&1 \
 	    || { tail -20 $(SPARE_DIR)/route.log; exit 1; }; \
 	  grep '^spares:' $(SPARE_DIR)/route.log; \
+	  if grep -q '^spares: the router stopped' $(SPARE_DIR)/route.log; then \
+	    $(PIN_CPUS) python3 flow/spare_hold.py access $(SPARE_DIR)/route.log $(SPARE_DIR)/moved.txt \
+	      --places $(SPARE_DIR)/places.json || exit 1; \
+	    [ -s $(SPARE_DIR)/moved.txt ] || exit 1; \
+	    cat $(SPARE_DIR)/moved.txt >> $(SPARE_DIR)/avoid.txt; echo 1 > $(SPARE_DIR)/moved.txt; \
+	    continue; \
+	  fi; \
 	  if [ "$$(grep -c '^violation type' $(SPARE_DIR)/tie_route_drc.rpt)" -gt 0 ]; then \
 	    sed -n 's/^.*bbox = (\([0-9.]*\), \([0-9.]*\)) - (\([0-9.]*\), \([0-9.]*\)).*$$/\1 \2 \3 \4/p' \
 	      $(SPARE_DIR)/tie_route_drc.rpt | awk '{ printf "%d %d %d %d\n", $$1 * 1000 - 2000, $$2 * 1000 - 2000, $$3 * 1000 + 2000, $$4 * 1000 + 2000 }' \
@@ -64,7 +78,7 @@ $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	  cat $(SPARE_DIR)/moved.txt >> $(SPARE_DIR)/avoid.txt; \
 	done; \
 	[ "$$(grep -c '^violation type' $(SPARE_DIR)/tie_route_drc.rpt)" -eq 0 ] && [ ! -s $(SPARE_DIR)/moved.txt ] \
-	  || { echo "spares: router markers or groups that cost slack left after four rounds"; exit 1; }
+	  || { echo "spares: router markers or groups that cost slack left after six rounds"; exit 1; }
 	$(PIN_CPUS) python3 flow/check_spares.py nets $(SPARE_START_DEF) $(FINAL_DEF) --tie '$(SPARE_TIE_NETS)'
 
 # ----------------------------------------------------------------------

@@ -34,18 +34,26 @@ proc read_places {path} {
 # Route of the tie nets alone
 # ======================================================================
 # Every other net is special wiring in this copy, so the router holds
-# its shapes and routes the tie nets on M1 and M2 around them.
+# its shapes and routes the tie nets around them. These are the groups
+# with no free straight M2 track, which found no route on M1 and M2
+# alone. M3 takes their crossings, and M1 is left to the pins, since
+# router wire on M1 over the cells breaks the contact rule V0.M1.AUX.3.
 if {$phase eq "route"} {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
     read_def $stage_dir/held.def
-    set_routing_layers -signal M1-M3
+    set_routing_layers -signal M2-M3
     global_route -guide_file $stage_dir/tie.guide -allow_congestion -verbose
-    detailed_route \
-        -output_drc $stage_dir/tie_route_drc.rpt \
-        -bottom_routing_layer M1 \
-        -top_routing_layer M3 \
-        -verbose 1
+    # A pin that the held wiring shuts in stops the router; its cell is
+    # placed elsewhere in the next round
+    if {[catch {detailed_route \
+                    -output_drc $stage_dir/tie_route_drc.rpt \
+                    -bottom_routing_layer M2 \
+                    -top_routing_layer M3 \
+                    -verbose 1} message]} {
+        puts "spares: the router stopped: $message"
+        exit
+    }
     puts "spares: [marker_count $stage_dir/tie_route_drc.rpt] router markers on the tie nets"
     write_def $stage_dir/tie_routed.def
     exit
@@ -58,16 +66,15 @@ set block NULL
 set db [ord::get_db]
 
 # ======================================================================
-# Groups in free sites
+# Start timing
 # ======================================================================
-if {$phase eq "place"} {
+# The slack of every endpoint within reach of the targets, at both
+# corners, and the nets of the paths within 3 ps of the worst, where no
+# group should stand
+if {$phase eq "start"} {
     read_db $::env(SPARE_START)
-    set block [ord::get_db_block]
     read_sdc $sdc_func
     set_layer_parasitics
-
-    # Start slack at both corners, and of every endpoint within reach of
-    # the targets
     extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
     set channel [open $stage_dir/start_slack.txt w]
     foreach corner {slow fast} {
@@ -76,15 +83,36 @@ if {$phase eq "place"} {
     }
     close $channel
     set channel [open $stage_dir/start_endpoints.txt w]
+    set critical {}
     foreach corner {slow fast} {
         foreach {kind limit} {max 40 min 20} {
+            set worst [worst_slack -$kind -corner $corner]
             foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1000 \
                               -endpoint_path_count 1 -slack_max $limit] {
-                puts $channel [format "%s %s %s %.4f" $corner $kind [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]]
+                set slack [expr {[$path slack] * 1e12}]
+                puts $channel [format "%s %s %s %.4f" $corner $kind [get_full_name [$path pin]] $slack]
+                if {$slack > $worst + 3.0} continue
+                foreach pin [[$path path] pins] {
+                    set net [$pin net]
+                    if {$net ne "NULL"} { dict set critical [get_full_name $net] 1 }
+                }
             }
         }
     }
     close $channel
+    set channel [open $stage_dir/critical_nets.txt w]
+    puts $channel [join [dict keys $critical] \n]
+    close $channel
+    puts "spares: [dict size $critical] nets on the paths within 3 ps of the worst"
+    exit
+}
+
+# ======================================================================
+# Groups in free sites
+# ======================================================================
+if {$phase eq "place"} {
+    read_db $::env(SPARE_START)
+    set block [ord::get_db_block]
 
     # Fillers, kept to be put back
     set fillers {}
