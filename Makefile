@@ -494,31 +494,73 @@ endif
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-# Each step runs even when one before it failed, and the last line counts
-# them. The layout reaches the routed database and the GDS.
-CI_STEPS := ci-front check-route check-route-selftest check-slvt \
-            check-slvt-selftest check-floorplan check-floorplan-selftest check-clock-slew \
-            check-clock-slew-selftest check-x \
-            check-x-selftest check-scan check-scan-selftest check-equiv check-equiv-selftest \
-            check-handoff-sdc check-handoff-sdc-selftest signoff-early \
-            eco1-signoff-function eco1-check-route eco1-check-equiv
+# CI checks release 1.3. The layout runs through release 1.1 and ECO 1 to
+# the spare stage on cores 0 to 7, while the function checks of both
+# configurations, and the checks and selftests that read release 1.1's
+# database, run beside it. The checks of the spare database and of the
+# earlier releases' digests then run four at a time. Each step runs even
+# when one before it failed, and the last line counts them.
+CI_SIDE  := check-x check-x-selftest check-slvt-selftest check-floorplan-selftest \
+            check-clock-slew-selftest check-route-selftest check-scan-selftest check-equiv-selftest \
+            check-handoff-sdc check-handoff-sdc-selftest signoff-early
+CI_STEPS := spares-check-route spares-check-spares spares-check-spares-selftest spares-check-floorplan \
+            spares-check-slvt spares-check-clock-slew spares-check-scan spares-check-equiv \
+            check-release-digests check-release-digests-selftest
+CI_LOGS  := $(abspath $(BUILD))/ci
 
-# The function checks of both configurations and the ECO's synthesis run
-# beside the layout.
-ci-front: signoff-function eco1-signoff-function eco1-synth final
+.PHONY: ci-side check-release-digests check-release-digests-selftest
+
+ci-front: signoff-function eco1-signoff-function ci-side spares-final
+	@echo "ci: function checks and the layout to the spare stage passed" >> $(CI_LOGS)/results
+
+# The side checks wait for release 1.1's database, which this call
+# builds once, and run on the cores that the layout leaves.
+ci-side: $(call stage_db,eco)
+	@mkdir -p $(CI_LOGS)
+	@failed=0; for step in $(CI_SIDE); do \
+	  if $(MAKE) --no-print-directory CPUS=8-14 $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    echo "ci: $$step passed" >> $(CI_LOGS)/results; \
+	  else \
+	    echo "ci: $$step FAILED" >> $(CI_LOGS)/results; failed=1; \
+	  fi; \
+	done; exit $$failed
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory -j 4 $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); touch $(CI_LOGS)/results
+	@$(MAKE) --no-print-directory -j 4 ci-front > $(CI_LOGS)/ci-front.log 2>&1 \
+	  || echo "ci: ci-front FAILED" >> $(CI_LOGS)/results
+	@printf '%s\n' $(CI_STEPS) | xargs -P 4 -I STEP sh -c \
+	  '$(MAKE) --no-print-directory CPUS=0-14 STEP > $(CI_LOGS)/STEP.log 2>&1 && echo "ci: STEP passed" || echo "ci: STEP FAILED"' \
+	  >> $(CI_LOGS)/results
+	@cat $(CI_LOGS)/results
+	@for log in $$(grep FAILED $(CI_LOGS)/results | awk '{print $$2}'); do \
+	  echo "ci: last lines of $$log"; tail -15 $(CI_LOGS)/$$log.log; \
+	done
+	@passed=$$(grep -c ' passed$$' $(CI_LOGS)/results); failed=$$(grep -c FAILED $(CI_LOGS)/results); \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Final DEF and netlist of releases 1.1 and 1.2 against their digests.
+# The selftest puts a false digest into a copy of the list.
+RELEASE_DIGESTS := flow/release_digests.txt
+
+define digest_check
+awk '!/^#/ && NF == 3 { print $$3 "  " $$2 }' $(1) > $(CHECKS)/release_digests.md5; \
+test -s $(CHECKS)/release_digests.md5 || { echo "check-release-digests: no digests in $(1)"; exit 1; }; \
+md5sum --strict -c $(CHECKS)/release_digests.md5
+endef
+
+check-release-digests: $(call stage_db,eco)
+	@mkdir -p $(CHECKS)
+	$(MAKE) --no-print-directory eco1-stage
+	@$(call digest_check,$(RELEASE_DIGESTS))
+
+check-release-digests-selftest:
+	@mkdir -p $(CHECKS)
+	awk '!done && /^1\.2 / { $$3 = "00000000000000000000000000000000"; done = 1 } { print }' \
+	  $(RELEASE_DIGESTS) > $(CHECKS)/release_digests_bad.txt
+	! cmp -s $(RELEASE_DIGESTS) $(CHECKS)/release_digests_bad.txt
+	! ( $(call digest_check,$(CHECKS)/release_digests_bad.txt) )
+	@echo "check-release-digests-selftest: the check failed on the changed digest, as it must"
 
 # ----------------------------------------------------------------------
 # Models and test cases
