@@ -180,3 +180,77 @@ The following table lists the findings.
      - low
      - Hold is judged at every corner.
      - sign-off slack of the ECO (run 17)
+
+4 Review of the spare cells
+===========================
+
+The plan of the spare cells (release 1.3) was read against release 1.2's
+routed block, the own checks and the sign-off limits. Each row names the
+check or run that now covers it.
+
+The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The stage adds 382 SDFHx1 spares with ``SI`` on tie nets. The floorplan check's scan coverage passes only when every SDFH cell is on a chain, and the scan trace fails on any scan flop on no chain, so both fail on the spare database.
+     - high
+     - Both checks leave a scan flop off the chains only when its ``CLK``, ``D``, ``SE`` and ``SI`` all sit on its own group's tie net, driven by that group's tie cell, and print that count against the inventory. A name pattern is not enough, because a spare used later keeps its name and must then be on a chain.
+     - ``check-floorplan`` and ``check-scan`` on the spare database (382 tied spare flops against 382 in the inventory, run 19), and ``check-spares-selftest``, whose copy with one spare flop's ``SI`` off its tie net fails both
+   * - S2
+     - Release 1.2 has +20.8 ps setup and +8.9 ps hold against +20 and +8 ps, both worst paths in the egress stage. ECO 1's incremental route changed 717 nets beyond those it routed, and its untouched worst path lost 1.9 ps. The spare stage may not move or resize a cell, so it cannot win back a loss.
+     - high
+     - Straight tie wires go only where their track is free, and the other tie nets are routed in a copy where every other net is held, so no other net is rerouted and the stage fails if one differs. The stage times SS and FF against the start and places again any group whose tie wire runs beside or across a net of a path that lost 0.05 ps.
+     - ``nets_rerouted`` of 191, the tie nets, in the sign-off's frozen figures, ``check-spares`` (no other net changed), and the slack of the spare sign-off (run 19)
+   * - S3
+     - The fillers are one- and two-site cells. Where a group's edge falls inside a two-site filler, putting the old fillers back leaves an empty site, which a metal-only change could not fill without breaking ``base_layers``.
+     - medium
+     - After the old fillers are back, the remaining gaps get fillers of their neighbours' threshold, and the stage and ``check-spares`` fail on any empty site.
+     - the stage's empty-site count and ``check-spares`` (0 empty sites, run 19), and ``check-spares-selftest``, whose copy with one filler removed fails with one empty site
+   * - S4
+     - Most core registers are gated. A later flag joined to its nearest leaf net would most often be clocked by an aligner or decoder gate and hold its value while that gate is off, while scan shift still passes.
+     - medium
+     - The inventory gives each group its nearest ``clk_core`` leaf net that passes no clock gate on its way from the port, and its distance. A spare flop joins that net, or the clock gate of the registers whose logic it extends.
+     - the inventory of the spare stage (run 19); the specification, section 12.7
+   * - S5
+     - A uniform grid cites ECO 1 as its reason, but ECO 1's buffers alone are several times what a strip's groups hold.
+     - medium
+     - The specification states the largest change that the pool takes (about 100 gates and 16 flops within 30 um of each control unit, one group within 20 um of any register), adds groups beside the three control units and says that a change of ECO 1's size still needs new base layers.
+     - ``check-spares`` (eight or nine groups within 30 um of each unit's register centroid, every register within 20 um of a group, run 19)
+   * - M1
+     - A group is 7.2 um of row (1.94 um\ :sup:`2`) with the x1 sizes, not 1.4 um\ :sup:`2`.
+     - low
+     - The specification, section 12.2, gives 7.182 um and 1.939 um\ :sup:`2` from the LEF.
+     - ``flow/spare_plan.py``
+   * - M2
+     - The usable strip widths after the row cut beside each column are 21.4, 40.9, 6.0, 42.8 and 37.9 um, and the pool middle strip is narrower than a group.
+     - low
+     - The grid is derived from the row segments. Groups in the pool middle strip stand over two to four rows, with a larger margin.
+     - ``check-spare-plan`` (the committed plan rebuilt from the floorplan), ``check-spares``
+   * - M3
+     - NAND2xp5, NOR2xp33, XOR2xp5 and OAI21xp5 are on the flow's dont-use list.
+     - low
+     - The group uses the x1 sizes.
+     - ``check-spares`` (the master of every spare cell)
+   * - M4
+     - The frozen table must keep ``netlist`` as well as ``logic``, which catches a start pin moved onto a tie net.
+     - low
+     - The spare configuration keeps both, with the spare cells excepted by name.
+     - sign-off ``frozen`` of the spare configuration (run 19)
+   * - M5
+     - A spare stitched into a chain lengthens it and flips its inversion parity, since SDFH has only ``QN``.
+     - low
+     - The specification, section 12.7, states it for release 1.4.
+     - not yet covered: no spare is used before release 1.4
+   * - M6
+     - Router wire on M1 over the cells breaks the contact rule ``V0.M1.AUX.3`` (24 markers in a trial sign-off of run 19), and a route confined to M1 and M2 found no way around the held wiring for two thirds of the groups.
+     - medium
+     - Where no straight M2 track is free, the router routes the tie net on M2 and M3 only, and a group whose pins it cannot reach is placed again.
+     - sign-off ``drc`` of the spare configuration (run 20)

@@ -1222,3 +1222,168 @@ from the patched netlist with an allowance of 150 for the buffer trees of
 the read nets (each drives up to 144 counter bits), the repeaters of the
 mode event, which runs about 200 um from the splitter to the status unit,
 and hold buffers.
+
+12 Release 1.3
+==============
+
+12.1 Purpose
+------------
+
+Release 1.3 is release 1.2 with spare cells in its base layers, so that a
+later small change can be made in the metal and via layers alone. It has
+no functional change. Its RTL, testbench and function checks are those of
+release 1.2 (the patched copies of ``eco/``), and its layout is release
+1.2's routed database with spare cell groups added in free sites.
+
+12.2 Spare group
+----------------
+
+Spares stand in groups. A group is a compact cluster of LVT cells with one
+tie cell of its own. LVT is used because a metal-only change cannot swap a
+cell's threshold, and the block's critical paths are LVT. The sizes are
+those that the flow itself uses, since its dont-use list bars the ``xp``
+and ``x1p`` sizes. The following table gives the content of a group.
+
+=============  =====  =======================  ===========================
+Cell           Count  Width (um)               Use
+=============  =====  =======================  ===========================
+``INVx2``      2      0.216                    inversion, polarity fixes
+``BUFx4``      1      0.378                    repeater for a longer net
+``NAND2x1``    2      0.324                    general logic
+``NOR2x1``     2      0.324                    general logic
+``AND2x2``     1      0.324                    enables and merges
+``OR2x2``      1      0.324                    enables and merges
+``XOR2x1``     1      0.648                    compare and parity
+``AO22x1``     1      0.486                    2:1 select
+``OAI21x1``    1      0.432                    general logic, flop enables
+``SDFHx1``     2      1.350                    state, the block's own scan
+                                               flop type
+``TIELOx1``    1      0.162                    ties every input low
+=============  =====  =======================  ===========================
+
+A group holds 14 spare cells and its tie cell, 7.182 um of row (133
+sites) or 1.939 um\ :sup:`2`. Every input of a spare, the flops' ``CLK``,
+``D``, ``SE`` and ``SI`` included, is tied low by the group's tie cell, and
+every output is left open. A spare therefore has constant inputs, no toggle
+and no timing path. A spare flop's clock pin is not on the clock tree, so
+the frozen tree and its power are kept. Spare flops are outside the scan
+chains, since a tied flop would break the chain that it joined. The cells
+are named ``spare_``, then the strip (``west``, ``enc``, ``pool``, ``dec``
+or ``egr``), the grid position (``c``\ column\ ``_r``\ row, or ``a``\ n
+for an added group) and the cell kind (``tielo``, ``flop_0``, ``nand2_1``
+and so on). The tie net of group G is ``G_tie``.
+
+12.3 Grid
+---------
+
+Every placed register must lie within 20 um (Manhattan) of a group's
+centre. In a strip of usable width W with c group columns and a row pitch
+P, the farthest point lies W/(2c) + P/2 from a grid point. A group's
+centre lands up to a few microns from its grid point, because its cells
+take the free sites near it, so the grid keeps a margin of 4 um, and 6 um
+in the pool middle strip, whose 6.048 um rows are narrower than a group,
+so that its groups stand over two to four rows. Each strip takes the
+column count that gives the fewest groups with W/(2c) + P/2 within
+20 um less the margin. The usable widths are those of the row segments
+between the macro columns. The following table gives the grid, written by
+``flow/spare_plan.py`` into ``flow/spare_plan.json`` from release 1.1's
+floorplan.
+
+=============  ============  =======  ====  ==========  ==========  ======
+Strip          Width (um)    Columns  Rows  Pitch (um)  Reach (um)  Groups
+=============  ============  =======  ====  ==========  ==========  ======
+West           21.384        1        27    10.50       15.94       27
+Encoder        40.932        3        16    17.72       15.68       50
+Pool middle    6.048         1        13    21.81       13.93       13
+Decoder        42.768        3        17    16.68       15.47       54
+Egress         37.854        2        22    12.89       15.91       47
+=============  ============  =======  ====  ==========  ==========  ======
+
+On release 1.2's layout, every one of its 28,314 registers lies within
+19.67 um of a grid point counting its strip's margin. The grid alone puts
+five or six groups within 26 um (30 um less the margin) of the register
+centroid of each control unit, so groups are added beside each, on a 6 um
+lattice around the centroid, until eight stand within that distance. The
+following table gives them.
+
+================  =========  ======================  =====  ===========  =====
+Unit              Registers  Centroid (um)           Strip  Grid groups  Added
+================  =========  ======================  =====  ===========  =====
+``tag_splitter``  569        126.1, 242.8            enc    6            2
+``status_unit``   445        333.3, 187.1            dec    5            3
+``egress_stage``  341        448.9, 191.3            egr    5            3
+================  =========  ======================  =====  ===========  =====
+
+In all there are 191 groups, 2,865 cells (382 flops) and 370.4 um\
+:sup:`2`, 1.9% of release 1.2's placed cell area of 19,367.5 um\
+:sup:`2`.
+
+12.4 Capacity
+-------------
+
+The pool is sized for a change of about 100 gates and 16 flops within
+30 um of the registers of the tag splitter, the status unit or the egress
+stage, where register and control changes land (eight groups give 104
+gates and 16 flops), and for a gate or two and a flop within 20 um of any
+other register. A change of ECO 1's size (481 gates, 5 flops and 119
+buffers in one cluster) still needs new base layers.
+
+12.5 Leakage
+------------
+
+With every input low, a group leaks 20.5 nW at TT, the sum of each cell's
+state-dependent leakage in the TT LVT libraries for that input state and
+the mean over the states of its outputs. The 191 groups leak about
+3.9 uW, 0.002% of the block's power on the workload. This is an estimate
+from the libraries; the sign-off's power figure includes the spares with
+their tied inputs.
+
+12.6 Spare stage
+----------------
+
+Release 1.1's flow and ECO 1's stage rebuild release 1.2's database
+unchanged (final DEF digest ``c240ab84ac2b``). The spare stage
+(``flow/spares.mk``) starts from that database:
+
+1. It times the start at SS and FF and keeps the groups 0.5 um clear of the
+   wires of the paths within 3 ps of the worst.
+2. It removes the fillers and places each group in the free sites nearest
+   its grid point, with every start cell fixed. No spare cell may touch a
+   wire of another net, on M1 or with the M2 shapes of the flops and XOR
+   gates, and no group stands in a halo, a removed row or within 1 um and
+   one row of a trunk or tap buffer.
+3. It adds each group's tie net. Where one M2 track is free over the whole
+   group, the tie net is a straight M2 wire with a via onto each pin. The
+   other tie nets are routed in a copy of the database in which every other
+   net is special wiring, which the router holds, and their routes are
+   drawn into the database. These use M3 for their crossings, since no
+   route on M1 and M2 alone was found around the held wiring.
+4. It puts the old fillers back, fills the gaps left at the groups' edges
+   with fillers of their neighbours' threshold, and fails on any empty site.
+5. It times SS and FF against the start. A group whose tie route leaves a
+   router marker, or whose tie wire runs beside or across a net of a path
+   that lost 0.05 ps or more, is placed again away from it, in up to four
+   rounds. No timing repair is run.
+6. It fails if any net but a tie net differs from the start, and writes
+   the database, the GDS, the views and the inventory.
+
+The inventory (``build/spares/flow/eco/inventory.csv``) gives each group's
+name, strip, centre, tie cell, tie net and cells, and the nearest
+``clk_core`` leaf net that passes no clock gate on its way from the port,
+with its distance. The own scan checks leave a scan flop off the chains
+only when its ``CLK``, ``D``, ``SE`` and ``SI`` all sit on its own group's
+tie net, driven by that group's tie cell, and print that count against the
+inventory.
+
+12.7 Use by a later change
+--------------------------
+
+The first metal-only change on this base is release 1.4. Its frozen table
+starts from release 1.3's final DEF and keeps ``base_layers``, so every
+cell, filler and place stays and only metal and via layers differ. A spare
+input is moved from its tie net to the logic by metal. A spare flop joins
+the nearest ungated leaf net from the inventory, or the clock gate of the
+registers whose logic it extends, because a gated leaf stops the new flop
+while that gate is off. A spare flop stitched into a chain lengthens the
+chain and flips its inversion parity, since SDFH has only a ``QN``
+output, so the chain table changes with it.
