@@ -760,8 +760,9 @@ Scenario                Stimulus and checks
                         equal to the blocks in use at the previous beat 1 load
 ``mode_reserved``       writes to 0x02 with data 2, 0x80000001, 3 and 0x100 in both modes are
                         configuration errors and keep the mode
-``mode_resets``         core reset and ingress reset alone with a packet pending, then a
-                        status request and a mode write as the first beats after each reset
+``mode_resets``         core reset and ingress reset alone, each with the FIFO full, a row in
+                        progress and a status packet pending, then a status request and a
+                        mode write as the first beats after each reset
 ======================  ====================================================================
 
 Each scenario reaches the case that it is written for, or the run fails.
@@ -805,10 +806,25 @@ The following weaknesses remain:
   restarts, so a read of a word written only in an earlier scenario is
   not reported.
 - Saturation in mode 1 is driven on ``discarded_beats`` alone.
-- An ingress reset while traffic is held back in the core flushes up to
-  16 beats from the FIFO. The bench takes the FIFO to be empty 20 ingress
-  cycles after the last beat, so such a reset left it waiting for a row
-  that never entered the core. On the release RTL the block stays idle
-  and answers at once when traffic goes on, so this is a limit of the
-  bench, not a design fault. ``mode_resets`` resets only once the block
-  is quiet.
+- From release 1.3's bench (commit e78fd9a) the bench follows the
+  discards of an ingress reset with traffic held in the core. It accepts
+  that any of the last 17 beats taken was discarded (16 in the FIFO and
+  one waiting in the splitter), and a cut S row must come out completed
+  with fill beats. The bound of 17 rests on the reading that the beat
+  waiting in the splitter is discarded with the FIFO's beats, which the
+  HDR Deinterleaver Interface, section 6.2, does not state. The same
+  bound is 16 for a reset with no traffic held.
+- An L or M row cut by an ingress reset with traffic held, and commands
+  among the held beats, are not driven. The bench fails such a run rather
+  than predicting it.
+- Both resets of ``mode_resets`` last long enough for the flush to end
+  inside the reset, so the rise of ``ingress_ready`` within 12 cycles after
+  a one-cycle reset with the FIFO full is not checked.
+- ``discarded_beats`` after a held ingress reset is checked within the
+  17-beat range only. A copy of the RTL whose ingress reset did not
+  discard the FIFO failed ``mode_resets`` on the rise of
+  ``ingress_ready``, while the old ``mode_resets``, ``ingress_reset`` and
+  ``core_reset`` passed it.
+- The request that joins a waiting packet right after an ingress reset,
+  which the earlier ``mode_resets`` drove, is no longer driven. Line and
+  branch coverage stayed at 100%.

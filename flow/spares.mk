@@ -157,3 +157,22 @@ check-spares-selftest: $(call stage_db,eco)
 	@echo "check-spares-selftest: the checks failed on the loose SI pin, the removed group and the empty site, as they must"
 
 SIGNOFF_CHECKS += check-spares check-spare-plan
+
+# ----------------------------------------------------------------------
+# Pictures of the spare groups
+# ----------------------------------------------------------------------
+# The whole die with every spare cell in red and the spare flops in
+# green, and a zoom on the groups.
+.PHONY: spare-images
+
+spare-images: $(call stage_db,eco)
+	@mkdir -p $(IMAGE_DIR)
+	awk -F, 'NR > 1 { n = split($$7, cells, " "); for (i = 1; i <= n; i++) print cells[i] }' \
+	  $(SPARE_INVENTORY) > $(IMAGE_DIR)/spare_cells.txt
+	grep '_flop_' $(IMAGE_DIR)/spare_cells.txt > $(IMAGE_DIR)/spare_flops.txt
+	for zoom in whole zoom; do \
+	  $(PIN_CPUS) $(IMAGE_PYTHON) flow/images.py eco --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+	    --added $(IMAGE_DIR)/spare_cells.txt --flops $(IMAGE_DIR)/spare_flops.txt \
+	    $$( [ $$zoom = zoom ] && echo --zoom ) --width 1400 --out $(IMAGE_DIR)/spares_$$zoom.png \
+	    > $(IMAGE_DIR)/spares_$$zoom.log 2>&1 || { tail -5 $(IMAGE_DIR)/spares_$$zoom.log; exit 1; }; \
+	done
