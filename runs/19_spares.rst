@@ -82,7 +82,7 @@ Whole sign-off                                          24 ``V0.M1.AUX.3`` marke
                                                         nets, where router wire on M1 over a cell is
                                                         wider than the contact below it
 Router on M2 and M3, M1 left to the pins                the router stopped on 9 pins it could not
-                                                        reach (DRT-0073); their cells were placed
+                                                        reach; their cells were placed
                                                         again
 Final build                                             0 markers, 0 lost slack, round 3
 ======================================================  =============================================
