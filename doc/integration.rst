@@ -20,8 +20,9 @@ and netlist are ``c240ab84ac2b`` and ``34d1057050a3``. Release 1.1's
 layout (layout run 15, release run 16) was built from the RTL frozen at
 commit 54b7d4e, with the final DEF ``64942a57f184`` and netlist
 ``44e4e7e832b7`` (first twelve digits of their MD5 digests). Sections 2 to
-10 give release 1.1's figures, and section 11 gives what release 1.2
-changes. Every figure below names the run that made it.
+10 give release 1.1's figures, section 11 gives what release 1.2
+changes, and section 12 gives the spare cells of release 1.3 (spare run
+19, release run 20), whose final DEF is ``dfc6949cc323``. Every figure below names the run that made it.
 
 2 Views
 =======
@@ -518,3 +519,79 @@ nearest the mean at SS on the ECO's layout.
 Registers of the scan chains: chain 10 holds the five new flops, so it
 has 1,828 flops in release 1.2. Every other chain keeps its length.
 
+
+12 Release 1.3
+==============
+
+12.1 Spare groups
+-----------------
+
+Release 1.3 is release 1.2 with 191 spare cell groups in free sites of its
+routed block, so that a later small change can be made in the metal and
+via layers alone. The function, the ports, the pins, the outline, the
+placement of every other cell, the clock tree and every other net's wiring
+are release 1.2's, as the sign-off's frozen check confirms (run 20). Each
+group holds two ``INVx2``, a ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, an
+``AND2x2``, an ``OR2x2``, an ``XOR2x1``, an ``AO22x1``, an ``OAI21x1``, two
+``SDFHx1`` and a ``TIELOx1``, all LVT. Every input of a spare, the flops'
+clock and scan pins included, is tied low by its group's tie cell, and
+every output is open. Spare flops are on neither the clock tree nor the
+scan chains, so the scan chains of release 1.2 stand unchanged
+(section 7). The HDR Deinterleaver Specification, section 12, gives the
+grid, the capacity and the stage.
+
+12.2 Inventory
+--------------
+
+``make spares-eco-stage`` writes ``build/spares/flow/eco/inventory.csv``,
+one line a group. The following table gives its columns.
+
+====================  ==================================================
+Column                Content
+====================  ==================================================
+``group``             group name, ``spare_`` strip ``_c``\ column
+                      ``_r``\ row, or ``_a``\ n for an added group
+``strip``             ``west``, ``enc``, ``pool``, ``dec`` or ``egr``
+``x_um``, ``y_um``    centre of the group's cells
+``tie_cell``          the group's ``TIELOx1``
+``tie_net``           the net that ties the group's inputs
+``cells``             the group's 15 cells
+``leaf_net``          the nearest ``clk_core`` leaf net that passes no
+                      clock gate on its way from the port
+``leaf_distance_um``  Manhattan distance from the centre to the nearest
+                      register on that net
+====================  ==================================================
+
+A spare flop used by a later change joins that leaf net, or the clock gate
+of the registers whose logic it extends, because a gated leaf would stop
+it while the gate is off. Joining a scan chain lengthens the chain and
+flips its inversion parity, since SDFH has only a ``QN`` output.
+
+12.3 Figures
+------------
+
+The views of release 1.3 are in ``views/spares/``, written by ``make
+spares-views``, and ``make handoff`` builds them with the standalone
+constraints. The following table gives the figures of release 1.3 against
+release 1.2's, from release run 20 on the spare database whose final DEF
+has the digest ``dfc6949cc323`` (netlist ``f405513488d0``).
+
+==================================================  ==================  ==================
+Figure                                              Release 1.2         Release 1.3
+==================================================  ==================  ==================
+Cells added, moved, removed, resized                --                  2,865, 0, 0, 0
+Nets rerouted                                       --                  191, the tie nets
+Sign-off ``clock_latency_ns``, ``clock_skew_ns``    0.403, 0.0305       0.403, 0.0305
+Sign-off setup at SS, hold at FF                    +20.8, +8.9 ps      +21.7, +8.9 ps
+Power on the workload, TT (estimate)                177.24 mW           177.24 mW
+Spares' leakage at TT (estimate)                    --                  3.9 uW
+IR drop, worst rail (estimate)                      1.40%               1.40%
+==================================================  ==================  ==================
+
+The setup and hold figures at the block's ports rest on a reference
+register that the sign-off picks as the one whose arrival lies nearest
+the mean of all ``clk_core`` sinks. About 300 sinks lie within 0.05 ps of
+the mean and their late arrivals span 3 to 4 ps, so a femtosecond change
+of the layout can move every ``clk_core`` port figure by that much with
+no change to the port paths' own cells and wires (run 19, section 4.1).
+A top should keep that much margin on the block's port budgets.

@@ -34,6 +34,8 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 16 release 1.1         54b7d4e  sign-off     22.7    0       8.7    .         0    18,997  ``16_release``
 17 ECO 1 on 1.1        patch    ECO, GDS     16.4    0       4.9    0         0    19,368  ``17_eco1``
 18 release 1.2         patch    sign-off     20.8    0       8.9    .         0    19,015  ``18_release``
+19 spares on 1.2       patch    spares, GDS  15.0    0       9.0    .         0    19,738  ``19_spares``
+20 release 1.3         patch    sign-off     21.7    0       8.9    .         0    19,386  ``20_release``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -59,5 +61,6 @@ spread registers without a tree, and run 16 its release run from one
 clean build. Run 17 is ECO 1 on release 1.1's routed block, with the RTL
 frozen at 54b7d4e and the change in ``eco/rtl.patch`` (RTL column
 "patch"), and run 18 the release run of 1.2 (commit db9577b) from one
-clean build. The layout rows' areas
+clean build. Run 19 is the spare stage on release 1.2's routed block, and
+run 20 the release run of 1.3 (commit d0307b4) from one clean build. The layout rows' areas
 include the tap cells, and the sign-off rows' areas do not.

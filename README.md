@@ -23,24 +23,36 @@ the sign-off record and documents.
 | 1.1 candidate, not released | efd5ab4 | [14](runs/14_release.rst) | planned `clk_core` tree (run 13); the whole sign-off failed the clock slew limit at TT (87.7 ps at 34 pins, limit 60) |
 | 1.1 | 91320c8 | [16](runs/16_release.rst) | planned `clk_core` tree (run 13) with spread gate groups split, three taps in the pool strip and a 15 ps setup margin in the ECO (run 15); sign-off and release bars passed |
 | 1.2 | db9577b | [18](runs/18_release.rst) | ECO 1: COUNTER_MODE and clear-on-read status counters, as a functional ECO on release 1.1's routed block (run 17); RTL and testbench changes carried as patches in `eco/`; sign-off of the ECO configuration and release bars passed |
+| 1.3 | d0307b4 | [20](runs/20_release.rst) | 191 spare cell groups (2,865 LVT cells, 382 flops) in free sites of release 1.2's routed block, every input tied low, no other net rerouted (run 19); function of release 1.2 |
 
-**Release 1.2 is the release.** It is release 1.1 with ECO 1, which
-adds register 0x02 (COUNTER_MODE) and status packets that clear the
-event counters that they report (HDR Deinterleaver Interface, sections 3
-to 5). The RTL stays frozen at 54b7d4e: the change is `eco/rtl.patch`, its
-testbench change `eco/tb.patch`, and make applies both to copies under
-`build/eco1`. The layout is release 1.1's routed block, rebuilt byte for
-byte, with the changed cones copied in, placed with every other cell
-locked, repaired and routed (specification, section 11). In one clean
-clone of commit db9577b beside the locked limits, with an empty home and
-build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1
-(final DEF `64942a57f184`), built the ECO (final DEF `c240ab84ac2b`,
-netlist `34d1057050a3`) and ended in `SIGNOFF PASS hdr_deinterleaver_eco1:
-30 passed`, and every own
-check on the ECO database after it passed; `make handoff` rebuilt the
-ECO's views equal to the committed ones in `views/eco1/`; and `signoff
-run signoff/hdr_deinterleaver_eco1.toml --release` passed the release bars
-(run 18).
+**Release 1.3 is the release.** It is release 1.2 with spare cells in
+its base layers, so that a later small change can be made in the metal
+and via layers alone (specification, section 12). Its function, RTL
+patches, ports, pins, outline, clock tree and every other net's wiring are
+release 1.2's. The spare stage places 191 groups of 14 spare cells and a
+tie cell in the sites that fillers held, ties every spare input low, draws
+a straight M2 tie wire where a track is free (67 groups) and routes the
+other 124 tie nets with every other net held, times SS and FF against the
+start and places again any group whose tie route breaks a rule or runs
+beside a path that lost slack. In one clean clone of commit d0307b4 beside the locked limits, with an
+empty home and build folder, `make signoff SIGNOFF_FLAGS=--record`
+rebuilt releases 1.1 and 1.2 byte for byte, ran the spare stage (final DEF
+`dfc6949cc323`, netlist `f405513488d0`) and ended in `SIGNOFF PASS
+hdr_deinterleaver_spares: 30 passed` in 77 minutes, and every own check on
+the spare database after it passed; `make handoff` rebuilt the views equal
+to the committed ones in `views/spares/` (run 20). The release bars
+(`signoff run signoff/hdr_deinterleaver_spares.toml --release`) were
+running in that clone when this README was written; run 20 records their
+result.
+
+**Release 1.2 stays buildable and signed off.** `make signoff-eco1` and
+`make handoff-eco1` rebuild release 1.2 and run its own sign-off
+(`signoff/hdr_deinterleaver_eco1.toml`). Release 1.2 is release 1.1 with
+ECO 1 (COUNTER_MODE and clear-on-read status packets), signed off from
+one clean build of commit db9577b (run 18). `make check-release-digests`
+compares the final DEF and netlist of releases 1.1 and 1.2 with their
+digests in `flow/release_digests.txt` (DEFs `64942a57f184` and
+`c240ab84ac2b`), and run 20 rebuilt both byte for byte.
 
 **Release 1.1 stays buildable and signed off.** `make signoff-release` and
 `make handoff-release` rebuild release 1.1 and run its own sign-off
@@ -52,11 +64,12 @@ signed off (run record 12), and a clean clone of it runs `make signoff`
 and rebuilds its own layout, as run 12 did. That build was not repeated
 for release 1.1.
 
-The figures below come from run 18 (the recording run of release 1.2 on
-commit db9577b) where the table names it, and otherwise from run 16
-(release 1.1), whose layout release 1.2 keeps outside the ECO's cells.
-This README was written after db9577b; the commits after it change only
-the sign-off record, the run records and documents.
+The figures below come from run 20 (the recording run of release 1.3 on
+commit d0307b4) and run 19 (the spare stage) where the table names them,
+from run 18 (release 1.2) and otherwise from run 16 (release 1.1), whose
+layout releases 1.2 and 1.3 keep outside the ECO's and the spare cells.
+This README was written after d0307b4; the commits after it change only
+the sign-off record, the run records, documents and pictures.
 
 **Freeze.** The RTL is frozen at commit 54b7d4e (eight slices), and the
 outline of that freeze is frozen in the flow settings: a change of
@@ -72,6 +85,19 @@ Run records are in [runs/](runs/index.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
+| Spares: setup at SS, both modes | at least +20 ps | +21.7 ps (func; 1.2: +20.8) | 20 |
+| Spares: hold at every corner, both modes | at least +8 ps | +8.9 ps at FF, +15.0 at TT, +25.9 at SS (1.2: +8.9 at FF) | 20 |
+| Spares: cells added, moved, removed, resized | 2,865 planned, none | 2,865 added, 0 moved, 0 removed, 0 resized (goal of exactly 2,865) | 20 |
+| Spares: nets rerouted | the tie nets only | 191, the tie nets (sign-off `frozen`: ports, pins, pin order, outline, placement, clock tree, logic, netlist, M8 and M9 kept) | 20 |
+| Spares: every register within 20 um of a group; 8 groups within 30 um of each control unit | own check | 18.60 um; 9, 8 and 8 groups (check-spares) | 19, 20 |
+| Spares: fill | no empty site | 0 empty sites (stage and check-spares) | 19, 20 |
+| Spares: `clk_core` insertion and skew | as release 1.2 | sign-off `clock_latency_ns` 0.403, `clock_skew_ns` 0.0305 (1.2: 0.403, 0.0305) | 20 |
+| Spares: clock slew at TT, own check | at most 50 ps | 42.1 ps | 19, 20 |
+| Spares: power on the workload, TT | at most 178.18 mW, spares' leakage stated | 177.24 mW (estimate; 1.2: 177.24); spares' leakage 3.9 uW at TT (estimate) | 20 |
+| Spares: static IR drop | 2% per rail | 1.40% (estimate) | 20 |
+| Spares: standalone constraints | close at every port, both modes | +16.4 ps setup at SS, +4.9 ps hold at FF (check-handoff-sdc, both modes) | 20 |
+| Spares: scan | every chain shifts, spare flops counted off the chains by their ties | 16 of 16 chains; 382 tied spare flops against 382 in the inventory | 19, 20 |
+| Spares: function | release 1.2's bars, gate-level runs of the final netlist | bench 16 of 16 items, 100% lines and branches, mutants 30 of 30 and 18 of 20, gate-level runs 24 of 24 | 20 |
 | ECO 1: setup at SS, both modes | at least +20 ps | +20.8 ps (func; 1.1: +22.7) | 18 |
 | ECO 1: hold at every corner, both modes | at least +8 ps | +8.9 ps at FF, +15.0 at TT, +25.9 at SS (1.1: +8.7 at FF) | 18 |
 | ECO 1: cells added | at most 636 (486 copied, 150 allowed for buffers) | 605 added, 388 removed, 0 resized | 18 |
@@ -126,7 +152,21 @@ Closed: the specification with its floorplan and clocking, the integration
 notes, the interface, the reference model, the two protocol models, the RTL
 of every unit at eight slices (frozen at commit 54b7d4e), the testbench,
 the layout to GDS with no router DRC violation, release 1.0 (run 12),
-release 1.1 (run 16) and release 1.2 with ECO 1 (runs 17 and 18). ECO 1
+release 1.1 (run 16), release 1.2 with ECO 1 (runs 17 and 18) and
+release 1.3 with spare cells (runs 19 and 20). The spare plan is in the
+specification (section 12) with its figures derived from the floorplan by
+`flow/spare_plan.py`, the stage in `flow/spares.mk` rebuilds release 1.2's
+database byte for byte and adds the groups without rerouting any other
+net, and the own checks read the spare database: `check-spares` (groups
+whole and tied, reach of every register and of each control unit, places,
+no empty site, no other net changed), and the floorplan check and scan
+trace, which leave a scan flop off the chains only when its clock and
+scan pins sit on its own group's tie net. The two review findings of
+release 1.2 are traced (run 19, section 4): the setup loss on the
+unchanged path is the sign-off's pick of the reference register (1.77 ps)
+and coupling of an ECO net to the clock trunk (0.14 ps), and the reset
+scenario now resets each domain with the FIFO full and a packet pending.
+ECO 1
 adds COUNTER_MODE and clear-on-read counters to the specification, the
 interface (register map, status packets and every ordering case), the
 reference model and a generated mode-1 case, the RTL and testbench as
@@ -165,14 +205,31 @@ Open:
   (391.3 ps and 26.4 ps). The difference is the extraction of the 40
   trunk nets (run 17, section 5.1); the trunk was not rebalanced on the
   sign-off's parasitics.
+- Spares: the plan asks for tie nets on M1 and M2. 67 tie nets are
+  straight M2 wires; the other 124 use M3 for their crossings, because no
+  route on M1 and M2 alone was found around the held wiring, and router
+  wire on M1 broke the contact rule `V0.M1.AUX.3` (run 19, section 3).
+  Every other net is unchanged.
+- The sign-off times the block's ports from a reference register that it
+  picks as the one whose arrival lies nearest the mean of all `clk_core`
+  sinks. Femtosecond changes move that pick, and with it any `clk_core`
+  port budget by up to about 4 ps: release 1.2's setup lost 1.77 ps that
+  way, and a trial sign-off of an earlier spare build read +8.6 ps of hold
+  at FF on the port path `egress_ready` (run 19, section 4.1). Release
+  1.3's final build reads +21.7 ps and +8.9 ps.
+- Spares: a spare stitched into a chain lengthens it and flips its
+  parity; that is for release 1.4 to cover. The spare stage takes about 9
+  minutes, most of it in three rounds of placing and routing.
+- CI: the new CI target (release 1.3, checks four at a time) has not yet run on a clean clone of the release commit when this was written, so its time against the aim of about 30 minutes is not known; release 1.2's CI took 38.1 minutes.
 - ECO 1: a read that wins over a CONTROL clear of the same cycle is
   found only by the bound unit check, which the sign-off bench does not
   carry. Only the registers of the two changed modules are proven by the
   ECO's cone search; the rest are compared by simulation and then proven
-  by the equivalence checks of the finished layout. In the testbench, an
-  ingress reset while traffic is held back in the core flushes beats that
-  the bench still waits for, so the reset scenarios reset only a quiet
-  block (HDR Deinterleaver Verification, section 10).
+  by the equivalence checks of the finished layout. The reset scenario
+  accepts any of the last 17 beats as discarded by an ingress reset, which
+  rests on a reading of the interface, and leaves out a cut L or M row
+  and commands among the held beats (HDR Deinterleaver Verification,
+  section 10).
 - The router does not keep a rule of twice the width on the trunk (it
   writes nearly all of it as taper), so the trunk's rule doubles the
   spacing at the default width (tools/README.rst).
@@ -200,41 +257,37 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's function checks of release 1.1 and of the
-ECO (`signoff run signoff/hdr_deinterleaver.toml` and
-`signoff/hdr_deinterleaver_eco1.toml --only
-lock,design,bench,coverage,mutants`) beside the layout of release 1.1 at
-full size to GDS, then the project's own checks of that routed database
-(against `signoff/pending`), SLVT cells, floorplan and scan targets, the
-clock slew at TT, the four-state reset check, the scan shift simulation,
-the equivalence proof of the last netlist, the standalone hand-off
-constraints, and `signoff run --early` on the placed design. It then
-builds the ECO through detailed route, with its route check and its
-two-step equivalence proof against the patched RTL (`make eco1-check-route
-eco1-check-equiv`). Each own check has a selftest that must see it fail
-on a bad input. A run of `.ci/run` in a clean clone of commit c434ca1 (the
-layout of release 1.2) with an empty home folder, alone on the machine,
-passed all 21 steps in 38.1 minutes and built the final DEF and netlist of
-release 1.1 and of the ECO byte for byte. That is over the 30 minutes
-aimed at: the ECO's function checks run twice (in the first step and as
-a step of their own), and the ECO stage and its equivalence proof can
-start only once release 1.1's layout has ended. Outside a checkout that has the locked
-limits beside it, the lock comparison of the function checks is reported
-as not applicable.
+It checks release 1.3. It runs the sign-off command's function checks
+of release 1.1 and of the ECO (`signoff run ... --only
+lock,design,bench,coverage,mutants` on `signoff/hdr_deinterleaver.toml`
+and `signoff/hdr_deinterleaver_eco1.toml`) beside the layout, which runs
+through release 1.1 and ECO 1 to the spare stage and its GDS. Beside it,
+on the other cores, it runs the four-state reset check, `signoff run
+--early` on the placed design, and the hand-off constraints and the
+selftests that read release 1.1's database. Then it runs, four at a time,
+the own checks of the spare database (route, spares and its selftest,
+floorplan and scan targets, SLVT cells, clock slew, scan shift and the
+two-step equivalence proof against the patched RTL), and the digests of
+releases 1.1 and 1.2 with a selftest. Each own check has a selftest that
+must see it fail on a bad input. The CI of release 1.2 (commit c434ca1) passed 21 of 21 steps in 38.1 minutes; this CI target has not yet been run on a clean clone. Outside a checkout that has the
+locked limits beside it, the lock comparison of the function checks is
+reported as not applicable.
 
-CI does not run the whole sign-off. `make signoff` rebuilds release 1.1,
-builds the ECO and runs the whole sign-off of the ECO configuration, then
-every own check on the ECO database (SLVT, floorplan, route, clock slew,
-scan, four-state reset, two-step equivalence, hand-off constraints and
-the frozen exception list); `make signoff SIGNOFF_FLAGS=--record` also
-rewrites `runs/signoff.csv`, which the sign-off command generates, and
-`signoff run signoff/hdr_deinterleaver_eco1.toml --release` then applies
-the release bars. `make handoff` builds the ECO's views for integration
-(GDS, DEF, netlist, SPEF, abstract LEF, a timing model at SS, TT and FF,
-and the standalone constraints of each mode) and lists them; the HDR
-Deinterleaver Integration Notes describe them. Any target `T` of release
-1.1's build also exists for the ECO as `make eco1-T`, and `make
-signoff-release` and `make handoff-release` serve release 1.1.
+CI does not run the whole sign-off. `make signoff` rebuilds release 1.1
+and the ECO, runs the spare stage and the whole sign-off of the spare
+configuration, then every own check on the spare database (SLVT,
+floorplan, route, clock slew, scan, four-state reset, two-step
+equivalence, hand-off constraints, `check-spares` and the plan rebuilt
+from the floorplan); `make signoff SIGNOFF_FLAGS=--record` also rewrites
+`runs/signoff.csv`, which the sign-off command generates, and `signoff run
+signoff/hdr_deinterleaver_spares.toml --release` then applies the release
+bars. `make handoff` builds release 1.3's views for integration (GDS, DEF,
+netlist, SPEF, abstract LEF, a timing model at SS, TT and FF, and the
+standalone constraints of each mode) and lists them; the HDR Deinterleaver
+Integration Notes describe them. Any target `T` of release 1.1's build
+also exists for the ECO as `make eco1-T` and for the spare database as
+`make spares-T`; `make signoff-eco1` and `make handoff-eco1` serve release
+1.2, and `make signoff-release` and `make handoff-release` release 1.1.
 `make model` runs the protocol models, outside CI.
 
 The project needs the installed `signoff` command (the sign-off), the
@@ -255,11 +308,11 @@ cells under `build/kit` at build time.
 | `model/` | bit-exact reference model, test case generator, protocol models |
 | `tests/cases/` | test inputs generated by `model/gen_cases.py` |
 | `constraints/` | constraints of the `func` and `shift` modes |
-| `flow/` | kit set-up, one script a layout stage, layout checks |
+| `flow/` | kit set-up, one script a layout stage, the ECO and spare stages, the spare plan, layout checks |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, verification plan, pool protocol, design review |
-| `views/` | abstract LEF and timing models at SS, TT and FF, generated by `flow/views.tcl`; release 1.2's in `views/eco1/` |
+| `views/` | abstract LEF and timing models at SS, TT and FF, generated by `flow/views.tcl`; release 1.2's in `views/eco1/`, release 1.3's in `views/spares/` |
 | `runs/` | run table, a record of each run that decided something, and `signoff.csv` from the last recording run |
 
 The figures above come from the runs and commits named in the table; this
