@@ -26,8 +26,7 @@ one after the other:
    The four committed views in ``views/spares/`` are byte for byte the
    built ones.
 3. ``signoff run signoff/hdr_deinterleaver_spares.toml --release``
-   was running when this record was first written; section 3 gives its
-   result.
+   applied the release bars with nothing open, in 52 minutes (section 3).
 
 The sign-off of step 1 ended:
 
@@ -85,7 +84,14 @@ the sign-off's power figure includes it and does not move at two decimals.
 3 Release bars
 ==============
 
-The release bars had not ended when this record was written.
+The release run on the same clone ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hdr_deinterleaver_spares: 31 passed; not applicable: antenna, levels, faults
+
+It ran beside a CI run on another clone, which slowed both.
 
 4 Not checked
 =============

@@ -40,10 +40,9 @@ rebuilt releases 1.1 and 1.2 byte for byte, ran the spare stage (final DEF
 `dfc6949cc323`, netlist `f405513488d0`) and ended in `SIGNOFF PASS
 hdr_deinterleaver_spares: 30 passed` in 77 minutes, and every own check on
 the spare database after it passed; `make handoff` rebuilt the views equal
-to the committed ones in `views/spares/` (run 20). The release bars
-(`signoff run signoff/hdr_deinterleaver_spares.toml --release`) were
-running in that clone when this README was written; run 20 records their
-result.
+to the committed ones in `views/spares/` (run 20). Then `signoff run
+signoff/hdr_deinterleaver_spares.toml --release` passed the release bars
+(`SIGNOFF PASS hdr_deinterleaver_spares: 31 passed`, record 19 of 19).
 
 **Release 1.2 stays buildable and signed off.** `make signoff-eco1` and
 `make handoff-eco1` rebuild release 1.2 and run its own sign-off
