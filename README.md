@@ -219,12 +219,14 @@ Open:
 - Spares: a spare stitched into a chain lengthens it and flips its
   parity; that is for release 1.4 to cover. The spare stage takes about 9
   minutes, most of it in three rounds of placing and routing.
-- CI: `.ci/run` on a clean clone of commit 76f9a30 (the layout of
-  release 1.3) with an empty home folder passed 22 of 22 steps in 54.9
-  minutes, but it ran beside the release sign-off of run 20, so that time
-  does not measure the aim of about 30 minutes alone. The layout alone
-  takes about 26 minutes to the spare stage (release 1.1 about 14, the
-  ECO 3, the spare stage 9).
+- CI: `.ci/run` alone on a clean clone of commit 6b2ba1c with an empty
+  home folder passed 22 of 22 steps in **40.4 minutes, over the aim of
+  about 30**. The layout chain to the spare stage takes most of it
+  (release 1.1's clock tree step alone about 9 minutes, the spare stage
+  about 9 minutes in three rounds of placing, routing and timing), and
+  the spare database's equivalence proof, about 6 minutes, can start only
+  after it. An earlier run on 76f9a30 beside the release sign-off passed
+  22 of 22 in 54.9 minutes.
 - ECO 1: a read that wins over a CONTROL clear of the same cycle is
   found only by the bound unit check, which the sign-off bench does not
   carry. Only the registers of the two changed modules are proven by the
@@ -273,10 +275,11 @@ the own checks of the spare database (route, spares and its selftest,
 floorplan and scan targets, SLVT cells, clock slew, scan shift and the
 two-step equivalence proof against the patched RTL), and the digests of
 releases 1.1 and 1.2 with a selftest. Each own check has a selftest that
-must see it fail on a bad input. A run of `.ci/run` in a clean clone of commit 76f9a30 with an empty home
-folder passed all 22 steps in 54.9 minutes beside the release sign-off of
-run 20, and built the final DEF and netlist of releases 1.1 and 1.2 byte
-for byte (`check-release-digests`). Outside a checkout that has the
+must see it fail on a bad input. A run of `.ci/run` alone in a clean clone of commit 6b2ba1c (the layout
+of release 1.3) with an empty home folder passed all 22 steps in 40.4
+minutes and built the final DEF and netlist of releases 1.1 and 1.2 byte
+for byte (`check-release-digests`), over the 30 minutes aimed at (see
+Open). Outside a checkout that has the
 locked limits beside it, the lock comparison of the function checks is
 reported as not applicable.
 
