@@ -42,7 +42,9 @@
       "tests/cases/overflow_rows.hex",
       "tests/cases/overflow_status.hex",
       "tests/cases/workload_params.hex",
-      "tests/cases/workload_lengths.hex"
+      "tests/cases/workload_lengths.hex",
+      "tests/cases/clear_on_read_steps.hex",
+      "tests/cases/clear_on_read_packets.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 20,
@@ -51,7 +53,7 @@
       "+test=handshake +seed=3",
       "+test=row_errors",
       "+test=overflow",
-      "+test=config_status",
+      "+test=config_status +then=counter_mode",
       "+test=core_reset",
       "+test=ingress_reset",
       "+test=latency",

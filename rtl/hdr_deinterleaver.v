@@ -194,6 +194,8 @@ module hdr_deinterleaver #(
     wire         event_config_write;
     wire         event_status_request;
     wire         event_clear_counters;
+    wire         event_mode_write;
+    wire         event_mode_value;
     wire         event_ingress_reset;
     wire         event_splitter_drop;
     wire         event_frame_start;
@@ -271,6 +273,8 @@ module hdr_deinterleaver #(
         .event_config_write    (event_config_write),
         .event_status_request  (event_status_request),
         .event_clear_counters  (event_clear_counters),
+        .event_mode_write      (event_mode_write),
+        .event_mode_value      (event_mode_value),
         .event_splitter_drop   (event_splitter_drop),
         .event_frame_start     (event_frame_start),
         .event_splitter_camera (event_splitter_camera),
@@ -289,6 +293,8 @@ module hdr_deinterleaver #(
         .event_config_write    (event_config_write),
         .event_status_request  (event_status_request),
         .event_clear_counters  (event_clear_counters),
+        .event_mode_write      (event_mode_write),
+        .event_mode_value      (event_mode_value),
         .event_splitter_drop   (event_splitter_drop),
         .event_frame_start     (event_frame_start),
         .event_splitter_camera (event_splitter_camera),

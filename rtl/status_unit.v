@@ -16,6 +16,8 @@ module status_unit (
     input  wire         event_config_write,
     input  wire         event_status_request,
     input  wire         event_clear_counters,
+    input  wire         event_mode_write,
+    input  wire         event_mode_value,
     input  wire         event_splitter_drop,
     input  wire         event_frame_start,
     input  wire [1:0]   event_splitter_camera,
@@ -56,7 +58,10 @@ module status_unit (
     // Counters
     // ==================================================================
     // Every counter saturates at 65535. A clear wins over an event of
-    // the same cycle.
+    // the same cycle. In clear-on-read mode a beat's counters restart when
+    // the beat is loaded, and an event of that cycle is kept for the next
+    // packet. The read selects last, because beat 1's read follows
+    // egress_ready late in the cycle.
     reg [15:0] long_rows;
     reg [15:0] medium_rows;
     reg [15:0] short_rows;
@@ -75,6 +80,10 @@ module status_unit (
     reg [15:0] status_requests;
 
     wire clear = core_reset || event_clear_counters;
+
+    // Reads of a clear-on-read packet, from the packet control below
+    wire read_first;
+    wire read_second;
 
     function [15:0] saturate_add;
         input [15:0] count;
@@ -106,21 +115,21 @@ module status_unit (
             config_writes   <= 16'd0;
             status_requests <= 16'd0;
         end else begin
-            long_rows       <= saturate_add(long_rows,       {1'b0, event_long_row});
-            medium_rows     <= saturate_add(medium_rows,     {1'b0, event_medium_row});
-            short_rows      <= saturate_add(short_rows,      {1'b0, event_short_row});
-            overflow_drops  <= saturate_add(overflow_drops,  overflow_step);
-            length_errors   <= saturate_add(length_errors,   {1'b0, event_length_error});
-            order_errors    <= saturate_add(order_errors,    {1'b0, event_order_error});
-            filled_rows     <= saturate_add(filled_rows,     {1'b0, event_filled_row});
-            long_missing    <= saturate_add(long_missing,    {1'b0, event_long_missing});
-            medium_missing  <= saturate_add(medium_missing,  {1'b0, event_medium_missing});
-            discarded_beats <= saturate_add(discarded_beats, {1'b0, event_discarded_beat});
-            config_errors   <= saturate_add(config_errors,   {1'b0, event_config_error});
-            ingress_resets  <= saturate_add(ingress_resets,  {1'b0, event_ingress_reset});
-            frames          <= saturate_add(frames,          {1'b0, event_frame});
-            config_writes   <= saturate_add(config_writes,   {1'b0, event_config_write});
-            status_requests <= saturate_add(status_requests, {1'b0, event_status_request});
+            long_rows       <= read_first ? {15'd0, event_long_row} : saturate_add(long_rows, {1'b0, event_long_row});
+            medium_rows     <= read_first ? {15'd0, event_medium_row} : saturate_add(medium_rows, {1'b0, event_medium_row});
+            short_rows      <= read_first ? {15'd0, event_short_row} : saturate_add(short_rows, {1'b0, event_short_row});
+            overflow_drops  <= read_first ? {14'd0, overflow_step} : saturate_add(overflow_drops, overflow_step);
+            length_errors   <= read_first ? {15'd0, event_length_error} : saturate_add(length_errors, {1'b0, event_length_error});
+            order_errors    <= read_first ? {15'd0, event_order_error} : saturate_add(order_errors, {1'b0, event_order_error});
+            filled_rows     <= read_first ? {15'd0, event_filled_row} : saturate_add(filled_rows, {1'b0, event_filled_row});
+            long_missing    <= read_first ? {15'd0, event_long_missing} : saturate_add(long_missing, {1'b0, event_long_missing});
+            medium_missing  <= read_first ? {15'd0, event_medium_missing} : saturate_add(medium_missing, {1'b0, event_medium_missing});
+            discarded_beats <= read_second ? {15'd0, event_discarded_beat} : saturate_add(discarded_beats, {1'b0, event_discarded_beat});
+            config_errors   <= read_second ? {15'd0, event_config_error} : saturate_add(config_errors, {1'b0, event_config_error});
+            ingress_resets  <= read_second ? {15'd0, event_ingress_reset} : saturate_add(ingress_resets, {1'b0, event_ingress_reset});
+            frames          <= read_second ? {15'd0, event_frame} : saturate_add(frames, {1'b0, event_frame});
+            config_writes   <= read_second ? {15'd0, event_config_write} : saturate_add(config_writes, {1'b0, event_config_write});
+            status_requests <= read_second ? {15'd0, event_status_request} : saturate_add(status_requests, {1'b0, event_status_request});
         end
     end
 
@@ -130,6 +139,8 @@ module status_unit (
     always @(posedge clk) begin
         if (clear) begin
             peak_blocks <= 8'd0;
+        end else if (read_second) begin
+            peak_blocks <= blocks_used;
         end else if (blocks_used > peak_blocks) begin
             peak_blocks <= blocks_used;
         end
@@ -163,14 +174,40 @@ module status_unit (
     // A packet is sent once its beat 0 has been taken. A request that
     // arrives while beat 0 still waits is answered by that packet, because
     // beat 1, which carries status_requests, is loaded only after it.
+    //
+    // COUNTER_MODE is taken with each request, in stream order, and a
+    // packet keeps the mode of its requests for both beats. A request
+    // joins the packet whose beat 0 is being loaded or waits only if it
+    // has that packet's mode and no request waits behind the packet;
+    // otherwise it waits for the next packet, and requests merged there
+    // take the mode of the last of them.
     reg        request_pending;
     reg        second_beat;
     reg [10:0] packet_number;
+    reg        counter_mode;
+    reg        pending_mode;
+    reg        packet_mode;
 
     wire load_first   = request_pending && !status_valid;
     wire first_taken  = status_valid && status_ready && !second_beat;
     wire last_taken   = status_valid && status_ready && second_beat;
     wire first_waits  = status_valid && !second_beat && !status_ready;
+
+    wire joined_mode  = load_first ? pending_mode : packet_mode;
+    wire joins_packet = (load_first || (first_waits && !request_pending))
+                        && (counter_mode == joined_mode);
+    wire queue_request = event_status_request && !joins_packet;
+
+    assign read_first  = load_first && pending_mode;
+    assign read_second = first_taken && packet_mode;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            counter_mode <= 1'b0;
+        end else if (event_mode_write) begin
+            counter_mode <= event_mode_value;
+        end
+    end
 
     wire [143:0] beat0_pixels = {medium_missing, long_missing, filled_rows,
                                  order_errors, length_errors, overflow_drops,
@@ -182,10 +219,12 @@ module status_unit (
     always @(posedge clk) begin
         if (core_reset) begin
             request_pending <= 1'b0;
+            pending_mode    <= 1'b0;
+        end else if (queue_request) begin
+            request_pending <= 1'b1;
+            pending_mode    <= counter_mode;
         end else if (load_first) begin
             request_pending <= 1'b0;
-        end else if (event_status_request && !first_waits) begin
-            request_pending <= 1'b1;
         end
     end
 
@@ -194,9 +233,11 @@ module status_unit (
             status_valid  <= 1'b0;
             second_beat   <= 1'b0;
             packet_number <= 11'd0;
+            packet_mode   <= 1'b0;
         end else if (load_first) begin
             status_valid <= 1'b1;
             second_beat  <= 1'b0;
+            packet_mode  <= pending_mode;
         end else if (first_taken) begin
             second_beat <= 1'b1;
         end else if (last_taken) begin

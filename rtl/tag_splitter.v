@@ -47,6 +47,8 @@ module tag_splitter (
     output reg         event_config_write,
     output reg         event_status_request,
     output reg         event_clear_counters,
+    output reg         event_mode_write,
+    output reg         event_mode_value,
     output reg         event_splitter_drop,
     output reg         event_frame_start,
     output reg  [1:0]  event_splitter_camera,
@@ -72,6 +74,7 @@ module tag_splitter (
 
     localparam [7:0] ADDRESS_WIDTH   = 8'h00;
     localparam [7:0] ADDRESS_CONTROL = 8'h01;
+    localparam [7:0] ADDRESS_MODE    = 8'h02;
 
     localparam [8:0] RESET_BEATS = 9'd480;
 
@@ -200,9 +203,12 @@ module tag_splitter (
     wire command_write   = config_beat && (command_opcode == OPCODE_WRITE);
     wire write_width     = command_write && (command_address == ADDRESS_WIDTH) && width_legal;
     wire write_control   = command_write && (command_address == ADDRESS_CONTROL);
+    // COUNTER_MODE: bit 0 alone; a reserved data bit makes the write an error
+    wire write_mode      = command_write && (command_address == ADDRESS_MODE)
+                           && (command_data[31:1] == 31'd0);
     wire command_request = config_beat && (command_opcode == OPCODE_REQUEST);
     wire command_bad     = config_beat && !(command_opcode == OPCODE_NOP) && !command_request
-                           && !write_width && !write_control;
+                           && !write_width && !write_control && !write_mode;
 
     // Aborts and drops
     wire send_abort = cut_lm || lm_extra || lm_early;
@@ -442,6 +448,8 @@ module tag_splitter (
             event_config_write   <= 1'b0;
             event_status_request <= 1'b0;
             event_clear_counters <= 1'b0;
+            event_mode_write     <= 1'b0;
+            event_mode_value     <= 1'b0;
             event_splitter_drop  <= 1'b0;
             event_frame_start    <= 1'b0;
         end else begin
@@ -451,9 +459,11 @@ module tag_splitter (
             event_order_error    <= lm_order || short_order;
             event_discarded_beat <= count_discard;
             event_config_error   <= command_bad;
-            event_config_write   <= write_width || write_control;
+            event_config_write   <= write_width || write_control || write_mode;
             event_status_request <= command_request;
             event_clear_counters <= write_control && command_data[0];
+            event_mode_write     <= write_mode;
+            event_mode_value     <= write_mode && command_data[0];
             event_splitter_drop  <= drop_row;
             event_frame_start    <= frame_start;
         end
