@@ -25,7 +25,7 @@ export FLOW_DIR := $(abspath flow)
 
 .PHONY: signoff-release handoff-release signoff-eco1 handoff-eco1 eco-stage
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
-        check-floorplan check-floorplan-selftest check-route check-route-selftest \
+        check-floorplan check-floorplan-selftest check-floorplan-wires-selftest check-route check-route-selftest \
         check-clock-slew check-clock-slew-selftest \
         route-verdict-bad signoff-function signoff-early signoff ci ci-front model cases views handoff \
         images cell-account strip-density clock-report clock-insertion clock-trace clean FORCE
@@ -179,14 +179,15 @@ check-slvt-selftest: $(call stage_db,eco)
 	@echo "check-slvt-selftest: the check failed on the SLVT input, as it must"
 
 # The placed targets are judged once the scan chains are stitched, after
-# the clock tree.
+# the clock tree, and the routed wiring on the final layout.
 ifeq ($(ECO),)
-check-floorplan: $(call stage_db,cts)
+check-floorplan: $(call stage_db,cts) $(call stage_db,eco)
 	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan $(PNR_CMD) flow/check_floorplan.tcl
 	CHECK_DEF=$(CTS_DEF) CHECK_STAGE=placed $(PNR_CMD) flow/check_floorplan.tcl
+	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=routed $(PNR_CMD) flow/check_floorplan.tcl
 else
 check-floorplan: $(call stage_db,eco)
-	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=placed CHECK_INVENTORY=$(SPARE_INVENTORY) $(PNR_CMD) flow/check_floorplan.tcl
+	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=routed CHECK_INVENTORY=$(SPARE_INVENTORY) $(PNR_CMD) flow/check_floorplan.tcl
 endif
 
 # The first pool macro is turned to face its neighbour, and in a second
@@ -214,6 +215,27 @@ check-floorplan-selftest: $(call stage_db,cts)
 	@test "$$(grep -c '^FAIL' $(CHECKS)/floorplan_bad_rule.log)" -eq 1 && grep -q '^FAIL signal_layers' $(CHECKS)/floorplan_bad_rule.log \
 	  || { echo "check-floorplan-selftest: the check did not fail on the narrowed rule alone"; exit 1; }
 	@echo "check-floorplan-selftest: the check failed on the trunk rule at single spacing on M6, as it must"
+
+# The unchanged layout must pass signal_wires. In a copy, the first M4
+# segment of a signal net is moved to M8, and the check must fail on it
+# alone.
+check-floorplan-wires-selftest: $(call stage_db,eco)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=routed CHECK_INVENTORY=$(SPARE_INVENTORY) $(PNR_CMD) flow/check_floorplan.tcl \
+	  > $(CHECKS)/floorplan_wires.log 2>&1; \
+	  grep '^PASS signal_wires' $(CHECKS)/floorplan_wires.log \
+	  || { echo "check-floorplan-wires-selftest: the unchanged layout did not pass signal_wires"; exit 1; }
+	awk '/^NETS /{nets=1} /^END NETS/{nets=0} nets && /^    - /{signal = / \+ USE SIGNAL/} \
+	  nets && signal && !moved && sub(/^      NEW M4 /, "      NEW M8 ") {moved=1} 1' \
+	  $(FINAL_DEF) > $(CHECKS)/floorplan_bad_wire.def
+	! cmp -s $(FINAL_DEF) $(CHECKS)/floorplan_bad_wire.def \
+	  || { echo "check-floorplan-wires-selftest: no M4 segment of a signal net in $(FINAL_DEF)"; exit 1; }
+	! CHECK_DEF=$(CHECKS)/floorplan_bad_wire.def CHECK_STAGE=routed CHECK_INVENTORY=$(SPARE_INVENTORY) \
+	  $(PNR_CMD) flow/check_floorplan.tcl > $(CHECKS)/floorplan_bad_wire.log 2>&1
+	@grep '^FAIL' $(CHECKS)/floorplan_bad_wire.log
+	@test "$$(grep -c '^FAIL' $(CHECKS)/floorplan_bad_wire.log)" -eq 1 && grep -q '^FAIL signal_wires .* M8' $(CHECKS)/floorplan_bad_wire.log \
+	  || { echo "check-floorplan-wires-selftest: the check did not fail on the M8 segment alone"; exit 1; }
+	@echo "check-floorplan-wires-selftest: the check failed on the signal segment moved to M8, as it must"
 
 # Clock slew at TT at every register, macro and gate clock pin, on the
 # flow's extracted parasitics. The selftest swaps the leaf buffer with the

@@ -2,9 +2,9 @@
 # check_floorplan.tcl    floorplan and scan targets of a layout
 # ======================================================================
 # CHECK_DEF names the layout and CHECK_STAGE says which targets apply:
-# floorplan (outline, with the utilization reported) or placed (halos
-# and chains).
-# Pin sides, macro orientation and layers are held at both. Exits 1 on
+# floorplan (outline, with the utilization reported), placed (halos
+# and chains) or routed (as placed, and the routed wiring must be found).
+# Pin sides, macro orientation and layers are held at every stage. Exits 1 on
 # any failed target.
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -43,7 +43,7 @@ set top_clock [lindex [split $clock_layers -] end]
 # against each layer's own
 set rule [$block findNonDefaultRule clock_trunk_rule]
 set rule_text "no trunk rule"
-set rule_ok [expr {$stage ne "placed"}]
+set rule_ok [expr {$stage eq "floorplan"}]
 if {$rule ne "NULL"} {
     set ruled_nets 0
     foreach net [$block getNets] {
@@ -223,21 +223,92 @@ foreach bterm [$block getBTerms] {
 judge pin_sides   [expr {[llength $side_bad] == 0}] [lrange $side_bad 0 3]
 judge pin_layers  [expr {[llength $layer_bad] == 0}] [lrange $layer_bad 0 3]
 
-# No signal wiring above M7, and supply wiring on M8 and M9 only there
+# ----------------------------------------------------------------------
+# Wiring
+# ----------------------------------------------------------------------
+# Signal and clock nets keep their special and routed wiring, vias
+# included, on M7 and below. Power and ground may use M8 and M9.
+set m7_number [[[$block getTech] findLayer M7] getNumber]
+
+proc above_m7 {layer} { expr {$layer ne "NULL" && [$layer getNumber] > $::m7_number} }
+
+proc via_cut {via} {
+    set cut [[$via getTopLayer] getLowerLayer]
+    if {[above_m7 $cut]} { return [$cut getName] }
+    return ""
+}
+
 set wire_bad {}
+set wired_nets 0
+set segment_count 0
+set via_count 0
+set layers_seen {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+
+    # Special wiring
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            set layer [$box getTechLayer]
-            if {$layer ne "NULL" && [dict exists $layer_numbers [$layer getName]]
-                    && [dict get $layer_numbers [$layer getName]] > 7} {
-                lappend wire_bad "[$net getName] [$layer getName]"
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                if {$via ne "NULL" && [set cut [via_cut $via]] ne ""} { lappend wire_bad "$name $cut" }
+            } elseif {[above_m7 [$box getTechLayer]]} {
+                lappend wire_bad "$name [[$box getTechLayer] getName]"
             }
         }
     }
+
+    # Routed wiring, point by point
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr wired_nets
+    set points 0
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $opcode \
+            $odb::dbWireDecoder_PATH - \
+            $odb::dbWireDecoder_SHORT - \
+            $odb::dbWireDecoder_VWIRE {
+                set points 0
+            } \
+            $odb::dbWireDecoder_JUNCTION {
+                set points 1
+            } \
+            $odb::dbWireDecoder_POINT - \
+            $odb::dbWireDecoder_POINT_EXT - \
+            $odb::dbWireDecoder_RECT {
+                set layer [$decoder getLayer]
+                if {$opcode != $odb::dbWireDecoder_RECT && [incr points] > 1} {
+                    incr segment_count
+                    dict incr layers_seen [$layer getName]
+                }
+                if {[above_m7 $layer]} { lappend wire_bad "$name [$layer getName]" }
+            } \
+            $odb::dbWireDecoder_VIA - \
+            $odb::dbWireDecoder_TECH_VIA {
+                if {$opcode == $odb::dbWireDecoder_VIA} {
+                    set via [$decoder getVia]
+                } else {
+                    set via [$decoder getTechVia]
+                }
+                incr via_count
+                set cut [via_cut $via]
+                if {$cut ne ""} { lappend wire_bad "$name $cut" }
+            }
+    }
 }
-judge signal_wires [expr {[llength $wire_bad] == 0}] [lrange $wire_bad 0 3]
+
+# A routed layout from which no segment is read means the wiring was
+# lost or not decoded. Fail then rather than pass on an empty list.
+set wiring_read [expr {$segment_count > 0 || ($wired_nets == 0 && $stage ne "routed")}]
+set wire_bad [lsort -unique $wire_bad]
+set seen_text [lmap {layer count} [lsort -stride 2 -index 0 $layers_seen] { format "%s %d" $layer $count }]
+puts "INFO routed wiring of $wired_nets nets, $segment_count segments and $via_count vias read, by layer: [join $seen_text {, }]"
+judge signal_wires [expr {[llength $wire_bad] == 0 && $wiring_read}] \
+    [expr {$wiring_read ? "[llength $wire_bad] above M7 [lrange $wire_bad 0 3]" : "no routed wiring read from $wired_nets wired nets"}]
 
 if {$stage eq "floorplan"} {
     puts "check_floorplan: [expr {$failures ? "FAIL" : "PASS"}] ($failures failed)"
