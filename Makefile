@@ -23,7 +23,7 @@ CELL_GDS     = $(addprefix $(KIT_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7
 export DESIGN KIT_DIR FLOW_BUILD SDC_FUNC
 export FLOW_DIR := $(abspath flow)
 
-.PHONY: signoff-release handoff-release signoff-eco1 handoff-eco1 eco-stage
+.PHONY: signoff-layout handoff-layout eco-stage
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-floorplan-wires-selftest check-route check-route-selftest \
         check-clock-slew check-clock-slew-selftest \
@@ -64,7 +64,6 @@ $(eval $(call stamp,route_global,flow/route_global.tcl $(SDC_FILES) $(FLOW_COMMO
 $(eval $(call stamp,route_detail,flow/route_detail.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,finish,flow/finish.tcl $(SDC_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,eco,flow/eco.tcl flow/clock_procs.tcl $(SDC_FILES) $(FLOW_COMMON),))
-$(eval $(call stamp,eco1,flow/eco1.tcl flow/eco_cones.py $(SDC_FILES) $(FLOW_HOOK_FILES) $(FLOW_COMMON),))
 $(eval $(call stamp,gds,flow/stream_gds.py,$(CELL_GDS)))
 $(eval $(call stamp,views,flow/views.tcl $(SDC_FILES) $(FLOW_COMMON),))
 
@@ -75,7 +74,7 @@ KIT_DONE := $(KIT_DIR)/slvt_removed.txt
 
 kit: $(KIT_DONE)
 
-# The ECO reads the release's kit, which it never rebuilds.
+# The spare stage reads the layout's kit, which it never rebuilds.
 ifeq ($(ECO),)
 $(KIT_DONE): $(STAMPS)/kit.md5
 	tclsh flow/setup_kit.tcl $(PLATFORM) $(KIT_DIR)
@@ -122,10 +121,8 @@ $(eval $(call layout_stage,route_global,$(call stage_db,cts)))
 $(eval $(call layout_stage,route_detail,$(call stage_db,route_global)))
 $(eval $(call layout_stage,finish,$(call stage_db,route_detail)))
 $(eval $(call layout_stage,eco,$(call stage_db,finish)))
-else ifneq ($(SPARES),)
-include flow/spares.mk
 else
-include flow/eco1.mk
+include flow/spares.mk
 endif
 
 eco-stage: $(call stage_db,eco)
@@ -337,12 +334,11 @@ check-handoff-sdc-selftest: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(CHECKS)/handoff_sd
 	  || { echo "check-handoff-sdc-selftest: the check did not fail on the changed FF arrival by port hold alone"; exit 1; }
 	@echo "check-handoff-sdc-selftest: the check failed on all three bad copies, as it must"
 
-# make handoff lists the views of release 1.2, the ECO; make
-# handoff-release those of release 1.1.
+# make handoff lists the views of the spare database, the release, and
+# make handoff-layout those of the layout before the spare stage.
 ifeq ($(ECO),)
 handoff: spares-handoff
-handoff-eco1: eco1-handoff
-handoff-release: final views check-handoff-sdc
+handoff-layout: final views check-handoff-sdc
 	@ls -l $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).spef \
 	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(HANDOFF_SDCS) $(SDC_FILES)
 else
@@ -497,16 +493,15 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += check-slvt check-floorplan check-route check-clock-slew check-scan check-x check-equiv \
                   check-handoff-sdc
 
-# From release 1.2 the block is release 1.1 with ECO 1: make signoff
-# builds both and signs off the ECO, and make signoff-release signs off
-# release 1.1 alone.
+# The release is the layout with spare cell groups in its free sites:
+# make signoff builds both and signs off the spare database, and make
+# signoff-layout signs off the layout alone.
 ifeq ($(ECO),)
-signoff-release: final views
+signoff-layout: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
 
 signoff: spares-signoff
-signoff-eco1: eco1-signoff
 else
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -516,27 +511,26 @@ endif
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-# CI checks release 1.3. The layout runs through release 1.1 and ECO 1 to
-# the spare stage on cores 0 to 7, while the function checks of both
-# configurations, and the checks and selftests that read release 1.1's
-# database, run beside it. The checks of the spare database and of the
-# earlier releases' digests then run four at a time. Each step runs even
-# when one before it failed, and the last line counts them.
+# CI checks the release. The layout runs to the spare stage on cores 0
+# to 7, while the function checks, and the checks and selftests that read
+# the layout's database, run beside it. The checks of the spare database
+# then run four at a time. Each step runs even when one before it failed,
+# and the last line counts them.
 CI_SIDE  := check-x check-x-selftest check-slvt-selftest check-floorplan-selftest \
             check-clock-slew-selftest check-route-selftest check-scan-selftest check-equiv-selftest \
             check-handoff-sdc check-handoff-sdc-selftest signoff-early
 CI_STEPS := spares-check-route spares-check-spares spares-check-spares-selftest spares-check-floorplan \
-            spares-check-slvt spares-check-clock-slew spares-check-scan spares-check-equiv \
-            check-release-digests check-release-digests-selftest
+            spares-check-floorplan-wires-selftest spares-check-slvt spares-check-clock-slew spares-check-scan \
+            spares-check-equiv
 CI_LOGS  := $(abspath $(BUILD))/ci
 
-.PHONY: ci-side check-release-digests check-release-digests-selftest
+.PHONY: ci-side
 
-ci-front: signoff-function eco1-signoff-function ci-side spares-final
+ci-front: signoff-function ci-side spares-final
 	@echo "ci: function checks and the layout to the spare stage passed" >> $(CI_LOGS)/results
 
-# The side checks wait for release 1.1's database, which this call
-# builds once, and run on the cores that the layout leaves.
+# The side checks wait for the layout's database, which this call builds
+# once, and run on the cores that the spare stage leaves.
 ci-side: $(call stage_db,eco)
 	@mkdir -p $(CI_LOGS)
 	@failed=0; for step in $(CI_SIDE); do \
@@ -561,29 +555,6 @@ ci:
 	@passed=$$(grep -c ' passed$$' $(CI_LOGS)/results); failed=$$(grep -c FAILED $(CI_LOGS)/results); \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Final DEF and netlist of releases 1.1 and 1.2 against their digests.
-# The selftest puts a false digest into a copy of the list.
-RELEASE_DIGESTS := flow/release_digests.txt
-
-define digest_check
-awk '!/^#/ && NF == 3 { print $$3 "  " $$2 }' $(1) > $(CHECKS)/release_digests.md5; \
-test -s $(CHECKS)/release_digests.md5 || { echo "check-release-digests: no digests in $(1)"; exit 1; }; \
-md5sum --strict -c $(CHECKS)/release_digests.md5
-endef
-
-check-release-digests: $(call stage_db,eco)
-	@mkdir -p $(CHECKS)
-	$(MAKE) --no-print-directory eco1-stage
-	@$(call digest_check,$(RELEASE_DIGESTS))
-
-check-release-digests-selftest:
-	@mkdir -p $(CHECKS)
-	awk '!done && /^1\.2 / { $$3 = "00000000000000000000000000000000"; done = 1 } { print }' \
-	  $(RELEASE_DIGESTS) > $(CHECKS)/release_digests_bad.txt
-	! cmp -s $(RELEASE_DIGESTS) $(CHECKS)/release_digests_bad.txt
-	! ( $(call digest_check,$(CHECKS)/release_digests_bad.txt) )
-	@echo "check-release-digests-selftest: the check failed on the changed digest, as it must"
-
 # ----------------------------------------------------------------------
 # Models and test cases
 # ----------------------------------------------------------------------
@@ -599,68 +570,20 @@ clean:
 	rm -rf $(FLOW_BUILD) $(KIT_DIR)
 
 # ----------------------------------------------------------------------
-# ECO 1
-# ----------------------------------------------------------------------
-# The RTL and testbench stay as released. Their ECO copies are made under
-# build/eco1 from the patches in eco/, and every eco1-TARGET makes TARGET
-# there, on top of the release's ECO stage database.
-ECO1_DIR     := $(BUILD)/eco1
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_RTL     := $(addprefix $(ECO1_DIR)/rtl/,$(notdir $(RTL_FILES)))
-ECO1_DONE    := $(ECO1_DIR)/sources.txt
-ECO1_ARGS     = ECO=1 BUILD=$(ECO1_DIR) ECO_BASE=$(abspath $(BUILD)) KIT_DIR=$(KIT_DIR) \
-                RTL_FILES="$(ECO1_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml
-
-.PHONY: eco1-sources eco1-signoff-function eco1-synth
-
-$(ECO1_DIR)/sources.md5: FORCE
-	@mkdir -p $(@D)
-	@new=$@.$$$$; md5sum $(RTL_FILES) $(sort $(shell find tb -type f)) $(ECO1_PATCHES) > $$new; \
-	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
-
-$(ECO1_DONE): $(ECO1_DIR)/sources.md5
-	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
-	mkdir -p $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
-	cp $(RTL_FILES) $(ECO1_DIR)/rtl/
-	cp -r tb/. $(ECO1_DIR)/tb/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	cp $< $@
-
-eco1-sources: $(ECO1_DONE)
-
-eco1-signoff-function: $(ECO1_DONE) $(KIT_DONE)
-	$(MAKE) --no-print-directory $(ECO1_ARGS) signoff-function
-
-# The ECO's synthesis needs only the kit and the patched copies.
-eco1-synth: $(ECO1_DONE) $(KIT_DONE)
-	$(MAKE) --no-print-directory $(ECO1_ARGS) synth
-
-ifeq ($(ECO),)
-eco1-%: $(ECO1_DONE) $(call stage_db,eco)
-	$(MAKE) --no-print-directory $(ECO1_ARGS) $*
-endif
-
-# ----------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------
-# Release 1.3 is release 1.2 with spare cell groups in its base layers.
-# Every spares-TARGET makes TARGET in build/spares, on top of the ECO's
-# routed database, with the ECO's RTL and synthesis netlist.
+# The release is the layout with spare cell groups in its base layers.
+# Every spares-TARGET makes TARGET in build/spares, on top of the
+# layout's routed database, with the same RTL and synthesis netlist.
 SPARES_DIR  := $(BUILD)/spares
-SPARES_ARGS  = ECO=1 SPARES=1 BUILD=$(SPARES_DIR) ECO_BASE=$(abspath $(ECO1_DIR)) KIT_DIR=$(KIT_DIR) \
-               RTL_FILES="$(ECO1_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_spares.toml \
-               EQUIV_SYNTH=$(abspath $(ECO1_DIR))/flow/synth
+SPARES_ARGS  = ECO=1 BUILD=$(SPARES_DIR) ECO_BASE=$(abspath $(BUILD)) KIT_DIR=$(KIT_DIR) \
+               SIGNOFF_CONFIG=signoff/$(DESIGN)_spares.toml EQUIV_SYNTH=$(FLOW_BUILD)/synth
 
-# The ECO stage is brought up to date once, ahead of every spares target
-# of the same call.
-.PHONY: eco1-stage spares-stage
+# The layout's last stage is brought up to date once, ahead of every
+# spares target of the same call.
+.PHONY: spares-stage
 ifeq ($(ECO),)
-eco1-stage: $(ECO1_DONE) $(call stage_db,eco)
-	$(MAKE) --no-print-directory $(ECO1_ARGS) eco-stage
-
-spares-stage: eco1-stage
+spares-stage: $(call stage_db,eco)
 	$(MAKE) --no-print-directory $(SPARES_ARGS) eco-stage
 
 spares-%: spares-stage

@@ -3,7 +3,7 @@
 # spare_plan.py    grid of spare cell groups from the floorplan
 # ======================================================================
 """Writes flow/spare_plan.json from the floorplan DEF (rows) and the
-routed DEF of release 1.2 (register places), and prints its figures."""
+routed DEF of the layout (register places), and prints its figures."""
 
 import argparse
 import gzip

@@ -1,8 +1,8 @@
 # ======================================================================
-# spares.mk    spare cell stage on release 1.2's routed block
+# spares.mk    spare cell stage on the routed block
 # ======================================================================
-# Included by the Makefile in place of the layout stages when SPARES is
-# set. BUILD is then the spare build and ECO_BASE release 1.2's build,
+# Included by the Makefile in place of the layout stages when ECO is
+# set. BUILD is then the spare build and ECO_BASE the layout's build,
 # whose routed database and final DEF are the start.
 
 SPARE_START     := $(ECO_BASE)/flow/eco/$(DESIGN).odb
@@ -84,11 +84,11 @@ $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 # ----------------------------------------------------------------------
 # Plan
 # ----------------------------------------------------------------------
-# The plan is committed. spare-plan writes it again from release 1.1's
-# floorplan and release 1.2's routed DEF; check-spare-plan compares.
+# The plan is committed. spare-plan writes it again from the layout's
+# floorplan and routed DEF, and check-spare-plan compares.
 .PHONY: spare-plan check-spare-plan
 
-SPARE_PLAN_ARGS = --floorplan $(ECO_BASE)/../flow/floorplan/$(DESIGN).def --routed $(SPARE_START_DEF) \
+SPARE_PLAN_ARGS = --floorplan $(ECO_BASE)/flow/floorplan/$(DESIGN).def --routed $(SPARE_START_DEF) \
                   --lef $(SPARE_LEFS) --liberty $(SPARE_LIBERTY_TT)
 
 spare-plan: $(SPARE_START_DEF)
@@ -104,7 +104,7 @@ check-spare-plan: $(SPARE_START_DEF)
 # ----------------------------------------------------------------------
 # Every planned group whole and tied, every register within reach of a
 # group, the control units' groups, the places, no empty site, and no
-# net but the tie nets changed from release 1.2.
+# net but the tie nets changed from the routed block.
 .PHONY: check-spares check-spares-selftest
 
 SPARE_CHECK_LEFS = $(SPARE_TECH_LEF) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -1,13 +1,13 @@
 # ======================================================================
-# hdr_deinterleaver_spares.toml    sign-off configuration of release 1.3
+# hdr_deinterleaver_spares.toml    sign-off configuration of the release
 # ======================================================================
 
 include  = "signoff/hdr_deinterleaver_spares.limits.toml"
-design   = "design_eco1.json"
+design   = "design.json"
 patience = 3
 
 [files]
-synth = "build/eco1/flow/synth/hdr_deinterleaver.synth.v"
+synth = "build/flow/synth/hdr_deinterleaver.synth.v"
 def   = "build/spares/flow/final/hdr_deinterleaver.def"
 gds   = "build/spares/flow/final/hdr_deinterleaver.gds"
 
@@ -158,11 +158,11 @@ built     = "build/spares/flow/views/hdr_deinterleaver_*.lib"
 # ----------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------
-# Release 1.3 is release 1.2's routed block, which the release and ECO
-# flows rebuild, with spare cell groups in free sites. Only the spare
-# cells, their tie cells and the tie nets may be new.
+# The release is the layout's routed block with spare cell groups in
+# free sites. Only the spare cells, their tie cells and the tie nets may
+# be new.
 [frozen]
-start  = "build/eco1/flow/final/hdr_deinterleaver.def"
+start  = "build/flow/final/hdr_deinterleaver.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic", "netlist"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "spare cell groups and their tie cells stand in sites that fillers held, with every input on the group's own tie net and every output open"
