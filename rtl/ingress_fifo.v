@@ -23,6 +23,20 @@ module ingress_fifo (
     output wire [64:0] fifo_beat
 );
 
+    // Next value of a 4-bit Gray count
+    function [3:0] gray_step;
+        input [3:0] gray;
+        reg   [3:0] binary;
+        begin
+            binary[3] = gray[3];
+            binary[2] = binary[3] ^ gray[2];
+            binary[1] = binary[2] ^ gray[1];
+            binary[0] = binary[1] ^ gray[0];
+            binary    = binary + 4'd1;
+            gray_step = binary ^ {1'b0, binary[3:1]};
+        end
+    endfunction
+
     // ==================================================================
     // Ingress domain
     // ==================================================================
@@ -39,9 +53,11 @@ module ingress_fifo (
 
     wire ingress_reset = !ingress_reset_n_synced;
 
-    // Read pointer into the ingress domain
+    // Read pointer and served count into the ingress domain
     wire [4:0] read_gray;
     wire [4:0] read_gray_synced;
+    wire [3:0] served_gray;
+    wire [3:0] served_gray_synced;
 
     genvar bit_index;
     generate
@@ -50,6 +66,14 @@ module ingress_fifo (
                 .clk      (clk_ingress),
                 .data_in  (read_gray[bit_index]),
                 .data_out (read_gray_synced[bit_index])
+            );
+        end
+
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_served_count
+            sync_cell u_served_count_sync (
+                .clk      (clk_ingress),
+                .data_in  (served_gray[bit_index]),
+                .data_out (served_gray_synced[bit_index])
             );
         end
     endgenerate
@@ -68,7 +92,6 @@ module ingress_fifo (
 
     reg  ready_register;
     reg  acknowledge;
-    reg  ingress_pending;
 
     wire write_enable = ingress_valid && ready_register;
 
@@ -96,14 +119,28 @@ module ingress_fifo (
         end
     end
 
-    // Ready, pending reset and acknowledge
-    // An own reset is remembered until the core's flush request has been
-    // seen, so that ready stays low until the FIFO has been emptied even
-    // when the reset request was shorter than the handshake.
+    // Reset request count
+    // Each synchronized reset advances the Gray count once, in its first
+    // cycle. The request stays open until the core returns the same count
+    // as served, so a flush raised for an earlier request cannot reopen
+    // ready for a later one.
+    reg  [3:0] request_gray;
+    reg        reset_previous;
+
+    wire request_start   = ingress_reset && !reset_previous;
+    wire ingress_pending = (request_gray != served_gray_synced);
+
     always @(posedge clk_ingress) begin
-        ready_register  <= !ingress_reset && !ingress_pending && !flush_seen && !full_next;
-        ingress_pending <= ingress_reset || (ingress_pending && !flush_seen);
-        acknowledge     <= flush_seen && !ready_register;
+        reset_previous <= ingress_reset;
+        if (request_start) begin
+            request_gray <= gray_step(request_gray);
+        end
+    end
+
+    // Ready and acknowledge
+    always @(posedge clk_ingress) begin
+        ready_register <= !ingress_reset && !ingress_pending && !flush_seen && !full_next;
+        acknowledge    <= flush_seen && !ready_register;
     end
 
     assign ingress_ready = ready_register;
@@ -117,7 +154,6 @@ module ingress_fifo (
     // a core reset completes while clk_ingress is stopped.
     wire core_reset_n_synced;
     wire ingress_port_n_synced;
-    wire pending_seen;
     wire acknowledge_seen;
     reg  flush_request;
 
@@ -133,12 +169,6 @@ module ingress_fifo (
         .data_out (ingress_port_n_synced)
     );
 
-    sync_cell u_pending_sync (
-        .clk      (clk_core),
-        .data_in  (ingress_pending),
-        .data_out (pending_seen)
-    );
-
     sync_cell u_acknowledge_sync (
         .clk      (clk_core),
         .data_in  (acknowledge),
@@ -152,6 +182,7 @@ module ingress_fifo (
     );
 
     wire [4:0] write_gray_synced;
+    wire [3:0] request_gray_synced;
 
     generate
         for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : g_write_pointer
@@ -161,11 +192,20 @@ module ingress_fifo (
                 .data_out (write_gray_synced[bit_index])
             );
         end
+
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_request_count
+            sync_cell u_request_count_sync (
+                .clk      (clk_core),
+                .data_in  (request_gray[bit_index]),
+                .data_out (request_gray_synced[bit_index])
+            );
+        end
     endgenerate
 
-    wire core_request    = !core_reset_n_synced;
-    wire ingress_low     = !ingress_port_n_synced;
-    wire ingress_request = ingress_low || pending_seen;
+    wire core_request     = !core_reset_n_synced;
+    wire ingress_low      = !ingress_port_n_synced;
+    wire request_unserved = (request_gray_synced != served_gray);
+    wire ingress_request  = ingress_low || request_unserved;
 
     // Read pointer
     reg  [4:0] read_gray_register;
@@ -227,6 +267,21 @@ module ingress_fifo (
             flush_request <= 1'b1;
         end else if (flush_drop) begin
             flush_request <= 1'b0;
+        end
+    end
+
+    // Served count
+    // The count steps only while the flush is acknowledged, when the
+    // ingress side keeps ready low whatever value it sees, and the drop
+    // waits until it has caught up. It moves one Gray step a cycle, so
+    // the ingress side never samples a mix of two counts.
+    reg [3:0] served_gray_register;
+
+    assign served_gray = served_gray_register;
+
+    always @(posedge clk_core) begin
+        if (flush_request && acknowledge_seen && request_unserved) begin
+            served_gray_register <= gray_step(served_gray_register);
         end
     end
 

@@ -126,9 +126,10 @@ from   = [
     "u_ingress_fifo.read_gray_register*",
     "u_ingress_fifo.flush_request",
     "u_ingress_fifo.acknowledge",
-    "u_ingress_fifo.ingress_pending",
+    "u_ingress_fifo.request_gray*",
+    "u_ingress_fifo.served_gray_register*",
 ]
-reason = "FIFO Gray pointers and the flush handshake pass two-flop synchronizers"
+reason = "FIFO Gray pointers, the Gray counts of reset requests and of served requests, and the flush handshake pass two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
