@@ -337,11 +337,25 @@ module decoded_row_store #(
     reg       look_match    [0:1];
     reg       look_waiting  [0:1];
     reg       look_missing  [0:1];
+    reg       look_answered [0:1];
+    reg       look_skip     [0:1];
     reg [2:0] look_stream   [0:1];
     reg [1:0] look_distance [0:1];
 
+    // Search of the entries behind the head, formed in the cycle before
+    reg [1:0]  behind_match;
+    reg [1:0]  behind_fresh;
+    reg [1:0]  behind_camera;
+    reg [10:0] behind_line;
+    reg [1:0]  behind_frame;
+
+    wire behind_key = (behind_camera == find_camera) & (behind_line == find_line) & (behind_frame == find_frame);
+
     integer e;
 
+    // A head newer than the key is passed over when a later entry has the
+    // key, because accepted rows can go back in line within a frame. It is
+    // answered missing only by a search that is current.
     always @* begin
         look_stream[0] = find_long_stream;
         look_stream[1] = find_medium_stream;
@@ -351,18 +365,21 @@ module decoded_row_store #(
             look_older[e]    = head_exists[look_stream[e]] & (look_distance[e][1] | ((look_distance[e] == 2'd0) & (head_line[look_stream[e]] < find_line)));
             look_waiting[e]  = look_match[e] & ((head_state[look_stream[e]] == RECEIVING) | (head_state[look_stream[e]] == STORED));
             look_missing[e]  = ~look_match[e] | (head_state[look_stream[e]] == DROPPED) | (head_beats[look_stream[e]] != find_beats);
+            look_answered[e] = ~head_exists[look_stream[e]] | look_match[e] | (behind_fresh[e] & behind_key & ~behind_match[e]);
+            look_skip[e]     = head_exists[look_stream[e]] & ~look_match[e] & ~look_older[e] & behind_fresh[e] & behind_key & behind_match[e];
         end
     end
 
     // A lookup waits while a finish of the same camera is applied, while
-    // an older row is retired, and while a partner is RECEIVING or
+    // an older or passed-over row is retired, while the search behind a
+    // newer head is not current, and while a partner is RECEIVING or
     // STORED. Such a row has no decoded slot yet, and a RECEIVING row
     // can still be dropped.
     wire find_blocked = row_finished & (row_finished_camera == find_camera);
 
     reg [7:0] head_settled;
 
-    assign find_ready = ~find_blocked & head_settled[find_long_stream] & head_settled[find_medium_stream] & ~look_older[0] & ~look_older[1] & ~look_waiting[0] & ~look_waiting[1];
+    assign find_ready = ~find_blocked & head_settled[find_long_stream] & head_settled[find_medium_stream] & ~look_older[0] & ~look_older[1] & ~look_waiting[0] & ~look_waiting[1] & look_answered[0] & look_answered[1];
     assign found_valid = find_valid & find_ready;
 
     assign found_long_slot      = {find_long_stream, head_half[find_long_stream]};
@@ -375,10 +392,10 @@ module decoded_row_store #(
     // ------------------------------------------------------------------
     reg [7:0] align_step;
 
-    // An older row found by a lookup is retired one cycle later, which
-    // keeps the lookup off the head copies. Older rows are only found
-    // after a lost S row, so the extra cycles cost nothing in normal
-    // operation.
+    // An older or passed-over row found by a lookup is retired one cycle
+    // later, which keeps the lookup off the head copies. Such rows are
+    // only found after a lost S row or a row out of order, so the extra
+    // cycles cost nothing in normal operation.
     reg [7:0] retire_request;
 
     always @(posedge clk) begin
@@ -386,7 +403,7 @@ module decoded_row_store #(
             if (reset) begin
                 retire_request[s] <= 1'b0;
             end else begin
-                retire_request[s] <= find_valid & ~find_blocked & (s[2:1] == find_camera) & look_older[s[0]] & head_settled[s] & ~retire_request[s];
+                retire_request[s] <= find_valid & ~find_blocked & (s[2:1] == find_camera) & (look_older[s[0]] | look_skip[s[0]]) & head_settled[s] & ~retire_request[s];
             end
         end
     end
@@ -413,6 +430,48 @@ module decoded_row_store #(
                 end
             end
         end
+    end
+
+    // ------------------------------------------------------------------
+    // Search behind the head
+    // ------------------------------------------------------------------
+    // Entries after the align pointer and before the write pointer of
+    // both streams of the find camera are compared with the find key. The
+    // result is registered to keep the compares off find_ready, and it is
+    // current only while the key and both pointers stay as they were.
+    reg [1:0] behind_match_now;
+    reg [3:0] behind_offset;
+    reg [6:0] behind_index;
+
+    integer b;
+    integer k;
+
+    always @* begin
+        for (b = 0; b < 2; b = b + 1) begin
+            behind_match_now[b] = 1'b0;
+            for (k = 0; k < 16; k = k + 1) begin
+                behind_offset = k[3:0] - align_pointer[look_stream[b]][3:0];
+                behind_index  = {look_stream[b], k[3:0]};
+                if ((behind_offset != 4'd0) & ({1'b0, behind_offset} < align_distance[look_stream[b]])
+                    & (entry_line[behind_index] == find_line) & (entry_frame[behind_index] == find_frame)) begin
+                    behind_match_now[b] = 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (b = 0; b < 2; b = b + 1) begin
+            if (reset) begin
+                behind_fresh[b] <= 1'b0;
+            end else begin
+                behind_fresh[b] <= ~align_step[look_stream[b]] & ~(open_event & (open_stream == look_stream[b]));
+            end
+        end
+        behind_match  <= behind_match_now;
+        behind_camera <= find_camera;
+        behind_line   <= find_line;
+        behind_frame  <= find_frame;
     end
 
     // The slot of a rebuilt entry is the busy slot of its stream that

@@ -149,16 +149,20 @@ module status_unit (
     // ==================================================================
     // Frame flags
     // ==================================================================
-    // A drop wins over a frame start of the same flag, so that an L row
-    // of line 0 that is dropped at once leaves its frame flagged.
+    // A frame start clears the flag of the frame two apart, never its own.
+    // A row of the new frame can be dropped before the L row of line 0
+    // arrives, and no live row can still flag the frame two apart.
+    wire [1:0]  distant_frame = event_splitter_frame + 2'd2;
+
     wire [15:0] splitter_bit = 16'd1 << {event_splitter_camera, event_splitter_frame};
+    wire [15:0] distant_bit  = 16'd1 << {event_splitter_camera, distant_frame};
     wire [15:0] raw_bit      = 16'd1 << {event_raw_camera, event_raw_frame};
     wire [15:0] pool_bit     = 16'd1 << {event_pool_camera, event_pool_frame};
 
     wire [15:0] flag_set   = (event_splitter_drop ? splitter_bit : 16'd0)
                              | (event_raw_overflow ? raw_bit : 16'd0)
                              | (event_pool_overflow ? pool_bit : 16'd0);
-    wire [15:0] flag_clear = event_frame_start ? splitter_bit : 16'd0;
+    wire [15:0] flag_clear = event_frame_start ? distant_bit : 16'd0;
 
     always @(posedge clk) begin
         if (core_reset) begin

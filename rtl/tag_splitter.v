@@ -64,7 +64,6 @@ module tag_splitter (
     localparam [2:0] MODE_CONFIG = 3'd3;
     localparam [2:0] MODE_SKIP   = 3'd4;
 
-    localparam [1:0] KIND_LONG   = 2'd0;
     localparam [1:0] KIND_SHORT  = 2'd2;
     localparam [1:0] KIND_CONFIG = 2'd3;
 
@@ -131,7 +130,31 @@ module tag_splitter (
     wire       line_zero   = (beat_line == 11'd0);
     wire       in_order    = stream_synced && (beat_line == stream_next);
     wire [8:0] start_beats = line_zero ? width_register : stream_width;
-    wire [1:0] start_frame = line_zero ? stream_frame + 2'd1 : stream_frame;
+
+    // Partners of an S row
+    wire [3:0]  long_index   = {1'b0, beat_camera, 1'b0};
+    wire [3:0]  medium_index = {1'b0, beat_camera, 1'b1};
+    wire [1:0]  long_frame   = frame_number[long_index];
+    wire [1:0]  medium_frame = frame_number[medium_index];
+    wire [10:0] long_last    = next_line[long_index] - 11'd1;
+    wire [10:0] medium_last  = next_line[medium_index] - 11'd1;
+    wire [10:0] stream_last  = stream_next - 11'd1;
+
+    wire partners_one_ahead = (long_frame == stream_frame + 2'd1) && (medium_frame == stream_frame + 2'd1);
+    wire partners_two_ahead = (long_frame == stream_frame + 2'd2) && (medium_frame == stream_frame + 2'd2);
+
+    // The L and M rows of a line come before its S row, so an S stream
+    // that lost its own line 0 follows its partners. A line-0 row joins
+    // them when both stand two frames ahead, and a row that goes back in
+    // line joins them when both are one frame ahead and have reached its
+    // line there.
+    wire short_kind     = (beat_kind == KIND_SHORT);
+    wire short_skip     = short_kind && line_zero && partners_two_ahead;
+    wire short_catch_up = short_kind && !line_zero && (beat_line < stream_last) && partners_one_ahead
+                          && (beat_line <= long_last) && (beat_line <= medium_last);
+
+    wire [1:0] frame_step  = short_skip ? 2'd2 : (line_zero || short_catch_up) ? 2'd1 : 2'd0;
+    wire [1:0] start_frame = stream_frame + frame_step;
 
     wire [8:0] row_count_next = row_count + 9'd1;
     wire       row_full       = (row_count == row_beats);
@@ -311,10 +334,23 @@ module tag_splitter (
             synced <= 12'd0;
         end else if (start_valid) begin
             next_line[stream_index] <= beat_line + 11'd1;
-            if (line_zero) begin
+            if (line_zero || short_catch_up) begin
                 frame_number[stream_index] <= start_frame;
-                width_beats[stream_index]  <= width_register;
-                synced[stream_index]       <= 1'b1;
+            end
+            if (line_zero) begin
+                width_beats[stream_index] <= width_register;
+                synced[stream_index]      <= 1'b1;
+            end
+
+            // An L or M stream that lost its own line 0 is still in the
+            // frame that the S stream leaves, and is moved along with it.
+            if (short_kind && line_zero) begin
+                if (long_frame == stream_frame) begin
+                    frame_number[long_index] <= start_frame;
+                end
+                if (medium_frame == stream_frame) begin
+                    frame_number[medium_index] <= start_frame;
+                end
             end
         end
     end
@@ -434,8 +470,7 @@ module tag_splitter (
     wire count_length = cut_lm || cut_short || lm_first_last || lm_extra || lm_early
                         || (short_start && beat_last) || short_early || short_extra;
 
-    wire frame_start = lm_open && line_zero && (beat_kind == KIND_LONG)
-                       || lm_first_last && line_zero && (beat_kind == KIND_LONG);
+    wire frame_start = start_valid && line_zero;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -469,12 +504,14 @@ module tag_splitter (
         end
     end
 
-    // Drop and frame start never come from different rows in one cycle
+    // Drop and frame start never come from different rows in one cycle.
+    // An abort belongs to the row in progress and never meets a row start,
+    // while a drop at a row start and its frame start name the same frame.
     always @(posedge clk) begin
         if (send_abort) begin
             event_splitter_camera <= row_camera;
             event_splitter_frame  <= row_frame;
-        end else if (lm_start) begin
+        end else if (start_valid) begin
             event_splitter_camera <= beat_camera;
             event_splitter_frame  <= start_frame;
         end
