@@ -147,7 +147,7 @@ if {$scan_en_free} {
 # Clock crossings and asynchronous inputs
 # ----------------------------------------------------------------------
 # Name patterns relied on:
-#   *u_ingress_fifo*               registers of the asynchronous FIFO
+#   *u_ingress_fifo*storage*       storage words of the asynchronous FIFO
 #   *u_ingress_fifo*sync*stage1*   first stages of its synchronizers
 #   *u_reset_*sync*stage1*         first stages of the reset synchronizers
 # Each crossing is bounded by one core period, the longest bound of the
@@ -159,7 +159,7 @@ set reset_sync_first [get_cells -hierarchical *u_reset_*sync*stage1*]
 set fifo_word_registers {}
 foreach register [all_registers -cells -clock clk_ingress] {
     set name [get_full_name $register]
-    if {[string match *u_ingress_fifo* $name] && ![string match *sync* $name]} {
+    if {[string match *u_ingress_fifo*storage* $name]} {
         lappend fifo_word_registers $register
     }
 }
@@ -170,17 +170,22 @@ foreach register [all_registers -cells -clock clk_ingress] {
 set fifo_sync_data  [get_pins -of_objects $fifo_sync_first  -filter "name == D"]
 set reset_sync_data [get_pins -of_objects $reset_sync_first -filter "name == D"]
 
-# FIFO pointers, ingress to core. Gray code changes one bit a write, so
-# the two-flop synchronizer sees an old or a new pointer, never a mix.
+# Synchronizers, ingress to core. The write pointer and the reset
+# request count are Gray counts that change one bit a step, and the
+# acknowledge is a single level, so each synchronizer sees an old or a
+# new value, never a mix.
 set_max_delay $crossing_bound -ignore_clock_latency \
     -from [get_clocks clk_ingress] -to $fifo_sync_data
-# No hold check on these pointers, by the same Gray code argument
+# No hold check, by the same argument
 set_false_path -hold -from [get_clocks clk_ingress] -to $fifo_sync_data
 
-# FIFO pointers, core to ingress. Same Gray code argument as above.
+# Synchronizers, core to ingress. The read pointer and the served count
+# are Gray counts that move at most one step a core cycle, and the flush
+# request is a single level. The bound of one core period keeps the
+# steps of a count in order at the ingress side.
 set_max_delay $crossing_bound -ignore_clock_latency \
     -from [get_clocks clk_core] -to $fifo_sync_data
-# No hold check on these pointers, by the same Gray code argument
+# No hold check, by the same argument
 set_false_path -hold -from [get_clocks clk_core] -to $fifo_sync_data
 
 # FIFO storage words, ingress to core. A word is written at least two
@@ -192,9 +197,11 @@ set_max_delay $crossing_bound -ignore_clock_latency \
 # No hold check on the words, which are stable when they are sampled
 set_false_path -hold -from $fifo_word_registers -to [get_clocks clk_core]
 
-# Reset request ports are asynchronous and enter only their own
-# domain's two-flop synchronizer. The zero input delay only lets the
-# timer see their paths; the bound below replaces the clock relation.
+# Reset request ports are asynchronous and enter two-flop synchronizers
+# only. rst_core_n has one in the core, and rst_ingress_n has one in each
+# domain, because the core also watches that port to reset while
+# clk_ingress is stopped. The zero input delay only lets the timer see
+# their paths, and the bound below replaces the clock relation.
 set reset_ports [get_ports {rst_core_n rst_ingress_n}]
 set_input_delay 0.0 {*}$core_clock    [get_ports rst_core_n]
 set_input_delay 0.0 {*}$ingress_clock [get_ports rst_ingress_n]
@@ -202,10 +209,3 @@ set_max_delay $crossing_bound -ignore_clock_latency \
     -from $reset_ports -to $reset_sync_data
 # No hold check on the asynchronous reset requests
 set_false_path -hold -from $reset_ports -to $reset_sync_data
-
-# Each domain sees the other's synchronized reset through a second
-# two-flop synchronizer, so only the bound on skew between them matters.
-set_max_delay $crossing_bound -ignore_clock_latency \
-    -from [get_clocks {clk_core clk_ingress}] -to $reset_sync_data
-# No hold check on the synchronized resets between the domains
-set_false_path -hold -from [get_clocks {clk_core clk_ingress}] -to $reset_sync_data
