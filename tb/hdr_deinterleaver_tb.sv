@@ -55,6 +55,7 @@ module hdr_deinterleaver_tb;
   localparam int FIFO_DEPTH         = 16;
   localparam int LATENCY_LIMIT      = 10;
   localparam int READY_RISE_LIMIT   = 12;
+  localparam int READY_PORT_LIMIT   = 16;
   localparam int INGRESS_FALL_LIMIT = 3;
   localparam int EGRESS_FALL_LIMIT  = 3;
 
@@ -92,11 +93,12 @@ module hdr_deinterleaver_tb;
       "handshake":         return 60.0;
       "saturation_mode1":  return 200.0;
       "peak_restart":      return 100.0;
+      "reset_overlap":     return 200.0;
       default:             return 50.0;
     endcase
   endfunction
 
-  // Runs that +then=counter_mode chains after the run of +test
+  // Runs that +then chains after the run of +test
   function automatic void read_chain();
     string group;
     if (!$value$plusargs("then=%s", group))
@@ -104,6 +106,9 @@ module hdr_deinterleaver_tb;
     if (group == "counter_mode")
       chain = '{"clear_on_read", "load_cycle_events", "mode_in_packet", "mode_waiting",
                 "control_read", "saturation_mode1", "peak_restart", "mode_reserved", "mode_resets"};
+    else if (group == "recovery")
+      chain = '{"reset_overlap", "row_inversion", "lost_line_zero_long", "lost_line_zero_medium",
+                "lost_line_zero_short", "frame_error_order"};
     else
       fail($sformatf("unknown chain %s", group));
   endfunction
@@ -219,6 +224,7 @@ module hdr_deinterleaver_tb;
   int errors = 0;
   int error_limit = 20;
   int row_failures = 0;
+  bit row_bad = 1'b0;
 
   initial
     void'($value$plusargs("error_limit=%d", error_limit));
@@ -226,6 +232,7 @@ module hdr_deinterleaver_tb;
   // Two messages a row are enough to locate a fault
   function automatic void row_fail(string message);
     row_failures++;
+    row_bad = 1'b1;
     if (row_failures <= 2)
       fail(message);
     else
@@ -468,6 +475,9 @@ module hdr_deinterleaver_tb;
     int       real_max;
     bit       closed;
     bit       may_lose;
+    bit       long_either;
+    bit       medium_either;
+    bit       flag_either;
   } expected_row_t;
 
   typedef struct {
@@ -562,7 +572,7 @@ module hdr_deinterleaver_tb;
   function automatic void model_core_reset();
     for (int s = 0; s < 12; s++) begin
       stream_open[s] = 1'b0;
-      stream_line[s] = 0;
+      stream_line[s] = LAST_LINE_AT_RESET;
       stream_frame[s] = 2'd0;
       stream_width[s] = 1920;
     end
@@ -651,7 +661,52 @@ module hdr_deinterleaver_tb;
     return line < s_line;
   endfunction
 
-  function automatic void drop_long_medium(int stream);
+  // A stream's last line is its 11-bit next line minus one, so a stream
+  // with no row since the reset stands at line 2047.
+  localparam int LAST_LINE_AT_RESET = 2047;
+
+  function automatic int line_after(int line);
+    return (line + 1) % 2048;
+  endfunction
+
+  // Frame of an S row of line 0. An L or M stream still in the frame that
+  // the S stream leaves has lost its own line 0 and moves along with it.
+  function automatic bit [1:0] start_short_frame(int camera);
+    bit [1:0] short_frame;
+    bit [1:0] long_frame;
+    bit [1:0] medium_frame;
+    bit [1:0] next_frame;
+    short_frame = stream_frame[stream_of(KIND_SHORT, camera)];
+    long_frame = stream_frame[stream_of(KIND_LONG, camera)];
+    medium_frame = stream_frame[stream_of(KIND_MEDIUM, camera)];
+    next_frame = short_frame + 2'd1;
+    if (long_frame == short_frame + 2'd2 && medium_frame == short_frame + 2'd2)
+      next_frame = short_frame + 2'd2;
+    if (long_frame == short_frame)
+      stream_frame[stream_of(KIND_LONG, camera)] = next_frame;
+    if (medium_frame == short_frame)
+      stream_frame[stream_of(KIND_MEDIUM, camera)] = next_frame;
+    return next_frame;
+  endfunction
+
+  // An S row that goes back in line joins its partners' frame when both
+  // stand one frame ahead and have reached its line there
+  function automatic bit short_catches_up(int camera, int line);
+    bit [1:0] short_frame;
+    int long_stream;
+    int medium_stream;
+    short_frame = stream_frame[stream_of(KIND_SHORT, camera)];
+    long_stream = stream_of(KIND_LONG, camera);
+    medium_stream = stream_of(KIND_MEDIUM, camera);
+    return line < stream_line[stream_of(KIND_SHORT, camera)] &&
+           stream_frame[long_stream] == short_frame + 2'd1 &&
+           stream_frame[medium_stream] == short_frame + 2'd1 &&
+           line <= stream_line[long_stream] && line <= stream_line[medium_stream];
+  endfunction
+
+  // A row whose first beat carries last is dropped before the raw store
+  // opens it, so it leaves no ring entry behind.
+  function automatic void drop_long_medium(int stream, bit opened = 1'b1);
     int camera;
     camera = stream / 2;
     set_frame_flag(camera, stream_frame[stream], 1'b1);
@@ -659,6 +714,8 @@ module hdr_deinterleaver_tb;
     if (!row_unopened && records[stream].size() > 0 && !records[stream][$].dropped) begin
       records[stream][$].dropped = 1'b1;
       stream_words[stream] -= records[stream][$].words;
+      if (!opened)
+        void'(records[stream].pop_back());
     end
   endfunction
 
@@ -701,20 +758,91 @@ module hdr_deinterleaver_tb;
     end
   endfunction
 
+  // ------------------------------------------------------------------
+  // Planned S rows
+  // ------------------------------------------------------------------
+  // While plan_rows is set, each S row takes its flags and partners from
+  // the plan in stream order, not from the reference's lookup. A seed of
+  // MISSING expects the exposure flagged missing. An exposure marked
+  // either may come out flagged with zero pixels or unflagged with the
+  // pixels of its seed, and a frame_error of -1 may come out either way.
+  localparam int MISSING = -1;
+
+  typedef struct {
+    int camera;
+    int line;
+    int long_seed;
+    bit long_either;
+    int medium_seed;
+    bit medium_either;
+    int frame_error;
+  } planned_row_t;
+
+  bit           plan_rows = 1'b0;
+  planned_row_t plan [$];
+  string        plan_labels [$];
+  string        row_label [int];
+
+  function automatic void plan_row(int camera, int line, int long_seed, int medium_seed,
+                                   int frame_error, string label, bit long_either = 1'b0,
+                                   bit medium_either = 1'b0);
+    planned_row_t row;
+    row.camera = camera;
+    row.line = line;
+    row.long_seed = long_seed;
+    row.long_either = long_either;
+    row.medium_seed = medium_seed;
+    row.medium_either = medium_either;
+    row.frame_error = frame_error;
+    plan.push_back(row);
+    plan_labels.push_back(label);
+  endfunction
+
+  function automatic expected_row_t planned(expected_row_t row);
+    planned_row_t step;
+    if (plan.size() == 0) begin
+      fail($sformatf("S row camera %0d line %0d is not in the plan", row.camera, row.line));
+      return row;
+    end
+    step = plan.pop_front();
+    row_label[row.id] = plan_labels.pop_front();
+    if (step.camera != row.camera || step.line != row.line)
+      fail($sformatf("S row camera %0d line %0d taken where the plan has camera %0d line %0d",
+                     row.camera, row.line, step.camera, step.line));
+    row.long_missing = step.long_seed == MISSING;
+    row.long_seed = step.long_seed;
+    row.long_either = step.long_either;
+    row.medium_missing = step.medium_seed == MISSING;
+    row.medium_seed = step.medium_seed;
+    row.medium_either = step.medium_either;
+    row.frame_error = step.frame_error == 1;
+    row.flag_either = step.frame_error < 0;
+    return row;
+  endfunction
+
+  function automatic bit row_has_key(row_record_t record, bit [1:0] frame, int line);
+    return record.frame == frame && record.line == line;
+  endfunction
+
   function automatic void start_short_row(int camera, int line, int image_seed);
     expected_row_t row;
     int stream;
+    bit [1:0] row_frame;
     stream = stream_of(KIND_SHORT, camera);
+    row_frame = stream_frame[stream];
     row.id = next_row_id++;
     row.camera = camera;
     row.line = line;
     row.beats = row_beats;
-    row.frame_error = frame_error_flags[4 * camera + stream_frame[stream]];
+    row.frame_error = frame_error_flags[4 * camera + row_frame];
     row.accepted = 0;
     row.real_min = row_beats;
     row.real_max = row_beats;
     row.closed = 1'b0;
     row.may_lose = 1'b0;
+    row.long_either = 1'b0;
+    row.medium_either = 1'b0;
+    row.flag_either = 1'b0;
     for (int e = 0; e < 2; e++) begin
       int partner;
       bit found;
@@ -722,21 +850,28 @@ module hdr_deinterleaver_tb;
       partner = 2 * camera + e;
       found = 1'b0;
       found_seed = 0;
-      for (int i = records[partner].size() - 1; i >= 0; i--)
-        if (frame_older(records[partner][i].frame, records[partner][i].line, stream_frame[stream], line))
-          retire(partner, i);
-      for (int i = 0; i < records[partner].size(); i++)
-        if (records[partner][i].line == line && records[partner][i].frame == stream_frame[stream] &&
-            !records[partner][i].dropped && records[partner][i].width == stream_width[stream]) begin
-          found = 1'b1;
-          found_seed = records[partner][i].image_seed;
-        end
+
+      // Older rows at the head
+      while (records[partner].size() > 0 &&
+             frame_older(records[partner][0].frame, records[partner][0].line, row_frame, line))
+        retire(partner, 0);
+
+      // Newer head passed over when a later row has the key
+      if (records[partner].size() > 0 && !row_has_key(records[partner][0], row_frame, line))
+        for (int i = 1; i < records[partner].size(); i++)
+          if (row_has_key(records[partner][i], row_frame, line)) begin
+            repeat (i)
+              retire(partner, 0);
+            break;
+          end
 
       // The partner's slot is freed once this S row has left the aligner,
       // so a repeated S row of the same line finds it gone.
-      for (int i = records[partner].size() - 1; i >= 0; i--)
-        if (records[partner][i].line == line && records[partner][i].frame == stream_frame[stream])
-          retire(partner, i);
+      if (records[partner].size() > 0 && row_has_key(records[partner][0], row_frame, line)) begin
+        found = !records[partner][0].dropped && records[partner][0].width == stream_width[stream];
+        found_seed = found ? records[partner][0].image_seed : 0;
+        retire(partner, 0);
+      end
       if (e == 0) begin
         row.long_missing = !found;
         row.long_seed = found_seed;
@@ -745,6 +880,8 @@ module hdr_deinterleaver_tb;
         row.medium_seed = found_seed;
       end
     end
+    if (plan_rows)
+      row = planned(row);
     expected.push_back(row);
     row_short_id = row.id;
     bump(SHORT_ROWS);
@@ -925,14 +1062,23 @@ module hdr_deinterleaver_tb;
         if (!stream_open[stream] && line != 0) begin
           row_discarding = 1'b1;
         end else if (line == 0) begin
+          bit [1:0] distant_frame;
           stream_open[stream] = 1'b1;
-          stream_frame[stream] = stream_frame[stream] + 2'd1;
+          if (kind == KIND_SHORT)
+            stream_frame[stream] = start_short_frame(camera);
+          else
+            stream_frame[stream] = stream_frame[stream] + 2'd1;
           stream_width[stream] = width_register;
           stream_line[stream] = 0;
-          if (kind == KIND_LONG)
-            set_frame_flag(camera, stream_frame[stream], 1'b0);
-        end else if (line != stream_line[stream] + 1) begin
+
+          // A frame start clears the flag of the frame two apart, since a
+          // row of the new frame may already have been dropped.
+          distant_frame = stream_frame[stream] + 2'd2;
+          set_frame_flag(camera, distant_frame, 1'b0);
+        end else if (line != line_after(stream_line[stream])) begin
           bump(ORDER_ERRORS);
+          if (kind == KIND_SHORT && short_catches_up(camera, line))
+            stream_frame[stream] = stream_frame[stream] + 2'd1;
           stream_line[stream] = line;
           if (kind != KIND_SHORT) begin
             set_frame_flag(camera, stream_frame[stream], 1'b1);
@@ -1010,7 +1156,7 @@ module hdr_deinterleaver_tb;
         end else begin
           // The early last beat of an L or M row is not forwarded, so it
           // counts as discarded.
-          drop_long_medium(stream);
+          drop_long_medium(stream, row_count > 1);
           bump(DISCARDED_BEATS);
         end
       end else if (row_kind != KIND_SHORT) begin
@@ -1043,6 +1189,18 @@ module hdr_deinterleaver_tb;
   longint core_reset_edge = -1;
   bit     egress_quiet_window = 1'b0;
   bit     power_on_window = 1'b1;
+
+  // Triplet rows as they left, with the flags of their first beat
+  typedef struct {
+    int       camera;
+    int       line;
+    bit [2:0] flags;
+    bit       bad;
+  } finished_row_t;
+
+  finished_row_t finished [$];
+  bit [2:0] rx_flags = 3'b000;
+  bit       rx_pixels_bad = 1'b0;
 
   // Flip-flops start at any value, so the egress outputs mean nothing
   // until the power-on reset has been seen for EGRESS_FALL_LIMIT cycles.
@@ -1082,6 +1240,7 @@ module hdr_deinterleaver_tb;
     bit filled;
     string where;
     logic [47:0] sent_pixels;
+    finished_row_t done;
     camera = egress_tag[18:17];
     line = egress_tag[16:6];
     first = egress_tag[5];
@@ -1107,6 +1266,15 @@ module hdr_deinterleaver_tb;
       end
       rx_row_open = 1'b1;
       row_failures = 0;
+      row_bad = 1'b0;
+      rx_pixels_bad = 1'b0;
+      rx_flags = egress_tag[3:1];
+      if (expected[0].long_either)
+        expected[0].long_missing = egress_tag[2];
+      if (expected[0].medium_either)
+        expected[0].medium_missing = egress_tag[1];
+      if (expected[0].flag_either)
+        expected[0].frame_error = egress_tag[3];
       rx_beat = 0;
       rx_real = 0;
       rx_filling = 1'b0;
@@ -1145,6 +1313,7 @@ module hdr_deinterleaver_tb;
                      pixel(expected[0].medium_seed, expected[0].camera, 1, expected[0].line, x);
       short_pixel = sent_pixels[12*i +: 12];
       if (egress_pixels[36*i +: 36] != {short_pixel, medium_pixel, long_pixel}) begin
+        rx_pixels_bad = 1'b1;
         row_fail($sformatf("%s pixel %0d: S/M/L %0d/%0d/%0d, expected %0d/%0d/%0d%s", where, x,
                        egress_pixels[36*i+24 +: 12], egress_pixels[36*i+12 +: 12],
                        egress_pixels[36*i +: 12], short_pixel, medium_pixel, long_pixel,
@@ -1182,6 +1351,20 @@ module hdr_deinterleaver_tb;
         if (expected[0].line == 0)
           sent_count[FRAMES]++;
       end
+      if (row_bad && row_label.exists(expected[0].id)) begin
+        string pixels_note;
+        pixels_note = "";
+        if (rx_pixels_bad)
+          pixels_note = " and wrong pixels";
+        fail($sformatf("%s: S row camera %0d line %0d left with frame_error/long_missing/medium_missing %b%b%b%s",
+                       row_label[expected[0].id], expected[0].camera, expected[0].line, rx_flags[2],
+                       rx_flags[1], rx_flags[0], pixels_note));
+      end
+      done.camera = expected[0].camera;
+      done.line = expected[0].line;
+      done.flags = rx_flags;
+      done.bad = row_bad;
+      finished.push_back(done);
       void'(expected.pop_front());
       rx_row_open = 1'b0;
       rows_received++;
@@ -1737,6 +1920,13 @@ module hdr_deinterleaver_tb;
       "peak_restart":      run_peak_restart();
       "mode_reserved":     run_mode_reserved();
       "mode_resets":       run_mode_resets();
+      "reset_overlap":     run_reset_overlap();
+      "row_inversion":     run_row_inversion();
+      "lost_line_zero",
+      "lost_line_zero_long",
+      "lost_line_zero_medium",
+      "lost_line_zero_short": run_lost_line_zero();
+      "frame_error_order": run_frame_error_order();
       default:             fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
@@ -3002,6 +3192,406 @@ module hdr_deinterleaver_tb;
     push_mode(1);
     quiet_status();
     quiet_status();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Planned rows
+  // ------------------------------------------------------------------
+  // A row that does not leave in time ends the run, because the block is
+  // then stuck and every later row would fail the same way.
+  task automatic wait_rows_out(int core_cycles, string what);
+    for (int i = 0; i < core_cycles; i++) begin
+      if (tx_queue.size() == 0 && !tx_offered && expected.size() == 0 && !rx_row_open)
+        return;
+      @(posedge clk_core);
+    end
+    if (expected.size() == 0)
+      fail($sformatf("%s: %0d beats not taken after %0d core cycles", what, tx_queue.size(),
+                     core_cycles));
+    else
+      fail($sformatf("%s: %0d S rows not sent after %0d core cycles, the first camera %0d line %0d (%s)",
+                     what, expected.size(), core_cycles, expected[0].camera, expected[0].line,
+                     row_label.exists(expected[0].id) ? row_label[expected[0].id] : "unplanned"));
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Rows accepted behind a higher line
+  // ------------------------------------------------------------------
+  // Rows 9 and 1 are dropped as out of order, and row 2 is stored behind
+  // row 10 of the same frame. The drops flag the frame of both cameras.
+  task automatic run_row_inversion();
+    int order [5];
+    int seed_long;
+    int seed_medium;
+    order = '{0, 9, 10, 1, 2};
+    seed_long = 700;
+    seed_medium = 710;
+    plan_rows = 1'b1;
+    push_width(16);
+
+    // L rows out of order
+    for (int n = 0; n < 3; n++)
+      void'(push_good_row(KIND_MEDIUM, 1, n, seed_long));
+    foreach (order[i])
+      void'(push_good_row(KIND_LONG, 1, order[i], seed_long));
+    for (int n = 0; n < 3; n++)
+      void'(push_good_row(KIND_SHORT, 1, n, seed_long));
+    plan_row(1, 0, seed_long, seed_long, 1, "S row 0 takes L row 0 and M row 0");
+    plan_row(1, 1, MISSING, seed_long, 1, "S row 1 has no L row, since L row 1 was dropped");
+    plan_row(1, 2, seed_long, seed_long, 1, "S row 2 takes L row 2, which is stored behind L row 10");
+    wait_rows_out(4000, "L rows out of order");
+
+    // M rows out of order
+    for (int n = 0; n < 3; n++)
+      void'(push_good_row(KIND_LONG, 2, n, seed_medium));
+    foreach (order[i])
+      void'(push_good_row(KIND_MEDIUM, 2, order[i], seed_medium));
+    for (int n = 0; n < 3; n++)
+      void'(push_good_row(KIND_SHORT, 2, n, seed_medium));
+    plan_row(2, 0, seed_medium, seed_medium, 1, "S row 0 takes L row 0 and M row 0");
+    plan_row(2, 1, seed_medium, MISSING, 1, "S row 1 has no M row, since M row 1 was dropped");
+    plan_row(2, 2, seed_medium, seed_medium, 1, "S row 2 takes M row 2, which is stored behind M row 10");
+    wait_rows_out(4000, "M rows out of order");
+
+    // The first row 10 of each stream is still stored, so the S rows
+    // stop at line 9, where the partner is not in doubt.
+    for (int n = 3; n < 13; n++)
+      for (int c = 1; c < 3; c++) begin
+        void'(push_good_row(KIND_LONG, c, n, c == 1 ? seed_long : seed_medium));
+        void'(push_good_row(KIND_MEDIUM, c, n, c == 1 ? seed_long : seed_medium));
+        if (n < 10) begin
+          void'(push_good_row(KIND_SHORT, c, n, c == 1 ? seed_long : seed_medium));
+          plan_row(c, n, c == 1 ? seed_long : seed_medium, c == 1 ? seed_long : seed_medium, 1,
+                   $sformatf("S row %0d takes the L and M rows of line %0d after the %s rows out of order",
+                             n, n, c == 1 ? "L" : "M"));
+        end
+      end
+    wait_rows_out(20000, "streams after the rows out of order");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Line 0 of one exposure lost
+  // ------------------------------------------------------------------
+  // Row 0 of the exposure named by +lost= or by the run's name
+  // (lost_line_zero_long, _medium or _short) is not
+  // sent in frame 2. Each frame has its own image seed, so a partner from
+  // another frame shows in the pixels. In frame 2 an exposure may be
+  // flagged missing, but never paired with a row of another frame. The
+  // rows are planned here, so that the outcome is stated apart from the
+  // splitter reference.
+  task automatic run_lost_line_zero();
+    string lost;
+    string name;
+    int    lost_kind;
+    if (test_name.len() > 15)
+      lost = test_name.substr(15, test_name.len() - 1);
+    else if (!$value$plusargs("lost=%s", lost))
+      lost = "long";
+    case (lost)
+      "long":   lost_kind = KIND_LONG;
+      "medium": lost_kind = KIND_MEDIUM;
+      "short":  lost_kind = KIND_SHORT;
+      default: begin
+        fail($sformatf("+lost=%s is not long, medium or short", lost));
+        return;
+      end
+    endcase
+    name = lost_kind == KIND_LONG ? "L" : lost_kind == KIND_MEDIUM ? "M" : "S";
+    plan_rows = 1'b1;
+    push_width(32);
+
+    for (int f = 0; f < 5; f++)
+      for (int n = 0; n < 4; n++) begin
+        int  image_seed;
+        bit  gone;
+        image_seed = 800 + f;
+        for (int e = 0; e < 3; e++)
+          if (!(f == 2 && n == 0 && e == lost_kind))
+            void'(push_good_row(e, 0, n, image_seed));
+        gone = f == 2 && n == 0;
+        if (f < 2)
+          plan_row(0, n, image_seed, image_seed, 0,
+                   $sformatf("frame %0d line %0d, before the loss, takes its own L and M rows", f, n));
+        else if (f == 2 && !(gone && lost_kind == KIND_SHORT))
+          plan_row(0, n, gone && lost_kind == KIND_LONG ? MISSING : image_seed,
+                   gone && lost_kind == KIND_MEDIUM ? MISSING : image_seed, -1,
+                   $sformatf("frame 2 line %0d, the frame of the lost %s row, takes rows of frame 2 or flags them missing",
+                             n, name),
+                   !(gone && lost_kind == KIND_LONG), !(gone && lost_kind == KIND_MEDIUM));
+        else if (f > 2)
+          plan_row(0, n, image_seed, image_seed, 0,
+                   $sformatf("frame %0d line %0d, after the lost %s row 0 of frame 2, takes its own L and M rows",
+                             f, n, name));
+      end
+    wait_rows_out(20000, $sformatf("frames around the lost %s row", name));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Dropped M row ahead of L row 0
+  // ------------------------------------------------------------------
+  // The flags are planned here, so that the outcome is stated apart from
+  // the splitter reference.
+  task automatic run_frame_error_order();
+    int width;
+    width = 32;
+    plan_rows = 1'b1;
+    push_width(width);
+
+    void'(push_row(KIND_MEDIUM, 3, 0, 600, width / 8, width / 8 - 1));
+    void'(push_good_row(KIND_LONG, 3, 0, 600));
+    void'(push_good_row(KIND_SHORT, 3, 0, 600));
+    plan_row(3, 0, 600, MISSING, 1, "frame_error after M row 0 was dropped ahead of L row 0");
+    for (int n = 1; n < 3; n++) begin
+      push_line(3, n, 600);
+      plan_row(3, n, 600, 600, 1, "frame_error after M row 0 was dropped ahead of L row 0");
+    end
+
+    for (int n = 0; n < 3; n++) begin
+      push_line(3, n, 601);
+      plan_row(3, n, 601, 601, 0, "no frame_error in the frame after, which has no drop");
+    end
+    wait_rows_out(10000, "frames with and without a dropped M row 0");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset requests that meet a flush
+  // ------------------------------------------------------------------
+  // The first request of every point starts at the phase of the two
+  // clocks that +overlap_at_ns has, a whole number of common periods
+  // later, so that only the offset of the second request moves.
+  longint overlap_at_ps;
+  longint overlap_period_ps;
+  longint port_release_edge;
+  longint core_release_edge;
+  bit     ready_watch = 1'b0;
+  longint ready_rise_edge = -1;
+  longint ready_fall_edge = -1;
+  longint ready_rise_taken = 0;
+  longint ready_fall_taken = 0;
+  int     overlap_worst_port [2];
+  int     overlap_worst_end [2];
+  int     overlap_failed [2];
+  int     overlap_points [2];
+
+  always @(ingress_ready)
+    if (verbose && test_name == "reset_overlap")
+      $display("%0.3f ns: ingress_ready %b, rst_ingress_n %b, rst_core_n %b, %0d beats taken",
+               $realtime, ingress_ready, rst_ingress_n, rst_core_n, tx_accepted);
+
+  always @(ingress_ready)
+    if (ready_watch) begin
+      if (ingress_ready === 1'b1 && ready_rise_edge < 0) begin
+        ready_rise_edge = ingress_edges;
+        ready_rise_taken = tx_accepted;
+      end else if (ingress_ready === 1'b0 && ready_rise_edge >= 0 && ready_fall_edge < 0 &&
+                   rst_ingress_n && rst_core_n) begin
+        ready_fall_edge = ingress_edges;
+        ready_fall_taken = tx_accepted;
+      end
+    end
+
+  // The simulator truncates $realtime to whole nanoseconds inside an
+  // expression, so it is copied into a variable first.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic wait_until_ps(longint at_ps);
+    longint now;
+    now = now_ps();
+    if (at_ps > now)
+      #((at_ps - now) * 1ps);
+  endtask
+
+  function automatic longint overlap_start_after(longint after_ps);
+    longint periods;
+    if (after_ps <= overlap_at_ps)
+      return overlap_at_ps - ((overlap_at_ps - after_ps) / overlap_period_ps) * overlap_period_ps;
+    periods = (after_ps - overlap_at_ps + overlap_period_ps - 1) / overlap_period_ps;
+    return overlap_at_ps + periods * overlap_period_ps;
+  endfunction
+
+  // A failed point leaves the block and the bench apart, so both are
+  // brought back together by a core reset and one line of traffic.
+  task automatic overlap_recover(int image_seed);
+    stop_sender();
+    core_reset_pulse(20);
+    tx_hold = 1'b0;
+    expect_ready_rise("the core reset after a failed point");
+    tx_core_reset_shadow();
+    push_width(16);
+    push_line(2, 0, image_seed);
+    wait_quiet();
+  endtask
+
+  task automatic overlap_point(int which, int offset_ps, int image_seed);
+    longint start_ps;
+    longint core_end_ps;
+    longint end_edge;
+    int     ingress_ps;
+    int     core_ps;
+    int     from_port;
+    int     from_end;
+    int     mark;
+    bit     bad;
+    string  where;
+    string  outcome [2];
+    outcome = '{"passed", "failed"};
+    ingress_ps = $rtoi(ingress_period_ns * 1000.0 + 0.5);
+    core_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    start_ps = overlap_start_after(now_ps() + 20000);
+    if (which == 0)
+      where = $sformatf("two ingress requests, the second %0.1f ns after the first", offset_ps / 1000.0);
+    else if (offset_ps < 0)
+      where = $sformatf("core and ingress request, the ingress one %0.1f ns before the end of the core one",
+                        -offset_ps / 1000.0);
+    else
+      where = $sformatf("core and ingress request, the ingress one %0.1f ns after the end of the core one",
+                        offset_ps / 1000.0);
+
+    if (verbose)
+      $display("%0.3f ns: first request at %0d ps, second offset %0d ps", $realtime, start_ps, offset_ps);
+    if (which == 0) begin
+      wait_until_ps(start_ps);
+      ingress_reset_assert();
+      wait_until_ps(start_ps + ingress_ps);
+      ingress_reset_release();
+      wait_until_ps(start_ps + offset_ps);
+      ingress_reset_assert();
+      wait_until_ps(start_ps + offset_ps + ingress_ps);
+      ingress_reset_release();
+      port_release_edge = ingress_edges;
+      end_edge = port_release_edge;
+    end else begin
+      core_end_ps = start_ps + 16 * core_ps;
+      fork
+        begin
+          wait_until_ps(start_ps);
+          core_reset_assert();
+          wait_until_ps(core_end_ps);
+          core_reset_release();
+          core_release_edge = ingress_edges;
+        end
+        begin
+          wait_until_ps(core_end_ps + offset_ps);
+          ingress_reset_assert();
+          wait_until_ps(core_end_ps + offset_ps + ingress_ps);
+          ingress_reset_release();
+          port_release_edge = ingress_edges;
+        end
+      join
+      end_edge = port_release_edge > core_release_edge ? port_release_edge : core_release_edge;
+      tx_core_reset_shadow();
+    end
+
+    bad = 1'b0;
+    if (ingress_ready) begin
+      fail($sformatf("%s: ingress_ready high as the last request ends", where));
+      bad = 1'b1;
+    end
+    ready_rise_edge = -1;
+    ready_fall_edge = -1;
+    ready_watch = 1'b1;
+    mark = finished.size();
+    push_width(16);
+    push_line(2, 0, image_seed);
+    for (int i = 0; i < 1500 && finished.size() == mark; i++)
+      @(posedge clk_core);
+    ready_watch = 1'b0;
+
+    from_port = -1;
+    from_end = -1;
+    if (ready_rise_edge < 0) begin
+      fail($sformatf("%s: ingress_ready did not rise", where));
+      bad = 1'b1;
+    end else begin
+      from_port = ready_rise_edge - port_release_edge;
+      from_end = ready_rise_edge - end_edge;
+      if (from_port > overlap_worst_port[which])
+        overlap_worst_port[which] = from_port;
+      if (from_end > overlap_worst_end[which])
+        overlap_worst_end[which] = from_end;
+      if (from_end > READY_PORT_LIMIT) begin
+        fail($sformatf("%s: ingress_ready rose %0d ingress cycles after the last request ended, over %0d",
+                       where, from_end, READY_PORT_LIMIT));
+        bad = 1'b1;
+      end
+    end
+    if (ready_fall_edge >= 0) begin
+      fail($sformatf("%s: ingress_ready fell again %0d ingress cycles after it rose, with no reset request, after taking %0d beats",
+                     where, ready_fall_edge - ready_rise_edge, ready_fall_taken - ready_rise_taken));
+      bad = 1'b1;
+    end
+    if (finished.size() == mark) begin
+      fail($sformatf("%s: S row camera 2 line 0 not sent after 1500 core cycles", where));
+      bad = 1'b1;
+    end else if (finished[mark].bad || finished[mark].flags != 3'b000) begin
+      fail($sformatf("%s: beats taken after ingress_ready rose were not all processed, S row camera %0d line %0d left with frame_error/long_missing/medium_missing %b%b%b",
+                     where, finished[mark].camera, finished[mark].line, finished[mark].flags[2],
+                     finished[mark].flags[1], finished[mark].flags[0]));
+      bad = 1'b1;
+    end
+    $display("RESET_OVERLAP: %s: ingress_ready up %0d ingress cycles after rst_ingress_n rose, %0d after the last request ended, %s",
+             where, from_port, from_end, outcome[bad]);
+    overlap_points[which]++;
+    if (bad) begin
+      overlap_failed[which]++;
+      overlap_recover(image_seed);
+    end
+  endtask
+
+  task automatic run_reset_overlap();
+    real    at_ns;
+    int     step_ps;
+    int     image_seed;
+    int     core_ps;
+    int     ingress_ps;
+    longint a;
+    longint b;
+    string  case_names [2];
+    case_names = '{"two ingress requests", "core and ingress request"};
+
+    // A failed point of the core case can bring a cut S row of 480 fill
+    // beats, each counted as an error.
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 1000000;
+    if (!$value$plusargs("overlap_at_ns=%f", at_ns))
+      at_ns = 3135.252;
+    if (!$value$plusargs("overlap_step_ps=%d", step_ps))
+      step_ps = 100;
+    overlap_at_ps = longint'(at_ns * 1000.0);
+
+    // Common period of both clocks
+    core_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    ingress_ps = $rtoi(ingress_period_ns * 1000.0 + 0.5);
+    a = core_ps;
+    b = ingress_ps;
+    while (b != 0) begin
+      longint rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    overlap_period_ps = core_ps / a * ingress_ps;
+
+    image_seed = 900;
+    push_width(16);
+    for (int n = 0; n < 4; n++)
+      push_line(2, n, image_seed);
+    wait_quiet();
+
+    for (int offset = 3400; offset <= 6900; offset += step_ps)
+      overlap_point(0, offset, ++image_seed);
+    for (int offset = -2400; offset <= 800; offset += step_ps)
+      overlap_point(1, offset, ++image_seed);
+
+    for (int which = 0; which < 2; which++)
+      $display("RESET_OVERLAP: %s: %0d of %0d points failed, ingress_ready up at worst %0d ingress cycles after rst_ingress_n rose, %0d after the last request ended",
+               case_names[which], overlap_failed[which], overlap_points[which],
+               overlap_worst_port[which], overlap_worst_end[which]);
   endtask
 
   // ====================================================================
