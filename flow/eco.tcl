@@ -200,6 +200,46 @@ dict for {driver pins} $groups {
 }
 puts "eco: $trimmed leaves and gates resized toward the aim, $delayed gates delayed"
 
+# Port registers on a chained leaf
+# A register that launches an output port and hangs on a leaf buffer fed
+# by another leaf, whose launch slack at SS is under the repair's margin,
+# is moved to the upper leaf's net when that raises the smaller of its
+# launch and capture slacks. The top times the outputs from the mean
+# register arrival, so a late launch spends the port budget, and the
+# repair below then mends the register's own input.
+proc setup_slack_ps {args} {
+    set paths [find_timing_paths -path_delay max -corner slow {*}$args]
+    if {[llength $paths] == 0} { return 1e9 }
+    return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+set hoisted 0
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} continue
+    set leaf_net [$clock_iterm getNet]
+    if {$leaf_net eq "NULL"} continue
+    set leaf [$leaf_net getFirstOutput]
+    if {$leaf eq "NULL" || ![string match clkbuf_leaf_* [[$leaf getInst] getName]]} continue
+    set upper_net [[[$leaf getInst] findITerm A] getNet]
+    set upper [$upper_net getFirstOutput]
+    if {$upper eq "NULL" || ![string match clkbuf_leaf_* [[$upper getInst] getName]]} continue
+    set launch [setup_slack_ps -from [get_pins $name/CLK]]
+    if {$launch >= $eco_setup_margin} continue
+    set capture [setup_slack_ps -to [get_pins $name/D]]
+    set gain [expr {[mean_arrival [list $name/CLK]] - [mean_arrival [list [[$leaf getInst] getName]/A]]}]
+    if {min($launch + $gain, $capture - $gain) <= min($launch, $capture)} continue
+    $clock_iterm disconnect
+    $clock_iterm connect $upper_net
+    incr hoisted
+    puts [format "eco: %s moved up from %s, launch %.1f ps, capture %.1f ps, %.1f ps earlier" \
+              $name [[$leaf getInst] getName] $launch $capture $gain]
+}
+puts "eco: $hoisted port registers moved up from a chained leaf"
+
 set ::flow_output_arrivals [output_arrivals]
 read_sdc $sdc_func
 
