@@ -31,7 +31,7 @@ $(eval $(call stamp,spares,flow/spares.tcl flow/spare_place.py flow/spare_hold.p
 # The database is then timed at SS and FF against the start. A group
 # whose tie route breaks a rule, or whose tie wire runs beside or across
 # a net of a path that lost slack, is placed again away from it, in up to
-# six rounds. The stage fails if any net but a tie net differs from the
+# ten rounds. The stage fails if any net but a tie net differs from the
 # start.
 $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	@mkdir -p $(SPARE_DIR)
@@ -41,7 +41,7 @@ $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	@grep '^spares:' $(SPARE_DIR)/start.log
 	$(PIN_CPUS) python3 flow/spare_hold.py boxes $(SPARE_START_DEF) $(SPARE_DIR)/avoid.txt \
 	  --lost $(SPARE_DIR)/critical_nets.txt --tech-lef $(SPARE_TECH_LEF)
-	@for round in 1 2 3 4 5 6; do \
+	@for round in 1 2 3 4 5 6 7 8 9 10; do \
 	  echo "spares: round $$round"; \
 	  $(PIN_CPUS) python3 flow/spare_place.py --def $(SPARE_START_DEF) --lef $(SPARE_LEFS) \
 	    --plan $(SPARE_PLAN) --avoid $(SPARE_DIR)/avoid.txt --out $(SPARE_DIR)/places.json \
@@ -78,7 +78,7 @@ $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	  cat $(SPARE_DIR)/moved.txt >> $(SPARE_DIR)/avoid.txt; \
 	done; \
 	[ "$$(grep -c '^violation type' $(SPARE_DIR)/tie_route_drc.rpt)" -eq 0 ] && [ ! -s $(SPARE_DIR)/moved.txt ] \
-	  || { echo "spares: router markers or groups that cost slack left after six rounds"; exit 1; }
+	  || { echo "spares: router markers or groups that cost slack left after ten rounds"; exit 1; }
 	$(PIN_CPUS) python3 flow/check_spares.py nets $(SPARE_START_DEF) $(FINAL_DEF) --tie '$(SPARE_TIE_NETS)'
 
 # ----------------------------------------------------------------------

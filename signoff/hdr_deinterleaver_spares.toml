@@ -172,12 +172,12 @@ except = ["spare_*"]
 # ----------------------------------------------------------------------
 # Goals of the spare stage
 # ----------------------------------------------------------------------
-# The planned groups and nothing else: 191 groups of 14 spare cells and
-# a tie cell (specification, section 11.4).
+# The planned groups and nothing else: 193 groups of 14 spare cells and
+# a tie cell (specification, section 12.3).
 [[goal]]
 figure = "cells_added"
-min    = 2865
-max    = 2865
+min    = 2895
+max    = 2895
 
 [[goal]]
 figure = "cells_moved"
