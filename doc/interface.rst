@@ -76,8 +76,11 @@ For a triplet beat, group ``i`` (``egress_pixels[36 i + 35 : 36 i]``) holds
 L in bits 11:0, M in bits 23:12 and S in bits 35:24 of pixel ``4 t + i``.
 Flags 3 to 1 are the same on every beat of a row. ``frame_error`` is set on
 an S row of camera ``c`` and frame ``f`` when an L or M row of the same camera
-and frame was dropped before the S row started. The flag of a frame is
-cleared when the L row of its line 0 is accepted.
+and frame was dropped before the S row started. The flag of camera ``c`` and
+frame ``f`` is cleared when a row of line 0 of any stream of camera ``c``
+starts frame ``f + 2`` (modulo 4). The start of frame ``f`` itself never
+clears it, so a row of frame ``f`` dropped before the L row of its line 0
+keeps the flag.
 
 3 Configuration packets
 =======================
@@ -95,7 +98,8 @@ Bits       Field       Meaning
 
 Another opcode, or a write to an address not in the register map, is counted
 as a configuration error and changes nothing. Commands take effect in stream
-order, so a write affects every row whose first beat follows it.
+order, so a write affects every row whose first beat follows it. A packet
+without ``last`` ends at the next ``first``, and its commands stand.
 
 3.1 Register map
 ----------------
@@ -163,6 +167,17 @@ Beat   Index  Counter                   Cleared by a read  Counts
 1      7      config_writes             beat 1 load        register writes accepted
 1      8      status_requests           beat 1 load        status requests received
 =====  =====  ========================  =================  ====================================================
+
+``discarded_beats`` counts every beat that the splitter discards. These are
+beats without ``first`` outside a row, every beat of a row that is ignored
+(a stream not yet accepted after a core reset) or of an L or M row out of
+order, the one beat of an L or M row that carries ``first`` and ``last``
+together, the early ``last`` beat of a short L or M row, the extra beats of
+a row without ``last`` at ``width / 4``, and a beat that the splitter holds
+when an ingress reset cuts the row in progress. The other beats that a reset
+discards from the FIFO are not counted. ``ingress_resets`` counts the
+ingress resets that the core acts on, and an ingress reset that overlaps a
+core reset may or may not be counted after the core reset ends.
 
 4.1 Packet mode
 ---------------
@@ -317,7 +332,9 @@ Request and mode write first after an ingress reset  the first request carries t
 --------------
 
 A core reset request lowers ``egress_valid`` within 3 core cycles and keeps it
-low until the reset ends. At power-on the flip-flops start at any value, so
+low until the reset ends. A beat can still be transferred at the third rising
+edge of ``clk_core`` after the request, and ``egress_valid`` is low from the
+fourth. At power-on the flip-flops start at any value, so
 the egress outputs have no meaning until ``rst_core_n`` has been low for 3
 core cycles, and the receiver must ignore them until then. The core enters
 reset after the ingress side has lowered ``ingress_ready``, or, while
@@ -334,7 +351,9 @@ counted as discarded.
 -----------------
 
 An ingress reset lowers ``ingress_ready`` within 3 ingress cycles and keeps it
-low until the reset ends and the FIFO has been emptied. The core discards the
+low until the reset ends and the FIFO has been emptied. A beat can still be
+transferred at the third rising edge of ``clk_ingress`` after the request,
+and ``ingress_ready`` is low from the fourth. The core discards the
 beats in the FIFO and cuts the row in progress: an L or M row is dropped and
 flagged, an S row is completed with fill beats and flagged. The core keeps the
 pool, the registers and the counters, and rows are accepted again from the
@@ -344,8 +363,13 @@ queued or in progress is sent with its own mode.
 6.3 Timing of the first access
 ------------------------------
 
-After a reset ends, ``ingress_ready`` rises within 12 ingress cycles at the
-nominal clocks and a beat offered in its first cycle is accepted. The rise
-waits for the flush handshake in both clocks, so at other clock ratios it
-can take up to about 40 ingress cycles. ``egress_valid`` stays low until a
+At the nominal clocks, ``ingress_ready`` rises within 16 ingress cycles of
+the release of the last reset port, for requests of any length and for
+requests that overlap, and a beat offered in its first cycle is accepted.
+Counted from the end of the reset inside the block (the core leaving reset,
+or the ingress side's synchronized release of its own reset), it rises
+within 12 ingress cycles, unless a later request reaches the core only after
+a flush has dropped and raises a flush of its own. The rise waits for the
+flush handshake in both clocks, so at other clock ratios it can take up to
+about 40 ingress cycles. ``egress_valid`` stays low until a
 triplet or status beat is ready.

@@ -61,9 +61,13 @@ block after reading its last word.
 2.3 Aligner
 -----------
 
-The first beat of an S row of line ``n`` retires every row of its two
-streams that is older than ``n``. The partner of each exposure is the row at
-the align pointer if its line is ``n`` and it is not DROPPED. When the S row
+The first beat of an S row of line ``n`` retires the rows of each of its
+two streams that are older than ``n``, oldest first, up to the first row
+that is not older, so a row two frames apart that arrived after a newer row
+is kept. If that row is newer and a later row of the stream has line ``n``,
+the rows ahead of the later row are retired as well. The partner of each
+exposure is then the row at the align pointer if its line is ``n`` and it
+is not DROPPED. When the S row
 has left the aligner (``row_finished``), its partner rows are retired too.
 A decoded slot is freed when its row is retired and the next row of the
 stream is DECODED or DROPPED or has no previous line.

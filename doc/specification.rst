@@ -69,12 +69,25 @@ is contiguous on the stream.
 --------------
 
 The tag splitter keeps, for each stream, the line of its last row, a 2-bit
-frame number and the width that applies to the current frame. A row is
-accepted when its first beat carries ``first``, its line is the last line
-plus 1 or is 0, and exactly ``width / 4`` beats arrive with ``last`` on the
-final one. Line 0 starts a new frame of that stream, increments its frame
-number and takes the width from the WIDTH register. Frame numbers are 0 after
-a core reset, so the first frame after it is frame 1.
+frame number and the width that applies to the current frame. Every row that
+starts and is not ignored sets its stream's last line, whether it is
+accepted or not. A row is accepted when its first beat carries ``first``,
+its line is the last line plus 1 or is 0, and exactly ``width / 4`` beats
+arrive with ``last`` on the final one. A row of line 0 starts a new frame of
+that stream at its first beat, also when it is then dropped (short, long or
+cut): it increments the frame number and takes the width from the WIDTH
+register. Frame numbers are 0 after a core reset, so the first frame after
+it is frame 1.
+
+The L and M rows of a line arrive before its S row, so the S rows keep the
+frame numbers of a camera's three streams in step, also when a row of line
+0 never arrives. The S row of line 0 starts frame ``F + 1`` of the S stream,
+or ``F + 2`` when the camera's L and M streams both stand at ``F + 2`` (the
+S stream lost its previous line 0). An L or M stream that still stands at
+``F`` then takes the new frame number. An S row of another line that is
+below the S stream's last line starts frame ``F + 1`` when the L and M
+streams both stand at ``F + 1`` and have reached its line there. It is
+still counted as out of order.
 
 The following table lists the row errors and their outcome.
 
@@ -92,8 +105,8 @@ a row
 
 A dropped L or M row sets the frame error flag of its camera, and the next
 row of that stream is coded without the previous line. A fill beat carries
-zero pixels. While the splitter inserts fill beats it reads nothing from the
-FIFO.
+zero S pixels and the partners' L and M pixels. While the splitter inserts
+fill beats it reads nothing from the FIFO.
 
 2.3 Compression
 ---------------
@@ -131,8 +144,21 @@ lookup has retired it.
 When the first beat of an S row of camera ``c``, line ``n`` and frame ``f``
 arrives, the aligner looks for the L and M rows of that camera with the same
 line and frame. For each exposure it retires the stream's rows that are older
-than ``(f, n)``, which frees their decoded slots and so lets later rows be
-rebuilt. A lost S row therefore costs its own line only. Then:
+than ``(f, n)``, oldest first, up to the first row that is not older, so a
+row two frames apart that arrived after a newer row is kept. Retiring frees
+the decoded slots and so lets later rows be rebuilt. Accepted rows of a
+stream can go back in line within a frame, when rows out of order set the
+last line, so a row can be stored behind a newer one. If the first row that
+is not older is newer than ``(f, n)`` and a later row of the stream has line
+``n`` and frame ``f``, the rows ahead of that row are retired as well and it
+is the partner. A lost S row therefore costs its own line only. A lost row
+of line 0 costs at most the partners of its own frame, which are flagged
+missing, and from the next frame on every S row takes the partners of its
+own frame (section 2.2). An S row never takes a partner of another frame,
+unless the two frames lie four apart, which the 2-bit frame number cannot
+tell. If one frame loses both its S row of line 0 and the line-0 row of
+one partner, the other partner stays a frame ahead, and that exposure is
+flagged missing, until a core reset. Then:
 
 - if the partner row is stored, being encoded, being rebuilt or rebuilt, the
   aligner takes its pixels, waiting where a pixel has not been rebuilt yet
@@ -291,7 +317,8 @@ L or M, as at the start of a frame.
 The slice count sets the size of the block. The following table gives the
 synthesized standard cells at each count, from the synthesis runs of run 09, against the
 85,000 planned. 8 is the even count nearest the plan, so 10 was not
-synthesized. 6 slices would still carry the peak, with a margin of 18%.
+synthesized. 6 slices would still carry the peak of L and M pixels, with a
+margin of 18%.
 
 =======  ====================  ==============  ===========
 Slices   L/M pixels a cycle    Against 2.55    Cells
@@ -539,6 +566,8 @@ FIFO write pointer, Gray           synchronizer  909 ps maximum delay, no hold c
 FIFO read pointer, Gray            synchronizer  909 ps maximum delay, no hold check
 FIFO storage words                 qualified     909 ps maximum delay, no hold check
 Flush request and acknowledge      synchronizer  909 ps maximum delay, no hold check
+Reset request count, Gray          synchronizer  909 ps maximum delay, no hold check
+Served request count, Gray         synchronizer  909 ps maximum delay, no hold check
 ``rst_core_n``, ``rst_ingress_n``  synchronizer  909 ps maximum delay, no hold check
 =================================  ============  ======================================
 
@@ -555,19 +584,26 @@ pointer is ever cleared while the other side can see it.
 
 1. The ingress side lowers ``ingress_ready`` while its own reset or a
    synchronized flush request from the core is active, and acknowledges the
-   request once ``ingress_ready`` is low.
+   request once ``ingress_ready`` is low. Each ingress reset also steps a
+   4-bit Gray count of reset requests in its first cycle, and
+   ``ingress_ready`` stays low while that count differs from the served
+   count that the core returns.
 2. The core raises the flush request while its own synchronized reset or the
-   synchronized ``rst_ingress_n`` is active. A core reset request also lowers
-   ``egress_valid`` at once.
+   synchronized ``rst_ingress_n`` is active, or while the synchronized
+   request count differs from the served count. A core reset request also
+   lowers ``egress_valid`` at once.
 3. The core enters reset when the acknowledgement arrives, or when
    ``rst_ingress_n`` has been seen low for 8 core cycles, and stays in reset
    for at least 4 cycles and until its reset port is released.
 4. While the flush request is active, the core reads and discards every FIFO
    entry. The pointers themselves are never reset, so they may start from any
    value.
-5. The core drops the flush request once both resets are released, the FIFO
-   is empty and the acknowledgement is present. The ingress side raises
-   ``ingress_ready`` after it sees the request fall.
+5. While the acknowledged flush is up, the served count steps, one Gray step
+   a core cycle, to the request count that the core sees. The core drops the
+   flush request once both resets are released, the FIFO is empty, the
+   acknowledgement is present and the served count has reached the request
+   count. The ingress side raises ``ingress_ready`` after it sees the
+   request fall and the served count equal to its own request count.
 
 A reset request of one cycle of either clock is enough once the block has
 been reset. At power-on the flip-flops of the sequence start at any value,
@@ -576,14 +612,21 @@ then be held low for at least 32 core cycles and ``rst_ingress_n`` for at
 least 32 cycles of ``clk_ingress`` once that clock runs. ``clk_ingress`` may
 start late: while ``rst_ingress_n`` is low the core resets without it, so
 ``rst_core_n`` may rise before ``clk_ingress`` starts, and ``egress_valid``
-is low from the third core cycle of the core reset request on.
+is low from the fourth rising edge of ``clk_core`` after the core reset
+request.
 ``clk_ingress`` must run during a core reset unless ``rst_ingress_n`` is low
 too. Step 3 takes
 ``rst_ingress_n`` low for 8 core cycles as the acknowledgement, which is safe
 while 8 core periods exceed 3 ingress periods (ingress periods up to 2.4 ns
 at the core's 909 ps), since the ingress side lowers ``ingress_ready`` within
-3 of its cycles. The ingress side also remembers its own reset until it sees
-the flush request, so a one-cycle ingress reset still empties the FIFO.
+3 of its cycles. The request count makes a one-cycle ingress reset empty
+the FIFO, and it names each request, so a flush or acknowledge of an
+earlier request is never taken for a later one. A request seen only after a
+flush has dropped raises a flush of its own, during which ``ingress_ready``
+stays low. Requests are at least two ingress cycles apart, and the count
+can run ahead of the served count only between two acknowledged flushes, by
+at most 7 steps, so the 4-bit count never wraps onto a stale served
+value.
 
 Because the pointers and the sequencer are never reset, a simulation that
 starts every flip-flop unknown keeps the FIFO unknown. Silicon starts each
@@ -617,9 +660,13 @@ splitter, 1 on the route east into the aligner's input register, 1 in the
 aligner and 1 into the egress entry, with the handshake in cycle 9.
 
 The ingress rate is the number of pixels accepted over a window of whole
-ingress cycles. With all four cameras streaming at the full rate, no drop and
-``egress_ready`` high, ``ingress_ready`` must stay high, which gives
-2.8 Gpixel/s.
+ingress cycles. At the full rate every camera sends the L, M and S rows of
+each line in one line time, staggered as section 2.1 describes. At the full
+rate, with no drop and ``egress_ready`` high, ``ingress_ready`` must stay
+high, which gives 2.8 Gpixel/s. S rows alone at the link rate, such as the
+S rows of a frame's last lines sent back to back after its last L and M
+rows, need two rebuilt rows each, and may lower ``ingress_ready`` at 6
+slices.
 
 8 Unit interfaces
 =================
@@ -1134,106 +1181,46 @@ what the top needs from them: the clock insertion delays, the port budgets
 and standalone constraints, the resets, the scan chains, the power pins and
 the keep-outs.
 
-11 Release 1.2
-==============
+11 Releases
+===========
 
-11.1 Change
------------
+Each release is built from one commit. The following table gives the
+source and the build of each.
 
-Release 1.2 is release 1.1 with ECO 1, which adds the COUNTER_MODE register
-at address 0x02 and status packets that clear the event counters they report.
-The HDR Deinterleaver Interface gives the register in section 3 and the
-packets in section 4, and sections 5.6 and 5.7 above give the logic. The
-change touches three modules:
+=======  =======  ==============================================================
+Release  Commit   Source and build
+=======  =======  ==============================================================
+1.0      0430d63  RTL of commit 54b7d4e, laid out from scratch
+1.1      91320c8  the same RTL, laid out from scratch with the planned
+                  ``clk_core`` tree of section 9.4
+1.2      db9577b  release 1.1's routed block with ECO 1 (COUNTER_MODE and
+                  clear-on-read packets), the changed cones copied in by an ECO
+                  stage from the patches in ``eco/``
+1.3      d0307b4  release 1.2's routed block with the spare cells of chapter 12
+1.4               the RTL in ``rtl/``, which holds ECO 1 and the repairs of
+                  sections 2.2, 2.5 and 6.3, laid out from scratch, with the
+                  spare cells of chapter 12
+=======  =======  ==============================================================
 
-- ``tag_splitter`` decodes address 0x02 and sends ``event_mode_write`` and
-  ``event_mode_value``.
-- ``status_unit`` holds ``counter_mode``, ``pending_mode`` and
-  ``packet_mode``, applies the joining rule and clears each beat's counters
-  in its load cycle.
-- ``hdr_deinterleaver`` connects the two new events.
+Release 1.4 is laid out anew because its repairs change the lookup of the
+decoded row store, the frame numbers of the tag splitter, the frame flags
+of the status unit and the reset handshake of the FIFO, which no metal
+change could carry. Its floorplan, pins, power grid and clock structure
+are those of chapter 9. The ECO 1 stage (``flow/eco1.mk``,
+``flow/eco1.tcl``, ``flow/eco_cones.py``) and its patches stay in the tree
+for commit d0307b4, where they build releases 1.2 and 1.3. The build of
+release 1.4 does not use them.
 
-With COUNTER_MODE at 0, the block behaves as release 1.1 except that a write
-to address 0x02 is accepted instead of being counted as a configuration
-error. The ports, the memories and the clocks do not change.
-
-11.2 Build
-----------
-
-The RTL stays frozen at commit 54b7d4e. ECO 1 is carried as patches in
-``eco/``, which ``make`` applies to a copy of the RTL under ``build/``, so the
-frozen RTL remains the source of releases 1.0 and 1.1 and the patched copy
-is the source of release 1.2.
-
-Release 1.2 is built as a functional ECO on the routed database of release
-1.1. The floorplan, pins and power grid of chapter 9 stay those of release
-1.1, and the changed logic, with its few new registers, is placed, clocked
-and routed into that database. The figures of chapter 9 are those of
-release 1.1.
-
-11.3 ECO stage
---------------
-
-The ECO stage starts from release 1.1's ECO stage database, whose final
-DEF has the digest ``64942a57f184``. The patched copy is synthesized with
-the frozen synthesis script and settings. A register whose next state
-(its D function where its clock gate's enable is high, its own state
-elsewhere) differs between the routed netlist and the patched netlist is a
-changed register. Random simulation of both netlists finds the
-differences, and every register of ``u_status`` and ``u_splitter`` is
-settled by a proof. These two modules drive the rest of the block through
-registers alone, apart from ``fifo_ready``, whose logic the patch leaves
-as it is. The D and enable cones of the changed registers are copied from
-the patched netlist. A routed net proven to carry the function of a cone
-net is reused rather than copied.
-
-The stage then does the following in one session on the routed database:
-
-1. It connects the copied cells and moves each changed register's D pin,
-   and the enable of each changed clock gate, to the new cone.
-2. It removes every gate left without a load, and writes the names out.
-3. It places each new cell at the mean of its loads. A new flop is a scan
-   flop on the nearest free clock leaf, at the end of that leaf's run of
-   its chain. A gated new flop holds its state through a multiplexer on D.
-4. It repairs design rules, setup to a 15 ps margin and hold to a 10 ps
-   margin, with every start cell and every untouched net held. The clock
-   tree is not balanced again.
-5. It legalizes with every start cell locked, puts back any start cell
-   that the legalizer shifted, and restores the old fillers where they fit.
-6. It routes the nets whose pins changed, adds fill and writes the final
-   DEF, netlist and parasitics.
-
-The following table gives the ECO's cells in run 17.
-
-==============================================  =======
-Item                                            Cells
-==============================================  =======
-Gates copied from the patched netlist           481
-New flops                                       5
-Buffers added by the repair                     119
-Cells added in all                              605
-Gates removed (no load left)                    388
-Fillers whose sites new cells took              2,184
-Start cells moved or resized                    0
-==============================================  =======
-
-The ``cells_added`` goal of the sign-off is 636. It is the 486 cells copied
-from the patched netlist with an allowance of 150 for the buffer trees of
-the read nets (each drives up to 144 counter bits), the repeaters of the
-mode event, which runs about 200 um from the splitter to the status unit,
-and hold buffers.
-
-12 Release 1.3
+12 Spare cells
 ==============
 
 12.1 Purpose
 ------------
 
-Release 1.3 is release 1.2 with spare cells in its base layers, so that a
-later small change can be made in the metal and via layers alone. It has
-no functional change. Its RTL, testbench and function checks are those of
-release 1.2 (the patched copies of ``eco/``), and its layout is release
-1.2's routed database with spare cell groups added in free sites.
+The release carries spare cells in its base layers, so that a later small
+change can be made in the metal and via layers alone. The spare cells add
+no function. They are added to the layout's routed database in free
+sites, and every other cell and net stays as the layout left it.
 
 12.2 Spare group
 ----------------
@@ -1286,22 +1273,22 @@ so that its groups stand over two to four rows. Each strip takes the
 column count that gives the fewest groups with W/(2c) + P/2 within
 20 um less the margin. The usable widths are those of the row segments
 between the macro columns. The following table gives the grid, written by
-``flow/spare_plan.py`` into ``flow/spare_plan.json`` from release 1.1's
-floorplan.
+``flow/spare_plan.py`` into ``flow/spare_plan.json`` from the layout's
+floorplan and routed DEF.
 
 =============  ============  =======  ====  ==========  ==========  ======
 Strip          Width (um)    Columns  Rows  Pitch (um)  Reach (um)  Groups
 =============  ============  =======  ====  ==========  ==========  ======
 West           21.384        1        27    10.50       15.94       27
-Encoder        40.932        3        16    17.72       15.68       50
+Encoder        40.932        3        16    17.72       15.68       51
 Pool middle    6.048         1        13    21.81       13.93       13
 Decoder        42.768        3        17    16.68       15.47       54
-Egress         37.854        2        22    12.89       15.91       47
+Egress         37.854        2        22    12.89       15.91       48
 =============  ============  =======  ====  ==========  ==========  ======
 
-On release 1.2's layout, every one of its 28,314 registers lies within
-19.67 um of a grid point counting its strip's margin. The grid alone puts
-five or six groups within 26 um (30 um less the margin) of the register
+On the layout of run 21, every one of its 28,355 registers lies within
+19.75 um of a grid point counting its strip's margin. The grid alone puts
+four or five groups within 26 um (30 um less the margin) of the register
 centroid of each control unit, so groups are added beside each, on a 6 um
 lattice around the centroid, until eight stand within that distance. The
 following table gives them.
@@ -1309,13 +1296,13 @@ following table gives them.
 ================  =========  ======================  =====  ===========  =====
 Unit              Registers  Centroid (um)           Strip  Grid groups  Added
 ================  =========  ======================  =====  ===========  =====
-``tag_splitter``  569        126.1, 242.8            enc    6            2
-``status_unit``   445        333.3, 187.1            dec    5            3
-``egress_stage``  341        448.9, 191.3            egr    5            3
+``tag_splitter``  569        127.4, 236.8            enc    5            3
+``status_unit``   445        335.1, 149.7            dec    5            3
+``egress_stage``  341        450.4, 109.9            egr    4            4
 ================  =========  ======================  =====  ===========  =====
 
-In all there are 191 groups, 2,865 cells (382 flops) and 370.4 um\
-:sup:`2`, 1.9% of release 1.2's placed cell area of 19,367.5 um\
+In all there are 193 groups, 2,895 cells (386 flops) and 374.3 um\
+:sup:`2`, 1.9% of the placed cell area of run 21's layout, 20,011.4 um\
 :sup:`2`.
 
 12.4 Capacity
@@ -1333,17 +1320,16 @@ buffers in one cluster) still needs new base layers.
 
 With every input low, a group leaks 20.5 nW at TT, the sum of each cell's
 state-dependent leakage in the TT LVT libraries for that input state and
-the mean over the states of its outputs. The 191 groups leak about
-3.9 uW, 0.002% of the block's power on the workload. This is an estimate
+the mean over the states of its outputs. The 193 groups leak about
+4.0 uW, 0.002% of the block's power on the workload. This is an estimate
 from the libraries; the sign-off's power figure includes the spares with
 their tied inputs.
 
 12.6 Spare stage
 ----------------
 
-Release 1.1's flow and ECO 1's stage rebuild release 1.2's database
-unchanged (final DEF digest ``c240ab84ac2b``). The spare stage
-(``flow/spares.mk``) starts from that database:
+The spare stage (``flow/spares.mk``) starts from the layout's routed
+database:
 
 1. It times the start at SS and FF and keeps the groups 0.5 um clear of the
    wires of the paths within 3 ps of the worst.
@@ -1362,7 +1348,7 @@ unchanged (final DEF digest ``c240ab84ac2b``). The spare stage
    with fillers of their neighbours' threshold, and fails on any empty site.
 5. It times SS and FF against the start. A group whose tie route leaves a
    router marker, or whose tie wire runs beside or across a net of a path
-   that lost 0.05 ps or more, is placed again away from it, in up to four
+   that lost 0.05 ps or more, is placed again away from it, in up to ten
    rounds. No timing repair is run.
 6. It fails if any net but a tie net differs from the start, and writes
    the database, the GDS, the views and the inventory.
@@ -1378,8 +1364,8 @@ inventory.
 12.7 Use by a later change
 --------------------------
 
-The first metal-only change on this base is release 1.4. Its frozen table
-starts from release 1.3's final DEF and keeps ``base_layers``, so every
+A metal-only change on this base freezes the release's final DEF and
+keeps ``base_layers`` in its frozen table, so every
 cell, filler and place stays and only metal and via layers differ. A spare
 input is moved from its tie net to the logic by metal. A spare flop joins
 the nearest ungated leaf net from the inventory, or the clock gate of the

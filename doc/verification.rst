@@ -718,12 +718,13 @@ The end-of-frame part of S4 was not reached by the aligner copy, which
 failed earlier in the run, so no copy was seen to fail on that part alone.
 
 
-10 ECO 1: clear-on-read counters
-================================
+10 Clear-on-read counters
+=========================
 
-Release 1.2 is verified on the patched RTL with the patched testbench
-(``eco/rtl.patch`` and ``eco/tb.patch``), which make applies to copies
-under ``build/eco1``. The status scoreboard takes the packet mode with each
+The counter mode (COUNTER_MODE and clear-on-read packets) is verified on
+the RTL and testbench in ``rtl/`` and ``tb/``. Releases 1.2 and 1.3 carried
+the same changes as patches (``eco/rtl.patch`` and ``eco/tb.patch``), which
+commit d0307b4 applies to copies under ``build/eco1``. The status scoreboard takes the packet mode with each
 request and keeps it for both beats. A packet in mode 1 moves the bench's
 counts down by what it reported, so every event must be reported by
 exactly one packet. ``peak_blocks`` after a mode-1 packet must be at least
@@ -735,7 +736,7 @@ this is the only new use of the bench's slack. A unit check,
 and both beat loads cycle by cycle, compares every beat, and reports a
 packet formed in two modes.
 
-The sign-off bench allows twelve runs, so the nine ECO scenarios run in
+The sign-off bench allows twelve runs, so the nine counter-mode scenarios run in
 sequence after ``config_status`` (``+test=config_status
 +then=counter_mode``), each from a power-on reset and with its own
 watchdog and end-of-run checks. Each also runs alone as ``+test=NAME``.
@@ -810,10 +811,10 @@ The following weaknesses remain:
   discards of an ingress reset with traffic held in the core. It accepts
   that any of the last 17 beats taken was discarded (16 in the FIFO and
   one waiting in the splitter), and a cut S row must come out completed
-  with fill beats. The bound of 17 rests on the reading that the beat
-  waiting in the splitter is discarded with the FIFO's beats, which the
-  HDR Deinterleaver Interface, section 6.2, does not state. The same
-  bound is 16 for a reset with no traffic held.
+  with fill beats. The bound of 17 counts the beat waiting in the
+  splitter, which is discarded with the FIFO's beats (HDR Deinterleaver
+  Interface, section 4). The same bound is 16 for a reset with no traffic
+  held.
 - An L or M row cut by an ingress reset with traffic held, and commands
   among the held beats, are not driven. The bench fails such a run rather
   than predicting it.
@@ -828,3 +829,58 @@ The following weaknesses remain:
 - The request that joins a waiting packet right after an ingress reset,
   which the earlier ``mode_resets`` drove, is no longer driven. Line and
   branch coverage stayed at 100%.
+
+11 Reset overlap, rows out of order and lost line-0 rows
+=========================================================
+
+Six runs check the reset handshake when requests meet, the lookup of a row
+stored behind a newer one, the frame numbers after a lost row of line 0 and
+the frame flag of a row dropped ahead of the L row of line 0. They run in
+sequence after ``ingress_reset`` (``+test=ingress_reset +then=recovery``),
+each from a power-on reset, and each also runs alone as ``+test=NAME``. The
+following table lists them.
+
+=========================  ===================================================================
+Run                        Stimulus and checks
+=========================  ===================================================================
+``reset_overlap``          two one-cycle ingress reset requests, the second 3.4 to 6.9 ns
+                           after the first in steps of 0.1 ns, and a core reset of 16 core
+                           cycles with a one-cycle ingress request from 2.4 ns before to
+                           0.8 ns after the core request ends; after each point a WIDTH
+                           write and camera 2's L, M and S rows of line 0 as soon as
+                           ``ingress_ready`` is high. ``ingress_ready`` must not fall again
+                           without a request, the S row must leave with its own pixels and
+                           no flag, and ``ingress_ready`` must rise within 16 ingress cycles
+                           of the last port release
+``row_inversion``          L rows of lines 0, 9, 10, 1 and 2 on camera 1 and the same M rows
+                           on camera 2, then the S rows of lines 0 to 2. The S row of line 2
+                           must take the stored row 2, and the S rows of lines 3 to 9 their
+                           rows once the streams go on
+``lost_line_zero_long``,   five frames of lines 0 to 3 on camera 0 with a new image in every
+``_medium``, ``_short``    frame, and row 0 of one exposure not sent in frame 2. Frames 0, 1,
+                           3 and 4 must be exact with no flag. In frame 2 an exposure may be
+                           flagged missing but never takes a row of another frame
+``frame_error_order``      M row 0 of camera 3 too short and dropped ahead of the L and S
+                           rows of line 0, then lines 1 and 2. ``frame_error`` must be set on
+                           all three S rows, and clear on the next frame
+=========================  ===================================================================
+
+Each run fails on the RTL of release 1.3 (commit d0307b4 with its patches),
+which has the faults that the runs are written for (run 21).
+
+The following weaknesses remain:
+
+- ``reset_overlap`` sweeps the offset between the requests at one phase of
+  the two clocks, and no other clock ratio is driven. The simulation has
+  no metastability, which could add a cycle at each synchronizer.
+- ``row_inversion`` sends no S rows of lines 10 to 12, since two rows of
+  line 10 are then stored and the partner would be ambiguous.
+- The new runs request no status packet, so their counters are not
+  checked, and ``frame_error`` in frame 2 of ``lost_line_zero`` is not
+  checked.
+- A row of line 0 lost in a frame other than frame 2, a pool overflow of
+  an M row ahead of the L row of line 0, and the usual order with the L
+  row of line 0 ahead of the dropped M row are not driven.
+- Losing both the S row of line 0 and one partner's line-0 row in the same
+  frame leaves the other partner a frame ahead until a core reset (HDR
+  Deinterleaver Specification, section 2.5). No run drives it.
