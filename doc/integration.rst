@@ -21,8 +21,10 @@ layout (layout run 15, release run 16) was built from the RTL frozen at
 commit 54b7d4e, with the final DEF ``64942a57f184`` and netlist
 ``44e4e7e832b7`` (first twelve digits of their MD5 digests). Sections 2 to
 10 give release 1.1's figures, section 11 gives what release 1.2
-changes, and section 12 gives the spare cells of release 1.3 (spare run
-19, release run 20), whose final DEF is ``dfc6949cc323``. Every figure below names the run that made it.
+changes, section 12 gives the spare cells of release 1.3 (spare run
+19, release run 20), whose final DEF is ``dfc6949cc323``, and section 13
+gives release 1.4, the release, which is laid out anew (layout run 21,
+release run 22). Every figure below names the run that made it.
 
 2 Views
 =======
@@ -595,3 +597,50 @@ the mean and their late arrivals span 3 to 4 ps, so a femtosecond change
 of the layout can move every ``clk_core`` port figure by that much with
 no change to the port paths' own cells and wires (run 19, section 4.1).
 A top should keep that much margin on the block's port budgets.
+
+13 Release 1.4
+==============
+
+13.1 Change
+-----------
+
+Release 1.4 is the RTL in ``rtl/`` laid out anew. The RTL holds ECO 1 and
+four repairs (HDR Deinterleaver Specification, sections 2.2, 2.5 and 6.3,
+and HDR Deinterleaver Interface, section 2.2). The floorplan, pins, power
+grid and clock structure are those of sections 2 to 10, and the ports and
+their protocol are unchanged. Release 1.4 carries no spare cells, so a
+change to it needs new base layers. A top that integrated release 1.3
+sees the following differences:
+
+- After reset requests that overlap, ``ingress_ready`` stays low until the
+  flush of the last request is over, and rises within 16 ingress cycles of
+  the release of the last reset port (Interface, section 6.3).
+- ``frame_error`` of a frame is cleared when a row of line 0 of the frame
+  two apart starts, so a drop ahead of the L row of line 0 is kept.
+- The layout, its clock tree, its scan chains and so its figures are new.
+
+13.2 Figures
+------------
+
+The views of release 1.4 are in ``views/``, written by ``make views``, and
+``make handoff`` builds them with the standalone constraints. The
+following table gives the figures of release 1.4 against release 1.3's,
+from release run 22 on the layout of run 21, whose final DEF has the digest
+``6299a07e8038`` (netlist ``c4f85c2be6c9``).
+
+==================================================  ==================  ==================
+Figure                                              Release 1.3         Release 1.4
+==================================================  ==================  ==================
+Sign-off setup at SS, hold at FF                    +21.7, +8.9 ps      +16.8, +4.7 ps
+Sign-off ``clock_latency_ns``, ``clock_skew_ns``    0.403, 0.0305       0.419, 0.0407
+``clk_core`` reference arrival SS, TT, FF           .                   419.2, 330.0,
+                                                                        278.5 ps
+``clk_ingress`` reference arrival SS, TT, FF        .                   110.5, 82.5, 67.3 ps
+Power on the workload, TT (estimate)                177.24 mW           179.46 mW
+IR drop, worst rail (estimate)                      1.40%               1.47%
+Spare cell groups                                   191                 none
+==================================================  ==================  ==================
+
+Chains 0 to 14 hold 1,814 to 1,828 flops and chain 15 holds 1,074, so the
+longest chain takes 1,828 shift cycles (18.3 us at 100 MHz) to load
+(``build/flow/cts/scan_chains.txt``, run 21).

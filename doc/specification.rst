@@ -1198,8 +1198,8 @@ Release  Commit   Source and build
                   stage from the patches in ``eco/``
 1.3      d0307b4  release 1.2's routed block with the spare cells of chapter 12
 1.4               the RTL in ``rtl/``, which holds ECO 1 and the repairs of
-                  sections 2.2, 2.5 and 6.3, laid out from scratch, with the
-                  spare cells of chapter 12
+                  sections 2.2, 2.5 and 6.3, laid out from scratch, with no
+                  spare cells
 =======  =======  ==============================================================
 
 Release 1.4 is laid out anew because its repairs change the lookup of the
@@ -1209,7 +1209,10 @@ change could carry. Its floorplan, pins, power grid and clock structure
 are those of chapter 9. The ECO 1 stage (``flow/eco1.mk``,
 ``flow/eco1.tcl``, ``flow/eco_cones.py``) and its patches stay in the tree
 for commit d0307b4, where they build releases 1.2 and 1.3. The build of
-release 1.4 does not use them.
+release 1.4 does not use them. The spare stage of chapter 12 did not
+settle on the new layout (run 21), so release 1.4 carries no spare cells,
+and ``make spares-final`` runs the stage on its layout outside the
+release.
 
 12 Spare cells
 ==============
@@ -1217,10 +1220,14 @@ release 1.4 does not use them.
 12.1 Purpose
 ------------
 
-The release carries spare cells in its base layers, so that a later small
-change can be made in the metal and via layers alone. The spare cells add
-no function. They are added to the layout's routed database in free
-sites, and every other cell and net stays as the layout left it.
+Spare cells in the base layers let a later small change be made in the
+metal and via layers alone. The spare cells add no function. They are
+added to the layout's routed database in free sites, and every other cell
+and net stays as the layout left it. Release 1.3 carries them. On the
+layout of release 1.4 the stage did not settle within its rounds and the
+pool middle strip has no free sites near some of its registers (run 21),
+so release 1.4 carries none. The figures below are those of the plan
+written from release 1.4's layout.
 
 12.2 Spare group
 ----------------

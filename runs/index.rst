@@ -36,6 +36,8 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 18 release 1.2         patch    sign-off     20.8    0       8.9    .         0    19,015  ``18_release``
 19 spares on 1.2       patch    spares, GDS  15.0    0       9.0    .         0    19,738  ``19_spares``
 20 release 1.3         patch    sign-off     21.7    0       8.9    .         0    19,386  ``20_release``
+21 repaired RTL        dfea222  ECO, GDS     9.2     0       6.0    0         0    20,011  ``21_layout``
+22 release 1.4         dfea222  sign-off     16.8    0       4.7    .         0    19,659  ``22_release``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -62,5 +64,7 @@ clean build. Run 17 is ECO 1 on release 1.1's routed block, with the RTL
 frozen at 54b7d4e and the change in ``eco/rtl.patch`` (RTL column
 "patch"), and run 18 the release run of 1.2 (commit db9577b) from one
 clean build. Run 19 is the spare stage on release 1.2's routed block, and
-run 20 the release run of 1.3 (commit d0307b4) from one clean build. The layout rows' areas
+run 20 the release run of 1.3 (commit d0307b4) from one clean build. Run
+21 is the layout of the repaired RTL in ``rtl/`` with the flow of commit
+644b2ea, and run 22 the sign-off of release 1.4 on that layout. The layout rows' areas
 include the tap cells, and the sign-off rows' areas do not.
