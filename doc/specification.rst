@@ -62,7 +62,9 @@ of line ``n + 12`` and the M row of line ``n + 4`` arrive around the S row of
 line ``n``, so at the start of a frame the first 8 line times carry L rows
 only and the next 4 carry L and M rows. The block needs no configuration of
 the stagger. It only requires that the L and M rows of a line arrive before
-its S row. Rows of different cameras may interleave in any order, but a row
+its S row, and that the L and M rows of line 0 of a frame arrive after the
+S row of line 0 of the previous frame, so the stagger is shorter than a
+frame. Rows of different cameras may interleave in any order, but a row
 is contiguous on the stream.
 
 2.2 Row checks
@@ -79,12 +81,17 @@ cut): it increments the frame number and takes the width from the WIDTH
 register. Frame numbers are 0 after a core reset, so the first frame after
 it is frame 1.
 
-The L and M rows of a line arrive before its S row, so the S rows keep the
-frame numbers of a camera's three streams in step, also when a row of line
-0 never arrives. The S row of line 0 starts frame ``F + 1`` of the S stream,
-or ``F + 2`` when the camera's L and M streams both stand at ``F + 2`` (the
-S stream lost its previous line 0). An L or M stream that still stands at
-``F`` then takes the new frame number. An S row of another line that is
+The L and M rows of a line arrive before its S row, so a camera's three
+streams keep their frame numbers in step, also when rows of line 0 never
+arrive. The S row of line 0 starts frame ``F + 1`` of the S stream, or
+``F + 2`` when the camera's L or M stream stands at ``F + 2`` (the S stream
+lost its previous line 0), and both the L and the M stream then take the
+new frame number. An L or M row of another line that is not above its
+stream's last line, while the camera's S stream stands at the same frame
+number and has reached that line, starts the next frame of its stream
+and takes the width from the WIDTH register, because its line 0 was lost.
+The row is still out of order and dropped, and its frame error goes to the
+new frame. Only a row of line 0 clears a frame flag. An S row of another line that is
 below the S stream's last line starts frame ``F + 1`` when the L and M
 streams both stand at ``F + 1`` and have reached its line there. It is
 still counted as out of order.
@@ -154,11 +161,10 @@ is not older is newer than ``(f, n)`` and a later row of the stream has line
 is the partner. A lost S row therefore costs its own line only. A lost row
 of line 0 costs at most the partners of its own frame, which are flagged
 missing, and from the next frame on every S row takes the partners of its
-own frame (section 2.2). An S row never takes a partner of another frame,
+own frame (section 2.2), also when one frame loses the line-0 rows of
+more than one stream. An S row never takes a partner of another frame,
 unless the two frames lie four apart, which the 2-bit frame number cannot
-tell. If one frame loses both its S row of line 0 and the line-0 row of
-one partner, the other partner stays a frame ahead, and that exposure is
-flagged missing, until a core reset. Then:
+tell. Then:
 
 - if the partner row is stored, being encoded, being rebuilt or rebuilt, the
   aligner takes its pixels, waiting where a pixel has not been rebuilt yet

@@ -141,19 +141,32 @@ module tag_splitter (
     wire [10:0] stream_last  = stream_next - 11'd1;
 
     wire partners_one_ahead = (long_frame == stream_frame + 2'd1) && (medium_frame == stream_frame + 2'd1);
-    wire partners_two_ahead = (long_frame == stream_frame + 2'd2) && (medium_frame == stream_frame + 2'd2);
+    wire partner_two_ahead  = (long_frame == stream_frame + 2'd2) || (medium_frame == stream_frame + 2'd2);
+
+    // S stream of the camera of the waiting beat
+    wire [3:0]  short_index  = {2'b10, beat_camera};
+    wire [1:0]  short_frame_number = frame_number[short_index];
+    wire [10:0] short_stream_last  = next_line[short_index] - 11'd1;
 
     // The L and M rows of a line come before its S row, so an S stream
-    // that lost its own line 0 follows its partners. A line-0 row joins
-    // them when both stand two frames ahead, and a row that goes back in
-    // line joins them when both are one frame ahead and have reached its
-    // line there.
+    // that lost its own line 0 follows its partners. A line-0 row starts
+    // the frame of a partner that stands two frames ahead, and a row that
+    // goes back in line joins them when both are one frame ahead and have
+    // reached its line there.
     wire short_kind     = (beat_kind == KIND_SHORT);
-    wire short_skip     = short_kind && line_zero && partners_two_ahead;
+    wire short_skip     = short_kind && line_zero && partner_two_ahead;
     wire short_catch_up = short_kind && !line_zero && (beat_line < stream_last) && partners_one_ahead
                           && (beat_line <= long_last) && (beat_line <= medium_last);
 
-    wire [1:0] frame_step  = short_skip ? 2'd2 : (line_zero || short_catch_up) ? 2'd1 : 2'd0;
+    // An L or M row that goes back in line to a line that the S stream of
+    // its frame has already passed belongs to the next frame: its stream
+    // lost line 0 and starts that frame with this row.
+    wire lm_frame_start = !short_kind && !line_zero && stream_synced && synced[short_index]
+                          && (beat_line <= stream_last) && (short_frame_number == stream_frame)
+                          && (beat_line <= short_stream_last);
+
+    wire [1:0] frame_step  = short_skip ? 2'd2
+                           : (line_zero || short_catch_up || lm_frame_start) ? 2'd1 : 2'd0;
     wire [1:0] start_frame = stream_frame + frame_step;
 
     wire [8:0] row_count_next = row_count + 9'd1;
@@ -334,23 +347,22 @@ module tag_splitter (
             synced <= 12'd0;
         end else if (start_valid) begin
             next_line[stream_index] <= beat_line + 11'd1;
-            if (line_zero || short_catch_up) begin
+            if (line_zero || short_catch_up || lm_frame_start) begin
                 frame_number[stream_index] <= start_frame;
             end
-            if (line_zero) begin
+            if (line_zero || lm_frame_start) begin
                 width_beats[stream_index] <= width_register;
-                synced[stream_index]      <= 1'b1;
+            end
+            if (line_zero) begin
+                synced[stream_index] <= 1'b1;
             end
 
-            // An L or M stream that lost its own line 0 is still in the
-            // frame that the S stream leaves, and is moved along with it.
+            // An S row of line 0 brings the camera's L and M streams into
+            // the frame that it starts: a partner that stands elsewhere
+            // lost its own line 0 of that frame.
             if (short_kind && line_zero) begin
-                if (long_frame == stream_frame) begin
-                    frame_number[long_index] <= start_frame;
-                end
-                if (medium_frame == stream_frame) begin
-                    frame_number[medium_index] <= start_frame;
-                end
+                frame_number[long_index]   <= start_frame;
+                frame_number[medium_index] <= start_frame;
             end
         end
     end

@@ -108,7 +108,8 @@ module hdr_deinterleaver_tb;
                 "control_read", "saturation_mode1", "peak_restart", "mode_reserved", "mode_resets"};
     else if (group == "recovery")
       chain = '{"reset_overlap", "row_inversion", "lost_line_zero_long", "lost_line_zero_medium",
-                "lost_line_zero_short", "frame_error_order"};
+                "lost_line_zero_short", "frame_error_order", "double_line_zero",
+                "stagger_line_zero"};
     else
       fail($sformatf("unknown chain %s", group));
   endfunction
@@ -669,23 +670,23 @@ module hdr_deinterleaver_tb;
     return (line + 1) % 2048;
   endfunction
 
-  // Frame of an S row of line 0. An L or M stream still in the frame that
-  // the S stream leaves has lost its own line 0 and moves along with it.
+  // Frame of an S row of line 0. A partner two frames ahead means that the
+  // S stream lost its previous line 0. Both partners take the new frame,
+  // since one that stands elsewhere lost its own line 0.
   function automatic bit [1:0] start_short_frame(int camera);
     bit [1:0] short_frame;
-    bit [1:0] long_frame;
-    bit [1:0] medium_frame;
     bit [1:0] next_frame;
+    int long_stream;
+    int medium_stream;
     short_frame = stream_frame[stream_of(KIND_SHORT, camera)];
-    long_frame = stream_frame[stream_of(KIND_LONG, camera)];
-    medium_frame = stream_frame[stream_of(KIND_MEDIUM, camera)];
+    long_stream = stream_of(KIND_LONG, camera);
+    medium_stream = stream_of(KIND_MEDIUM, camera);
     next_frame = short_frame + 2'd1;
-    if (long_frame == short_frame + 2'd2 && medium_frame == short_frame + 2'd2)
+    if (stream_frame[long_stream] == short_frame + 2'd2 ||
+        stream_frame[medium_stream] == short_frame + 2'd2)
       next_frame = short_frame + 2'd2;
-    if (long_frame == short_frame)
-      stream_frame[stream_of(KIND_LONG, camera)] = next_frame;
-    if (medium_frame == short_frame)
-      stream_frame[stream_of(KIND_MEDIUM, camera)] = next_frame;
+    stream_frame[long_stream] = next_frame;
+    stream_frame[medium_stream] = next_frame;
     return next_frame;
   endfunction
 
@@ -702,6 +703,18 @@ module hdr_deinterleaver_tb;
            stream_frame[long_stream] == short_frame + 2'd1 &&
            stream_frame[medium_stream] == short_frame + 2'd1 &&
            line <= stream_line[long_stream] && line <= stream_line[medium_stream];
+  endfunction
+
+  // An L or M row that goes back to a line that the S stream of its frame
+  // has already passed belongs to the next frame, whose line 0 was lost
+  function automatic bit long_medium_restarts(int kind, int camera, int line);
+    int stream;
+    int short_stream;
+    stream = stream_of(kind, camera);
+    short_stream = stream_of(KIND_SHORT, camera);
+    return line <= stream_line[stream] && stream_open[short_stream] &&
+           stream_frame[short_stream] == stream_frame[stream] &&
+           line <= stream_line[short_stream];
   endfunction
 
   // A row whose first beat carries last is dropped before the raw store
@@ -766,7 +779,10 @@ module hdr_deinterleaver_tb;
   // MISSING expects the exposure flagged missing. An exposure marked
   // either may come out flagged with zero pixels or unflagged with the
   // pixels of its seed, and a frame_error of -1 may come out either way.
-  localparam int MISSING = -1;
+  // A seed of FROM_MODEL leaves the exposure to the reference. The
+  // reference must agree with every outcome that the plan states.
+  localparam int MISSING    = -1;
+  localparam int FROM_MODEL = -2;
 
   typedef struct {
     int camera;
@@ -798,23 +814,46 @@ module hdr_deinterleaver_tb;
     plan_labels.push_back(label);
   endfunction
 
+  function automatic bit plan_allows(int seed, bit either, bit missing, int found_seed);
+    if (seed == FROM_MODEL)
+      return 1'b1;
+    if (missing)
+      return either || seed == MISSING;
+    return seed == found_seed;
+  endfunction
+
   function automatic expected_row_t planned(expected_row_t row);
     planned_row_t step;
+    string label;
     if (plan.size() == 0) begin
       fail($sformatf("S row camera %0d line %0d is not in the plan", row.camera, row.line));
       return row;
     end
     step = plan.pop_front();
-    row_label[row.id] = plan_labels.pop_front();
+    label = plan_labels.pop_front();
+    row_label[row.id] = label;
     if (step.camera != row.camera || step.line != row.line)
       fail($sformatf("S row camera %0d line %0d taken where the plan has camera %0d line %0d",
                      row.camera, row.line, step.camera, step.line));
-    row.long_missing = step.long_seed == MISSING;
-    row.long_seed = step.long_seed;
-    row.long_either = step.long_either;
-    row.medium_missing = step.medium_seed == MISSING;
-    row.medium_seed = step.medium_seed;
-    row.medium_either = step.medium_either;
+
+    // Reference against the plan
+    if (!plan_allows(step.long_seed, step.long_either, row.long_missing, row.long_seed) ||
+        !plan_allows(step.medium_seed, step.medium_either, row.medium_missing, row.medium_seed) ||
+        (step.frame_error >= 0 && row.frame_error != step.frame_error))
+      fail($sformatf("%s: the reference gives S row camera %0d line %0d L seed %0d, M seed %0d, frame_error %0d",
+                     label, row.camera, row.line, row.long_missing ? MISSING : row.long_seed,
+                     row.medium_missing ? MISSING : row.medium_seed, row.frame_error));
+
+    if (step.long_seed != FROM_MODEL) begin
+      row.long_missing = step.long_seed == MISSING;
+      row.long_seed = step.long_seed;
+      row.long_either = step.long_either;
+    end
+    if (step.medium_seed != FROM_MODEL) begin
+      row.medium_missing = step.medium_seed == MISSING;
+      row.medium_seed = step.medium_seed;
+      row.medium_either = step.medium_either;
+    end
     row.frame_error = step.frame_error == 1;
     row.flag_either = step.frame_error < 0;
     return row;
@@ -1079,6 +1118,13 @@ module hdr_deinterleaver_tb;
           bump(ORDER_ERRORS);
           if (kind == KIND_SHORT && short_catches_up(camera, line))
             stream_frame[stream] = stream_frame[stream] + 2'd1;
+
+          // This start clears no frame flag, and the drop below flags the
+          // new frame.
+          if (kind != KIND_SHORT && long_medium_restarts(kind, camera, line)) begin
+            stream_frame[stream] = stream_frame[stream] + 2'd1;
+            stream_width[stream] = width_register;
+          end
           stream_line[stream] = line;
           if (kind != KIND_SHORT) begin
             set_frame_flag(camera, stream_frame[stream], 1'b1);
@@ -1683,6 +1729,14 @@ module hdr_deinterleaver_tb;
     core_reset_release();
   endtask
 
+  // A core reset while the sender is idle, so that the next case of a run
+  // starts from frame 0 whatever the case before left behind
+  task automatic reset_between_cases();
+    core_reset_pulse(20);
+    expect_ready_rise("the core reset between two cases");
+    tx_core_reset_shadow();
+  endtask
+
   task automatic ingress_reset_assert();
     rst_ingress_n = 1'b0;
     ingress_fall_deadline = ingress_edges + INGRESS_FALL_LIMIT + 1;
@@ -1927,6 +1981,8 @@ module hdr_deinterleaver_tb;
       "lost_line_zero_medium",
       "lost_line_zero_short": run_lost_line_zero();
       "frame_error_order": run_frame_error_order();
+      "double_line_zero":  run_double_line_zero();
+      "stagger_line_zero": run_stagger_line_zero();
       default:             fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
@@ -3325,6 +3381,34 @@ module hdr_deinterleaver_tb;
                              f, n, name));
       end
     wait_rows_out(20000, $sformatf("frames around the lost %s row", name));
+
+    // The same loss in staggered frames of 18 lines. The flags of frame 1
+    // are left open here, because stagger_line_zero checks them.
+    reset_between_cases();
+    set_fault(lost_kind, 0, 2, 0, FAULT_LOST);
+    push_width(28);
+    for (int f = 0; f < 4; f++)
+      for (int n = 0; n < 18; n++) begin
+        int image_seed;
+        image_seed = 860 + f;
+        if (f == 0)
+          plan_row(0, n, image_seed, image_seed, 0,
+                   $sformatf("staggered frame 0 line %0d takes its own L and M rows", n));
+        else if (f == 1)
+          plan_row(0, n, image_seed, image_seed, -1,
+                   $sformatf("staggered frame 1 line %0d, ahead of the lost %s row, takes its own L and M rows",
+                             n, name));
+        else if (f == 2 && !(n == 0 && lost_kind == KIND_SHORT))
+          plan_row(0, n, image_seed, image_seed, -1,
+                   $sformatf("staggered frame 2 line %0d, the frame of the lost %s row, takes rows of frame 2 or flags them missing",
+                             n, name), 1'b1, 1'b1);
+        else if (f == 3)
+          plan_row(0, n, image_seed, image_seed, 0,
+                   $sformatf("staggered frame 3 line %0d, after the lost %s row 0 of frame 2, takes its own L and M rows",
+                             n, name));
+      end
+    push_stagger(4'b0001, 18, 4, 0, 4 * 18 + 12, 860, 0);
+    wait_rows_out(20000, $sformatf("staggered frames around the lost %s row", name));
   endtask
 
   // ------------------------------------------------------------------
@@ -3352,6 +3436,116 @@ module hdr_deinterleaver_tb;
       plan_row(3, n, 601, 601, 0, "no frame_error in the frame after, which has no drop");
     end
     wait_rows_out(10000, "frames with and without a dropped M row 0");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Line-0 rows of two streams lost
+  // ------------------------------------------------------------------
+  // Camera 3 sends five frames of lines 0 to 3, each line as its L, M and
+  // S rows. Frame 2 loses its S row 0 and the M row 0, in the next case
+  // the S row 0 and the L row 0, and in the last case all its S rows and
+  // the M row 0 of frame 3. A core reset comes between the cases. The rows
+  // are planned here, so that the outcome is stated apart from the
+  // splitter reference.
+  task automatic run_double_line_zero();
+    // Every case reports even when one before it fails
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 100000;
+    plan_rows = 1'b1;
+    lose_two_line_zero(KIND_MEDIUM, 820);
+    reset_between_cases();
+    lose_two_line_zero(KIND_LONG, 830);
+    reset_between_cases();
+    lose_short_frame(870);
+  endtask
+
+  task automatic lose_two_line_zero(int lost_kind, int seed_base);
+    string name;
+    name = lost_kind == KIND_LONG ? "L" : "M";
+    push_width(20);
+    for (int f = 0; f < 5; f++)
+      for (int n = 0; n < 4; n++) begin
+        int image_seed;
+        bit gone;
+        image_seed = seed_base + f;
+        gone = f == 2 && n == 0;
+        for (int e = 0; e < 3; e++)
+          if (!(gone && (e == lost_kind || e == KIND_SHORT)))
+            void'(push_good_row(e, 3, n, image_seed));
+        if (f != 2)
+          plan_row(3, n, image_seed, image_seed, 0,
+                   $sformatf("S and %s row 0 of frame 2 lost: frame %0d line %0d takes its own L and M rows, unflagged",
+                             name, f, n));
+        else if (!gone)
+          plan_row(3, n, image_seed, image_seed, -1,
+                   $sformatf("S and %s row 0 of frame 2 lost: frame 2 line %0d takes rows of frame 2 or flags them missing",
+                             name, n), 1'b1, 1'b1);
+      end
+    wait_rows_out(20000, $sformatf("frames around the lost S and %s rows 0", name));
+  endtask
+
+  // Frame 2 has no S rows and frame 3 loses its M row 0, so the S row 0 of
+  // frame 3 finds the L stream two frames ahead and the M stream one ahead.
+  task automatic lose_short_frame(int seed_base);
+    push_width(20);
+    for (int f = 0; f < 5; f++)
+      for (int n = 0; n < 4; n++) begin
+        int image_seed;
+        image_seed = seed_base + f;
+        void'(push_good_row(KIND_LONG, 3, n, image_seed));
+        if (!(f == 3 && n == 0))
+          void'(push_good_row(KIND_MEDIUM, 3, n, image_seed));
+        if (f != 2)
+          void'(push_good_row(KIND_SHORT, 3, n, image_seed));
+        if (f == 3)
+          plan_row(3, n, image_seed, image_seed, -1,
+                   $sformatf("S rows of frame 2 and M row 0 of frame 3 lost: frame 3 line %0d takes rows of frame 3 or flags them missing",
+                             n), 1'b1, 1'b1);
+        else if (f != 2)
+          plan_row(3, n, image_seed, image_seed, 0,
+                   $sformatf("S rows of frame 2 and M row 0 of frame 3 lost: frame %0d line %0d takes its own L and M rows, unflagged",
+                             f, n));
+      end
+    wait_rows_out(20000, "frames around the lost S frame and M row 0");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Line 0 of one partner lost in staggered frames
+  // ------------------------------------------------------------------
+  // Camera 1 sends three frames of 18 lines in the stagger, and frame 2
+  // loses the L row 0, then after a core reset the M row 0. The next row
+  // of that stream goes back behind the S stream of frame 1, so it starts
+  // frame 2 and is dropped there. Every S row of frame 2 is flagged and
+  // none of frame 1. The partners are left to the splitter reference.
+  task automatic run_stagger_line_zero();
+    // Both cases report even when the first fails
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 100000;
+    plan_rows = 1'b1;
+    lose_staggered_line_zero(KIND_LONG, 840);
+    reset_between_cases();
+    lose_staggered_line_zero(KIND_MEDIUM, 850);
+  endtask
+
+  task automatic lose_staggered_line_zero(int lost_kind, int seed_base);
+    string name;
+    name = lost_kind == KIND_LONG ? "L" : "M";
+    fault_table.delete();
+    set_fault(lost_kind, 1, 2, 0, FAULT_LOST);
+    push_width(28);
+    for (int f = 0; f < 3; f++)
+      for (int n = 0; n < 18; n++) begin
+        string outcome;
+        if (f == 2)
+          outcome = "has frame_error";
+        else
+          outcome = "has no frame_error";
+        plan_row(1, n, FROM_MODEL, FROM_MODEL, f == 2,
+                 $sformatf("%s row 0 of frame 2 lost: S row of frame %0d line %0d %s", name, f, n,
+                           outcome));
+      end
+    push_stagger(4'b0010, 18, 3, 0, 3 * 18 + 12, seed_base, 0);
+    wait_rows_out(20000, $sformatf("staggered frames around the lost %s row 0", name));
   endtask
 
   // ------------------------------------------------------------------
