@@ -123,9 +123,22 @@ dict for {strip ys} [lsort -stride 2 -integer -index 0 $strip_y] {
     set count [llength $ys]
     set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
     set band_count [expr {max(1, round(double($count) / $clock_tap_registers), int(ceil($height / $clock_tap_height)))}]
-    set bounds {}
-    for {set band 1} {$band < $band_count} {incr band} {
-        lappend bounds [lindex $ys [expr {$band * $count / $band_count}]]
+
+    # Bands of equal counts can still be taller than clock_tap_height
+    # where the registers thin out, so a band is added until none is
+    for {set tries 0} {$tries < 8} {incr tries} {
+        set bounds {}
+        set tallest 0.0
+        set low [lindex $ys 0]
+        for {set band 1} {$band <= $band_count} {incr band} {
+            set index [expr {$band < $band_count ? $band * $count / $band_count : $count - 1}]
+            set high [lindex $ys $index]
+            if {$band < $band_count} { lappend bounds $high }
+            set tallest [expr {max($tallest, ($high - $low) / double($dbu))}]
+            set low $high
+        }
+        if {$tallest <= $clock_tap_height} break
+        incr band_count
     }
     dict set bands $strip $bounds
     puts [format "clock_tree: strip %d, %d registers, %d taps" $strip $count $band_count]

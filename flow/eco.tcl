@@ -245,7 +245,7 @@ read_sdc $sdc_func
 
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin {*}$hold_options
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$hold_options
 # Hold buffers can load a weak driver past its slew limit. The last
 # repair keeps a margin on slew and cuts long nets as well.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length

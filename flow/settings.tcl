@@ -205,7 +205,12 @@ set cts_root_buffer   BUFx24_ASAP7_75t_L
 set cts_buffers       {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
                        BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_max_skew      30.0
-set cts_max_slew      45.0
+# An aim of 45 ps at SS built taps up to six levels deep on the repaired
+# RTL, and every tap then waited for the latest; 52 ps took the mean
+# insertion from 430.6 to 406.6 ps and the clock group's power from 20.1
+# to 19.1 mW on the same placement, with the largest register slew
+# unchanged at 61 ps on the estimate (run 23).
+set cts_max_slew      52.0
 
 # Balance at SS on the placement estimate: each gate with a tree moves up
 # its tap's tree, at a size of clock_gate_sizes and with one of
@@ -243,8 +248,14 @@ set hold_margin       5.0
 # The ECO repairs setup to a wider margin, which its hold repair keeps:
 # the release target is +20 ps of setup at sign-off, and with a margin of
 # 5 the egress_ready paths read +7.2 ps here and +15.2 ps in sign-off
-# (run 15).
-set eco_setup_margin  15.0
+# (run 15). At 15, the egress_ready paths read +15.2 ps here and +19.3 ps
+# in sign-off, through up to four hold cells kept for hold at FF (run 23).
+set eco_setup_margin  20.0
+# The ECO also pads hold to a wider margin, for the release target of
+# +8 ps of hold at FF in sign-off: with a margin of 5, sign-off read
+# +4.7 ps where this flow read +6.0 (runs 21 and 22). Only 82 ends lay
+# under 12 ps at FF, most of them scan inputs.
+set eco_hold_margin   11.0
 
 # Sign-off's extraction read a 190 um net of the pool's write data at
 # 332 ps of slew where this flow read 182, against a limit of 320. Nets
