@@ -116,8 +116,10 @@ Address  Name          Bits    Reset      Function
 =======  ============  ======  =========  ===================================================
 
 A WIDTH write of another value is counted as a configuration error and
-ignored. Each stream takes WIDTH at its next line 0, so a change in the
-middle of a frame takes effect at each exposure's next frame.
+ignored. Each stream takes WIDTH when it starts a frame, at its next line
+0 or at a row that starts a frame whose line 0 was lost (HDR Deinterleaver
+Specification, section 2.2), so a change in the middle of a frame takes
+effect at each exposure's next frame.
 
 A COUNTER_MODE write sets clear_on_read to data bit 0 and is counted in
 ``config_writes``. A write with any data bit above bit 0 set is counted as a
@@ -262,8 +264,8 @@ Decoder write and decoder read, one decoded macro    the write goes first
 Descriptor write and read, one cycle                 the write goes first, the read waits a cycle
 Status packet and triplet row at egress              a packet waits for the row in progress to end, a row waits for
                                                      a packet in progress to end
-Register write and a row in progress                 a WIDTH write applies from each stream's next line 0, never
-                                                     inside a row or frame
+Register write and a row in progress                 a WIDTH write applies from each stream's next frame start,
+                                                     never inside a row or frame
 Two commands (request or write), one cycle           cannot occur, since the commands of a configuration packet
                                                      take effect one a cycle in stream order
 Two status requests queued before a packet loads     one packet answers both, with the mode of the later

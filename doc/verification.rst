@@ -833,9 +833,9 @@ The following weaknesses remain:
 11 Reset overlap, rows out of order and lost line-0 rows
 =========================================================
 
-Six runs check the reset handshake when requests meet, the lookup of a row
-stored behind a newer one, the frame numbers after a lost row of line 0 and
-the frame flag of a row dropped ahead of the L row of line 0. They run in
+Eight runs check the reset handshake when requests meet, the lookup of a
+row stored behind a newer one, the frame numbers after lost rows of line 0
+and the frame flags of dropped rows. They run in
 sequence after ``ingress_reset`` (``+test=ingress_reset +then=recovery``),
 each from a power-on reset, and each also runs alone as ``+test=NAME``. The
 following table lists them.
@@ -859,14 +859,30 @@ Run                        Stimulus and checks
 ``lost_line_zero_long``,   five frames of lines 0 to 3 on camera 0 with a new image in every
 ``_medium``, ``_short``    frame, and row 0 of one exposure not sent in frame 2. Frames 0, 1,
                            3 and 4 must be exact with no flag. In frame 2 an exposure may be
-                           flagged missing but never takes a row of another frame
+                           flagged missing but never takes a row of another frame. After a
+                           core reset, four frames of 18 lines with the stagger of the
+                           specification and the same row 0 lost in frame 2: frame 3 must
+                           take its own partners with no flag
 ``frame_error_order``      M row 0 of camera 3 too short and dropped ahead of the L and S
                            rows of line 0, then lines 1 and 2. ``frame_error`` must be set on
                            all three S rows, and clear on the next frame
+``double_line_zero``       camera 3, WIDTH 20, five frames of lines 0 to 3 sent L, M, S by
+                           line. Three cases, each after a core reset: the M and S rows of
+                           line 0 of frame 2 not sent, the L and S rows instead, and no S
+                           row in frame 2 with M row 0 of frame 3 not sent. Frames 0, 1, 3
+                           and 4 must leave with their own partners and no flag, and frame 2
+                           with its own partners or flagged missing
+``stagger_line_zero``      camera 1, WIDTH 28, three frames of 18 lines with the stagger, the
+                           L row of line 0 of frame 2 not sent, then after a core reset the
+                           M row instead. No S row of frame 1 may carry ``frame_error``, and
+                           every S row of frame 2 must
 =========================  ===================================================================
 
-Each run fails on the RTL of release 1.3 (commit d0307b4 with its patches),
-which has the faults that the runs are written for (run 21).
+The first six runs fail on the RTL of release 1.3 (commit d0307b4 with its
+patches), which has the faults that they are written for (run 21).
+``double_line_zero`` and ``stagger_line_zero`` fail on the tag splitter of
+release 1.4 (144 and 498 errors) and pass on the current one, and the
+staggered parts of the ``lost_line_zero`` runs pass on both (run 23).
 
 The following weaknesses remain:
 
@@ -881,6 +897,11 @@ The following weaknesses remain:
 - A row of line 0 lost in a frame other than frame 2, a pool overflow of
   an M row ahead of the L row of line 0, and the usual order with the L
   row of line 0 ahead of the dropped M row are not driven.
-- Losing both the S row of line 0 and one partner's line-0 row in the same
-  frame leaves the other partner a frame ahead until a core reset (HDR
-  Deinterleaver Specification, section 2.5). No run drives it.
+- An L or M row that arrives after its own S row, against the order that
+  the specification requires, starts the next frame of its stream, so the
+  rest of that stream's frame comes out missing. No run sends one.
+- Frames of 12 lines or fewer with the full stagger break the limit of the
+  specification (section 2.1). A lost L row of line 0 is then not seen at
+  line 1 and stays an order drop of the previous frame. No run drives it.
+- No run changes WIDTH between frames while an L or M row of line 0 is
+  lost, so the width taken at a frame start without line 0 is not checked.
