@@ -23,7 +23,7 @@ CELL_GDS     = $(addprefix $(KIT_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7
 export DESIGN KIT_DIR FLOW_BUILD SDC_FUNC
 export FLOW_DIR := $(abspath flow)
 
-.PHONY: eco-stage
+.PHONY: signoff-layout handoff-layout eco-stage
 .PHONY: all kit synth floorplan place cts route final check-slvt check-slvt-selftest \
         check-floorplan check-floorplan-selftest check-floorplan-wires-selftest check-route check-route-selftest \
         check-clock-slew check-clock-slew-selftest \
@@ -334,11 +334,18 @@ check-handoff-sdc-selftest: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(CHECKS)/handoff_sd
 	  || { echo "check-handoff-sdc-selftest: the check did not fail on the changed FF arrival by port hold alone"; exit 1; }
 	@echo "check-handoff-sdc-selftest: the check failed on all three bad copies, as it must"
 
-# make handoff lists the release's views, and make spares-handoff those
-# of the spare database.
+# make handoff lists the views of the spare database, the release, and
+# make handoff-layout those of the layout before the spare stage.
+ifeq ($(ECO),)
+handoff: spares-handoff
+handoff-layout: final views check-handoff-sdc
+	@ls -l $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).spef \
+	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(HANDOFF_SDCS) $(SDC_FILES)
+else
 handoff: final views check-handoff-sdc
 	@ls -l $(FINAL_GDS) $(FINAL_DEF) $(FLOW_BUILD)/final/$(DESIGN).v $(FLOW_BUILD)/final/$(DESIGN).spef \
 	  $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(HANDOFF_SDCS) $(SDC_FILES)
+endif
 
 # ----------------------------------------------------------------------
 # Pictures
@@ -486,34 +493,44 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += check-slvt check-floorplan check-route check-clock-slew check-scan check-x check-equiv \
                   check-handoff-sdc
 
-# The release is the layout: make signoff builds it and signs it off,
-# and make spares-signoff signs off the spare stage on top of it.
+# The release is the layout with spare cell groups in its free sites:
+# make signoff builds both and signs off the spare database, and make
+# signoff-layout signs off the layout alone.
+ifeq ($(ECO),)
+signoff-layout: final views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
+
+signoff: spares-signoff
+else
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS)
+endif
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-# CI checks the release. The layout runs on cores 0 to 7, while the
-# function checks run beside it, and the checks and selftests that read
-# the layout's database beside its GDS. The checks of the routed database
+# CI checks the release. The layout runs to the spare stage on cores 0
+# to 7, while the function checks, and the checks and selftests that read
+# the layout's database, run beside it. The checks of the spare database
 # then run four at a time. Each step runs even when one before it failed,
 # and the last line counts them.
 CI_SIDE  := check-x check-x-selftest check-slvt-selftest check-floorplan-selftest \
             check-clock-slew-selftest check-route-selftest check-scan-selftest check-equiv-selftest \
             check-handoff-sdc check-handoff-sdc-selftest signoff-early
-CI_STEPS := check-route check-floorplan check-floorplan-wires-selftest check-slvt check-clock-slew \
-            check-scan check-equiv
+CI_STEPS := spares-check-route spares-check-spares spares-check-spares-selftest spares-check-floorplan \
+            spares-check-floorplan-wires-selftest spares-check-slvt spares-check-clock-slew spares-check-scan \
+            spares-check-equiv
 CI_LOGS  := $(abspath $(BUILD))/ci
 
 .PHONY: ci-side
 
-ci-front: signoff-function ci-side final
-	@echo "ci: function checks and the layout passed" >> $(CI_LOGS)/results
+ci-front: signoff-function ci-side spares-final
+	@echo "ci: function checks and the layout to the spare stage passed" >> $(CI_LOGS)/results
 
 # The side checks wait for the layout's database, which this call builds
-# once, and run on the cores that the layout leaves.
+# once, and run on the cores that the spare stage leaves.
 ci-side: $(call stage_db,eco)
 	@mkdir -p $(CI_LOGS)
 	@failed=0; for step in $(CI_SIDE); do \
@@ -555,7 +572,7 @@ clean:
 # ----------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------
-# The spare stage adds spare cell groups to the layout's base layers.
+# The release is the layout with spare cell groups in its base layers.
 # Every spares-TARGET makes TARGET in build/spares, on top of the
 # layout's routed database, with the same RTL and synthesis netlist.
 SPARES_DIR  := $(BUILD)/spares

@@ -1203,22 +1203,22 @@ Release  Commit   Source and build
                   clear-on-read packets), the changed cones copied in by an ECO
                   stage from the patches in ``eco/``
 1.3      d0307b4  release 1.2's routed block with the spare cells of chapter 12
-1.4               the RTL in ``rtl/``, which holds ECO 1 and the repairs of
+1.4      dfea222  the RTL in ``rtl/``, which holds ECO 1 and the repairs of
                   sections 2.2, 2.5 and 6.3, laid out from scratch, with no
                   spare cells
+1.5               the RTL of release 1.4 with the frame rules of section 2.2
+                  repaired, laid out from scratch with the spare cells of
+                  chapter 12
 =======  =======  ==============================================================
 
-Release 1.4 is laid out anew because its repairs change the lookup of the
-decoded row store, the frame numbers of the tag splitter, the frame flags
-of the status unit and the reset handshake of the FIFO, which no metal
-change could carry. Its floorplan, pins, power grid and clock structure
-are those of chapter 9. The ECO 1 stage (``flow/eco1.mk``,
+Releases 1.4 and 1.5 are laid out anew because their repairs change the
+lookup of the decoded row store, the frame numbers of the tag splitter,
+the frame flags of the status unit and the reset handshake of the FIFO,
+which no metal change could carry. Their floorplan, pins, power grid and
+clock structure are those of chapter 9. The ECO 1 stage (``flow/eco1.mk``,
 ``flow/eco1.tcl``, ``flow/eco_cones.py``) and its patches stay in the tree
-for commit d0307b4, where they build releases 1.2 and 1.3. The build of
-release 1.4 does not use them. The spare stage of chapter 12 did not
-settle on the new layout (run 21), so release 1.4 carries no spare cells,
-and ``make spares-final`` runs the stage on its layout outside the
-release.
+for commit d0307b4, where they build releases 1.2 and 1.3. The builds of
+releases 1.4 and 1.5 do not use them.
 
 12 Spare cells
 ==============
@@ -1229,11 +1229,9 @@ release.
 Spare cells in the base layers let a later small change be made in the
 metal and via layers alone. The spare cells add no function. They are
 added to the layout's routed database in free sites, and every other cell
-and net stays as the layout left it. Release 1.3 carries them. On the
-layout of release 1.4 the stage did not settle within its rounds and the
-pool middle strip has no free sites near some of its registers (run 21),
-so release 1.4 carries none. The figures below are those of the plan
-written from release 1.4's layout.
+and net stays as the layout left it. Releases 1.3 and 1.5 carry them, and
+release 1.4 carries none. The figures below are those of the plan written
+from release 1.5's layout.
 
 12.2 Spare group
 ----------------
@@ -1282,7 +1280,7 @@ P, the farthest point lies W/(2c) + P/2 from a grid point. A group's
 centre lands up to a few microns from its grid point, because its cells
 take the free sites near it, so the grid keeps a margin of 4 um, and 6 um
 in the pool middle strip, whose 6.048 um rows are narrower than a group,
-so that its groups stand over two to four rows. Each strip takes the
+so that its groups stand over two rows or more. Each strip takes the
 column count that gives the fewest groups with W/(2c) + P/2 within
 20 um less the margin. The usable widths are those of the row segments
 between the macro columns. The following table gives the grid, written by
@@ -1295,27 +1293,29 @@ Strip          Width (um)    Columns  Rows  Pitch (um)  Reach (um)  Groups
 West           21.384        1        27    10.50       15.94       27
 Encoder        40.932        3        16    17.72       15.68       51
 Pool middle    6.048         1        13    21.81       13.93       13
-Decoder        42.768        3        17    16.68       15.47       54
-Egress         37.854        2        22    12.89       15.91       48
+Decoder        42.768        3        17    16.68       15.47       58
+Egress         37.854        2        22    12.89       15.91       47
 =============  ============  =======  ====  ==========  ==========  ======
 
-On the layout of run 21, every one of its 28,355 registers lies within
-19.75 um of a grid point counting its strip's margin. The grid alone puts
-four or five groups within 26 um (30 um less the margin) of the register
+On the layout of run 23, every one of its 28,355 registers lies within
+19.77 um of a grid point counting its strip's margin. The grid alone puts
+one to five groups within 26 um (30 um less the margin) of the register
 centroid of each control unit, so groups are added beside each, on a 6 um
-lattice around the centroid, until eight stand within that distance. The
+lattice around the centroid, until eight stand within that distance. A
+unit whose registers lie in two strips, so that the centroid falls over a
+macro column, takes its groups in the nearest strip. The
 following table gives them.
 
 ================  =========  ======================  =====  ===========  =====
 Unit              Registers  Centroid (um)           Strip  Grid groups  Added
 ================  =========  ======================  =====  ===========  =====
-``tag_splitter``  569        127.4, 236.8            enc    5            3
-``status_unit``   445        335.1, 149.7            dec    5            3
-``egress_stage``  341        450.4, 109.9            egr    4            4
+``tag_splitter``  569        124.2, 69.8             enc    5            3
+``status_unit``   445        352.0, 30.6             dec    1            7
+``egress_stage``  341        449.1, 50.6             egr    5            3
 ================  =========  ======================  =====  ===========  =====
 
-In all there are 193 groups, 2,895 cells (386 flops) and 374.3 um\
-:sup:`2`, 1.9% of the placed cell area of run 21's layout, 20,011.4 um\
+In all there are 196 groups, 2,940 cells (392 flops) and 380.1 um\
+:sup:`2`, 1.9% of the placed cell area of run 23's layout, 19,623.9 um\
 :sup:`2`.
 
 12.4 Capacity
@@ -1333,7 +1333,7 @@ buffers in one cluster) still needs new base layers.
 
 With every input low, a group leaks 20.5 nW at TT, the sum of each cell's
 state-dependent leakage in the TT LVT libraries for that input state and
-the mean over the states of its outputs. The 193 groups leak about
+the mean over the states of its outputs. The 196 groups leak about
 4.0 uW, 0.002% of the block's power on the workload. This is an estimate
 from the libraries; the sign-off's power figure includes the spares with
 their tied inputs.
@@ -1350,19 +1350,31 @@ database:
    its grid point, with every start cell fixed. No spare cell may touch a
    wire of another net, on M1 or with the M2 shapes of the flops and XOR
    gates, and no group stands in a halo, a removed row or within 1 um and
-   one row of a trunk or tap buffer.
+   one row of a trunk or tap buffer. Each register is served by its
+   nearest grid point, and that group's centre must lie within 20 um of
+   every register it serves that no group placed before it reaches. The
+   registers that a group cannot reach pass to the nearest group still to
+   be placed. In the pool middle strip, whose free sites come in short
+   runs, a group may stand over up to 14 rows.
 3. It adds each group's tie net. Where one M2 track is free over the whole
    group, the tie net is a straight M2 wire with a via onto each pin. The
    other tie nets are routed in a copy of the database in which every other
    net is special wiring, which the router holds, and their routes are
    drawn into the database. These use M3 for their crossings, since no
-   route on M1 and M2 alone was found around the held wiring.
+   route on M1 and M2 alone was found around the held wiring. Such a group
+   is placed only where every tie pin has an M2 track over its M1 shape
+   with no other shape within 31 nm (the M2 end-to-end spacing) of the
+   via's pad, because the router stops on a pin that it cannot enter.
 4. It puts the old fillers back, fills the gaps left at the groups' edges
    with fillers of their neighbours' threshold, and fails on any empty site.
 5. It times SS and FF against the start. A group whose tie route leaves a
-   router marker, or whose tie wire runs beside or across a net of a path
-   that lost 0.05 ps or more, is placed again away from it, in up to ten
-   rounds. No timing repair is run.
+   router marker or has a pin that the router cannot enter, or whose tie
+   wire runs beside or across a net of a path that lost 0.05 ps or more,
+   is placed again at least 2 um clear of its old cells, with its span
+   0.5 um clear of the wires of those nets, in up to ten rounds. Every
+   other group keeps its place. A tie wire counts as beside a net within
+   0.1 um, or within 0.3 or 0.6 um where no nearer one explains the loss,
+   and the stage fails if none does. No timing repair is run.
 6. It fails if any net but a tie net differs from the start, and writes
    the database, the GDS, the views and the inventory.
 

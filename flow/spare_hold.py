@@ -10,8 +10,10 @@ script that draws them into the spare stage's database.
 beside: lists the groups whose tie wires run beside or across a net of a
 path that lost slack, as boxes that the next round keeps clear.
 boxes: writes a box around the wires of each named net.
-access: writes a box around each spare cell whose pin the router could
-not reach."""
+access: writes a box around each group with a pin that the router could
+not reach.
+markers: writes a box around each group whose tie net has a router
+marker, and around each marker that names no tie net."""
 
 import argparse
 import json
@@ -228,35 +230,65 @@ def layer_shapes(text, tech_lef, names, layers=('M1', 'M2', 'M3', 'M4')):
     return shapes
 
 
+def group_boxes(path, margin=2000):
+    """A box around each group of a places file, the given margin beyond
+    its cells, by group name."""
+    boxes = {}
+    for group in json.load(open(path))['groups']:
+        xs = [cell[2] for cell in group['cells']]
+        ys = [cell[3] for cell in group['cells']]
+        boxes[group['group']] = (min(xs) - margin, min(ys) - margin, max(xs) + 1350 + margin, max(ys) + 270 + margin)
+    return boxes
+
+
+def cell_groups(path):
+    return dict((cell[0], group['group']) for group in json.load(open(path))['groups'] for cell in group['cells'])
+
+
 def beside(args):
     """Groups whose tie wires run within 0.1 um of a wire of a net on a
     path that lost slack on the same layer, or cross it on the layer
-    above or below; each is written as a box to keep the next round's
-    groups out of."""
+    above or below, or failing that within 0.3 or 0.6 um. Each group is written as a box to keep the next
+    round's cells out of, and the wires of those nets near it as boxes
+    that its tie wire may not cross."""
     lost = set(line.strip() for line in open(args.lost) if line.strip())
     tie = re.compile(r'^spare_.*_tie$')
     text = open(args.input).read()
     tie_shapes = layer_shapes(text, args.tech_lef, lambda name: tie.match(name))
     lost_shapes = layer_shapes(text, args.tech_lef, lambda name: name in lost)
+
+    # A loss that no tie wire within 0.1 um explains is looked for
+    # further out, since the extraction couples wires a few tracks apart
     coupled = {}
-    for layer, (x1, y1, x2, y2), name in tie_shapes:
-        for other_layer, (u1, v1, u2, v2), other in lost_shapes:
-            step = abs(int(layer[1]) - int(other_layer[1]))
-            reach = 100 if step == 0 else 0 if step == 1 else None
-            if reach is not None and u1 < x2 + reach and x1 - reach < u2 and v1 < y2 + reach and y1 - reach < v2:
-                coupled.setdefault(name, set()).add(other)
-    places = json.load(open(args.places))
-    boxes = 0
+    for side in (100, 300, 600):
+        for layer, (x1, y1, x2, y2), name in tie_shapes:
+            for other_layer, (u1, v1, u2, v2), other in lost_shapes:
+                step = abs(int(layer[1]) - int(other_layer[1]))
+                reach = side if step == 0 else side - 100 if step == 1 else None
+                if reach is not None and u1 < x2 + reach and x1 - reach < u2 and v1 < y2 + reach and y1 - reach < v2:
+                    coupled.setdefault(name, set()).add(other)
+        if coupled or not lost:
+            break
+    if lost and not coupled:
+        sys.exit('spare_hold: %d nets on paths that lost slack, and no tie wire within 0.6 um of them' % len(lost))
+    groups = group_boxes(args.places)
+    count = 0
+    wires = []
     with open(args.output, 'w') as out:
-        for group in places['groups']:
-            if group['group'] + '_tie' not in coupled:
+        for name, box in groups.items():
+            if name + '_tie' not in coupled:
                 continue
-            xs = [cell[2] for cell in group['cells']]
-            ys = [cell[3] for cell in group['cells']]
-            out.write('%d %d %d %d\n' % (min(xs) - 500, min(ys) - 500, max(xs) + 1850, max(ys) + 770))
-            boxes += 1
-            print('spare_hold: %s runs beside %s' % (group['group'], ' '.join(sorted(coupled[group['group'] + '_tie']))))
-    print('spare_hold: %d nets on paths that lost slack, %d groups beside them' % (len(lost), boxes))
+            out.write('%d %d %d %d\n' % box)
+            count += 1
+            print('spare_hold: %s runs beside %s' % (name, ' '.join(sorted(coupled[name + '_tie']))))
+            near = (box[0] - 3000, box[1] - 3000, box[2] + 3000, box[3] + 3000)
+            for layer, (x1, y1, x2, y2), other in lost_shapes:
+                if other in coupled[name + '_tie'] and x1 < near[2] and near[0] < x2 and y1 < near[3] and near[1] < y2:
+                    wires.append((x1 - 500, y1 - 500, x2 + 500, y2 + 500))
+    with open(args.wires, 'w') as out:
+        out.write(''.join('%d %d %d %d\n' % box for box in sorted(set(wires))))
+    print('spare_hold: %d nets on paths that lost slack, %d groups beside them, %d of their wires kept clear' % (
+        len(lost), count, len(set(wires))))
 
 
 def boxes(args):
@@ -272,30 +304,66 @@ def boxes(args):
     print('spare_hold: %d boxes around the wires of %d critical nets' % (count, len(names)))
 
 
+def shut_in(log):
+    """Cells whose pins the router found no way into, or walled in, as
+    its log names them."""
+    text = open(log).read()
+    names = set(re.findall(r'No access point for (\S+)/\S+', text))
+    for line in re.findall(r'DRT-9911\].*?: (.*)$', text, re.M):
+        names.update(pin.split('/')[0] for pin in re.split(r'[\s,]+', line) if '/' in pin)
+    return names
+
+
 def access(args):
-    """Boxes around the cells whose pins the router found no way into, as
-    its log names them, for the next round to keep clear."""
-    names = set(re.findall(r'No access point for (\S+)/\S+', open(args.input).read()))
-    places = json.load(open(args.places))
-    count = 0
+    """Boxes around the groups of the cells with a pin that the router
+    found no way into, for the next round to move clear of."""
+    names = shut_in(args.input)
+    groups = group_boxes(args.places)
+    owners = cell_groups(args.places)
+    moved = sorted(set(owners[name] for name in names if name in owners))
     with open(args.output, 'w') as out:
-        for group in places['groups']:
-            for name, master, x, y, orient in group['cells']:
-                if name in names:
-                    out.write('%d %d %d %d\n' % (x - 500, y - 100, x + 1850, y + 370))
-                    count += 1
-    print('spare_hold: %d cells with a pin out of the router\'s reach' % count)
+        for name in moved:
+            out.write('%d %d %d %d\n' % groups[name])
+    print('spare_hold: %d cells with a pin out of the router\'s reach, in %d groups: %s' % (
+        len(names), len(moved), ' '.join(moved)))
+
+
+def markers(args):
+    """Boxes around the groups whose tie nets the router's markers name,
+    or whose pins its log calls walled in, and 2 um around each marker
+    that names no tie net."""
+    groups = group_boxes(args.places)
+    owners = cell_groups(args.places)
+    moved = set(owners[name] for name in shut_in(args.log) if name in owners)
+    loose = []
+    text = open(args.input).read()
+    for sources, x1, y1, x2, y2 in re.findall(
+            r'srcs:(.*?)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)', text):
+        named = [net[:-len('_tie')] for net in re.findall(r'net:(spare_\S+_tie)', sources)]
+        moved.update(name for name in named if name in groups)
+        if not named:
+            loose.append((round(float(x1) * 1000) - 2000, round(float(y1) * 1000) - 2000,
+                          round(float(x2) * 1000) + 2000, round(float(y2) * 1000) + 2000))
+    with open(args.output, 'w') as out:
+        for name in sorted(moved):
+            out.write('%d %d %d %d\n' % groups[name])
+        for box in loose:
+            out.write('%d %d %d %d\n' % box)
+    print('spare_hold: %d router markers, %d groups to move: %s' % (
+        len(re.findall(r'^violation type', text, re.M)), len(moved), ' '.join(sorted(moved))))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('action', choices=['hold', 'take', 'beside', 'boxes', 'access'])
+    parser.add_argument('action', choices=['hold', 'take', 'beside', 'boxes', 'access', 'markers'])
     parser.add_argument('input')
     parser.add_argument('output')
     parser.add_argument('--keep', help='file of the nets that the router may route, one a line')
     parser.add_argument('--lost', help='file of the nets on paths that lost slack')
     parser.add_argument('--places', help='groups of flow/spare_place.py')
     parser.add_argument('--tech-lef')
+    parser.add_argument('--wires', help='boxes around the wires that lost slack, for beside')
+    parser.add_argument('--log', help='log of the router, for markers')
     args = parser.parse_args()
     if args.action == 'hold':
         hold(args)
@@ -305,6 +373,8 @@ def main():
         beside(args)
     elif args.action == 'access':
         access(args)
+    elif args.action == 'markers':
+        markers(args)
     else:
         boxes(args)
 

@@ -197,19 +197,23 @@ def main():
             sys.exit('spare_plan: no registers of ' + prefix)
         cx = sum(p[0] for p in own) / len(own)
         cy = sum(p[1] for p in own) / len(own)
-        strip = next(s for s in strips if s['x_low'] <= cx <= s['x_high'])
+        # A unit spread over two strips can have its centroid over a macro
+        # column, so the nearest strip takes its groups
+        strip = min(strips, key=lambda s: max(s['x_low'] - cx, 0.0, cx - s['x_high']))
         reach = UNIT_RADIUS - PLACE_MARGIN
         near = [g for g in groups if abs(g['x'] - cx) + abs(g['y'] - cy) <= reach]
         added = 0
-        # Candidates on a lattice of 6 um around the centroid, nearest
-        # first, apart from the groups already there
+        # Candidates on a lattice of 6 um around the centroid within reach,
+        # nearest first, apart from the groups already there
         candidates = []
-        for i in range(-3, 4):
-            for j in range(-3, 4):
+        for i in range(-5, 6):
+            for j in range(-5, 6):
                 x = cx + 6.0 * i
                 y = cy + 6.0 * j
-                if strip['x_low'] + 1.0 <= x <= strip['x_high'] - 1.0 and y_low + 1.0 <= y <= y_high - 1.0:
-                    candidates.append((abs(x - cx) + abs(y - cy), x, y))
+                distance = abs(x - cx) + abs(y - cy)
+                if (strip['x_low'] + 1.0 <= x <= strip['x_high'] - 1.0 and y_low + 1.0 <= y <= y_high - 1.0
+                        and distance <= reach):
+                    candidates.append((distance, x, y))
         candidates.sort()
         for _, x, y in candidates:
             if len(near) >= UNIT_GROUPS:

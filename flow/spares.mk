@@ -22,20 +22,22 @@ SPARE_LIBERTY_TT = $(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,AO_LVT_TT_nldm_2
 $(eval $(call stamp,spares,flow/spares.tcl flow/spare_place.py flow/spare_hold.py \
   $(SPARE_PLAN) $(SDC_FILES) $(FLOW_COMMON),))
 
-# The start is timed first, and no group stands within 1 um of the wires
-# of the paths within 3 ps of the worst. Groups are placed in the sites
-# that the fillers leave. A tie net gets a
-# straight M2 wire where one track is free over its group; the others are
-# routed in a copy where every other net is held as special wiring, and
-# their routes are drawn into the database before it is filled and timed.
-# The database is then timed at SS and FF against the start. A group
-# whose tie route breaks a rule, or whose tie wire runs beside or across
-# a net of a path that lost slack, is placed again away from it, in up to
-# ten rounds. The stage fails if any net but a tie net differs from the
-# start.
+# The start is timed first, and no group stands within 0.5 um of the
+# wires of the paths within 3 ps of the worst. Groups are placed in the
+# sites that the fillers leave. A tie net gets a straight M2 wire where
+# one track is free over its group; the others are routed in a copy
+# where every other net is held as special wiring, and their routes are
+# drawn into the database before it is filled and timed. The database is
+# then timed at SS and FF against the start. A group whose tie route
+# breaks a rule or has a pin out of the router's reach, or whose tie wire
+# runs beside or across a net of a path that lost slack, is placed again
+# clear of its old cells and of those wires, in up to ten rounds, and
+# every other group keeps its places. The stage fails if any net but a
+# tie net differs from the start.
 $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	@mkdir -p $(SPARE_DIR)
-	@rm -f $(SPARE_DIR)/avoid.txt $(SPARE_DIR)/moved.txt; touch $(SPARE_DIR)/moved.txt
+	@rm -f $(SPARE_DIR)/avoid.txt $(SPARE_DIR)/avoid_wires.txt $(SPARE_DIR)/moved.txt $(SPARE_DIR)/places.json
+	@touch $(SPARE_DIR)/moved.txt $(SPARE_DIR)/avoid_wires.txt
 	SPARE_PHASE=start SPARE_START=$(SPARE_START) $(PNR_CMD) flow/spares.tcl > $(SPARE_DIR)/start.log 2>&1 \
 	  || { tail -20 $(SPARE_DIR)/start.log; exit 1; }
 	@grep '^spares:' $(SPARE_DIR)/start.log
@@ -44,7 +46,8 @@ $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	@for round in 1 2 3 4 5 6 7 8 9 10; do \
 	  echo "spares: round $$round"; \
 	  $(PIN_CPUS) python3 flow/spare_place.py --def $(SPARE_START_DEF) --lef $(SPARE_LEFS) \
-	    --plan $(SPARE_PLAN) --avoid $(SPARE_DIR)/avoid.txt --out $(SPARE_DIR)/places.json \
+	    --plan $(SPARE_PLAN) --avoid $(SPARE_DIR)/avoid.txt --avoid-wires $(SPARE_DIR)/avoid_wires.txt \
+	    --previous $(SPARE_DIR)/places.json --out $(SPARE_DIR)/places.json \
 	    > $(SPARE_DIR)/places.log 2>&1 || { tail -20 $(SPARE_DIR)/places.log; exit 1; }; \
 	  grep '^spare_place:' $(SPARE_DIR)/places.log; \
 	  SPARE_PHASE=place SPARE_START=$(SPARE_START) SPARE_PLACES=$(SPARE_DIR)/places.txt \
@@ -62,9 +65,9 @@ $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	    continue; \
 	  fi; \
 	  if [ "$$(grep -c '^violation type' $(SPARE_DIR)/tie_route_drc.rpt)" -gt 0 ]; then \
-	    sed -n 's/^.*bbox = (\([0-9.]*\), \([0-9.]*\)) - (\([0-9.]*\), \([0-9.]*\)).*$$/\1 \2 \3 \4/p' \
-	      $(SPARE_DIR)/tie_route_drc.rpt | awk '{ printf "%d %d %d %d\n", $$1 * 1000 - 2000, $$2 * 1000 - 2000, $$3 * 1000 + 2000, $$4 * 1000 + 2000 }' \
-	      >> $(SPARE_DIR)/avoid.txt; \
+	    $(PIN_CPUS) python3 flow/spare_hold.py markers $(SPARE_DIR)/tie_route_drc.rpt $(SPARE_DIR)/moved.txt \
+	      --places $(SPARE_DIR)/places.json --log $(SPARE_DIR)/route.log || exit 1; \
+	    cat $(SPARE_DIR)/moved.txt >> $(SPARE_DIR)/avoid.txt; echo 1 > $(SPARE_DIR)/moved.txt; \
 	    continue; \
 	  fi; \
 	  $(PIN_CPUS) python3 flow/spare_hold.py take $(SPARE_DIR)/tie_routed.def $(SPARE_DIR)/tie_routes.tcl \
@@ -73,9 +76,10 @@ $(call stage_db,eco): $(STAMPS)/spares.md5 $(SPARE_START) $(SPARE_START_DEF)
 	    || { tail -20 $(SPARE_DIR)/finish.log; exit 1; }; \
 	  grep '^spares:' $(SPARE_DIR)/finish.log; \
 	  $(PIN_CPUS) python3 flow/spare_hold.py beside $(SPARE_DIR)/timed.def $(SPARE_DIR)/moved.txt \
-	    --lost $(SPARE_DIR)/lost_nets.txt --places $(SPARE_DIR)/places.json --tech-lef $(SPARE_TECH_LEF) || exit 1; \
+	    --lost $(SPARE_DIR)/lost_nets.txt --places $(SPARE_DIR)/places.json --tech-lef $(SPARE_TECH_LEF) \
+	    --wires $(SPARE_DIR)/lost_wires.txt || exit 1; \
 	  [ -s $(SPARE_DIR)/moved.txt ] || break; \
-	  cat $(SPARE_DIR)/moved.txt >> $(SPARE_DIR)/avoid.txt; \
+	  cat $(SPARE_DIR)/moved.txt >> $(SPARE_DIR)/avoid.txt; cat $(SPARE_DIR)/lost_wires.txt >> $(SPARE_DIR)/avoid_wires.txt; \
 	done; \
 	[ "$$(grep -c '^violation type' $(SPARE_DIR)/tie_route_drc.rpt)" -eq 0 ] && [ ! -s $(SPARE_DIR)/moved.txt ] \
 	  || { echo "spares: router markers or groups that cost slack left after ten rounds"; exit 1; }

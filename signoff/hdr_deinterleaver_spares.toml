@@ -176,8 +176,8 @@ except = ["spare_*"]
 # a tie cell (specification, section 12.3).
 [[goal]]
 figure = "cells_added"
-min    = 2895
-max    = 2895
+min    = 2940
+max    = 2940
 
 [[goal]]
 figure = "cells_moved"
