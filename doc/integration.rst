@@ -644,3 +644,59 @@ Spare cell groups                                   191                 none
 Chains 0 to 14 hold 1,814 to 1,828 flops and chain 15 holds 1,074, so the
 longest chain takes 1,828 shift cycles (18.3 us at 100 MHz) to load
 (``build/flow/cts/scan_chains.txt``, run 21).
+
+14 Release 1.5
+==============
+
+14.1 Change
+-----------
+
+Release 1.5 is the RTL of release 1.4 with the frame rules of the tag
+splitter repaired (HDR Deinterleaver Specification, section 2.2), laid out
+anew with the floorplan, pins and power grid of sections 2 to 10 and the
+spare cells of the specification's chapter 12. The ports and their
+protocol are unchanged. A top that integrated release 1.4 sees the
+following differences:
+
+- After a lost row of line 0, a camera's L, M and S rows are counted in
+  their own frame, also when one frame loses the row 0 of more than one
+  stream, so every S row of the next frame takes its own partners, and a
+  drop sets ``frame_error`` of the frame that it belongs to.
+- The L and M rows of line 0 of a frame must arrive after the S row of
+  line 0 of the previous frame (specification, section 2.1).
+- The layout, its clock tree, its scan chains and so its figures are new,
+  and 196 spare cell groups stand in its free sites.
+
+14.2 Figures
+------------
+
+The views of release 1.5 are in ``views/spares/``, written by ``make
+spares-views``, and ``make handoff`` builds them with the standalone
+constraints. The following table gives the figures of release
+1.5 against release 1.4's, from release run 24 on the spare database of
+run 23, whose final DEF has the digest ``5643fe300a99`` (netlist
+``1f44044c2148``).
+
+==================================================  ==================  ==================
+Figure                                              Release 1.4         Release 1.5
+==================================================  ==================  ==================
+Sign-off setup at SS, hold at FF                    +16.8, +4.7 ps      +27.0, +10.2 ps
+Sign-off ``clock_latency_ns``, ``clock_skew_ns``    0.419, 0.0407       0.393, 0.0290
+``clk_core`` reference arrival SS, TT, FF           419.2, 330.0,       392.7, 309.2,
+                                                    278.5 ps            261.1 ps
+``clk_ingress`` reference arrival SS, TT, FF        110.5, 82.5, 67.3   192.6, 152.1, 128.7 ps
+Power on the workload, TT (estimate)                179.46 mW           178.09 mW
+IR drop, worst rail (estimate)                      1.47%               1.50%
+Spare cell groups                                   none                196
+==================================================  ==================  ==================
+
+Chains 0 to 14 hold 1,810 to 1,827 flops and chain 15 holds 1,074, so the
+longest chain takes 1,827 shift cycles (18.3 us at 100 MHz) to load
+(``build/flow/cts/scan_chains.txt``, run 23). The spare flops are outside
+the chains.
+
+The ``clk_ingress`` tree arrives 82 ps later at SS than in release 1.4,
+and its cause was not traced. The sign-off's port skew at the ingress
+registers is 1.9 ps, and the standalone constraints give both reference
+arrivals, so a top that times the ingress port from them needs no other
+change.

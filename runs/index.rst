@@ -38,6 +38,8 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 20 release 1.3         patch    sign-off     21.7    0       8.9    .         0    19,386  ``20_release``
 21 repaired RTL        dfea222  ECO, GDS     9.2     0       6.0    0         0    20,011  ``21_layout``
 22 release 1.4         dfea222  sign-off     16.8    0       4.7    .         0    19,659  ``22_release``
+23 frames, spares      ff677de  spares, GDS  24.0    0       10.5   .         0    20,004  ``23_layout``
+24 release 1.5         ff677de  sign-off     27.0    0       10.2   .         0    19,652  ``24_release``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -66,5 +68,9 @@ frozen at 54b7d4e and the change in ``eco/rtl.patch`` (RTL column
 clean build. Run 19 is the spare stage on release 1.2's routed block, and
 run 20 the release run of 1.3 (commit d0307b4) from one clean build. Run
 21 is the layout of the repaired RTL in ``rtl/`` with the flow of commit
-644b2ea, and run 22 the sign-off of release 1.4 on that layout. The layout rows' areas
+644b2ea, and run 22 the sign-off of release 1.4 on that layout. Run 23 is
+the layout of the repaired frame rules with the flow of commit 3255225
+(setup +25.4 ps and hold +11.4 ps before the spare stage) and the spare
+stage of commit 639393c, and run 24 the sign-off of release 1.5 on its
+spare database. The layout rows' areas
 include the tap cells, and the sign-off rows' areas do not.

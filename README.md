@@ -6,10 +6,10 @@ medium and short rows of up to four 1920-wide RAW12 sensors, compresses
 every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, eight codec
-slices (four encoders and four decoders) and 91,566 synthesized standard
-cells (run 22).
+slices (four encoders and four decoders), 91,741 synthesized standard
+cells and 196 spare cell groups (runs 23 and 24).
 
-![clk_core tree of release 1.4 (run 21) over the floorplan: trunk in black, each tap's tree in its own colour](runs/images/run_21_clock_tree.png)
+![clk_core tree of release 1.5 (run 23) over the floorplan: trunk in black, each tap's tree in its own colour](runs/images/run_23_clock_tree.png)
 
 ## Releases
 
@@ -24,82 +24,92 @@ sign-off record and documents.
 | 1.2 | db9577b | [18](runs/18_release.rst) | ECO 1 on release 1.1's routed block: COUNTER_MODE and clear-on-read status counters, RTL and testbench changes as patches in `eco/` |
 | 1.3 | d0307b4 | [20](runs/20_release.rst) | 191 spare cell groups in free sites of release 1.2's routed block |
 | 1.4 | dfea222 | [22](runs/22_release.rst) | repairs of the reset handshake, the lookup of rows stored behind newer rows, the frame numbers after a lost line-0 row and the frame flags; ECO 1 merged into `rtl/` and `tb/`; laid out anew without spare cells (run 21) |
+| 1.5 | 639393c | [24](runs/24_release.rst) | frame rules repaired for more than one lost line-0 row and for the frame of a lost L or M row 0; laid out anew with a shallower clock tree, wider ECO margins and 196 spare cell groups (run 23) |
 
-**Release 1.4 is the release.** It repairs four faults that lost data in
-legal cases, and two checks that did not do what they said:
+**Release 1.5 is the release.** It repairs two faults of the frame rules
+and brings the layout back to release 1.3's figures, with spare cells:
 
-- A one-cycle ingress reset that met the flush of another reset could
-  reopen `ingress_ready`, and the beats then taken were discarded. Each
-  reset request and its service are now named by Gray counts across the
-  two clocks (HDR Deinterleaver Specification, section 6.3).
-- An accepted row stored behind a row with a higher line was never found
-  by its S row. The lookup now also searches the rest of the ring
-  (section 2.5).
-- A line-0 row that never arrived left its stream a frame away from the
-  camera's other streams for good. The S rows now keep a camera's frame
-  numbers in step (section 2.2).
-- `frame_error` forgot a dropped row of a frame when the L row of line 0
-  of that frame came after it. A frame start now clears the flag of the
-  frame two apart (HDR Deinterleaver Interface, section 2.2).
-- A reset-crossing exception that matched no path, with an untrue reason,
-  is removed from the constraints.
-- The floorplan check's judgement of signal wiring above M7 read only
-  special wiring. It now reads every net's routed wires and vias, and its
-  selftest moves one routed segment to M8.
+- When the S row of line 0 and one partner's row of line 0 were both lost
+  in one frame, every later S row of the camera took the other partner's
+  row of the previous frame, with no flag. An L or M row that goes back to
+  a line that the S stream of its frame has already passed now starts the
+  next frame of its stream, and the S row of line 0 brings both partners
+  into its frame (HDR Deinterleaver Specification, section 2.2).
+- Under the stagger, a lost L or M row of line 0 set `frame_error` on the
+  previous frame, not its own. The same rule now counts the stream's rows
+  and drops in their own frame.
+- The clock tree's slew aim (45 to 52 ps at SS) gives shallower taps, so
+  the mean `clk_core` insertion fell by 24 ps, and the ECO repairs setup
+  to 20 ps and pads hold to 11 ps (run 23, sections 3 and 4).
+- The spare stage settles on the new layout in five rounds, with every
+  register within 19.28 um of a group (run 23, section 5).
 
-The RTL change is too large for the metal layers, so the block is laid
-out anew from `rtl/`, with the floorplan, pins, power grid and clock
-structure of release 1.1. The spare stage of release 1.3 did not settle
-on the new layout, so release 1.4 carries no spare cells (see Open). The ECO 1 stage, its patches
-in `eco/`, `design_eco1.json`, `signoff/hdr_deinterleaver_eco1.toml` and
-the digest list of releases 1.1 and 1.2 (`flow/release_digests.txt`) stay
-in the tree for commit d0307b4, where `make signoff` builds releases 1.1,
-1.2 and 1.3. The build and CI of release 1.4 do not use them.
+The specification now states how far the L and M rows may run ahead of
+their S rows: the stagger must be shorter than a frame (section 2.1).
 
-Commit dfea222 was signed off from its build in the working tree
-(run 22): `make signoff SIGNOFF_FLAGS=--record` ended in `SIGNOFF PASS
-hdr_deinterleaver: 29 passed` in 98 minutes, and every own check on the layout after it passed (SLVT, floorplan with the routed-wiring judgement, route, clock slew 41.3 ps at TT, scan 16 of 16 chains, four-state reset, two-step equivalence, hand-off constraints). A CI run on a
-clean clone of dfea222 with an empty home folder passed 19 of 19 steps
-and rebuilt the same final DEF (`6299a07e8038`) and netlist
-(`c4f85c2be6c9`). The release bars (`--release`) were not run. The
-figures below come from run 22 on commit dfea222; this README was written
-after it, and the commits after dfea222 change only documents, run
-records, pictures, the sign-off record and tools/README.rst.
+The RTL change cannot be made in the metal layers alone, so the block is
+laid out anew from `rtl/`, with the floorplan, pins and power grid of
+release 1.1. The ECO 1 stage, its patches in `eco/`, `design_eco1.json`,
+`signoff/hdr_deinterleaver_eco1.toml` and the digest list of releases 1.1
+and 1.2 (`flow/release_digests.txt`) stay in the tree for commit d0307b4,
+where `make signoff` builds releases 1.1, 1.2 and 1.3. The build and CI of
+release 1.5 do not use them.
 
-Releases 1.0 to 1.3 stay buildable from their commits, as their run
+Commit 639393c was signed off in a second checkout of that commit beside
+the locked limits, from the build of run 23 (run 24): `make signoff
+SIGNOFF_FLAGS=--record` ended in `SIGNOFF PASS hdr_deinterleaver_spares:
+30 passed` in 98 minutes, and the own checks on the spare database after it
+passed (SLVT, floorplan with the routed-wiring judgement, route, clock slew
+42.2 ps at TT, scan 16 of 16 chains with the 392 spare flops tied off them,
+four-state reset, two-step equivalence, hand-off constraints, spares and
+the spare plan). A CI run on a clean clone of 639393c with an empty home
+folder passed 21 of 21 steps in 79 minutes and rebuilt the same final DEFs
+(`c4423dc92925` for the layout, `5643fe300a99` for the spare database) and
+netlists. The release bars (`signoff run signoff/hdr_deinterleaver_spares.toml
+--release`) were started after the sign-off and had not ended when this
+README was written. The figures below come from run 24 on
+commit 639393c; this README was written after it, and the commits after
+639393c change only documents, run records, pictures and the sign-off
+record.
+
+Releases 1.0 to 1.4 stay buildable from their commits, as their run
 records describe.
 
 ## Targets and results
 
 The following table gives each target of the specification's limits and
-of the project's own checks against the result of release 1.4, with the
-run that gave it. Run 21 is the working layout, and run 22 the sign-off
-of release 1.4. Run records are in [runs/](runs/index.rst).
+of the project's own checks against the result of release 1.5, with the
+run that gave it. Run 23 is the working layout and its spare stage, and
+run 24 the sign-off of release 1.5. Run records are in
+[runs/](runs/index.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup in both modes at SS, TT and FF | slack >= 0; own aim +20 ps at SS | +16.8 ps (func, SS), 36 of 36 slack items; **own aim missed** | 22 |
-| Hold in both modes at every corner | slack >= 0; own aim +8 ps at FF | +4.7 ps at FF, +15.3 at TT, +26.7 at SS; **own aim missed** | 22 |
-| `clk_core` latency and skew (sign-off) | own aims 400 ps and 30 ps | 0.419 ns and 40.7 ps, **missed** | 22 |
-| Clock slew at TT, port skew | 60 ps, 45.5 ps | 40.1 ps, 23.7 ps | 22 |
-| Clock power on the workload, TT | own aim 15.8 mW | 18.76 mW, **missed** | 22 |
-| Power on the workload, TT | own aim 179.07 mW | 179.46 mW (estimate), **missed** | 22 |
-| Static IR drop | 2% per rail | 1.47% (estimate) | 22 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 22 |
-| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 22 |
-| Short-beat latency, no contention | <= 10 core cycles | 7 | 22 |
-| Bench, coverage, mutants | bars of sign-off | 16 of 16 bench items, coverage pass, mutants pass (survivors 99 and 106) | 22 |
-| Own bench, `tb/run_bench.sh` | every run passes | 12 of 12, with the six runs of the repairs chained | 21 |
-| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 22 |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl) | 22 |
-| Clock-domain crossings | every crossing listed | pass, 5 of 5 items | 22 |
-| Cells, synthesized | 85,000 planned | 91,566 standard cells and 25 macros | 22 |
-| Outline | die at most 131,908 um2 | 131,907 um2, unchanged | 22 |
-| Cell area | measured | 19,659 um2 (sign-off) | 22 |
-| Routing layers | signals at most M7, M8 and M9 for power | met: no signal wire on M8 or M9 (sign-off routing; own check reads the routed wiring) | 21, 22 |
-| Router, DRC deck | no violation | 0 router markers; 0 DRC violations on the drawn windows | 21, 22 |
-| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | 22 |
-| Scan | every chain shifts | 16 of 16, 28,355 flops | 22 |
+| Setup in both modes at SS, TT and FF | slack >= 0; own aim +20 ps at SS | +27.0 ps (func, SS), 36 of 36 slack items | 24 |
+| Hold in both modes at every corner | slack >= 0; own aim +8 ps at FF | +10.2 ps at FF, +19.2 at TT, +31.9 at SS | 24 |
+| `clk_core` latency and skew (sign-off) | own aims 400 ps and 30 ps | 0.393 ns and 29.0 ps | 24 |
+| Clock slew at TT, port skew | 60 ps, 45.5 ps | 40.7 ps, 10.1 ps | 24 |
+| Clock power on the workload, TT | own aim 15.8 mW; release 1.3 16.86 mW | 17.89 mW, **over release 1.3 and the aim** | 24 |
+| Power on the workload, TT | own aim 179.07 mW | 178.09 mW (estimate) | 24 |
+| Static IR drop | 2% per rail | 1.49% VDD, 1.50% VSS (estimate) | 24 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 24 |
+| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 24 |
+| Short-beat latency, no contention | <= 10 core cycles | 7 | 24 |
+| Bench, coverage, mutants | bars of sign-off | 16 of 16 bench items, coverage 100% of lines and branches, mutants pass (survivors 99 and 106) | 24 |
+| Own bench, `tb/run_bench.sh` | every run passes | 12 of 12, with the eight runs of the repairs chained | 23 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 24 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, own two-step proof) | 24 |
+| Clock-domain crossings | every crossing listed | pass, 5 of 5 items | 24 |
+| Spare cells | plan of specification 12, every register within 20 um | 196 groups, 2,940 cells (392 flops), every register within 19.28 um; `check-spares` and its selftest pass | 23, 24 |
+| Frozen base of the spare stage | nothing but spares and tie nets changed | pass, 13 of 13 items: 2,940 cells added, none moved, removed or resized, 196 tie nets routed | 24 |
+| Cells, synthesized | 85,000 planned | 91,741 standard cells and 25 macros | 24 |
+| Outline | die at most 131,908 um2 | 131,907 um2, unchanged | 24 |
+| Cell area | measured | 19,652 um2 (sign-off) | 24 |
+| Routing layers | signals at most M7, M8 and M9 for power | met: no signal wire on M8 or M9 (sign-off routing; own check reads the routed wiring) | 24 |
+| Router, DRC deck | no violation | 0 router markers; 0 DRC violations on the drawn windows | 23, 24 |
+| LVS | no error | pass, 7 of 7 items (metal traced to the cells' pins; the kit has no LVS deck) | 24 |
+| Scan | every chain shifts | 16 of 16, 28,355 flops, 392 spare flops tied off the chains | 24 |
+| Release bars | pass | running when this README was written | 24 |
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -109,57 +119,54 @@ check feeds each supply over the block's M9 pins.
 
 Closed: the specification with its floorplan and clocking, the integration
 notes, the interface, the reference model, the two protocol models, the RTL
-of every unit at eight slices with ECO 1 and the four repairs, the
-testbench with its six runs for the repairs, the layout to GDS with no
-router DRC violation, releases 1.0 to 1.3 (runs 12, 16, 18 and 20) and
-release 1.4 (runs 21 and 22). The four repairs:
+of every unit at eight slices with ECO 1 and the repairs, the testbench
+with its eight runs for the repairs, the layout to GDS with no router DRC
+violation, the spare cells of the specification's chapter 12, releases 1.0
+to 1.4 (runs 12, 16, 18, 20 and 22) and release 1.5 (runs 23 and 24). The
+repairs of release 1.4 stay in: the reset handshake names each request
+and its service by Gray counts (`reset_overlap`), the lookup finds a
+partner stored behind a newer row (`row_inversion`), and a frame start
+clears the frame flag two apart, never its own (`frame_error_order`).
+Release 1.5 adds:
 
-- The reset handshake names each ingress reset request and its service by
-  Gray counts across the two clocks, so a flush or acknowledge of an
-  earlier request is never taken for a later one. Two one-cycle requests
-  3.4 to 6.9 ns apart and a one-cycle request around the end of a core
-  reset, swept in 0.1 ns steps, lose no beat (`reset_overlap`).
-- The lookup finds a partner stored behind a newer row of its stream and
-  retires the rows ahead of it (`row_inversion`).
-- The S rows keep a camera's frame numbers in step, so a lost line-0 row
-  costs at most its own frame, flagged (`lost_line_zero_long`, `_medium`,
-  `_short`).
-- A frame start clears the frame flag two apart, never its own
-  (`frame_error_order`).
-
-Each of the six runs fails on the RTL of release 1.3 and passes on release
-1.4's (run 21, section 2). The reset-crossing exception that matched no
-path is gone, and the floorplan check reads every net's routed wiring: on
-release 1.4's final DEF it read 1.27 million segments and 1.41 million vias
-with none above M7, and its selftest fails on one segment moved to M8.
+- A camera's three streams keep their frame numbers in step after any
+  loss of line-0 rows: an L or M row that goes back to a line that the S
+  stream of its frame has passed starts the next frame, and the S row of
+  line 0 brings both partners into its frame. `double_line_zero` (the S
+  row 0 lost with the M or the L row 0, and a frame with no S rows) and
+  `stagger_line_zero` (L or M row 0 lost under the stagger) fail on the
+  splitter of release 1.4 and pass now, and the single losses of the
+  `lost_line_zero` runs pass with and without the stagger (run 23,
+  section 2).
+- Against release 1.4, setup at SS went from +16.8 to +27.0 ps, hold at
+  FF from +4.7 to +10.2 ps, the sign-off's `clk_core` latency and skew
+  from 0.419 ns and 40.7 ps to 0.393 ns and 29.0 ps, the power from
+  179.46 to 178.09 mW and the clock power from 18.76 to 17.89 mW
+  (run 24).
 
 Open:
 
-- **Spare cells:** release 1.4 carries none. The spare stage on the new
-  layout did not settle in six rounds (router markers and pins out of the
-  router's reach on the tie nets, 4 markers left in the sixth round), and
-  45 registers of the pool middle strip near y = 201 um and one of the west
-  strip lie 20.1 to 23.8 um from the nearest placed group, over the plan's
-  20 um (run 21, section 4). A change to release 1.4 needs new base
-  layers. `make spares-final` runs the stage with up to ten rounds; its
-  checks (`check-spares` and its selftest) did not run on this layout.
-- The layout meets every limit of the specification, but it misses the
-  project's own aims of release 1.3: setup +16.8 ps against +20, hold
-  +4.7 ps at FF against +8, the sign-off's `clk_core` latency 0.419 ns and
-  skew 40.7 ps against 400 ps and 30 ps, clock power 18.76 mW against
-  15.8 and power 179.46 mW against 179.07 (run 22). The clock tree was
-  built and balanced by release 1.1's flow, and no run was spent on them.
-- The release bars (`signoff run ... --release`) were not run.
-- The rise of `ingress_ready` after a reset is now given from the release
-  of the last reset port (16 ingress cycles at the nominal clocks, 14 seen
-  at worst after overlapping requests). Counted from the end of the reset
+- **Clock power** on the workload is 17.89 mW, over release 1.3's
+  16.86 mW and the own aim of 15.8 mW (run 24). The leaf buffers take
+  about 12.0 mW of it. The shallower tree took 0.9 mW off, and no trial on
+  the leaves themselves was run (run 23, section 6).
+- The release bars of release 1.5 had not ended when this README was
+  written (run 24, section 3).
+- The `clk_ingress` tree arrives 82 ps later at SS than in release 1.4
+  (192.6 against 110.5 ps), and its cause was not traced. No limit or aim
+  covers it, and the standalone constraints give the new arrival (HDR
+  Deinterleaver Integration Notes, section 14.2).
+- Frame numbers are 2 bits, so rows four frames apart are not told apart.
+  An L or M row that arrives after its own S row, against the order that
+  the specification requires, starts the next frame of its stream, and
+  the rest of that stream's frame comes out missing. No run drives either
+  (HDR Deinterleaver Verification, section 11).
+- The rise of `ingress_ready` after a reset is given from the release of
+  the last reset port (16 ingress cycles at the nominal clocks, 14 seen at
+  worst after overlapping requests). Counted from the end of the reset
   inside the block it stays within 12 cycles, except after a request that
   reaches the core only after a flush has dropped. The simulation has no
   metastability, and `reset_overlap` sweeps one phase of the two clocks.
-- Losing both the S row of line 0 and one partner's line-0 row in the same
-  frame leaves the other partner a frame ahead, flagged missing, until a
-  core reset. Frame numbers are 2 bits, so rows four frames apart are
-  not told apart. No run drives either.
 - The sign-off times the block's ports from a reference register that it
   picks as the one whose arrival lies nearest the mean of all `clk_core`
   sinks; femtosecond changes move that pick, and with it any `clk_core`
@@ -173,17 +180,21 @@ Open:
   encoder slice under the raw store's rules is undecided (HDR
   Deinterleaver Verification, section 8.3). The mutant figures meet both
   bars.
-- The sign-off checks levels and faults did not apply: no macro is a
-  hardened block and no project-special fault is listed. The DRC deck ran
-  on part of the die's windows, which the command draws. The timing models
-  of the hand-off views leave out the exceptions that name a `-through` or
-  `-to` point, so they time those paths more tightly than the block's
-  constraints. The specification's limits give the scan ports no budget,
-  so the sign-off configuration gives `scan_in` and `scan_out` 30% of the
-  shift clock outside the block in both modes; no limit was loosened for
-  it.
-- The integration notes give release 1.1's figures in sections 2 to 10
-  and release 1.4's in section 13.
+- The sign-off checks levels, antenna and faults did not apply: no macro
+  is a hardened block and no project-special fault is listed. The DRC deck
+  ran on part of the die's windows, which the command draws. The timing
+  models of the hand-off views leave out the exceptions that name a
+  `-through` or `-to` point, so they time those paths more tightly than
+  the block's constraints. The specification's limits give the scan ports
+  no budget, so the sign-off configuration gives `scan_in` and `scan_out`
+  30% of the shift clock outside the block in both modes; no limit was
+  loosened for it.
+- The layout's stages of run 23 ran in an experiment folder with the
+  committed scripts and were taken into the build folder with make's
+  content stamps; the CI run on a clean clone rebuilt the layout from
+  scratch (run 24).
+- The integration notes give release 1.1's figures in sections 2 to 10,
+  release 1.4's in section 13 and release 1.5's in section 14.
 - The macros have a typical timing view only, so timing through them,
   power and IR drop are estimates (HDR Deinterleaver Integration Notes,
   section 10).
@@ -204,7 +215,8 @@ layout's database. Then it runs, four at a time, the own checks of the
 spare database: route, spares and its selftest, floorplan and the
 selftest of its routed-wiring judgement, SLVT cells, clock slew, scan
 shift and the two-step equivalence proof. Each own check has a selftest
-that must see it fail on a bad input. A run of `.ci/run` alone on a clean clone of commit dfea222 with an empty home folder, beside the sign-off of run 22, passed all 19 steps in 91 minutes. Outside a checkout that
+that must see it fail on a bad input. A run of `.ci/run` on a clean clone of commit 639393c with an empty home
+folder, beside the sign-off of run 24, passed all 21 steps in 79 minutes. Outside a checkout that
 has the locked limits beside it, the lock comparison of the function
 checks is reported as not applicable.
 
