@@ -66,8 +66,9 @@ the spare plan). A CI run on a clean clone of 639393c with an empty home
 folder passed 21 of 21 steps in 79 minutes and rebuilt the same final DEFs
 (`c4423dc92925` for the layout, `5643fe300a99` for the spare database) and
 netlists. The release bars (`signoff run signoff/hdr_deinterleaver_spares.toml
---release`) were started after the sign-off and had not ended when this
-README was written. The figures below come from run 24 on
+--release`) then ended in `SIGNOFF PASS hdr_deinterleaver_spares: 31
+passed` in 92 minutes, with the lock compared and the record within its
+bounds. The figures below come from run 24 on
 commit 639393c; this README was written after it, and the commits after
 639393c change only documents, run records, pictures and the sign-off
 record.
@@ -109,7 +110,7 @@ run 24 the sign-off of release 1.5. Run records are in
 | Router, DRC deck | no violation | 0 router markers; 0 DRC violations on the drawn windows | 23, 24 |
 | LVS | no error | pass, 7 of 7 items (metal traced to the cells' pins; the kit has no LVS deck) | 24 |
 | Scan | every chain shifts | 16 of 16, 28,355 flops, 392 spare flops tied off the chains | 24 |
-| Release bars | pass | running when this README was written | 24 |
+| Release bars | pass | pass, 31 checks with lock, rebuilt and record | 24 |
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -150,8 +151,6 @@ Open:
   16.86 mW and the own aim of 15.8 mW (run 24). The leaf buffers take
   about 12.0 mW of it. The shallower tree took 0.9 mW off, and no trial on
   the leaves themselves was run (run 23, section 6).
-- The release bars of release 1.5 had not ended when this README was
-  written (run 24, section 3).
 - The `clk_ingress` tree arrives 82 ps later at SS than in release 1.4
   (192.6 against 110.5 ps), and its cause was not traced. No limit or aim
   covers it, and the standalone constraints give the new arrival (HDR
