@@ -28,7 +28,7 @@ export FLOW_DIR := $(abspath flow)
         check-floorplan check-floorplan-selftest check-floorplan-wires-selftest check-route check-route-selftest \
         check-clock-slew check-clock-slew-selftest \
         route-verdict-bad signoff-function signoff-early signoff ci ci-front model cases views handoff \
-        images cell-account strip-density clock-report clock-insertion clock-trace clean FORCE
+        images cell-account strip-density clock-report clock-power clock-insertion clock-trace clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -441,6 +441,15 @@ clock-report: $(call stage_db,eco)
 	CLOCK_STAGE=eco CLOCK_SPEF=$(FLOW_BUILD)/final/$(DESIGN).spef $(PNR_CMD) flow/clock_report.tcl \
 	  > $(FLOW_BUILD)/eco/clock_report.log 2>&1 || { tail -5 $(FLOW_BUILD)/eco/clock_report.log; exit 1; }
 	grep -v '^\[\|^read \|^wrote \|generated-by' $(FLOW_BUILD)/eco/clock_report.log
+
+# Clock group power at TT on the ECO database, with the activity of an
+# earlier sign-off run of the same netlist (CLOCK_ACTIVITY)
+CLOCK_ACTIVITY ?= $(SIGNOFF_OUT)/$(DESIGN)_spares/activity/activity.tcl
+clock-power: $(call stage_db,eco)
+	CLOCK_STAGE=eco CLOCK_SPEF=$(FLOW_BUILD)/final/$(DESIGN).spef CLOCK_ACTIVITY=$(abspath $(CLOCK_ACTIVITY)) \
+	  $(PNR_CMD) flow/clock_power.tcl > $(FLOW_BUILD)/eco/clock_power.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/eco/clock_power.log; exit 1; }
+	grep -E '^clock_power:|^Clock|^Total' $(FLOW_BUILD)/eco/clock_power.log
 
 # clk_core paths, levels, power by level at TT and gate copies, from the
 # ECO database; reports in build/flow/eco/clock_trace

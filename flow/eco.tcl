@@ -113,6 +113,45 @@ dict for {tap sample} $tap_samples {
     puts [format "eco: %s %.1f ps, now %s, %.1f ps off" $tap [dict get $tap_means $tap] $best $best_error]
 }
 
+# Leaves at the smallest size that keeps them in balance. The tree
+# builder sizes a leaf (a tree buffer that drives registers or gates) for
+# delay alone. Each leaf steps down clock_trim_sizes while its registers'
+# mean, up to gates with trees of their own, stays within half of
+# clock_trim_window of the aim and its output slew at SS within the tree
+# builder's slew aim. One size smaller on every leaf of release 1.5 took
+# the clock power on the sign-off's activity from 18.32 to 16.49 mW
+# (flow/clock_power.tcl on the extracted ECO database) and the mean
+# latency from 382.4 to 383.3 ps. Stepping down within the whole window
+# took it to 15.48 mW, but the leaves gathered at its late edge, and the
+# registers spread from 370.9 to 398.9 ps, 28.0 ps against 23.3 (run 25).
+set power_window [expr {$clock_trim_window / 2.0}]
+set downsized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set position [lsearch -exact $clock_trim_sizes $master]
+    if {![string match clkbuf* [$inst getName]] || $position < 0} continue
+    set leaf 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+    }
+    if {!$leaf} continue
+    set sample [sample_of [registers_behind [[$inst findITerm Y] getNet] 0] 8]
+    if {[llength $sample] == 0} continue
+    # clk_ingress has a tree of its own, which no aim of clk_core binds
+    set first [get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} [lindex $sample 0]]]]
+    if {[lsearch -exact [lmap clock [get_property $first clocks] { get_name $clock }] clk_core] < 0} continue
+    set chosen $master
+    foreach size [lrange $clock_trim_sizes [expr {$position + 1}] end] {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[output_slew $inst] > $cts_max_slew
+            || abs([mean_arrival $sample] - $aim) > $power_window} break
+        set chosen $size
+    }
+    $inst swapMaster [[ord::get_db] findMaster $chosen]
+    if {$chosen ne $master} { incr downsized }
+}
+puts "eco: $downsized leaves downsized within the balance window"
+
 # Leaves and gates whose registers stray from the aim are resized too
 set groups {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
