@@ -700,3 +700,46 @@ and its cause was not traced. The sign-off's port skew at the ingress
 registers is 1.9 ps, and the standalone constraints give both reference
 arrivals, so a top that times the ingress port from them needs no other
 change.
+
+15 Release 1.6
+==============
+
+15.1 Change
+-----------
+
+Release 1.6 is release 1.5's RTL, floorplan, clock tree and spare plan,
+laid out anew with one change in the ECO stage: each ``clk_core`` leaf
+takes the smallest size that keeps its registers within 4 ps of the taps'
+median (HDR Deinterleaver Specification, section 9.4). The ports, their
+protocol and the function are unchanged, and so are the floorplan, pins,
+power grid and the plan of the spare cells. A top that integrated release
+1.5 sees new views, a new GDS and new figures.
+
+15.2 Figures
+------------
+
+The views of release 1.6 are in ``views/spares/``, written by ``make
+spares-views``, and ``make handoff`` builds them with the standalone
+constraints. The following table gives the figures of release 1.6
+against release 1.5's, from sign-off run 26 on the spare database of run
+25, whose final DEF has the digest ``7433eb6fbf14`` (netlist
+``aac080a12d0e``).
+
+==================================================  ==================  ==================
+Figure                                              Release 1.5         Release 1.6
+==================================================  ==================  ==================
+Sign-off setup at SS, hold at FF                    +27.0, +10.2 ps     +26.1, +10.5 ps
+Sign-off ``clock_latency_ns``, ``clock_skew_ns``    0.393, 0.0290       0.392, 0.0312
+``clk_core`` reference arrival SS, TT, FF           392.7, 309.2,       392.1, 308.3,
+                                                    261.1 ps            260.0 ps
+``clk_ingress`` reference arrival SS, TT, FF        192.6, 152.1,       192.6, 152.1,
+                                                    128.7 ps            128.7 ps
+Clock power on the workload, TT (estimate)          17.89 mW            16.74 mW
+Power on the workload, TT (estimate)                178.09 mW           176.93 mW
+IR drop, worst rail (estimate)                      1.50%               1.50%
+Spare cell groups                                   196                 196
+==================================================  ==================  ==================
+
+Release 1.6 is a candidate: its sign-off passed (run 26), and its
+release bars were not run, so release 1.5 stays the release. The scan
+chains are those of release 1.5.

@@ -1121,14 +1121,14 @@ rule of M7.
 ---------------
 
 ``clk_core`` enters on the north edge and drives a root buffer below the
-pin, a centre buffer and four branch buffers, which reach 24 taps in three
-stages. The taps sit at the centres of bands of 382 to 1,342 registers, no
+pin, a centre buffer and four branch buffers, which reach 26 taps in three
+stages. The taps sit at the centres of bands of 196 to 1,548 registers, no
 band higher than 100 um, cut across the five logic strips between the macro
-columns; the narrow pool strip has three. All trunk and tap cells are
+columns; the narrow pool strip has five. All trunk and tap cells are
 BUFx24 LVT when placed. The trunk nets carry a rule of twice the spacing at
 the default width on M5 to M7, and every clock net above the leaves is
 routed on M5 to M7. The tree builder builds only below the taps, with LVT
-buffers (BUFx24 to BUFx4), at most 30 ps of skew and 45 ps of slew at the
+buffers (BUFx24 to BUFx4), at most 30 ps of skew and 52 ps of slew at the
 registers.
 
 Each clock gate sits at the centre of its registers. A gate whose
@@ -1141,32 +1141,35 @@ than 40 um (width plus height), since a gate has no tree to drive
 registers spread further. Gates are ICGx1 to ICGx3.
 
 The taps are balanced at SS. Each tap is slowed to the latest one by a
-smaller tap cell and buffers ahead of it, and the ECO resizes the taps and
-any leaf or gate whose registers lie more than 8 ps from the taps' median,
-on the extracted wires. No balance step takes a size whose output slew
-passes 60 ps at SS, and the layout's own check holds every clock pin to
+smaller tap cell and buffers ahead of it. On the extracted wires the ECO
+resizes the taps toward the taps' median, steps each leaf (a tree buffer
+that drives registers or gates) down to the smallest size that keeps its
+registers within 4 ps of that median and its output slew within 52 ps,
+since the tree builder sizes leaves for delay alone, and then resizes any
+leaf or gate whose registers lie more than 8 ps from the median. No
+balance step takes a size whose output slew passes 60 ps at SS, and the layout's own check holds every clock pin to
 50 ps at TT, below the 60 ps limit of the sign-off. ``clk_ingress`` has a
 tree of its own from its pin. Each macro is clocked by a BUFx8 of its own,
 fed two stages above the nearest register leaf's driver but never above a
-tap, so the macros are clocked about 49 ps ahead of the registers, which
+tap, so the macros are clocked about 55 ps ahead of the registers, which
 meets their 50 ps input hold with few delay cells. The following table
-gives the figures of layout run 15 at SS, from the extracted ECO database.
+gives the figures of layout run 25 at SS, from the extracted ECO database
+(``make clock-report`` and ``make clock-trace``).
 
 ========================================  ==========
 Figure                                    Value
 ========================================  ==========
-``clk_core`` mean register latency        390.5 ps
-``clk_core`` earliest and latest          379.0 ps, 405.4 ps
-``clk_core`` skew between registers       26.5 ps
-of the mean, root to the clock gates      339.8 ps
-of the mean, the clock gates              25.9 ps
+``clk_core`` mean register latency        381.9 ps
+``clk_core`` earliest and latest          371.7 ps, 395.4 ps
+``clk_core`` skew between registers       23.8 ps
+of the mean, root to the clock gates      330.5 ps
+of the mean, the clock gates              26.4 ps
 Stages from the pin to a register         9 to 11
-Cells on ``clk_core``, gates among them   4,024 and 2,298
-Clock gates with trees of their own       74
-Routed clock wire                         55,265 um
-Clock slew at TT, worst clock pin         42.1 ps
-``clk_core`` macro clock pins, mean       341.8 ps
-``clk_ingress`` mean latency              104.9 ps
+Cells on ``clk_core``, gates among them   4,290 and 2,415
+Clock gates with trees of their own       69
+Routed clock wire                         62,120 um
+Clock slew at TT, worst clock pin         42.2 ps
+``clk_core`` macro clock pins, mean       327.1 ps
 ========================================  ==========
 
 The stage counts are those of the earliest, the mean and the latest
@@ -1206,9 +1209,12 @@ Release  Commit   Source and build
 1.4      dfea222  the RTL in ``rtl/``, which holds ECO 1 and the repairs of
                   sections 2.2, 2.5 and 6.3, laid out from scratch, with no
                   spare cells
-1.5               the RTL of release 1.4 with the frame rules of section 2.2
+1.5      639393c  the RTL of release 1.4 with the frame rules of section 2.2
                   repaired, laid out from scratch with the spare cells of
                   chapter 12
+1.6      1bf44e1  release 1.5's RTL, floorplan, tree and spare plan, laid out
+                  from scratch with the clock leaves sized in the ECO for
+                  power (section 9.4)
 =======  =======  ==============================================================
 
 Releases 1.4 and 1.5 are laid out anew because their repairs change the
@@ -1218,7 +1224,7 @@ which no metal change could carry. Their floorplan, pins, power grid and
 clock structure are those of chapter 9. The ECO 1 stage (``flow/eco1.mk``,
 ``flow/eco1.tcl``, ``flow/eco_cones.py``) and its patches stay in the tree
 for commit d0307b4, where they build releases 1.2 and 1.3. The builds of
-releases 1.4 and 1.5 do not use them.
+releases 1.4 to 1.6 do not use them.
 
 12 Spare cells
 ==============
@@ -1229,9 +1235,10 @@ releases 1.4 and 1.5 do not use them.
 Spare cells in the base layers let a later small change be made in the
 metal and via layers alone. The spare cells add no function. They are
 added to the layout's routed database in free sites, and every other cell
-and net stays as the layout left it. Releases 1.3 and 1.5 carry them, and
-release 1.4 carries none. The figures below are those of the plan written
-from release 1.5's layout.
+and net stays as the layout left it. Releases 1.3, 1.5 and 1.6 carry
+them, and release 1.4 carries none. The figures below are those of the
+plan written from release 1.5's layout, which the plan written from
+release 1.6's layout equals.
 
 12.2 Spare group
 ----------------

@@ -40,6 +40,8 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 22 release 1.4         dfea222  sign-off     16.8    0       4.7    .         0    19,659  ``22_release``
 23 frames, spares      ff677de  spares, GDS  24.0    0       10.5   .         0    20,004  ``23_layout``
 24 release 1.5         ff677de  sign-off     27.0    0       10.2   .         0    19,652  ``24_release``
+25 clock leaves        ff677de  spares, GDS  22.5    0       8.6    .         0    19,933  ``25_clock_leaves``
+26 candidate 1.6       ff677de  sign-off     26.1    0       10.5   .         0    19,580  ``26_release``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -72,5 +74,8 @@ run 20 the release run of 1.3 (commit d0307b4) from one clean build. Run
 the layout of the repaired frame rules with the flow of commit 3255225
 (setup +25.4 ps and hold +11.4 ps before the spare stage) and the spare
 stage of commit 639393c, and run 24 the sign-off of release 1.5 on its
-spare database. The layout rows' areas
+spare database. Run 25 is the layout of commit dec3b10, whose ECO stage
+sizes the clock leaves for power, with the spare stage on top, and run 26
+the sign-off of release candidate 1.6 (commit 1bf44e1) on its spare
+database. The layout rows' areas
 include the tap cells, and the sign-off rows' areas do not.

@@ -7,9 +7,9 @@ every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, eight codec
 slices (four encoders and four decoders), 91,741 synthesized standard
-cells and 196 spare cell groups (runs 23 and 24).
+cells and 196 spare cell groups (runs 25 and 26).
 
-![clk_core tree of release 1.5 (run 23) over the floorplan: trunk in black, each tap's tree in its own colour](runs/images/run_23_clock_tree.png)
+![clk_core tree of release 1.6 (run 25) over the floorplan: trunk in black, each tap's tree in its own colour](runs/images/run_25_clock_tree.png)
 
 ## Releases
 
@@ -25,92 +25,80 @@ sign-off record and documents.
 | 1.3 | d0307b4 | [20](runs/20_release.rst) | 191 spare cell groups in free sites of release 1.2's routed block |
 | 1.4 | dfea222 | [22](runs/22_release.rst) | repairs of the reset handshake, the lookup of rows stored behind newer rows, the frame numbers after a lost line-0 row and the frame flags; ECO 1 merged into `rtl/` and `tb/`; laid out anew without spare cells (run 21) |
 | 1.5 | 639393c | [24](runs/24_release.rst) | frame rules repaired for more than one lost line-0 row and for the frame of a lost L or M row 0; laid out anew with a shallower clock tree, wider ECO margins and 196 spare cell groups (run 23) |
+| 1.6 (candidate) | 1bf44e1 | [26](runs/26_release.rst) | release 1.5's RTL and layout, with the clock leaves sized for power in the ECO stage (run 25); signed off, release bars not run |
 
-**Release 1.5 is the release.** It repairs two faults of the frame rules
-and brings the layout back to release 1.3's figures, with spare cells:
+**Release 1.5 is the release; release candidate 1.6 is signed off but
+its release bars were not run.** The candidate is release 1.5 with one
+change in the layout's ECO stage: each `clk_core` leaf buffer steps down
+to the smallest size that keeps its registers within 4 ps of the taps'
+median and its output slew within 52 ps at SS. The tree builder sizes
+leaves for delay alone, and the leaves of the taps' trees took 10.6 of
+release 1.5's 17.89 mW of clock power (run 25, section 2). 620 leaves
+were resized, and the clock power on the workload fell to 16.74 mW, under
+release 1.3's 16.86 mW. The sign-off's clock skew rose from 29.0 to
+31.2 ps, over release 1.3's 30.5 ps, and the latency stayed at 0.392 ns
+(run 26). The RTL, the floorplan, the clock tree's structure and the
+spare plan are release 1.5's, and the build runs the whole layout from
+scratch.
 
-- When the S row of line 0 and one partner's row of line 0 were both lost
-  in one frame, every later S row of the camera took the other partner's
-  row of the previous frame, with no flag. An L or M row that goes back to
-  a line that the S stream of its frame has already passed now starts the
-  next frame of its stream, and the S row of line 0 brings both partners
-  into its frame (HDR Deinterleaver Specification, section 2.2).
-- Under the stagger, a lost L or M row of line 0 set `frame_error` on the
-  previous frame, not its own. The same rule now counts the stream's rows
-  and drops in their own frame.
-- The clock tree's slew aim (45 to 52 ps at SS) gives shallower taps, so
-  the mean `clk_core` insertion fell by 24 ps, and the ECO repairs setup
-  to 20 ps and pads hold to 11 ps (run 23, sections 3 and 4).
-- The spare stage settles on the new layout in five rounds, with every
-  register within 19.28 um of a group (run 23, section 5).
+Trials on the tree builder's clusters took up to 2.5 mW more off the
+estimate, but made a tap 10 to 16 ps later and the skew about twice as
+wide, and none was kept (run 25, section 4).
 
-The specification now states how far the L and M rows may run ahead of
-their S rows: the stagger must be shorter than a frame (section 2.1).
-
-The RTL change cannot be made in the metal layers alone, so the block is
-laid out anew from `rtl/`, with the floorplan, pins and power grid of
-release 1.1. The ECO 1 stage, its patches in `eco/`, `design_eco1.json`,
-`signoff/hdr_deinterleaver_eco1.toml` and the digest list of releases 1.1
-and 1.2 (`flow/release_digests.txt`) stay in the tree for commit d0307b4,
-where `make signoff` builds releases 1.1, 1.2 and 1.3. The build and CI of
-release 1.5 do not use them.
-
-Commit 639393c was signed off in a second checkout of that commit beside
-the locked limits, from the build of run 23 (run 24): `make signoff
+Commit 1bf44e1 was signed off in a second checkout of that commit beside
+the locked limits, from the build of run 25 (run 26): `make signoff
 SIGNOFF_FLAGS=--record` ended in `SIGNOFF PASS hdr_deinterleaver_spares:
-30 passed` in 98 minutes, and the own checks on the spare database after it
-passed (SLVT, floorplan with the routed-wiring judgement, route, clock slew
-42.2 ps at TT, scan 16 of 16 chains with the 392 spare flops tied off them,
-four-state reset, two-step equivalence, hand-off constraints, spares and
-the spare plan). A CI run on a clean clone of 639393c with an empty home
-folder passed 21 of 21 steps in 79 minutes and rebuilt the same final DEFs
-(`c4423dc92925` for the layout, `5643fe300a99` for the spare database) and
-netlists. The release bars (`signoff run signoff/hdr_deinterleaver_spares.toml
---release`) then ended in `SIGNOFF PASS hdr_deinterleaver_spares: 31
-passed` in 92 minutes, with the lock compared and the record within its
-bounds. The figures below come from run 24 on
-commit 639393c; this README was written after it, and the commits after
-639393c change only documents, run records, pictures and the sign-off
+30 passed` in 91 minutes. The own checks on the spare database after it passed (spares, spare
+plan, SLVT, floorplan with the routed-wiring judgement, route, clock slew
+42.2 ps at TT, scan 16 chains with the 392 spare flops tied off them,
+four-state reset, two-step equivalence and hand-off constraints). A CI run on a clean clone of 1bf44e1
+with an empty home folder passed 21 of 21 steps in 81 minutes. The
+release bars (`--release`) need a run of their own of about 90 minutes,
+which was not made, so the candidate is not a release. Release 1.5
+(commit 639393c) passed its sign-off and its release bars (run 24).
+The figures below come from run 26 on commit 1bf44e1, and from run 24
+where marked; this README was written after them, and the commits after
+1bf44e1 change only documents, run records, pictures and the sign-off
 record.
 
-Releases 1.0 to 1.4 stay buildable from their commits, as their run
+Releases 1.0 to 1.5 stay buildable from their commits, as their run
 records describe.
 
 ## Targets and results
 
 The following table gives each target of the specification's limits and
-of the project's own checks against the result of release 1.5, with the
-run that gave it. Run 23 is the working layout and its spare stage, and
-run 24 the sign-off of release 1.5. Run records are in
-[runs/](runs/index.rst).
+of the project's own checks against the result of release candidate 1.6,
+with the run that gave it. Run 25 is the layout and its spare stage, and
+run 26 the sign-off of candidate 1.6; release 1.5's figures are in run 24.
+Run records are in [runs/](runs/index.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup in both modes at SS, TT and FF | slack >= 0; own aim +20 ps at SS | +27.0 ps (func, SS), 36 of 36 slack items | 24 |
-| Hold in both modes at every corner | slack >= 0; own aim +8 ps at FF | +10.2 ps at FF, +19.2 at TT, +31.9 at SS | 24 |
-| `clk_core` latency and skew (sign-off) | own aims 400 ps and 30 ps | 0.393 ns and 29.0 ps | 24 |
-| Clock slew at TT, port skew | 60 ps, 45.5 ps | 40.7 ps, 10.1 ps | 24 |
-| Clock power on the workload, TT | own aim 15.8 mW; release 1.3 16.86 mW | 17.89 mW, **over release 1.3 and the aim** | 24 |
-| Power on the workload, TT | own aim 179.07 mW | 178.09 mW (estimate) | 24 |
-| Static IR drop | 2% per rail | 1.49% VDD, 1.50% VSS (estimate) | 24 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 24 |
-| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 24 |
-| Short-beat latency, no contention | <= 10 core cycles | 7 | 24 |
-| Bench, coverage, mutants | bars of sign-off | 16 of 16 bench items, coverage 100% of lines and branches, mutants pass (survivors 99 and 106) | 24 |
-| Own bench, `tb/run_bench.sh` | every run passes | 12 of 12, with the eight runs of the repairs chained | 23 |
-| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 24 |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl, own two-step proof) | 24 |
-| Clock-domain crossings | every crossing listed | pass, 5 of 5 items | 24 |
-| Spare cells | plan of specification 12, every register within 20 um | 196 groups, 2,940 cells (392 flops), every register within 19.28 um; `check-spares` and its selftest pass | 23, 24 |
-| Frozen base of the spare stage | nothing but spares and tie nets changed | pass, 13 of 13 items: 2,940 cells added, none moved, removed or resized, 196 tie nets routed | 24 |
-| Cells, synthesized | 85,000 planned | 91,741 standard cells and 25 macros | 24 |
-| Outline | die at most 131,908 um2 | 131,907 um2, unchanged | 24 |
-| Cell area | measured | 19,652 um2 (sign-off) | 24 |
-| Routing layers | signals at most M7, M8 and M9 for power | met: no signal wire on M8 or M9 (sign-off routing; own check reads the routed wiring) | 24 |
-| Router, DRC deck | no violation | 0 router markers; 0 DRC violations on the drawn windows | 23, 24 |
-| LVS | no error | pass, 7 of 7 items (metal traced to the cells' pins; the kit has no LVS deck) | 24 |
-| Scan | every chain shifts | 16 of 16, 28,355 flops, 392 spare flops tied off the chains | 24 |
-| Release bars | pass | pass, 31 checks with lock, rebuilt and record | 24 |
+| Setup in both modes at SS, TT and FF | slack >= 0; own aim +20 ps at SS | +26.1 ps (func, SS), 36 of 36 slack items | 26 |
+| Hold in both modes at every corner | slack >= 0; own aim +8 ps at FF | +10.5 ps at FF, +19.3 at TT, +32.7 at SS | 26 |
+| `clk_core` latency and skew (sign-off) | own aims 400 ps and 30 ps; release 1.3 0.403 ns and 30.5 ps | 0.392 ns and 31.2 ps, **skew over the aim and release 1.3** (release 1.5: 29.0 ps) | 26, 24 |
+| Clock slew at TT, port skew | 60 ps, 45.5 ps | 40.8 ps, 11.2 ps | 26 |
+| Clock power on the workload, TT | own aim 15.8 mW; release 1.3 16.86 mW | 16.74 mW, under release 1.3, **over the aim** | 26 |
+| Power on the workload, TT | own aim 179.07 mW | 176.93 mW (estimate) | 26 |
+| Static IR drop | 2% per rail | 1.50% worst rail (estimate) | 26 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 26 |
+| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 26 |
+| Short-beat latency, no contention | <= 10 core cycles | 7 | 26 |
+| Bench, coverage, mutants | bars of sign-off | 16 of 16 bench items, coverage and mutants pass | 26 |
+| Own bench, `tb/run_bench.sh` | every run passes | 12 of 12, with the eight runs of the repairs chained (same RTL and bench) | 23 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 26 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl) | 26 |
+| Clock-domain crossings | every crossing listed | pass, 5 of 5 items | 26 |
+| Spare cells | plan of specification 12, every register within 20 um | 196 groups, 2,940 cells (392 flops), every register within 19.28 um; `check-spares` passes | 25, 26 |
+| Frozen base of the spare stage | nothing but spares and tie nets changed | pass, 13 of 13 items | 26 |
+| Cells, synthesized | 85,000 planned | 91,741 standard cells and 25 macros | 26 |
+| Outline | die at most 131,908 um2 | 131,907 um2, unchanged | 26 |
+| Cell area | measured | 19,580 um2 (sign-off) | 26 |
+| Routing layers | signals at most M7, M8 and M9 for power | met: no signal wire on M8 or M9 | 26 |
+| Router, DRC deck | no violation | 0 router markers; 0 DRC violations on the drawn windows | 25, 26 |
+| LVS | no error | pass, 7 of 7 items (metal traced to the cells' pins; the kit has no LVS deck) | 26 |
+| Scan | every chain shifts | 16 chains, 28,355 flops, 392 spare flops tied off the chains | 26 |
+| Release bars | pass | **not run** for candidate 1.6; release 1.5 passed, 31 checks | 24 |
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -123,34 +111,31 @@ notes, the interface, the reference model, the two protocol models, the RTL
 of every unit at eight slices with ECO 1 and the repairs, the testbench
 with its eight runs for the repairs, the layout to GDS with no router DRC
 violation, the spare cells of the specification's chapter 12, releases 1.0
-to 1.4 (runs 12, 16, 18, 20 and 22) and release 1.5 (runs 23 and 24). The
-repairs of release 1.4 stay in: the reset handshake names each request
-and its service by Gray counts (`reset_overlap`), the lookup finds a
-partner stored behind a newer row (`row_inversion`), and a frame start
-clears the frame flag two apart, never its own (`frame_error_order`).
-Release 1.5 adds:
+to 1.5 (runs 12, 16, 18, 20, 22 and 24). Release 1.5 repaired the frame
+rules for more than one lost line-0 row and for the frame of a lost L or
+M row 0 (`double_line_zero`, `stagger_line_zero`), with the reset
+handshake, the partner lookup and the frame flags of release 1.4.
+Candidate 1.6 adds:
 
-- A camera's three streams keep their frame numbers in step after any
-  loss of line-0 rows: an L or M row that goes back to a line that the S
-  stream of its frame has passed starts the next frame, and the S row of
-  line 0 brings both partners into its frame. `double_line_zero` (the S
-  row 0 lost with the M or the L row 0, and a frame with no S rows) and
-  `stagger_line_zero` (L or M row 0 lost under the stagger) fail on the
-  splitter of release 1.4 and pass now, and the single losses of the
-  `lost_line_zero` runs pass with and without the stagger (run 23,
-  section 2).
-- Against release 1.4, setup at SS went from +16.8 to +27.0 ps, hold at
-  FF from +4.7 to +10.2 ps, the sign-off's `clk_core` latency and skew
-  from 0.419 ns and 40.7 ps to 0.393 ns and 29.0 ps, the power from
-  179.46 to 178.09 mW and the clock power from 18.76 to 17.89 mW
-  (run 24).
+- The ECO stage sizes the clock leaves for power: 620 leaves resized,
+  clock power on the workload from 17.89 to 16.74 mW, under release 1.3's
+  16.86 mW, with setup +26.1 ps and hold +10.5 ps (runs 25 and 26).
+- `make clock-power` reports the clock group power of the ECO database at
+  TT with the activity of an earlier sign-off run. On release 1.5's layout
+  it read 18.00 mW, where the sign-off read 17.89 mW (run 25, section 3).
 
 Open:
 
-- **Clock power** on the workload is 17.89 mW, over release 1.3's
-  16.86 mW and the own aim of 15.8 mW (run 24). The leaf buffers take
-  about 12.0 mW of it. The shallower tree took 0.9 mW off, and no trial on
-  the leaves themselves was run (run 23, section 6).
+- **Release bars** of candidate 1.6 were not run (about 90 minutes after
+  the recording run); release 1.5 stays the release until they pass.
+- **Clock skew** of candidate 1.6 is 31.2 ps in the sign-off, over the
+  own aim of 30 ps, release 1.3's 30.5 ps and release 1.5's 29.0 ps, while
+  the flow's own clock report read 23.8 against 23.3 ps. The registers that
+  set it were not traced (run 26).
+- **Clock power** is 16.74 mW, over the own aim of 15.8 mW. Larger leaf
+  clusters in the tree builder took up to 2.5 mW more off the estimate
+  but cost 10 to 16 ps of latency and about twice the skew (run 25,
+  section 4). Release 1.5's 17.89 mW stays over release 1.3's 16.86 mW.
 - The `clk_ingress` tree arrives 82 ps later at SS than in release 1.4
   (192.6 against 110.5 ps), and its cause was not traced. No limit or aim
   covers it, and the standalone constraints give the new arrival (HDR
@@ -188,12 +173,15 @@ Open:
   no budget, so the sign-off configuration gives `scan_in` and `scan_out`
   30% of the shift clock outside the block in both modes; no limit was
   loosened for it.
-- The layout's stages of run 23 ran in an experiment folder with the
-  committed scripts and were taken into the build folder with make's
+- The build folder of runs 25 and 26 reran only the ECO stage and what
+  follows it, with the earlier stages of run 23 taken in with make's
   content stamps; the CI run on a clean clone rebuilt the layout from
-  scratch (run 24).
+  scratch (run 26). The kit folder of that build was copied back from the
+  CI build of the same commit after a make call pointed at another build
+  folder had begun to rewrite it during the sign-off; the sign-off passed.
 - The integration notes give release 1.1's figures in sections 2 to 10,
-  release 1.4's in section 13 and release 1.5's in section 14.
+  release 1.4's in section 13, release 1.5's in section 14 and candidate
+  1.6's in section 15.
 - The macros have a typical timing view only, so timing through them,
   power and IR drop are estimates (HDR Deinterleaver Integration Notes,
   section 10).
@@ -214,8 +202,8 @@ layout's database. Then it runs, four at a time, the own checks of the
 spare database: route, spares and its selftest, floorplan and the
 selftest of its routed-wiring judgement, SLVT cells, clock slew, scan
 shift and the two-step equivalence proof. Each own check has a selftest
-that must see it fail on a bad input. A run of `.ci/run` on a clean clone of commit 639393c with an empty home
-folder, beside the sign-off of run 24, passed all 21 steps in 79 minutes. Outside a checkout that
+that must see it fail on a bad input. A run of `.ci/run` on a clean clone of commit 1bf44e1 with an empty home
+folder, beside the sign-off of run 26, passed all 21 steps in 81 minutes. Outside a checkout that
 has the locked limits beside it, the lock comparison of the function
 checks is reported as not applicable.
 
