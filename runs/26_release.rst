@@ -78,8 +78,23 @@ Gate-level runs                                pass               24 of 24      
 The clock power met release 1.3's figure and missed the aim of 15.8 mW.
 The clock skew came out 2.2 ps over release 1.5's and 0.7 ps over
 release 1.3's, although the flow's own clock report read 23.8 ps against
-23.3 ps (run 25, section 1); the registers that set the sign-off's skew
-were not traced. The sign-off's power check classed 16.74 mW of the
+23.3 ps at SS (run 25, section 1). The sign-off's ``clock_skew_ns`` is the
+largest spread of the ``clk_core`` register latencies over the three
+corners, and the ``sink`` lines of its timing reports give it at FF:
+
+=======  =======================  =======================
+Corner   Release 1.5 (run 24)     Candidate 1.6
+=======  =======================  =======================
+SS       27.96 ps                 25.35 ps
+TT       26.83 ps                 27.36 ps
+FF       28.99 ps                 31.17 ps
+=======  =======================  =======================
+
+At FF the earliest register of candidate 1.6 is
+``g_encoder[1].u_encoder.carry[6]`` (245.1 ps) and the latest
+``u_pool.column_read_data[1][178]`` (276.2 ps). The ECO judges the leaf
+sizes, like every balance step, at SS alone, where the spread narrowed;
+the smaller leaves spread the registers wider at FF. The sign-off's power check classed 16.74 mW of the
 instances in ``power/instances.tsv`` as clock power; the leaves of the
 taps' trees took 9.73 mW of it, against 10.56 mW in release 1.5.
 
@@ -87,5 +102,5 @@ taps' trees took 9.73 mW of it, against 10.56 mW in release 1.5.
 =============
 
 - The release bars of the candidate were not run (section 1).
-- The skew of the sign-off was not traced to its registers, and no
-  layout was made to bring it back under release 1.3's 30.5 ps.
+- No layout was made to bring the skew at FF back under release 1.3's
+  30.5 ps, for instance by judging the leaf sizes at FF as well as at SS.

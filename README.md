@@ -129,9 +129,10 @@ Open:
 - **Release bars** of candidate 1.6 were not run (about 90 minutes after
   the recording run); release 1.5 stays the release until they pass.
 - **Clock skew** of candidate 1.6 is 31.2 ps in the sign-off, over the
-  own aim of 30 ps, release 1.3's 30.5 ps and release 1.5's 29.0 ps, while
-  the flow's own clock report read 23.8 against 23.3 ps. The registers that
-  set it were not traced (run 26).
+  own aim of 30 ps, release 1.3's 30.5 ps and release 1.5's 29.0 ps. The
+  sign-off takes the widest corner, FF; at SS the spread narrowed from
+  27.96 to 25.35 ps, and the ECO judges leaf sizes at SS alone (run 26,
+  section 2).
 - **Clock power** is 16.74 mW, over the own aim of 15.8 mW. Larger leaf
   clusters in the tree builder took up to 2.5 mW more off the estimate
   but cost 10 to 16 ps of latency and about twice the skew (run 25,
