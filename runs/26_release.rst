@@ -98,9 +98,38 @@ the smaller leaves spread the registers wider at FF. The sign-off's power check 
 instances in ``power/instances.tsv`` as clock power; the leaves of the
 taps' trees took 9.73 mW of it, against 10.56 mW in release 1.5.
 
-3 Not checked
+3 After the sign-off
+===================
+
+The spread at FF on the flow's own extraction (fast libraries alone, the
+final SPEF of each layout) ranks the layouts as the sign-off does, with
+the same extreme registers: 26.55 ps for release 1.5's layout and
+27.79 ps for candidate 1.6's. One ECO trial on the same routed database
+judged each leaf's step at FF as well as at SS, against the median of the
+taps' FF means (254.1 ps). It resized 316 leaves in place of 620:
+
+=====================  ===========  ===========  =============
+Figure                 Release 1.5  Candidate    Leaves judged
+                                    1.6          at SS and FF
+=====================  ===========  ===========  =============
+Leaves resized         .            620          316
+Clock power, TT        18.00 mW     16.85 mW     17.48 mW
+Spread at FF           26.55 ps     27.79 ps     27.00 ps
+Skew at SS             23.3 ps      23.8 ps      23.2 ps
+Setup, hold (ECO)      +25.4,       +20.8,       +24.7,
+                       +11.4 ps     +11.2 ps     +11.2 ps
+=====================  ===========  ===========  =============
+
+Clock power is ``flow/clock_power.tcl``'s on the extracted ECO database
+with the activity of run 24. By the difference of 0.52 mW from release
+1.5's reading, the trial would come out near 17.4 mW in the sign-off,
+over release 1.3's 16.86 mW, so judging at FF alone keeps half the saving.
+The trial ran in an experiment folder and is not committed.
+
+4 Not checked
 =============
 
 - The release bars of the candidate were not run (section 1).
-- No layout was made to bring the skew at FF back under release 1.3's
-  30.5 ps, for instance by judging the leaf sizes at FF as well as at SS.
+- No layout was signed off that brings the skew at FF back under release
+  1.3's 30.5 ps with the clock power under 16.86 mW; the one trial of
+  section 3 was judged on the flow's own figures only.
