@@ -99,7 +99,7 @@ instances in ``power/instances.tsv`` as clock power; the leaves of the
 taps' trees took 9.73 mW of it, against 10.56 mW in release 1.5.
 
 3 After the sign-off
-===================
+====================
 
 The spread at FF on the flow's own extraction (fast libraries alone, the
 final SPEF of each layout) ranks the layouts as the sign-off does, with

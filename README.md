@@ -132,7 +132,9 @@ Open:
   own aim of 30 ps, release 1.3's 30.5 ps and release 1.5's 29.0 ps. The
   sign-off takes the widest corner, FF; at SS the spread narrowed from
   27.96 to 25.35 ps, and the ECO judges leaf sizes at SS alone (run 26,
-  section 2).
+  section 2). An ECO trial that also judged them at FF kept the spread
+  near release 1.5's but read 17.48 mW of clock power with the flow's own
+  tool, about half the saving; it was not committed (run 26, section 3).
 - **Clock power** is 16.74 mW, over the own aim of 15.8 mW. Larger leaf
   clusters in the tree builder took up to 2.5 mW more off the estimate
   but cost 10 to 16 ps of latency and about twice the skew (run 25,
