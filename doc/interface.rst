@@ -117,7 +117,8 @@ Address  Name          Bits    Reset      Function
 
 A WIDTH write of another value is counted as a configuration error and
 ignored. Each stream takes WIDTH when it starts a frame, at its next line
-0 or at a row that starts a frame whose line 0 was lost (HDR Deinterleaver
+0, at a row that starts a frame whose line 0 was lost, or when the rows of
+the camera's other streams bring it into a later frame (HDR Deinterleaver
 Specification, section 2.2), so a change in the middle of a frame takes
 effect at each exposure's next frame.
 

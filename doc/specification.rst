@@ -77,24 +77,37 @@ accepted or not. A row is accepted when its first beat carries ``first``,
 its line is the last line plus 1 or is 0, and exactly ``width / 4`` beats
 arrive with ``last`` on the final one. A row of line 0 starts a new frame of
 that stream at its first beat, also when it is then dropped (short, long or
-cut): it increments the frame number and takes the width from the WIDTH
-register. Frame numbers are 0 after a core reset, so the first frame after
-it is frame 1.
+cut). Frame numbers are 0 after a core reset, so the first frame after it
+is frame 1.
 
-The L and M rows of a line arrive before its S row, so a camera's three
-streams keep their frame numbers in step, also when rows of line 0 never
-arrive. The S row of line 0 starts frame ``F + 1`` of the S stream, or
-``F + 2`` when the camera's L or M stream stands at ``F + 2`` (the S stream
-lost its previous line 0), and both the L and the M stream then take the
-new frame number. An L or M row of another line that is not above its
-stream's last line, while the camera's S stream stands at the same frame
-number and has reached that line, starts the next frame of its stream
-and takes the width from the WIDTH register, because its line 0 was lost.
-The row is still out of order and dropped, and its frame error goes to the
-new frame. Only a row of line 0 clears a frame flag. An S row of another line that is
-below the S stream's last line starts frame ``F + 1`` when the L and M
-streams both stand at ``F + 1`` and have reached its line there. It is
-still counted as out of order.
+The frame of a row follows from the order of section 2.1. The L and M rows
+of a line arrive before its S row, and the L or M row of that line in the
+next frame arrives after it. So, once the S row of frame ``f`` and line
+``n`` has started, every L or M row of the camera lies after ``(f, n)``, and
+once the L or M row of ``(f, n)`` has started, every other row of the
+camera lies after ``(f - 1, n)``. A row of line 0 lies in a later frame than
+its stream's last row, and any other row in the same frame or a later one.
+Applied to where the camera's three streams stand, each with its frame
+number and last line, these give three lower bounds, and every row that
+starts and is not ignored takes the lowest frame that all of them allow,
+one to three frames on or none. A stream that lost rows, its line 0 among
+them, therefore joins the frame that the camera's other streams show with
+its first row that arrives. A row that moves its stream to a new frame
+takes the width from the WIDTH register. Only streams that have started a
+row of line 0 since the core reset give a bound.
+
+A row also bounds the camera's other streams. A stream that stands below
+that bound is brought to it, with the row's line as its last line and the
+width from the WIDTH register. After an S row of ``(f, n)`` this is an L or
+M stream in a frame before ``f``, which is brought to ``(f, n)``. After an L
+or M row of ``(f, n)`` it is a stream two or more frames before ``f``,
+which is brought to ``(f - 1, n)``. The frame numbers of a camera's three
+streams so never lie more than two apart, which the 2-bit numbers can tell.
+
+An L or M row that starts a new frame of its stream without following its
+last line is still out of order and dropped, and its frame error goes to
+the new frame. An S row out of order is sent and counted. Only a row of
+line 0 clears a frame flag.
 
 The following table lists the row errors and their outcome.
 
@@ -158,19 +171,28 @@ stream can go back in line within a frame, when rows out of order set the
 last line, so a row can be stored behind a newer one. If the first row that
 is not older is newer than ``(f, n)`` and a later row of the stream has line
 ``n`` and frame ``f``, the rows ahead of that row are retired as well and it
-is the partner. A lost S row therefore costs its own line only. A lost row
-of line 0 costs at most the partners of its own frame, which are flagged
-missing, and from the next frame on every S row takes the partners of its
-own frame (section 2.2), also when one frame loses the line-0 rows of
-more than one stream. An S row never takes a partner of another frame,
-unless the two frames lie four apart, which the 2-bit frame number cannot
-tell. Then:
+is the partner. A lost S row therefore costs its own line only. Lost rows
+of any stream, line 0 among them, cost at most the partners of their own
+frame, which are flagged missing, and from the next frame on every S row
+takes the partners of its own frame (section 2.2). An S row never takes a
+partner of another frame, except in the two cases at the end of this
+section. Then:
 
 - if the partner row is stored, being encoded, being rebuilt or rebuilt, the
   aligner takes its pixels, waiting where a pixel has not been rebuilt yet
   (the partner is late);
 - if the partner was dropped, was never received, or has another width, the
   exposure is flagged missing for the whole S row and its pixels are zero.
+
+The two cases in which an S row can take a partner of another frame are
+those that no rule can tell from the rows that arrive. The first is two
+frames four apart, which the 2-bit frame number cannot tell. The second is
+a loss that leaves the rows in an order that a longer stagger of the frame
+before also gives. For example, in frames of three lines sent L, M, S, the
+loss of the S rows of lines 1 and 2, the next frame's S row 0 and both
+partners of its line 1 leaves the same rows as a stagger of two lines with
+none lost, so that S row of line 1 takes the L and M rows of line 1 of the
+frame before.
 
 A lookup is answered only once each partner is DECODING, DECODED, DROPPED
 or absent, because a row still being received or encoded can yet be dropped

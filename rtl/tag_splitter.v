@@ -129,45 +129,77 @@ module tag_splitter (
 
     wire       line_zero   = (beat_line == 11'd0);
     wire       in_order    = stream_synced && (beat_line == stream_next);
-    wire [8:0] start_beats = line_zero ? width_register : stream_width;
 
-    // Partners of an S row
+    // Frame of a row. The order of the rows bounds the frame of each row
+    // from below by where the camera's two other streams stand, and the
+    // row takes the lowest frame that every bound allows. A stream that
+    // lost rows, its line 0 among them, so joins the frame of the others.
+    wire        short_kind  = (beat_kind == KIND_SHORT);
     wire [3:0]  long_index   = {1'b0, beat_camera, 1'b0};
     wire [3:0]  medium_index = {1'b0, beat_camera, 1'b1};
-    wire [1:0]  long_frame   = frame_number[long_index];
-    wire [1:0]  medium_frame = frame_number[medium_index];
-    wire [10:0] long_last    = next_line[long_index] - 11'd1;
-    wire [10:0] medium_last  = next_line[medium_index] - 11'd1;
-    wire [10:0] stream_last  = stream_next - 11'd1;
-
-    wire partners_one_ahead = (long_frame == stream_frame + 2'd1) && (medium_frame == stream_frame + 2'd1);
-    wire partner_two_ahead  = (long_frame == stream_frame + 2'd2) || (medium_frame == stream_frame + 2'd2);
-
-    // S stream of the camera of the waiting beat
     wire [3:0]  short_index  = {2'b10, beat_camera};
-    wire [1:0]  short_frame_number = frame_number[short_index];
-    wire [10:0] short_stream_last  = next_line[short_index] - 11'd1;
 
-    // The L and M rows of a line come before its S row, so an S stream
-    // that lost its own line 0 follows its partners. A line-0 row starts
-    // the frame of a partner that stands two frames ahead, and a row that
-    // goes back in line joins them when both are one frame ahead and have
-    // reached its line there.
-    wire short_kind     = (beat_kind == KIND_SHORT);
-    wire short_skip     = short_kind && line_zero && partner_two_ahead;
-    wire short_catch_up = short_kind && !line_zero && (beat_line < stream_last) && partners_one_ahead
-                          && (beat_line <= long_last) && (beat_line <= medium_last);
+    // Other two streams of the camera
+    wire [3:0]  other_a = short_kind ? long_index : short_index;
+    wire [3:0]  other_b = (short_kind || beat_kind[0]) ? medium_index : long_index;
 
-    // An L or M row that goes back in line to a line that the S stream of
-    // its frame has already passed belongs to the next frame: its stream
-    // lost line 0 and starts that frame with this row.
-    wire lm_frame_start = !short_kind && !line_zero && stream_synced && synced[short_index]
-                          && (beat_line <= stream_last) && (short_frame_number == stream_frame)
-                          && (beat_line <= short_stream_last);
+    // Frame relative to the waiting beat's stream, -1 to +2
+    function [2:0] relative_frame;
+        input [1:0] frame;
+        input [1:0] own;
+        reg   [1:0] distance;
+        begin
+            distance = frame - own;
+            relative_frame = (distance == 2'd3) ? 3'b111 : {1'b0, distance};
+        end
+    endfunction
 
-    wire [1:0] frame_step  = short_skip ? 2'd2
-                           : (line_zero || short_catch_up || lm_frame_start) ? 2'd1 : 2'd0;
+    // After the S row of (f, n) an L or M row lies above (f, n), and after
+    // the L or M row of (f, n) any other row of the camera lies above
+    // (f - 1, n).
+    function signed [3:0] frame_bound;
+        input [2:0]  relative;
+        input [10:0] other_next;
+        input [10:0] line;
+        input        other_short;
+        reg          reached;
+        begin
+            reached = (line <= other_next - 11'd1);
+            if (other_short)
+                frame_bound = $signed({relative[2], relative}) + (reached ? 4'sd1 : 4'sd0);
+            else
+                frame_bound = $signed({relative[2], relative}) - (reached ? 4'sd0 : 4'sd1);
+        end
+    endfunction
+
+    wire [2:0] relative_a = relative_frame(frame_number[other_a], stream_frame);
+    wire [2:0] relative_b = relative_frame(frame_number[other_b], stream_frame);
+    wire signed [3:0] bound_own = line_zero ? 4'sd1 : 4'sd0;
+    wire signed [3:0] bound_a   = synced[other_a]
+                                ? frame_bound(relative_a, next_line[other_a], beat_line, !short_kind)
+                                : 4'sd0;
+    wire signed [3:0] bound_b   = synced[other_b]
+                                ? frame_bound(relative_b, next_line[other_b], beat_line, 1'b0)
+                                : 4'sd0;
+    wire signed [3:0] bound_ab  = (bound_a > bound_b) ? bound_a : bound_b;
+    wire signed [3:0] bound_all = (bound_ab > bound_own) ? bound_ab : bound_own;
+
+    // Step of 0 to 3 frames
+    wire [1:0] frame_step  = bound_all[1:0];
+    wire       frame_new   = (frame_step != 2'd0);
     wire [1:0] start_frame = stream_frame + frame_step;
+
+    // A stream below the bound that the row sets for it is brought to the
+    // bound, so that no stream falls behind by more than the 2-bit frame
+    // numbers can tell.
+    wire signed [3:0] behind_a = $signed({relative_a[2], relative_a}) - $signed({2'b00, frame_step});
+    wire signed [3:0] behind_b = $signed({relative_b[2], relative_b}) - $signed({2'b00, frame_step});
+    wire       forward_a = synced[other_a] && (short_kind ? (behind_a < 4'sd0) : (behind_a < -4'sd1));
+    wire       forward_b = synced[other_b] && (short_kind ? (behind_b < 4'sd0) : (behind_b < -4'sd1));
+    wire [1:0] forward_frame = short_kind ? start_frame : start_frame - 2'd1;
+
+    // New frame, new width
+    wire [8:0] start_beats = frame_new ? width_register : stream_width;
 
     wire [8:0] row_count_next = row_count + 9'd1;
     wire       row_full       = (row_count == row_beats);
@@ -346,23 +378,23 @@ module tag_splitter (
             end
             synced <= 12'd0;
         end else if (start_valid) begin
-            next_line[stream_index] <= beat_line + 11'd1;
-            if (line_zero || short_catch_up || lm_frame_start) begin
-                frame_number[stream_index] <= start_frame;
-            end
-            if (line_zero || lm_frame_start) begin
+            next_line[stream_index]    <= beat_line + 11'd1;
+            frame_number[stream_index] <= start_frame;
+            if (frame_new) begin
                 width_beats[stream_index] <= width_register;
             end
             if (line_zero) begin
                 synced[stream_index] <= 1'b1;
             end
-
-            // An S row of line 0 brings the camera's L and M streams into
-            // the frame that it starts: a partner that stands elsewhere
-            // lost its own line 0 of that frame.
-            if (short_kind && line_zero) begin
-                frame_number[long_index]   <= start_frame;
-                frame_number[medium_index] <= start_frame;
+            if (forward_a) begin
+                next_line[other_a]    <= beat_line + 11'd1;
+                frame_number[other_a] <= forward_frame;
+                width_beats[other_a]  <= width_register;
+            end
+            if (forward_b) begin
+                next_line[other_b]    <= beat_line + 11'd1;
+                frame_number[other_b] <= forward_frame;
+                width_beats[other_b]  <= width_register;
             end
         end
     end

@@ -670,51 +670,70 @@ module hdr_deinterleaver_tb;
     return (line + 1) % 2048;
   endfunction
 
-  // Frame of an S row of line 0. A partner two frames ahead means that the
-  // S stream lost its previous line 0. Both partners take the new frame,
-  // since one that stands elsewhere lost its own line 0.
-  function automatic bit [1:0] start_short_frame(int camera);
-    bit [1:0] short_frame;
-    bit [1:0] next_frame;
-    int long_stream;
-    int medium_stream;
-    short_frame = stream_frame[stream_of(KIND_SHORT, camera)];
-    long_stream = stream_of(KIND_LONG, camera);
-    medium_stream = stream_of(KIND_MEDIUM, camera);
-    next_frame = short_frame + 2'd1;
-    if (stream_frame[long_stream] == short_frame + 2'd2 ||
-        stream_frame[medium_stream] == short_frame + 2'd2)
-      next_frame = short_frame + 2'd2;
-    stream_frame[long_stream] = next_frame;
-    stream_frame[medium_stream] = next_frame;
-    return next_frame;
+  // Frame of a row. The order of section 2.1 bounds it from below by
+  // where the camera's other two streams stand: after the S row of (f, n)
+  // an L or M row is above (f, n), and after the L or M row of (f, n) an
+  // S row or the other exposure's row is above (f - 1, n). A row of line 0
+  // is above its own stream's frame. The row takes the lowest frame that
+  // all bounds allow, as a step of 0 to 3 frames from its stream's frame.
+  function automatic int relative_frame(int stream, bit [1:0] own);
+    bit [1:0] distance;
+    distance = stream_frame[stream] - own;
+    return distance == 2'd3 ? -1 : int'(distance);
   endfunction
 
-  // An S row that goes back in line joins its partners' frame when both
-  // stand one frame ahead and have reached its line there
-  function automatic bit short_catches_up(int camera, int line);
-    bit [1:0] short_frame;
-    int long_stream;
-    int medium_stream;
-    short_frame = stream_frame[stream_of(KIND_SHORT, camera)];
-    long_stream = stream_of(KIND_LONG, camera);
-    medium_stream = stream_of(KIND_MEDIUM, camera);
-    return line < stream_line[stream_of(KIND_SHORT, camera)] &&
-           stream_frame[long_stream] == short_frame + 2'd1 &&
-           stream_frame[medium_stream] == short_frame + 2'd1 &&
-           line <= stream_line[long_stream] && line <= stream_line[medium_stream];
+  function automatic void other_streams(int kind, int camera, output int other [2]);
+    if (kind == KIND_SHORT) begin
+      other[0] = stream_of(KIND_LONG, camera);
+      other[1] = stream_of(KIND_MEDIUM, camera);
+    end else begin
+      other[0] = stream_of(KIND_SHORT, camera);
+      other[1] = stream_of(kind == KIND_LONG ? KIND_MEDIUM : KIND_LONG, camera);
+    end
   endfunction
 
-  // An L or M row that goes back to a line that the S stream of its frame
-  // has already passed belongs to the next frame, whose line 0 was lost
-  function automatic bit long_medium_restarts(int kind, int camera, int line);
+  function automatic int frame_step(int kind, int camera, int line);
     int stream;
-    int short_stream;
+    int other [2];
+    int step;
     stream = stream_of(kind, camera);
-    short_stream = stream_of(KIND_SHORT, camera);
-    return line <= stream_line[stream] && stream_open[short_stream] &&
-           stream_frame[short_stream] == stream_frame[stream] &&
-           line <= stream_line[short_stream];
+    other_streams(kind, camera, other);
+    step = line == 0 ? 1 : 0;
+    foreach (other[i])
+      if (stream_open[other[i]]) begin
+        int bound;
+        bit reached;
+        reached = line <= stream_line[other[i]];
+        bound = relative_frame(other[i], stream_frame[stream]);
+        if (other[i] >= 8)
+          bound += reached ? 1 : 0;
+        else
+          bound -= reached ? 0 : 1;
+        if (bound > step)
+          step = bound;
+      end
+    return step;
+  endfunction
+
+  // A stream that stands below the bound that the row sets for it is
+  // brought forward: after an S row of (f, n) an L or M stream below f to
+  // (f, n), after an L or M row of (f, n) a stream below f - 1 to
+  // (f - 1, n). It takes the WIDTH register.
+  function automatic void bring_forward(int kind, int camera, int line, int step);
+    int stream;
+    int other [2];
+    stream = stream_of(kind, camera);
+    other_streams(kind, camera, other);
+    foreach (other[i])
+      if (stream_open[other[i]]) begin
+        int behind;
+        behind = relative_frame(other[i], stream_frame[stream]) - step;
+        if (kind == KIND_SHORT ? behind < 0 : behind < -1) begin
+          stream_frame[other[i]] = stream_frame[stream] + step - (kind == KIND_SHORT ? 0 : 1);
+          stream_line[other[i]] = line;
+          stream_width[other[i]] = width_register;
+        end
+      end
   endfunction
 
   // A row whose first beat carries last is dropped before the raw store
@@ -1100,41 +1119,34 @@ module hdr_deinterleaver_tb;
         stream = stream_of(kind, camera);
         if (!stream_open[stream] && line != 0) begin
           row_discarding = 1'b1;
-        end else if (line == 0) begin
-          bit [1:0] distant_frame;
-          stream_open[stream] = 1'b1;
-          if (kind == KIND_SHORT)
-            stream_frame[stream] = start_short_frame(camera);
-          else
-            stream_frame[stream] = stream_frame[stream] + 2'd1;
-          stream_width[stream] = width_register;
-          stream_line[stream] = 0;
-
-          // A frame start clears the flag of the frame two apart, since a
-          // row of the new frame may already have been dropped.
-          distant_frame = stream_frame[stream] + 2'd2;
-          set_frame_flag(camera, distant_frame, 1'b0);
-        end else if (line != line_after(stream_line[stream])) begin
-          bump(ORDER_ERRORS);
-          if (kind == KIND_SHORT && short_catches_up(camera, line))
-            stream_frame[stream] = stream_frame[stream] + 2'd1;
-
-          // This start clears no frame flag, and the drop below flags the
-          // new frame.
-          if (kind != KIND_SHORT && long_medium_restarts(kind, camera, line)) begin
-            stream_frame[stream] = stream_frame[stream] + 2'd1;
-            stream_width[stream] = width_register;
-          end
-          stream_line[stream] = line;
-          if (kind != KIND_SHORT) begin
-            set_frame_flag(camera, stream_frame[stream], 1'b1);
-            stream_last_dropped[stream] = 1'b1;
-            stream_has_prev[stream] = 1'b1;
-            stream_prev_line[stream] = line;
-            row_discarding = 1'b1;
-          end
         end else begin
+          int step;
+          bit in_order;
+          step = frame_step(kind, camera, line);
+          bring_forward(kind, camera, line, step);
+          in_order = line == 0 || (stream_open[stream] && line == line_after(stream_line[stream]));
+          stream_frame[stream] = stream_frame[stream] + step;
+          if (step != 0)
+            stream_width[stream] = width_register;
           stream_line[stream] = line;
+          if (line == 0) begin
+            bit [1:0] distant_frame;
+            stream_open[stream] = 1'b1;
+            // A frame start clears the flag of the frame two apart, since
+            // a row of the new frame may already have been dropped.
+            distant_frame = stream_frame[stream] + 2'd2;
+            set_frame_flag(camera, distant_frame, 1'b0);
+          end else if (!in_order) begin
+            bump(ORDER_ERRORS);
+            // The drop flags the frame that the row starts or belongs to
+            if (kind != KIND_SHORT) begin
+              set_frame_flag(camera, stream_frame[stream], 1'b1);
+              stream_last_dropped[stream] = 1'b1;
+              stream_has_prev[stream] = 1'b1;
+              stream_prev_line[stream] = line;
+              row_discarding = 1'b1;
+            end
+          end
         end
         row_beats = stream_width[stream] / 4;
         if (!row_discarding) begin
