@@ -55,7 +55,7 @@
       "+test=overflow",
       "+test=config_status +then=counter_mode",
       "+test=core_reset",
-      "+test=ingress_reset +then=recovery",
+      "+test=ingress_reset +then=recovery +seed=1 +loss_cases=16",
       "+test=latency",
       "+test=workload",
       "+test=capacity +ingress_ns=0.909",

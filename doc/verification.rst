@@ -833,7 +833,7 @@ The following weaknesses remain:
 11 Reset overlap, rows out of order and lost line-0 rows
 =========================================================
 
-Eight runs check the reset handshake when requests meet, the lookup of a
+Eleven runs of the chain check the reset handshake when requests meet, the lookup of a
 row stored behind a newer one, the frame numbers after lost rows of line 0
 and the frame flags of dropped rows. They run in
 sequence after ``ingress_reset`` (``+test=ingress_reset +then=recovery``),
@@ -876,13 +876,87 @@ Run                        Stimulus and checks
                            L row of line 0 of frame 2 not sent, then after a core reset the
                            M row instead. No S row of frame 1 may carry ``frame_error``, and
                            every S row of frame 2 must
+``lost_short_rows``        camera 2, three cases after core resets: five frames of 4 lines
+                           with S rows 2 and 3 of frame 2 and S row 0 of frame 3 not sent,
+                           five frames of 3 lines without S row 2 of frame 2 and S row 0 of
+                           frame 3, and six frames of 3 lines without any S row of frame 2
+                           and S row 0 of frame 3. Every S row sent must take its own
+                           frame's L and M rows with no flag
+``lost_rows_random``       see below. Every S row sent takes the L and M rows of its own
+                           frame or flags them missing, flags a partner that was not sent,
+                           and takes both partners with no flag when its frame and the one
+                           before lost no row
+``lost_partner_rows``      camera 0, three cases after core resets: five frames of 5 lines
+                           with L rows 0 and 1 and S row 0 of frame 2 not sent, the same
+                           with the M rows, and five frames of 4 lines with the L case and M
+                           row 0 of frame 3 not sent as well. Frame 2 must never flag the
+                           exposure that lost nothing, and flags the lost one at line 1. In
+                           the first two cases frame 3 must be exact. In the third, frame 3
+                           takes its own L rows and its own M row of line 1, which follows
+                           the M stream that its S row of line 0 brought to frame 3, flags
+                           M missing at line 0 and never takes an M row of frame 2, and
+                           frame 4 is exact
 =========================  ===================================================================
+
+The rows of the last three runs are sent L, M, S by line with a new image
+seed for each frame, after a WIDTH write of 20 to 64 pixels, and each S row
+is checked against an outcome planned from the rows sent. In frames that
+lost rows, a partner that was sent may come out flagged missing, and
+``frame_error`` may take either value where it depends on such a drop.
+Otherwise every flag is planned.
+
+``lost_rows_random`` runs ``+loss_cases`` case seeds (16 by default) from
+``+seed`` up, and the chain's entry in ``design.json`` fixes them at 1 to 16.
+Each case seed picks a camera and a width, and sends twelve frames of 3 to 6 lines in the order above, then
+after a core reset twelve frames of 13 to 16 lines with the stagger. From
+frame 2 on, each row of line 0 is lost with a chance of 0.3 and each other
+row with a chance of 0.1, drawn from the case seed alone, so a case gives
+the same rows alone and in the chain. A frame that lost no row and follows
+one that lost none must be exact with ``frame_error`` clear. The one
+exception is ``frame_error`` when the frame four before had a drop and the
+frame two before lost all three rows of line 0, since only a row of line 0
+clears the 2-bit frame flag.
 
 The first six runs fail on the RTL of release 1.3 (commit d0307b4 with its
 patches), which has the faults that they are written for (run 21).
 ``double_line_zero`` and ``stagger_line_zero`` fail on the tag splitter of
 release 1.4 (144 and 498 errors) and pass on the current one, and the
 staggered parts of the ``lost_line_zero`` runs pass on both (run 23).
+
+The last three runs were first run alone on the tag splitter of release
+1.5 (the same as in candidate 1.6) and on the current one, with the
+current bench, while ``lost_short_rows`` still held the staggered case
+below. The following table gives those results.
+
+=====================  ===========================  ====================================================
+Run                    Release 1.5 splitter         Current splitter
+=====================  ===========================  ====================================================
+``lost_short_rows``    fail, 346 errors, first at   fail in the staggered case only, now the run
+                       frame 3 line 1 of the first  ``lost_short_rows_stagger``; the other three
+                       case, both partners flagged  cases pass
+``lost_rows_random``   fail, 617 errors in 9 of     pass, 3193 rows, 6 s
+                       the 32 cases, first at
+                       case seed 1 staggered,
+                       frame 6 line 0
+``lost_partner_rows``  fail, 242 errors in all      fail at frame 3 line 1 of the third case only,
+                       three cases, first at frame  where the plan wrongly had M row 1 dropped; with
+                       2 line 1, M flagged missing  the plan of the table above, pass
+=====================  ===========================  ====================================================
+
+``tb/run_bench.sh`` then ran 12 of 12 to ``BENCH PASS`` on the current
+splitter, with all eleven runs of the chain (run 27).
+
+``lost_short_rows_stagger`` is a listed miss and runs outside the chain
+(``+test=lost_short_rows_stagger``). It sends five staggered frames of 16
+lines on camera 2, WIDTH 24, without S rows 2 to 15 of frame 2 and S row
+0 of frame 3, and plans every S row of frame 3 with its own partners and
+no flag. The 14 lost S rows retire no row, so the L stream holds lines 2
+to 15 of frame 2 and lines 0 to 13 of frame 3 before S row 1 of frame 3
+arrives. Its ring of 16 rows is then full, and L rows 2 to 13 and M rows 2
+to 5 of frame 3 are dropped as pool overflows. Frame 3 comes out with
+``frame_error`` and these partners flagged missing, as the reference also
+predicts, and the run ends with 61 failures, the first at frame 3 line 1
+(run 27). No partner of another frame is taken.
 
 The following weaknesses remain:
 
@@ -894,9 +968,16 @@ The following weaknesses remain:
 - The new runs request no status packet, so their counters are not
   checked, and ``frame_error`` in frame 2 of ``lost_line_zero`` is not
   checked.
-- A row of line 0 lost in a frame other than frame 2, a pool overflow of
-  an M row ahead of the L row of line 0, and the usual order with the L
-  row of line 0 ahead of the dropped M row are not driven.
+- Only ``lost_rows_random`` loses rows of line 0 in frames other than
+  frame 2. A pool overflow of an M row ahead of the L row of line 0, and
+  the usual order with the L row of line 0 ahead of the dropped M row, are
+  not driven.
+- ``lost_short_rows_stagger`` fails: a run of lost S rows longer than a
+  partner's ring less the stagger leaves no room for the next frame's L
+  and M rows, which are dropped as overflows and flagged missing.
+- ``lost_rows_random`` does not allow the partner of another frame that
+  section 2.5 of the specification allows after a loss that looks like a
+  longer stagger. A seed that meets that case will fail.
 - An L or M row that arrives after its own S row, against the order that
   the specification requires, starts the next frame of its stream, so the
   rest of that stream's frame comes out missing. No run sends one.

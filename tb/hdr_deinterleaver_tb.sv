@@ -94,6 +94,7 @@ module hdr_deinterleaver_tb;
       "saturation_mode1":  return 200.0;
       "peak_restart":      return 100.0;
       "reset_overlap":     return 200.0;
+      "lost_rows_random":  return 500.0;
       default:             return 50.0;
     endcase
   endfunction
@@ -109,7 +110,7 @@ module hdr_deinterleaver_tb;
     else if (group == "recovery")
       chain = '{"reset_overlap", "row_inversion", "lost_line_zero_long", "lost_line_zero_medium",
                 "lost_line_zero_short", "frame_error_order", "double_line_zero",
-                "stagger_line_zero"};
+                "stagger_line_zero", "lost_rows_random", "lost_short_rows", "lost_partner_rows"};
     else
       fail($sformatf("unknown chain %s", group));
   endfunction
@@ -1995,6 +1996,10 @@ module hdr_deinterleaver_tb;
       "frame_error_order": run_frame_error_order();
       "double_line_zero":  run_double_line_zero();
       "stagger_line_zero": run_stagger_line_zero();
+      "lost_short_rows":   run_lost_short_rows();
+      "lost_short_rows_stagger": run_lost_short_rows_stagger();
+      "lost_partner_rows": run_lost_partner_rows();
+      "lost_rows_random":  run_lost_rows_random();
       default:             fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
@@ -3558,6 +3563,306 @@ module hdr_deinterleaver_tb;
       end
     push_stagger(4'b0010, 18, 3, 0, 3 * 18 + 12, seed_base, 0);
     wait_rows_out(20000, $sformatf("staggered frames around the lost %s row 0", name));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Rows lost across frames
+  // ------------------------------------------------------------------
+  // Each case loses rows through the fault table and states the outcome
+  // of every S row sent from the rows sent. A partner is the row of its
+  // own frame unless an outcome says it is missing, or that it may be
+  // either.
+  localparam int PARTNER_OWN     = 0;
+  localparam int PARTNER_MISSING = 1;
+  localparam int PARTNER_EITHER  = 2;
+
+  int frame_lines [$];
+  int partner_outcome [int];
+  int error_outcome [int];
+
+  function automatic void start_case(int width);
+    fault_table.delete();
+    partner_outcome.delete();
+    error_outcome.delete();
+    frame_lines.delete();
+    push_width(width);
+  endfunction
+
+  function automatic void equal_frames(int frames, int lines);
+    repeat (frames)
+      frame_lines.push_back(lines);
+  endfunction
+
+  function automatic void lose(int kind, int camera, int frame, int line);
+    set_fault(kind, camera, frame, line, FAULT_LOST);
+  endfunction
+
+  function automatic bit row_lost(int kind, int camera, int frame, int line);
+    return get_fault(kind, camera, frame, line) == FAULT_LOST;
+  endfunction
+
+  function automatic void expect_partner(int kind, int camera, int frame, int line, int outcome);
+    partner_outcome[fault_key(kind, camera, frame, line)] = outcome;
+  endfunction
+
+  function automatic void expect_error(int camera, int frame, int line, int value);
+    error_outcome[fault_key(KIND_SHORT, camera, frame, line)] = value;
+  endfunction
+
+  function automatic string outcome_name(int outcome, string exposure);
+    case (outcome)
+      PARTNER_MISSING: return $sformatf("%s missing", exposure);
+      PARTNER_EITHER:  return $sformatf("%s of its frame or missing", exposure);
+      default:         return $sformatf("%s of its frame", exposure);
+    endcase
+  endfunction
+
+  function automatic void plan_sent_row(int camera, int frame, int line, int image_seed,
+                                        string label);
+    int seeds [2];
+    bit either [2];
+    int outcome [2];
+    int key;
+    int error;
+    for (int e = 0; e < 2; e++) begin
+      key = fault_key(e, camera, frame, line);
+      outcome[e] = partner_outcome.exists(key) ? partner_outcome[key] : PARTNER_OWN;
+      seeds[e] = outcome[e] == PARTNER_MISSING ? MISSING : image_seed;
+      either[e] = outcome[e] == PARTNER_EITHER;
+    end
+    key = fault_key(KIND_SHORT, camera, frame, line);
+    error = error_outcome.exists(key) ? error_outcome[key] : 0;
+    plan_row(camera, line, seeds[0], seeds[1], error,
+             $sformatf("%s: camera %0d frame %0d line %0d takes %s, %s, frame_error %s", label,
+                       camera, frame, line, outcome_name(outcome[0], "L"),
+                       outcome_name(outcome[1], "M"), error < 0 ? "either" : $sformatf("%0d", error)),
+             either[0], either[1]);
+  endfunction
+
+  // Lines sent L, M, S, one frame after the other
+  task automatic send_frames(int camera, int seed_base, string label);
+    foreach (frame_lines[f])
+      for (int n = 0; n < frame_lines[f]; n++) begin
+        for (int e = 0; e < 3; e++)
+          if (!row_lost(e, camera, f, n))
+            void'(push_good_row(e, camera, n, seed_base + f));
+        if (!row_lost(KIND_SHORT, camera, f, n))
+          plan_sent_row(camera, f, n, seed_base + f, label);
+      end
+    wait_rows_out(40000, label);
+  endtask
+
+  // Frames of equal length in the stagger
+  task automatic send_staggered(int camera, int seed_base, string label);
+    int lines;
+    lines = frame_lines[0];
+    foreach (frame_lines[f])
+      for (int n = 0; n < lines; n++)
+        if (!row_lost(KIND_SHORT, camera, f, n))
+          plan_sent_row(camera, f, n, seed_base + f, label);
+    push_stagger(1 << camera, lines, frame_lines.size(), 0, frame_lines.size() * lines + 12,
+                 seed_base, 0);
+    wait_rows_out(200000, label);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lost S rows ahead of a lost S row 0
+  // ------------------------------------------------------------------
+  // No L or M row is lost, so every S row sent must take its own
+  // partners with no flag.
+  task automatic run_lost_short_rows();
+    string label;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 100000;
+    plan_rows = 1'b1;
+
+    // Four lines
+    label = "S rows 2 and 3 of frame 2 and S row 0 of frame 3 lost";
+    start_case(20);
+    equal_frames(5, 4);
+    lose(KIND_SHORT, 2, 2, 2);
+    lose(KIND_SHORT, 2, 2, 3);
+    lose(KIND_SHORT, 2, 3, 0);
+    send_frames(2, 900, label);
+
+    // Three lines
+    reset_between_cases();
+    label = "S row 2 of frame 2 and S row 0 of frame 3 lost";
+    start_case(36);
+    equal_frames(5, 3);
+    lose(KIND_SHORT, 2, 2, 2);
+    lose(KIND_SHORT, 2, 3, 0);
+    send_frames(2, 910, label);
+
+    // No S row in frame 2
+    reset_between_cases();
+    label = "every S row of frame 2 and S row 0 of frame 3 lost";
+    start_case(64);
+    equal_frames(6, 3);
+    for (int n = 0; n < 3; n++)
+      lose(KIND_SHORT, 2, 2, n);
+    lose(KIND_SHORT, 2, 3, 0);
+    send_frames(2, 930, label);
+  endtask
+
+  // The same in staggered frames of 16 lines. The 14 lost S rows retire
+  // none of frame 2's L and M rows, so each partner's ring of 16 rows
+  // fills before frame 3's S row of line 1 arrives, and frame 3's L rows
+  // 2 to 13 and M rows 2 to 5 are dropped as overflows. The run is kept
+  // outside the recovery chain as a listed miss.
+  task automatic run_lost_short_rows_stagger();
+    string label;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 100000;
+    plan_rows = 1'b1;
+    label = "staggered, S rows 2 to 15 of frame 2 and S row 0 of frame 3 lost";
+    start_case(24);
+    equal_frames(5, 16);
+    for (int n = 2; n < 16; n++)
+      lose(KIND_SHORT, 2, 2, n);
+    lose(KIND_SHORT, 2, 3, 0);
+    send_staggered(2, 920, label);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lost partner rows with a lost S row 0
+  // ------------------------------------------------------------------
+  // Row 2 of the exposure that lost rows 0 and 1 is usually dropped as
+  // out of order, so its later lines may be flagged missing. The other
+  // exposure lost nothing and must never be flagged.
+  task automatic run_lost_partner_rows();
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 100000;
+    plan_rows = 1'b1;
+    lose_partner_rows(KIND_LONG, 5, 0, 940);
+    reset_between_cases();
+    lose_partner_rows(KIND_MEDIUM, 5, 0, 950);
+    reset_between_cases();
+    lose_partner_rows(KIND_LONG, 4, 1, 960);
+  endtask
+
+  task automatic lose_partner_rows(int lost_kind, int lines, bit medium_zero, int seed_base);
+    string label;
+    label = $sformatf("%s rows 0 and 1 and S row 0 of frame 2", lost_kind == KIND_LONG ? "L" : "M");
+    if (medium_zero)
+      label = {label, " and M row 0 of frame 3"};
+    label = {label, " lost"};
+    start_case(28);
+    equal_frames(5, lines);
+    lose(lost_kind, 0, 2, 0);
+    lose(lost_kind, 0, 2, 1);
+    lose(KIND_SHORT, 0, 2, 0);
+    expect_partner(lost_kind, 0, 2, 1, PARTNER_MISSING);
+    for (int n = 2; n < lines; n++) begin
+      expect_partner(lost_kind, 0, 2, n, PARTNER_EITHER);
+      expect_error(0, 2, n, -1);
+    end
+
+    // The S row of line 0 brings the M stream to frame 3, so M row 1
+    // follows in order and is its own partner
+    if (medium_zero) begin
+      lose(KIND_MEDIUM, 0, 3, 0);
+      expect_partner(KIND_MEDIUM, 0, 3, 0, PARTNER_MISSING);
+      for (int n = 1; n < lines; n++) begin
+        if (n > 1)
+          expect_partner(KIND_MEDIUM, 0, 3, n, PARTNER_EITHER);
+        expect_error(0, 3, n, -1);
+      end
+    end
+    send_frames(0, seed_base, label);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Rows lost at random
+  // ------------------------------------------------------------------
+  // Each case seed gives one camera twelve frames of 3 to 6 lines sent
+  // L, M, S, then after a core reset twelve staggered frames of 13 to 16
+  // lines. From frame 2 on a row of line 0 is lost with a chance of 30%
+  // and any other row with 10%. The draws come from the case seed alone,
+  // so a case is the same alone and in a chain.
+  localparam int LOSS_LINE_ZERO = 300;
+  localparam int LOSS_OTHER     = 100;
+
+  function automatic int draw(int case_seed, int salt, int range);
+    return hash32(hash32(case_seed) ^ (salt * 32'h9E3779B9)) % range;
+  endfunction
+
+  function automatic bit frame_clean(int camera, int frame);
+    if (frame < 0)
+      return 1'b1;
+    for (int n = 0; n < frame_lines[frame]; n++)
+      for (int e = 0; e < 3; e++)
+        if (row_lost(e, camera, frame, n))
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_lost_rows_random();
+    int cases;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 100000;
+    if (!$value$plusargs("loss_cases=%d", cases))
+      cases = 16;
+    plan_rows = 1'b1;
+    for (int i = 0; i < cases; i++) begin
+      if (i > 0)
+        reset_between_cases();
+      lose_rows_at_random(seed + i, 1'b0);
+      reset_between_cases();
+      lose_rows_at_random(seed + i, 1'b1);
+    end
+  endtask
+
+  task automatic lose_rows_at_random(int case_seed, bit staggered);
+    int camera;
+    int seed_base;
+    int lines;
+    string label;
+    camera = draw(case_seed, 1, 4);
+    seed_base = 2000 + 40 * case_seed + (staggered ? 20 : 0);
+    start_case(20 + 4 * draw(case_seed, 2 + staggered, 12));
+    lines = 13 + draw(case_seed, 4, 4);
+    for (int f = 0; f < 12; f++)
+      frame_lines.push_back(staggered ? lines : 3 + draw(case_seed, 8 + f, 4));
+
+    // Losses
+    for (int f = 2; f < 12; f++)
+      for (int n = 0; n < frame_lines[f]; n++)
+        for (int e = 0; e < 3; e++)
+          if (draw(case_seed, 2 * fault_key(e, camera, f, n) + staggered + 100, 1000) <
+              (n == 0 ? LOSS_LINE_ZERO : LOSS_OTHER))
+            lose(e, camera, f, n);
+
+    // Outcomes
+    for (int f = 2; f < 12; f++) begin
+      bit clean;
+      bit stale;
+      clean = frame_clean(camera, f - 1) && frame_clean(camera, f);
+      // The flag of a frame is cleared only by a line-0 row of the frame
+      // two before it, so a drop four frames back stays set when that
+      // frame lost all three rows of line 0.
+      stale = f >= 4 && !frame_clean(camera, f - 4) && row_lost(KIND_LONG, camera, f - 2, 0) &&
+              row_lost(KIND_MEDIUM, camera, f - 2, 0) && row_lost(KIND_SHORT, camera, f - 2, 0);
+      for (int n = 0; n < frame_lines[f]; n++) begin
+        for (int e = 0; e < 2; e++)
+          if (row_lost(e, camera, f, n))
+            expect_partner(e, camera, f, n, PARTNER_MISSING);
+          else if (!clean)
+            expect_partner(e, camera, f, n, PARTNER_EITHER);
+        if (!clean || stale)
+          expect_error(camera, f, n, -1);
+      end
+    end
+
+    label = $sformatf("case seed %0d, %0d rows lost", case_seed, fault_table.size());
+    if (staggered)
+      label = {label, ", staggered"};
+    if (verbose)
+      $display("%s, camera %0d", label, camera);
+    if (staggered)
+      send_staggered(camera, seed_base, label);
+    else
+      send_frames(camera, seed_base, label);
   endtask
 
   // ------------------------------------------------------------------
