@@ -1143,8 +1143,8 @@ rule of M7.
 ---------------
 
 ``clk_core`` enters on the north edge and drives a root buffer below the
-pin, a centre buffer and four branch buffers, which reach 26 taps in three
-stages. The taps sit at the centres of bands of 196 to 1,548 registers, no
+pin, a centre buffer and a branch buffer in each of the five logic strips,
+which reach 26 taps in three stages. The taps sit at the centres of bands of 196 to 1,548 registers, no
 band higher than 100 um, cut across the five logic strips between the macro
 columns; the narrow pool strip has five. All trunk and tap cells are
 BUFx24 LVT when placed. The trunk nets carry a rule of twice the spacing at
@@ -1168,7 +1168,11 @@ resizes the taps toward the taps' median, steps each leaf (a tree buffer
 that drives registers or gates) down to the smallest size that keeps its
 registers within 4 ps of that median and its output slew within 52 ps,
 since the tree builder sizes leaves for delay alone, and then resizes any
-leaf or gate whose registers lie more than 8 ps from the median. No
+leaf or gate whose registers lie more than 8 ps from the median. The
+registers spread widest at FF, where these steps do not look, so last the
+drivers of the earliest and the latest register at FF take one size slower
+or faster, one at a time, while that narrows the spread at FF and keeps
+their registers within 8 ps of the median at SS. No
 balance step takes a size whose output slew passes 60 ps at SS, and the layout's own check holds every clock pin to
 50 ps at TT, below the 60 ps limit of the sign-off. ``clk_ingress`` has a
 tree of its own from its pin. Each macro is clocked by a BUFx8 of its own,

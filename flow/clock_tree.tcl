@@ -301,34 +301,15 @@ foreach region [lsort -dictionary [dict keys $region_sinks]] {
 # ----------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------
-# The taps fall into clock_trunk_fanout groups of about equal register
-# counts, each cut across the wider side of its spread. A branch buffer
-# drives each group, a centre buffer drives the branches and the root
-# below the pin drives the centre, so every tap is three trunk stages
-# from the pin. Each buffer sits at the centre of the span of what it
-# drives.
+# A branch buffer drives the taps of one strip, a centre buffer drives the
+# branches and the root below the pin drives the centre, so every tap is
+# three trunk stages from the pin. Each buffer sits at the centre of the
+# span of what it drives. Groups of equal register counts across strips
+# left a tap of the middle strip 105 um across a macro column from its
+# branch, and that tap set the latency 53 ps later than branches by strip
+# do on the same placement (run 27).
 set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
 set trunk_nets {}
-
-proc split_points {points} {
-    set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
-    set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $points]
-    set total 0
-    foreach point $sorted { incr total [lindex $point 3] }
-    set running 0
-    set cut 1
-    set best 1e18
-    for {set index 1} {$index < [llength $sorted]} {incr index} {
-        incr running [lindex $sorted [expr {$index - 1}] 3]
-        if {abs(2 * $running - $total) < $best} {
-            set best [expr {abs(2 * $running - $total)}]
-            set cut $index
-        }
-    }
-    list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
-}
 
 proc registers_of {points} {
     set total 0
@@ -354,14 +335,11 @@ proc trunk_buffer {name points} {
     list $buffer $x $y [registers_of $points]
 }
 
-set groups [list $tap_points]
-while {[llength $groups] < $clock_trunk_fanout} {
-    set largest [lindex [lsort -integer -decreasing -command \
-        {apply {{a b} {expr {[registers_of $a] - [registers_of $b]}}}} $groups] 0]
-    if {[llength $largest] < 2} break
-    set groups [lsearch -all -inline -not -exact $groups $largest]
-    lappend groups {*}[split_points $largest]
+set strip_groups {}
+foreach point $tap_points {
+    dict lappend strip_groups [strip_of [lindex $point 1]] $point
 }
+set groups [dict values $strip_groups]
 
 set branches {}
 foreach group $groups {

@@ -239,11 +239,143 @@ dict for {driver pins} $groups {
 }
 puts "eco: $trimmed leaves and gates resized toward the aim, $delayed gates delayed"
 
+# Registers at the edges of either corner
+# The sign-off takes the clock skew at the corner where the registers
+# spread widest, while the steps above balance the means at SS. Each round
+# takes the corner with the wider spread, and the drivers of its earliest
+# and latest register each try the next size up and down. A size stays
+# when it moves that register inward, the wider of the two spreads does
+# not grow, and the driver's registers end within clock_trim_window of the
+# aim at SS or nearer to it than before. Several groups often share an
+# edge, so a step that leaves the spread as it is still lets the next
+# group's driver follow. A form that looked at FF alone and tried the
+# slower or faster size only took the spread at FF of candidate 1.6's
+# database from 27.8 to 26.6 ps in three steps. On the layout of run 27
+# neither edge driver at SS had a size that moved its register inward
+# (a smaller cell loads its own driver less and can come earlier), and
+# the pass made no step (run 27).
+proc corner_arrival {scene pin} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
+        error "clock balance: no $scene clk_core arrival at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc corner_edges {} {
+    set edges {}
+    foreach scene {slow fast} {
+        set early 1e9
+        set late -1e9
+        foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+            if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            set name [get_full_name $pin]
+            set value [corner_arrival $scene $name]
+            if {$value < $early} {
+                set early $value
+                set early_pin $name
+            }
+            if {$value > $late} {
+                set late $value
+                set late_pin $name
+            }
+        }
+        dict set edges $scene [list $early $early_pin $late $late_pin]
+    }
+    return $edges
+}
+
+proc widest_spread {edges} {
+    set widest 0.0
+    dict for {scene edge} $edges {
+        lassign $edge early early_pin late late_pin
+        set widest [expr {max($widest, $late - $early)}]
+    }
+    return $widest
+}
+
+proc clock_driver {pin} {
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+set clock_edge_rounds 60
+set edge_steps 0
+set stuck {}
+set edges [corner_edges]
+dict for {scene edge} $edges {
+    puts [format "eco: %s registers from %.1f to %.1f ps" $scene [lindex $edge 0] [lindex $edge 2]]
+}
+for {set round 0} {$round < $clock_edge_rounds} {incr round} {
+    set slow_edge [dict get $edges slow]
+    set fast_edge [dict get $edges fast]
+    set scene [expr {[lindex $slow_edge 2] - [lindex $slow_edge 0] >= [lindex $fast_edge 2] - [lindex $fast_edge 0]
+                     ? "slow" : "fast"}]
+    set edge [dict get $edges $scene]
+    set moved 0
+    foreach {pin inward} [list [lindex $edge 1] 1 [lindex $edge 3] -1] {
+        set inst [clock_driver $pin]
+        if {$inst eq "NULL" || [dict exists $stuck [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set gate [string match ICG* $master]
+        set sizes [expr {$gate ? $clock_gate_sizes : $clock_trim_sizes}]
+        set position [lsearch -exact $sizes $master]
+        if {$position < 0} {
+            dict set stuck [$inst getName] 1
+            continue
+        }
+
+        # A smaller cell can be the later or the earlier one, since its
+        # input load speeds its own driver, so both neighbours are tried
+        set sample [sample_of [registers_behind [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet] 0] 8]
+        set off [expr {abs([mean_arrival $sample] - $aim)}]
+        set pin_start [corner_arrival $scene $pin]
+        set best_gain 0.0
+        set best ""
+        foreach index [list [expr {$position - 1}] [expr {$position + 1}]] {
+            set size [lindex $sizes $index]
+            if {$index < 0 || $size eq ""} continue
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            set trial_edges [corner_edges]
+            set gain [expr {$inward * ([corner_arrival $scene $pin] - $pin_start)}]
+            if {[output_slew $inst] <= $clock_trim_slew
+                && abs([mean_arrival $sample] - $aim) <= max($clock_trim_window, $off)
+                && [widest_spread $trial_edges] <= [widest_spread $edges] + 0.05
+                && $gain > $best_gain} {
+                set best_gain $gain
+                set best $size
+                set best_edges $trial_edges
+            }
+        }
+        if {$best eq ""} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            dict set stuck [$inst getName] 1
+            puts [format "eco: %s stays %s" [$inst getName] $master]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        puts [format "eco: %s from %s to %s, widest spread %.1f ps" [$inst getName] $master $best \
+                  [widest_spread $best_edges]]
+        set edges $best_edges
+        incr edge_steps
+        set moved 1
+    }
+    if {!$moved} break
+}
+puts [format "eco: %d edge steps, widest spread %.1f ps" $edge_steps [widest_spread $edges]]
+
 # Port registers on a chained leaf
 # A register that launches an output port and hangs on a leaf buffer fed
 # by another leaf, whose launch slack at SS is under the repair's margin,
 # is moved to the upper leaf's net when that raises the smaller of its
-# launch and capture slacks. The top times the outputs from the mean
+# launch and capture slacks and the upper leaf lies within
+# clock_trim_window of the aim. The sign-off counts every register in the
+# clock skew, and five egress registers moved 30 ps ahead widened it to
+# 52 ps at SS (run 27). The top times the outputs from the mean
 # register arrival, so a late launch spends the port budget, and the
 # repair below then mends the register's own input.
 proc setup_slack_ps {args} {
@@ -269,8 +401,10 @@ foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
     set launch [setup_slack_ps -from [get_pins $name/CLK]]
     if {$launch >= $eco_setup_margin} continue
     set capture [setup_slack_ps -to [get_pins $name/D]]
-    set gain [expr {[mean_arrival [list $name/CLK]] - [mean_arrival [list [[$leaf getInst] getName]/A]]}]
+    set upper_arrival [mean_arrival [list [[$leaf getInst] getName]/A]]
+    set gain [expr {[mean_arrival [list $name/CLK]] - $upper_arrival}]
     if {min($launch + $gain, $capture - $gain) <= min($launch, $capture)} continue
+    if {abs($upper_arrival - $aim) > $clock_trim_window} continue
     $clock_iterm disconnect
     $clock_iterm connect $upper_net
     incr hoisted

@@ -167,8 +167,8 @@ set clock_wire_layer  M5
 set macro_clock_pin   clk
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
-# Trunk of clk_core: a root below the pin, a centre buffer and four
-# branch buffers reach every tap in three stages, on M5 to M7 at twice
+# Trunk of clk_core: a root below the pin, a centre buffer and a branch
+# buffer in each strip reach every tap in three stages, on M5 to M7 at twice
 # the spacing. Each strip between macro columns is cut into bands of
 # about clock_tap_registers registers, and no band is taller than
 # clock_tap_height um; a tap sits at each band's centre. At 150 um the
@@ -178,7 +178,6 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 # so the rule keeps the width.
 set clock_trunk_buffer  BUFx24_ASAP7_75t_L
 set clock_tap_buffer    BUFx24_ASAP7_75t_L
-set clock_trunk_fanout  4
 set clock_trunk_width   {M5:M7 *1}
 set clock_trunk_spacing {M5:M7 *2}
 set clock_tap_registers 1300
