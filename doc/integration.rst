@@ -743,3 +743,49 @@ Spare cell groups                                   196                 196
 Release 1.6 is a candidate: its sign-off passed (run 26), and its
 release bars were not run, so release 1.5 stays the release. The scan
 chains are those of release 1.5.
+
+16 Release candidate 1.7
+========================
+
+16.1 Change
+-----------
+
+Candidate 1.7 changes the frame rules of the tag splitter: every row
+takes the lowest frame that the order of the rows allows from where the
+camera's other two streams stand (HDR Deinterleaver Specification,
+section 2.2). The ports and their protocol are unchanged. A top that
+integrated release 1.5 sees the following differences:
+
+- After rows lost in any pattern, S rows take the L and M rows of their
+  own frame from the next frame on, or flag them missing, except in the
+  two cases of the specification's section 2.5.
+- A stream that the rows of the camera's other streams bring into a
+  later frame takes WIDTH as at a frame start (HDR Deinterleaver
+  Interface, section 3).
+- The layout is new: the same floorplan, edges, layers and power grid,
+  but new pin positions, a ``clk_core`` trunk with a branch in each
+  strip, new scan chains and 195 spare cell groups.
+
+16.2 Figures
+------------
+
+The views of candidate 1.7 are in ``views/spares/``, written by ``make
+spares-views``. The following table gives its figures against candidate
+1.6's, from sign-off run 28 on the spare database of run 27, whose final
+DEF has the digest ``d91c134bf0f5`` (netlist ``32cb6732a991``).
+
+==================================================  ==================  ==================
+Figure                                              Candidate 1.6       Candidate 1.7
+==================================================  ==================  ==================
+Sign-off setup at SS, hold at FF                    +26.1, +10.5 ps     +30.7, +9.3 ps
+Sign-off ``clock_latency_ns``, ``clock_skew_ns``    0.392, 0.0312       0.377, 0.0388
+Clock power on the workload, TT (estimate)          16.74 mW            17.99 mW
+Power on the workload, TT (estimate)                176.93 mW           178.78 mW
+IR drop, worst rail (estimate)                      1.50%               1.38%
+Spare cell groups                                   196                 195
+==================================================  ==================  ==================
+
+Candidate 1.7 is not signed off: its sign-off failed the goal of the
+spare stage, which still asks for the 196 groups of the earlier plan, and
+its release bars were not run. Release 1.5 stays the release.
+

@@ -1144,9 +1144,9 @@ rule of M7.
 
 ``clk_core`` enters on the north edge and drives a root buffer below the
 pin, a centre buffer and a branch buffer in each of the five logic strips,
-which reach 26 taps in three stages. The taps sit at the centres of bands of 196 to 1,548 registers, no
-band higher than 100 um, cut across the five logic strips between the macro
-columns; the narrow pool strip has five. All trunk and tap cells are
+which reach 26 taps in three stages. The taps sit at the centres of bands
+of 177 to 2,150 registers, no band higher than 100 um, cut across the five
+logic strips between the macro columns, and the narrow pool strip has six. All trunk and tap cells are
 BUFx24 LVT when placed. The trunk nets carry a rule of twice the spacing at
 the default width on M5 to M7, and every clock net above the leaves is
 routed on M5 to M7. The tree builder builds only below the taps, with LVT
@@ -1179,23 +1179,23 @@ tree of its own from its pin. Each macro is clocked by a BUFx8 of its own,
 fed two stages above the nearest register leaf's driver but never above a
 tap, so the macros are clocked about 55 ps ahead of the registers, which
 meets their 50 ps input hold with few delay cells. The following table
-gives the figures of layout run 25 at SS, from the extracted ECO database
-(``make clock-report`` and ``make clock-trace``).
+gives the figures of layout run 27 at SS, from the extracted ECO database
+(``flow/clock_report.tcl`` and ``flow/clock_trace.tcl``, which ``make
+clock-report`` and ``make clock-trace`` run).
 
 ========================================  ==========
 Figure                                    Value
 ========================================  ==========
-``clk_core`` mean register latency        381.9 ps
-``clk_core`` earliest and latest          371.7 ps, 395.4 ps
-``clk_core`` skew between registers       23.8 ps
-of the mean, root to the clock gates      330.5 ps
-of the mean, the clock gates              26.4 ps
-Stages from the pin to a register         9 to 11
-Cells on ``clk_core``, gates among them   4,290 and 2,415
-Clock gates with trees of their own       69
-Routed clock wire                         62,120 um
-Clock slew at TT, worst clock pin         42.2 ps
-``clk_core`` macro clock pins, mean       327.1 ps
+``clk_core`` mean register latency        371.3 ps
+``clk_core`` earliest and latest          360.0 ps, 393.3 ps
+``clk_core`` skew between registers       33.3 ps
+of the mean, root to the clock gates      319.2 ps
+of the mean, the clock gates              25.9 ps
+Stages from the pin to a register         8 to 11
+Cells on ``clk_core``, gates among them   4,441 and 2,474
+Clock gates with trees of their own       55
+Routed clock wire                         60,739 um
+``clk_core`` macro clock pins, mean       315.6 ps
 ========================================  ==========
 
 The stage counts are those of the earliest, the mean and the latest
@@ -1241,16 +1241,20 @@ Release  Commit   Source and build
 1.6      1bf44e1  release 1.5's RTL, floorplan, tree and spare plan, laid out
                   from scratch with the clock leaves sized in the ECO for
                   power (section 9.4)
+1.7      30fdbc5  the RTL with the frame rules of section 2.2 mended for every
+                  pattern of lost rows, laid out from scratch with a clock
+                  branch in each strip (section 9.4) and the spare cells of
+                  chapter 12
 =======  =======  ==============================================================
 
-Releases 1.4 and 1.5 are laid out anew because their repairs change the
-lookup of the decoded row store, the frame numbers of the tag splitter,
-the frame flags of the status unit and the reset handshake of the FIFO,
-which no metal change could carry. Their floorplan, pins, power grid and
+Releases 1.4, 1.5 and 1.7 are laid out anew because their repairs change
+the lookup of the decoded row store, the frame numbers of the tag
+splitter, the frame flags of the status unit and the reset handshake of
+the FIFO, which no metal change could carry. Their floorplan, pins, power grid and
 clock structure are those of chapter 9. The ECO 1 stage (``flow/eco1.mk``,
 ``flow/eco1.tcl``, ``flow/eco_cones.py``) and its patches stay in the tree
 for commit d0307b4, where they build releases 1.2 and 1.3. The builds of
-releases 1.4 to 1.6 do not use them.
+releases 1.4 to 1.7 do not use them.
 
 12 Spare cells
 ==============

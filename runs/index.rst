@@ -42,6 +42,8 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 24 release 1.5         ff677de  sign-off     27.0    0       10.2   .         0    19,652  ``24_release``
 25 clock leaves        ff677de  spares, GDS  22.5    0       8.6    .         0    19,933  ``25_clock_leaves``
 26 candidate 1.6       ff677de  sign-off     26.1    0       10.5   .         0    19,580  ``26_release``
+27 frames, strips      7a8ee46  spares, GDS  29.0    0       10.9   .         0    20,248  ``27_layout``
+28 candidate 1.7       7a8ee46  sign-off     30.7    0       9.3    .         0    19,896  ``28_release``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -77,5 +79,9 @@ stage of commit 639393c, and run 24 the sign-off of release 1.5 on its
 spare database. Run 25 is the layout of commit dec3b10, whose ECO stage
 sizes the clock leaves for power, with the spare stage on top, and run 26
 the sign-off of release candidate 1.6 (commit 1bf44e1) on its spare
-database. The layout rows' areas
+database. Run 27 is the layout of the splitter whose frame rules hold for
+every loss, with a clock branch in each strip and the spare stage on top,
+with the flow of commit bb301d3, and run 28 the sign-off of release
+candidate 1.7 (commit 30fdbc5) on its spare database, which failed on the
+goal of the spare stage. The layout rows' areas
 include the tap cells, and the sign-off rows' areas do not.

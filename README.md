@@ -6,10 +6,10 @@ medium and short rows of up to four 1920-wide RAW12 sensors, compresses
 every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, eight codec
-slices (four encoders and four decoders), 91,741 synthesized standard
-cells and 196 spare cell groups (runs 25 and 26).
+slices (four encoders and four decoders), 92,736 synthesized standard
+cells and 196 spare cell groups (run 27).
 
-![clk_core tree of release 1.6 (run 25) over the floorplan: trunk in black, each tap's tree in its own colour](runs/images/run_25_clock_tree.png)
+![clk_core tree of release candidate 1.7 (run 27) over the floorplan: trunk in black with a branch in each strip, each tap's tree in its own colour](runs/images/run_27_clock_tree.png)
 
 ## Releases
 
@@ -26,79 +26,60 @@ sign-off record and documents.
 | 1.4 | dfea222 | [22](runs/22_release.rst) | repairs of the reset handshake, the lookup of rows stored behind newer rows, the frame numbers after a lost line-0 row and the frame flags; ECO 1 merged into `rtl/` and `tb/`; laid out anew without spare cells (run 21) |
 | 1.5 | 639393c | [24](runs/24_release.rst) | frame rules repaired for more than one lost line-0 row and for the frame of a lost L or M row 0; laid out anew with a shallower clock tree, wider ECO margins and 196 spare cell groups (run 23) |
 | 1.6 (candidate) | 1bf44e1 | [26](runs/26_release.rst) | release 1.5's RTL and layout, with the clock leaves sized for power in the ECO stage (run 25); signed off, release bars not run |
+| 1.7 (candidate) | 30fdbc5 | [28](runs/28_release.rst) | frame rules that hold for every pattern of lost rows; laid out anew with a clock branch in each strip and the spare cells (run 27); sign-off failed on the spare goal, release bars not run |
 
-**Release 1.5 is the release; release candidate 1.6 is signed off but
-its release bars were not run.** The candidate is release 1.5 with one
-change in the layout's ECO stage: each `clk_core` leaf buffer steps down
-to the smallest size that keeps its registers within 4 ps of the taps'
-median and its output slew within 52 ps at SS. The tree builder sizes
-leaves for delay alone, and the leaves of the taps' trees took 10.6 of
-release 1.5's 17.89 mW of clock power (run 25, section 2). 620 leaves
-were resized, and the clock power on the workload fell to 16.74 mW, under
-release 1.3's 16.86 mW. The sign-off's clock skew rose from 29.0 to
-31.2 ps, over release 1.3's 30.5 ps, and the latency stayed at 0.392 ns
-(run 26). The RTL, the floorplan, the clock tree's structure and the
-spare plan are release 1.5's, and the build runs the whole layout from
-scratch.
+**Release 1.5 (639393c) stays the release.** Candidate 1.7 carries
+the mended frame rules: every row of the tag splitter takes the lowest
+frame that the camera's other streams allow, so S rows take the partners
+of their own frame after any pattern of lost rows, except the two cases
+that no rule can tell from the rows that arrive (HDR Deinterleaver
+Specification, sections 2.2 and 2.5). The mend changes the RTL, so the
+candidate is laid out anew from synthesis (run 27), with a clock branch in
+each strip, and the spare stage on top. **It is not signed off**: the whole sign-off passed 29 items and failed
+its own goal of the spare stage, which expects the 2,940 cells of 196
+groups, while the spare plan written again from the new layout has 195
+groups and 2,925 cells (run 28). Its layout does not
+meet every figure of release 1.3: the sign-off's clock skew is 38.8 ps
+against 30.5 ps, and the clock power 17.99 mW against 16.86 mW. Setup,
+hold, latency and power meet them. The release bars of the sign-off were
+not run.
 
-Trials on the tree builder's clusters took up to 2.5 mW more off the
-estimate, but made a tap 10 to 16 ps later and the skew about twice as
-wide, and none was kept (run 25, section 4).
-
-Commit 1bf44e1 was signed off in a second checkout of that commit beside
-the locked limits, from the build of run 25 (run 26): `make signoff
-SIGNOFF_FLAGS=--record` ended in `SIGNOFF PASS hdr_deinterleaver_spares:
-30 passed` in 91 minutes. The own checks on the spare database after it passed (spares, spare
-plan, SLVT, floorplan with the routed-wiring judgement, route, clock slew
-42.2 ps at TT, scan 16 chains with the 392 spare flops tied off them,
-four-state reset, two-step equivalence and hand-off constraints). A CI run on a clean clone of 1bf44e1
-with an empty home folder passed 21 of 21 steps in 81 minutes. The
-release bars (`--release`) need a run of their own of about 90 minutes,
-which was not made, so the candidate is not a release. Release 1.5
-(commit 639393c) passed its sign-off and its release bars (run 24).
-The figures below come from run 26 on commit 1bf44e1, and from run 24
-where marked; this README was written after them, and the commits after
-1bf44e1 change only documents, run records, pictures and the sign-off
-record.
+The figures below come from runs 27 and 28 on commit 30fdbc5; this README
+was written after them, and the commits after 30fdbc5 change only
+documents, run records, pictures and the sign-off record.
 
 Releases 1.0 to 1.5 stay buildable from their commits, as their run
-records describe.
+records describe, and so do the candidates 1.6 and 1.7.
 
 ## Targets and results
 
 The following table gives each target of the specification's limits and
-of the project's own checks against the result of release candidate 1.6,
-with the run that gave it. Run 25 is the layout and its spare stage, and
-run 26 the sign-off of candidate 1.6; release 1.5's figures are in run 24.
-Run records are in [runs/](runs/index.rst).
+of the project's own checks against the result of release candidate 1.7,
+with the run that gave it. Run 27 is the layout and its spare stage, and
+run 28 the sign-off of candidate 1.7. The columns for releases 1.3 and
+1.6 give the figures that the candidate must meet or was measured
+against. Run records are in [runs/](runs/index.rst).
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Setup in both modes at SS, TT and FF | slack >= 0; own aim +20 ps at SS | +26.1 ps (func, SS), 36 of 36 slack items | 26 |
-| Hold in both modes at every corner | slack >= 0; own aim +8 ps at FF | +10.5 ps at FF, +19.3 at TT, +32.7 at SS | 26 |
-| `clk_core` latency and skew (sign-off) | own aims 400 ps and 30 ps; release 1.3 0.403 ns and 30.5 ps | 0.392 ns and 31.2 ps, **skew over the aim and release 1.3** (release 1.5: 29.0 ps) | 26, 24 |
-| Clock slew at TT, port skew | 60 ps, 45.5 ps | 40.8 ps, 11.2 ps | 26 |
-| Clock power on the workload, TT | own aim 15.8 mW; release 1.3 16.86 mW | 16.74 mW, under release 1.3, **over the aim** | 26 |
-| Power on the workload, TT | own aim 179.07 mW | 176.93 mW (estimate) | 26 |
-| Static IR drop | 2% per rail | 1.50% worst rail (estimate) | 26 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | 26 |
-| Ingress rate, workload | >= 2800 Mpixel/s | 2801 | 26 |
-| Short-beat latency, no contention | <= 10 core cycles | 7 | 26 |
-| Bench, coverage, mutants | bars of sign-off | 16 of 16 bench items, coverage and mutants pass | 26 |
-| Own bench, `tb/run_bench.sh` | every run passes | 12 of 12, with the eight runs of the repairs chained (same RTL and bench) | 23 |
-| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 26 |
-| Equivalence, final netlist to synthesis and RTL | proved | pass (sign-off equiv and rtl) | 26 |
-| Clock-domain crossings | every crossing listed | pass, 5 of 5 items | 26 |
-| Spare cells | plan of specification 12, every register within 20 um | 196 groups, 2,940 cells (392 flops), every register within 19.28 um; `check-spares` passes | 25, 26 |
-| Frozen base of the spare stage | nothing but spares and tie nets changed | pass, 13 of 13 items | 26 |
-| Cells, synthesized | 85,000 planned | 91,741 standard cells and 25 macros | 26 |
-| Outline | die at most 131,908 um2 | 131,907 um2, unchanged | 26 |
-| Cell area | measured | 19,580 um2 (sign-off) | 26 |
-| Routing layers | signals at most M7, M8 and M9 for power | met: no signal wire on M8 or M9 | 26 |
-| Router, DRC deck | no violation | 0 router markers; 0 DRC violations on the drawn windows | 25, 26 |
-| LVS | no error | pass, 7 of 7 items (metal traced to the cells' pins; the kit has no LVS deck) | 26 |
-| Scan | every chain shifts | 16 chains, 28,355 flops, 392 spare flops tied off the chains | 26 |
-| Release bars | pass | **not run** for candidate 1.6; release 1.5 passed, 31 checks | 24 |
+| Target | Limit or aim | Release 1.3 | Candidate 1.6 | Candidate 1.7 | Run |
+|---|---|---|---|---|---|
+| Setup in both modes at SS, TT and FF | slack >= 0; own aim +20 ps at SS | +21.7 ps | +26.1 ps | +30.7 ps (func, SS), 36 of 36 slack items | 28 |
+| Hold in both modes at every corner | slack >= 0; own aim +8 ps at FF | +8.9 ps | +10.5 ps | +9.3 ps at FF, +17.8 at TT, +30.4 at SS | 28 |
+| `clk_core` latency (mean register arrival at SS) | own aim 400 ps | 0.403 ns | 0.392 ns | 0.377 ns | 28 |
+| `clk_core` skew (sign-off, widest corner) | own aim 30 ps | 30.5 ps | 31.2 ps | **38.8 ps at SS** (27.1 at TT, 22.8 at FF) | 28 |
+| Clock power on the workload, TT | own aim 15.8 mW | 16.86 mW | 16.74 mW | **17.99 mW**, over release 1.3 and the aim | 28 |
+| Power on the workload, TT | own aim 179.07 mW | 177.24 mW | 176.93 mW | 178.78 mW (estimate) | 28 |
+| Static IR drop | 2% per rail | 1.40% | 1.50% | 1.38% worst rail (estimate) | 28 |
+| Bench, coverage, mutants | bars of sign-off | pass | pass | 16 of 16 bench items, coverage and mutants pass | 28 |
+| Own bench, `tb/run_bench.sh` | every run passes | . | . | 12 of 12, with the eleven runs of the recovery chain; `lost_short_rows_stagger` a listed miss | 27 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 24 of 24 | 24 of 24 | 28 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass | pass | pass (sign-off equiv and rtl) | 28 |
+| Clock-domain crossings | every crossing listed | pass | pass | pass, 5 of 5 items | 28 |
+| Spare cells | plan of specification 12, every register within 20 um | 191 groups | 196 groups | **195 groups** (2,925 cells) in the plan written again from the layout, every register within 19.49 um; frozen base 13 of 13; the sign-off goal of 2,940 cells fails | 27, 28 |
+| Cells, synthesized | 85,000 planned | 89,742 | 91,741 | 92,736 standard cells and 25 macros | 27 |
+| Router, DRC deck | no violation | 0 | 0 | 0 router markers; DRC 3 of 3 items on the drawn windows | 27, 28 |
+| LVS | no error | pass | pass | pass, 7 of 7 items (metal traced to the cells' pins; the kit has no LVS deck) | 28 |
+| Release bars | pass | passed | not run | **not run** | . |
+
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -109,44 +90,69 @@ check feeds each supply over the block's M9 pins.
 Closed: the specification with its floorplan and clocking, the integration
 notes, the interface, the reference model, the two protocol models, the RTL
 of every unit at eight slices with ECO 1 and the repairs, the testbench
-with its eight runs for the repairs, the layout to GDS with no router DRC
-violation, the spare cells of the specification's chapter 12, releases 1.0
-to 1.5 (runs 12, 16, 18, 20, 22 and 24). Release 1.5 repaired the frame
-rules for more than one lost line-0 row and for the frame of a lost L or
-M row 0 (`double_line_zero`, `stagger_line_zero`), with the reset
-handshake, the partner lookup and the frame flags of release 1.4.
-Candidate 1.6 adds:
+with the eleven runs of its recovery chain, the layout to GDS with no
+router DRC violation, the spare cells of the specification's chapter 12,
+releases 1.0 to 1.5 (runs 12, 16, 18, 20, 22 and 24). Candidate 1.7
+adds:
 
-- The ECO stage sizes the clock leaves for power: 620 leaves resized,
-  clock power on the workload from 17.89 to 16.74 mW, under release 1.3's
-  16.86 mW, with setup +26.1 ps and hold +10.5 ps (runs 25 and 26).
-- `make clock-power` reports the clock group power of the ECO database at
-  TT with the activity of an earlier sign-off run. On release 1.5's layout
-  it read 18.00 mW, where the sign-off read 17.89 mW (run 25, section 3).
+- **Frame rules for every loss.** Each row of the tag splitter takes the
+  lowest frame that the order of the rows allows from where the camera's
+  other two streams stand, and a stream behind the bound that a row sets
+  is brought to it (HDR Deinterleaver Specification, section 2.2). The new
+  runs `lost_short_rows`, `lost_partner_rows` and `lost_rows_random` (16
+  case seeds, rows lost at random in plain and staggered frames) check
+  every S row against the rows sent. They fail on release 1.5's splitter
+  (346, 242 and 617 errors) and pass on the mended one, and
+  `tb/run_bench.sh` passes 12 of 12 (run 27).
+- **A clock branch in each strip.** The first layout of the mended RTL
+  fed a tap of the middle strip from a branch 105 um away, and the ECO's
+  aim rose to 425.4 ps. With a branch per strip it is 372.0 ps on the same
+  placement (run 27, section 3).
+- The ECO moves a port register up a leaf only when the upper leaf lies
+  within 8 ps of the aim, and a last pass tries the next sizes of the
+  drivers at both corners' register edges (run 27, section 4).
 
 Open:
 
-- **Release bars** of candidate 1.6 were not run (about 90 minutes after
-  the recording run); release 1.5 stays the release until they pass.
-- **Clock skew** of candidate 1.6 is 31.2 ps in the sign-off, over the
-  own aim of 30 ps, release 1.3's 30.5 ps and release 1.5's 29.0 ps. The
-  sign-off takes the widest corner, FF; at SS the spread narrowed from
-  27.96 to 25.35 ps, and the ECO judges leaf sizes at SS alone (run 26,
-  section 2). An ECO trial that also judged them at FF kept the spread
-  near release 1.5's but read 17.48 mW of clock power with the flow's own
-  tool, about half the saving; it was not committed (run 26, section 3).
-- **Clock power** is 16.74 mW, over the own aim of 15.8 mW. Larger leaf
-  clusters in the tree builder took up to 2.5 mW more off the estimate
-  but cost 10 to 16 ps of latency and about twice the skew (run 25,
-  section 4). Release 1.5's 17.89 mW stays over release 1.3's 16.86 mW.
-- The `clk_ingress` tree arrives 82 ps later at SS than in release 1.4
-  (192.6 against 110.5 ps), and its cause was not traced. No limit or aim
-  covers it, and the standalone constraints give the new arrival (HDR
-  Deinterleaver Integration Notes, section 14.2).
-- Frame numbers are 2 bits, so rows four frames apart are not told apart.
-  An L or M row that arrives after its own S row, against the order that
+- **Sign-off of candidate 1.7 failed** on `goals`: `cells_added` is
+  2,925 where `signoff/hdr_deinterleaver_spares.toml` asks for exactly
+  2,940. `make spares-spare-plan` wrote the plan again from the new
+  layout and gave 195 groups, and the goal and the HDR Deinterleaver
+  Specification, chapter 12, still state the 196 groups of the earlier
+  plan. The own checks that follow the sign-off in `make signoff` did not
+  run, and `runs/signoff.csv` still holds candidate 1.6's record (run 28).
+- **Release bars** of candidates 1.6 and 1.7 were not run; release 1.5
+  stays the release.
+- **Clock skew** of candidate 1.7 is 38.8 ps at SS in the sign-off (27.1
+  at TT, 22.8 at FF), over the own aim of 30 ps and release 1.3's 30.5 ps.
+  Its ends are an early gated tree of the decoders and a late
+  single-register gate copy of the pool, which no next size of their
+  drivers moved inward (run 27, section 4).
+- **Clock power** of candidate 1.7 is 17.99 mW, over release 1.3's 16.86
+  mW and the aim of 15.8 mW. The per-strip trunk needs more balance
+  buffers for the early taps, and 605 leaves were downsized against 620
+  in candidate 1.6.
+- The worst setup path of the layout's own timing runs from the egress
+  registers of a chained leaf, which arrive about 28 ps after the aim, to
+  `egress_pixels` (+5.4 ps in the flow, +30.7 ps in the sign-off).
+- **`lost_short_rows_stagger`** fails as a listed miss: in staggered
+  frames of 16 lines, 14 lost S rows retire no partner row, each partner's
+  ring of 16 rows fills, and the next frame's L rows 2 to 13 and M rows 2
+  to 5 are dropped as overflows and flagged missing (61 errors). No S row
+  takes a partner of another frame (HDR Deinterleaver Verification,
+  section 11).
+- Two losses can make an S row take a partner of another frame, since no
+  rule can tell them from the rows that arrive: frames four apart, which
+  the 2-bit frame number cannot tell, and a loss that leaves the rows in
+  the order that a longer stagger of the frame before also gives
+  (HDR Deinterleaver Specification, section 2.5). `lost_rows_random`
+  would fail on a seed that met the second.
+- `make clock-power` stops on the new netlist, since 28 of its 2,474
+  clock gates share no enable net with the activity file of the earlier
+  sign-off. The clock power figures are the sign-off's.
+- An L or M row that arrives after its own S row, against the order that
   the specification requires, starts the next frame of its stream, and
-  the rest of that stream's frame comes out missing. No run drives either
+  the rest of that stream's frame comes out missing. No run sends one
   (HDR Deinterleaver Verification, section 11).
 - The rise of `ingress_ready` after a reset is given from the release of
   the last reset port (16 ingress cycles at the nominal clocks, 14 seen at
@@ -176,18 +182,13 @@ Open:
   no budget, so the sign-off configuration gives `scan_in` and `scan_out`
   30% of the shift clock outside the block in both modes; no limit was
   loosened for it.
-- The build folder of runs 25 and 26 reran only the ECO stage and what
-  follows it, with the earlier stages of run 23 taken in with make's
-  content stamps; the CI run on a clean clone rebuilt the layout from
-  scratch (run 26). The kit folder of that build was copied back from the
-  CI build of the same commit after a make call pointed at another build
-  folder had begun to rewrite it during the sign-off; the sign-off passed.
 - The integration notes give release 1.1's figures in sections 2 to 10,
-  release 1.4's in section 13, release 1.5's in section 14 and candidate
-  1.6's in section 15.
+  release 1.4's in section 13, release 1.5's in section 14, candidate
+  1.6's in section 15 and candidate 1.7's in section 16.
 - The macros have a typical timing view only, so timing through them,
   power and IR drop are estimates (HDR Deinterleaver Integration Notes,
   section 10).
+
 
 ## Build and test
 
@@ -205,8 +206,9 @@ layout's database. Then it runs, four at a time, the own checks of the
 spare database: route, spares and its selftest, floorplan and the
 selftest of its routed-wiring judgement, SLVT cells, clock slew, scan
 shift and the two-step equivalence proof. Each own check has a selftest
-that must see it fail on a bad input. A run of `.ci/run` on a clean clone of commit 1bf44e1 with an empty home
-folder, beside the sign-off of run 26, passed all 21 steps in 81 minutes. Outside a checkout that
+that must see it fail on a bad input. A run of `.ci/run` on a clean clone of commit 30fdbc5 with an empty
+home folder, beside the sign-off of run 28, passed all 21 steps in 93
+minutes. Outside a checkout that
 has the locked limits beside it, the lock comparison of the function
 checks is reported as not applicable.
 
