@@ -72,6 +72,12 @@ has left the aligner (``row_finished``), its partner rows are retired too.
 A decoded slot is freed when its row is retired and the next row of the
 stream is DECODED or DROPPED or has no previous line.
 
+The row tracker also retires a row once the order of the rows shows that
+no S row still to come can take it, and holds a first beat that finds its
+ring full while it can (HDR Deinterleaver Specification, section 2.5). The
+two models below do not have that rule; they retire rows by lookups and
+``row_finished`` only.
+
 2.4 Ordering where requests meet
 --------------------------------
 

@@ -101,8 +101,10 @@ that bound is brought to it, with the row's line as its last line and the
 width from the WIDTH register. After an S row of ``(f, n)`` this is an L or
 M stream in a frame before ``f``, which is brought to ``(f, n)``. After an L
 or M row of ``(f, n)`` it is a stream two or more frames before ``f``,
-which is brought to ``(f - 1, n)``. The frame numbers of a camera's three
-streams so never lie more than two apart, which the 2-bit numbers can tell.
+which is brought to ``(f - 1, n)``. A stream that has not started a row of
+line 0 since the core reset is brought forward as well, though it gives no
+bound. The frame numbers of a camera's three streams so never lie more than
+two apart, which the 2-bit numbers can tell.
 
 An L or M row that starts a new frame of its stream without following its
 last line is still out of order and dropped, and its frame error goes to
@@ -155,8 +157,9 @@ soon as a slot of its stream is free. A slot is free once the aligner no
 longer needs its row and the next row of the stream has been rebuilt from it
 or was dropped. A block returns to the free list as soon as the decoder has
 read its last word. The aligner no longer needs a row once the S row of the
-same line has left the aligner (``row_finished``), or once a later S row's
-lookup has retired it.
+same line has left the aligner (``row_finished``), once a later S row's
+lookup has retired it, or once the order of the rows shows that no S row
+still to come can take it (section 2.5).
 
 2.5 Alignment
 -------------
@@ -171,7 +174,22 @@ stream can go back in line within a frame, when rows out of order set the
 last line, so a row can be stored behind a newer one. If the first row that
 is not older is newer than ``(f, n)`` and a later row of the stream has line
 ``n`` and frame ``f``, the rows ahead of that row are retired as well and it
-is the partner. A lost S row therefore costs its own line only. Lost rows
+is the partner.
+
+Rows are also retired by their order alone. Once the L or M row of ``(f,
+n)`` has started, the S row of ``(f - 1, n)`` has arrived or is lost
+(section 2.2), so no S row still to come can take a row of the camera at
+``(f - 1, n)`` or before. The row tracker retires such a row at the head of
+a ring as soon as the camera has no S row between the splitter's output
+register and the end of its alignment, since only such a row could still
+take it. It takes the bound from the last row opened on the stream and from
+the first beat of an L or M row of the camera that waits at the raw row
+store. A first beat that finds its stream's ring full waits there while the
+tracker can retire a row in this way, and it is dropped as an overflow only
+when no row can be retired.
+
+A lost S row therefore costs its own line only, as long as the partners'
+rings can hold the rows that its loss keeps (section 4.2). Lost rows
 of any stream, line 0 among them, cost at most the partners of their own
 frame, which are flagged missing, and from the next frame on every S row
 takes the partners of its own frame (section 2.2). An S row never takes a
@@ -371,11 +389,22 @@ is 45 words, so four cameras need ``4 x 14 x 45 = 2520`` words. Only the head
 block and the tail block of each stream are partly used, which wastes at most
 ``16 x 24 = 384`` words. The total of 2904 words fits the 3072 words of the
 pool with 168 words (5.5%) to spare. A stream whose rows compress worse than
-2:1 over 14 lines, or whose S rows stop, fills the pool and loses rows.
+2:1 over 14 lines fills the pool and loses rows.
 
 The descriptor ring of a stream holds 16 rows, against at most 14 live rows
 (11 stored, one being rebuilt, one held as the previous line, one arriving).
 A row that finds its stream's ring full is dropped as a pool overflow.
+
+A lost S row keeps its partners in their rings until a later S row's
+lookup retires them, or until the row of the same line in the next frame
+starts (section 2.5). A ring so holds at most one frame of rows whatever S
+rows are lost, and in frames of up to 16 lines no row is dropped for lost
+S rows. In longer frames, a run of lost S rows keeps the partners of each
+of its lines until the next S row arrives. Once 16 rows of a stream are
+kept, its next rows are dropped as overflows and the S rows that come
+later flag them missing. With the stagger of section 2.1, the L ring holds
+13 rows when no S row is lost, so this follows from the count when the S
+rows of four or more lines in a row are lost. No run drives such frames.
 
 5 Units
 =======
@@ -425,8 +454,9 @@ DECODED     rebuilt completely
 ==========  ==================================================================
 
 Three pointers walk each ring: the write pointer, the decode pointer and the
-align pointer. An entry is reused only once it has been retired by the
-aligner and is DECODED or DROPPED, since the decode pointer passes an entry
+align pointer. An entry is reused only once it has been retired, by a lookup,
+by its S row leaving the aligner or by the order of the rows (section 2.5),
+and is DECODED or DROPPED, since the decode pointer passes an entry
 when its rebuild starts, not when it ends. Rows retired before they are
 rebuilt are still rebuilt, because the next row predicts from them. The line, frame and state of every entry stand in
 flip-flops, so that the aligner can compare them in one cycle. The start
@@ -840,13 +870,22 @@ Signal                         Dir  Meaning
 ``row_close_dropped``          in   it was dropped
 ``ring_full[7:0]``             out  the stream's ring has no free entry; a row
                                      opened now is dropped by the raw row store
+``ring_freeing[7:0]``          out  the stream's head can be retired by the
+                                     order of the rows; a first beat waits
+``probe_valid``                in   a first beat waits at the raw row store
+``probe_stream[2:0]``          in   its stream
+``probe_line[10:0]``           in   its line
+``probe_frame[1:0]``           in   its frame number
 =============================  ===  ================================================
 
 Rows of one stream are closed in the order they were opened. ``row_open`` and
 ``row_close`` may come in the same cycle. A row that finds its ring full is
 neither opened nor closed and counts as an overflow drop. ``ring_full`` is
 registered. An open shows in it before the raw row store takes its next first
-beat, and a freed entry shows one cycle late.
+beat, and a freed entry shows one cycle late. The probe and ``ring_freeing``
+are registered on both sides, so the answer for a first beat stands in its
+fourth cycle at the raw row store. A first beat that finds its ring full
+waits until then, and on while ``ring_freeing`` stays set for its stream.
 
 8.8 Rebuild requests
 --------------------
@@ -916,12 +955,16 @@ Signal                         Dir  Meaning
 ``read_medium_data[251:0]``    in   M word
 ``row_finished``               out  one-cycle pulse: the S row has left the aligner
 ``row_finished_camera[1:0]``   out  its camera
+``short_waiting[3:0]``         out  the camera has an S row from the splitter's
+                                     output register to the end of its alignment
 =============================  ===  ================================================
 
 A read is taken only when each enabled word has been rebuilt, so a late
 partner stalls ``read_ready``. Read data returns in the order of the reads,
 a fixed number of cycles after the read is taken. A lookup retires the
-camera's older rows as section 2.5 describes. For the head words, the row
+camera's older rows as section 2.5 describes. The row tracker retires rows
+by the order of the rows only while ``short_waiting`` is clear for the
+camera. For the head words, the row
 tracker also offers, for each camera and exposure, the ring entry at its align
 pointer (``next_valid[7:0]``, ``next_line[87:0]``, ``next_frame[15:0]``,
 ``next_slot[31:0]``, ``next_word0_ready[7:0]``), so the aligner can load word

@@ -44,6 +44,7 @@ module aligner (
 
     output reg          row_finished,
     output reg  [1:0]   row_finished_camera,
+    output reg  [3:0]   short_waiting,
 
     input  wire [7:0]   next_valid,
     input  wire [87:0]  next_line,
@@ -135,6 +136,31 @@ module aligner (
     reg [10:0]  request_pixel;
     reg [6:0]   request_word;
     reg [1:0]   row_in_flight;
+
+    // ------------------------------------------------------------------
+    // S rows of each camera on their way
+    // ------------------------------------------------------------------
+    // A camera has an S row on its way from the splitter's output register
+    // until the row has left the aligner. While it has one, the row
+    // tracker retires no row of that camera by the order of the rows
+    // alone, since the S row may still take it.
+    wire [1:0] spare_camera = spare_beat[74:73];
+    wire [1:0] held_camera  = in_beat[74:73];
+
+    integer w;
+
+    always @(posedge clk) begin
+        for (w = 0; w < 4; w = w + 1) begin
+            if (reset) begin
+                short_waiting[w] <= 1'b0;
+            end else begin
+                short_waiting[w] <= (short_valid & (short_camera == w[1:0]))
+                                  | (spare_valid & (spare_camera == w[1:0]))
+                                  | (in_valid & (held_camera == w[1:0]))
+                                  | (active & (row_camera == w[1:0]));
+            end
+        end
+    end
 
     // ------------------------------------------------------------------
     // Head words

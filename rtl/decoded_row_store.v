@@ -17,6 +17,12 @@ module decoded_row_store #(
     input  wire [2:0]              row_close_stream,
     input  wire                    row_close_dropped,
     output reg  [7:0]              ring_full,
+    output reg  [7:0]              ring_freeing,
+    input  wire                    probe_valid,
+    input  wire [2:0]              probe_stream,
+    input  wire [10:0]             probe_line,
+    input  wire [1:0]              probe_frame,
+    input  wire [3:0]              short_waiting,
 
     output reg                     fetch_valid,
     input  wire                    fetch_ready,
@@ -398,12 +404,98 @@ module decoded_row_store #(
     // cycles cost nothing in normal operation.
     reg [7:0] retire_request;
 
+    // Rows are also retired by the order of the rows alone. Once the L or
+    // M row of (f, n) has started, the S row of (f - 1, n) has arrived or
+    // is lost (section 2.2 of the specification), so no S row still to
+    // come can take a row of (f - 1, n) or older. A row at the head that
+    // lies there is retired once the camera has no S row on its way,
+    // since only such a row could still take it. The bound comes from the
+    // last row opened on the stream and from the probe of a first beat
+    // that waits in the raw row store.
+    reg        probe_held;
+    reg [2:0]  probe_held_stream;
+    reg [10:0] probe_held_line;
+    reg [1:0]  probe_held_frame;
+    reg [7:0]  opened;
+    reg [10:0] opened_line  [0:7];
+    reg [1:0]  opened_frame [0:7];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            probe_held <= 1'b0;
+        end else begin
+            probe_held <= probe_valid;
+        end
+        probe_held_stream <= probe_stream;
+        probe_held_line   <= probe_line;
+        probe_held_frame  <= probe_frame;
+    end
+
+    always @(posedge clk) begin
+        for (s = 0; s < 8; s = s + 1) begin
+            if (reset) begin
+                opened[s] <= 1'b0;
+            end else if (open_event & (open_stream == s[2:0])) begin
+                opened[s] <= 1'b1;
+            end
+            if (open_event & (open_stream == s[2:0])) begin
+                opened_line[s]  <= open_line;
+                opened_frame[s] <= open_frame;
+            end
+        end
+    end
+
+    // A row of (frame, line) lies at or before (bound frame - 1, bound
+    // line). A row two or three frames before the bound frame is taken as
+    // not passed, since a partner stream's head one frame ahead of the
+    // bound reads the same modulo 4.
+    function passed_by;
+        input [1:0]  frame;
+        input [10:0] line;
+        input [1:0]  bound_frame;
+        input [10:0] bound_line;
+        reg   [1:0]  distance;
+        begin
+            distance  = bound_frame - 2'd1 - frame;
+            passed_by = (distance == 2'd1) | ((distance == 2'd0) & (line <= bound_line));
+        end
+    endfunction
+
+    reg [7:0] probe_passed;
+    reg [7:0] order_passed;
+    reg [7:0] order_retire;
+
+    always @* begin
+        for (s = 0; s < 8; s = s + 1) begin
+            probe_passed[s] = probe_held & (probe_held_stream[2:1] == s[2:1])
+                            & passed_by(head_frame[s], head_line[s], probe_held_frame, probe_held_line);
+            order_passed[s] = probe_passed[s]
+                            | (opened[s] & passed_by(head_frame[s], head_line[s], opened_frame[s], opened_line[s]));
+            order_retire[s] = head_exists[s] & head_settled[s] & order_passed[s] & ~short_waiting[s[2:1]]
+                            & ~(find_valid & (s[2:1] == find_camera))
+                            & ~(row_finished & (s[2:1] == row_finished_camera));
+        end
+    end
+
     always @(posedge clk) begin
         for (s = 0; s < 8; s = s + 1) begin
             if (reset) begin
                 retire_request[s] <= 1'b0;
             end else begin
-                retire_request[s] <= find_valid & ~find_blocked & (s[2:1] == find_camera) & (look_older[s[0]] | look_skip[s[0]]) & head_settled[s] & ~retire_request[s];
+                retire_request[s] <= ((find_valid & ~find_blocked & (s[2:1] == find_camera) & (look_older[s[0]] | look_skip[s[0]]))
+                                      | order_retire[s]) & head_settled[s] & ~retire_request[s];
+            end
+        end
+    end
+
+    // A first beat that finds the ring full waits while this is set. A
+    // head that has just moved counts as freeing until its copy settles.
+    always @(posedge clk) begin
+        for (s = 0; s < 8; s = s + 1) begin
+            if (reset) begin
+                ring_freeing[s] <= 1'b0;
+            end else begin
+                ring_freeing[s] <= ~head_settled[s] | retire_request[s] | (head_exists[s] & probe_passed[s]);
             end
         end
     end

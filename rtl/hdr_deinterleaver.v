@@ -100,6 +100,12 @@ module hdr_deinterleaver #(
     wire [2:0]   row_close_stream;
     wire         row_close_dropped;
     wire [7:0]   ring_full;
+    wire [7:0]   ring_freeing;
+    wire         probe_valid;
+    wire [2:0]   probe_stream;
+    wire [10:0]  probe_line;
+    wire [1:0]   probe_frame;
+    wire [3:0]   short_waiting;
 
     // Rebuild requests
     wire         fetch_valid;
@@ -360,6 +366,11 @@ module hdr_deinterleaver #(
         .row_close_stream   (row_close_stream),
         .row_close_dropped  (row_close_dropped),
         .ring_full          (ring_full),
+        .ring_freeing       (ring_freeing),
+        .probe_valid        (probe_valid),
+        .probe_stream       (probe_stream),
+        .probe_line         (probe_line),
+        .probe_frame        (probe_frame),
         .event_raw_overflow (event_raw_overflow),
         .event_raw_camera   (event_raw_camera),
         .event_raw_frame    (event_raw_frame)
@@ -501,6 +512,12 @@ module hdr_deinterleaver #(
         .row_close_stream     (row_close_stream),
         .row_close_dropped    (row_close_dropped),
         .ring_full            (ring_full),
+        .ring_freeing         (ring_freeing),
+        .probe_valid          (probe_valid),
+        .probe_stream         (probe_stream),
+        .probe_line           (probe_line),
+        .probe_frame          (probe_frame),
+        .short_waiting        (short_waiting),
         .fetch_valid          (fetch_valid),
         .fetch_ready          (fetch_ready),
         .fetch_slice          (fetch_slice),
@@ -589,6 +606,7 @@ module hdr_deinterleaver #(
         .read_medium_data     (read_medium_data),
         .row_finished         (row_finished),
         .row_finished_camera  (row_finished_camera),
+        .short_waiting        (short_waiting),
         .next_valid           (next_valid),
         .next_line            (next_line),
         .next_frame           (next_frame),

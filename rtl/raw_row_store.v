@@ -46,6 +46,11 @@ module raw_row_store #(
     output reg  [2:0]              row_close_stream,
     output reg                     row_close_dropped,
     input  wire [7:0]              ring_full,
+    input  wire [7:0]              ring_freeing,
+    output reg                     probe_valid,
+    output reg  [2:0]              probe_stream,
+    output reg  [10:0]             probe_line,
+    output reg  [1:0]              probe_frame,
 
     // Status events
     output reg                     event_raw_overflow,
@@ -183,7 +188,18 @@ module raw_row_store #(
     // A first beat waits for a free slot and for the ring state of the
     // previous open to settle, which takes the tracker up to three cycles.
     wire in_row = in_active | in_skip;
-    assign raw_ready = ~reset & ~in_flush & (in_row | (free_any & (first_gap == 2'd0)));
+
+    // A first beat that finds its stream's ring full waits while the
+    // tracker can retire rows that no S row can take any more. The row has
+    // started, so the S rows up to its line in the frame before have all
+    // arrived or are lost. Its line and frame reach the tracker as a probe,
+    // and the tracker's answer for it stands after three cycles. The row
+    // is dropped when the answer is that nothing can be retired.
+    reg  [1:0] probe_age;
+    wire       first_waiting = raw_valid & raw_first & ~raw_abort & ~in_row;
+    wire       full_hold     = raw_first & ring_full[raw_stream] & ((probe_age != 2'd3) | ring_freeing[raw_stream]);
+
+    assign raw_ready = ~reset & ~in_flush & (in_row | (free_any & (first_gap == 2'd0) & ~full_hold));
 
     wire beat_take  = raw_valid & raw_ready;
     wire take_abort = beat_take & raw_abort;
@@ -316,6 +332,25 @@ module raw_row_store #(
             write_slot <= word_slot;
             carry <= carried;
         end
+    end
+
+    // ==================================================================
+    // Ring probe
+    // ==================================================================
+    always @(posedge clk) begin
+        if (reset) begin
+            probe_valid <= 1'b0;
+            probe_age <= 2'd0;
+        end else begin
+            probe_valid <= first_waiting;
+            if (~first_waiting | beat_take)
+                probe_age <= 2'd0;
+            else if (probe_age != 2'd3)
+                probe_age <= probe_age + 2'd1;
+        end
+        probe_stream <= raw_stream;
+        probe_line <= raw_line;
+        probe_frame <= raw_frame;
     end
 
     // ==================================================================

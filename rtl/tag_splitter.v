@@ -141,7 +141,7 @@ module tag_splitter (
 
     // Other two streams of the camera
     wire [3:0]  other_a = short_kind ? long_index : short_index;
-    wire [3:0]  other_b = (short_kind || beat_kind[0]) ? medium_index : long_index;
+    wire [3:0]  other_b = (short_kind || !beat_kind[0]) ? medium_index : long_index;
 
     // Frame relative to the waiting beat's stream, -1 to +2
     function [2:0] relative_frame;
@@ -191,11 +191,13 @@ module tag_splitter (
 
     // A stream below the bound that the row sets for it is brought to the
     // bound, so that no stream falls behind by more than the 2-bit frame
-    // numbers can tell.
+    // numbers can tell. This holds for a stream that has not started since
+    // the core reset as well: it gives no bound, but its frame number
+    // keeps up with the camera's other streams.
     wire signed [3:0] behind_a = $signed({relative_a[2], relative_a}) - $signed({2'b00, frame_step});
     wire signed [3:0] behind_b = $signed({relative_b[2], relative_b}) - $signed({2'b00, frame_step});
-    wire       forward_a = synced[other_a] && (short_kind ? (behind_a < 4'sd0) : (behind_a < -4'sd1));
-    wire       forward_b = synced[other_b] && (short_kind ? (behind_b < 4'sd0) : (behind_b < -4'sd1));
+    wire       forward_a = short_kind ? (behind_a < 4'sd0) : (behind_a < -4'sd1);
+    wire       forward_b = short_kind ? (behind_b < 4'sd0) : (behind_b < -4'sd1);
     wire [1:0] forward_frame = short_kind ? start_frame : start_frame - 2'd1;
 
     // New frame, new width
