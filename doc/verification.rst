@@ -833,70 +833,92 @@ The following weaknesses remain:
 11 Reset overlap, rows out of order and lost line-0 rows
 =========================================================
 
-Eleven runs of the chain check the reset handshake when requests meet, the lookup of a
-row stored behind a newer one, the frame numbers after lost rows of line 0
+Fourteen runs of the chain check the reset handshake when requests meet, the lookup of a
+row stored behind a newer one, the frame numbers after lost rows, the
+bounds that L and M rows give each other, the rings when S rows are lost
 and the frame flags of dropped rows. They run in
 sequence after ``ingress_reset`` (``+test=ingress_reset +then=recovery``),
 each from a power-on reset, and each also runs alone as ``+test=NAME``. The
 following table lists them.
 
-=========================  ===================================================================
-Run                        Stimulus and checks
-=========================  ===================================================================
-``reset_overlap``          two one-cycle ingress reset requests, the second 3.4 to 6.9 ns
-                           after the first in steps of 0.1 ns, and a core reset of 16 core
-                           cycles with a one-cycle ingress request from 2.4 ns before to
-                           0.8 ns after the core request ends; after each point a WIDTH
-                           write and camera 2's L, M and S rows of line 0 as soon as
-                           ``ingress_ready`` is high. ``ingress_ready`` must not fall again
-                           without a request, the S row must leave with its own pixels and
-                           no flag, and ``ingress_ready`` must rise within 16 ingress cycles
-                           of the last port release
-``row_inversion``          L rows of lines 0, 9, 10, 1 and 2 on camera 1 and the same M rows
-                           on camera 2, then the S rows of lines 0 to 2. The S row of line 2
-                           must take the stored row 2, and the S rows of lines 3 to 9 their
-                           rows once the streams go on
-``lost_line_zero_long``,   five frames of lines 0 to 3 on camera 0 with a new image in every
-``_medium``, ``_short``    frame, and row 0 of one exposure not sent in frame 2. Frames 0, 1,
-                           3 and 4 must be exact with no flag. In frame 2 an exposure may be
-                           flagged missing but never takes a row of another frame. After a
-                           core reset, four frames of 18 lines with the stagger of the
-                           specification and the same row 0 lost in frame 2: frame 3 must
-                           take its own partners with no flag
-``frame_error_order``      M row 0 of camera 3 too short and dropped ahead of the L and S
-                           rows of line 0, then lines 1 and 2. ``frame_error`` must be set on
-                           all three S rows, and clear on the next frame
-``double_line_zero``       camera 3, WIDTH 20, five frames of lines 0 to 3 sent L, M, S by
-                           line. Three cases, each after a core reset: the M and S rows of
-                           line 0 of frame 2 not sent, the L and S rows instead, and no S
-                           row in frame 2 with M row 0 of frame 3 not sent. Frames 0, 1, 3
-                           and 4 must leave with their own partners and no flag, and frame 2
-                           with its own partners or flagged missing
-``stagger_line_zero``      camera 1, WIDTH 28, three frames of 18 lines with the stagger, the
-                           L row of line 0 of frame 2 not sent, then after a core reset the
-                           M row instead. No S row of frame 1 may carry ``frame_error``, and
-                           every S row of frame 2 must
-``lost_short_rows``        camera 2, three cases after core resets: five frames of 4 lines
-                           with S rows 2 and 3 of frame 2 and S row 0 of frame 3 not sent,
-                           five frames of 3 lines without S row 2 of frame 2 and S row 0 of
-                           frame 3, and six frames of 3 lines without any S row of frame 2
-                           and S row 0 of frame 3. Every S row sent must take its own
-                           frame's L and M rows with no flag
-``lost_rows_random``       see below. Every S row sent takes the L and M rows of its own
-                           frame or flags them missing, flags a partner that was not sent,
-                           and takes both partners with no flag when its frame and the one
-                           before lost no row
-``lost_partner_rows``      camera 0, three cases after core resets: five frames of 5 lines
-                           with L rows 0 and 1 and S row 0 of frame 2 not sent, the same
-                           with the M rows, and five frames of 4 lines with the L case and M
-                           row 0 of frame 3 not sent as well. Frame 2 must never flag the
-                           exposure that lost nothing, and flags the lost one at line 1. In
-                           the first two cases frame 3 must be exact. In the third, frame 3
-                           takes its own L rows and its own M row of line 1, which follows
-                           the M stream that its S row of line 0 brought to frame 3, flags
-                           M missing at line 0 and never takes an M row of frame 2, and
-                           frame 4 is exact
-=========================  ===================================================================
+=============================  ===================================================================
+Run                            Stimulus and checks
+=============================  ===================================================================
+``reset_overlap``              two one-cycle ingress reset requests, the second 3.4 to 6.9 ns
+                               after the first in steps of 0.1 ns, and a core reset of 16 core
+                               cycles with a one-cycle ingress request from 2.4 ns before to
+                               0.8 ns after the core request ends; after each point a WIDTH
+                               write and camera 2's L, M and S rows of line 0 as soon as
+                               ``ingress_ready`` is high. ``ingress_ready`` must not fall again
+                               without a request, the S row must leave with its own pixels and
+                               no flag, and ``ingress_ready`` must rise within 16 ingress cycles
+                               of the last port release
+``row_inversion``              L rows of lines 0, 9, 10, 1 and 2 on camera 1 and the same M rows
+                               on camera 2, then the S rows of lines 0 to 2. The S row of line 2
+                               must take the stored row 2, and the S rows of lines 3 to 9 their
+                               rows once the streams go on
+``lost_line_zero_long``,       five frames of lines 0 to 3 on camera 0 with a new image in every
+``_medium``, ``_short``        frame, and row 0 of one exposure not sent in frame 2. Frames 0, 1,
+                               3 and 4 must be exact with no flag. In frame 2 an exposure may be
+                               flagged missing but never takes a row of another frame. After a
+                               core reset, four frames of 18 lines with the stagger of the
+                               specification and the same row 0 lost in frame 2: frame 3 must
+                               take its own partners with no flag
+``frame_error_order``          M row 0 of camera 3 too short and dropped ahead of the L and S
+                               rows of line 0, then lines 1 and 2. ``frame_error`` must be set on
+                               all three S rows, and clear on the next frame
+``double_line_zero``           camera 3, WIDTH 20, five frames of lines 0 to 3 sent L, M, S by
+                               line. Three cases, each after a core reset: the M and S rows of
+                               line 0 of frame 2 not sent, the L and S rows instead, and no S
+                               row in frame 2 with M row 0 of frame 3 not sent. Frames 0, 1, 3
+                               and 4 must leave with their own partners and no flag, and frame 2
+                               with its own partners or flagged missing
+``stagger_line_zero``          camera 1, WIDTH 28, three frames of 18 lines with the stagger, the
+                               L row of line 0 of frame 2 not sent, then after a core reset the
+                               M row instead. No S row of frame 1 may carry ``frame_error``, and
+                               every S row of frame 2 must
+``lost_short_rows``            camera 2, three cases after core resets: five frames of 4 lines
+                               with S rows 2 and 3 of frame 2 and S row 0 of frame 3 not sent,
+                               five frames of 3 lines without S row 2 of frame 2 and S row 0 of
+                               frame 3, and six frames of 3 lines without any S row of frame 2
+                               and S row 0 of frame 3. Every S row sent must take its own
+                               frame's L and M rows with no flag
+``lost_rows_random``           see below. Every S row sent takes the L and M rows of its own
+                               frame or flags them missing, flags a partner that was not sent,
+                               and takes both partners with no flag when its frame and the one
+                               before lost no row
+``lost_partner_rows``          camera 0, three cases after core resets: five frames of 5 lines
+                               with L rows 0 and 1 and S row 0 of frame 2 not sent, the same
+                               with the M rows, and five frames of 4 lines with the L case and M
+                               row 0 of frame 3 not sent as well. Frame 2 must never flag the
+                               exposure that lost nothing, and flags the lost one at line 1. In
+                               the first two cases frame 3 must be exact. In the third, frame 3
+                               takes its own L rows and its own M row of line 1, which follows
+                               the M stream that its S row of line 0 brought to frame 3, flags
+                               M missing at line 0 and never takes an M row of frame 2, and
+                               frame 4 is exact
+``lost_short_rows_stagger``    three cases after core resets, five frames each with the stagger:
+                               camera 3, WIDTH 20, 16 lines; camera 3, WIDTH 16, 14 lines;
+                               camera 1, WIDTH 36, 15 lines. The S rows of lines 2 to the last of
+                               frame 2 and S row 0 of frame 3 are not sent. Every S row sent must
+                               take its own frame's L and M rows with no flag
+``restart_line_zero``          five cases after core resets, sent L, M, S by line: camera 2,
+                               WIDTH 36, five frames of 4 lines, S row 0 not sent in the first
+                               two frames; camera 1, WIDTH 44, seven frames of 3 lines, S row 0
+                               not sent in the first three; camera 3, WIDTH 52, M row 0 not sent
+                               in the first three of six frames of 3 lines, and in the first
+                               seven of nine; camera 0, WIDTH 24, L row 0 not sent in the first
+                               four of seven frames of 5 lines. The S rows of a stream that has
+                               not started are sent and must leave nothing; beside a partner that
+                               has not started, S rows flag it missing; every other S row must
+                               take its own frame's partners with no flag
+``lm_bound``                   camera 3, four cases after core resets with WIDTH 16, 28, 44 and
+                               64: lines 0 to 2 sent L, M, S, then the L rows of lines 1 and 3
+                               (both out of order, the first starting L's next frame), the M row
+                               of line 3 and the S row of line 3. Lines 0 to 2 must be exact, and
+                               the S row of line 3 must take the M row of line 3 with
+                               ``frame_error`` and L flagged missing
+=============================  ===================================================================
 
 The rows of the last three runs are sent L, M, S by line with a new image
 seed for each frame, after a WIDTH write of 20 to 64 pixels, and each S row
@@ -923,40 +945,16 @@ patches), which has the faults that they are written for (run 21).
 release 1.4 (144 and 498 errors) and pass on the current one, and the
 staggered parts of the ``lost_line_zero`` runs pass on both (run 23).
 
-The last three runs were first run alone on the tag splitter of release
-1.5 (the same as in candidate 1.6) and on the current one, with the
-current bench, while ``lost_short_rows`` still held the staggered case
-below. The following table gives those results.
-
-=====================  ===========================  ====================================================
-Run                    Release 1.5 splitter         Current splitter
-=====================  ===========================  ====================================================
-``lost_short_rows``    fail, 346 errors, first at   fail in the staggered case only, now the run
-                       frame 3 line 1 of the first  ``lost_short_rows_stagger``; the other three
-                       case, both partners flagged  cases pass
-``lost_rows_random``   fail, 617 errors in 9 of     pass, 3193 rows, 6 s
-                       the 32 cases, first at
-                       case seed 1 staggered,
-                       frame 6 line 0
-``lost_partner_rows``  fail, 242 errors in all      fail at frame 3 line 1 of the third case only,
-                       three cases, first at frame  where the plan wrongly had M row 1 dropped; with
-                       2 line 1, M flagged missing  the plan of the table above, pass
-=====================  ===========================  ====================================================
-
-``tb/run_bench.sh`` then ran 12 of 12 to ``BENCH PASS`` on the current
-splitter, with all eleven runs of the chain (run 27).
-
-``lost_short_rows_stagger`` is a listed miss and runs outside the chain
-(``+test=lost_short_rows_stagger``). It sends five staggered frames of 16
-lines on camera 2, WIDTH 24, without S rows 2 to 15 of frame 2 and S row
-0 of frame 3, and plans every S row of frame 3 with its own partners and
-no flag. The 14 lost S rows retire no row, so the L stream holds lines 2
-to 15 of frame 2 and lines 0 to 13 of frame 3 before S row 1 of frame 3
-arrives. Its ring of 16 rows is then full, and L rows 2 to 13 and M rows 2
-to 5 of frame 3 are dropped as pool overflows. Frame 3 comes out with
-``frame_error`` and these partners flagged missing, as the reference also
-predicts, and the run ends with 61 failures, the first at frame 3 line 1
-(run 27). No partner of another frame is taken.
+``lost_short_rows``, ``lost_rows_random`` and ``lost_partner_rows`` fail
+on the tag splitter of release 1.5 with 346, 617 and 242 errors (run 27).
+``lost_short_rows_stagger``, ``restart_line_zero`` and ``lm_bound`` fail on
+the RTL of candidate 1.7 (commit 30fdbc5) with 494, 264 and 80 errors: 42
+S rows take dropped partners in the first, 21 S rows take the partners of
+another frame or flag a stored one missing in the four cases of lost S
+and M rows of the second (the case of lost L rows passes), and the S row
+of line 3 flags its stored M partner missing in all four cases of the
+third (run 29). All fourteen runs of the chain pass on the current RTL,
+and ``tb/run_bench.sh`` runs 12 of 12 to ``BENCH PASS`` (run 29).
 
 The following weaknesses remain:
 
@@ -972,9 +970,14 @@ The following weaknesses remain:
   frame 2. A pool overflow of an M row ahead of the L row of line 0, and
   the usual order with the L row of line 0 ahead of the dropped M row, are
   not driven.
-- ``lost_short_rows_stagger`` fails: a run of lost S rows longer than a
-  partner's ring less the stagger leaves no room for the next frame's L
-  and M rows, which are dropped as overflows and flagged missing.
+- No run sends frames of more than 16 lines with a run of lost S rows.
+  Specification 4.2 states that the partners' rings then overflow once
+  the S rows of four or more lines in a row are lost; that figure comes
+  from the ring count, not from a run.
+- The rows that the row tracker retires by their order are checked only
+  through the S rows that come out. No run checks on its own that a
+  first beat facing a full ring waits while a row can be retired, nor a
+  probe that meets an S row of its camera on its way.
 - ``lost_rows_random`` does not allow the partner of another frame that
   section 2.5 of the specification allows after a loss that looks like a
   longer stagger. A seed that meets that case will fail.

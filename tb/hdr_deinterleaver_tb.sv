@@ -110,7 +110,8 @@ module hdr_deinterleaver_tb;
     else if (group == "recovery")
       chain = '{"reset_overlap", "row_inversion", "lost_line_zero_long", "lost_line_zero_medium",
                 "lost_line_zero_short", "frame_error_order", "double_line_zero",
-                "stagger_line_zero", "lost_rows_random", "lost_short_rows", "lost_partner_rows"};
+                "stagger_line_zero", "lost_rows_random", "lost_short_rows", "lost_partner_rows",
+                "lost_short_rows_stagger", "restart_line_zero", "lm_bound"};
     else
       fail($sformatf("unknown chain %s", group));
   endfunction
@@ -653,6 +654,15 @@ module hdr_deinterleaver_tb;
   // ------------------------------------------------------------------
   // Splitter reference
   // ------------------------------------------------------------------
+  // A row of (row_frame, row_line) lies at or before (frame - 1, line),
+  // with frames read modulo 4 and a row two or three frames back read as
+  // not before, as the row tracker reads them.
+  function automatic bit passed_by_row(bit [1:0] row_frame, int row_line, bit [1:0] frame, int line);
+    bit [1:0] distance;
+    distance = frame - 2'd1 - row_frame;
+    return distance == 2'd1 || (distance == 2'd0 && row_line <= line);
+  endfunction
+
   function automatic bit frame_older(bit [1:0] row_frame, int line, bit [1:0] frame, int s_line);
     bit [1:0] distance;
     distance = frame - row_frame;
@@ -719,22 +729,22 @@ module hdr_deinterleaver_tb;
   // A stream that stands below the bound that the row sets for it is
   // brought forward: after an S row of (f, n) an L or M stream below f to
   // (f, n), after an L or M row of (f, n) a stream below f - 1 to
-  // (f - 1, n). It takes the WIDTH register.
+  // (f - 1, n). It takes the WIDTH register. A stream that has not
+  // started since the core reset is brought forward too.
   function automatic void bring_forward(int kind, int camera, int line, int step);
     int stream;
     int other [2];
     stream = stream_of(kind, camera);
     other_streams(kind, camera, other);
-    foreach (other[i])
-      if (stream_open[other[i]]) begin
-        int behind;
-        behind = relative_frame(other[i], stream_frame[stream]) - step;
-        if (kind == KIND_SHORT ? behind < 0 : behind < -1) begin
-          stream_frame[other[i]] = stream_frame[stream] + step - (kind == KIND_SHORT ? 0 : 1);
-          stream_line[other[i]] = line;
-          stream_width[other[i]] = width_register;
-        end
+    foreach (other[i]) begin
+      int behind;
+      behind = relative_frame(other[i], stream_frame[stream]) - step;
+      if (kind == KIND_SHORT ? behind < 0 : behind < -1) begin
+        stream_frame[other[i]] = stream_frame[stream] + step - (kind == KIND_SHORT ? 0 : 1);
+        stream_line[other[i]] = line;
+        stream_width[other[i]] = width_register;
       end
+    end
   endfunction
 
   // A row whose first beat carries last is dropped before the raw store
@@ -965,9 +975,13 @@ module hdr_deinterleaver_tb;
     record.image_seed = image_seed;
     record.dropped = 1'b0;
     record.no_prev = no_prev;
-    // Rows are retired only by S rows, so a stream without them fills its
-    // ring. A row that finds it full is never opened and counts as an
-    // overflow drop.
+    // Once this row of (f, n) has started, no S row still to come can take
+    // a row of the stream at (f - 1, n) or before, so such rows at the
+    // head are retired. A row that still finds the ring full is never
+    // opened and counts as an overflow drop.
+    while (records[stream].size() > 0 &&
+           passed_by_row(records[stream][0].frame, records[stream][0].line, stream_frame[stream], line))
+      retire(stream, 0);
     row_unopened = records[stream].size() >= RING_ENTRIES;
     if (row_unopened) begin
       bump(OVERFLOW_DROPS);
@@ -2000,6 +2014,8 @@ module hdr_deinterleaver_tb;
       "lost_short_rows_stagger": run_lost_short_rows_stagger();
       "lost_partner_rows": run_lost_partner_rows();
       "lost_rows_random":  run_lost_rows_random();
+      "restart_line_zero": run_restart_line_zero();
+      "lm_bound":          run_lm_bound();
       default:             fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
@@ -3579,11 +3595,13 @@ module hdr_deinterleaver_tb;
   int frame_lines [$];
   int partner_outcome [int];
   int error_outcome [int];
+  bit discard_table [int];
 
   function automatic void start_case(int width);
     fault_table.delete();
     partner_outcome.delete();
     error_outcome.delete();
+    discard_table.delete();
     frame_lines.delete();
     push_width(width);
   endfunction
@@ -3599,6 +3617,17 @@ module hdr_deinterleaver_tb;
 
   function automatic bit row_lost(int kind, int camera, int frame, int line);
     return get_fault(kind, camera, frame, line) == FAULT_LOST;
+  endfunction
+
+  // A row that is sent but that the block discards, such as a row of a
+  // stream that has not started a row of line 0 since the core reset
+  function automatic void discard(int kind, int camera, int frame, int line);
+    discard_table[fault_key(kind, camera, frame, line)] = 1'b1;
+  endfunction
+
+  function automatic bit row_left_out(int camera, int frame, int line);
+    return row_lost(KIND_SHORT, camera, frame, line) ||
+           discard_table.exists(fault_key(KIND_SHORT, camera, frame, line));
   endfunction
 
   function automatic void expect_partner(int kind, int camera, int frame, int line, int outcome);
@@ -3646,7 +3675,7 @@ module hdr_deinterleaver_tb;
         for (int e = 0; e < 3; e++)
           if (!row_lost(e, camera, f, n))
             void'(push_good_row(e, camera, n, seed_base + f));
-        if (!row_lost(KIND_SHORT, camera, f, n))
+        if (!row_left_out(camera, f, n))
           plan_sent_row(camera, f, n, seed_base + f, label);
       end
     wait_rows_out(40000, label);
@@ -3658,7 +3687,7 @@ module hdr_deinterleaver_tb;
     lines = frame_lines[0];
     foreach (frame_lines[f])
       for (int n = 0; n < lines; n++)
-        if (!row_lost(KIND_SHORT, camera, f, n))
+        if (!row_left_out(camera, f, n))
           plan_sent_row(camera, f, n, seed_base + f, label);
     push_stagger(1 << camera, lines, frame_lines.size(), 0, frame_lines.size() * lines + 12,
                  seed_base, 0);
@@ -3705,23 +3734,112 @@ module hdr_deinterleaver_tb;
     send_frames(2, 930, label);
   endtask
 
-  // The same in staggered frames of 16 lines. The 14 lost S rows retire
-  // none of frame 2's L and M rows, so each partner's ring of 16 rows
-  // fills before frame 3's S row of line 1 arrives, and frame 3's L rows
-  // 2 to 13 and M rows 2 to 5 are dropped as overflows. The run is kept
-  // outside the recovery chain as a listed miss.
+  // The same in staggered frames of 14 to 16 lines. Once the L or M row
+  // of a line in frame 3 has started, no S row still to come can take
+  // frame 2's row of that line, so frame 2's rows leave the partners'
+  // rings and frame 3's rows find room.
   task automatic run_lost_short_rows_stagger();
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 100000;
+    plan_rows = 1'b1;
+    lose_short_rows_staggered(3, 20, 16, 920);
+    reset_between_cases();
+    lose_short_rows_staggered(3, 16, 14, 960);
+    reset_between_cases();
+    lose_short_rows_staggered(1, 36, 15, 1000);
+  endtask
+
+  task automatic lose_short_rows_staggered(int camera, int width, int lines, int seed_base);
+    string label;
+    label = $sformatf("staggered frames of %0d lines, S rows 2 to %0d of frame 2 and S row 0 of frame 3 lost",
+                      lines, lines - 1);
+    start_case(width);
+    equal_frames(5, lines);
+    for (int n = 2; n < lines; n++)
+      lose(KIND_SHORT, camera, 2, n);
+    lose(KIND_SHORT, camera, 3, 0);
+    send_staggered(camera, seed_base, label);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Line 0 lost in the first frames after a core reset
+  // ------------------------------------------------------------------
+  // A stream that has not started a row of line 0 since the core reset
+  // discards its other rows. It gives no bound, but it is brought forward
+  // with the camera's other streams, so its first row of line 0 takes
+  // their frame and every S row from then on takes the partners of its
+  // own frame (Specification 2.2). The S rows of a stream that has not
+  // started are sent but leave nothing, and the S rows beside a partner
+  // stream that has not started take that partner as missing.
+  task automatic run_restart_line_zero();
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 100000;
+    plan_rows = 1'b1;
+    reset_between_cases();
+    restart_lost_zero(KIND_SHORT, 2, 36, 4, 5, 2, 1100);
+    reset_between_cases();
+    restart_lost_zero(KIND_SHORT, 1, 44, 3, 7, 3, 1110);
+    reset_between_cases();
+    restart_lost_zero(KIND_MEDIUM, 3, 52, 3, 6, 3, 1120);
+    reset_between_cases();
+    restart_lost_zero(KIND_MEDIUM, 3, 52, 3, 9, 7, 1130);
+    reset_between_cases();
+    restart_lost_zero(KIND_LONG, 0, 24, 5, 7, 4, 1140);
+  endtask
+
+  task automatic restart_lost_zero(int kind, int camera, int width, int lines, int frames,
+                                   int lost, int seed_base);
+    string label;
+    label = $sformatf("%s row 0 lost in the first %0d frames after a core reset",
+                      kind == KIND_SHORT ? "S" : (kind == KIND_MEDIUM ? "M" : "L"), lost);
+    start_case(width);
+    equal_frames(frames, lines);
+    for (int f = 0; f < lost; f++) begin
+      lose(kind, camera, f, 0);
+      for (int n = 0; n < lines; n++)
+        if (kind == KIND_SHORT)
+          discard(kind, camera, f, n);
+        else
+          expect_partner(kind, camera, f, n, PARTNER_MISSING);
+    end
+    send_frames(camera, seed_base, label);
+  endtask
+
+  // ------------------------------------------------------------------
+  // L and M rows bound each other
+  // ------------------------------------------------------------------
+  // After lines 0 to 2 of frame 1, the L row of line 1 starts frame 2 of
+  // L and is dropped as out of order, and so is the L row of line 3. The
+  // M row of line 3 follows M's line 2 and, with L at (2, 3), lies after
+  // (1, 3), so it is frame 2's row and is accepted (Specification 2.2).
+  // Its S row takes it, with the frame error and L missing.
+  task automatic run_lm_bound();
+    int widths [4];
+    int image_seed;
     string label;
     if (!$value$plusargs("error_limit=%d", error_limit))
       error_limit = 100000;
     plan_rows = 1'b1;
-    label = "staggered, S rows 2 to 15 of frame 2 and S row 0 of frame 3 lost";
-    start_case(24);
-    equal_frames(5, 16);
-    for (int n = 2; n < 16; n++)
-      lose(KIND_SHORT, 2, 2, n);
-    lose(KIND_SHORT, 2, 3, 0);
-    send_staggered(2, 920, label);
+    widths = '{16, 28, 44, 64};
+    foreach (widths[i]) begin
+      reset_between_cases();
+      start_case(widths[i]);
+      image_seed = 1200 + 10 * i;
+      label = $sformatf("WIDTH %0d, L rows 1 and 3 out of order after line 2", widths[i]);
+      for (int n = 0; n < 3; n++) begin
+        for (int e = 0; e < 3; e++)
+          void'(push_good_row(e, 3, n, image_seed));
+        plan_row(3, n, image_seed, image_seed, 0,
+                 $sformatf("%s: line %0d of frame 1 takes its own L and M rows", label, n));
+      end
+      void'(push_good_row(KIND_LONG, 3, 1, image_seed + 1));
+      void'(push_good_row(KIND_LONG, 3, 3, image_seed + 1));
+      void'(push_good_row(KIND_MEDIUM, 3, 3, image_seed + 1));
+      void'(push_good_row(KIND_SHORT, 3, 3, image_seed + 1));
+      plan_row(3, 3, MISSING, image_seed + 1, 1,
+               $sformatf("%s: line 3 of frame 2 takes L missing, its own M row, frame_error 1", label));
+      wait_rows_out(40000, label);
+    end
   endtask
 
   // ------------------------------------------------------------------
