@@ -186,26 +186,35 @@ module raw_row_store #(
     end
 
     // A first beat waits for a free slot and for the ring state of the
-    // previous open to settle, which takes the tracker up to three cycles.
+    // previous open to settle in the copy below, four cycles after it.
     wire in_row = in_active | in_skip;
+
+    // The tracker's ring state comes from across the block and is
+    // registered here once, so that no path from the tracker reaches the
+    // splitter. An open shows in the copy four cycles after its first beat
+    // is taken, when the first gap has run out.
+    reg  [7:0] ring_full_copy;
+    reg  [7:0] ring_freeing_copy;
 
     // A first beat that finds its stream's ring full waits while the
     // tracker can retire rows that no S row can take any more. The row has
     // started, so the S rows up to its line in the frame before have all
     // arrived or are lost. Its line and frame reach the tracker as a probe,
-    // and the tracker's answer for it stands after three cycles. The row
-    // is dropped when the answer is that nothing can be retired.
-    reg  [1:0] probe_age;
+    // and the tracker's answer for it stands here in the beat's fifth
+    // cycle. The row is dropped when the answer is that nothing can be
+    // retired.
+    reg  [2:0] probe_age;
     wire       first_waiting = raw_valid & raw_first & ~raw_abort & ~in_row;
-    wire       full_hold     = raw_first & ring_full[raw_stream] & ((probe_age != 2'd3) | ring_freeing[raw_stream]);
+    wire       full_hold     = raw_first & ring_full_copy[raw_stream]
+                               & ((probe_age != 3'd4) | ring_freeing_copy[raw_stream]);
 
     assign raw_ready = ~reset & ~in_flush & (in_row | (free_any & (first_gap == 2'd0) & ~full_hold));
 
     wire beat_take  = raw_valid & raw_ready;
     wire take_abort = beat_take & raw_abort;
     wire take_first = beat_take & raw_first & ~raw_abort & ~in_row;
-    wire take_drop  = take_first & ring_full[raw_stream];
-    wire take_open  = take_first & ~ring_full[raw_stream];
+    wire take_drop  = take_first & ring_full_copy[raw_stream];
+    wire take_open  = take_first & ~ring_full_copy[raw_stream];
     wire take_pixel = (take_open | (beat_take & in_active & ~raw_abort));
 
     // The word fields follow any first beat, so that the ring state only
@@ -339,14 +348,18 @@ module raw_row_store #(
     // ==================================================================
     always @(posedge clk) begin
         if (reset) begin
+            ring_full_copy <= 8'd0;
+            ring_freeing_copy <= 8'd0;
             probe_valid <= 1'b0;
-            probe_age <= 2'd0;
+            probe_age <= 3'd0;
         end else begin
+            ring_full_copy <= ring_full;
+            ring_freeing_copy <= ring_freeing;
             probe_valid <= first_waiting;
             if (~first_waiting | beat_take)
-                probe_age <= 2'd0;
-            else if (probe_age != 2'd3)
-                probe_age <= probe_age + 2'd1;
+                probe_age <= 3'd0;
+            else if (probe_age != 3'd4)
+                probe_age <= probe_age + 3'd1;
         end
         probe_stream <= raw_stream;
         probe_line <= raw_line;
