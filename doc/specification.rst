@@ -882,10 +882,12 @@ Rows of one stream are closed in the order they were opened. ``row_open`` and
 ``row_close`` may come in the same cycle. A row that finds its ring full is
 neither opened nor closed and counts as an overflow drop. ``ring_full`` is
 registered. An open shows in it before the raw row store takes its next first
-beat, and a freed entry shows one cycle late. The probe and ``ring_freeing``
-are registered on both sides, so the answer for a first beat stands in its
-fourth cycle at the raw row store. A first beat that finds its ring full
-waits until then, and on while ``ring_freeing`` stays set for its stream.
+beat, and a freed entry shows one cycle late. The raw row store registers
+``ring_full`` and ``ring_freeing`` once more, so that no path from the row
+tracker reaches the splitter, and the probe is registered on both sides, so
+the answer for a first beat stands in its fifth cycle at the raw row store.
+A first beat that finds its ring full waits until then, and on while
+``ring_freeing`` stays set for its stream.
 
 8.8 Rebuild requests
 --------------------
@@ -1371,14 +1373,14 @@ floorplan and routed DEF.
 Strip          Width (um)    Columns  Rows  Pitch (um)  Reach (um)  Groups
 =============  ============  =======  ====  ==========  ==========  ======
 West           21.384        1        27    10.50       15.94       27
-Encoder        40.932        3        16    17.72       15.68       51
+Encoder        40.932        3        16    17.72       15.68       52
 Pool middle    6.048         1        13    21.81       13.93       13
-Decoder        42.768        3        17    16.68       15.47       58
-Egress         37.854        2        22    12.89       15.91       47
+Decoder        42.768        3        17    16.68       15.47       54
+Egress         37.854        2        22    12.89       15.91       48
 =============  ============  =======  ====  ==========  ==========  ======
 
-On the layout of run 23, every one of its 28,355 registers lies within
-19.77 um of a grid point counting its strip's margin. The grid alone puts
+On the layout of run 29, every one of its 28,530 registers lies within
+19.82 um of a grid point counting its strip's margin. The grid alone puts
 one to five groups within 26 um (30 um less the margin) of the register
 centroid of each control unit, so groups are added beside each, on a 6 um
 lattice around the centroid, until eight stand within that distance. A
@@ -1389,13 +1391,13 @@ following table gives them.
 ================  =========  ======================  =====  ===========  =====
 Unit              Registers  Centroid (um)           Strip  Grid groups  Added
 ================  =========  ======================  =====  ===========  =====
-``tag_splitter``  569        124.2, 69.8             enc    5            3
-``status_unit``   445        352.0, 30.6             dec    1            7
-``egress_stage``  341        449.1, 50.6             egr    5            3
+``tag_splitter``  569        100.4, 206.3            enc    4            4
+``status_unit``   445        327.8, 174.1            dec    5            3
+``egress_stage``  341        449.5, 187.7            egr    4            4
 ================  =========  ======================  =====  ===========  =====
 
-In all there are 196 groups, 2,940 cells (392 flops) and 380.1 um\
-:sup:`2`, 1.9% of the placed cell area of run 23's layout, 19,623.9 um\
+In all there are 194 groups, 2,910 cells (388 flops) and 376.2 um\
+:sup:`2`, 1.9% of the placed cell area of run 29's layout in its ECO stage, 20,109.6 um\
 :sup:`2`.
 
 12.4 Capacity
@@ -1413,7 +1415,7 @@ buffers in one cluster) still needs new base layers.
 
 With every input low, a group leaks 20.5 nW at TT, the sum of each cell's
 state-dependent leakage in the TT LVT libraries for that input state and
-the mean over the states of its outputs. The 196 groups leak about
+the mean over the states of its outputs. The 194 groups leak about
 4.0 uW, 0.002% of the block's power on the workload. This is an estimate
 from the libraries; the sign-off's power figure includes the spares with
 their tied inputs.
@@ -1447,9 +1449,11 @@ database:
    via's pad, because the router stops on a pin that it cannot enter.
 4. It puts the old fillers back, fills the gaps left at the groups' edges
    with fillers of their neighbours' threshold, and fails on any empty site.
-5. It times SS and FF against the start. A group whose tie route leaves a
-   router marker or has a pin that the router cannot enter, or whose tie
-   wire runs beside or across a net of a path that lost 0.05 ps or more,
+5. It times SS and FF against the start, at every endpoint with up to
+   30 ps of setup slack (10 ps over the aim of +20 ps) or 20 ps of hold
+   slack. A group whose tie route leaves a router marker or has a pin that
+   the router cannot enter, or whose tie wire runs beside or across a net
+   of a path to such an endpoint that lost 0.05 ps or more,
    is placed again at least 2 um clear of its old cells, with its span
    0.5 um clear of the wires of those nets, in up to ten rounds. Every
    other group keeps its place. A tie wire counts as beside a net within
