@@ -70,7 +70,10 @@ set db [ord::get_db]
 # ======================================================================
 # The slack of every endpoint within reach of the targets, at both
 # corners, and the nets of the paths within 3 ps of the worst, where no
-# group should stand
+# group should stand. Within reach means setup slack up to 30 ps, 10 ps
+# over the aim of +20 ps, and hold slack up to 20 ps. A tie wire costs an
+# endpoint a picosecond at most, so one with more slack cannot reach the
+# aim, and moving a group for it can take its registers out of reach.
 if {$phase eq "start"} {
     read_db $::env(SPARE_START)
     read_sdc $sdc_func
@@ -85,7 +88,7 @@ if {$phase eq "start"} {
     set channel [open $stage_dir/start_endpoints.txt w]
     set critical {}
     foreach corner {slow fast} {
-        foreach {kind limit} {max 40 min 20} {
+        foreach {kind limit} {max 30 min 20} {
             set worst [worst_slack -$kind -corner $corner]
             foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1000 \
                               -endpoint_path_count 1 -slack_max $limit] {
@@ -351,7 +354,7 @@ close $channel
 set lost 0
 set lost_nets {}
 foreach corner {slow fast} {
-    foreach {kind limit} {max 41 min 21} {
+    foreach {kind limit} {max 31 min 21} {
         foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1000 \
                           -endpoint_path_count 1 -slack_max $limit] {
             set key "$corner $kind [get_full_name [$path pin]]"
