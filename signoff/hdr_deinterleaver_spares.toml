@@ -172,12 +172,12 @@ except = ["spare_*"]
 # ----------------------------------------------------------------------
 # Goals of the spare stage
 # ----------------------------------------------------------------------
-# The planned groups and nothing else: 193 groups of 14 spare cells and
+# The planned groups and nothing else: 194 groups of 14 spare cells and
 # a tie cell (specification, section 12.3).
 [[goal]]
 figure = "cells_added"
-min    = 2940
-max    = 2940
+min    = 2910
+max    = 2910
 
 [[goal]]
 figure = "cells_moved"
