@@ -789,3 +789,53 @@ Candidate 1.7 is not signed off: its sign-off failed the goal of the
 spare stage, which still asks for the 196 groups of the earlier plan, and
 its release bars were not run. Release 1.5 stays the release.
 
+
+17 Release candidate 1.8
+========================
+
+17.1 Change
+-----------
+
+Candidate 1.8 mends three defects of candidate 1.7's frame rules and ring
+retirement (HDR Deinterleaver Specification, sections 2.2, 2.5 and 4.2).
+The ports and their protocol are unchanged. A top that integrated release
+1.5 or candidate 1.7 sees the following differences:
+
+- After a core reset, a stream whose row of line 0 is lost in the first
+  frames joins the frame of the camera's other streams with its first row
+  of line 0, and from then on every S row takes the partners of its own
+  frame.
+- An M row accepted after the L stream has moved to the next frame, or
+  the reverse, is stored in the frame that the other stream gives it, and
+  its S row takes it.
+- A run of lost S rows no longer drops the next frame's L and M rows in
+  frames of up to 16 lines. A first beat of an L or M row whose ring is
+  full can wait at the raw row store for a few cycles while rows that no S
+  row can take any more are retired, which may lower ``ingress_ready``
+  once the FIFO fills.
+- The layout is new: the same floorplan, edges, layers and power grid,
+  but new pin positions, 32 ``clk_core`` taps, new scan chains and 194
+  spare cell groups.
+
+17.2 Figures
+------------
+
+The views of candidate 1.8 are in ``views/spares/``, written by ``make
+spares-views``. The following table gives its figures against candidate
+1.7's, from sign-off run 30 on the spare database of run 29, whose final
+DEF has the digest ``ebcd83b67423`` (netlist ``75915490b095``).
+
+==================================================  ==================  ==================
+Figure                                              Candidate 1.7       Candidate 1.8
+==================================================  ==================  ==================
+Sign-off setup at SS, hold at FF                    +30.7, +9.3 ps      +23.8, +10.3 ps
+Sign-off ``clock_latency_ns``, ``clock_skew_ns``    0.377, 0.0388       0.390, 0.0318
+Clock power on the workload, TT (estimate)          17.99 mW            17.78 mW
+Power on the workload, TT (estimate)                178.78 mW           178.58 mW
+IR drop, worst rail (estimate)                      1.38%               1.47%
+Spare cell groups                                   195                 194
+==================================================  ==================  ==================
+
+Candidate 1.8 is signed off (run 30), but its release bars were not run,
+and its clock skew and clock power miss release 1.3's figures. Release
+1.5 stays the release.

@@ -1290,16 +1290,21 @@ Release  Commit   Source and build
                   pattern of lost rows, laid out from scratch with a clock
                   branch in each strip (section 9.4) and the spare cells of
                   chapter 12
+1.8      1a42241  the RTL with the frame rules of section 2.2 mended for
+                  streams that restart after a core reset and for the bounds
+                  between L and M rows, and rows retired by their order
+                  (section 2.5), laid out from scratch with the flow of 1.7
+                  and the spare cells of chapter 12
 =======  =======  ==============================================================
 
-Releases 1.4, 1.5 and 1.7 are laid out anew because their repairs change
-the lookup of the decoded row store, the frame numbers of the tag
+Releases 1.4, 1.5, 1.7 and 1.8 are laid out anew because their repairs change
+the lookup and ring retirement of the decoded row store, the frame numbers of the tag
 splitter, the frame flags of the status unit and the reset handshake of
 the FIFO, which no metal change could carry. Their floorplan, pins, power grid and
 clock structure are those of chapter 9. The ECO 1 stage (``flow/eco1.mk``,
 ``flow/eco1.tcl``, ``flow/eco_cones.py``) and its patches stay in the tree
 for commit d0307b4, where they build releases 1.2 and 1.3. The builds of
-releases 1.4 to 1.7 do not use them.
+releases 1.4 to 1.8 do not use them.
 
 12 Spare cells
 ==============

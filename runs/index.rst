@@ -44,6 +44,8 @@ Run                    RTL      Stage        WNS     TNS     Hold   Overflow  DR
 26 candidate 1.6       ff677de  sign-off     26.1    0       10.5   .         0    19,580  ``26_release``
 27 frames, strips      7a8ee46  spares, GDS  29.0    0       10.9   .         0    20,248  ``27_layout``
 28 candidate 1.7       7a8ee46  sign-off     30.7    0       9.3    .         0    19,896  ``28_release``
+29 order retirement    86effeb  spares, GDS  26.5    0       10.4   .         0    20,486  ``29_layout``
+30 candidate 1.8       86effeb  sign-off     23.8    0       10.3   .         0    20,134  ``30_release``
 =====================  =======  ===========  ======  ======  =====  ========  ===  ======  =======================
 
 A time in the RTL column marks a working copy between commits: run 02 A ran
@@ -83,5 +85,9 @@ database. Run 27 is the layout of the splitter whose frame rules hold for
 every loss, with a clock branch in each strip and the spare stage on top,
 with the flow of commit bb301d3, and run 28 the sign-off of release
 candidate 1.7 (commit 30fdbc5) on its spare database, which failed on the
-goal of the spare stage. The layout rows' areas
+goal of the spare stage. Run 29 is the layout of the RTL whose row
+tracker also retires rows by their order, with the flow of commit bb301d3,
+the raw row store of commit 86effeb and the spare stage of commit 7c5e430,
+and run 30 the sign-off of release candidate 1.8 (commit 1a42241) on its
+spare database. The layout rows' areas
 include the tap cells, and the sign-off rows' areas do not.

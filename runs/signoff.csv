@@ -37,16 +37,16 @@ hdr_deinterleaver_spares,bench_capacity_pixels_per_cycle,4
 hdr_deinterleaver_spares,bench_first_beat_latency_cycles,7
 hdr_deinterleaver_spares,bench_ingress_mpixels_per_s,2801
 hdr_deinterleaver_spares,bench_short_latency_cycles,7
-hdr_deinterleaver_spares,cell_area_um2,19580.5
+hdr_deinterleaver_spares,cell_area_um2,20133.6
 hdr_deinterleaver_spares,core_area_um2,128703
 hdr_deinterleaver_spares,die_area_um2,131907
 hdr_deinterleaver_spares,excepted_endpoints,364
 hdr_deinterleaver_spares,exceptions,10
-hdr_deinterleaver_spares,hold_slack_ns,0.010513
+hdr_deinterleaver_spares,hold_slack_ns,0.010334
 hdr_deinterleaver_spares,max_delays_ns,0.909
 hdr_deinterleaver_spares,period_ns,0.909
-hdr_deinterleaver_spares,power_mw,176.93
-hdr_deinterleaver_spares,setup_slack_ns,0.02607
-hdr_deinterleaver_spares,synth_cells,91741
-hdr_deinterleaver_spares,timed_endpoints,130796
-hdr_deinterleaver_spares,wire_length_um,2.09928e+06
+hdr_deinterleaver_spares,power_mw,178.584
+hdr_deinterleaver_spares,setup_slack_ns,0.023753
+hdr_deinterleaver_spares,synth_cells,93622
+hdr_deinterleaver_spares,timed_endpoints,131446
+hdr_deinterleaver_spares,wire_length_um,2.17048e+06

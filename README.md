@@ -6,10 +6,10 @@ medium and short rows of up to four 1920-wide RAW12 sensors, compresses
 every long and medium row into a shared pool of SRAM, rebuilds each row just
 before the short row of the same line arrives, and sends L/M/S triplets,
 four pixels a beat, to the HDR merge. It has 25 SRAM macros, eight codec
-slices (four encoders and four decoders), 92,736 synthesized standard
-cells and 196 spare cell groups (run 27).
+slices (four encoders and four decoders), 93,647 synthesized standard
+cells and 194 spare cell groups (run 29).
 
-![clk_core tree of release candidate 1.7 (run 27) over the floorplan: trunk in black with a branch in each strip, each tap's tree in its own colour](runs/images/run_27_clock_tree.png)
+![clk_core tree of release candidate 1.8 (run 29) over the floorplan: trunk in black with a branch in each strip, each tap's tree in its own colour](runs/images/run_29_clock_tree.png)
 
 ## Releases
 
@@ -27,59 +27,59 @@ sign-off record and documents.
 | 1.5 | 639393c | [24](runs/24_release.rst) | frame rules repaired for more than one lost line-0 row and for the frame of a lost L or M row 0; laid out anew with a shallower clock tree, wider ECO margins and 196 spare cell groups (run 23) |
 | 1.6 (candidate) | 1bf44e1 | [26](runs/26_release.rst) | release 1.5's RTL and layout, with the clock leaves sized for power in the ECO stage (run 25); signed off, release bars not run |
 | 1.7 (candidate) | 30fdbc5 | [28](runs/28_release.rst) | frame rules that hold for every pattern of lost rows; laid out anew with a clock branch in each strip and the spare cells (run 27); sign-off failed on the spare goal, release bars not run |
+| 1.8 (candidate) | 1a42241 | [30](runs/30_release.rst) | frame rules mended for streams that restart after a core reset and for the bounds between L and M rows, rows retired once no S row still to come can take them; laid out anew with the spare cells (run 29); signed off (run 30), release bars not run |
 
-**Release 1.5 (639393c) stays the release.** Candidate 1.7 carries
-the mended frame rules: every row of the tag splitter takes the lowest
-frame that the camera's other streams allow, so S rows take the partners
-of their own frame after any pattern of lost rows, except the two cases
-that no rule can tell from the rows that arrive (HDR Deinterleaver
-Specification, sections 2.2 and 2.5). The mend changes the RTL, so the
-candidate is laid out anew from synthesis (run 27), with a clock branch in
-each strip, and the spare stage on top. **It is not signed off**: the whole sign-off passed 29 items and failed
-its own goal of the spare stage, which expects the 2,940 cells of 196
-groups, while the spare plan written again from the new layout has 195
-groups and 2,925 cells (run 28). Its layout does not
-meet every figure of release 1.3: the sign-off's clock skew is 38.8 ps
-against 30.5 ps, and the clock power 17.99 mW against 16.86 mW. Setup,
-hold, latency and power meet them. The release bars of the sign-off were
-not run.
+**Release 1.5 (639393c) stays the release.** Candidate 1.8 (1a42241)
+carries three mends of candidate 1.7's frame rules (HDR Deinterleaver
+Specification, sections 2.2 and 2.5): a stream that has not started a row
+of line 0 since the core reset is brought forward with the camera's other
+streams; an L row takes its bounds from the S and M streams and an M row
+from the S and L streams; and the row tracker retires a row once the L or
+M row of the same line in the next frame has started and no S row of the
+camera is on its way, so a run of lost S rows no longer fills the
+partners' rings in frames of up to 16 lines. The candidate is laid out
+anew from synthesis with candidate 1.7's flow and the spare stage on top
+(run 29). **The whole sign-off passed** (`SIGNOFF PASS`, 30
+items, run 30). Its layout meets release 1.3's figures for setup, hold,
+latency and power, but not for the clock skew (31.8 ps against 30.5 ps)
+or the clock power (17.78 mW against 16.86 mW), and the release bars were
+not run, so 1.5 stays the release.
 
-The figures below come from runs 27 and 28 on commit 30fdbc5; this README
-was written after them, and the commits after 30fdbc5 change only
+The figures below come from runs 29 and 30 on commit 1a42241; this README
+was written after them, and the commits after 1a42241 change only
 documents, run records, pictures and the sign-off record.
 
 Releases 1.0 to 1.5 stay buildable from their commits, as their run
-records describe, and so do the candidates 1.6 and 1.7.
+records describe, and so do the candidates 1.6 to 1.8.
 
 ## Targets and results
 
 The following table gives each target of the specification's limits and
-of the project's own checks against the result of release candidate 1.7,
-with the run that gave it. Run 27 is the layout and its spare stage, and
-run 28 the sign-off of candidate 1.7. The columns for releases 1.3 and
-1.6 give the figures that the candidate must meet or was measured
-against. Run records are in [runs/](runs/index.rst).
+of the project's own checks against the result of release candidate 1.8,
+with the run that gave it. Run 29 is the layout and its spare stage, and
+run 30 the sign-off of candidate 1.8. The columns for release 1.3 and
+candidate 1.7 give the figures that the candidate must meet or was
+measured against. Run records are in [runs/](runs/index.rst).
 
-| Target | Limit or aim | Release 1.3 | Candidate 1.6 | Candidate 1.7 | Run |
+| Target | Limit or aim | Release 1.3 | Candidate 1.7 | Candidate 1.8 | Run |
 |---|---|---|---|---|---|
-| Setup in both modes at SS, TT and FF | slack >= 0; own aim +20 ps at SS | +21.7 ps | +26.1 ps | +30.7 ps (func, SS), 36 of 36 slack items | 28 |
-| Hold in both modes at every corner | slack >= 0; own aim +8 ps at FF | +8.9 ps | +10.5 ps | +9.3 ps at FF, +17.8 at TT, +30.4 at SS | 28 |
-| `clk_core` latency (mean register arrival at SS) | own aim 400 ps | 0.403 ns | 0.392 ns | 0.377 ns | 28 |
-| `clk_core` skew (sign-off, widest corner) | own aim 30 ps | 30.5 ps | 31.2 ps | **38.8 ps at SS** (27.1 at TT, 22.8 at FF) | 28 |
-| Clock power on the workload, TT | own aim 15.8 mW | 16.86 mW | 16.74 mW | **17.99 mW**, over release 1.3 and the aim | 28 |
-| Power on the workload, TT | own aim 179.07 mW | 177.24 mW | 176.93 mW | 178.78 mW (estimate) | 28 |
-| Static IR drop | 2% per rail | 1.40% | 1.50% | 1.38% worst rail (estimate) | 28 |
-| Bench, coverage, mutants | bars of sign-off | pass | pass | 16 of 16 bench items, coverage and mutants pass | 28 |
-| Own bench, `tb/run_bench.sh` | every run passes | . | . | 12 of 12, with the eleven runs of the recovery chain; `lost_short_rows_stagger` a listed miss | 27 |
-| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 24 of 24 | 24 of 24 | 28 |
-| Equivalence, final netlist to synthesis and RTL | proved | pass | pass | pass (sign-off equiv and rtl) | 28 |
-| Clock-domain crossings | every crossing listed | pass | pass | pass, 5 of 5 items | 28 |
-| Spare cells | plan of specification 12, every register within 20 um | 191 groups | 196 groups | **195 groups** (2,925 cells) in the plan written again from the layout, every register within 19.49 um; frozen base 13 of 13; the sign-off goal of 2,940 cells fails | 27, 28 |
-| Cells, synthesized | 85,000 planned | 89,742 | 91,741 | 92,736 standard cells and 25 macros | 27 |
-| Router, DRC deck | no violation | 0 | 0 | 0 router markers; DRC 3 of 3 items on the drawn windows | 27, 28 |
-| LVS | no error | pass | pass | pass, 7 of 7 items (metal traced to the cells' pins; the kit has no LVS deck) | 28 |
+| Setup in both modes at SS, TT and FF | slack >= 0; own aim +20 ps at SS | +21.7 ps | +30.7 ps | +23.8 ps (func, SS), 36 of 36 slack items | 30 |
+| Hold in both modes at every corner | slack >= 0; own aim +8 ps at FF | +8.9 ps | +9.3 ps at FF | +10.3 ps at FF, +18.4 at TT, +28.5 at SS | 30 |
+| `clk_core` latency (mean register arrival at SS) | own aim 400 ps | 0.403 ns | 0.377 ns | 0.390 ns | 30 |
+| `clk_core` skew (sign-off, widest corner) | own aim 30 ps | 30.5 ps | 38.8 ps at SS | **31.8 ps** (widest corner), over release 1.3 and the aim | 30 |
+| Clock power on the workload, TT | own aim 15.8 mW | 16.86 mW | 17.99 mW | **17.78 mW**, over release 1.3 and the aim | 30 |
+| Power on the workload, TT | own aim 179.07 mW | 177.24 mW | 178.78 mW | 178.58 mW (estimate) | 30 |
+| Static IR drop | 2% per rail | 1.40% | 1.38% | 1.47% worst rail (estimate) | 30 |
+| Bench, coverage, mutants | bars of sign-off | pass | pass | 16 of 16 bench items, coverage and mutants pass | 30 |
+| Own bench, `tb/run_bench.sh` | every run passes | . | 12 of 12 | 12 of 12, with the fourteen runs of the recovery chain | 29 |
+| Gate-level runs, synthesis and final netlists | pass | 24 of 24 | 24 of 24 | 24 of 24 | 30 |
+| Equivalence, final netlist to synthesis and RTL | proved | pass | pass | pass (sign-off equiv and rtl) | 30 |
+| Clock-domain crossings | every crossing listed | pass | pass | pass, 5 of 5 items | 30 |
+| Spare cells | plan of specification 12, every register within 20 um | 191 groups | 195 groups, goal failed | 194 groups (2,910 cells), every register within 19.87 um; frozen base 13 of 13; sign-off goals 8 of 8 | 29, 30 |
+| Cells, synthesized | 85,000 planned | 89,742 | 92,736 | 93,647 standard cells and 25 macros | 29 |
+| Router, DRC deck | no violation | 0 | 0 | 0 router markers; DRC 3 of 3 items on the drawn windows | 29, 30 |
+| LVS | no error | pass | pass | pass, 7 of 7 items (metal traced to the cells' pins; the kit has no LVS deck) | 30 |
 | Release bars | pass | passed | not run | **not run** | . |
-
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -90,66 +90,74 @@ check feeds each supply over the block's M9 pins.
 Closed: the specification with its floorplan and clocking, the integration
 notes, the interface, the reference model, the two protocol models, the RTL
 of every unit at eight slices with ECO 1 and the repairs, the testbench
-with the eleven runs of its recovery chain, the layout to GDS with no
+with the fourteen runs of its recovery chain, the layout to GDS with no
 router DRC violation, the spare cells of the specification's chapter 12,
-releases 1.0 to 1.5 (runs 12, 16, 18, 20, 22 and 24). Candidate 1.7
+releases 1.0 to 1.5 (runs 12, 16, 18, 20, 22 and 24). Candidate 1.8
 adds:
 
-- **Frame rules for every loss.** Each row of the tag splitter takes the
-  lowest frame that the order of the rows allows from where the camera's
-  other two streams stand, and a stream behind the bound that a row sets
-  is brought to it (HDR Deinterleaver Specification, section 2.2). The new
-  runs `lost_short_rows`, `lost_partner_rows` and `lost_rows_random` (16
-  case seeds, rows lost at random in plain and staggered frames) check
-  every S row against the rows sent. They fail on release 1.5's splitter
-  (346, 242 and 617 errors) and pass on the mended one, and
-  `tb/run_bench.sh` passes 12 of 12 (run 27).
-- **A clock branch in each strip.** The first layout of the mended RTL
-  fed a tap of the middle strip from a branch 105 um away, and the ECO's
-  aim rose to 425.4 ps. With a branch per strip it is 372.0 ps on the same
-  placement (run 27, section 3).
-- The ECO moves a port register up a leaf only when the upper leaf lies
-  within 8 ps of the aim, and a last pass tries the next sizes of the
-  drivers at both corners' register edges (run 27, section 4).
+- **Streams that restart after a core reset.** A stream that has not
+  started a row of line 0 since the core reset is brought forward with
+  the camera's other streams, so its first row of line 0 takes their
+  frame. With S row 0 lost in the first two frames, candidate 1.7 gave
+  frame 3's S rows frame 1's partners; with M row 0 lost in the first
+  three, frame 4's S row 0 flagged its stored L row missing.
+- **Bounds between L and M rows.** An L row's other streams are S and M,
+  an M row's S and L; candidate 1.7 took the row's own stream, so an M
+  row accepted after L moved on was stored a frame low and flagged
+  missing.
+- **Rows retired by their order.** Once the L or M row of (f, n) has
+  started and the camera has no S row on its way, the row tracker retires
+  the rows at (f - 1, n) and before, and a first beat that finds its ring
+  full waits while such a row can be retired (HDR Deinterleaver
+  Specification, sections 2.5 and 4.2). A run of lost S rows under the
+  stagger no longer drops the next frame's L and M rows in frames of up to
+  16 lines.
+- The new runs `restart_line_zero`, `lm_bound` and
+  `lost_short_rows_stagger` fail on candidate 1.7's RTL (264, 80 and 494
+  errors) and pass on the mended one; `tb/run_bench.sh` passes 12 of 12
+  with all fourteen runs of the chain (run 29).
+- The raw row store registers the tracker's ring state once more, since
+  the first layout's placer had pulled the tag splitter into the decoder
+  strip along that path (run 29, section 3).
+- The spare stage times against its start the endpoints with up to 30 ps
+  of setup slack (10 ps over the aim) and 20 ps of hold slack; with 40 ps,
+  a 0.47 ps loss at 38 ps of slack moved a group until registers fell out
+  of its reach (run 29, section 3).
 
 Open:
 
-- **Sign-off of candidate 1.7 failed** on `goals`: `cells_added` is
-  2,925 where `signoff/hdr_deinterleaver_spares.toml` asks for exactly
-  2,940. `make spares-spare-plan` wrote the plan again from the new
-  layout and gave 195 groups, and the goal and the HDR Deinterleaver
-  Specification, chapter 12, still state the 196 groups of the earlier
-  plan. The own checks that follow the sign-off in `make signoff` did not
-  run, and `runs/signoff.csv` still holds candidate 1.6's record (run 28).
-- **Release bars** of candidates 1.6 and 1.7 were not run; release 1.5
-  stays the release.
-- **Clock skew** of candidate 1.7 is 38.8 ps at SS in the sign-off (27.1
-  at TT, 22.8 at FF), over the own aim of 30 ps and release 1.3's 30.5 ps.
-  Its ends are an early gated tree of the decoders and a late
-  single-register gate copy of the pool, which no next size of their
-  drivers moved inward (run 27, section 4).
-- **Clock power** of candidate 1.7 is 17.99 mW, over release 1.3's 16.86
-  mW and the aim of 15.8 mW. The per-strip trunk needs more balance
-  buffers for the early taps, and 605 leaves were downsized against 620
-  in candidate 1.6.
-- The worst setup path of the layout's own timing runs from the egress
-  registers of a chained leaf, which arrive about 28 ps after the aim, to
-  `egress_pixels` (+5.4 ps in the flow, +30.7 ps in the sign-off).
-- **`lost_short_rows_stagger`** fails as a listed miss: in staggered
-  frames of 16 lines, 14 lost S rows retire no partner row, each partner's
-  ring of 16 rows fills, and the next frame's L rows 2 to 13 and M rows 2
-  to 5 are dropped as overflows and flagged missing (61 errors). No S row
-  takes a partner of another frame (HDR Deinterleaver Verification,
-  section 11).
+- **Release bars** of candidates 1.6 to 1.8 were not run: the sign-off
+  command refuses `--record` and `--release` in one run, and a release run
+  of its own (about 90 minutes) did not fit after the recording run of
+  candidate 1.8. Release 1.5 stays the release.
+- **Own checks after the sign-off** (`make signoff`): spares, the spare
+  plan rebuilt from the layout, SLVT cells, floorplan, route and clock
+  slew passed on the spare database; scan, four-state reset, the two-step
+  equivalence and the hand-off constraints were still running when this
+  README was written (run 30).
+- **Clock skew** of candidate 1.8 is 31.8 ps at the widest corner in the sign-off, over
+  the own aim of 30 ps and release 1.3's 30.5 ps; the flow's report gives
+  33.3 ps at SS, with tap aims from 7.6 ps early to 14.5 ps late that no
+  size of the tap buffers closed (run 29, section 3).
+- **Clock power** of candidate 1.8 is 17.78 mW in the sign-off (17.90 mW in the flow's estimate with the sign-off's activity, on the layout before the spare stage), over release 1.3's
+  16.86 mW and the aim of 15.8 mW.
+- In frames of more than 16 lines, a run of lost S rows keeps each lost
+  row's partners until the next S row arrives, and once a partner's ring
+  holds 16 rows its next rows are dropped as overflows and flagged missing
+  (HDR Deinterleaver Specification, section 4.2). By the ring count this
+  happens on the L stream when the S rows of four or more lines in a row
+  are lost; no run sends such frames.
 - Two losses can make an S row take a partner of another frame, since no
   rule can tell them from the rows that arrive: frames four apart, which
   the 2-bit frame number cannot tell, and a loss that leaves the rows in
   the order that a longer stagger of the frame before also gives
   (HDR Deinterleaver Specification, section 2.5). `lost_rows_random`
   would fail on a seed that met the second.
-- `make clock-power` stops on the new netlist, since 28 of its 2,474
-  clock gates share no enable net with the activity file of the earlier
-  sign-off. The clock power figures are the sign-off's.
+- The rows that the row tracker retires by their order are checked only
+  through the S rows that come out. No run checks on its own that a first
+  beat facing a full ring waits while a row can be retired, nor a probe
+  that meets an S row of its camera on its way (HDR Deinterleaver
+  Verification, section 11).
 - An L or M row that arrives after its own S row, against the order that
   the specification requires, starts the next frame of its stream, and
   the rest of that stream's frame comes out missing. No run sends one
@@ -184,7 +192,8 @@ Open:
   loosened for it.
 - The integration notes give release 1.1's figures in sections 2 to 10,
   release 1.4's in section 13, release 1.5's in section 14, candidate
-  1.6's in section 15 and candidate 1.7's in section 16.
+  1.6's in section 15, candidate 1.7's in section 16 and candidate 1.8's
+  in section 17.
 - The macros have a typical timing view only, so timing through them,
   power and IR drop are estimates (HDR Deinterleaver Integration Notes,
   section 10).
@@ -206,9 +215,11 @@ layout's database. Then it runs, four at a time, the own checks of the
 spare database: route, spares and its selftest, floorplan and the
 selftest of its routed-wiring judgement, SLVT cells, clock slew, scan
 shift and the two-step equivalence proof. Each own check has a selftest
-that must see it fail on a bad input. A run of `.ci/run` on a clean clone of commit 30fdbc5 with an empty
-home folder, beside the sign-off of run 28, passed all 21 steps in 93
-minutes. Outside a checkout that
+that must see it fail on a bad input. CI was not run on commit 1a42241 outside the sign-off: a
+run of `.ci/run` on a clean clone beside the sign-off of run 30 was
+stopped, since a half-removed earlier attempt had left files in its
+function-check folder. The last run of `.ci/run` on a clean clone with an
+empty home folder, on commit 30fdbc5, passed all 21 steps in 93 minutes. Outside a checkout that
 has the locked limits beside it, the lock comparison of the function
 checks is reported as not applicable.
 
