@@ -16,7 +16,8 @@ content). A first call with both ``--record`` and ``--release`` stopped at
 once (``SIGNOFF ERROR: CI and releases compare figures with the record;
 write it in a run of its own``). ``make signoff SIGNOFF_FLAGS=--record``
 then ran the whole sign-off of ``signoff/hdr_deinterleaver_spares.toml``
-on the spare database in 99 minutes, and then ran the own checks.
+on the spare database in 99 minutes, and then ran the own checks in
+about 16 minutes.
 
 .. code-block:: text
 
@@ -49,9 +50,11 @@ The own checks that follow in ``make signoff`` passed for the spares
 a group), the spare plan rebuilt from the layout, SLVT cells, floorplan,
 route and clock slew (45.2 ps worst at TT, limit 50 ps). The scan chains
 of the floorplan check hold 28,530 of 28,918 scan flops, with the 388
-spare flops tied off them. The scan shift, four-state reset, two-step
-equivalence and hand-off constraint checks were still running when this
-record was written.
+spare flops tied off them. The scan trace and shift (1,870 bits through 16
+chains), the four-state reset check (12 seeds), the two-step equivalence
+(``check-equiv: PASS, the netlist is equivalent to the RTL``) and the
+hand-off constraints of both modes, also at FF, passed as well, and
+``make signoff`` ended without error.
 
 The release bars (``signoff run signoff/hdr_deinterleaver_spares.toml
 --release``) were not run: the command does not take them in the

@@ -123,6 +123,11 @@ adds:
   of setup slack (10 ps over the aim) and 20 ps of hold slack; with 40 ps,
   a 0.47 ps loss at 38 ps of slack moved a group until registers fell out
   of its reach (run 29, section 3).
+- **Sign-off of candidate 1.8 passed** (`SIGNOFF PASS`, 30 items), and so
+  did every own check that `make signoff` runs after it on the spare
+  database: spares and the spare plan rebuilt from the layout, SLVT
+  cells, floorplan, route, clock slew, scan trace and shift, four-state
+  reset, the two-step equivalence and the hand-off constraints (run 30).
 
 Open:
 
@@ -130,11 +135,6 @@ Open:
   command refuses `--record` and `--release` in one run, and a release run
   of its own (about 90 minutes) did not fit after the recording run of
   candidate 1.8. Release 1.5 stays the release.
-- **Own checks after the sign-off** (`make signoff`): spares, the spare
-  plan rebuilt from the layout, SLVT cells, floorplan, route and clock
-  slew passed on the spare database; scan, four-state reset, the two-step
-  equivalence and the hand-off constraints were still running when this
-  README was written (run 30).
 - **Clock skew** of candidate 1.8 is 31.8 ps at the widest corner in the sign-off, over
   the own aim of 30 ps and release 1.3's 30.5 ps; the flow's report gives
   33.3 ps at SS, with tap aims from 7.6 ps early to 14.5 ps late that no
