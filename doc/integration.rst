@@ -836,6 +836,6 @@ IR drop, worst rail (estimate)                      1.38%               1.47%
 Spare cell groups                                   195                 194
 ==================================================  ==================  ==================
 
-Candidate 1.8 is signed off (run 30), but its release bars were not run,
-and its clock skew and clock power miss release 1.3's figures. Release
-1.5 stays the release.
+Candidate 1.8 passes the sign-off and the release bars (run 30), but its
+clock skew and clock power miss release 1.3's figures. Release 1.5 stays
+the release.

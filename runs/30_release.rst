@@ -56,10 +56,22 @@ chains), the four-state reset check (12 seeds), the two-step equivalence
 hand-off constraints of both modes, also at FF, passed as well, and
 ``make signoff`` ended without error.
 
-The release bars (``signoff run signoff/hdr_deinterleaver_spares.toml
---release``) were not run: the command does not take them in the
-recording run, and a run of their own takes about 90 minutes, which did
-not fit after it. Release 1.5 therefore stays the release.
+The release bars then ran on their own, in the same checkout at commit
+45b7384, which holds the committed record (``signoff run
+signoff/hdr_deinterleaver_spares.toml --release --out
+build/signoff/release``, 100 minutes):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 5315 s
+   PASS  clocks       16 of 16 items passed, 5577 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hdr_deinterleaver_spares: 31 passed; not applicable: antenna, levels, faults
+
+Candidate 1.8 so passes the sign-off and the release bars. Its skew and
+clock power miss release 1.3's figures (section 2), so it is not named
+the release, and release 1.5 stays the release.
 
 ``.ci/run`` was not run to its end on commit 1a42241. A run on a clean
 clone was started beside the sign-off and stopped after its function
@@ -105,7 +117,6 @@ annotated). The power on the workload stays within the aim.
 3 Not done
 ==========
 
-- The release bars were not run.
 - No layout change was tried for the skew or the clock power after run
   29.
 - The skew was not split by corner; the table gives the sign-off's

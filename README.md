@@ -27,7 +27,7 @@ sign-off record and documents.
 | 1.5 | 639393c | [24](runs/24_release.rst) | frame rules repaired for more than one lost line-0 row and for the frame of a lost L or M row 0; laid out anew with a shallower clock tree, wider ECO margins and 196 spare cell groups (run 23) |
 | 1.6 (candidate) | 1bf44e1 | [26](runs/26_release.rst) | release 1.5's RTL and layout, with the clock leaves sized for power in the ECO stage (run 25); signed off, release bars not run |
 | 1.7 (candidate) | 30fdbc5 | [28](runs/28_release.rst) | frame rules that hold for every pattern of lost rows; laid out anew with a clock branch in each strip and the spare cells (run 27); sign-off failed on the spare goal, release bars not run |
-| 1.8 (candidate) | 1a42241 | [30](runs/30_release.rst) | frame rules mended for streams that restart after a core reset and for the bounds between L and M rows, rows retired once no S row still to come can take them; laid out anew with the spare cells (run 29); signed off (run 30), release bars not run |
+| 1.8 (candidate) | 1a42241 | [30](runs/30_release.rst) | frame rules mended for streams that restart after a core reset and for the bounds between L and M rows, rows retired once no S row still to come can take them; laid out anew with the spare cells (run 29); signed off and release bars passed (run 30); misses release 1.3's skew and clock power |
 
 **Release 1.5 (639393c) stays the release.** Candidate 1.8 (1a42241)
 carries three mends of candidate 1.7's frame rules (HDR Deinterleaver
@@ -42,8 +42,10 @@ anew from synthesis with candidate 1.7's flow and the spare stage on top
 (run 29). **The whole sign-off passed** (`SIGNOFF PASS`, 30
 items, run 30). Its layout meets release 1.3's figures for setup, hold,
 latency and power, but not for the clock skew (31.8 ps against 30.5 ps)
-or the clock power (17.78 mW against 16.86 mW), and the release bars were
-not run, so 1.5 stays the release.
+or the clock power (17.78 mW against 16.86 mW). The release bars passed
+in a run of their own after it (`SIGNOFF PASS`, 31 items with `record`).
+Since the skew and clock power miss release 1.3's figures, 1.8 is not
+named the release, and 1.5 stays the release.
 
 The figures below come from runs 29 and 30 on commit 1a42241; this README
 was written after them, and the commits after 1a42241 change only
@@ -79,7 +81,7 @@ measured against. Run records are in [runs/](runs/index.rst).
 | Cells, synthesized | 85,000 planned | 89,742 | 92,736 | 93,647 standard cells and 25 macros | 29 |
 | Router, DRC deck | no violation | 0 | 0 | 0 router markers; DRC 3 of 3 items on the drawn windows | 29, 30 |
 | LVS | no error | pass | pass | pass, 7 of 7 items (metal traced to the cells' pins; the kit has no LVS deck) | 30 |
-| Release bars | pass | passed | not run | **not run** | . |
+| Release bars | pass | passed | not run | pass, 31 items with `record` (19 of 19) | 30 |
 
 The macros have a typical timing view only and the power that the limits
 state, so timing through them, power and IR drop are estimates. The IR
@@ -131,10 +133,10 @@ adds:
 
 Open:
 
-- **Release bars** of candidates 1.6 to 1.8 were not run: the sign-off
-  command refuses `--record` and `--release` in one run, and a release run
-  of its own (about 90 minutes) did not fit after the recording run of
-  candidate 1.8. Release 1.5 stays the release.
+- **Release 1.8 is not named**: candidate 1.8 passes the sign-off and the
+  release bars, but its skew and clock power miss release 1.3's figures,
+  which the release that carries the mends must meet. Release 1.5 stays
+  the release. The release bars of candidate 1.6 were not run.
 - **Clock skew** of candidate 1.8 is 31.8 ps at the widest corner in the sign-off, over
   the own aim of 30 ps and release 1.3's 30.5 ps; the flow's report gives
   33.3 ps at SS, with tap aims from 7.6 ps early to 14.5 ps late that no
